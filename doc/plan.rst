@@ -1,0 +1,245 @@
+Peony-CFW plan
+==============
+
+Peony-CFW is built as six copies of one hardened partition, the slice (``cfw_slice``), and a shared
+top (``cfw_top``), in ASAP7 at 1.171875 GHz. What the ports and registers do is given in
+*Peony-CFW interface*. This document gives the structure: units, pipelines, memories, clocks, modes,
+floorplan and power, with the sizes and margins derived from them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Levels
+   * - ``core_clk``
+     - 0.853333 ns
+     - 25.6 ps
+     - 8 ps
+     - both
+   * - ``ring_clk``
+     - 4.0 ns
+     - 120 ps
+     - 8 ps
+     - both
+   * - ``tck``
+     - 10.0 ns
+     - 300 ps
+     - 8 ps
+     - top
+
+The clocks are asynchronous in every mode but scan shift, where the tester drives all three in phase
+at 100 MHz. There are no clock muxes or dividers.
+
+Each level synchronizes ``core_rst_n`` and ``ring_rst_n`` in its own domain (``cfw_reset_sync``, two
+stages with asynchronous assertion, off the scan chains). Every other register of those domains takes
+a synchronous reset from the synchronizer's output. In ``test_mode`` the synchronizer is bypassed. The
+slice's data path is reset by ``path_reset``, which is the core reset or ``bist_run``. The
+configuration registers and counters take the core reset alone, so they survive a BIST.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cfw_rx_parse``
+     - ``mac_rx`` port register, frame tracking and fragment discard, header parse and key, ingress
+       timestamp, FCS check.
+   * - ``cfw_match``
+     - Masked table of ``MATCH_ENTRIES`` entries. Stage 1 forms the hit vector, stage 2 selects the
+       lowest index.
+   * - ``cfw_transit_fifo``
+     - 64 beats, per-frame release once the decision is known, drop by rewind before start, cut after.
+   * - ``cfw_local_dl``
+     - Packs local frames from 32 to 128 bits into a 16-beat FIFO, truncates on overflow, drives the
+       ``local_dl`` port register.
+   * - ``cfw_gate``
+     - Gate control list against the time of day: open gates, protected window, and the time left of
+       each.
+   * - ``cfw_merge``
+     - Chooses transit or the picked local packet, only between frames.
+   * - ``cfw_egress``
+     - PTP correction update, FCS regeneration, ``mac_tx`` port register.
+   * - ``cfw_local_ul``
+     - ``local_ul`` port register and slice filter, 16-byte line writes, descriptor write at ``tlast``.
+   * - ``cfw_queue_mgr``
+     - Line and descriptor pointers of 16 queues, head cache, refill, expiry.
+   * - ``cfw_edf_pick``
+     - Eligibility and earliest-deadline pick over 16 heads, a four-level tree, one level a cycle.
+   * - ``cfw_local_read``
+     - Reads the picked packet's lines from the four banks, bank output registers, four-bank mux, 128
+       to 32 bits, two lines of prefetch.
+   * - ``cfw_mbist``
+     - March C- engine for the five SRAMs.
+   * - ``cfw_ring_node``
+     - Ring node on ``ring_clk`` and the request handshake into the core domain.
+   * - ``cfw_regs``
+     - Configuration registers, status and counters on ``core_clk``.
+
+The wrappers are ``cfw_sram_256x128`` and ``cfw_sram_128x64`` (BIST mux, test bypass),
+``cfw_clock_gate`` (ICG, test enable from ``scan_en``), ``cfw_sync`` and ``cfw_reset_sync``.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The units meet in ``cfw_slice`` through these signals, all on ``core_clk`` unless stated. ``N`` is
+``MATCH_ENTRIES``. Buses of several entries are packed with entry 0 in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``core_reset``, ``path_reset``
+     - 1
+     - slice
+     - all core units
+     - Synchronous resets, active high. ``path_reset`` is registered.
+   * - ``ring_reset``
+     - 1
+     - slice
+     - ``cfw_ring_node``
+     - Synchronous ring reset, active high.
+   * - ``cfg_match_key``, ``cfg_match_mask``
+     - 17N
+     - ``cfw_regs``
+     - ``cfw_match``
+     - Entry keys and masks.
+   * - ``cfg_match_action``
+     - 2N
+     - ``cfw_regs``
+     - ``cfw_match``
+     - Entry actions.
+   * - ``cfg_match_enable``
+     - N
+     - ``cfw_regs``
+     - ``cfw_match``
+     - Entry enables.
+   * - ``cfg_gate_enable``
+     - 1
+     - ``cfw_regs``
+     - ``cfw_gate``
+     - ``CONTROL.GATE_ENABLE``.
+   * - ``cfg_gcl_interval``
+     - 8 x 32
+     - ``cfw_regs``
+     - ``cfw_gate``
+     - Entry intervals.
+   * - ``cfg_gcl_mask``
+     - 8 x 17
+     - ``cfw_regs``
+     - ``cfw_gate``
+     - Entry masks.
+   * - ``cfg_gcl_cycle``, ``cfg_gcl_length``, ``cfg_gcl_base``
+     - 32, 4, 64
+     - ``cfw_regs``
+     - ``cfw_gate``
+     - Cycle time, entries in use, base time.
+   * - ``cfg_queue_line_base``, ``cfg_queue_line_count``
+     - 16 x 10, 16 x 11
+     - ``cfw_regs``
+     - ``cfw_queue_mgr``, ``cfw_local_ul``
+     - Line regions.
+   * - ``cfg_queue_desc_base``, ``cfg_queue_desc_count``
+     - 16 x 7, 16 x 8
+     - ``cfw_regs``
+     - ``cfw_queue_mgr``, ``cfw_local_ul``
+     - Descriptor regions.
+   * - ``cfg_head_limit``
+     - 30
+     - ``cfw_regs``
+     - ``cfw_queue_mgr``
+     - ``HEAD_LIMIT``.
+   * - ``gate_open``
+     - 16
+     - ``cfw_gate``
+     - ``cfw_edf_pick``
+     - Queue gates open now.
+   * - ``gate_left``
+     - 16 x 20
+     - ``cfw_gate``
+     - ``cfw_edf_pick``
+     - Time in ns until each queue's gate closes or the cycle ends, saturating at 2^20 - 1.
+   * - ``prot_open``, ``prot_left``
+     - 1, 20
+     - ``cfw_gate``
+     - ``cfw_edf_pick``
+     - Protected window open now, and its time left as ``gate_left``.
+   * - ``fifo_free``
+     - 7
+     - ``cfw_transit_fifo``
+     - ``cfw_edf_pick``
+     - Free beats in the transit FIFO, 0 to 64.
+   * - ``transit_busy``
+     - 1
+     - ``cfw_rx_parse``, ``cfw_transit_fifo``
+     - ``cfw_edf_pick``, ``cfw_merge``
+     - A frame that is transit or not yet decided is in progress at ``mac_rx`` or waits in the FIFO.
+   * - ``pick_valid``
+     - 1
+     - ``cfw_edf_pick``, ``cfw_local_read``
+     - ``cfw_merge``
+     - The picked head is eligible and its first beats are ready.
+   * - ``local_start``
+     - 1
+     - ``cfw_merge``
+     - ``cfw_queue_mgr``, ``cfw_local_read``
+     - One-cycle pulse: the merge takes the packet that ``pick_valid`` offers in this cycle.
+   * - ``local_tdata``, ``local_tkeep``, ``local_tlast``, ``local_tvalid``, ``local_tready``
+     - 32, 4, 1, 1, 1
+     - ``cfw_local_read``
+     - ``cfw_merge``
+     - The started local packet as 32-bit beats.
+   * - ``ev_*``
+     - 1
+     - each unit
+     - ``cfw_regs``
+     - One-cycle event pulses, one for each counter.
+   * - ``sts_queue_lines``, ``sts_queue_descs``, ``sts_queue_head``
+     - 16 x 11, 16 x 8, 16
+     - ``cfw_queue_mgr``
+     - ``cfw_regs``
+     - ``QUEUE_STATUS`` fields.
+   * - ``sts_gate_running``, ``sts_gate_entry``
+     - 1, 3
+     - ``cfw_gate``
+     - ``cfw_regs``
+     - ``STATUS`` fields.
+
+The counter events are ``ev_rx_frame``, ``ev_rx_fcs_error``, ``ev_rx_fragment``, ``ev_transit_frame``,
+``ev_transit_drop``, ``ev_transit_cut``, ``ev_discard``, ``ev_dl_frame``, ``ev_dl_truncated`` and
+``ev_ptp_update`` from the transit units, ``ev_ul_sent`` from ``cfw_merge``, and ``ev_ul_packet``,
+``ev_ul_drop``, ``ev_ul_fragment`` and ``ev_head_expired`` from the local units.
+
+The wrappers have these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``cfw_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``cfw_sync``
+     - parameter ``WIDTH``; ``clk``, ``reset``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``: two stages, reset
+       to zero
+   * - ``cfw_reset_sync``
+     - ``clk``, ``rst_n``, ``test_mode``, ``reset``: ``reset`` is active high, asserted at once and
+       released after two rising edges of ``clk``
+   * - ``cfw_sram_256x128``
+     - ``clk``, ``test_mode``, ``bist_select``, functional ``enable``, ``write``, ``address[7:0]``,
+       ``write_data[127:0]``, ``read_data[127:0]`` (valid the cycle after a read), and BIST
+       ``bist_enable``, ``bist_write``, ``bist_address[7:0]``, ``bist_write_data[127:0]``
+   * - ``cfw_sram_128x64``
+     - as ``cfw_sram_256x128`` with 7 address and 64 data bits
