@@ -808,8 +808,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset 
      - 0b1111, and every other code
      - 1 bit.
 
-``running`` is high from a start until ``done``. Status crosses from ``core_clk`` to ``tck`` through
-synchronizers, so read it at least four ``core_clk`` cycles after it changes.
+``running`` is high from a start until ``done``. The status crosses from ``core_clk`` to ``tck`` through
+two-stage synchronizers, so read it at least two ``tck`` cycles after it changes.
 
 Test modes
 ----------

@@ -243,3 +243,50 @@ The wrappers have these ports:
        ``bist_enable``, ``bist_write``, ``bist_address[7:0]``, ``bist_write_data[127:0]``
    * - ``cfw_sram_128x64``
      - as ``cfw_sram_256x128`` with 7 address and 64 data bits
+
+Local insertion margin
+----------------------
+
+A local packet may start outside a protected window only when the transit FIFO has room for the
+packet and for all the transit that can arrive before the FIFO starts to drain again. Take a local
+packet of *B* beats whose eligibility is decided in cycle 0, with no transit frame in progress at
+ingress and none waiting. A transit frame can begin to arrive in cycle 1.
+
+The decision reaches the merge at most 6 cycles later (the pick tree's four levels, the prefetch
+check and the merge's register). The packet then takes 1.5 *B* cycles at line rate, and the MAC
+keeps ``tready`` low for the 7.5 cycles of its gap. Until the packet's gap ends, ingress can
+therefore deliver at most
+
+   2/3 × (6 + 1.5 *B* + 7.5 + 1) = *B* + 9.7 beats,
+
+where the extra cycle covers the phase of the MAC's two-in-three pattern. Rounding up, and adding one
+beat each for the FIFO's write register and the egress stage that may still hold a transit beat, gives
+*B* + 12. The margin is therefore 12 beats, and a local packet outside a protected window is at most
+64 - 12 = 52 beats (208 bytes, FCS included).
+
+The same reasoning gives the 16 ns lead in the gate and protected-window conditions: from the decision
+to the first beat at ``mac_tx`` is at most 6 + 1 + 3 = 10 cycles, which is 8.5 ns, and the gate
+times reach the pick two cycles late. 16 ns covers both with a margin.
+
+Downlink stall
+--------------
+
+At line rate a slice receives 8/3 bytes a cycle, so it fills a 16-byte downlink beat every 6 cycles.
+With six slices the top's downlink port, one beat a cycle, is busy all the time, apart from the gaps
+between frames. A stall of ``local_dl_tready`` therefore has to be absorbed by the slices' buffers,
+and they drain only in those gaps.
+
+Each slice holds 16 beats. From empty buffers, 16 beats take 96 cycles to fill. Taking off the beat in
+the packer and the port register's turnaround, the framer may hold ``tready`` low for 90 cycles
+without loss. The design review's 24-cycle stall is well inside this. A longer stall truncates the
+frame in progress in each slice, as *Peony-CFW interface* states.
+
+Supply and IR drop
+------------------
+
+The limit is 3% static drop per rail at 1.25 times peak functional power. Static drop scales with
+current, so at peak power the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, so it is
+shared as 0.4% inside a slice (from its M5 straps to its cells) and 2.0% in the top (from the bumps to
+the slices' straps). VDD and VSS bumps alternate on a 50 um pitch, so bumps of one rail are 70.7 um
+apart, and the M8 and M9 mesh of the top carries most of the drop. SRAM power for the analysis is
+2.0 mW for each 256x128 and 1.0 mW for each 128x64.
