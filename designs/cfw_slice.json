@@ -53,6 +53,7 @@
     "files": [
       "model/cfw_model_pkg.sv",
       "tb/cfw_tb_pkg.sv",
+      "tb/cfw_tb_if.sv",
       "tb/cfw_slice_tb.sv"
     ],
     "inc": [],
@@ -61,7 +62,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=resets",
+      "+test=protect",
+      "+test=room",
+      "+test=dl_stall",
+      "+test=tx_stall",
+      "+test=expiry",
+      "+test=large",
+      "+test=bist",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,16 +7,35 @@ module cfw_crc32 #(
   output [31:0]          next
 );
 
-  reg [31:0] value;
-  integer    bit_index;
+  localparam WIDTH = 32 + 8 * BYTES;
 
-  // shift the data in least significant bit first
-  always @* begin
-    value = crc;
-    for (bit_index = 0; bit_index < 8 * BYTES; bit_index = bit_index + 1)
-      value = {1'b0, value[31:1]} ^ (32'hEDB88320 & {32{value[0] ^ data[bit_index]}});
-  end
+  // inputs that feed one output bit, found by stepping each unit vector through the shift register
+  function [WIDTH-1:0] taps;
+    input integer bit_out;
+    integer       source;
+    integer       step;
+    reg   [31:0]  state;
+    reg           feed;
+    begin
+      taps = {WIDTH{1'b0}};
+      for (source = 0; source < WIDTH; source = source + 1) begin
+        state = (source < 32) ? (32'd1 << source) : 32'd0;
+        for (step = 0; step < 8 * BYTES; step = step + 1) begin
+          feed  = state[0] ^ (source == 32 + step);
+          state = {1'b0, state[31:1]} ^ (32'hEDB88320 & {32{feed}});
+        end
+        taps[source] = state[bit_out];
+      end
+    end
+  endfunction
 
-  assign next = value;
+  // one balanced XOR tree per output bit
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_bit
+      localparam [WIDTH-1:0] TAPS = taps(bit_index);
+      assign next[bit_index] = ^({data, crc} & TAPS);
+    end
+  endgenerate
 
 endmodule

@@ -14,6 +14,7 @@ module cfw_egress (
   input             merge_vlan,
   input             merge_cut,
   input             merge_local,
+  input      [3:0]  merge_index,
   output            egress_take,
 
   input             record_valid,
@@ -57,6 +58,7 @@ module cfw_egress (
   reg        ptp_bad;
   reg        ptp_cut;
   reg        ptp_local;
+  reg [31:0] ptp_term [1:4];
 
   reg        fcs_valid;
   reg [31:0] fcs_data;
@@ -118,7 +120,8 @@ module cfw_egress (
     for (block = 0; block < 4; block = block + 1) begin : g_block
       assign sum_block[block] = {1'b0, add_sum[16*block +: 16]} + {1'b0, add_carry[16*block +: 16]};
       if (block > 0) begin : g_carry
-        assign sum_block_carry[block] = {1'b0, add_sum[16*block +: 16]} + {1'b0, add_carry[16*block +: 16]} + 17'd1;
+        wire [17:0] with_carry = {1'b0, add_sum[16*block +: 16], 1'b1} + {1'b0, add_carry[16*block +: 16], 1'b1};
+        assign sum_block_carry[block] = with_carry[17:1];
       end
     end
   endgenerate
@@ -130,6 +133,7 @@ module cfw_egress (
   wire [16:0] block_3  = block_2[16] ? block_carry[50:34] : block_plain[50:34];
 
   wire load_first = out_free & (skid_valid ? skid_first : (fcs_move & fcs_first));
+  wire sum_start  = (sum_phase == SUM_WAIT) & record_valid;
 
   always @(posedge core_clk) begin
     if (path_reset) begin
@@ -140,41 +144,47 @@ module cfw_egress (
       block_carry   <= 51'd0;
       corrected     <= 64'd0;
     end else begin
-      if (load_first) begin
+      if (load_first)
         transmit_time <= {time_epoch, time_now};
-        sum_phase     <= SUM_WAIT;
-      end else if ((sum_phase == SUM_WAIT) & record_valid) begin
+      if (sum_start) begin
         block_low   <= sum_block[0];
         block_plain <= {sum_block[3], sum_block[2], sum_block[1]};
         block_carry <= {sum_block_carry[3], sum_block_carry[2], sum_block_carry[1]};
-        sum_phase   <= SUM_HALF;
-      end else if (sum_phase == SUM_HALF) begin
-        corrected <= {block_3[15:0], block_2[15:0], block_1[15:0], block_low[15:0]};
-        sum_phase <= SUM_READY;
       end
+      if (sum_phase == SUM_HALF)
+        corrected <= {block_3[15:0], block_2[15:0], block_1[15:0], block_low[15:0]};
+      if (load_first)
+        sum_phase <= SUM_WAIT;
+      else if (sum_start)
+        sum_phase <= SUM_HALF;
+      else if (sum_phase == SUM_HALF)
+        sum_phase <= SUM_READY;
     end
   end
 
   // PTP stage: frame position and correctionField update
-  reg [3:0] beat_count;
   reg       frame_record;
   reg       frame_vlan;
   reg       frame_popped;
   reg       frame_apply;
 
-  wire [3:0] beat_index = merge_first ? 4'd0 : beat_count;
+  wire [3:0] beat_index = merge_index;
   wire       at_four    = beat_index == 4'd4;
   wire       record_now = (at_four & merge_ptp) | (frame_record & ~merge_first);
   wire       vlan_now   = at_four ? merge_vlan : frame_vlan;
   wire       cf_first   = ~merge_cut & (beat_index == (vlan_now ? 4'd6 : 4'd5));
-  wire       cf_middle  = ~merge_cut & (beat_index == (vlan_now ? 4'd7 : 4'd6));
-  wire       cf_last    = ~merge_cut & (beat_index == (vlan_now ? 4'd8 : 4'd7));
   wire       pending    = record_now & ~(frame_popped & ~merge_first);
   wire       need_sum   = pending & cf_first;
   wire       need_head  = pending & merge_last;
   wire       ptp_ok     = ~(need_sum & (sum_phase != SUM_READY)) & ~(need_head & ~record_valid);
   wire       ptp_fire   = merge_valid & ptp_ok & ptp_can_load;
-  wire       apply      = need_sum ? record_head_update : (frame_apply & record_now & ~merge_first);
+
+  // correctionField beats never carry the first or the fourth beat, so the patch uses frame state only
+  wire       patch_open  = frame_record & ~merge_cut;
+  wire       patch_first = patch_open & ~frame_popped & record_head_update
+                         & (merge_index == (frame_vlan ? 4'd6 : 4'd5));
+  wire       patch_middle = patch_open & frame_apply & (merge_index == (frame_vlan ? 4'd7 : 4'd6));
+  wire       patch_last   = patch_open & frame_apply & (merge_index == (frame_vlan ? 4'd8 : 4'd7));
 
   wire take_record = ptp_fire & pending & (cf_first | merge_last);
 
@@ -184,17 +194,17 @@ module cfw_egress (
 
   always @* begin
     updated_data = merge_data;
-    if (apply & cf_first) begin
+    if (patch_first) begin
       updated_data[23:16] = corrected[63:56];
       updated_data[31:24] = corrected[55:48];
     end
-    if (apply & cf_middle) begin
+    if (patch_middle) begin
       updated_data[7:0]   = corrected[47:40];
       updated_data[15:8]  = corrected[39:32];
       updated_data[23:16] = corrected[31:24];
       updated_data[31:24] = corrected[23:16];
     end
-    if (apply & cf_last) begin
+    if (patch_last) begin
       updated_data[7:0]  = corrected[15:8];
       updated_data[15:8] = corrected[7:0];
     end
@@ -202,7 +212,6 @@ module cfw_egress (
 
   always @(posedge core_clk) begin
     if (path_reset) begin
-      beat_count    <= 4'd0;
       frame_record  <= 1'b0;
       frame_vlan    <= 1'b0;
       frame_popped  <= 1'b0;
@@ -213,8 +222,6 @@ module cfw_egress (
       ev_ptp_update <= ptp_fire & need_sum & record_head_update;
       record_pop    <= take_record;
       if (ptp_fire) begin
-        if (beat_index != 4'd15)
-          beat_count <= beat_index + 4'd1;
         if (merge_first) begin
           frame_record <= 1'b0;
           frame_popped <= 1'b0;
@@ -232,6 +239,18 @@ module cfw_egress (
     end
   end
 
+  // data terms of the CRC, formed ahead of the CRC loop
+  wire [31:0] data_term [1:4];
+
+  genvar bytes;
+  generate
+    for (bytes = 1; bytes <= 4; bytes = bytes + 1) begin : g_term
+      cfw_crc32 #(.BYTES(bytes)) u_data (.crc(32'd0), .data(updated_data[8*bytes-1:0]), .next(data_term[bytes]));
+    end
+  endgenerate
+
+  integer term;
+
   always @(posedge core_clk) begin
     if (path_reset) begin
       ptp_valid <= 1'b0;
@@ -242,6 +261,8 @@ module cfw_egress (
       ptp_bad   <= 1'b0;
       ptp_cut   <= 1'b0;
       ptp_local <= 1'b0;
+      for (term = 1; term <= 4; term = term + 1)
+        ptp_term[term] <= 32'd0;
     end else if (ptp_can_load) begin
       ptp_valid <= ptp_fire;
       ptp_data  <= updated_data;
@@ -251,24 +272,23 @@ module cfw_egress (
       ptp_bad   <= merge_bad;
       ptp_cut   <= merge_cut;
       ptp_local <= merge_local;
+      for (term = 1; term <= 4; term = term + 1)
+        ptp_term[term] <= data_term[term];
     end
   end
 
   // FCS stage: CRC of the bytes ahead of the last four, and their lanes
   wire [31:0] state_term [1:4];
   wire [31:0] start_term [1:4];
-  wire [31:0] data_term  [1:4];
   wire [31:0] crc_bytes  [0:4];
 
   assign crc_bytes[0] = ptp_first ? 32'hFFFFFFFF : crc;
 
-  genvar bytes;
   generate
     for (bytes = 1; bytes <= 4; bytes = bytes + 1) begin : g_crc
-      cfw_crc32 #(.BYTES(bytes)) u_state (.crc(crc),          .data({8*bytes{1'b0}}),     .next(state_term[bytes]));
-      cfw_crc32 #(.BYTES(bytes)) u_start (.crc(32'hFFFFFFFF), .data({8*bytes{1'b0}}),     .next(start_term[bytes]));
-      cfw_crc32 #(.BYTES(bytes)) u_data  (.crc(32'd0),        .data(ptp_data[8*bytes-1:0]), .next(data_term[bytes]));
-      assign crc_bytes[bytes] = (ptp_first ? start_term[bytes] : state_term[bytes]) ^ data_term[bytes];
+      cfw_crc32 #(.BYTES(bytes)) u_state (.crc(crc),          .data({8*bytes{1'b0}}), .next(state_term[bytes]));
+      cfw_crc32 #(.BYTES(bytes)) u_start (.crc(32'hFFFFFFFF), .data({8*bytes{1'b0}}), .next(start_term[bytes]));
+      assign crc_bytes[bytes] = (ptp_first ? start_term[bytes] : state_term[bytes]) ^ ptp_term[bytes];
     end
   endgenerate
 
@@ -281,7 +301,13 @@ module cfw_egress (
   integer    lane;
 
   always @* begin
-    crc_next = crc_bytes[data_bytes];
+    case (data_bytes)
+      3'd0:    crc_next = crc_bytes[0];
+      3'd1:    crc_next = crc_bytes[1];
+      3'd2:    crc_next = crc_bytes[2];
+      3'd3:    crc_next = crc_bytes[3];
+      default: crc_next = crc_bytes[4];
+    endcase
     for (lane = 0; lane < 4; lane = lane + 1) begin
       if (ptp_last) begin
         lane_fcs[lane]            = lane <= ptp_count;

@@ -54,9 +54,9 @@ module cfw_local_dl (
   reg         frame_closed;
 
   reg [4:0]   write_pointer;
-  reg [4:0]   read_pointer;
 
-  wire [4:0] used = write_pointer - read_pointer;
+  reg  [4:0]  used;
+  reg  [15:0] read_select;
 
   // decision for the frame being received
   wire decide_local = decision_valid & (decision_action == 2'd1) & (frame_state == FRAME_UNDECIDED);
@@ -66,8 +66,7 @@ module cfw_local_dl (
 
   // one line a cycle leaves the hold register
   wire hold_leave = hold_valid & (is_local | is_dropped);
-  wire hold_free  = ~hold_valid | hold_leave;
-  wire pack_move  = pack_full & hold_free;
+  wire pack_move  = pack_full & ~hold_valid;
 
   // fill rules: an open frame always leaves one entry for its end
   wire line_write  = hold_leave & is_local & ~frame_closed;
@@ -90,7 +89,7 @@ module cfw_local_dl (
   wire [WORD-1:0] entry_data = {frame_index_now, write_mark, hold_bad & hold_last & ~write_mark,
                                 hold_last | write_mark, hold_keep, hold_data};
 
-  wire [1:0] lane_now = rx_first ? 2'd0 : pack_lane;
+  wire [1:0] lane_now = pack_lane;
 
   always @(posedge core_clk) begin
     if (path_reset) begin
@@ -121,11 +120,11 @@ module cfw_local_dl (
       // place the beat in its lane
       if (rx_valid) begin
         pack_data[32*lane_now +: 32] <= rx_data;
-        pack_lane  <= rx_first ? 2'd1 : pack_lane + 2'd1;
+        pack_lane  <= pack_lane + 2'd1;
         pack_bytes <= {lane_now, rx_count};
         pack_last  <= rx_last;
         pack_bad   <= rx_bad;
-        if (rx_last | (~rx_first & (pack_lane == 2'd3)))
+        if (rx_last | (pack_lane == 2'd3))
           pack_full <= 1'b1;
         if (rx_last)
           pack_lane <= 2'd0;
@@ -191,12 +190,20 @@ module cfw_local_dl (
   // port register
   wire            out_free  = ~local_dl_tvalid | local_dl_tready;
   wire            out_load  = out_free & (used != 5'd0);
-  wire [WORD-1:0] head      = entries[WORD*read_pointer[3:0] +: WORD];
+  reg [WORD-1:0] head;
+  integer        slot;
+
+  always @* begin
+    head = {WORD{1'b0}};
+    for (slot = 0; slot < DEPTH; slot = slot + 1)
+      head = head | (entries[WORD*slot +: WORD] & {WORD{read_select[slot]}});
+  end
 
   always @(posedge core_clk) begin
     if (path_reset) begin
       write_pointer   <= 5'd0;
-      read_pointer    <= 5'd0;
+      read_select     <= 16'd1;
+      used            <= 5'd0;
       local_dl_tvalid <= 1'b0;
       local_dl_tdata  <= 128'd0;
       local_dl_tkeep  <= 16'd0;
@@ -205,8 +212,10 @@ module cfw_local_dl (
     end else begin
       if (write_entry)
         write_pointer <= write_pointer + 5'd1;
-      if (out_load)
-        read_pointer <= read_pointer + 5'd1;
+      used <= used + {4'd0, write_entry} - {4'd0, out_load};
+      if (out_load) begin
+        read_select  <= {read_select[14:0], read_select[15]};
+      end
       if (out_free) begin
         local_dl_tvalid <= out_load;
         local_dl_tdata  <= head[127:0];

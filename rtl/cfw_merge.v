@@ -33,6 +33,7 @@ module cfw_merge (
   output reg        merge_vlan,
   output reg        merge_cut,
   output reg        merge_local,
+  output reg [3:0]  merge_index,
   input             egress_take,
 
   input             tx_local_done,
@@ -90,8 +91,12 @@ module cfw_merge (
       merge_vlan  <= 1'b0;
       merge_cut   <= 1'b0;
       merge_local <= 1'b0;
+      merge_index <= 4'd0;
     end else if (can_load) begin
       merge_valid <= take_fifo | take_local;
+      if (take_fifo | take_local)
+        merge_index <= (take_fifo ? fifo_first : local_first) ? 4'd0
+                     : (merge_index == 4'd15) ? 4'd15 : merge_index + 4'd1;
       if (take_fifo) begin
         merge_data  <= fifo_data;
         merge_count <= fifo_count;

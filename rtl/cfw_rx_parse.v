@@ -116,12 +116,14 @@ module cfw_rx_parse (
   wire        ptp_event_type = (port_data[19:18] == 2'b00) & port_keep[2];
   wire        ecpri_type     = (byte_high <= 8'd2) & port_keep[3];
 
-  wire at3 = take & (beat_index == 4'd3);
-  wire at4 = take & (beat_index == 4'd4);
-  wire at5 = take & (beat_index == 4'd5);
-  wire at6 = take & (beat_index == 4'd6);
-  wire at7 = take & (beat_index == 4'd7);
-  wire at8 = take & (beat_index == 4'd8);
+  // beats after the first, decoded without the start of frame
+  wire in_body = port_valid & in_frame;
+  wire at3     = in_body & (beat_count == 4'd3);
+  wire at4     = in_body & (beat_count == 4'd4);
+  wire at5     = in_body & (beat_count == 4'd5);
+  wire at6     = in_body & (beat_count == 4'd6);
+  wire at7     = in_body & (beat_count == 4'd7);
+  wire at8     = in_body & (beat_count == 4'd8);
 
   wire is_tag   = half_low == 16'h8100;
   wire is_ecpri = half_low == 16'hAEFE;
@@ -212,22 +214,27 @@ module cfw_rx_parse (
       correction_done <= 1'b1;
   end
 
-  // ingress time two cycles early, to match the time egress takes at the load of the port register
+  // Take the ingress time two cycles early to match the time egress takes when it loads its port
+  // register. The register follows the timebase between frames and holds from the first beat.
   always @(posedge core_clk) begin
     if (path_reset)
       record_time <= 64'd0;
-    else if (frame_start)
+    else if (~in_frame)
       record_time <= time_later;
   end
 
-  // record push once per PTP event frame
+  // record push once per PTP event frame, after the flagged word when the frame ended early
+  reg [1:0] push_late;
+
   always @(posedge core_clk) begin
     if (path_reset) begin
+      push_late         <= 2'd0;
       record_push       <= 1'b0;
       record_update     <= 1'b0;
       record_correction <= 64'd0;
     end else begin
-      record_push   <= ptp_live & ~correction_done & (cf_done | (take & port_last));
+      push_late     <= {push_late[0], ptp_live & ~correction_done & ~cf_done & take & port_last};
+      record_push   <= (ptp_live & ~correction_done & cf_done) | push_late[1];
       record_update <= cf_done;
       if (cf_first)
         record_correction[63:48] <= half_high;
@@ -238,30 +245,80 @@ module cfw_rx_parse (
     end
   end
 
-  // FCS check, with the state and data terms of the CRC formed apart
-  reg  [31:0] crc;
-  wire [31:0] state_term [1:4];
-  wire [31:0] start_term [1:4];
-  wire [31:0] data_term  [1:4];
-  wire [31:0] crc_next   [1:4];
-
-  genvar bytes;
-  generate
-    for (bytes = 1; bytes <= 4; bytes = bytes + 1) begin : g_crc
-      cfw_crc32 #(.BYTES(bytes)) u_state (.crc(crc),          .data({8*bytes{1'b0}}),      .next(state_term[bytes]));
-      cfw_crc32 #(.BYTES(bytes)) u_start (.crc(32'hFFFFFFFF), .data({8*bytes{1'b0}}),      .next(start_term[bytes]));
-      cfw_crc32 #(.BYTES(bytes)) u_data  (.crc(32'd0),        .data(port_data[8*bytes-1:0]), .next(data_term[bytes]));
-      assign crc_next[bytes] = (frame_start ? start_term[bytes] : state_term[bytes]) ^ data_term[bytes];
-    end
-  endgenerate
+  // beat stage between the parser and the CRC
+  reg        stage_valid;
+  reg [31:0] stage_data;
+  reg [1:0]  stage_count;
+  reg        stage_first;
+  reg        stage_last;
+  reg        stage_ptp;
+  reg        stage_vlan;
 
   wire [1:0] beat_bytes = port_keep[3] ? 2'd3 : port_keep[2] ? 2'd2 : port_keep[1] ? 2'd1 : 2'd0;
 
   always @(posedge core_clk) begin
-    if (path_reset)
-      crc <= 32'hFFFFFFFF;
-    else if (take)
-      crc <= crc_next[{1'b0, beat_bytes} + 3'd1];
+    if (path_reset) begin
+      stage_valid <= 1'b0;
+      stage_data  <= 32'd0;
+      stage_count <= 2'd0;
+      stage_first <= 1'b0;
+      stage_last  <= 1'b0;
+      stage_ptp   <= 1'b0;
+      stage_vlan  <= 1'b0;
+    end else begin
+      stage_valid <= take;
+      stage_data  <= port_data;
+      stage_count <= beat_bytes;
+      stage_first <= frame_start;
+      stage_last  <= port_last;
+      stage_ptp   <= ptp_now;
+      stage_vlan  <= vlan;
+    end
+  end
+
+  // FCS check: the data term is formed a stage ahead of the CRC loop
+  wire [31:0] state_term [1:4];
+  wire [31:0] start_term [1:4];
+  wire [31:0] data_term  [1:4];
+  reg  [31:0] data_next;
+  reg  [31:0] crc;
+
+  genvar bytes;
+  generate
+    for (bytes = 1; bytes <= 4; bytes = bytes + 1) begin : g_crc
+      cfw_crc32 #(.BYTES(bytes)) u_state (.crc(crc),          .data({8*bytes{1'b0}}),        .next(state_term[bytes]));
+      cfw_crc32 #(.BYTES(bytes)) u_start (.crc(32'hFFFFFFFF), .data({8*bytes{1'b0}}),        .next(start_term[bytes]));
+      cfw_crc32 #(.BYTES(bytes)) u_data  (.crc(32'd0),        .data(port_data[8*bytes-1:0]), .next(data_term[bytes]));
+    end
+  endgenerate
+
+  reg [31:0] data_pick;
+  reg [31:0] state_pick;
+
+  always @* begin
+    case (beat_bytes)
+      2'd0:    data_pick = data_term[1];
+      2'd1:    data_pick = data_term[2];
+      2'd2:    data_pick = data_term[3];
+      default: data_pick = data_term[4];
+    endcase
+    case (stage_count)
+      2'd0:    state_pick = stage_first ? start_term[1] : state_term[1];
+      2'd1:    state_pick = stage_first ? start_term[2] : state_term[2];
+      2'd2:    state_pick = stage_first ? start_term[3] : state_term[3];
+      default: state_pick = stage_first ? start_term[4] : state_term[4];
+    endcase
+  end
+
+  always @(posedge core_clk) begin
+    if (path_reset) begin
+      data_next <= 32'd0;
+      crc       <= 32'hFFFFFFFF;
+    end else begin
+      data_next <= data_pick;
+      if (stage_valid)
+        crc <= state_pick ^ data_next;
+    end
   end
 
   // beat stream toward the transit FIFO and the local downlink
@@ -276,14 +333,14 @@ module cfw_rx_parse (
       rx_vlan   <= 1'b0;
       rx_active <= 1'b0;
     end else begin
-      rx_valid  <= take;
-      rx_data   <= port_data;
-      rx_count  <= beat_bytes;
-      rx_first  <= frame_start;
-      rx_last   <= port_last;
-      rx_ptp    <= ptp_now;
-      rx_vlan   <= vlan;
-      rx_active <= take ? ~port_last : in_frame;
+      rx_valid  <= stage_valid;
+      rx_data   <= stage_data;
+      rx_count  <= stage_count;
+      rx_first  <= stage_first;
+      rx_last   <= stage_last;
+      rx_ptp    <= stage_ptp;
+      rx_vlan   <= stage_vlan;
+      rx_active <= (take & ~port_last) | in_frame | stage_valid;
     end
   end
 

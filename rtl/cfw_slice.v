@@ -570,6 +570,7 @@ module cfw_slice #(
   wire        merge_vlan;
   wire        merge_cut;
   wire        merge_local;
+  wire [3:0]  merge_index;
   wire        egress_take;
   wire        tx_local_done;
 
@@ -604,6 +605,7 @@ module cfw_slice #(
     .merge_vlan    (merge_vlan),
     .merge_cut     (merge_cut),
     .merge_local   (merge_local),
+    .merge_index   (merge_index),
     .egress_take   (egress_take),
     .tx_local_done (tx_local_done),
     .ev_ul_sent    (ev_ul_sent)
@@ -623,6 +625,7 @@ module cfw_slice #(
     .merge_vlan             (merge_vlan),
     .merge_cut              (merge_cut),
     .merge_local            (merge_local),
+    .merge_index            (merge_index),
     .egress_take            (egress_take),
     .record_valid           (record_valid),
     .record_head_update     (record_head_update),

@@ -72,7 +72,7 @@ module cfw_transit_fifo #(
   reg       overflowed;
   reg       not_transit;
 
-  wire [6:0] used  = write_pointer - read_pointer;
+  reg  [6:0] used;
   wire       full  = used[6];
   wire       synthetic = cut_pending & (read_pointer == cut_pointer);
 
@@ -105,23 +105,29 @@ module cfw_transit_fifo #(
   // PTP records, head at index 0
   reg [1:0]   record_state;
   reg [2:0]   record_count;
+  reg [RECORDS:0] record_level;
   wire [129*RECORDS-1:0] record_store;
 
   wire reserve      = write_word & rx_ptp & (record_count < RECORDS);
-  wire reserved_now = (record_state == RECORD_RESERVED) | reserve;
   wire drop_frame   = (overflow & new_frame) | resolve_drop | (go_elsewhere & frame_open & ~new_frame);
-  wire accept_push  = record_push & reserved_now & ~drop_frame & ~new_frame;
+  wire accept_push  = record_push & (record_state == RECORD_RESERVED) & ~drop_frame & ~new_frame;
   wire unpush       = drop_frame & (record_state == RECORD_PUSHED);
-  wire pop_record   = record_pop & (record_count != 3'd0);
+  wire pop_record   = record_pop;
 
-  wire [2:0] push_index = record_count - {2'd0, pop_record};
+  // slot of a push, with and without a pop in the same cycle
+  wire [RECORDS-1:0] push_slot_stay;
+  wire [RECORDS-1:0] push_slot_pop;
+
+  wire [2:0] record_count_next = record_count - {2'd0, pop_record} - {2'd0, unpush} + {2'd0, accept_push};
 
   always @(posedge core_clk) begin
     if (path_reset) begin
       record_state <= RECORD_NONE;
       record_count <= 3'd0;
+      record_level <= {{RECORDS{1'b0}}, 1'b1};
     end else begin
-      record_count <= record_count - {2'd0, pop_record} - {2'd0, unpush} + {2'd0, accept_push};
+      record_count <= record_count_next;
+      record_level <= {{RECORDS{1'b0}}, 1'b1} << record_count_next;
       if (new_frame | drop_frame)
         record_state <= RECORD_NONE;
       else if (accept_push)
@@ -134,9 +140,13 @@ module cfw_transit_fifo #(
   genvar slot;
   generate
     for (slot = 0; slot < RECORDS; slot = slot + 1) begin : g_record
-      wire load_push  = accept_push & (push_index == slot);
-      wire load_shift = pop_record & ~load_push;
       wire record_clock;
+      wire load_push;
+      wire load_shift = pop_record;
+
+      assign push_slot_stay[slot] = record_level[slot];
+      assign push_slot_pop[slot]  = record_level[slot+1];
+      assign load_push            = accept_push & (pop_record ? push_slot_pop[slot] : push_slot_stay[slot]);
 
       cfw_clock_gate u_gate (
         .clk         (core_clk),
@@ -276,15 +286,37 @@ module cfw_transit_fifo #(
     end
   end
 
-  // read side
+  // fill level, kept as a register so the write enables do not wait for the pointers
+  wire rewind = (take_decision & ~new_frame & go_elsewhere & frame_open) | resolve_drop;
+
   always @(posedge core_clk) begin
     if (path_reset)
-      read_pointer <= 7'd0;
-    else if (pop_word)
-      read_pointer <= read_pointer + 7'd1;
+      used <= 7'd0;
+    else
+      used <= (rewind ? frame_start - read_pointer : used + {6'd0, write_word}) - {6'd0, pop_word};
   end
 
-  wire [WORD-1:0] head = words[WORD*read_pointer[5:0] +: WORD];
+  // read side, with a one-hot copy of the pointer for the word select
+  reg [63:0] read_select;
+
+  always @(posedge core_clk) begin
+    if (path_reset) begin
+      read_pointer <= 7'd0;
+      read_select  <= 64'd1;
+    end else if (pop_word) begin
+      read_pointer <= read_pointer + 7'd1;
+      read_select  <= {read_select[62:0], read_select[63]};
+    end
+  end
+
+  reg [WORD-1:0] head;
+  integer        slot_index;
+
+  always @* begin
+    head = {WORD{1'b0}};
+    for (slot_index = 0; slot_index < 64; slot_index = slot_index + 1)
+      head = head | (words[WORD*slot_index +: WORD] & {WORD{read_select[slot_index]}});
+  end
 
   assign fifo_valid = synthetic | readable;
   assign fifo_data  = head[31:0];

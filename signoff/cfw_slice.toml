@@ -2,9 +2,25 @@ include = "signoff/cfw_slice.limits.toml"
 design = "designs/cfw_slice.json"
 
 [files]
-synth = "build/flow/cfw_slice/results/1_synth.v"
+synth = "build/flow/cfw_slice/results/1_2_yosys.v"
 odb = "build/flow/cfw_slice/results/6_final.odb"
 gds = "build/flow/cfw_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cfw_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cfw_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/cfw_slice_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/cfw_slice_mbist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -16,3 +32,10 @@ model = ["sim/fakeram7_128x64.v"]
 
 [sim]
 models = ["sim/ICGx1_ASAP7_75t_R.v"]
+
+# Scan enable and scan data of the scan flops are wired after floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
