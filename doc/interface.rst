@@ -430,7 +430,8 @@ last beat. The largest packet that a queue can hold is therefore its region.
 Each queue sends its packets in the order they arrived. Among the queues whose head packet is
 eligible, the slice sends the head with the earliest deadline. Deadlines compare modulo 2^32: *a* is
 earlier than *b* when ``a - b``, taken as a signed 32-bit number, is negative. Ties go to the lower
-queue number.
+queue number. The pick works on a view of the heads, gates and FIFO that is at most 12 cycles old, so at
+a start a head that has been eligible for fewer than 12 cycles may be passed over.
 
 A head packet of *L* bytes, with *B* = ceil(*L*/4) beats, lasts *D* = 0.32 × (*L* + 20) ns on the
 link, gap included. It is eligible when all of these hold:

@@ -244,6 +244,44 @@ The wrappers have these ports:
    * - ``cfw_sram_128x64``
      - as ``cfw_sram_256x128`` with 7 address and 64 data bits
 
+Transit latency
+---------------
+
+The transit path is counted from the cycle in which the first beat is taken at ``mac_rx`` (cycle 0)
+to the cycle in which it is first valid at ``mac_tx``. The MAC presents two beats in three cycles, so
+beat 5, which completes the key behind a VLAN tag, arrives in cycle 7 or 8 depending on the phase of
+the frame's first beat. The worst phase gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - First beat taken at ``mac_rx``.
+   * - 8
+     - Beat 5 taken (cycle 7 in the other phase).
+   * - 9
+     - Beat 5 in the port register. The key enters the match's first stage, and the hit vector is
+       registered.
+   * - 10
+     - Second match stage: lowest-index select, decision registered.
+   * - 11
+     - The FIFO releases the frame in the same cycle, and the merge register takes its first beat.
+   * - 12
+     - Egress PTP stage.
+   * - 13
+     - Egress FCS stage, which looks one beat ahead for the lanes that carry the FCS.
+   * - 14
+     - Port stage: the ``mac_tx`` output register is loaded.
+   * - 15
+     - ``mac_tx_tvalid`` with the first beat.
+
+This is 15 cycles against the limit of 16, and 14 in the other phase, so no stage can be added to the
+path. The beats reach the FIFO two stages after the port register, which costs no latency because the
+first beat is in the FIFO long before the decision. The slice bench's latency run measures every frame
+type in both phases.
+
 Local insertion margin
 ----------------------
 

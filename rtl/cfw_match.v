@@ -1,6 +1,6 @@
 // Forwarding table lookup
 module cfw_match #(
-  parameter MATCH_ENTRIES = 32
+  parameter MATCH_ENTRIES = 24
 ) (
   input                          core_clk,
   input                          path_reset,

@@ -1,7 +1,7 @@
 // Fronthaul chain slice
 
 module cfw_slice #(
-  parameter MATCH_ENTRIES = 32
+  parameter MATCH_ENTRIES = 24
 ) (
   input  wire         core_clk,
   input  wire         ring_clk,

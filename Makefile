@@ -1,0 +1,145 @@
+# Peony-CFW physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := slice-place
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced by a command-line value only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+RTL := $(sort $(wildcard rtl/*.v))
+SLICE_RTL := $(RTL)
+TOP_RTL := $(RTL)
+MODES := func shift capture mbist
+
+SLICE := $(BUILD)/cfw_slice
+TOP := $(BUILD)/cfw_top
+
+# ORFS for one level, with its own folders and a fixed thread count
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  VERILOG_FILES='$(abspath $(2))' \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+  LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+
+openroad = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Write a stage's input hash, touching the file only when the hash changes
+define hash
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; \
+	  else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------- slice
+
+$(STAMPS)/slice-synth.hash: FORCE
+	$(call hash,slice-synth,$(SLICE_RTL) flow/asap7.mk flow/cfw_slice/config.mk,$(DONT_USE))
+
+$(STAMPS)/slice-floorplan.hash: $(STAMPS)/slice-synth.hash FORCE
+	$(call hash,slice-floorplan,$< flow/die.mk sdc/cfw_slice_flow.sdc sdc/cfw_slice_func.sdc flow/cfw_slice/outline.tcl flow/cfw_slice/pins.tcl flow/cfw_slice/macros.tcl \
+	  flow/cfw_slice/pdn.tcl flow/cfw_slice/sides.tcl flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
+
+$(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
+	$(call hash,slice-place,$< flow/place_repair.tcl flow/place_finish.tcl flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
+
+$(SLICE)/results/1_synth.odb: $(STAMPS)/slice-synth.hash
+	rm -rf $(SLICE)/results/1_* $(SLICE)/objects/clock_period.txt
+	$(call orfs,cfw_slice,$(SLICE_RTL)) do-yosys-canonicalize do-yosys do-1_synth
+
+$(SLICE)/results/2_floorplan.odb: $(STAMPS)/slice-floorplan.hash | $(SLICE)/results/1_synth.odb
+	cp sdc/cfw_slice_flow.sdc $(SLICE)/results/1_synth.sdc
+	$(call orfs,cfw_slice,$(SLICE_RTL)) do-floorplan
+
+$(SLICE)/results/3_place.odb: $(STAMPS)/slice-place.hash | $(SLICE)/results/2_floorplan.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) do-place
+	$(MAKE) --no-print-directory slice-flow-check
+
+.PHONY: slice-synth slice-floorplan slice-place slice-flow-check
+slice-synth: $(SLICE)/results/1_synth.odb
+slice-floorplan: $(SLICE)/results/2_floorplan.odb
+slice-place: $(SLICE)/results/3_place.odb
+
+# Stop on unconstrained endpoints, constraints that match nothing, illegal macros and open supplies
+define flow_check
+	@for mode in $(MODES); do \
+	  $(call orfs,$(1),$(2)) NUM_CORES=2 $(3) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
+	    CHECK_ODB=$(CURDIR)/$(BUILD)/$(1)/results/3_place.odb CHECK_SDC=$(CURDIR)/sdc/$(1)_$$mode.sdc CHECK_MODE=$$mode \
+	    > /dev/null 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep -h '^check:' $(foreach m,$(MODES),$(BUILD)/$(1)/logs/3_check_$(m).log); exit $$failed
+endef
+
+slice-flow-check:
+	$(call flow_check,cfw_slice,$(SLICE_RTL))
+
+# Slice views from the placed database, one corner a session
+$(SLICE)/results/cfw_slice_slow.lib: $(SLICE)/results/3_place.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE)/results/cfw_slice_slow.lib
+
+# ---------------------------------------------------------------- top
+
+$(STAMPS)/top-synth.hash: FORCE
+	$(call hash,top-synth,$(TOP_RTL) flow/asap7.mk flow/cfw_top/config.mk,$(DONT_USE))
+
+$(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(STAMPS)/slice-place.hash FORCE
+	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(STAMPS)/slice-place.hash flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
+	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/ports.tcl \
+	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
+
+$(STAMPS)/top-place.hash: $(STAMPS)/top-floorplan.hash FORCE
+	$(call hash,top-place,$< flow/place_repair.tcl flow/place_finish.tcl flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_top_$(m).sdc))
+
+# The top's netlist needs only the slice's ports, so CI can read it before any slice view exists
+$(TOP)/results/1_2_yosys.v: $(STAMPS)/top-synth.hash
+	rm -rf $(TOP)/results/1_* $(TOP)/objects/clock_period.txt
+	$(call orfs,cfw_top,$(TOP_RTL)) do-yosys-canonicalize do-yosys
+
+$(TOP)/results/2_floorplan.odb: $(STAMPS)/top-floorplan.hash | $(TOP)/results/1_2_yosys.v $(SLICE)/results/cfw_slice_slow.lib
+	cp sdc/cfw_top_flow.sdc $(TOP)/results/1_2_yosys.sdc
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-1_synth do-floorplan
+
+$(TOP)/results/3_place.odb: $(STAMPS)/top-place.hash | $(TOP)/results/2_floorplan.odb
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-place
+	$(MAKE) --no-print-directory top-flow-check
+
+.PHONY: top-synth top-floorplan top-place top-flow-check
+top-synth: $(TOP)/results/1_2_yosys.v
+top-floorplan: $(TOP)/results/2_floorplan.odb
+top-place: $(TOP)/results/3_place.odb
+
+top-flow-check:
+	$(call flow_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
+
+# ---------------------------------------------------------------- checks
+
+.PHONY: floorplan-check early ci
+floorplan-check: $(SLICE)/results/3_place.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	  CHECK_ODB=$(CURDIR)/$< CHECK_FLOORPLAN_ODB=$(CURDIR)/$(SLICE)/results/2_floorplan.odb > /dev/null \
+	  || { grep '^floorplan-check:' $(SLICE)/logs/floorplan_check.log; exit 1; }
+	@grep '^floorplan-check:' $(SLICE)/logs/floorplan_check.log
+
+early: $(SLICE)/results/3_place.odb $(TOP)/results/1_2_yosys.v
+	signoff run signoff/cfw_slice.toml --early $(SLICE)/results/3_place.odb
+	signoff run signoff/cfw_top.toml --early $(TOP)/results/1_2_yosys.v
+
+ci: slice-place early floorplan-check

@@ -1,0 +1,43 @@
+# cfw_slice flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+export DESIGN_NAME = cfw_slice
+export DESIGN_NICKNAME = cfw_slice
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/sdc/cfw_slice_flow.sdc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export FAST_ADDITIONAL_LIBS = $(ADDITIONAL_LIBS)
+
+# Floorplan: outline and macros by script, pins by side and order
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cfw_slice/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/cfw_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cfw_slice/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/short_rows.tcl
+export PDN_TCL = $(FLOW_DIR)/cfw_slice/pdn.tcl
+
+# Pins on M5 tracks at the north and south edges, clear of the M5 straps
+export PIN_LAYER = M5
+export PIN_PITCH = 0.096
+export PIN_LENGTH = 0.192
+export PIN_MARGIN = 1.0
+export PIN_SPANS = north {0.15 0.85} south {0.0 1.0}
+
+# M5 straps, which are also the supply pins
+export STRAP_WIDTH = 0.12
+export STRAP_SPACING = 0.072
+export STRAP_PITCH = 5.4
+export STRAP_OFFSET = 2.7
+export STRAP_CLEARANCE = 0.1
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
+
+# Slice signals stay on M1 to M5
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,7 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+standin-01,cfw_slice stand-in,place,,,,0.19,,8389,flow check: 3312 supply pins off their nets after placement
+standin-02,cfw_slice stand-in,place,,,,0.19,,8389,global_connect after detailed placement and rows inset from the die edge: flow and floorplan checks pass
+standin-03,cfw_slice stand-in,early,,,,,,,signoff early fails with set_clock_groups alone: crossings unbounded
+standin-04,cfw_top stand-in,place,,,,,,,flow check: 28 unconstrained endpoints at slice reset pins and scan_out; grid without terminals
+synth-01,cfw_slice,synth,,,,,,19234,"MATCH_ENTRIES 32: 99,689 cells, 18,135 flops"
+synth-02,cfw_slice,synth,,,,,,18933,"MATCH_ENTRIES 24: 97,181 cells, 17,795 flops"

@@ -1,0 +1,1555 @@
+// Peony-CFW slice testbench
+
+module cfw_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cfw_model_pkg::*;
+  import cfw_tb_pkg::*;
+
+  localparam int SLICE = 3;
+  localparam bit [2:0] NODE = 3'(SLICE);
+  localparam real RING_PERIOD = 4.0;
+
+  real core_period = 0.853333;
+  string test = "workload";
+  int seed = 1;
+
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic core_rst_n = 0;
+  logic ring_rst_n = 0;
+  logic bist_run = 0;
+  logic bist_start = 0;
+  logic bist_run_request = 0;
+  logic bist_start_request = 0;
+  wire bist_done;
+  wire [4:0] bist_fail;
+  wire [15:0] scan_out;
+
+  cfw_clock_if clock (core_clk);
+  cfw_mac_if mac_rx (core_clk);
+  cfw_mac_if mac_tx (core_clk);
+  cfw_uplink_if uplink (core_clk);
+  cfw_downlink_if downlink (core_clk);
+  cfw_ring_if ring (ring_clk);
+
+  cfw_slice dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .slice_id(3'(SLICE)),
+    .mac_rx_tdata(mac_rx.tdata),
+    .mac_rx_tkeep(mac_rx.tkeep),
+    .mac_rx_tlast(mac_rx.tlast),
+    .mac_rx_tuser(mac_rx.tuser),
+    .mac_rx_tvalid(mac_rx.tvalid),
+    .mac_tx_tdata(mac_tx.tdata),
+    .mac_tx_tkeep(mac_tx.tkeep),
+    .mac_tx_tlast(mac_tx.tlast),
+    .mac_tx_tvalid(mac_tx.tvalid),
+    .mac_tx_tready(mac_tx.tready),
+    .local_ul_tdata(uplink.tdata),
+    .local_ul_tkeep(uplink.tkeep),
+    .local_ul_tlast(uplink.tlast),
+    .local_ul_tdest(uplink.tdest),
+    .local_ul_tuser(uplink.tuser),
+    .local_ul_tvalid(uplink.tvalid),
+    .local_ul_tready(uplink.tready),
+    .local_dl_tdata(downlink.tdata),
+    .local_dl_tkeep(downlink.tkeep),
+    .local_dl_tlast(downlink.tlast),
+    .local_dl_tuser(downlink.tuser),
+    .local_dl_tvalid(downlink.tvalid),
+    .local_dl_tready(downlink.tready),
+    .tod(clock.tod),
+    .timebase(clock.timebase),
+    .ring_in_data(ring.in_data),
+    .ring_in_valid(ring.in_valid),
+    .ring_in_last(ring.in_last),
+    .ring_out_data(ring.out_data),
+    .ring_out_valid(ring.out_valid),
+    .ring_out_last(ring.out_last),
+    .bist_run(bist_run),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    // verilator lint_off ZERODLY
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+    // verilator lint_on ZERODLY
+  end
+
+  initial begin
+    #1.3;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Time of day and timebase, advanced each core cycle
+  bit [15:0] tod_fraction;
+  longint tod_step;
+
+  bit [16:0] tod_sum;
+
+  always @(posedge core_clk) begin
+    tod_sum = {1'b0, tod_fraction} + 17'(TIMEBASE_STEP);
+    clock.cycle <= clock.cycle + 1;
+    clock.timebase <= clock.timebase + 48'(TIMEBASE_STEP);
+    tod_fraction <= tod_sum[15:0];
+    clock.tod <= clock.tod + 64'(tod_sum[16]) + 64'(tod_step);
+    tod_step <= 0;
+  end
+
+  // BIST controls come from registers, set from requests made at the falling edge
+  always @(posedge core_clk) begin
+    bist_run <= bist_run_request;
+    bist_start <= bist_start_request;
+  end
+
+  mac_rx_driver rx;
+  mac_tx_sink tx;
+  uplink_driver ul;
+  downlink_sink dl;
+  ring_port ring_bus;
+  slice_checker board;
+
+  int rx_id = 1;
+  int ul_id = 1;
+
+  // Stimulus helpers
+
+  function automatic rx_frame make_rx(frame_spec_t spec, int phase = 0, longint not_before = 0);
+    rx_frame frame;
+    spec.id = rx_id;
+    rx_id++;
+    frame = new(spec.id, phase, not_before);
+    frame.bytes = build_frame(spec);
+    return frame;
+  endfunction
+
+  function automatic rx_frame send_rx(frame_spec_t spec, int phase = 0, longint not_before = 0);
+    rx_frame frame = make_rx(spec, phase, not_before);
+    rx.send(frame);
+    return frame;
+  endfunction
+
+  function automatic local_packet send_ul(int queue, int length, bit [31:0] deadline,
+                                          int slice = SLICE, longint not_before = 0);
+    local_packet packet = new();
+    uplink_packet item;
+    packet.id = ul_id;
+    ul_id++;
+    packet.queue = queue;
+    packet.deadline = deadline;
+    packet.bytes = build_packet(length, packet.id, queue);
+    item = new(packet, slice, not_before);
+    ul.send(item);
+    return packet;
+  endfunction
+
+  // Mixed transit frame of a given length
+  function automatic frame_spec_t transit_spec(int length);
+    frame_spec_t spec;
+    int pick = $urandom_range(0, 19);
+    if (pick < 6)
+      spec = frame_spec(FRAME_ECPRI, length, 0, 0, 16'h3000 + 16'($urandom_range(0, 4095)), 8'd0);
+    else if (pick < 8)
+      spec = frame_spec(FRAME_ECPRI, length, 0, 1, 16'h3000 + 16'($urandom_range(0, 4095)), 8'd1);
+    else if (pick < 11)
+      spec = frame_spec(FRAME_IEEE1914, length, 0, pick == 10, 16'h0080 + 16'($urandom_range(0, 127)));
+    else if (pick < 15)
+      spec = frame_spec(FRAME_PLAIN, length, 0, pick == 14);
+    else if (pick < 17)
+      spec = frame_spec(FRAME_PTP, length, 0, pick == 16, 0, 8'($urandom_range(0, 3)));
+    else if (pick < 18)
+      spec = frame_spec(FRAME_PTP, length, 0, 0, 0, 8'h8);
+    else
+      spec = frame_spec(length >= 96 ? FRAME_PTP_UDP : FRAME_PLAIN, length, 0);
+    spec.bad_fcs = $urandom_range(0, 63) == 0;
+    return spec;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Posedge at which the bench reads cycle, driving for cycle + 1
+  task automatic until_cycle(longint cycle);
+    while (clock.cycle < cycle)
+      @(posedge core_clk);
+  endtask
+
+  // Step the time of day at the next rising edge
+  task automatic step_tod(longint amount);
+    bit [63:0] previous;
+    @(negedge core_clk);
+    previous = clock.tod;
+    tod_step = amount;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (clock.tod - previous < 64'(amount) || clock.tod - previous > 64'(amount) + 1)
+      fail($sformatf("bench: time of day step of %0d ns not applied", amount));
+    note($sformatf("time of day stepped by %0d ns to %0d", amount, clock.tod));
+  endtask
+
+  function automatic longint cycle_at_tod(bit [63:0] t);
+    longint delta = longint'(t - clock.tod);
+    return longint'(clock.cycle) + (delta * 65536) / longint'(TIMEBASE_STEP);
+  endfunction
+
+  // Register access
+
+  task automatic reg_read(bit [12:0] address, output bit [31:0] data);
+    bit error;
+    bit timeout;
+    ring_bus.access(0, NODE, address, 0, data, error, timeout);
+    if (timeout)
+      fail($sformatf("ring: read of %03h got no response", address));
+    else if (error)
+      fail($sformatf("ring: read of %03h ended with an error", address));
+  endtask
+
+  task automatic reg_write(bit [12:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    bit timeout;
+    ring_bus.access(1, NODE, address, data, unused, error, timeout);
+    if (timeout)
+      fail($sformatf("ring: write of %03h got no response", address));
+    else if (error)
+      fail($sformatf("ring: write of %03h ended with an error", address));
+  endtask
+
+  task automatic reg_expect(bit [12:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %s (%03h) reads %08h, expected %08h", name, address, value,
+                     expected));
+  endtask
+
+  task automatic set_entry(int index, bit enable, bit [16:0] key, bit [16:0] mask, bit [1:0] action);
+    reg_write(REG_MATCH + 13'(8 * index), {15'b0, key});
+    reg_write(REG_MATCH + 13'(8 * index + 4), {enable, 5'b0, action, 7'b0, mask});
+    board.set_entry(index, enable, key, mask, action);
+  endtask
+
+  task automatic set_head_limit(int limit);
+    reg_write(REG_HEAD_LIMIT, 32'(limit));
+    board.head_limit = limit;
+  endtask
+
+  task automatic set_region(int queue, int line_base, int line_count, int desc_base, int desc_count);
+    reg_write(REG_QUEUE + 13'(8 * queue), {5'b0, 11'(line_count), 6'b0, 10'(line_base)});
+    reg_write(REG_QUEUE + 13'(8 * queue + 4), {8'b0, 8'(desc_count), 9'b0, 7'(desc_base)});
+    board.store.line_base[queue] = line_base;
+    board.store.line_count[queue] = line_count;
+    board.store.desc_base[queue] = desc_base;
+    board.store.desc_count[queue] = desc_count;
+  endtask
+
+  // Opening the gates takes effect in the model first, closing them after the write
+  task automatic gates_off();
+    board.gates.enable = 0;
+    reg_write(REG_CONTROL, 0);
+  endtask
+
+  task automatic gates_on(bit [63:0] base, bit [31:0] cycle_ns, int length, bit [31:0] intervals[],
+                          bit [16:0] masks[]);
+    gates_off();
+    reg_write(REG_GCL_BASE_LO, base[31:0]);
+    reg_write(REG_GCL_BASE_HI, base[63:32]);
+    reg_write(REG_GCL_CYCLE, cycle_ns);
+    reg_write(REG_GCL_LENGTH, 32'(length));
+    board.gates.base = base;
+    board.gates.cycle_ns = cycle_ns;
+    board.gates.length = length;
+    for (int e = 0; e < length; e++) begin
+      reg_write(REG_GCL + 13'(8 * e), intervals[e]);
+      reg_write(REG_GCL + 13'(8 * e + 4), {15'b0, masks[e]});
+      board.gates.interval[e] = intervals[e];
+      board.gates.mask[e] = masks[e];
+    end
+    reg_write(REG_CONTROL, 1);
+    board.gates.enable = 1;
+    board.gates.start(clock.tod);
+  endtask
+
+  task automatic check_counters(string when);
+    bit [31:0] value;
+    board.resolve_optional();
+    board.settle_losses();
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(REG_COUNTERS + 13'(4 * i), value);
+      if (value !== board.counts[i][31:0])
+        fail($sformatf("counter %s reads %0d, the model counts %0d (%s)", counter_name(i), value,
+                       board.counts[i], when));
+    end
+    note($sformatf("counters checked %s: rx %0d, transit %0d, local %0d, dl %0d, discards %0d",
+                   when, board.counts[RX_FRAMES], board.counts[TRANSIT_FRAMES],
+                   board.counts[UL_SENT], board.counts[DL_FRAMES], board.counts[DISCARDS]));
+  endtask
+
+  // Wait until every expected output has left and the ports are quiet
+  task automatic drain(int limit, int leftover_packets = 0);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 100 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (rx.idle() && ul.idle() && !board.outputs_pending() &&
+          board.store.packets() <= leftover_packets && mac_tx.tvalid !== 1'b1 &&
+          downlink.tvalid !== 1'b1)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (waited >= limit)
+      fail($sformatf("drain: %0d transit, %0d local frames and %0d packets still expected after %0d cycles",
+                     board.transit_q.size(), board.local_q.size(), board.store.packets(),
+                     limit));
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    board.path_reset(clock.cycle + 1, 1);
+    #0.3 core_rst_n = 0;
+    note($sformatf("core reset asserted in cycle %0d", clock.cycle));
+  endtask
+
+  // Release so that the pin rises in the given cycle
+  task automatic core_reset_release(longint cycle);
+    until_cycle(cycle - 1);
+    board.path_release(cycle);
+    #0.3 core_rst_n = 1;
+    note($sformatf("core reset released in cycle %0d", cycle));
+  endtask
+
+  // Runs
+
+  // Line rate with 60% transit and the local queues backlogged
+  bit feeding;
+
+  task automatic test_workload();
+    int queued = 0;
+    int late = 0;
+    int lost = 0;
+    int worst = 0;
+    int slots = 0;
+    int first;
+    int last;
+    longint ingress_end;
+    real bits;
+    real span;
+    bit [31:0] deadline_base = clock.tod[31:0] + 32'd200000;
+
+    note("workload: transit entries, local flows 0x01xx, discard flows 0x02xx");
+    set_entry(1, 1, 17'h00100, 17'h1FF00, 2'd1);
+    set_entry(4, 1, 17'h00200, 17'h1FF00, 2'd2);
+
+    // Keep about 40 uplink packets waiting, equal in length to the slots they fill
+    feeding = 1;
+    fork
+      begin
+        while (feeding) begin
+          if (ul.pending.size() + board.store.packets() < 40) begin
+            void'(send_ul(queued % 16, 192, deadline_base + 32'(64 * queued)));
+            queued++;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+    until_cycle(clock.cycle + 800);
+
+    note("workload: 420 frames at line rate");
+    for (int k = 0; k < 420; k++) begin
+      if ($urandom_range(0, 99) < 50)
+        void'(send_rx(transit_spec(4 * $urandom_range(16, 133))));
+      else begin
+        frame_spec_t spec = frame_spec(FRAME_ECPRI, 192, 0, k % 5 == 0, 16'h0100 + 16'(k % 256));
+        if ($urandom_range(0, 7) == 0)
+          spec.flow = 16'h0200 + 16'(k % 256);
+        void'(send_rx(spec));
+        slots++;
+      end
+    end
+    while (!rx.idle())
+      @(posedge core_clk);
+    ingress_end = clock.cycle;
+    feeding = 0;
+    note($sformatf("workload: ingress done at cycle %0d, %0d slots for local packets", ingress_end,
+                   slots));
+    drain(20000);
+
+    // Rate over a window of egress frame starts after 100 frames of warm-up
+    first = 100;
+    last = first;
+    while (last + 1 < tx.history.size() && tx.history[last+1].first_accept_cycle <= ingress_end)
+      last++;
+    if (last - first < 200)
+      fail($sformatf("workload: window of %0d frames is too short", last - first));
+    else begin
+      bits = 0;
+      for (int i = first; i < last; i++) begin
+        int ideal = (3 * (tx.history[i].bytes.size() + 20) + 7) / 8;
+        int spent = int'(tx.history[i+1].first_accept_cycle - tx.history[i].first_accept_cycle);
+        bits += 8.0 * (tx.history[i].bytes.size() + 20);
+        if (spent > ideal) begin
+          late++;
+          lost += spent - ideal;
+          if (spent - ideal > worst)
+            worst = spent - ideal;
+          if (late <= 8)
+            note($sformatf("workload: %s frame of %0d bytes at cycle %0d starts %0d cycles late behind a %s frame",
+                           tx.history[i+1].bytes[8] == TAG_UPLINK ? "local" : "transit",
+                           tx.history[i+1].bytes.size(), tx.history[i+1].first_accept_cycle,
+                           spent - ideal, tx.history[i].bytes[8] == TAG_UPLINK ? "local" : "transit"));
+        end
+      end
+      note($sformatf("workload: %0d frame starts later than line rate allows, %0d cycles lost, at most %0d at once",
+                     late, lost, worst));
+      span = real'(tx.history[last].first_accept_cycle - tx.history[first].first_accept_cycle) *
+             core_period;
+      note($sformatf("workload: %0d frames from cycle %0d to %0d, %0d busy cycles at mac_tx",
+                     last - first, tx.history[first].first_accept_cycle,
+                     tx.history[last].first_accept_cycle, tx.busy_cycles));
+      $display("FIGURE line_gbps %.3f", bits / span);
+    end
+    check_counters("after the workload");
+    if (board.local_seen < slots / 2)
+      fail($sformatf("workload: only %0d local packets sent for %0d slots", board.local_seen,
+                     slots));
+    $display("FIGURE cycles %0d", clock.cycle);
+  endtask
+
+  // Every frame type in both MAC phases, alone on the link
+  task automatic test_latency();
+    frame_spec_t specs[$];
+    int lengths[2] = '{96, 131};
+    longint start;
+    note("latency: entries that these frames miss");
+    set_entry(0, 1, 17'h01234, 17'h1FFFF, 2'd1);
+    set_entry(1, 1, 17'h10001, 17'h1FFFF, 2'd2);
+
+    for (int l = 0; l < 2; l++) begin
+      specs.push_back(frame_spec(FRAME_PLAIN, lengths[l], 0));
+      specs.push_back(frame_spec(FRAME_PLAIN, lengths[l], 0, 1));
+      specs.push_back(frame_spec(FRAME_ECPRI, lengths[l], 0, 0, 16'h0777, 8'd0));
+      specs.push_back(frame_spec(FRAME_ECPRI, lengths[l], 0, 1, 16'h0778, 8'd0));
+      specs.push_back(frame_spec(FRAME_IEEE1914, lengths[l], 0, 0, 16'h0033));
+      specs.push_back(frame_spec(FRAME_PTP, lengths[l], 0, 0, 0, 8'd0));
+      specs.push_back(frame_spec(FRAME_PTP, lengths[l], 0, 1, 0, 8'd1));
+      specs.push_back(frame_spec(FRAME_PTP_UDP, lengths[l], 0, 0, 0, 8'd0));
+    end
+    specs.push_back(frame_spec(FRAME_PTP, 64, 0, 0, 0, 8'd2));
+    specs.push_back(frame_spec(FRAME_PTP, 64, 0, 0, 0, 8'd3));
+    specs.push_back(frame_spec(FRAME_PTP, 64, 0, 0, 0, 8'h8));
+    specs.push_back(frame_spec(FRAME_PTP, 68, 0, 0, 0, 8'h0));
+    specs[specs.size()-1].correction = 64'h0000_0000_FFFF_FFF0;
+    specs.push_back(frame_spec(FRAME_PTP, 72, 0, 1, 0, 8'h1));
+    specs[specs.size()-1].correction = 64'hFFFF_FFFF_FFFF_0000;
+    specs.push_back(frame_spec(FRAME_ECPRI, 64, 0, 0, 16'h0779, 8'd0));
+    specs[specs.size()-1].bad_fcs = 1;
+
+    start = clock.cycle + 20;
+    foreach (specs[i])
+      for (int phase = 1; phase <= 2; phase++) begin
+        int offset = 140 * (2 * i + phase);
+        void'(send_rx(specs[i], phase, start + 64'(offset)));
+      end
+    note($sformatf("latency: %0d frames, one every 140 cycles, timebase wraps near cycle 3000",
+                   2 * specs.size()));
+    drain(40000);
+    check_counters("after the latency frames");
+    if (board.exact_ptp < 10)
+      fail($sformatf("latency: only %0d PTP residences checked exactly", board.exact_ptp));
+    $display("FIGURE transit_latency_cycles %0d", board.max_latency);
+    if (board.max_latency > 16)
+      fail($sformatf("latency: %0d cycles from mac_rx to mac_tx, above 16", board.max_latency));
+    if (board.latency_frames != 2 * specs.size())
+      fail($sformatf("latency: %0d of %0d frames measured", board.latency_frames,
+                     2 * specs.size()));
+  endtask
+
+  // Background traffic for the reset and BIST runs, at most two packets a queue
+  bit background;
+
+  task automatic start_background(bit [31:0] deadline_base);
+    background = 1;
+    fork
+      begin
+        int k = 0;
+        int packets = 0;
+        while (background) begin
+          if (rx.pending.size() < 2) begin
+            if (k % 3 == 1)
+              void'(send_rx(frame_spec(FRAME_ECPRI, 200, 0, 0, 16'h0100 + 16'(k % 64), 8'd0)));
+            else
+              void'(send_rx(transit_spec(4 * $urandom_range(30, 110))));
+            k++;
+          end
+          if (ul.pending.size() == 0 && !ul.active() &&
+              board.store.lists[packets % 16].items.size() < 2) begin
+            void'(send_ul(packets % 16, 4 * $urandom_range(16, 52), deadline_base + 32'(packets)));
+            packets++;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background = 0;
+    @(posedge core_clk);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit error;
+    bit timeout;
+    longint release_cycle;
+    rx_frame early;
+    local_packet early_packet;
+    bit [31:0] limit_seen;
+
+    set_entry(1, 1, 17'h00100, 17'h1FFC0, 2'd1);
+
+    // Core reset alone in mid-traffic
+    note("resets: core reset in mid-traffic");
+    start_background(clock.tod[31:0] + 32'd100000);
+    cycles(1500);
+
+    // Hold an uplink packet after its first beat, then wait for frames part-way at mac_rx and mac_tx
+    while (!(ul.active() && ul.position >= 16))
+      @(posedge core_clk);
+    ul.pause = 1;
+    while (!(tx.active() && tx.current.beats > 8 && rx.active() &&
+             rx.current.bytes.size() - rx.position >= 40))
+      @(posedge core_clk);
+    core_reset_assert();
+    fork
+      begin
+        ring_bus.access(0, NODE, REG_ID, 0, value, error, timeout);
+        if (timeout || !error)
+          fail($sformatf("resets: read during core reset gave error %0b, time-out %0b", error,
+                         timeout));
+      end
+    join_none
+    cycles(300);
+
+    // Release while a long frame is in progress at mac_rx
+    while (!(rx.active() && rx.current.bytes.size() - rx.position >= 40 &&
+             rx.position >= 8))
+      @(posedge core_clk);
+    release_cycle = clock.cycle + 1;
+    board.path_release(release_cycle);
+    #0.3 core_rst_n = 1;
+    note($sformatf("core reset released in cycle %0d with a frame in progress", release_cycle));
+    ul.pause = 0;
+
+    // Register access in the first ring cycle after the release
+    ring_bus.access(0, NODE, REG_HEAD_LIMIT, 0, value, error, timeout);
+    if (timeout || (!error && value != HEAD_LIMIT_RESET))
+      fail($sformatf("resets: read after release gave %08h, error %0b, time-out %0b", value, error,
+                     timeout));
+    note($sformatf("resets: read in the first ring cycle after release: error %0b", error));
+
+    // Traffic goes on with an empty table; restore the entry between frames
+    cycles(600);
+    rx.hold = 1;
+    while (rx.active())
+      @(posedge core_clk);
+    cycles(40);
+    set_entry(1, 1, 17'h00100, 17'h1FFC0, 2'd1);
+    rx.hold = 0;
+    cycles(1500);
+    stop_background();
+    drain(20000);
+    check_counters("after the first core reset");
+    if (board.counts[RX_FRAGMENTS] != 1 || board.counts[UL_FRAGMENTS] != 1)
+      fail($sformatf("resets: %0d receive and %0d uplink fragments, expected 1 and 1",
+                     board.counts[RX_FRAGMENTS], board.counts[UL_FRAGMENTS]));
+
+    // Core reset with accesses in the first cycle after release
+    note("resets: core reset with accesses in the first cycle after release");
+    start_background(clock.tod[31:0] + 32'd100000);
+    cycles(1200);
+    stop_background();
+    rx.hold = 1;
+    ul.pause = 1;
+    while (rx.active() || ul.active())
+      @(posedge core_clk);
+    rx.hold = 0;
+    ul.pause = 0;
+    core_reset_assert();
+    cycles(30);
+    release_cycle = clock.cycle + 12;
+    early = send_rx(frame_spec(FRAME_ECPRI, 160, 0, 0, 16'h0555, 8'd0), 1, release_cycle);
+    early_packet = send_ul(2, 128, clock.tod[31:0] + 32'd5000, SLICE, release_cycle);
+    void'(send_rx(frame_spec(FRAME_PLAIN, 100, 0), 0, release_cycle));
+    fork
+      begin
+        @(posedge ring_clk);
+        #0.1;
+        ring_bus.access(1, NODE, REG_HEAD_LIMIT, 32'd123456, value, error, timeout);
+        if (timeout)
+          fail("resets: write in the first ring cycle after release got no response");
+        limit_seen = error ? HEAD_LIMIT_RESET : 123456;
+      end
+    join_none
+    until_cycle(release_cycle - 1);
+    board.path_release(release_cycle);
+    #0.3 core_rst_n = 1;
+    note($sformatf("core reset released in cycle %0d; frame and packet start in that cycle",
+                   release_cycle));
+    cycles(400);
+    reg_expect(REG_HEAD_LIMIT, limit_seen, "HEAD_LIMIT after a write at release");
+    board.head_limit = limit_seen;
+    drain(20000);
+    check_counters("after the second core reset");
+    if (!board.packet_sent.exists(early_packet.id))
+      fail("resets: the packet offered in the first cycle after release was not sent");
+    note($sformatf("resets: frame in the first cycle after release was %s",
+                   early.seen ? "taken whole" : "discarded"));
+
+    // Ring reset alone in mid-traffic, with a write in flight
+    note("resets: ring reset in mid-traffic with a write in flight");
+    set_entry(1, 1, 17'h00100, 17'h1FFC0, 2'd1);
+    start_background(clock.tod[31:0] + 32'd100000);
+    cycles(800);
+    fork
+      begin
+        bit [15:0] flits[$];
+        ring_bus.tag++;
+        ring_bus.request_flits(1, NODE, REG_HEAD_LIMIT, 32'd777777, flits);
+        ring_bus.send(flits);
+      end
+    join_none
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #0.7 ring_rst_n = 0;
+    repeat (10) @(posedge ring_clk);
+    #0.7 ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+    ring_bus.access(0, NODE, REG_ID, 0, value, error, timeout);
+    if (timeout || error || value != 32'h4346_0001 + 32'(SLICE << 8))
+      fail($sformatf("resets: read in the fourth ring cycle after ring reset gave %08h, error %0b, time-out %0b",
+                     value, error, timeout));
+    reg_read(REG_HEAD_LIMIT, value);
+    if (value != 777777 && value != limit_seen)
+      fail($sformatf("resets: write in flight at ring reset left HEAD_LIMIT %0d", value));
+    note($sformatf("resets: write in flight at ring reset %s", value == 777777 ? "done" : "not done"));
+    board.head_limit = value;
+    cycles(1500);
+    stop_background();
+    drain(20000);
+    check_counters("after the ring reset");
+  endtask
+
+  // A large head must not block small heads, and waits for a protected window that holds it
+  task automatic test_protect();
+    bit [31:0] intervals[] = new[3];
+    bit [16:0] masks[] = new[3];
+    bit [63:0] base;
+    bit [31:0] deadline = clock.tod[31:0] + 32'd20000;
+    local_packet large_heads[2];
+    local_packet closed;
+    int sent_before_window = 0;
+    bit [63:0] window[3];
+    longint transit_stop;
+    bit [31:0] status;
+
+    base = (clock.tod + 64'd6000) / 1000 * 1000;
+    intervals = '{32'd3000, 32'd600, 32'd1400};
+    masks = '{17'h000E9, 17'h100E9, 17'h000E9};
+    note("protect: 5 us cycle, 600 ns protected window at 3 us, queues 0, 3, 5, 6 and 7 open");
+    set_region(0, 0, 128, 0, 8);
+    set_region(1, 128, 32, 8, 8);
+    set_region(2, 160, 32, 16, 8);
+    gates_on(base, 32'd5000, 3, intervals, masks);
+    for (int n = 0; n < 3; n++)
+      window[n] = base + 64'(5000 * n + 3000);
+
+    // Two large heads with the earliest deadlines, small packets behind in other queues
+    large_heads[0] = send_ul(0, 1024, deadline);
+    large_heads[1] = send_ul(0, 1024, deadline + 1);
+    closed = send_ul(4, 64, deadline);
+    for (int k = 0; k < 32; k++)
+      void'(send_ul(k % 4 == 0 ? 3 : 4 + k % 4, 4 * $urandom_range(16, 32), deadline + 32'(100 + k)));
+
+    // Transit outside the protected windows only
+    for (int n = 0; n < 3; n++) begin
+      longint open_cycle = cycle_at_tod(base + 64'(5000 * n) + 64'd200);
+      transit_stop = cycle_at_tod(window[n] - 64'd700);
+      for (int k = 0; k < 8; k++)
+        void'(send_rx(transit_spec(4 * $urandom_range(16, 64)), 0, open_cycle + 180 * k));
+    end
+
+    // Status while the list runs
+    while (clock.tod < base + 64'd1000)
+      @(posedge core_clk);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[6:4] != 0 || status[0] !== 1'b0)
+      fail($sformatf("protect: STATUS %08h in entry 0", status));
+    while (clock.tod < window[0] + 64'd50)
+      @(posedge core_clk);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[6:4] != 1)
+      fail($sformatf("protect: STATUS %08h in entry 1", status));
+
+    while (clock.tod < window[2] + 64'd1500)
+      @(posedge core_clk);
+    drain(8000, 1);
+
+    // Large packets go in separate windows, small ones go outside them
+    foreach (board.sent_cycle[id])
+      if (id != large_heads[0].id && id != large_heads[1].id && board.sent_cycle[id] < cycle_at_tod(window[0]))
+        sent_before_window++;
+    if (sent_before_window < 5)
+      fail($sformatf("protect: only %0d small packets sent before the first window",
+                     sent_before_window));
+    if (!board.packet_sent.exists(large_heads[0].id) || !board.packet_sent.exists(large_heads[1].id))
+      fail("protect: a large packet was never sent in a protected window");
+    else if (board.sent_cycle[large_heads[1].id] < cycle_at_tod(window[1]) - 20)
+      fail("protect: the second large packet started in the first window");
+    if (board.packet_sent.exists(closed.id))
+      fail("protect: a packet of a queue whose gate never opens was sent");
+    note($sformatf("protect: %0d small packets before the first window", sent_before_window));
+    foreach (large_heads[n])
+      if (board.sent_tod.exists(large_heads[n].id))
+        note($sformatf("protect: large packet %0d started %0d ns into a window", n,
+                       longint'(board.sent_tod[large_heads[n].id] - base) % 5000 - 3000));
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * 4), {1'b1, 7'b0, 8'd1, 5'b0, 11'd4}, "QUEUE_STATUS[4]");
+    check_counters("after the protected windows");
+  endtask
+
+  // Largest packet the room rule admits against every transit arrival
+  task automatic test_room();
+    bit [31:0] deadline = clock.tod[31:0] + 32'd400000;
+    local_packet blocked;
+    int local_first = 0;
+    int first_delay = -1;
+
+    note("room: 208-byte packets against a transit frame, arrival swept over 36 cycles");
+    blocked = send_ul(5, 212, deadline - 32'd1000);
+    for (int delay = 0; delay < 36; delay++) begin
+      longint start;
+      rx_frame long_frame;
+      local_packet packet;
+      start = clock.cycle + 10;
+      packet = send_ul(2, 208, deadline + 32'(delay), SLICE, start + 20);
+      void'(send_rx(transit_spec(256), 1, start));
+      long_frame = send_rx(frame_spec(FRAME_ECPRI, 520, 0, 0, 16'h0999, 8'd0), 0,
+                           start + 104 + longint'(delay));
+      while (!(board.packet_sent.exists(packet.id) && long_frame.seen) &&
+             clock.cycle < start + 2000)
+        @(posedge core_clk);
+      if (!board.packet_sent.exists(packet.id))
+        fail($sformatf("room: 208-byte packet not sent in trial %0d", delay));
+      else if (board.sent_cycle[packet.id] < long_frame.out_cycle) begin
+        local_first++;
+        if (first_delay < 0)
+          first_delay = delay;
+      end
+      drain(3000, 1);
+    end
+    note($sformatf("room: the local packet went ahead of the transit frame in %0d of 36 trials, from an extra gap of %0d cycles",
+                   local_first, first_delay));
+    if (local_first == 0)
+      fail("room: no trial put the local packet ahead of the transit frame");
+    if (board.packet_sent.exists(blocked.id))
+      fail("room: a 212-byte packet was sent outside a protected window");
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * 5), {1'b1, 7'b0, 8'd1, 5'b0, 11'd14}, "QUEUE_STATUS[5]");
+    check_counters("after the room sweep");
+  endtask
+
+  // local_dl stalls within the stated limit and beyond it
+  task automatic test_dl_stall();
+    rx_frame long_frame;
+    rx_frame after_frame;
+    frame_spec_t spec;
+    longint start;
+    note("dl_stall: local flows 0x01xx to entry 2");
+    set_entry(2, 1, 17'h00100, 17'h1FF00, 2'd1);
+
+    // 90-cycle stall from empty buffers while local frames arrive at line rate
+    for (int pass = 0; pass < 2; pass++) begin
+      start = clock.cycle + 20;
+      for (int k = 0; k < 6; k++) begin
+        spec = frame_spec(FRAME_ECPRI, 256, 0, k == 2, 16'h0100 + 16'(k), 8'd0);
+        spec.bad_fcs = k == 3;
+        void'(send_rx(spec, 0, start));
+      end
+      until_cycle(start + (pass == 0 ? 0 : 60));
+      dl.hold = 1;
+      cycles(90);
+      dl.hold = 0;
+      if (pass == 0)
+        note("dl_stall: 90-cycle stall from the first beat");
+      else
+        note("dl_stall: 90-cycle stall in mid-frame");
+      drain(5000);
+    end
+    if (board.truncated_seen != 0)
+      fail("dl_stall: a frame was truncated within the stated stall");
+
+    // A stall beyond the limit truncates the frame in progress only
+    board.allow_truncation = 1;
+    start = clock.cycle + 20;
+    long_frame = send_rx(frame_spec(FRAME_ECPRI, 1500, 0, 0, 16'h0140, 8'd0), 0, start);
+    after_frame = send_rx(frame_spec(FRAME_ECPRI, 256, 0, 1, 16'h0141, 8'd0));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 300, 0, 0, 16'h0142, 8'd2)));
+    until_cycle(start);
+    dl.hold = 1;
+    cycles(260);
+    dl.hold = 0;
+    note("dl_stall: 260-cycle stall in a 1,500-byte frame");
+    drain(5000);
+    if (board.truncated_seen != 1)
+      fail($sformatf("dl_stall: %0d frames truncated, expected the long one only",
+                     board.truncated_seen));
+    check_counters("after the downlink stalls");
+  endtask
+
+  // mac_tx stalls long enough to overflow the transit FIFO
+  task automatic test_tx_stall();
+    longint stall_start;
+    tx_frame stalled;
+    int cuts_before;
+    int drops_before;
+    note("tx_stall: 800-byte transit frames at 70% load, 500-cycle stalls");
+    board.allow_transit_loss = 1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start = clock.cycle + 20;
+      for (int k = 0; k < 10; k++)
+        void'(send_rx(transit_spec(800), 0, start + 440 * k));
+      cycles(500);
+      cuts_before = board.cut_seen;
+      drops_before = board.drop_seen;
+      if (pass == 0) begin
+        // Mid-frame
+        while (!(tx.active() && tx.current.beats >= 20))
+          @(posedge core_clk);
+        stall_start = clock.cycle;
+        stalled = tx.current;
+        tx.hold = 1;
+        cycles(500);
+        tx.hold = 0;
+        note($sformatf("tx_stall: stall after %0d beats of a frame", stalled.beats));
+      end else begin
+        // First beat out of the FIFO but not yet taken
+        stall_start = clock.cycle;
+        tx.stall_at_first = 500;
+        while (tx.stall_at_first != 0)
+          @(posedge core_clk);
+        stalled = tx.current;
+        cycles(510);
+        note("tx_stall: stall with a first beat waiting at mac_tx");
+      end
+      board.loss_from = stall_start - 450;
+      board.loss_until = clock.cycle + 100;
+      drain(20000);
+      if (!stalled.complete || !stalled.started_checked)
+        fail("tx_stall: the stalled frame did not end");
+      else if (board.cut_seen == cuts_before)
+        fail($sformatf("tx_stall: frame %0d at mac_tx during the stall was not cut",
+                       stalled.source.id));
+      if (board.drop_seen == drops_before)
+        fail("tx_stall: no frame was dropped whole during the stall");
+    end
+
+    // Frames after the stalls are intact
+    board.loss_from = 0;
+    board.loss_until = 0;
+    for (int k = 0; k < 6; k++)
+      void'(send_rx(transit_spec(4 * $urandom_range(16, 200))));
+    drain(10000);
+    check_counters("after the transmit stalls");
+  endtask
+
+  // Head expiry, deadline order modulo 2^32, eCPRI message types and region drops
+  task automatic test_expiry();
+    bit [31:0] intervals[] = new[1];
+    bit [16:0] masks[] = new[1];
+    bit [63:0] base;
+    bit [31:0] now;
+    local_packet order[$];
+    int expected_order[$];
+    int observed[$];
+    local_packet stuck;
+    local_packet behind;
+    local_packet stale;
+    bit [31:0] value;
+
+    // Deadline order across the 32-bit wrap, with ties
+    note("expiry: 32 packets released together, deadlines across the 2^32 wrap");
+    base = clock.tod + 64'd4000;
+    intervals[0] = 32'd1000000;
+    masks[0] = 17'h0FFFF;
+    gates_on(base, 32'd1000000, 1, intervals, masks);
+    now = clock.tod[31:0];
+    for (int k = 0; k < 32; k++) begin
+      bit [31:0] deadline = 32'hFFFF_FE00 + 32'(64 * $urandom_range(0, 15));
+      order.push_back(send_ul(k % 16, 4 * $urandom_range(16, 40), deadline));
+    end
+    while (clock.tod < base + 64'd200)
+      @(posedge core_clk);
+    drain(10000);
+    begin
+      local_packet heads[QUEUES][$];
+      foreach (order[i])
+        heads[order[i].queue].push_back(order[i]);
+      for (int n = 0; n < 32; n++) begin
+        bit [QUEUES-1:0] candidates = 0;
+        bit [31:0] deadlines[QUEUES];
+        int q;
+        for (int i = 0; i < QUEUES; i++)
+          if (heads[i].size() > 0) begin
+            candidates[i] = 1;
+            deadlines[i] = heads[i][0].deadline;
+          end
+        q = edf_pick(candidates, deadlines);
+        expected_order.push_back(heads[q][0].id);
+        void'(heads[q].pop_front());
+      end
+      foreach (order[i])
+        if (board.sent_cycle.exists(order[i].id))
+          observed.push_back(order[i].id);
+      observed.sort() with (board.sent_cycle[item]);
+      if (observed != expected_order)
+        fail("expiry: packets left in another order than the earliest-deadline pick");
+      else
+        note("expiry: 32 packets left in earliest-deadline order");
+    end
+
+    // A head that can never go expires and frees its queue
+    note("expiry: HEAD_LIMIT 3,000 ns, a 512-byte head with no protected window");
+    gates_off();
+    set_head_limit(3000);
+    now = clock.tod[31:0];
+    stuck = send_ul(4, 512, now + 32'd500);
+    behind = send_ul(4, 100, now + 32'd600);
+    void'(send_ul(4, 64, now + 32'd700));
+    stale = send_ul(7, 64, now - 32'd10000);
+    for (int k = 0; k < 5; k++)
+      void'(send_ul(6, 80, now + 32'd2000 + 32'(k)));
+    drain(12000);
+    if (board.packet_sent.exists(stuck.id) || board.packet_sent.exists(stale.id))
+      fail("expiry: an expired head was sent");
+    if (!board.packet_sent.exists(behind.id))
+      fail("expiry: the packet behind the expired head was not sent");
+    else begin
+      int age = age_ns(board.sent_tod[behind.id], stuck.deadline);
+      if (age < 3000 - 2)
+        fail($sformatf("expiry: head discarded %0d ns past its deadline, before HEAD_LIMIT", age));
+      else if (age > 3000 + 300)
+        fail($sformatf("expiry: packet behind the expired head started %0d ns past its deadline",
+                       age));
+      note($sformatf("expiry: packet behind the expired head left %0d ns past the head's deadline",
+                     age));
+    end
+    if (board.counts[HEAD_EXPIRED] != 2)
+      fail($sformatf("expiry: model counts %0d expired heads, expected 2",
+                     board.counts[HEAD_EXPIRED]));
+    set_head_limit(HEAD_LIMIT_RESET);
+
+    // eCPRI message types against a local entry
+    note("expiry: eCPRI message types 0 to 7 with the eAxC of a local entry");
+    set_entry(0, 1, 17'h02345, 17'h1FFFF, 2'd1);
+    for (int t = 0; t < 8; t++) begin
+      void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h2345, 8'(t))));
+      void'(send_rx(frame_spec(FRAME_ECPRI, 104, 0, 1, 16'h2345, 8'(t))));
+    end
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h2345, 8'h40)));
+    drain(5000);
+    if (board.counts[DL_FRAMES] != 6)
+      fail($sformatf("expiry: %0d frames went local, expected types 0 to 2 only",
+                     board.counts[DL_FRAMES]));
+
+    // Region drops for lines and for descriptors while the gates are shut
+    note("expiry: region drops with the gates closed");
+    gates_on(clock.tod + 64'd100000000, 32'd1000000, 1, intervals, masks);
+    for (int k = 0; k < 5; k++)
+      void'(send_ul(5, 208, now + 32'(k)));
+    void'(send_ul(5, 192, now + 32'd10));
+    for (int k = 0; k < 9; k++)
+      void'(send_ul(6, 64, now + 32'(20 + k)));
+    void'(send_ul(5, 64, now + 32'd40, 5));
+    while (!ul.idle())
+      @(posedge core_clk);
+
+    // The same in queue 7 with a pause after the dropped packet
+    for (int k = 0; k < 5; k++)
+      void'(send_ul(7, 208, now + 32'(50 + k)));
+    while (!ul.idle())
+      @(posedge core_clk);
+    cycles(40);
+    void'(send_ul(7, 192, now + 32'd60));
+    while (!ul.idle())
+      @(posedge core_clk);
+    cycles(50);
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * 5), {1'b1, 7'b0, 8'd5, 5'b0, 11'd64},
+               "QUEUE_STATUS[5] after a packet that fills the region right behind a drop");
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * 6), {1'b1, 7'b0, 8'd8, 5'b0, 11'd32}, "QUEUE_STATUS[6]");
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * 7), {1'b1, 7'b0, 8'd5, 5'b0, 11'd64},
+               "QUEUE_STATUS[7] after a packet that fills the region 40 cycles after a drop");
+    reg_read(REG_QUEUE_STATUS, value);
+    if (value != 0)
+      fail($sformatf("expiry: QUEUE_STATUS[0] %08h with an empty queue", value));
+    gates_off();
+    drain(10000);
+    check_counters("after expiry, message types and region drops");
+  endtask
+
+  // Largest regions, a time-of-day step during residence, writes during reads
+  task automatic test_large();
+    bit [31:0] intervals[] = new[1];
+    bit [16:0] masks[] = new[1];
+    bit [31:0] deadline = clock.tod[31:0] + 32'd100000;
+    local_packet big;
+    rx_frame leading;
+    rx_frame event_frame;
+    int writes = 0;
+
+    // 2,048 bytes in a 128-line region, with back-to-back writes during its read
+    note("large: 2,048-byte packet in a 128-line region");
+    set_region(0, 0, 128, 0, 8);
+    set_region(1, 128, 32, 8, 8);
+    set_region(2, 160, 32, 16, 8);
+    intervals[0] = 32'd20000;
+    masks[0] = 17'h1FFFF;
+    gates_on(clock.tod + 64'd4000, 32'd20000, 1, intervals, masks);
+    big = send_ul(0, 2048, deadline);
+    void'(send_ul(0, 64, deadline + 1));
+    while (!ul.idle())
+      @(posedge core_clk);
+    cycles(20);
+    reg_expect(REG_QUEUE_STATUS, {1'b1, 7'b0, 8'd1, 5'b0, 11'd128}, "QUEUE_STATUS[0]");
+    while (!board.packet_sent.exists(big.id))
+      @(posedge core_clk);
+    for (int k = 0; k < 48; k++) begin
+      int queue = 3 + k % 13;
+      void'(send_ul(queue, 200, deadline + 32'd100 + 32'(k)));
+      writes++;
+    end
+    note($sformatf("large: %0d back-to-back uplink packets written while it is read", writes));
+    drain(20000);
+
+    // 16,144 bytes in a 1,009-line region
+    note("large: 16,144-byte packet in a 1,009-line region");
+    gates_off();
+    set_region(0, 0, 1009, 0, 8);
+    for (int q = 1; q < QUEUES; q++)
+      set_region(q, 1008 + q, 1, 8 * q, 8);
+    gates_on(clock.tod + 64'd5000, 32'd20000, 1, intervals, masks);
+    big = send_ul(0, 16144, deadline + 32'd1000);
+    drain(30000);
+    if (!board.packet_sent.exists(big.id))
+      fail("large: the 16,144-byte packet was not sent");
+    gates_off();
+    for (int q = 0; q < QUEUES; q++)
+      set_region(q, 64 * q, 64, 8 * q, 8);
+
+    // Time-of-day steps while PTP event frames wait in the FIFO
+    note("large: time-of-day steps while PTP event frames are resident");
+    tx.pace = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start = clock.cycle + 20;
+      leading = send_rx(frame_spec(FRAME_PLAIN, 120, 0), 1, start);
+      event_frame = send_rx(frame_spec(FRAME_PTP, 90, 0, pass == 1, 0, 8'(pass)));
+      while (!(tx.active() && tx.current.beats >= 2))
+        @(posedge core_clk);
+      tx.hold = 1;
+      while (!event_frame.started)
+        @(posedge core_clk);
+      cycles(5);
+      step_tod(pass == 0 ? 64'd1000000000 : -64'd1000000);
+      cycles(80);
+      tx.hold = 0;
+      drain(3000);
+    end
+    tx.pace = 1;
+    check_counters("after the large packets and time steps");
+  endtask
+
+  // Gate control list over cycle boundaries and steps of the time of day
+  task automatic test_gates();
+    bit [31:0] intervals[] = new[4];
+    bit [16:0] masks[] = new[4];
+    bit [63:0] base = (clock.tod + 64'd5000) / 1000 * 1000;
+    bit [31:0] deadline = clock.tod[31:0] + 32'd500000;
+    bit [31:0] status;
+    int sent[4];
+    int k = 0;
+
+    // Queue 3 is open across the cycle boundary, so its packets must not cross it
+    intervals = '{32'd1000, 32'd500, 32'd700, 32'd5000};
+    masks = '{17'h00009, 17'h00002, 17'h00003, 17'h0000C};
+    note("gates: 3 us cycle of four entries, the last cut at the cycle end");
+    gates_on(base, 32'd3000, 4, intervals, masks);
+
+    // Keep each queue two packets deep
+    background = 1;
+    fork
+      begin
+        int n = 0;
+        while (background) begin
+          if (ul.pending.size() == 0 && !ul.active() &&
+              board.store.lists[n % 4].items.size() < 2) begin
+            void'(send_ul(n % 4, 4 * $urandom_range(16, 50), deadline + 32'(n)));
+            n++;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+
+    // Entry and running state
+    while (clock.tod < base + 64'd3000 + 64'd1600)
+      @(posedge core_clk);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[6:4] != 2)
+      fail($sformatf("gates: STATUS %08h in entry 2", status));
+    while (clock.tod < base + 64'd6000 + 64'd2500)
+      @(posedge core_clk);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[6:4] != 3)
+      fail($sformatf("gates: STATUS %08h in entry 3", status));
+
+    // Steps forward and back by amounts that are not multiples of the cycle
+    for (int step = 0; step < 3; step++) begin
+      step_tod(step == 0 ? 64'h0001_0000_0000_0007 : (step == 1 ? -64'd1234567 : 64'd999));
+      board.tod_stepped(clock.tod);
+      note($sformatf("gates: next cycle start %0d", board.gates.first_start));
+      while (clock.tod < board.gates.first_start + 64'd7000)
+        @(posedge core_clk);
+    end
+    background = 0;
+    drain(8000);
+
+    // Every queue went in its own entries
+    foreach (board.sent_cycle[id])
+      if (board.packet_by_id.exists(id))
+        sent[board.packet_by_id[id].queue]++;
+    note($sformatf("gates: %0d, %0d, %0d and %0d packets sent from queues 0 to 3", sent[0], sent[1],
+                   sent[2], sent[3]));
+    foreach (sent[q])
+      if (sent[q] < 4)
+        fail($sformatf("gates: only %0d packets from queue %0d", sent[q], q));
+    check_counters("after the gate schedule");
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] value;
+    int waited;
+    note("bist: traffic, then bist_run");
+    set_entry(1, 1, 17'h00100, 17'h1FFC0, 2'd1);
+    start_background(clock.tod[31:0] + 32'd100000);
+    cycles(1500);
+
+    // Enter with mac_rx between frames, mac_tx and local_ul mid-transfer
+    rx.hold = 1;
+    while (rx.active())
+      @(posedge core_clk);
+    while (!(ul.active() && ul.position >= 16))
+      @(posedge core_clk);
+    ul.pause = 1;
+    while (!(tx.active() && tx.current.beats > 4))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    bist_run_request = 1;
+    board.path_reset(clock.cycle + 1, 0, 4);
+    rx.hold = 0;
+    cycles(40);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("bist: STATUS %08h in BIST", value));
+
+    @(negedge core_clk);
+    bist_start_request = 1;
+    @(negedge core_clk);
+    bist_start_request = 0;
+    cycles(2);
+    if (bist_done !== 1'b0)
+      fail("bist: bist_done high after bist_start");
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (bist_done !== 1'b1)
+      fail("bist: bist_done not high within 3,000 cycles of the start");
+    else if (bist_fail !== 5'b0)
+      fail($sformatf("bist: bist_fail %b on good SRAMs", bist_fail));
+    note($sformatf("bist: done %0d cycles after the start, fail %b", waited, bist_fail));
+    cycles(100);
+
+    // Leave while a frame is in progress at mac_rx
+    while (!(rx.active() && rx.current.bytes.size() - rx.position >= 40 && rx.position >= 8))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    bist_run_request = 0;
+    board.path_release(clock.cycle + 1);
+    ul.pause = 0;
+    cycles(4);
+    if (bist_done !== 1'b0)
+      fail("bist: bist_done still high 4 cycles after bist_run fell");
+    cycles(20);
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_read(REG_QUEUE_STATUS + 13'(4 * q), value);
+      if (value != 0 && board.store.lists[q].items.size() == 0)
+        fail($sformatf("bist: QUEUE_STATUS[%0d] %08h after BIST", q, value));
+    end
+    reg_expect(REG_MATCH + 13'(12), {1'b1, 5'b0, 2'd1, 7'b0, 17'h1FFC0}, "MATCH_MASK[1] after BIST");
+    cycles(1500);
+    stop_background();
+    drain(20000);
+    check_counters("after BIST");
+    if (board.counts[RX_FRAGMENTS] != 1 || board.counts[UL_FRAGMENTS] != 1)
+      fail($sformatf("bist: %0d receive and %0d uplink fragments, expected 1 and 1",
+                     board.counts[RX_FRAGMENTS], board.counts[UL_FRAGMENTS]));
+  endtask
+
+  // Table size from the registers: entries past the table are unmapped and read zero
+  int match_entries;
+
+  task automatic probe_entries();
+    bit [31:0] value;
+    match_entries = 0;
+    for (int i = 0; i < MATCH_ENTRIES; i++)
+      reg_write(REG_MATCH + 13'(8 * i), 32'(i + 1));
+    for (int i = 0; i < MATCH_ENTRIES; i++) begin
+      reg_read(REG_MATCH + 13'(8 * i), value);
+      if (value == 32'(i + 1) && match_entries == i)
+        match_entries++;
+      else if (value != 0)
+        fail($sformatf("registers: MATCH_KEY[%0d] reads %08h after the table ended at %0d entries",
+                       i, value, match_entries));
+    end
+    for (int i = 0; i < match_entries; i++)
+      reg_write(REG_MATCH + 13'(8 * i), 0);
+    note($sformatf("registers: the match table holds %0d entries", match_entries));
+    if (match_entries < 13)
+      fail($sformatf("registers: %0d match entries, too few for this run", match_entries));
+  endtask
+
+  // Reset values, field masks, decode, pass-through and the match table
+  task automatic test_registers();
+    bit [31:0] value;
+    bit error;
+    bit timeout;
+    bit [12:0] unmapped[] = '{13'h010, 13'h03C, 13'h07C, 13'h0FC, 13'h200, 13'h3FC, 13'h4C0,
+                              13'h540, 13'h590, 13'h600, 13'h1FFC};
+
+    // Reset values
+    note("registers: reset values");
+    reg_expect(REG_ID, 32'h4346_0001 + 32'(SLICE << 8), "ID");
+    reg_expect(REG_CONTROL, 0, "CONTROL");
+    reg_expect(REG_STATUS, 0, "STATUS");
+    reg_expect(REG_HEAD_LIMIT, HEAD_LIMIT_RESET, "HEAD_LIMIT");
+    for (int i = 0; i < COUNTERS; i++)
+      reg_expect(REG_COUNTERS + 13'(4 * i), 0, counter_name(i));
+    for (int i = 0; i < MATCH_ENTRIES; i++) begin
+      reg_expect(REG_MATCH + 13'(8 * i), 0, $sformatf("MATCH_KEY[%0d]", i));
+      reg_expect(REG_MATCH + 13'(8 * i + 4), 0, $sformatf("MATCH_MASK[%0d]", i));
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_expect(REG_QUEUE + 13'(8 * q), {16'd64, 16'(64 * q)}, $sformatf("QUEUE_LINES[%0d]", q));
+      reg_expect(REG_QUEUE + 13'(8 * q + 4), {16'd8, 16'(8 * q)}, $sformatf("QUEUE_DESCS[%0d]", q));
+      reg_expect(REG_QUEUE_STATUS + 13'(4 * q), 0, $sformatf("QUEUE_STATUS[%0d]", q));
+    end
+    for (int e = 0; e < GCL_ENTRIES; e++) begin
+      reg_expect(REG_GCL + 13'(8 * e), 0, $sformatf("GCL_INTERVAL[%0d]", e));
+      reg_expect(REG_GCL + 13'(8 * e + 4), 0, $sformatf("GCL_MASK[%0d]", e));
+    end
+    reg_expect(REG_GCL_CYCLE, 0, "GCL_CYCLE");
+    reg_expect(REG_GCL_LENGTH, 1, "GCL_LENGTH");
+    reg_expect(REG_GCL_BASE_LO, 0, "GCL_BASE_LO");
+    reg_expect(REG_GCL_BASE_HI, 0, "GCL_BASE_HI");
+    probe_entries();
+    foreach (unmapped[i]) begin
+      ring_bus.access(0, NODE, unmapped[i], 0, value, error, timeout);
+      if (timeout || error || value != 0)
+        fail($sformatf("registers: unmapped %03h reads %08h, error %0b", unmapped[i], value, error));
+      ring_bus.access(1, NODE, unmapped[i], 32'hFFFF_FFFF, value, error, timeout);
+      if (timeout || error)
+        fail($sformatf("registers: write to unmapped %03h gave error %0b", unmapped[i], error));
+    end
+
+    // Fields and decode
+    note("registers: fields and address decode");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(REG_CONTROL, 0, "CONTROL");
+    reg_write(REG_HEAD_LIMIT, 32'hFFFF_FFFF);
+    reg_expect(REG_HEAD_LIMIT, 32'h3FFF_FFFF, "HEAD_LIMIT");
+    reg_write(REG_HEAD_LIMIT, 32'h1555_5555);
+    reg_expect(REG_HEAD_LIMIT, 32'h1555_5555, "HEAD_LIMIT");
+    reg_write(REG_HEAD_LIMIT, HEAD_LIMIT_RESET);
+    for (int i = 0; i < match_entries; i++) begin
+      bit [16:0] key = 17'(32'h1A5A5 ^ (32'h0F0F1 * i));
+      bit [16:0] mask = 17'(32'h15A5A ^ (32'h03331 * i));
+      reg_write(REG_MATCH + 13'(8 * i), {15'h7FFF, key});
+      reg_write(REG_MATCH + 13'(8 * i + 4), {6'h3E, 2'(i), 7'h7F, mask});
+    end
+    for (int i = 0; i < match_entries; i++) begin
+      bit [16:0] key = 17'(32'h1A5A5 ^ (32'h0F0F1 * i));
+      bit [16:0] mask = 17'(32'h15A5A ^ (32'h03331 * i));
+      reg_expect(REG_MATCH + 13'(8 * i), {15'b0, key}, $sformatf("MATCH_KEY[%0d]", i));
+      reg_expect(REG_MATCH + 13'(8 * i + 4), {1'b1, 5'b0, 2'(i), 7'b0, mask},
+                 $sformatf("MATCH_MASK[%0d]", i));
+    end
+    for (int i = 0; i < match_entries; i++) begin
+      reg_write(REG_MATCH + 13'(8 * i), 0);
+      reg_write(REG_MATCH + 13'(8 * i + 4), 0);
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_write(REG_QUEUE + 13'(8 * q), {5'h1F, 11'(1024 - 60 * q), 6'h3F, 10'(1023 - 61 * q)});
+      reg_write(REG_QUEUE + 13'(8 * q + 4), {8'hFF, 8'(128 - 7 * q), 9'h1FF, 7'(127 - 7 * q)});
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_expect(REG_QUEUE + 13'(8 * q), {5'b0, 11'(1024 - 60 * q), 6'b0, 10'(1023 - 61 * q)},
+                 $sformatf("QUEUE_LINES[%0d]", q));
+      reg_expect(REG_QUEUE + 13'(8 * q + 4), {8'b0, 8'(128 - 7 * q), 9'b0, 7'(127 - 7 * q)},
+                 $sformatf("QUEUE_DESCS[%0d]", q));
+      reg_write(REG_QUEUE + 13'(8 * q), {16'd64, 16'(64 * q)});
+      reg_write(REG_QUEUE + 13'(8 * q + 4), {16'd8, 16'(8 * q)});
+    end
+    for (int e = 0; e < GCL_ENTRIES; e++) begin
+      reg_write(REG_GCL + 13'(8 * e), 32'h9E37_79B9 * (e + 1));
+      reg_write(REG_GCL + 13'(8 * e + 4), 32'hFFFF_FFFF ^ (32'h1111 << e));
+    end
+    for (int e = 0; e < GCL_ENTRIES; e++) begin
+      reg_expect(REG_GCL + 13'(8 * e), 32'h9E37_79B9 * (e + 1), $sformatf("GCL_INTERVAL[%0d]", e));
+      reg_expect(REG_GCL + 13'(8 * e + 4), 32'h0001_FFFF & (32'hFFFF_FFFF ^ (32'h1111 << e)),
+                 $sformatf("GCL_MASK[%0d]", e));
+      reg_write(REG_GCL + 13'(8 * e), 0);
+      reg_write(REG_GCL + 13'(8 * e + 4), 0);
+    end
+    reg_write(REG_GCL_CYCLE, 32'hDEAD_BEEF);
+    reg_write(REG_GCL_LENGTH, 32'hFFFF_FFF8);
+    reg_write(REG_GCL_BASE_LO, 32'h8765_4321);
+    reg_write(REG_GCL_BASE_HI, 32'h0123_4567);
+    reg_expect(REG_GCL_CYCLE, 32'hDEAD_BEEF, "GCL_CYCLE");
+    reg_expect(REG_GCL_LENGTH, 32'h8, "GCL_LENGTH");
+    reg_expect(REG_GCL_BASE_LO, 32'h8765_4321, "GCL_BASE_LO");
+    reg_expect(REG_GCL_BASE_HI, 32'h0123_4567, "GCL_BASE_HI");
+    reg_write(REG_GCL_CYCLE, 0);
+    reg_write(REG_GCL_LENGTH, 1);
+    reg_write(REG_GCL_BASE_LO, 0);
+    reg_write(REG_GCL_BASE_HI, 0);
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_COUNTERS, 32'h1234);
+    reg_write(REG_QUEUE_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'h4346_0001 + 32'(SLICE << 8), "ID after a write");
+    reg_expect(REG_STATUS, 0, "STATUS after a write");
+    reg_expect(REG_COUNTERS, 0, "RX_FRAMES after a write");
+    reg_expect(REG_QUEUE_STATUS, 0, "QUEUE_STATUS[0] after a write");
+
+    // Packets for other nodes pass one cycle later, unchanged
+    note("registers: ring pass-through");
+    begin
+      bit [15:0] packets[4][$];
+      int from = ring_bus.received.size();
+      packets[0] = '{16'h3280, 16'h0004};
+      packets[1] = '{16'h7000, 16'h0104, 16'hCAFE, 16'hF00D};
+      packets[2] = '{16'h9D80, 16'h1234, 16'h5678};
+      packets[3] = '{16'hDF80};
+      foreach (packets[i]) begin
+        longint sent = ring_bus.cycle + 1;
+        ring_bus.send(packets[i]);
+        ring_bus.wait_cycles(4);
+        if (ring_bus.received.size() <= from)
+          fail($sformatf("registers: ring packet %0d was not passed on", i));
+        else begin
+          ring_packet seen = ring_bus.received[from];
+          from++;
+          if (seen.flits != packets[i])
+            fail($sformatf("registers: ring packet %0d changed on its way", i));
+          if (seen.first_cycle != sent + 1)
+            fail($sformatf("registers: ring packet %0d passed after %0d cycles", i,
+                           seen.first_cycle - sent));
+        end
+      end
+
+      // A request to this node followed at once by passing packets
+      begin
+        bit [15:0] flits[$];
+        bit [16:0] stream[$];
+        int responses = 0;
+        from = ring_bus.received.size();
+        ring_bus.tag++;
+        ring_bus.request_flits(0, NODE, REG_ID, 0, flits);
+        foreach (flits[j])
+          stream.push_back({j == flits.size() - 1, flits[j]});
+        for (int k = 0; k < 6; k++)
+          foreach (packets[0][j])
+            stream.push_back({j == packets[0].size() - 1, packets[0][j]});
+        ring_bus.send_stream(stream);
+        ring_bus.wait_cycles(300);
+        for (int i = from; i < ring_bus.received.size(); i++) begin
+          ring_packet seen = ring_bus.received[i];
+          if (seen.flits == packets[0])
+            continue;
+          if (seen.flits.size() == 3 && seen.flits[0] == {1'b1, 1'b0, 3'(SLICE), ring_bus.tag, 7'b0}
+              && {seen.flits[1], seen.flits[2]} == 32'h4346_0001 + 32'(SLICE << 8))
+            responses++;
+          else
+            fail($sformatf("registers: malformed packet on ring_out, %0d flits, flit 0 %h",
+                           seen.flits.size(), seen.flits[0]));
+        end
+        if (responses != 1)
+          fail($sformatf("registers: %0d responses to a request among passing packets", responses));
+        if (ring_bus.received.size() - from != 7)
+          fail($sformatf("registers: %0d packets out for 7", ring_bus.received.size() - from));
+      end
+    end
+
+    // Match priority, masks, actions and keys
+    note("registers: match priority, masks and actions");
+    set_entry(0, 0, 17'h01234, 17'h1FFFF, 2'd2);
+    set_entry(2, 1, 17'h01234, 17'h1FFFF, 2'd1);
+    set_entry(3, 1, 17'h01200, 17'h1FF00, 2'd2);
+    set_entry(5, 1, 17'h01299, 17'h1FFFF, 2'd1);
+    set_entry(6, 1, 17'h10056, 17'h1FFFF, 2'd1);
+    set_entry(7, 1, 17'h00056, 17'h1FFFF, 2'd1);
+    set_entry(9, 1, 17'h10000, 17'h10000, 2'd3);
+    set_entry(12, 1, 17'h0A000, 17'h1F00F, 2'd1);
+    set_entry(match_entries - 1, 1, 17'h00000, 17'h00000, 2'd1);
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h1234, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 1, 16'h1234, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h1299, 8'd1)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 1, 16'h12AB, 8'd2)));
+    void'(send_rx(frame_spec(FRAME_IEEE1914, 100, 0, 0, 16'h0056)));
+    void'(send_rx(frame_spec(FRAME_IEEE1914, 100, 0, 1, 16'h0056)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h0056, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_IEEE1914, 100, 0, 0, 16'h0057)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'hA5B0, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'hA5B1, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h1234, 8'd3)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 1, 16'h1234, 8'd5)));
+    void'(send_rx(frame_spec(FRAME_PLAIN, 100, 0)));
+    void'(send_rx(frame_spec(FRAME_PTP, 100, 0, 0, 0, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_PTP_UDP, 100, 0)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 22, 0, 1, 16'h1234, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_ECPRI, 18, 0, 0, 16'h1234, 8'd0)));
+    begin
+      frame_spec_t spec = frame_spec(FRAME_ECPRI, 100, 0, 0, 16'h1234, 8'd0);
+      spec.bad_fcs = 1;
+      void'(send_rx(spec));
+      spec.flow = 16'h0999;
+      void'(send_rx(spec));
+    end
+    drain(6000);
+    check_counters("after the match frames");
+    if (board.counts[DISCARDS] != 2 || board.counts[DL_FRAMES] != 9)
+      fail($sformatf("registers: %0d discards and %0d local frames, expected 2 and 9",
+                     board.counts[DISCARDS], board.counts[DL_FRAMES]));
+
+    // Without the catch-all entry, keys that miss are transit
+    set_entry(match_entries - 1, 0, 17'h00000, 17'h00000, 2'd1);
+    void'(send_rx(frame_spec(FRAME_ECPRI, 100, 0, 0, 16'hA5B1, 8'd0)));
+    void'(send_rx(frame_spec(FRAME_IEEE1914, 64, 0, 0, 16'h0077)));
+    drain(3000);
+    check_counters("after clearing the catch-all entry");
+  endtask
+
+  // Main
+
+  int watchdog;
+
+  initial begin
+    watchdog = 120000;
+    $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    clock.cycle = 0;
+    clock.timebase = 48'hFFFF_FFFF_FFFF - 48'(TIMEBASE_STEP) * 48'd4000;
+    clock.tod = (test == "expiry") ? 64'h0000_0005_FFFF_E000 : 64'h0000_0000_4000_0000;
+    tod_fraction = 0;
+    tod_step = 0;
+
+    rx = new(mac_rx, clock);
+    tx = new(mac_tx, clock);
+    ul = new(uplink, clock);
+    dl = new(downlink, clock);
+    ring_bus = new(ring);
+    board = new(clock, rx, tx, ul, dl, SLICE);
+    board.mac_tx = mac_tx;
+    board.uplink = uplink;
+    board.downlink = downlink;
+    fork
+      rx.run();
+      tx.run();
+      ul.run();
+      dl.run();
+      ring_bus.monitor();
+      board.run();
+    join_none
+
+    if (test == "workload" || test == "large")
+      watchdog = 200000;
+    fork
+      begin
+        repeat (watchdog) @(posedge core_clk);
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Power-up reset, with outputs judged once the synchronizer has acted
+    board.path_reset(4, 1);
+    repeat (20) @(posedge core_clk);
+    board.path_release(clock.cycle + 1);
+    #0.3 core_rst_n = 1;
+    @(posedge ring_clk);
+    #0.7 ring_rst_n = 1;
+    repeat (10) @(posedge core_clk);
+    note($sformatf("run %s, core period %.6f ns, slice %0d", test, core_period, SLICE));
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "resets": test_resets();
+      "protect": test_protect();
+      "room": test_room();
+      "dl_stall": test_dl_stall();
+      "tx_stall": test_tx_stall();
+      "expiry": test_expiry();
+      "large": test_large();
+      "gates": test_gates();
+      "bist": test_bist();
+      "registers": test_registers();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+
+    note($sformatf("run %s: %0d transit, %0d local, %0d downlink frames checked in %0d cycles",
+                   test, board.transit_seen, board.local_seen, board.dl_seen, clock.cycle));
+    note($sformatf("run %s: %0d PTP residences checked, %0d of them to one period", test,
+                   board.ptp_checked, board.exact_ptp));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
