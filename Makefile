@@ -31,8 +31,6 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
-openroad = openroad -no_init -no_splash -exit -threads $(THREADS)
-
 # Write a stage's input hash, touching the file only when the hash changes
 define hash
 	@mkdir -p $(STAMPS)
@@ -50,8 +48,9 @@ $(STAMPS)/slice-synth.hash: FORCE
 	$(call hash,slice-synth,$(SLICE_RTL) flow/asap7.mk flow/cfw_slice/config.mk,$(DONT_USE))
 
 $(STAMPS)/slice-floorplan.hash: $(STAMPS)/slice-synth.hash FORCE
-	$(call hash,slice-floorplan,$< flow/die.mk sdc/cfw_slice_flow.sdc sdc/cfw_slice_func.sdc flow/cfw_slice/outline.tcl flow/cfw_slice/pins.tcl flow/cfw_slice/macros.tcl \
-	  flow/cfw_slice/pdn.tcl flow/cfw_slice/sides.tcl flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
+	$(call hash,slice-floorplan,$< flow/die.mk sdc/cfw_slice_flow.sdc sdc/cfw_slice_func.sdc flow/cfw_slice/outline.tcl \
+	  flow/cfw_slice/pins.tcl flow/cfw_slice/macros.tcl flow/cfw_slice/pdn.tcl flow/cfw_slice/sides.tcl flow/ports.tcl \
+	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
 	$(call hash,slice-place,$< flow/place_repair.tcl flow/place_finish.tcl flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
@@ -88,7 +87,7 @@ slice-flow-check:
 	$(call flow_check,cfw_slice,$(SLICE_RTL))
 
 # Slice views from the placed database, one corner a session
-$(SLICE)/results/cfw_slice_slow.lib: $(SLICE)/results/3_place.odb
+$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-place.hash | $(SLICE)/results/3_place.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 
@@ -130,6 +129,13 @@ top-flow-check:
 	$(call flow_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
 
 # ---------------------------------------------------------------- checks
+
+# Worst setup paths of the placed slice, by unit, in functional mode
+.PHONY: slice-paths
+slice-paths: $(SLICE)/results/3_place.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/report_paths.tcl RUN_LOG_NAME_STEM=3_paths \
+	  CHECK_ODB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/sdc/cfw_slice_func.sdc > /dev/null
+	@grep '^paths:' $(SLICE)/logs/3_paths.log | sort -k2 -n | head -40
 
 .PHONY: floorplan-check early ci
 floorplan-check: $(SLICE)/results/3_place.odb

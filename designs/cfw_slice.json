@@ -70,6 +70,7 @@
       "+test=tx_stall",
       "+test=expiry",
       "+test=large",
+      "+test=gates",
       "+test=bist",
       "+test=registers"
     ]

@@ -73,6 +73,7 @@
     "files": [
       "model/cfw_model_pkg.sv",
       "tb/cfw_tb_pkg.sv",
+      "tb/cfw_tb_if.sv",
       "tb/cfw_top_tb.sv"
     ],
     "inc": [],
@@ -81,7 +82,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=resets",
+      "+test=r3",
+      "+test=r4",
+      "+test=r5",
+      "+test=sample",
+      "+test=tod"
     ]
   },
   "spec": "doc/interface.rst",

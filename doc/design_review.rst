@@ -24,14 +24,14 @@ named by level and the run's plusargs.
      - serious
      - The start condition is part of eligibility, so the pick only offers a head that can start.
        Packets over 52 beats go in protected windows.
-     - slice ``test=r1``
+     - slice ``test=protect``
    * - R2
      - With room of *L* + 5 beats, a transit frame that starts while the previous frame's tail is
        still in egress, followed by a 58-beat local packet, brings 67 beats to the 64-beat FIFO.
      - serious
      - The margin is derived from the pipeline (12 beats, see the plan) and a frame in progress at
        ingress blocks a local start.
-     - slice ``test=r2``
+     - slice ``test=room``
    * - R3
      - A read of a slice whose core domain is in reset times out, stays pending, and its late data is
        returned as the answer to a later access to another slice.
@@ -47,7 +47,7 @@ named by level and the run's plusargs.
      - serious
      - TAP state, instruction register and BIST command are reset asynchronously by ``trst_n`` and
        kept off the scan chains. While BIST runs, each slice holds its data path in reset.
-     - four-state reset simulation, top ``test=r4``, slice ``test=bist``
+     - top ``test=r4``, slice ``test=bist``; the four-state reset simulation is not built yet
    * - R5
      - The framer holds ``local_dl_tready`` low for 24 cycles while every slice drops at line rate.
        The downlink has almost no spare rate, so every slice buffer overflows with no defined outcome.
@@ -55,14 +55,14 @@ named by level and the run's plusargs.
      - The specification states the longest stall (90 cycles from empty buffers). An overflowing frame
        is ended with ``tlast`` and an error bit, the rest is dropped and counted. The merge is round
        robin and advances only on a handshake.
-     - slice ``test=r5``, top ``test=r5``
+     - slice ``test=dl_stall``, top ``test=r5``
    * - R6
      - A long transit frame has started at ``mac_tx`` when the MAC holds ``tready`` low. The FIFO
        overflows, and rewinding to the first beat, which has left, corrupts the pointers.
      - serious
      - Rewind only a frame that has not started. A started frame is cut, ended with ``tlast`` and an
        inverted FCS, and counted.
-     - slice ``test=r6``
+     - slice ``test=tx_stall``
    * - R7
      - The slice area was taken as 3,000 um2 for 27,000 cells, while its registers alone need about
        2,050 um2. The outline started at 56 to 58% and the chains were undersized.
@@ -83,13 +83,13 @@ named by level and the run's plusargs.
      - serious
      - The split is 0.4% in the slice and 2.0% in the top at peak power (3% at 1.25 times peak), and
        bumps are given to sign-off as points over their footprint.
-     - sign-off IR at both levels, shift-mode IR run
+     - sign-off IR at both levels and the shift-mode IR run, neither run yet
    * - R10
      - A region of 128 lines or more accepts a 2,048-byte packet, whose length wraps in an 11-bit
        field.
      - minor
      - The length field is 14 bits.
-     - slice ``test=misc``
+     - slice ``test=large``
    * - R11
      - The transit latency is 14 cycles only when a frame starts on the first beat of a MAC pair. The
        other phase gives 15.
@@ -101,18 +101,18 @@ named by level and the run's plusargs.
        the BIST mux paths that the tester runs at speed.
      - minor
      - The wrappers select the BIST inputs only while BIST runs and ``test_mode`` is low.
-     - sign-off timing in capture and mbist modes
+     - sign-off timing in capture and mbist modes, not run yet (early checks of those modes run in CI)
    * - R13
      - A step of the time of day while a PTP event frame is resident adds the step to its
        correction field.
      - minor
      - Residence is measured on a free-running timebase that set and adjust never touch.
-     - slice ``test=misc``
+     - slice ``test=large``
    * - R14
      - A read of bank 3 at a packet boundary waits two cycles behind uplink writes, not one.
      - minor
      - The plan states two cycles, which the two lines of prefetch cover.
-     - slice ``test=misc``
+     - slice ``test=large``
    * - R15
      - A queue's gate is open in entries 0 and 1, and only entry 0 is a protected window. With 20 ns of
        entry 0 left, a 1,024-byte head starts because its gate stays open and the protected bit is set.
@@ -121,7 +121,7 @@ named by level and the run's plusargs.
      - serious
      - A packet that relies on the protected window must end, gap included, before the window
        closes. Otherwise the room rule applies.
-     - slice ``test=r1``
+     - slice ``test=protect``
    * - R16
      - A 400-byte packet in a queue whose gate is never open in a long enough protected window can
        never become eligible. It blocks its queue until reset, and after 2.1 s its deadline compares
@@ -160,4 +160,4 @@ named by level and the run's plusargs.
      - serious
      - A frame is started when its first beat is read from the FIFO. It is rewound only before that,
        and cut after.
-     - slice ``test=r6``
+     - slice ``test=tx_stall``

@@ -441,9 +441,11 @@ link, gap included. It is eligible when all of these hold:
 3. either the protected window is open and stays open for at least *D* + 16 ns, or the transit FIFO
    has at least *B* + 12 free beats.
 
-The 16 ns cover the time from the decision to the start of the packet, and the 12 beats cover the
-transit that can arrive in that time and in the packet's gap (see *Peony-CFW plan*). Outside protected
-windows a local packet is therefore at most 52 beats (208 bytes). Larger packets go out in protected
+Condition 2 is checked in the cycle in which the packet starts, so the FIFO is empty then, and outside
+a protected window condition 3 amounts to *B* + 12 <= 64. The 16 ns cover the time from the decision
+to the start of the packet, and the 12 beats cover the transit that can arrive from the start to the
+end of the packet's gap (see *Peony-CFW plan*). Outside protected windows a local packet is therefore
+at most 52 beats (208 bytes). Larger packets go out in protected
 windows, which the schedule of the chain keeps free of transit.
 
 A head whose deadline has passed by more than ``HEAD_LIMIT`` ns is discarded, its lines and descriptor
@@ -487,7 +489,10 @@ therefore hold ``local_dl_tready`` low for up to 90 cycles without loss while al
 local frames at line rate. The buffers then drain only in the gaps between frames, so the next stall
 must wait until they are empty again. A frame that overflows a slice's buffer is ended with
 ``tlast`` and ``tuser[7]`` set on the next beat that fits, the rest of it is dropped, and it is counted
-in ``DL_TRUNCATED``. The next frame is not affected.
+in ``DL_TRUNCATED``. One beat of the buffer is kept for that end, so a frame whose first beat finds the
+buffer full cannot start: it is dropped whole, never appears on ``local_dl``, and is counted in
+``DL_TRUNCATED`` but not in ``DL_FRAMES``. A frame that arrives after the buffer has room again is not
+affected.
 
 Memory BIST
 -----------

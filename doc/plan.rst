@@ -286,25 +286,27 @@ Local insertion margin
 ----------------------
 
 A local packet may start outside a protected window only when the transit FIFO has room for the
-packet and for all the transit that can arrive before the FIFO starts to drain again. Take a local
-packet of *B* beats whose eligibility is decided in cycle 0, with no transit frame in progress at
-ingress and none waiting. A transit frame can begin to arrive in cycle 1.
+packet and for all the transit that can arrive before the FIFO starts to drain again. The merge starts
+a local packet only in a cycle in which no transit frame is in progress or waiting, and the flag that
+says so is registered, so a transit frame that began at ``mac_rx`` up to three cycles earlier may
+already have two beats in the FIFO. Take a local packet of *B* beats that starts in cycle 0.
 
-The decision reaches the merge at most 6 cycles later (the pick tree's four levels, the prefetch
-check and the merge's register). The packet then takes 1.5 *B* cycles at line rate, and the MAC
-keeps ``tready`` low for the 7.5 cycles of its gap. Until the packet's gap ends, ingress can
-therefore deliver at most
+The merge's register and the three egress stages take 4 cycles, the packet then takes 1.5 *B* cycles
+at line rate, and the MAC keeps ``tready`` low for the 7.5 cycles of its gap. Until the gap ends,
+ingress can therefore deliver at most
 
-   2/3 × (6 + 1.5 *B* + 7.5 + 1) = *B* + 9.7 beats,
+   2 + 2/3 × (4 + 1.5 *B* + 7.5 + 1) = *B* + 10.3 beats,
 
 where the extra cycle covers the phase of the MAC's two-in-three pattern. Rounding up, and adding one
-beat each for the FIFO's write register and the egress stage that may still hold a transit beat, gives
-*B* + 12. The margin is therefore 12 beats, and a local packet outside a protected window is at most
-64 - 12 = 52 beats (208 bytes, FCS included).
+beat for the FIFO's write register, gives *B* + 12. The margin is therefore 12 beats, and a local packet
+outside a protected window is at most 64 - 12 = 52 beats (208 bytes, FCS included). Since the FIFO is
+empty at every local start, the pick tests this bound directly and does not wait for the FIFO's fill
+level, which would hold every local packet several cycles behind a burst of transit.
 
-The same reasoning gives the 16 ns lead in the gate and protected-window conditions: from the decision
-to the first beat at ``mac_tx`` is at most 6 + 1 + 3 = 10 cycles, which is 8.5 ns, and the gate
-times reach the pick two cycles late. 16 ns covers both with a margin.
+The 16 ns lead in the gate and protected-window conditions covers the age of the pick's view: the
+eligibility is registered from gate times that trail the time of day by three cycles, and the pick tree
+and prefetch check take six more before the merge can start the packet, about 8 ns in all. 16 ns
+covers this with a margin.
 
 Downlink stall
 --------------

@@ -49,9 +49,10 @@ scoreboard knows what leaves ``mac_tx`` and ``local_dl`` without relying on orde
 * that a local packet starts only when no transit frame waits (its first beat taken at ``mac_rx``
   24 cycles or more before), inside its gate, and inside a protected window that holds it when it is
   longer than 52 beats;
-* the earliest-deadline pick among heads that have been eligible with a margin for 30 ns (the pick
-  may work on a view 12 cycles old), that no
-  head is sent more than 20 ns past ``HEAD_LIMIT``, and the order of 32 packets released together;
+* the earliest-deadline pick among heads that have been eligible with a margin for 30 ns, since
+  the pick may work on a view 12 cycles old;
+* that no head is sent more than 20 ns past ``HEAD_LIMIT``, and the order of 32 packets released
+  together;
 * the residence added to each PTP event frame, to one core period when ``mac_tx_tready`` was high
   in the cycle before the first beat, and otherwise between the first valid cycle and the cycle in
   which the beat was taken;
@@ -85,9 +86,10 @@ Runs
      - 
    * - ``latency``
      - Seven frame types with and without a tag, two lengths, both MAC phases, PTP corrections near a
-       carry and across the timebase wrap, alone on the link. Prints
+       carry and across the timebase wrap, alone on the link, then PTP event frames right behind
+       frames of 64 to 92 bytes. Prints
        ``FIGURE transit_latency_cycles``, from the first beat taken at ``mac_rx`` to the first beat
-       valid at ``mac_tx``, and fails above 16.
+       valid at ``mac_tx`` of each frame that finds ``mac_tx`` idle, and fails above 16.
      - R11
    * - ``resets``
      - Core reset in mid-traffic with frames part-way on every port, a ring read during it (error),
@@ -116,7 +118,8 @@ Runs
    * - ``tx_stall``
      - ``mac_tx_tready`` low for 500 cycles in mid-frame, and again from a first beat that is valid
        but not taken. The frame at ``mac_tx`` is cut (inverted FCS, ``tlast``, ``TRANSIT_CUTS``), a
-       frame that had not started is dropped whole, and the frames after are intact.
+       frame that had not started is dropped whole, and the frames after, PTP event frames among
+       them, are intact.
      - R6, R20
    * - ``expiry``
      - 32 packets released together with deadlines across the 2^32 wrap and ties leave in
@@ -186,9 +189,9 @@ Against the RTL as it stands, ten runs pass and two fail on faults of the design
      - Miss
    * - ``tx_stall``
      - fail
-     - A PTP event frame whose first beat becomes valid at ``mac_tx`` in the cycle where
-       ``tready`` rises after the gap leaves with its correction unchanged (residence 0 against 15
-       cycles), although ``PTP_UPDATES`` counts it.
+     - After the two stalls (a cut and a drop), PTP event frames leave ``mac_tx`` with their
+       correction unchanged (residence 0 against 14 or 15 cycles), and ``PTP_UPDATES`` reads 3
+       against 7. The same frames pass on a link that has not stalled.
    * - ``expiry``
      - fail
      - A packet that exactly fills the lines left in its region is dropped when it follows a packet
@@ -198,7 +201,7 @@ Against the RTL as it stands, ten runs pass and two fail on faults of the design
      - pass
      -
 
-All twelve runs take 13 s together, built as the bench check builds them.
+All twelve runs take 12 s together, built as the bench check builds them.
 
 The first 100 egress frames of the workload are left out of the rate because the egress settles
 over them: the first local packets start up to 16 cycles late behind a transit frame, since the key

@@ -6,7 +6,7 @@ package cfw_model_pkg;
 
   typedef bit [7:0] octets_t[$];
 
-  // Largest match table the model holds; a slice's own size is found through its registers
+  // Largest match table the model holds. A slice's own size is found through its registers.
   localparam int MATCH_ENTRIES = 48;
   localparam int QUEUES = 16;
   localparam int GCL_ENTRIES = 8;

@@ -13,14 +13,15 @@ module cfw_edf_pick (
     input  wire [319:0] gate_left,
     input  wire         prot_open,
     input  wire [19:0]  prot_left,
-    input  wire [6:0]   fifo_free,
-    input  wire         transit_busy,
 
     output reg          cand_valid,
     output reg  [3:0]   cand_queue
 );
 
     // Eligibility
+    // A local packet starts only when the transit FIFO is empty, which the merge checks at the
+    // start, so the room rule is taken against the empty FIFO here. Using the live fill level
+    // would hold the pick five cycles behind every transit burst and cost line rate.
     reg  [15:0] eligible;
     wire [15:0] eligible_next;
 
@@ -37,7 +38,7 @@ module cfw_edf_pick (
             assign need_time = head_need_time[q*13 +: 13];
             assign gate_fits = (|left[19:13]) | (left[12:0] >= need_time);
             assign window_fits = prot_open & ((|prot_left[19:13]) | (prot_left[12:0] >= need_time));
-            assign room_fits = fifo_free >= head_need_room[q*7 +: 7];
+            assign room_fits = head_need_room[q*7 +: 7] <= 7'd64;
             assign eligible_next[q] = head_ready[q] & gate_open[q] & gate_fits & (window_fits | room_fits);
         end
     endgenerate
@@ -46,7 +47,7 @@ module cfw_edf_pick (
         if (path_reset) begin
             eligible <= 16'd0;
         end else begin
-            eligible <= eligible_next & {16{~transit_busy}};
+            eligible <= eligible_next;
         end
     end
 

@@ -78,18 +78,18 @@ module cfw_local_ul (
     wire [3:0]  port_queue;
     wire [10:0] lookup_count;
     wire [9:0]  lookup_base;
-    wire [10:0] lookup_room;
+    wire [1:0]  lookup_room;
     wire [9:0]  lookup_tail;
     wire [7:0]  lookup_desc_room;
     wire [4:0]  port_keep_count;
     wire [159:0] tail_bus;
-    wire [175:0] room_bus;
+    wire [31:0]  room_bus;
     wire [127:0] desc_room_bus;
 
     assign port_queue = port_dest[3:0];
     assign lookup_count = cfg_queue_line_count[port_queue*11 +: 11];
     assign lookup_base = cfg_queue_line_base[port_queue*10 +: 10];
-    assign lookup_room = room_bus[port_queue*11 +: 11];
+    assign lookup_room = room_bus[port_queue*2 +: 2];
     assign lookup_tail = tail_bus[port_queue*10 +: 10];
     assign lookup_desc_room = desc_room_bus[port_queue*8 +: 8];
 
@@ -108,7 +108,7 @@ module cfw_local_ul (
     reg [3:0]   beat_queue;
     reg [31:0]  beat_deadline;
     reg [4:0]   beat_keep_count;
-    reg [10:0]  beat_room;
+    reg [1:0]   beat_room;
     reg [7:0]   beat_desc_room;
     reg [9:0]   beat_tail;
     reg [9:0]   beat_base;
@@ -130,7 +130,6 @@ module cfw_local_ul (
         beat_queue <= port_queue;
         beat_deadline <= port_user[31:0];
         beat_keep_count <= port_keep_count;
-        beat_room <= lookup_room;
         beat_desc_room <= lookup_desc_room;
         beat_tail <= lookup_tail;
         beat_base <= lookup_base;
@@ -157,28 +156,62 @@ module cfw_local_ul (
     reg [9:0]   packet_first_line;
     reg [10:0]  packet_lines;
     reg [9:0]   write_offset;
-    reg [1:0]   write_history;
-    reg [7:0]   write_history_queue;
     reg [1:0]   commit_history;
     reg [7:0]   commit_history_queue;
     reg         rewind_valid;
     reg [3:0]   rewind_queue;
     reg [10:0]  rewind_count;
+    reg [1:0]   rewind_lines;
     reg [3:0]   line_write_queue;
 
-    // Lines and descriptors taken in the last three cycles are not yet in the lookup
-    wire [1:0]  recent_lines;
-    wire [1:0]  recent_descs;
+    // Free lines and release counts, saturated
+    wire [1:0]  free_lines;
+    wire [1:0]  free_lines_two;
+    wire [1:0]  rewind_lines_two;
+
+    assign free_lines = (|line_free_count[10:2]) ? 2'd3 : line_free_count[1:0];
+    assign free_lines_two = (|line_free_count[10:1]) ? 2'd2 : {1'b0, line_free_count[0]};
+    assign rewind_lines_two = rewind_lines[1] ? 2'd2 : rewind_lines;
+
+    // Room of the port beat's queue as it will be in the beat cycle, saturated at 2
+    wire        port_write_hit;
+    wire [1:0]  port_rewind_lines;
+    wire [1:0]  port_free_lines;
+    wire [3:0]  port_room_sum;
+    wire [1:0]  port_room;
+
+    assign port_write_hit = line_write & (line_write_queue == port_queue);
+    assign port_rewind_lines = (rewind_valid & (rewind_queue == port_queue)) ? rewind_lines : 2'd0;
+    assign port_free_lines = (line_free_valid & (line_free_queue == port_queue)) ? free_lines : 2'd0;
+    assign port_room_sum = {2'd0, lookup_room} + {2'd0, port_rewind_lines} + {2'd0, port_free_lines};
+    assign port_room = (port_room_sum > {3'd0, port_write_hit} + 4'd1) ? 2'd2
+                     : (port_room_sum > {3'd0, port_write_hit}) ? 2'd1 : 2'd0;
+
+    always @(posedge core_clk) begin
+        beat_room <= port_room;
+    end
+
+    // Add the write, rewind and free of this cycle to the beat's room
+    // The beat needs one line beyond a write in this cycle, so terms saturated at 2 give the exact answer.
+    wire        beat_write_hit;
+    wire [1:0]  beat_rewind_lines;
+    wire [1:0]  beat_free_lines;
+    wire [2:0]  beat_room_sum;
     wire        room_ok;
+
+    assign beat_write_hit = line_write & (line_write_queue == beat_queue);
+    assign beat_rewind_lines = (rewind_valid & (rewind_queue == beat_queue)) ? rewind_lines_two : 2'd0;
+    assign beat_free_lines = (line_free_valid & (line_free_queue == beat_queue)) ? free_lines_two : 2'd0;
+    assign beat_room_sum = {1'b0, beat_room} + {1'b0, beat_rewind_lines} + {1'b0, beat_free_lines};
+    assign room_ok = beat_room_sum > {2'd0, beat_write_hit};
+
+    // Descriptors taken in the last three cycles are not yet in the lookup
+    wire [1:0]  recent_descs;
     wire        desc_ok;
 
-    assign recent_lines = {1'b0, line_write & (line_write_queue == beat_queue)}
-                        + {1'b0, write_history[0] & (write_history_queue[3:0] == beat_queue)}
-                        + {1'b0, write_history[1] & (write_history_queue[7:4] == beat_queue)};
     assign recent_descs = {1'b0, commit_valid & (commit_queue == beat_queue)}
                         + {1'b0, commit_history[0] & (commit_history_queue[3:0] == beat_queue)}
                         + {1'b0, commit_history[1] & (commit_history_queue[7:4] == beat_queue)};
-    assign room_ok = beat_room > {9'd0, recent_lines};
     assign desc_ok = beat_desc_room > {6'd0, recent_descs};
 
     // Classify the beat
@@ -270,7 +303,6 @@ module cfw_local_ul (
         if (path_reset) begin
             line_write <= 1'b0;
             commit_valid <= 1'b0;
-            write_history <= 2'd0;
             commit_history <= 2'd0;
             rewind_valid <= 1'b0;
             ev_ul_packet <= 1'b0;
@@ -279,7 +311,6 @@ module cfw_local_ul (
         end else begin
             line_write <= write_now;
             commit_valid <= commit_now;
-            write_history <= {write_history[0], line_write};
             commit_history <= {commit_history[0], commit_valid};
             rewind_valid <= drop_now & (lines_now != 11'd0);
             ev_ul_packet <= commit_now;
@@ -295,10 +326,10 @@ module cfw_local_ul (
         commit_descriptor <= {8'd0, deadline_now, length_now, first_line_now};
         commit_offset <= offset_next;
         commit_history_offset <= commit_offset;
-        write_history_queue <= {write_history_queue[3:0], line_write_queue};
         commit_history_queue <= {commit_history_queue[3:0], commit_queue};
         rewind_queue <= queue_now;
         rewind_count <= lines_now;
+        rewind_lines <= (|lines_now[10:2]) ? 2'd3 : lines_now[1:0];
     end
 
     wire write_data_clk;
@@ -322,18 +353,24 @@ module cfw_local_ul (
             reg  [10:0] used;
             reg  [10:0] room;
             reg  [7:0]  desc_room;
+            wire        write_hit;
+            wire        rewind_hit;
+            wire        free_hit;
             wire [10:0] add_write;
             wire [10:0] sub_rewind;
             wire [10:0] sub_free;
 
             assign tail_bus[q*10 +: 10] = tail_offset;
             assign line_used[q*11 +: 11] = used;
-            assign room_bus[q*11 +: 11] = room;
+            assign room_bus[q*2 +: 2] = (|room[10:2]) ? 2'd3 : room[1:0];
             assign desc_room_bus[q*8 +: 8] = desc_room;
 
-            assign add_write = {10'd0, line_write & (line_write_queue == q)};
-            assign sub_rewind = (rewind_valid & (rewind_queue == q)) ? rewind_count : 11'd0;
-            assign sub_free = (line_free_valid & (line_free_queue == q)) ? line_free_count : 11'd0;
+            assign write_hit = line_write & (line_write_queue == q);
+            assign rewind_hit = rewind_valid & (rewind_queue == q);
+            assign free_hit = line_free_valid & (line_free_queue == q);
+            assign add_write = {10'd0, write_hit};
+            assign sub_rewind = rewind_hit ? rewind_count : 11'd0;
+            assign sub_free = free_hit ? line_free_count : 11'd0;
 
             always @(posedge core_clk) begin
                 if (path_reset) begin
@@ -342,12 +379,19 @@ module cfw_local_ul (
                     room <= 11'd0;
                     desc_room <= 8'd0;
                 end else begin
-                    room <= cfg_queue_line_count[q*11 +: 11] - used;
                     desc_room <= cfg_queue_desc_count[q*8 +: 8] - desc_used[q*8 +: 8];
                     if (commit_valid & (commit_queue == q)) begin
                         tail_offset <= commit_offset;
                     end
                     used <= used + add_write - sub_rewind - sub_free;
+
+                    // Step room with used so that it is never a cycle behind, and reload it when idle
+                    // The reload follows a change of the region size, which is made while the queue is empty.
+                    if (write_hit | rewind_hit | free_hit) begin
+                        room <= room - add_write + sub_rewind + sub_free;
+                    end else begin
+                        room <= cfg_queue_line_count[q*11 +: 11] - used;
+                    end
                 end
             end
         end

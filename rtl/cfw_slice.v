@@ -508,8 +508,6 @@ module cfw_slice #(
     .gate_left      (gate_left),
     .prot_open      (prot_open),
     .prot_left      (prot_left),
-    .fifo_free      (fifo_free),
-    .transit_busy   (transit_busy),
     .cand_valid     (cand_valid),
     .cand_queue     (cand_queue)
   );

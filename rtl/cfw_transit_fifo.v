@@ -1,6 +1,6 @@
 // Transit FIFO
 module cfw_transit_fifo #(
-  parameter RECORDS = 4
+  parameter RECORDS = 5
 ) (
   input             core_clk,
   input             path_reset,
@@ -103,15 +103,19 @@ module cfw_transit_fifo #(
   wire resolve_drop  = overflow_pending & ~started;
 
   // PTP records, head at index 0
+  // A frame keeps its record until egress reaches its correctionField. Event frames have at least
+  // 15 beats, so at most five of them can hold a record while the FIFO is full.
   reg [1:0]   record_state;
   reg [2:0]   record_count;
   reg [RECORDS:0] record_level;
   wire [129*RECORDS-1:0] record_store;
 
+  // The record state belongs to the frame written last until the next first beat. A frame that
+  // overflows at its first beat has no record yet, so only a drop of the open frame takes one back.
+  wire drop_open    = resolve_drop | (go_elsewhere & frame_open & ~new_frame);
   wire reserve      = write_word & rx_ptp & (record_count < RECORDS);
-  wire drop_frame   = (overflow & new_frame) | resolve_drop | (go_elsewhere & frame_open & ~new_frame);
-  wire accept_push  = record_push & (record_state == RECORD_RESERVED) & ~drop_frame & ~new_frame;
-  wire unpush       = drop_frame & (record_state == RECORD_PUSHED);
+  wire accept_push  = record_push & (record_state == RECORD_RESERVED) & ~drop_open;
+  wire unpush       = drop_open & (record_state == RECORD_PUSHED);
   wire pop_record   = record_pop;
 
   // slot of a push, with and without a pop in the same cycle
@@ -128,7 +132,7 @@ module cfw_transit_fifo #(
     end else begin
       record_count <= record_count_next;
       record_level <= {{RECORDS{1'b0}}, 1'b1} << record_count_next;
-      if (new_frame | drop_frame)
+      if (new_frame | drop_open)
         record_state <= RECORD_NONE;
       else if (accept_push)
         record_state <= RECORD_PUSHED;

@@ -42,10 +42,6 @@ set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 426.7 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
-# The top ties slice_id off, so it is timed as one more south input.
-set_input_delay {*}$core -max 426.7 [get_ports slice_id*]
-set_input_delay {*}$core -min 0 [get_ports slice_id*]
-
 # Scan ports, idle in capture
 set_input_delay {*}$core -max 426.7 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
@@ -64,6 +60,10 @@ set_false_path -hold -from [get_ports core_rst_n]
 # As above, for the ring domain.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# The top ties slice_id off, so it never changes. It feeds both clock domains, so it is bounded like a crossing, by one core period, with no hold check.
+set_max_delay 853.333 -ignore_clock_latency -from [get_ports slice_id*]
+set_false_path -hold -from [get_ports slice_id*]
 
 # The core and ring clocks are asynchronous. The groups keep the crossings' paths, so that the bounds below time them.
 set_clock_groups -asynchronous -allow_paths -group core_clk -group ring_clk

@@ -40,10 +40,6 @@ set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 426.7 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
-# The top ties slice_id off, so it is timed as one more south input.
-set_input_delay {*}$core -max 426.7 [get_ports slice_id*]
-set_input_delay {*}$core -min 0 [get_ports slice_id*]
-
 # Scan ports and shift enable, half the shift period each side
 set_input_delay {*}$core -max 5000 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
@@ -59,3 +55,6 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # In test mode the resets bypass their synchronizers and reach every register of their domain. The tester holds them through each shift, so each is bounded by one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# The top ties slice_id off, so it never changes. It feeds both clock domains, so it is bounded like a crossing, by one shift period, with no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports slice_id*]
+set_false_path -hold -from [get_ports slice_id*]

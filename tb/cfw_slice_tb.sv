@@ -182,7 +182,7 @@ module cfw_slice_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  // Posedge at which the bench reads cycle, driving for cycle + 1
+  // Wait for the rising edge that ends the given cycle
   task automatic until_cycle(longint cycle);
     while (clock.cycle < cycle)
       @(posedge core_clk);
@@ -470,15 +470,25 @@ module cfw_slice_tb;
     note($sformatf("latency: %0d frames, one every 140 cycles, timebase wraps near cycle 3000",
                    2 * specs.size()));
     drain(40000);
+
+    // PTP event frames right behind another frame, over the alignments of the MAC gap
+    note("latency: PTP event frames behind frames of 64 to 92 bytes");
+    start = clock.cycle + 20;
+    for (int k = 0; k < 16; k++) begin
+      int offset = 200 * k;
+      void'(send_rx(frame_spec(FRAME_PLAIN, 64 + 4 * (k / 2), 0), 1 + k % 2, start + 64'(offset)));
+      void'(send_rx(frame_spec(FRAME_PTP, 80, 0, k % 4 >= 2, 0, 8'(k % 4))));
+    end
+    drain(10000);
     check_counters("after the latency frames");
     if (board.exact_ptp < 10)
       fail($sformatf("latency: only %0d PTP residences checked exactly", board.exact_ptp));
     $display("FIGURE transit_latency_cycles %0d", board.max_latency);
     if (board.max_latency > 16)
       fail($sformatf("latency: %0d cycles from mac_rx to mac_tx, above 16", board.max_latency));
-    if (board.latency_frames != 2 * specs.size())
-      fail($sformatf("latency: %0d of %0d frames measured", board.latency_frames,
-                     2 * specs.size()));
+    if (board.latency_frames != 2 * specs.size() + 16)
+      fail($sformatf("latency: %0d of %0d frames measured alone on the link", board.latency_frames,
+                     2 * specs.size() + 16));
   endtask
 
   // Background traffic for the reset and BIST runs, at most two packets a queue
@@ -565,7 +575,7 @@ module cfw_slice_tb;
                      timeout));
     note($sformatf("resets: read in the first ring cycle after release: error %0b", error));
 
-    // Traffic goes on with an empty table; restore the entry between frames
+    // Traffic goes on with an empty table, then the entry is restored between frames
     cycles(600);
     rx.hold = 1;
     while (rx.active())
@@ -875,6 +885,8 @@ module cfw_slice_tb;
     board.loss_until = 0;
     for (int k = 0; k < 6; k++)
       void'(send_rx(transit_spec(4 * $urandom_range(16, 200))));
+    for (int k = 0; k < 4; k++)
+      void'(send_rx(frame_spec(FRAME_PTP, 90 + 150 * k, 0, k == 3, 0, 8'(k))));
     drain(10000);
     check_counters("after the transmit stalls");
   endtask

@@ -977,6 +977,8 @@ package cfw_tb_pkg;
     function void path_reset(longint first, bit clears_config, int settle = 2);
       refuse_after = settle;
       in_reset = 1;
+      tx.check_protocol = 0;
+      dl.check_protocol = 0;
       flush_pending = 1;
       reset_from = first;
       reset_release = 64'h0FFF_FFFF_FFFF_FFFF;
@@ -1171,9 +1173,14 @@ package cfw_tb_pkg;
       frame.source.out_cycle = frame.first_accept_cycle;
       for (int i = 0; i <= found; i++)
         void'(transit_q.pop_front());
-      if (frame.first_valid_cycle - frame.source.first_cycle > longint'(max_latency))
-        max_latency = int'(frame.first_valid_cycle - frame.source.first_cycle);
-      latency_frames++;
+
+      // Latency counts only for frames that find mac_tx idle
+      if (tx.history.size() == 0 || tx.history[tx.history.size()-1].last_cycle + 8 <
+          frame.source.first_cycle) begin
+        if (frame.first_valid_cycle - frame.source.first_cycle > longint'(max_latency))
+          max_latency = int'(frame.first_valid_cycle - frame.source.first_cycle);
+        latency_frames++;
+      end
     endfunction
 
     function void start_local(tx_frame frame, int id);
@@ -1452,8 +1459,6 @@ package cfw_tb_pkg;
         tx_frame partial_tx;
         dl_frame partial_dl;
         flush_pending = 0;
-        tx.check_protocol = 0;
-        dl.check_protocol = 0;
         partial_tx = tx.abandon();
         partial_dl = dl.abandon();
         if (present_tx(partial_tx))

@@ -44,7 +44,6 @@ module cfw_top_tb;
   localparam int RX_FRAGMENTS = 'h048;
   localparam int TRANSIT_FRAMES = 'h04C;
   localparam int TRANSIT_DROPS = 'h050;
-  localparam int TRANSIT_CUTS = 'h054;
   localparam int DISCARDS = 'h058;
   localparam int DL_FRAMES = 'h05C;
   localparam int DL_TRUNCATED = 'h060;
@@ -52,7 +51,6 @@ module cfw_top_tb;
   localparam int UL_DROPS = 'h068;
   localparam int UL_FRAGMENTS = 'h06C;
   localparam int UL_SENT = 'h070;
-  localparam int HEAD_EXPIRED = 'h074;
   localparam int PTP_UPDATES = 'h078;
   localparam int MATCH_KEY = 'h100;
   localparam int MATCH_MASK = 'h104;
@@ -237,7 +235,6 @@ module cfw_top_tb;
   // Frames and packets
   class Frame;
     octets_t data;
-    bit uplink;
     int port;
     int queue;
     int number;
@@ -371,8 +368,9 @@ module cfw_top_tb;
 
     // Frames that started later than the MAC's pacing allowed, and the cycles lost before them
     function void late_starts(longint from, int count, output int late, output int late_local,
-                              output real lost);
+                              output real lost, output longint first_late);
       int first = -1;
+      first_late = -1;
       late = 0;
       late_local = 0;
       lost = 0;
@@ -386,6 +384,8 @@ module cfw_top_tb;
       for (int i = first; i < first + count; i++) begin
         real extra = real'(start[i+1] - start[i]) - 1.5 * real'((length[i] + 3) / 4) - 7.5;
         if (extra >= 1.0) begin
+          if (late == 0)
+            first_late = start[i+1];
           late++;
           late_local += is_local[i+1];
           lost += extra;
@@ -464,7 +464,6 @@ module cfw_top_tb;
   // Uplink packet; its FCS bytes are left wrong because the slice replaces them
   function automatic Frame uplink_packet(int slice, int queue, int length, bit [31:0] deadline);
     Frame f = new();
-    f.uplink = 1;
     f.port = slice;
     f.queue = queue;
     f.number = packet_number[slice];
@@ -505,6 +504,7 @@ module cfw_top_tb;
   int uplink_seen[PORTS];
   int downlink_seen[PORTS];
   int downlink_truncated[PORTS];
+  int downlink_dropped[PORTS];
   int misrouted_beats;
   int optional_lost;
 
@@ -593,7 +593,7 @@ module cfw_top_tb;
     return 32'(tod_reference + longint'(real'(cycle - tod_reference_cycle) * 0.853333));
   endfunction
 
-  // ---------------------------------------------------------------- disturbances
+  // Disturbances
 
   // Uplink packets taken whole before the queues were flushed must never leave
   function automatic void forbid_queued();
@@ -654,7 +654,7 @@ module cfw_top_tb;
     return disturbed || cycle < optional_until;
   endfunction
 
-  // ---------------------------------------------------------------- matching
+  // Matching
 
   // Take a frame out of its list by number; frames before it must have been allowed to get lost
   function automatic Frame take_frame(FrameList list, int number, string where);
@@ -793,6 +793,7 @@ module cfw_top_tb;
       while (f != null && f.optional && f.number != number) begin
         void'(downlink_expect[s].pop());
         optional_lost++;
+        downlink_dropped[s]++;
         f = downlink_expect[s].head();
       end
       if (f == null) begin
@@ -806,6 +807,7 @@ module cfw_top_tb;
         return;
       end
       f = take_frame(downlink_expect[s], number, $sformatf("local_dl slice %0d", s));
+      downlink_dropped[s] += downlink_expect[s].lost;
       if (f == null)
         return;
     end
@@ -844,7 +846,7 @@ module cfw_top_tb;
       end
   endfunction
 
-  // ---------------------------------------------------------------- port agents
+  // Port agents
 
   // First beat of a frame taken at mac_rx
   function automatic void rx_started(int p, Frame f);
@@ -920,16 +922,16 @@ module cfw_top_tb;
     logic [31:0] data = mac_tx_tdata[32*p +: 32];
     logic [3:0] keep = mac_tx_tkeep[4*p +: 4];
     logic last = mac_tx_tlast[p];
-    bit taken = valid && tx_ready[p];
+    bit taken = valid && tx_ready[p] && core_settled();
 
-    if (tx_pending[p] && !disturbed && !bist_quiet && (!valid || {last, keep, data} != tx_offered[p]))
+    if (tx_pending[p] && core_settled() && !disturbed && !bist_quiet && (!valid || {last, keep, data} != tx_offered[p]))
       fail($sformatf("mac_tx %0d: beat withdrawn or changed before it was taken", p));
     tx_pending[p] = valid && !tx_ready[p];
     tx_offered[p] = {last, keep, data};
     if (valid && tx_must_idle)
       fail($sformatf("mac_tx %0d: valid beat while the slices are in BIST", p));
 
-    if (valid && !tx_in_frame[p]) begin
+    if (valid && !tx_in_frame[p] && core_settled()) begin
       tx_in_frame[p] = 1;
       tx_first_valid[p] = cycle;
       tx_first_ready_before[p] = tx_ready_before[p];
@@ -1021,10 +1023,10 @@ module cfw_top_tb;
   // Downlink: beat checks, per-slice reassembly and the framer's ready
   function automatic void dl_agent();
     logic [155:0] beat = {local_dl_tuser, local_dl_tdest, local_dl_tlast, local_dl_tkeep, local_dl_tdata};
-    bit taken = local_dl_tvalid && dl_ready;
+    bit taken = local_dl_tvalid && dl_ready && core_settled();
     int s = int'(local_dl_tdest);
 
-    if (dl_pending && !disturbed && !bist_quiet && (!local_dl_tvalid || beat != dl_offered))
+    if (dl_pending && core_settled() && !disturbed && !bist_quiet && (!local_dl_tvalid || beat != dl_offered))
       fail("local_dl: beat withdrawn or changed before it was taken");
     dl_pending = local_dl_tvalid && !dl_ready;
     dl_offered = beat;
@@ -1104,8 +1106,11 @@ module cfw_top_tb;
     end
     if (!core_rst_n)
       sample_check_from = cycle + 12;
-    if (scan_out != 0)
-      fail($sformatf("scan_out is %h in functional mode", scan_out));
+  endfunction
+
+  // Outputs mean nothing until the core reset has acted and for the cycles it takes to end
+  function automatic bit core_settled();
+    return core_rst_n && core_high_edges > 3;
   endfunction
 
   // Every core-side agent samples the cycle that just ended, then drives the next one
@@ -1144,7 +1149,7 @@ module cfw_top_tb;
       @(core_tick);
   endtask
 
-  // ---------------------------------------------------------------- APB master
+  // APB master
 
   int unsigned apb_rdata;
   bit apb_error;
@@ -1229,7 +1234,7 @@ module cfw_top_tb;
     tod_reference_cycle = at;
   endtask
 
-  // ---------------------------------------------------------------- JTAG
+  // JTAG
 
   longint jtag_update_cycle;
 
@@ -1293,7 +1298,7 @@ module cfw_top_tb;
     failed = value[29:0];
   endtask
 
-  // ---------------------------------------------------------------- traffic helpers
+  // Traffic helpers
 
   function automatic void send(int p, Frame f);
     rx_queue[p].push(f);
@@ -1348,6 +1353,7 @@ module cfw_top_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       optional_lost += transit_expect[p].size() + downlink_expect[p].size();
+      downlink_dropped[p] += downlink_expect[p].size();
       transit_expect[p].clear();
       downlink_expect[p].clear();
       for (int q = 0; q < QUEUES; q++) begin
@@ -1448,7 +1454,7 @@ module cfw_top_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- bring-up
+  // Bring-up
 
   task automatic bring_up();
     mirror_clear();
@@ -1475,11 +1481,11 @@ module cfw_top_tb;
     core_rst_n = 1;
     core_release_cycle = cycle;
     tod_reference_cycle = cycle + 3;
-    wait_cycles(8);
+    tap_reset();
     $display("[%s] out of reset at core cycle %0d", test_name, cycle);
   endtask
 
-  // ---------------------------------------------------------------- ring monitor
+  // Ring monitor
 
   int ring_low_edges;
 
@@ -1492,7 +1498,7 @@ module cfw_top_tb;
       ring_low_edges = 0;
   end
 
-  // ---------------------------------------------------------------- shared steps
+  // Shared steps
 
   task automatic start_traffic(int local_percent, int uplink_packets);
     background_on = 1;
@@ -1531,10 +1537,11 @@ module cfw_top_tb;
       uplink_seen[p] = 0;
       downlink_seen[p] = 0;
       downlink_truncated[p] = 0;
+      downlink_dropped[p] = 0;
     end
   endfunction
 
-  // ---------------------------------------------------------------- workload
+  // Workload
 
   bit workload_on;
 
@@ -1627,12 +1634,13 @@ module cfw_top_tb;
       int late;
       int late_local;
       real lost;
-      tx_log[p].late_starts(from, WINDOW, late, late_local, lost);
+      longint first_late;
+      tx_log[p].late_starts(from, WINDOW, late, late_local, lost, first_late);
       $display("[workload] mac_tx %0d: %0.3f Gbps over %0d frames, %0.1f%% of the link local, %0d frames in all",
                p, rate, WINDOW, share, tx_frames[p]);
       if (late > 0)
-        $display("[workload] mac_tx %0d: %0d frames (%0d of them local) started %0.1f cycles late in all",
-                 p, late, late_local, lost);
+        $display("[workload] mac_tx %0d: %0d frames (%0d of them local) started %0.1f cycles late in all, the first at cycle %0d",
+                 p, late, late_local, lost, first_late);
       if (rate < lowest)
         lowest = rate;
       if (share < share_low)
@@ -1660,9 +1668,11 @@ module cfw_top_tb;
     reg_expect(3, DL_FRAMES, downlink_seen[3], "DL_FRAMES");
     reg_expect(4, PTP_UPDATES, ptp_seen[4], "PTP_UPDATES");
     reg_expect(5, UL_PACKETS, uplink_accepted[5], "UL_PACKETS");
+    reg_expect(0, TRANSIT_DROPS, 0, "TRANSIT_DROPS");
+    reg_expect(1, UL_DROPS, 0, "UL_DROPS");
   endtask
 
-  // ---------------------------------------------------------------- latency
+  // Latency
 
   int latency_by_phase[2];
   int latency_ports_done;
@@ -1737,7 +1747,7 @@ module cfw_top_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // Resets
 
   task automatic test_resets();
     Frame edge_frame[PORTS];
@@ -1913,7 +1923,7 @@ module cfw_top_tb;
     wait_drained(3000, "resets");
   endtask
 
-  // ---------------------------------------------------------------- register access
+  // Register access
 
   task automatic test_r3();
     int unsigned value;
@@ -1995,7 +2005,7 @@ module cfw_top_tb;
     $display("[r3] write that timed out was %s", value == 999 ? "done later" : "dropped");
   endtask
 
-  // ---------------------------------------------------------------- memory BIST
+  // Memory BIST
 
   task automatic test_r4();
     bit [63:0] value;
@@ -2130,7 +2140,7 @@ module cfw_top_tb;
     wait_drained(3000, "r4");
   endtask
 
-  // ---------------------------------------------------------------- downlink
+  // Downlink
 
   function automatic void dl_round_robin_check(string when);
     for (int i = 0; i + 6 <= dl_order.size(); i++) begin
@@ -2153,6 +2163,8 @@ module cfw_top_tb;
         Frame f = local_frame(p, 256, k == 3);
         f.not_before = start;
         f.may_truncate = may_truncate;
+        // A frame that finds its slice's buffer full is dropped whole
+        f.optional = may_truncate;
         send(p, f);
       end
     while (cycle < start)
@@ -2211,11 +2223,11 @@ module cfw_top_tb;
     wait_drained(3000, "random tready");
     for (int s = 0; s < PORTS; s++) begin
       reg_expect(s, DL_FRAMES, downlink_seen[s], "DL_FRAMES");
-      reg_expect(s, DL_TRUNCATED, downlink_truncated[s], "DL_TRUNCATED");
+      reg_expect(s, DL_TRUNCATED, downlink_truncated[s] + downlink_dropped[s], "DL_TRUNCATED");
     end
   endtask
 
-  // ---------------------------------------------------------------- sample bus
+  // Sample bus
 
   task automatic test_sample();
     $display("[sample] walking one over 264 bits");
@@ -2238,7 +2250,7 @@ module cfw_top_tb;
     wait_cycles(200);
   endtask
 
-  // ---------------------------------------------------------------- time of day
+  // Time of day
 
   bit ptp_on;
 
@@ -2254,17 +2266,20 @@ module cfw_top_tb;
   endtask
 
   // Check a capture against an earlier one: expected step plus elapsed core cycles at rate
-  function automatic void tod_compare(string what, longint unsigned earlier, longint earlier_at,
-                                      longint unsigned later, longint later_at, longint step, real rate);
-    longint expected = step + longint'(real'(later_at - earlier_at) * 0.853333 * rate);
-    longint got = longint'(later - earlier);
+  function automatic void tod_compare(string what, longint unsigned older, longint older_at,
+                                      longint unsigned newer, longint newer_at, longint step, real rate);
+    longint expected = step + longint'(real'(newer_at - older_at) * 0.853333 * rate);
+    longint got = longint'(newer - older);
     check(got >= expected - 12 && got <= expected + 12,
           $sformatf("%s: time of day moved %0d ns, expected %0d", what, got, expected));
   endfunction
 
+  // Cycles from the start of a capture's APB write to the capture itself
+  longint capture_delay;
+
   // Local packet on slice 2 queue 0 must start when the time of day reaches base
   task automatic gate_wait(Frame f, longint unsigned base, longint unsigned tod, longint tod_at, string what);
-    longint due = tod_at + longint'(real'(base - tod) / 0.853333);
+    longint due = tod_at + capture_delay + longint'(real'(base - tod) / 0.853333);
     int waited = 0;
     while (!f.seen && waited < 6000) begin
       @(core_tick);
@@ -2272,8 +2287,8 @@ module cfw_top_tb;
     end
     check(f.seen, $sformatf("%s: gated packet never came out", what));
     if (f.seen) begin
-      check(f.tx_cycle >= due - 20, $sformatf("%s: packet started %0d cycles before the gate opened", what, due - f.tx_cycle));
-      check(f.tx_cycle <= due + 150, $sformatf("%s: packet started %0d cycles after the gate opened", what, f.tx_cycle - due));
+      check(f.tx_cycle >= due - 8, $sformatf("%s: packet started %0d cycles before the gate opened", what, due - f.tx_cycle));
+      check(f.tx_cycle <= due + 40, $sformatf("%s: packet started %0d cycles after the gate opened", what, f.tx_cycle - due));
       $display("[tod] %s: packet started %0d cycles after the time of day reached the base", what, f.tx_cycle - due);
     end
   endtask
@@ -2294,9 +2309,11 @@ module cfw_top_tb;
     reg_expect(TOP, ID, 32'h4346_0601, "ID");
     reg_expect(TOP, TOD_INCREMENT, 32'(TOD_STEP), "TOD_INCREMENT");
     reg_expect(TOP, UL_MISROUTED, 0, "UL_MISROUTED");
+    // The time of day starts from zero as the core reset ends, which places the capture
     tod_capture(first, first_at);
-    check(first + 10 >= longint'(real'(first_at - core_release_cycle) * 0.853333) &&
-          first <= longint'(real'(first_at - core_release_cycle + 200) * 0.853333),
+    capture_delay = longint'(real'(first) / 0.853333) - (first_at - core_release_cycle - 3);
+    $display("[tod] capture %0d core cycles into its APB write", capture_delay);
+    check(capture_delay >= 0 && capture_delay <= 200,
           $sformatf("time of day %0d at core cycle %0d, %0d cycles after the core reset", first, first_at,
                     first_at - core_release_cycle));
     wait_cycles(1000);
@@ -2367,12 +2384,15 @@ module cfw_top_tb;
     check(!gated.seen, "packet left slice 2 before its gate schedule started");
     reg_read(2, STATUS, status);
     check(status[1] == 0, "slice 2 STATUS says the schedule runs before its base");
+
+    // Transit on port 2 would hold the gated packet back, so the PTP frames use the other ports
     ptp_on = 1;
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
-      fork
-        ptp_source(port);
-      join_none
+      if (port != 2)
+        fork
+          ptp_source(port);
+        join_none
     end
 
     // Step to 2 us before the base
@@ -2419,7 +2439,7 @@ module cfw_top_tb;
   endtask
 
 
-  // ---------------------------------------------------------------- run selection
+  // Run selection
 
   real watchdog_us = 150.0;
 

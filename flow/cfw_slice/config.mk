@@ -37,6 +37,7 @@ export STRAP_CLEARANCE = 0.1
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_ITERATIONS = 300
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 
 # Slice signals stay on M1 to M5

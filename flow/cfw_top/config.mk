@@ -36,6 +36,7 @@ export MESH_PITCH = 25.0
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_ITERATIONS = 300
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 
 # Top signals on M1 to M7, which leaves M6 and M7 over the slices
