@@ -21,12 +21,58 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -unconstrained_endpoints -no_clock -verbose
 set text [utl::teeStringEnd]
-set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
 set unclocked 0
 regexp {There (?:are|is) (\d+) unclocked register} $text -> unclocked
-puts "check: $mode has $unconstrained unconstrained endpoints and $unclocked unclocked registers"
-if {$unconstrained || $unclocked} { lappend failures "$unconstrained unconstrained endpoints, $unclocked unclocked registers" }
+set endpoints {}
+set listing 0
+foreach line [split $text \n] {
+  if {[regexp {unconstrained endpoint} $line]} { set listing 1; continue }
+  if {$listing && [regexp {^\s+(\S+)$} $line -> name]} { lappend endpoints $name } else { set listing 0 }
+}
+
+# Register behind a clock gate whose enable or test enable the mode holds
+proc behind_held_gate {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return 0 }
+  set net [$clock getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match ICG* $master]} {
+      foreach pin {ENA SE} {
+        set name [string map {\\ {}} "[$gate getName]/$pin"]
+        if {[sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1}} { return 1 }
+      }
+      return 0
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} { return 0 }
+    set net [[$gate findITerm A] getNet]
+  }
+  return 0
+}
+
+# OpenSTA passes no edge through a clock gate with an enable held at one, so the flow leaves the
+# paths from such registers untimed, which sign-off times. Count those apart.
+report_worst_slack -max
+set excused 0
+set unconstrained {}
+foreach name $endpoints {
+  set held 1
+  foreach start [get_fanin -to [sta::find_pin $name] -startpoints_only -flat] {
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $start]} inst] || $inst eq "NULL"} {
+      set held 0
+    } elseif {![behind_held_gate $inst]} {
+      set held 0
+    }
+  }
+  if {$held} { incr excused } else { lappend unconstrained $name }
+}
+puts "check: $mode has [llength $unconstrained] unconstrained endpoints, $unclocked unclocked registers, and $excused endpoints fed only through held clock gates"
+if {[llength $unconstrained] || $unclocked} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints ([lrange $unconstrained 0 2]), $unclocked unclocked registers"
+}
 
 # Macros inside the die, on the grid, apart from each other
 set die [$block getDieArea]

@@ -219,7 +219,8 @@ module cfw_egress (
       ev_ptp_update <= 1'b0;
       record_pop    <= 1'b0;
     end else begin
-      ev_ptp_update <= ptp_fire & need_sum & record_head_update;
+      // Count an update when the frame ends whole, since the next hop discards a cut frame.
+      ev_ptp_update <= ptp_fire & merge_last & ~merge_first & ~merge_cut & frame_apply;
       record_pop    <= take_record;
       if (ptp_fire) begin
         if (merge_first) begin

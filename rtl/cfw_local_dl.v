@@ -90,6 +90,7 @@ module cfw_local_dl (
                                 hold_last | write_mark, hold_keep, hold_data};
 
   wire [1:0] lane_now = pack_lane;
+  integer    pack_slot;
 
   always @(posedge core_clk) begin
     if (path_reset) begin
@@ -119,7 +120,11 @@ module cfw_local_dl (
 
       // place the beat in its lane
       if (rx_valid) begin
-        pack_data[32*lane_now +: 32] <= rx_data;
+        // Write each lane at a fixed offset. A variable offset reaches Yosys as a
+        // negative shift, which Verilator then simulates as no shift at all.
+        for (pack_slot = 0; pack_slot < 4; pack_slot = pack_slot + 1)
+          if (lane_now == pack_slot[1:0])
+            pack_data[32*pack_slot +: 32] <= rx_data;
         pack_lane  <= pack_lane + 2'd1;
         pack_bytes <= {lane_now, rx_count};
         pack_last  <= rx_last;

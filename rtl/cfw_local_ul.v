@@ -164,7 +164,9 @@ module cfw_local_ul (
     reg [1:0]   rewind_lines;
     reg [3:0]   line_write_queue;
 
-    // Free lines and release counts, saturated
+    // Saturate the freed and rewound line counts
+    // This is exact because a beat needs one line beyond the writes still in flight to its queue,
+    // which are at most one in the beat cycle and two in the port cycle.
     wire [1:0]  free_lines;
     wire [1:0]  free_lines_two;
     wire [1:0]  rewind_lines_two;
@@ -173,7 +175,7 @@ module cfw_local_ul (
     assign free_lines_two = (|line_free_count[10:1]) ? 2'd2 : {1'b0, line_free_count[0]};
     assign rewind_lines_two = rewind_lines[1] ? 2'd2 : rewind_lines;
 
-    // Room of the port beat's queue as it will be in the beat cycle, saturated at 2
+    // Bring the port beat's room up to the beat cycle, saturated at 2
     wire        port_write_hit;
     wire [1:0]  port_rewind_lines;
     wire [1:0]  port_free_lines;
@@ -191,8 +193,7 @@ module cfw_local_ul (
         beat_room <= port_room;
     end
 
-    // Add the write, rewind and free of this cycle to the beat's room
-    // The beat needs one line beyond a write in this cycle, so terms saturated at 2 give the exact answer.
+    // Add the write, rewind and free of the beat cycle
     wire        beat_write_hit;
     wire [1:0]  beat_rewind_lines;
     wire [1:0]  beat_free_lines;
@@ -385,12 +386,12 @@ module cfw_local_ul (
                     end
                     used <= used + add_write - sub_rewind - sub_free;
 
-                    // Step room with used so that it is never a cycle behind, and reload it when idle
-                    // The reload follows a change of the region size, which is made while the queue is empty.
+                    // Step room with the same events, so that it is never a cycle behind used
+                    // An empty queue reloads its region size, which may change only while the queue is empty.
                     if (write_hit | rewind_hit | free_hit) begin
                         room <= room - add_write + sub_rewind + sub_free;
-                    end else begin
-                        room <= cfg_queue_line_count[q*11 +: 11] - used;
+                    end else if (used == 11'd0) begin
+                        room <= cfg_queue_line_count[q*11 +: 11];
                     end
                 end
             end

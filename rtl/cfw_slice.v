@@ -168,6 +168,7 @@ module cfw_slice #(
   ) u_regs (
     .core_clk             (core_clk),
     .core_reset           (core_reset),
+    .scan_en              (scan_en),
     .slice_id             (slice_id),
     .path_reset           (path_reset),
     .reg_valid            (reg_valid),
