@@ -49,11 +49,14 @@ $(STAMPS)/slice-synth.hash: FORCE
 
 $(STAMPS)/slice-floorplan.hash: $(STAMPS)/slice-synth.hash FORCE
 	$(call hash,slice-floorplan,$< flow/die.mk sdc/cfw_slice_flow.sdc sdc/cfw_slice_func.sdc flow/cfw_slice/outline.tcl \
-	  flow/cfw_slice/pins.tcl flow/cfw_slice/macros.tcl flow/cfw_slice/pdn.tcl flow/cfw_slice/sides.tcl flow/ports.tcl \
+	  flow/cfw_slice/pins.tcl flow/cfw_slice/macros.tcl flow/cfw_slice/pdn.tcl flow/cfw_slice/pdn_pins.tcl flow/cfw_slice/sides.tcl flow/ports.tcl \
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
-	$(call hash,slice-place,$< flow/place_repair.tcl flow/place_finish.tcl flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
+	$(call hash,slice-place,$< flow/place_repair.tcl flow/place_finish.tcl)
+
+$(STAMPS)/slice-check.hash: $(STAMPS)/slice-place.hash FORCE
+	$(call hash,slice-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
 
 $(SLICE)/results/1_synth.odb: $(STAMPS)/slice-synth.hash
 	rm -rf $(SLICE)/results/1_* $(SLICE)/objects/clock_period.txt
@@ -65,14 +68,18 @@ $(SLICE)/results/2_floorplan.odb: $(STAMPS)/slice-floorplan.hash | $(SLICE)/resu
 
 $(SLICE)/results/3_place.odb: $(STAMPS)/slice-place.hash | $(SLICE)/results/2_floorplan.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) do-place
-	$(MAKE) --no-print-directory slice-flow-check
 
-.PHONY: slice-synth slice-floorplan slice-place slice-flow-check
+$(SLICE)/logs/3_check.done: $(STAMPS)/slice-check.hash | $(SLICE)/results/3_place.odb
+	$(call flow_check,cfw_slice,$(SLICE_RTL))
+	@touch $@
+
+.PHONY: slice-synth slice-floorplan slice-place
 slice-synth: $(SLICE)/results/1_synth.odb
 slice-floorplan: $(SLICE)/results/2_floorplan.odb
-slice-place: $(SLICE)/results/3_place.odb
+slice-place: $(SLICE)/results/3_place.odb $(SLICE)/logs/3_check.done
 
-# Stop on unconstrained endpoints, constraints that match nothing, illegal macros and open supplies
+# Stop on unconstrained endpoints, constraints that match nothing, illegal macros and open supplies,
+# each mode in a session of its own
 define flow_check
 	@for mode in $(MODES); do \
 	  $(call orfs,$(1),$(2)) NUM_CORES=2 $(3) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_check_$$mode \
@@ -82,9 +89,6 @@ define flow_check
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	grep -h '^check:' $(foreach m,$(MODES),$(BUILD)/$(1)/logs/3_check_$(m).log); exit $$failed
 endef
-
-slice-flow-check:
-	$(call flow_check,cfw_slice,$(SLICE_RTL))
 
 # Slice views from the placed database, one corner a session
 $(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-place.hash | $(SLICE)/results/3_place.odb
@@ -105,7 +109,10 @@ $(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(STAMPS)/slice-place.has
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/top-place.hash: $(STAMPS)/top-floorplan.hash FORCE
-	$(call hash,top-place,$< flow/place_repair.tcl flow/place_finish.tcl flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_top_$(m).sdc))
+	$(call hash,top-place,$< flow/place_repair.tcl flow/place_finish.tcl)
+
+$(STAMPS)/top-check.hash: $(STAMPS)/top-place.hash FORCE
+	$(call hash,top-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_top_$(m).sdc))
 
 # The top's netlist needs only the slice's ports, so CI can read it before any slice view exists
 $(TOP)/results/1_2_yosys.v: $(STAMPS)/top-synth.hash
@@ -118,15 +125,15 @@ $(TOP)/results/2_floorplan.odb: $(STAMPS)/top-floorplan.hash | $(TOP)/results/1_
 
 $(TOP)/results/3_place.odb: $(STAMPS)/top-place.hash | $(TOP)/results/2_floorplan.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-place
-	$(MAKE) --no-print-directory top-flow-check
 
-.PHONY: top-synth top-floorplan top-place top-flow-check
+$(TOP)/logs/3_check.done: $(STAMPS)/top-check.hash | $(TOP)/results/3_place.odb
+	$(call flow_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP)/results/1_2_yosys.v
 top-floorplan: $(TOP)/results/2_floorplan.odb
-top-place: $(TOP)/results/3_place.odb
-
-top-flow-check:
-	$(call flow_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
+top-place: $(TOP)/results/3_place.odb $(TOP)/logs/3_check.done
 
 # ---------------------------------------------------------------- checks
 
@@ -139,7 +146,7 @@ slice-paths: $(SLICE)/results/3_place.odb
 
 .PHONY: floorplan-check early ci
 floorplan-check: $(SLICE)/results/3_place.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	@$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \
 	  CHECK_ODB=$(CURDIR)/$< CHECK_FLOORPLAN_ODB=$(CURDIR)/$(SLICE)/results/2_floorplan.odb > /dev/null \
 	  || { grep '^floorplan-check:' $(SLICE)/logs/floorplan_check.log; exit 1; }
 	@grep '^floorplan-check:' $(SLICE)/logs/floorplan_check.log
@@ -148,4 +155,15 @@ early: $(SLICE)/results/3_place.odb $(TOP)/results/1_2_yosys.v
 	signoff run signoff/cfw_slice.toml --early $(SLICE)/results/3_place.odb
 	signoff run signoff/cfw_top.toml --early $(TOP)/results/1_2_yosys.v
 
-ci: slice-place early floorplan-check
+# CI: both levels' function checks beside the slice flow, early checks and the floorplan check
+ci:
+	$(MAKE) -j 3 --no-print-directory function-cfw_slice function-cfw_top ci-flow
+
+# ---------------------------------------------------------------- function
+
+# Sign-off's function checks of one level, on three cores so that the slice flow runs beside them
+.PHONY: function-cfw_slice function-cfw_top ci-flow
+function-cfw_slice function-cfw_top: function-%:
+	signoff run signoff/$*.toml -j 3 --only lock,design,bench,mutants --out build/signoff/$*.function
+
+ci-flow: slice-place early floorplan-check

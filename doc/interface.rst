@@ -657,7 +657,7 @@ RO: read only. Counters count events, wrap at 2^32 and are cleared by a core res
      - ``PTP_UPDATES``
      - RO
      - 0
-     - PTP event frames whose correction was updated.
+     - PTP event frames sent whole with an updated correction. A cut frame is not counted.
    * - 0x100 + 8\ *i*
      - ``MATCH_KEY[i]``
      - RW

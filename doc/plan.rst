@@ -106,6 +106,11 @@ The units meet in ``cfw_slice`` through these signals, all on ``core_clk`` unles
      - slice
      - all core units
      - Synchronous resets, active high. ``path_reset`` is registered.
+   * - ``scan_en``
+     - 1
+     - slice port
+     - units with clock gates
+     - Test enable of every ``cfw_clock_gate``.
    * - ``ring_reset``
      - 1
      - slice
@@ -176,15 +181,10 @@ The units meet in ``cfw_slice`` through these signals, all on ``core_clk`` unles
      - ``cfw_gate``
      - ``cfw_edf_pick``
      - Protected window open now, and its time left as ``gate_left``.
-   * - ``fifo_free``
-     - 7
-     - ``cfw_transit_fifo``
-     - ``cfw_edf_pick``
-     - Free beats in the transit FIFO, 0 to 64.
    * - ``transit_busy``
      - 1
-     - ``cfw_rx_parse``, ``cfw_transit_fifo``
-     - ``cfw_edf_pick``, ``cfw_merge``
+     - ``cfw_transit_fifo``
+     - ``cfw_merge``
      - A frame that is transit or not yet decided is in progress at ``mac_rx`` or waits in the FIFO.
    * - ``pick_valid``
      - 1
@@ -221,6 +221,12 @@ The counter events are ``ev_rx_frame``, ``ev_rx_fcs_error``, ``ev_rx_fragment``,
 ``ev_transit_drop``, ``ev_transit_cut``, ``ev_discard``, ``ev_dl_frame``, ``ev_dl_truncated`` and
 ``ev_ptp_update`` from the transit units, ``ev_ul_sent`` from ``cfw_merge``, and ``ev_ul_packet``,
 ``ev_ul_drop``, ``ev_ul_fragment`` and ``ev_head_expired`` from the local units.
+
+The counters of ``cfw_regs`` keep a 5-bit low part each, and a loop adds their carries to the upper
+parts through one shared incrementer, visiting one counter a cycle. A read adds a pending carry, so
+it always returns the exact count. The loop comes round in at most 15 cycles plus one for each
+register access, and a low part cannot wrap twice in that time, because the ring node issues an access
+at most every few ``ring_clk`` cycles.
 
 The wrappers have these ports:
 

@@ -90,6 +90,15 @@ module cfw_slice #(
     end
   end
 
+  // Register the time inputs at the port
+  reg [63:0] tod_q;
+  reg [47:0] timebase_q;
+
+  always @(posedge core_clk) begin
+    tod_q      <= tod;
+    timebase_q <= timebase;
+  end
+
   // Hold the data path in reset during BIST
   always @(posedge core_clk) begin
     path_reset <= core_reset | bist_run_q;
@@ -240,7 +249,7 @@ module cfw_slice #(
     .mac_rx_tlast      (mac_rx_tlast),
     .mac_rx_tuser      (mac_rx_tuser),
     .mac_rx_tvalid     (mac_rx_tvalid),
-    .timebase          (timebase),
+    .timebase          (timebase_q),
     .lookup_valid      (lookup_valid),
     .lookup_key_valid  (lookup_key_valid),
     .lookup_key        (lookup_key),
@@ -376,7 +385,7 @@ module cfw_slice #(
   cfw_gate u_gate (
     .core_clk         (core_clk),
     .path_reset       (path_reset),
-    .tod              (tod),
+    .tod              (tod_q),
     .cfg_gate_enable  (cfg_gate_enable),
     .cfg_gcl_interval (cfg_gcl_interval),
     .cfg_gcl_mask     (cfg_gcl_mask),
@@ -462,7 +471,7 @@ module cfw_slice #(
     .cfg_queue_desc_base  (cfg_queue_desc_base),
     .cfg_queue_desc_count (cfg_queue_desc_count),
     .cfg_head_limit       (cfg_head_limit),
-    .tod                  (tod[31:0]),
+    .tod                  (tod_q[31:0]),
     .commit_valid         (commit_valid),
     .commit_queue         (commit_queue),
     .commit_descriptor    (commit_descriptor),
@@ -613,7 +622,7 @@ module cfw_slice #(
   cfw_egress u_egress (
     .core_clk               (core_clk),
     .path_reset             (path_reset),
-    .timebase               (timebase),
+    .timebase               (timebase_q),
     .merge_valid            (merge_valid),
     .merge_data             (merge_data),
     .merge_count            (merge_count),

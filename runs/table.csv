@@ -5,3 +5,7 @@ standin-03,cfw_slice stand-in,early,,,,,,,signoff early fails with set_clock_gro
 standin-04,cfw_top stand-in,place,,,,,,,flow check: 28 unconstrained endpoints at slice reset pins and scan_out; grid without terminals
 synth-01,cfw_slice,synth,,,,,,19234,"MATCH_ENTRIES 32: 99,689 cells, 18,135 flops"
 synth-02,cfw_slice,synth,,,,,,18933,"MATCH_ENTRIES 24: 97,181 cells, 17,795 flops"
+place-01,cfw_slice,place,-184.5,-3351.8,,,,20272,"first full placement at 0.853 ns, SS with OCV, scan flops and clock gates: 52.5% utilization, SLVT 19.0%; worst paths start at the unregistered timebase and tod ports"
+check-01,cfw_slice,floorplan-check,,,,,,,"fails on MAX_ROUTING_LAYER=M7 as it should, passes on the flow's settings"
+early-01,cfw_slice,early,,,,,,,"signoff --early on slice-01 with the proposed port entries: lock, placement, exceptions, constrained, sdc pass"
+early-02,cfw_top,early,,,,,,,"signoff --early on the top netlist with a cfw_slice macro entry: lock, exceptions, constrained, sdc pass"

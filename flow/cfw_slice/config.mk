@@ -19,6 +19,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cfw_slice/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/short_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/cfw_slice/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/cfw_slice/pdn_pins.tcl
 
 # Pins on M5 tracks at the north and south edges, clear of the M5 straps
 export PIN_LAYER = M5
@@ -37,7 +38,6 @@ export STRAP_CLEARANCE = 0.1
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_REPAIR_ITERATIONS = 300
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 
 # Slice signals stay on M1 to M5

@@ -35,8 +35,7 @@ export MESH_PITCH = 25.0
 
 # Placement
 export PLACE_DENSITY = 0.50
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_REPAIR_ITERATIONS = 300
+# No setup repair yet: the slice's views from before its clock tree carry its unbuffered clock net
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 
 # Top signals on M1 to M7, which leaves M6 and M7 over the slices

@@ -21,7 +21,20 @@ The design is not signed off. This is the trial netlist: both levels are placed 
 the final clock, and the testbenches pass, but clock trees, routing, scan stitching and the full
 sign-off come next. Figures below come from commit FIGURES_COMMIT unless a row says otherwise.
 
-TARGETS_TABLE
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | slice and top benches, run `latency` | met |
+| Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | benches, run `workload` | met |
+| Uplink slots filled from local queues, workload | about 40% | 39.6% (top) | top bench, run `workload` | met |
+| Testbench runs | all pass | slice 12 of 12, top 8 of 8 | `signoff run --only design,bench` | met |
+| Mutants caught, all modules / control logic | 85% / 70% | top 70% / 60% | `signoff run --only mutants` | open |
+| Cells per slice | about 27,000 (ceiling 54,000) | 97,181 at the first synthesis | run synth-02 | open |
+| Placed utilization of the slice | 53% at the floorplan | 53.2%, 52.5% placed | run place-01 | met |
+| SLVT share of cells | at most 28% | 19.0% | run place-01 | met |
+| Placed setup slack of the slice at SS | about -43 ps or better | -184.5 ps | run place-01 | open |
+| Top placed with a slice abstract | placed | not yet | | open |
+| Scan chains, clock trees, routing, sign-off | | not started | | open |
+
 
 ## Layout of the repository
 
