@@ -95,7 +95,8 @@
   "model": "model/cfw_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "cfw_slice"
   ],
   "platform": "asap7",
   "flow": {

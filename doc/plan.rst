@@ -288,6 +288,71 @@ path. The beats reach the FIFO two stages after the port register, which costs n
 first beat is in the FIFO long before the decision. The slice bench's latency run measures every frame
 type in both phases.
 
+Slice port budgets
+------------------
+
+The slice is timed on its own, so its constraints must give every port the part of the period
+that the logic outside the slice uses. Each budget below is an input or output delay counted from
+the mean clock arrival at the slice's registers. The ports are driven by ``BUFx4_ASAP7_75t_R`` and
+loaded with 10 fF, as at the chip's ports, and hold is checked against a minimum delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``mac_rx_*``, ``mac_tx_*``
+     - ``core_clk``
+     - 360 ps
+     - 360 ps
+   * - ``local_ul_*``, ``local_dl_*``, ``tod``, ``timebase``, ``bist_*``
+     - ``core_clk``
+     - 426.7 ps
+     - 426.7 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2,000 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in scan shift
+     - all clocks at 10 ns
+     - 5,000 ps
+     - 5,000 ps
+   * - ``scan_in``, ``scan_out`` in the other modes
+     - ``core_clk``
+     - 426.7 ps
+     - 426.7 ps
+
+The MAC ports of a slice meet the chip's MAC pins with no register between them, so their budget is
+the chip's 340 ps plus the top's part of the path: the input buffer at the pin and the few microns of
+wire from the north edge of the die to the slice's north edge. At the slow corner that is about
+20 ps, which gives 360 ps in both directions and leaves the slice 467 ps of the 827.7 ps that remain
+after the setup uncertainty.
+
+Every other slice port is registered on both sides of the boundary, by a register of the slice's
+south band and one of the top's south strip. Such a path has the period less the uncertainty,
+827.7 ps at ``core_clk``. The top's part is a clock-to-output delay of about 50 ps, a port buffer,
+up to 30 um of wire and the skew between the two levels' registers, about 150 ps in all. The slice's
+part is an input buffer, the wire to the south band and the setup time, about 80 ps. Neither side
+needs half the period, so the period is split in half: 426.7 ps on each side, which leaves each
+level more than 250 ps of margin. The ring ports follow the same rule at ``ring_clk`` (2,000 ps of
+4,000 ps), and the scan ports at the 10 ns shift clock (5,000 ps).
+
+The remaining inputs take no budget:
+
+* ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously. Each is bounded by a maximum delay
+  of one period of its own domain, with no hold check, because it reaches only the reset
+  synchronizers in functional use and reaches every register of its domain only in test mode,
+  where the tester changes it between captures. In scan shift the bound is the shift period.
+* ``test_mode`` is held by case analysis in every mode: low in functional use and memory BIST, high
+  in scan shift and capture.
+* ``scan_en`` is held low by case analysis in functional use, capture and memory BIST, and timed as
+  an input in scan shift.
+* ``slice_id`` is tied off by the top and never changes. It feeds registers of both clock domains
+  (the ring node compares it with each request's node number), so it is bounded like a crossing: a
+  maximum delay of one core period (one shift period in scan shift), with no hold check.
+
 Local insertion margin
 ----------------------
 

@@ -37,5 +37,4 @@ later, which the 16 ns lead covers. The next worst group, from the ``HEAD_LIMIT`
 expiry offset of the head cache, is 5 ps inside the 43 ps aim.
 
 What this run did not check: hold, which is judged after the clock tree, and the top, which waits for
-the slice's views. The placement with the registered ports has not been run yet, so the figure after
-the fix is an expectation, not a measurement.
+the slice's views. The placement with the registered ports is run place-02.

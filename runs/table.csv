@@ -7,5 +7,7 @@ synth-01,cfw_slice,synth,,,,,,19234,"MATCH_ENTRIES 32: 99,689 cells, 18,135 flop
 synth-02,cfw_slice,synth,,,,,,18933,"MATCH_ENTRIES 24: 97,181 cells, 17,795 flops"
 place-01,cfw_slice,place,-184.5,-3351.8,,,,20272,"first full placement at 0.853 ns, SS with OCV, scan flops and clock gates: 52.5% utilization, SLVT 19.0%; worst paths start at the unregistered timebase and tod ports"
 check-01,cfw_slice,floorplan-check,,,,,,,"fails on MAX_ROUTING_LAYER=M7 as it should, passes on the flow's settings"
-early-01,cfw_slice,early,,,,,,,"signoff --early on slice-01 with the proposed port entries: lock, placement, exceptions, constrained, sdc pass"
+early-01,cfw_slice,early,,,,,,,"signoff --early on place-01 with the proposed port entries: lock, placement, exceptions, constrained, sdc pass"
 early-02,cfw_top,early,,,,,,,"signoff --early on the top netlist with a cfw_slice macro entry: lock, exceptions, constrained, sdc pass"
+place-02,cfw_slice,place,-4.1,-5.1,-1.0,1.10,0,19013,"time inputs registered, 80,869 cells, 109.296 x 330.480 um, 53.0% placed, SLVT 23.0%; flow checks pass in all four modes"
+check-02,cfw_slice,flow gate,,,,,,,"fails on a misspelled port in the functional constraints; passes all four modes on the real ones"

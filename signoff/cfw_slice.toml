@@ -39,3 +39,29 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
+
+# Slice port budgets, derived in the plan's section of that name. The first entry is the loosest,
+# since later entries may only tighten it. slice_id and the resets are bounded by set_max_delay.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["local_ul_*", "local_dl_*", "tod*", "timebase*", "bist_*"]
+input_ns = [0.0, 0.4267]
+output_ns = [0.0, 0.4267]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+

@@ -39,3 +39,7 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
+
+# The slice is a hardened block; its views join once it is routed
+[[macro]]
+name = "cfw_slice"

@@ -19,22 +19,28 @@ The specification is `doc/interface.rst` (ports, registers and behaviour) and `d
 
 The design is not signed off. This is the trial netlist: both levels are placed at full size with
 the final clock, and the testbenches pass, but clock trees, routing, scan stitching and the full
-sign-off come next. Figures below come from commit FIGURES_COMMIT unless a row says otherwise.
+sign-off come next. Rows marked CI come from a run of `make ci` on a clean clone of commit 3654009; the others name their run in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | slice and top benches, run `latency` | met |
-| Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | benches, run `workload` | met |
-| Uplink slots filled from local queues, workload | about 40% | 39.6% (top) | top bench, run `workload` | met |
-| Testbench runs | all pass | slice 12 of 12, top 8 of 8 | `signoff run --only design,bench` | met |
-| Mutants caught, all modules / control logic | 85% / 70% | top 70% / 60% | `signoff run --only mutants` | open |
-| Cells per slice | about 27,000 (ceiling 54,000) | 97,181 at the first synthesis | run synth-02 | open |
-| Placed utilization of the slice | 53% at the floorplan | 53.2%, 52.5% placed | run place-01 | met |
-| SLVT share of cells | at most 28% | 19.0% | run place-01 | met |
-| Placed setup slack of the slice at SS | about -43 ps or better | -184.5 ps | run place-01 | open |
-| Top placed with a slice abstract | placed | not yet | | open |
+| Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | CI, slice and top benches, run `latency` | met |
+| Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | CI, benches, run `workload` | met |
+| Uplink slots filled from local queues, workload | about 40% | 39.6% (top) | CI, top bench, run `workload` | met |
+| Testbench runs | all pass | slice 12 of 12, top 8 of 8 | CI, `signoff run --only design,bench` | met |
+| Mutants caught, all modules / control logic | 85% / 70% | slice 70% / met, top 70% / 60% | CI, `signoff run --only mutants` | open |
+| Cells per slice | about 27,000 (ceiling 54,000) | 80,903 after synthesis (97,181 at the first) | CI; run synth-02 | open |
+| Placed utilization of the slice | 53% at the floorplan | 53.0%, 53.0% placed | CI, floorplan check | met |
+| SLVT share of cells | at most 28% | 23.0% of 79,797 | CI, floorplan check | met |
+| Placed setup slack of the slice at SS | about -43 ps or better | -4.1 ps (TNS -5.1 ps) | CI; runs place-01, place-02 | met |
+| Top placed with a slice abstract | placed | not yet; early checks of its netlist pass | CI | open |
 | Scan chains, clock trees, routing, sign-off | | not started | | open |
 
+
+The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
+the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
+registers. The mutant scores are below their bars and are listed in `signoff/pending` with the
+survivors that need better tests. The picture above is the placed slice of run place-01, before the
+time inputs were registered; run place-02 has the same floorplan.
 
 ## Layout of the repository
 
