@@ -288,6 +288,79 @@ path. The beats reach the FIFO two stages after the port register, which costs n
 first beat is in the FIFO long before the decision. The slice bench's latency run measures every frame
 type in both phases.
 
+Slice floorplan
+---------------
+
+The slice's outline is derived from its synthesized netlist each time the flow runs, so that it
+follows the RTL. The cell area counts every plain flop as the scan flop that replaces it. The core
+is sized at 53% utilization of cells, taps and SRAMs, and its width is the one that makes the die
+about 2:1 with six slices in a row, 8.2 um channels, 12.1 um margins west and east, a 25.9 um strip
+in the south and 4.3 um in the north. Rows stop 1.08 um short of the north and south edges.
+
+Three bands stack from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Holds
+     - Height
+   * - south
+     - the registers at the ports of the top's buses (local traffic, time of day, BIST, ring)
+     - their area at 53% over the width, at least 4.32 um
+   * - columns
+     - the four 256x128 SRAMs in two columns of two, flush with the west edge (mirrored, pins east)
+       and the east edge (pins west), the 128x64 SRAM at the south end of the east column, and
+       the central strip between them
+     - the rest of the height, at least the taller column and its keep-outs
+   * - north
+     - ``cfw_rx_parse``, ``cfw_match``, ``cfw_merge``, ``cfw_egress``, ``cfw_edf_pick`` and
+       ``cfw_gate``, under the MAC pins
+     - their area at 53% over the width
+
+Heights are rounded to 2.16 um and widths to 0.432 um, so that rows, M4 tracks at the SRAM pins and
+M5 tracks at the slice pins stay on their grids at both levels.
+
+The synthesis of the RTL with the time inputs registered at the port and 24 match entries gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells
+     - 80,869
+   * - registers
+     - 17,083
+   * - cell area with scan flops
+     - 12,872 um2
+   * - SRAM area
+     - 5,979 um2
+   * - north band units
+     - 3,645 um2
+   * - south band registers and their gates
+     - 253 um2
+   * - outline
+     - 109.296 by 330.480 um
+   * - bands, south to north
+     - 6.48, 257.04 and 64.80 um
+   * - top die
+     - 721.0 by 360.7 um
+
+Each SRAM keeps 2.16 um of row-free space beside it and 1.08 um above and below. The SRAMs of a
+column stand 0.24 um apart, which holds no row, so no row narrower than 14 um lies beside a macro
+and every row has a tap within the kit's distance.
+
+The pins stand on M5 tracks, at least two tracks apart and clear of the M5 straps. The MAC ports
+take the middle 70% of the north edge, receive to the west and transmit to the east. The south
+edge holds, west to east: the ring links, ``ring_clk`` and ``ring_rst_n``, the scan ports,
+``scan_en`` and ``test_mode``, ``slice_id``, the BIST ports, ``core_rst_n`` and ``core_clk``,
+``tod``, ``timebase``, then ``local_ul`` and ``local_dl``.
+
+The grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide at a 5.4 um pitch, which
+are the slice's supply pins. The straps cross the SRAMs and join their M4 supply pins. Slice
+signals use M2 to M5.
+
 Slice port budgets
 ------------------
 
