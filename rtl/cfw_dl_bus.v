@@ -3,6 +3,7 @@
 module cfw_dl_bus (
   input  wire             core_clk,
   input  wire             core_reset,
+  input  wire             scan_en,
 
   input  wire [6*128-1:0] slice_dl_tdata,
   input  wire [6*16-1:0]  slice_dl_tkeep,
@@ -27,12 +28,12 @@ module cfw_dl_bus (
   wire [5:0]         head_valid;
   wire [5:0]         head_ready;
 
-  // One pipeline for each slice, a stage for each slice pitch to the centre
+  // A port stage beside each slice, and a second one for the two outer slices
   genvar k;
   genvar s;
   generate
     for (k = 0; k < 6; k = k + 1) begin : g_slice
-      localparam DEPTH = k < 3 ? 3 - k : k - 2;
+      localparam DEPTH = (k == 0 || k == 5) ? 2 : 1;
 
       wire [(DEPTH+1)*WIDTH-1:0] chain_data;
       wire [DEPTH:0]             chain_valid;
@@ -47,6 +48,7 @@ module cfw_dl_bus (
         cfw_skid_buffer #(.WIDTH(WIDTH)) u_stage (
           .clk       (core_clk),
           .reset     (core_reset),
+          .scan_en   (scan_en),
           .in_data   (chain_data[WIDTH*s +: WIDTH]),
           .in_valid  (chain_valid[s]),
           .in_ready  (chain_ready[s]),
@@ -64,8 +66,9 @@ module cfw_dl_bus (
 
   // Round robin from the slice after the last one served
   reg  [2:0] last_served;
-  reg  [2:0] grant;
-  reg        grant_valid;
+  reg  [5:0] grant;
+  reg  [2:0] grant_slice;
+  wire       grant_valid = |head_valid;
   wire       output_ready;
   wire       transfer = grant_valid && output_ready;
 
@@ -73,16 +76,17 @@ module cfw_dl_bus (
   integer candidate;
 
   always @(*) begin
-    grant       = 3'd0;
-    grant_valid = 1'b0;
+    grant       = 6'd0;
+    grant_slice = 3'd0;
     for (n = 6; n >= 1; n = n - 1) begin
       candidate = {29'd0, last_served} + n;
       if (candidate >= 6) begin
         candidate = candidate - 6;
       end
       if (head_valid[candidate]) begin
-        grant       = candidate[2:0];
-        grant_valid = 1'b1;
+        grant              = 6'd0;
+        grant[candidate]   = 1'b1;
+        grant_slice        = candidate[2:0];
       end
     end
   end
@@ -91,16 +95,23 @@ module cfw_dl_bus (
     if (core_reset) begin
       last_served <= 3'd5;
     end else if (transfer) begin
-      last_served <= grant;
+      last_served <= grant_slice;
     end
   end
 
-  genvar m;
-  generate
-    for (m = 0; m < 6; m = m + 1) begin : g_ready
-      assign head_ready[m] = transfer && grant == m;
+  assign head_ready = transfer ? grant : 6'd0;
+
+  // Select the granted head with the one-hot grant
+  reg [WIDTH-1:0] grant_data;
+
+  integer m;
+
+  always @(*) begin
+    grant_data = {WIDTH{1'b0}};
+    for (m = 0; m < 6; m = m + 1) begin
+      grant_data = grant_data | ({WIDTH{grant[m]}} & head_data[WIDTH*m +: WIDTH]);
     end
-  endgenerate
+  end
 
   // Output register
   wire [WIDTH+2:0] out_data;
@@ -108,7 +119,8 @@ module cfw_dl_bus (
   cfw_skid_buffer #(.WIDTH(WIDTH + 3)) u_output (
     .clk       (core_clk),
     .reset     (core_reset),
-    .in_data   ({grant, head_data[WIDTH*grant +: WIDTH]}),
+    .scan_en   (scan_en),
+    .in_data   ({grant_slice, grant_data}),
     .in_valid  (grant_valid),
     .in_ready  (output_ready),
     .out_data  (out_data),

@@ -77,18 +77,21 @@ module cfw_mbist_ctrl (
   assign slice_bist_run   = run_stage;
   assign slice_bist_start = start_stage;
 
-  // Status back from the slices, gathered from east to west
+  // Status back from the slices, gathered from east to west. The fail bits pass in a few cycles
+  // and are read only through the synchronizer, so they take no reset.
   reg [5:0]  done_port;
   reg [29:0] fail_port;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
       done_port <= 6'd0;
-      fail_port <= 30'd0;
     end else begin
       done_port <= slice_bist_done;
-      fail_port <= slice_bist_fail;
     end
+  end
+
+  always @(posedge core_clk) begin
+    fail_port <= slice_bist_fail;
   end
 
   wire [6:0]    done_chain;
@@ -106,12 +109,14 @@ module cfw_mbist_ctrl (
       always @(posedge core_clk) begin
         if (core_reset) begin
           done_stage <= 1'b0;
-          fail_stage <= 30'd0;
         end else begin
           done_stage <= done_port[k] && done_chain[k+1];
-          fail_stage <= fail_chain[30*(k+1) +: 30];
-          fail_stage[5*k +: 5] <= fail_port[5*k +: 5];
         end
+      end
+
+      always @(posedge core_clk) begin
+        fail_stage <= fail_chain[30*(k+1) +: 30];
+        fail_stage[5*k +: 5] <= fail_port[5*k +: 5];
       end
 
       assign done_chain[k]          = done_stage;

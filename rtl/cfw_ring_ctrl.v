@@ -7,6 +7,7 @@ module cfw_ring_ctrl (
   input  wire        core_reset,
   input  wire        core_rst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
 
   input  wire        ring_psel,
   input  wire        ring_penable,
@@ -162,13 +163,20 @@ module cfw_ring_ctrl (
     end
   end
 
-  always @(posedge ring_clk) begin
-    if (start) begin
-      access_node    <= ring_paddr[15:13];
-      access_write   <= ring_pwrite;
-      access_address <= ring_paddr[12:2];
-      access_data    <= ring_pwdata;
-    end
+  wire access_clock;
+
+  cfw_clock_gate u_access_gate (
+    .clk         (ring_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clock)
+  );
+
+  always @(posedge access_clock) begin
+    access_node    <= ring_paddr[15:13];
+    access_write   <= ring_pwrite;
+    access_address <= ring_paddr[12:2];
+    access_data    <= ring_pwdata;
   end
 
   // Request flits

@@ -5,63 +5,79 @@ module cfw_skid_buffer #(
 ) (
   input  wire             clk,
   input  wire             reset,
+  input  wire             scan_en,
   input  wire [WIDTH-1:0] in_data,
   input  wire             in_valid,
   output reg              in_ready,
-  output reg  [WIDTH-1:0] out_data,
+  output wire [WIDTH-1:0] out_data,
   output reg              out_valid,
   input  wire             out_ready
 );
 
-  reg [WIDTH-1:0] skid_data;
-  reg             skid_valid;
+  wire in_take  = in_valid & in_ready;
+  wire out_take = out_valid & out_ready;
 
-  wire out_free = out_ready || !out_valid;
-  wire in_take  = in_valid && in_ready;
-
-  // Output register
+  // Occupancy: out_valid for one beat or more, in_ready low for two
   always @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= skid_valid || in_take;
+      in_ready  <= 1'b0;
+    end else begin
+      out_valid <= in_take | (out_valid & ~(out_take & in_ready));
+      in_ready  <= ~(out_valid & ~out_take & (in_take | ~in_ready));
     end
   end
 
+  // Write and read the two entries in turn. The read side keeps a flop for each entry, so that
+  // the output takes a single and-or gate a bit.
+  reg write_select;
+  reg read_entry0;
+  reg read_entry1;
+
   always @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (in_take) begin
-        out_data <= in_data;
+    if (reset) begin
+      write_select <= 1'b0;
+      read_entry0  <= 1'b1;
+      read_entry1  <= 1'b0;
+    end else begin
+      if (in_take) begin
+        write_select <= ~write_select;
+      end
+      if (out_take) begin
+        read_entry0 <= ~read_entry0;
+        read_entry1 <= ~read_entry1;
       end
     end
   end
 
-  // Hold one beat while the output stalls
-  always @(posedge clk) begin
-    if (reset) begin
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      skid_valid <= 1'b0;
-    end else if (in_take) begin
-      skid_valid <= 1'b1;
-    end
+  // Entries, each on its own clock gate
+  wire            entry0_clock;
+  wire            entry1_clock;
+  reg [WIDTH-1:0] entry0;
+  reg [WIDTH-1:0] entry1;
+
+  cfw_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (in_take & ~write_select),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clock)
+  );
+
+  cfw_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (in_take & write_select),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clock)
+  );
+
+  always @(posedge entry0_clock) begin
+    entry0 <= in_data;
   end
 
-  always @(posedge clk) begin
-    if (!out_free && in_take) begin
-      skid_data <= in_data;
-    end
+  always @(posedge entry1_clock) begin
+    entry1 <= in_data;
   end
 
-  // Refuse input in reset and while the skid register is full
-  always @(posedge clk) begin
-    if (reset) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= !(!out_free && (skid_valid || in_take));
-    end
-  end
+  assign out_data = (entry0 & {WIDTH{read_entry0}}) | (entry1 & {WIDTH{read_entry1}});
 
 endmodule

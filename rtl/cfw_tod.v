@@ -3,6 +3,7 @@
 module cfw_tod (
   input  wire           core_clk,
   input  wire           core_reset,
+  input  wire           scan_en,
 
   input  wire [31:0]    cfg_tod_increment,
   input  wire [63:0]    cfg_tod_set,
@@ -10,7 +11,7 @@ module cfw_tod (
   input  wire           tod_set,
   input  wire           tod_adjust,
   input  wire           tod_capture,
-  output reg  [63:0]    tod_captured,
+  output wire [63:0]    tod_captured,
 
   output wire [6*64-1:0] slice_tod,
   output wire [6*48-1:0] slice_timebase
@@ -19,42 +20,33 @@ module cfw_tod (
   // Cycles from a set pulse until the slices see the set value
   localparam LEAD = 4;
 
-  // Adjust step: increment plus the signed step in ns
-  reg [32:0] adjust_step_a;
+  // Adjust step: increment plus the signed step in ns. Its low half is the increment's own.
+  reg [16:0] adjust_step_a;
   reg [24:0] adjust_step_b;
   reg [23:0] adjust_step_c;
 
   always @(posedge core_clk) begin
-    if (core_reset) begin
-      adjust_step_a <= 33'd0;
-      adjust_step_b <= 25'd0;
-      adjust_step_c <= 24'd0;
-    end else begin
-      adjust_step_a <= {1'b0, cfg_tod_increment} + {1'b0, cfg_tod_adjust[15:0], 16'd0};
-      adjust_step_b <= {1'b0, {8{cfg_tod_adjust[31]}}, cfg_tod_adjust[31:16]} + {24'd0, adjust_step_a[32]};
-      adjust_step_c <= {24{cfg_tod_adjust[31]}} + {23'd0, adjust_step_b[24]};
-    end
+    adjust_step_a <= {1'b0, cfg_tod_increment[31:16]} + {1'b0, cfg_tod_adjust[15:0]};
+    adjust_step_b <= {1'b0, {8{cfg_tod_adjust[31]}}, cfg_tod_adjust[31:16]} + {24'd0, adjust_step_a[16]};
+    adjust_step_c <= {24{cfg_tod_adjust[31]}} + {23'd0, adjust_step_b[24]};
   end
 
-  // Set value, advanced by the distribution latency
-  reg [34:0] lead;
-  reg [34:0] set_value_a;
+  wire [31:0] adjust_step = {adjust_step_a[15:0], cfg_tod_increment[15:0]};
+
+  // Set value, advanced by the distribution latency. Its low half is the lead's own.
+  wire [33:0] lead = {2'd0, cfg_tod_increment} * LEAD;
+
+  reg [18:0] set_value_a;
   reg [24:0] set_value_b;
   reg [23:0] set_value_c;
 
   always @(posedge core_clk) begin
-    if (core_reset) begin
-      lead        <= 35'd0;
-      set_value_a <= 35'd0;
-      set_value_b <= 25'd0;
-      set_value_c <= 24'd0;
-    end else begin
-      lead        <= {3'd0, cfg_tod_increment} * LEAD;
-      set_value_a <= {3'd0, cfg_tod_set[15:0], 16'd0} + lead;
-      set_value_b <= {1'b0, cfg_tod_set[39:16]} + {21'd0, set_value_a[34:32]};
-      set_value_c <= cfg_tod_set[63:40] + {23'd0, set_value_b[24]};
-    end
+    set_value_a <= {3'd0, cfg_tod_set[15:0]} + {1'b0, lead[33:16]};
+    set_value_b <= {1'b0, cfg_tod_set[39:16]} + {22'd0, set_value_a[18:16]};
+    set_value_c <= cfg_tod_set[63:40] + {23'd0, set_value_b[24]};
   end
+
+  wire [31:0] set_value = {set_value_a[15:0], lead[15:0]};
 
   // Accumulator in three segments, each a cycle behind the one below
   reg [31:0] count_a;
@@ -85,10 +77,10 @@ module cfw_tod (
       adjust_c <= adjust_b;
 
       if (tod_set) begin
-        count_a <= set_value_a[31:0];
+        count_a <= set_value;
         carry_a <= 1'b0;
       end else if (tod_adjust) begin
-        {carry_a, count_a} <= {1'b0, count_a} + {1'b0, adjust_step_a[31:0]};
+        {carry_a, count_a} <= {1'b0, count_a} + {1'b0, adjust_step};
       end else begin
         {carry_a, count_a} <= {1'b0, count_a} + {1'b0, cfg_tod_increment};
       end
@@ -112,88 +104,92 @@ module cfw_tod (
     end
   end
 
-  // Align the segments
-  reg [15:0] count_a_late;
-  reg [15:0] count_a_aligned;
-  reg [23:0] count_b_aligned;
-
-  always @(posedge core_clk) begin
-    if (core_reset) begin
-      count_a_late    <= 16'd0;
-      count_a_aligned <= 16'd0;
-      count_b_aligned <= 24'd0;
-    end else begin
-      count_a_late    <= count_a[31:16];
-      count_a_aligned <= count_a_late;
-      count_b_aligned <= count_b;
-    end
-  end
-
-  wire [63:0] tod_now = {count_c, count_b_aligned, count_a_aligned};
-
   // Residence timebase, never set or adjusted
   reg [31:0] base_a;
   reg [15:0] base_b;
   reg        base_carry;
-  reg [31:0] base_a_late;
-  reg [31:0] base_a_aligned;
-  reg [15:0] base_b_aligned;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
-      base_a         <= 32'd0;
-      base_b         <= 16'd0;
-      base_carry     <= 1'b0;
-      base_a_late    <= 32'd0;
-      base_a_aligned <= 32'd0;
-      base_b_aligned <= 16'd0;
+      base_a     <= 32'd0;
+      base_b     <= 16'd0;
+      base_carry <= 1'b0;
     end else begin
       {base_carry, base_a} <= {1'b0, base_a} + {1'b0, cfg_tod_increment};
       base_b               <= base_b + {15'd0, base_carry};
-      base_a_late          <= base_a;
-      base_a_aligned       <= base_a_late;
-      base_b_aligned       <= base_b;
     end
   end
 
-  wire [47:0] timebase_now = {base_b_aligned, base_a_aligned};
-
-  // Distribution: a stage for each half of the die, then one beside each slice
-  reg [63:0] tod_west;
-  reg [63:0] tod_east;
-  reg [47:0] timebase_west;
-  reg [47:0] timebase_east;
+  // Align the segments. The delays follow the counts, which a reset clears, so they need no reset.
+  // The last delay of each is held inverted, so that it feeds the distribution without an inverter.
+  reg [15:0] count_a_late;
+  reg [15:0] count_a_inverted;
+  reg [23:0] count_b_inverted;
+  reg [31:0] base_a_late;
+  reg [31:0] base_a_inverted;
+  reg [15:0] base_b_inverted;
 
   always @(posedge core_clk) begin
-    tod_west      <= tod_now;
-    tod_east      <= tod_now;
-    timebase_west <= timebase_now;
-    timebase_east <= timebase_now;
+    count_a_late     <= count_a[31:16];
+    count_a_inverted <= ~count_a_late;
+    count_b_inverted <= ~count_b;
+    base_a_late      <= base_a;
+    base_a_inverted  <= ~base_a_late;
+    base_b_inverted  <= ~base_b;
   end
+
+  wire [63:0] tod_now      = {count_c, ~count_b_inverted, ~count_a_inverted};
+  wire [47:0] timebase_now = ~{base_b_inverted, base_a_inverted};
+
+  // Distribution: a stage for each half of the die, then one beside each slice. Each is an
+  // instance of its own, so that synthesis keeps the copies instead of merging them. The stages
+  // invert, and the two of each path cancel.
+  wire [111:0] west_inverted;
+  wire [111:0] east_inverted;
+
+  cfw_sample_stage #(.WIDTH(112)) u_west (
+    .clk        (core_clk),
+    .d          ({timebase_now, tod_now}),
+    .q_inverted (west_inverted)
+  );
+
+  cfw_sample_stage #(.WIDTH(112)) u_east (
+    .clk        (core_clk),
+    .d          ({timebase_now, tod_now}),
+    .q_inverted (east_inverted)
+  );
 
   genvar k;
   generate
     for (k = 0; k < 6; k = k + 1) begin : g_port
-      reg [63:0] tod_port;
-      reg [47:0] timebase_port;
+      wire [111:0] port;
 
-      always @(posedge core_clk) begin
-        tod_port      <= k < 3 ? tod_west : tod_east;
-        timebase_port <= k < 3 ? timebase_west : timebase_east;
-      end
+      cfw_sample_stage #(.WIDTH(112)) u_port (
+        .clk        (core_clk),
+        .d          (k < 3 ? west_inverted : east_inverted),
+        .q_inverted (port)
+      );
 
-      assign slice_tod[64*k +: 64]      = tod_port;
-      assign slice_timebase[48*k +: 48] = timebase_port;
+      assign slice_tod[64*k +: 64]      = port[63:0];
+      assign slice_timebase[48*k +: 48] = port[111:64];
     end
   endgenerate
 
-  // Capture what the slices see
-  always @(posedge core_clk) begin
-    if (core_reset) begin
-      tod_captured <= 64'd0;
-    end else if (tod_capture) begin
-      tod_captured <= slice_tod[64*2 +: 64];
-    end
+  // Capture what the slices see, held inverted as the top registers are
+  wire        capture_clock;
+  reg  [63:0] captured_inverted;
+
+  cfw_clock_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | tod_capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always @(posedge capture_clock) begin
+    captured_inverted <= core_reset ? 64'hFFFF_FFFF_FFFF_FFFF : ~slice_tod[64*2 +: 64];
   end
+
+  assign tod_captured = ~captured_inverted;
 
 endmodule

@@ -83,33 +83,33 @@ module cfw_top (
   wire [6*16-1:0] slice_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Sample bus: input, two middle stages, output
-  wire [263:0] sample_west;
+  // Sample bus: input, two middle stages, output. Each stage inverts, and the four cancel.
+  wire [263:0] sample_west_inverted;
   wire [263:0] sample_middle;
-  wire [263:0] sample_east;
+  wire [263:0] sample_east_inverted;
 
   cfw_sample_stage u_sample_in (
-    .clk (core_clk),
-    .d   (sample_in),
-    .q   (sample_west)
+    .clk        (core_clk),
+    .d          (sample_in),
+    .q_inverted (sample_west_inverted)
   );
 
   cfw_sample_stage u_sample_mid1 (
-    .clk (core_clk),
-    .d   (sample_west),
-    .q   (sample_middle)
+    .clk        (core_clk),
+    .d          (sample_west_inverted),
+    .q_inverted (sample_middle)
   );
 
   cfw_sample_stage u_sample_mid2 (
-    .clk (core_clk),
-    .d   (sample_middle),
-    .q   (sample_east)
+    .clk        (core_clk),
+    .d          (sample_middle),
+    .q_inverted (sample_east_inverted)
   );
 
   cfw_sample_stage u_sample_out (
-    .clk (core_clk),
-    .d   (sample_east),
-    .q   (sample_out)
+    .clk        (core_clk),
+    .d          (sample_east_inverted),
+    .q_inverted (sample_out)
   );
 
   // Local uplink
@@ -125,6 +125,7 @@ module cfw_top (
   cfw_ul_bus u_ul_bus (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .local_ul_tdata  (local_ul_tdata),
     .local_ul_tkeep  (local_ul_tkeep),
     .local_ul_tlast  (local_ul_tlast),
@@ -153,6 +154,7 @@ module cfw_top (
   cfw_dl_bus u_dl_bus (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .slice_dl_tdata  (slice_dl_tdata),
     .slice_dl_tkeep  (slice_dl_tkeep),
     .slice_dl_tlast  (slice_dl_tlast),
@@ -190,6 +192,7 @@ module cfw_top (
     .core_reset     (core_reset),
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .ring_psel      (ring_psel),
     .ring_penable   (ring_penable),
     .ring_pwrite    (ring_pwrite),
@@ -241,6 +244,7 @@ module cfw_top (
   cfw_top_regs u_top_regs (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .reg_valid         (top_reg_valid),
     .reg_write         (top_reg_write),
     .reg_address       (top_reg_address),
@@ -260,6 +264,7 @@ module cfw_top (
   cfw_tod u_tod (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .cfg_tod_increment (cfg_tod_increment),
     .cfg_tod_set       (cfg_tod_set),
     .cfg_tod_adjust    (cfg_tod_adjust),

@@ -3,6 +3,7 @@
 module cfw_ul_bus (
   input  wire             core_clk,
   input  wire             core_reset,
+  input  wire             scan_en,
 
   input  wire [127:0]     local_ul_tdata,
   input  wire [15:0]      local_ul_tkeep,
@@ -23,137 +24,98 @@ module cfw_ul_bus (
   output reg              ev_ul_misrouted
 );
 
-  // Beat: user, dest, last, keep, data
-  localparam WIDTH      = 33 + 7 + 1 + 16 + 128;
+  // Beat at a port: user, queue, last, keep, data. The slice number is restored as a constant.
   localparam PORT_WIDTH = 33 + 4 + 1 + 16 + 128;
 
   // Input register at the south centre
-  wire [WIDTH-1:0] head_data;
-  wire             head_valid;
-  wire             head_ready;
+  wire [PORT_WIDTH-1:0] head_beat;
+  wire [2:0]            head_slice;
+  wire                  head_valid;
+  wire                  head_ready;
 
-  cfw_skid_buffer #(.WIDTH(WIDTH)) u_input (
+  cfw_skid_buffer #(.WIDTH(PORT_WIDTH + 3)) u_input (
     .clk       (core_clk),
     .reset     (core_reset),
-    .in_data   ({local_ul_tuser, local_ul_tdest, local_ul_tlast, local_ul_tkeep, local_ul_tdata}),
+    .scan_en   (scan_en),
+    .in_data   ({local_ul_tdest[6:4], local_ul_tuser, local_ul_tdest[3:0], local_ul_tlast,
+                 local_ul_tkeep, local_ul_tdata}),
     .in_valid  (local_ul_tvalid),
     .in_ready  (local_ul_tready),
-    .out_data  (head_data),
+    .out_data  ({head_slice, head_beat}),
     .out_valid (head_valid),
     .out_ready (head_ready)
   );
 
-  // Split west, east or discard
-  wire [2:0] head_slice = head_data[151:149];
-  wire       head_west  = head_slice <= 3'd2;
-  wire       head_east  = head_slice >= 3'd3 && head_slice <= 3'd5;
+  // Slices 2 and 3 take the head directly, the outer pairs through a branch stage
+  wire [5:0] port_ready;
+  wire       west_ready;
+  wire       east_ready;
+  wire       head_west = head_slice == 3'd0 || head_slice == 3'd1;
+  wire       head_east = head_slice == 3'd4 || head_slice == 3'd5;
+  wire       head_misrouted = head_slice == 3'd6 || head_slice == 3'd7;
 
-  wire             west1_ready;
-  wire             east1_ready;
-
-  assign head_ready = head_west ? west1_ready : head_east ? east1_ready : 1'b1;
+  assign head_ready = head_west             ? west_ready :
+                      head_slice == 3'd2    ? port_ready[2] :
+                      head_slice == 3'd3    ? port_ready[3] :
+                      head_east             ? east_ready :
+                                              1'b1;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
       ev_ul_misrouted <= 1'b0;
     end else begin
-      ev_ul_misrouted <= head_valid && !head_west && !head_east;
+      ev_ul_misrouted <= head_valid && head_misrouted;
     end
   end
 
-  // Branch stages
-  wire [WIDTH-1:0] west1_data;
-  wire             west1_valid;
-  wire             west1_out_ready;
-  wire [WIDTH-1:0] west2_data;
-  wire             west2_valid;
-  wire             west2_ready;
-  wire             west2_out_ready;
-  wire [WIDTH-1:0] east1_data;
-  wire             east1_valid;
-  wire             east1_out_ready;
-  wire [WIDTH-1:0] east2_data;
-  wire             east2_valid;
-  wire             east2_ready;
-  wire             east2_out_ready;
+  // Branch stages, each with the bit that picks the outer or the inner slice
+  wire [PORT_WIDTH-1:0] west_beat;
+  wire                  west_inner;
+  wire                  west_valid;
+  wire                  west_out_ready;
+  wire [PORT_WIDTH-1:0] east_beat;
+  wire                  east_outer;
+  wire                  east_valid;
+  wire                  east_out_ready;
 
-  wire [5:0]       port_ready;
-  wire [5:0]       port_valid;
-  wire [6*PORT_WIDTH-1:0] port_data;
-
-  cfw_skid_buffer #(.WIDTH(WIDTH)) u_west1 (
+  cfw_skid_buffer #(.WIDTH(PORT_WIDTH + 1)) u_west (
     .clk       (core_clk),
     .reset     (core_reset),
-    .in_data   (head_data),
+    .scan_en   (scan_en),
+    .in_data   ({head_slice[0], head_beat}),
     .in_valid  (head_valid && head_west),
-    .in_ready  (west1_ready),
-    .out_data  (west1_data),
-    .out_valid (west1_valid),
-    .out_ready (west1_out_ready)
+    .in_ready  (west_ready),
+    .out_data  ({west_inner, west_beat}),
+    .out_valid (west_valid),
+    .out_ready (west_out_ready)
   );
 
-  wire west1_here = west1_data[151:149] == 3'd2;
-  assign west1_out_ready = west1_here ? port_ready[2] : west2_ready;
-
-  cfw_skid_buffer #(.WIDTH(WIDTH)) u_west2 (
+  cfw_skid_buffer #(.WIDTH(PORT_WIDTH + 1)) u_east (
     .clk       (core_clk),
     .reset     (core_reset),
-    .in_data   (west1_data),
-    .in_valid  (west1_valid && !west1_here),
-    .in_ready  (west2_ready),
-    .out_data  (west2_data),
-    .out_valid (west2_valid),
-    .out_ready (west2_out_ready)
-  );
-
-  wire west2_here = west2_data[151:149] == 3'd1;
-  assign west2_out_ready = west2_here ? port_ready[1] : port_ready[0];
-
-  cfw_skid_buffer #(.WIDTH(WIDTH)) u_east1 (
-    .clk       (core_clk),
-    .reset     (core_reset),
-    .in_data   (head_data),
+    .scan_en   (scan_en),
+    .in_data   ({head_slice[0], head_beat}),
     .in_valid  (head_valid && head_east),
-    .in_ready  (east1_ready),
-    .out_data  (east1_data),
-    .out_valid (east1_valid),
-    .out_ready (east1_out_ready)
+    .in_ready  (east_ready),
+    .out_data  ({east_outer, east_beat}),
+    .out_valid (east_valid),
+    .out_ready (east_out_ready)
   );
 
-  wire east1_here = east1_data[151:149] == 3'd3;
-  assign east1_out_ready = east1_here ? port_ready[3] : east2_ready;
-
-  cfw_skid_buffer #(.WIDTH(WIDTH)) u_east2 (
-    .clk       (core_clk),
-    .reset     (core_reset),
-    .in_data   (east1_data),
-    .in_valid  (east1_valid && !east1_here),
-    .in_ready  (east2_ready),
-    .out_data  (east2_data),
-    .out_valid (east2_valid),
-    .out_ready (east2_out_ready)
-  );
-
-  wire east2_here = east2_data[151:149] == 3'd4;
-  assign east2_out_ready = east2_here ? port_ready[4] : port_ready[5];
+  assign west_out_ready = west_inner ? port_ready[1] : port_ready[0];
+  assign east_out_ready = east_outer ? port_ready[5] : port_ready[4];
 
   // Offers to the port stages
-  assign port_valid = {
-    east2_valid && !east2_here,
-    east2_valid && east2_here,
-    east1_valid && east1_here,
-    west1_valid && west1_here,
-    west2_valid && west2_here,
-    west2_valid && !west2_here
+  wire [5:0] port_valid = {
+    east_valid && east_outer,
+    east_valid && !east_outer,
+    head_valid && head_slice == 3'd3,
+    head_valid && head_slice == 3'd2,
+    west_valid && west_inner,
+    west_valid && !west_inner
   };
 
-  // Drop the slice number, which each port restores as a constant
-  wire [PORT_WIDTH-1:0] west1_beat = {west1_data[184:152], west1_data[148:0]};
-  wire [PORT_WIDTH-1:0] west2_beat = {west2_data[184:152], west2_data[148:0]};
-  wire [PORT_WIDTH-1:0] east1_beat = {east1_data[184:152], east1_data[148:0]};
-  wire [PORT_WIDTH-1:0] east2_beat = {east2_data[184:152], east2_data[148:0]};
-
-  assign port_data = {east2_beat, east2_beat, east1_beat, west1_beat, west2_beat, west2_beat};
+  wire [6*PORT_WIDTH-1:0] port_data = {east_beat, east_beat, head_beat, head_beat, west_beat, west_beat};
 
   // Port register beside each slice
   genvar k;
@@ -166,6 +128,7 @@ module cfw_ul_bus (
       cfw_skid_buffer #(.WIDTH(PORT_WIDTH)) u_port (
         .clk       (core_clk),
         .reset     (core_reset),
+        .scan_en   (scan_en),
         .in_data   (port_data[PORT_WIDTH*k +: PORT_WIDTH]),
         .in_valid  (port_valid[k]),
         .in_ready  (port_ready[k]),
