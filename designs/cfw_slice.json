@@ -66,12 +66,12 @@
       "+test=resets",
       "+test=protect",
       "+test=room",
-      "+test=dl_stall",
-      "+test=tx_stall",
+      "+test=stalls",
       "+test=expiry",
       "+test=large",
       "+test=gates",
       "+test=bist",
+      "+test=bist +sram_stuck_path=u_macro +sram_stuck_row=127 +sram_stuck_bit=37 +sram_stuck_value=1 +bist_fail=1f",
       "+test=registers"
     ]
   },

@@ -55,14 +55,14 @@ named by level and the run's plusargs.
      - The specification states the longest stall (90 cycles from empty buffers). An overflowing frame
        is ended with ``tlast`` and an error bit, the rest is dropped and counted. The merge is round
        robin and advances only on a handshake.
-     - slice ``test=dl_stall``, top ``test=r5``
+     - slice ``test=stalls``, top ``test=r5``
    * - R6
      - A long transit frame has started at ``mac_tx`` when the MAC holds ``tready`` low. The FIFO
        overflows, and rewinding to the first beat, which has left, corrupts the pointers.
      - serious
      - Rewind only a frame that has not started. A started frame is cut, ended with ``tlast`` and an
        inverted FCS, and counted.
-     - slice ``test=tx_stall``
+     - slice ``test=stalls``
    * - R7
      - The slice area was taken as 3,000 um2 for 27,000 cells, while its registers alone need about
        2,050 um2. The outline started at 56 to 58% and the chains were undersized.
@@ -160,4 +160,4 @@ named by level and the run's plusargs.
      - serious
      - A frame is started when its first beat is read from the FIFO. It is rewound only before that,
        and cut after.
-     - slice ``test=tx_stall``
+     - slice ``test=stalls``

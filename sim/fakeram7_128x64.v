@@ -18,6 +18,76 @@ module fakeram7_128x64 (
 
     reg [63:0] memory [0:127];
 
+    // Stuck-at cell for memory test runs
+    reg             stuck;
+    reg [6:0]       stuck_row;
+    reg [63:0]      stuck_mask;
+    reg [63:0]      stuck_data;
+    reg [8*256-1:0] stuck_name;
+    reg [8*256-1:0] stuck_path;
+    integer         stuck_row_number;
+    integer         stuck_bit_number;
+    integer         stuck_value_number;
+
+    // Whether text occurs in name, both right-aligned as $sformat and $value$plusargs leave them
+    function contains;
+        input [8*256-1:0] name;
+        input [8*256-1:0] text;
+        integer name_length;
+        integer text_length;
+        integer start;
+        integer index;
+        reg     same;
+        begin
+            name_length = 0;
+            text_length = 0;
+            for (index = 0; index < 256; index = index + 1) begin
+                if (name[8*index +: 8] != 8'd0)
+                    name_length = index + 1;
+                if (text[8*index +: 8] != 8'd0)
+                    text_length = index + 1;
+            end
+            contains = 1'b0;
+            for (start = 0; start + text_length <= name_length; start = start + 1) begin
+                same = text_length > 0;
+                for (index = 0; index < text_length; index = index + 1)
+                    if (name[8*(start+index) +: 8] != text[8*index +: 8])
+                        same = 1'b0;
+                if (same)
+                    contains = 1'b1;
+            end
+        end
+    endfunction
+
+    // Set up the fault when +sram_stuck_path is part of this instance's path
+    initial begin
+        stuck = 1'b0;
+        stuck_row = 7'd0;
+        stuck_mask = 64'd0;
+        stuck_data = 64'd0;
+        stuck_name = 0;
+        stuck_path = 0;
+        $sformat(stuck_name, "%m");
+        if ($value$plusargs("sram_stuck_path=%s", stuck_path) && contains(stuck_name, stuck_path)) begin
+            if (!$value$plusargs("sram_stuck_row=%d", stuck_row_number) ||
+                !$value$plusargs("sram_stuck_bit=%d", stuck_bit_number) ||
+                !$value$plusargs("sram_stuck_value=%d", stuck_value_number) ||
+                stuck_row_number < 0 || stuck_row_number > 127 ||
+                stuck_bit_number < 0 || stuck_bit_number > 63 ||
+                stuck_value_number < 0 || stuck_value_number > 1) begin
+                $display("%m: +sram_stuck_path needs +sram_stuck_row=0..127 +sram_stuck_bit=0..63 +sram_stuck_value=0|1");
+                $finish;
+            end else begin
+                stuck = 1'b1;
+                stuck_row = stuck_row_number[6:0];
+                stuck_mask = 64'd1 << stuck_bit_number;
+                stuck_data = (stuck_value_number == 1) ? stuck_mask : 64'd0;
+                $display("%m: row %0d bit %0d stuck at %0d", stuck_row_number, stuck_bit_number,
+                         stuck_value_number);
+            end
+        end
+    end
+
     // Write the addressed word
     always @(posedge clk) begin
         if (ce_in && we_in) begin
@@ -28,7 +98,10 @@ module fakeram7_128x64 (
     // Register read data, holding it across writes and idle cycles
     always @(posedge clk) begin
         if (ce_in && !we_in) begin
-            rd_out <= memory[addr_in];
+            if (stuck && addr_in == stuck_row)
+                rd_out <= (memory[addr_in] & ~stuck_mask) | stuck_data;
+            else
+                rd_out <= memory[addr_in];
         end
     end
 

@@ -374,7 +374,7 @@ module cfw_slice_tb;
     note("workload: 420 frames at line rate");
     for (int k = 0; k < 420; k++) begin
       if ($urandom_range(0, 99) < 50)
-        void'(send_rx(transit_spec(4 * $urandom_range(16, 133))));
+        void'(send_rx(transit_spec($urandom_range(64, 532))));
       else begin
         frame_spec_t spec = frame_spec(FRAME_ECPRI, 192, 0, k % 5 == 0, 16'h0100 + 16'(k % 256));
         if ($urandom_range(0, 7) == 0)
@@ -435,11 +435,23 @@ module cfw_slice_tb;
   // Every frame type in both MAC phases, alone on the link
   task automatic test_latency();
     frame_spec_t specs[$];
-    int lengths[2] = '{96, 131};
+    int lengths[2] = '{97, 131};
     longint start;
+    longint wrap_cycle;
+    rx_frame wrap_frame;
     note("latency: entries that these frames miss");
     set_entry(0, 1, 17'h01234, 17'h1FFFF, 2'd1);
     set_entry(1, 1, 17'h10001, 17'h1FFFF, 2'd2);
+
+    // A PTP event frame resident while the timebase wraps
+    wrap_cycle = longint'(clock.cycle) + longint'((49'h1_0000_0000_0000 - {1'b0, clock.timebase} +
+                                                   49'(TIMEBASE_STEP) - 49'd1) / 49'(TIMEBASE_STEP));
+    wrap_frame = send_rx(frame_spec(FRAME_PTP, 97, 0, 0, 0, 8'd0), 1, wrap_cycle - 8);
+    note($sformatf("latency: PTP event frame across the timebase wrap in cycle %0d", wrap_cycle));
+    drain(int'(wrap_cycle - longint'(clock.cycle)) + 2000);
+    if (!wrap_frame.seen || wrap_frame.first_cycle >= wrap_cycle || wrap_frame.out_cycle <= wrap_cycle)
+      fail($sformatf("latency: frame %0d did not span the timebase wrap (cycles %0d to %0d)",
+                     wrap_frame.id, wrap_frame.first_cycle, wrap_frame.out_cycle));
 
     for (int l = 0; l < 2; l++) begin
       specs.push_back(frame_spec(FRAME_PLAIN, lengths[l], 0));
@@ -467,8 +479,7 @@ module cfw_slice_tb;
         int offset = 140 * (2 * i + phase);
         void'(send_rx(specs[i], phase, start + 64'(offset)));
       end
-    note($sformatf("latency: %0d frames, one every 140 cycles, timebase wraps near cycle 3000",
-                   2 * specs.size()));
+    note($sformatf("latency: %0d frames, one every 140 cycles", 2 * specs.size()));
     drain(40000);
 
     // PTP event frames right behind another frame, over the alignments of the MAC gap
@@ -486,9 +497,9 @@ module cfw_slice_tb;
     $display("FIGURE transit_latency_cycles %0d", board.max_latency);
     if (board.max_latency > 16)
       fail($sformatf("latency: %0d cycles from mac_rx to mac_tx, above 16", board.max_latency));
-    if (board.latency_frames != 2 * specs.size() + 16)
+    if (board.latency_frames != 2 * specs.size() + 17)
       fail($sformatf("latency: %0d of %0d frames measured alone on the link", board.latency_frames,
-                     2 * specs.size() + 16));
+                     2 * specs.size() + 17));
   endtask
 
   // Background traffic for the reset and BIST runs, at most two packets a queue
@@ -505,12 +516,12 @@ module cfw_slice_tb;
             if (k % 3 == 1)
               void'(send_rx(frame_spec(FRAME_ECPRI, 200, 0, 0, 16'h0100 + 16'(k % 64), 8'd0)));
             else
-              void'(send_rx(transit_spec(4 * $urandom_range(30, 110))));
+              void'(send_rx(transit_spec($urandom_range(120, 440))));
             k++;
           end
           if (ul.pending.size() == 0 && !ul.active() &&
               board.store.lists[packets % 16].items.size() < 2) begin
-            void'(send_ul(packets % 16, 4 * $urandom_range(16, 52), deadline_base + 32'(packets)));
+            void'(send_ul(packets % 16, $urandom_range(64, 208), deadline_base + 32'(packets)));
             packets++;
           end
           @(posedge core_clk);
@@ -696,14 +707,14 @@ module cfw_slice_tb;
     large_heads[1] = send_ul(0, 1024, deadline + 1);
     closed = send_ul(4, 64, deadline);
     for (int k = 0; k < 32; k++)
-      void'(send_ul(k % 4 == 0 ? 3 : 4 + k % 4, 4 * $urandom_range(16, 32), deadline + 32'(100 + k)));
+      void'(send_ul(k % 4 == 0 ? 3 : 4 + k % 4, $urandom_range(64, 128), deadline + 32'(100 + k)));
 
     // Transit outside the protected windows only
     for (int n = 0; n < 3; n++) begin
       longint open_cycle = cycle_at_tod(base + 64'(5000 * n) + 64'd200);
       transit_stop = cycle_at_tod(window[n] - 64'd700);
       for (int k = 0; k < 8; k++)
-        void'(send_rx(transit_spec(4 * $urandom_range(16, 64)), 0, open_cycle + 180 * k));
+        void'(send_rx(transit_spec($urandom_range(64, 256)), 0, open_cycle + 180 * k));
     end
 
     // Status while the list runs
@@ -747,12 +758,15 @@ module cfw_slice_tb;
   // Largest packet the room rule admits against every transit arrival
   task automatic test_room();
     bit [31:0] deadline = clock.tod[31:0] + 32'd400000;
-    local_packet blocked;
+    local_packet blocked[$];
     int local_first = 0;
     int first_delay = -1;
 
-    note("room: 208-byte packets against a transit frame, arrival swept over 36 cycles");
-    blocked = send_ul(5, 212, deadline - 32'd1000);
+    // A 212-byte head waits in every queue but the one of the sweep
+    note("room: 212-byte heads in 15 queues, 208-byte packets against a transit frame over 36 cycles");
+    for (int q = 0; q < QUEUES; q++)
+      if (q != 2)
+        blocked.push_back(send_ul(q, 212, deadline - 32'd1000 + 32'(q)));
     for (int delay = 0; delay < 36; delay++) begin
       longint start;
       rx_frame long_frame;
@@ -772,15 +786,19 @@ module cfw_slice_tb;
         if (first_delay < 0)
           first_delay = delay;
       end
-      drain(3000, 1);
+      drain(3000, blocked.size());
     end
     note($sformatf("room: the local packet went ahead of the transit frame in %0d of 36 trials, from an extra gap of %0d cycles",
                    local_first, first_delay));
     if (local_first == 0)
       fail("room: no trial put the local packet ahead of the transit frame");
-    if (board.packet_sent.exists(blocked.id))
-      fail("room: a 212-byte packet was sent outside a protected window");
-    reg_expect(REG_QUEUE_STATUS + 13'(4 * 5), {1'b1, 7'b0, 8'd1, 5'b0, 11'd14}, "QUEUE_STATUS[5]");
+    foreach (blocked[i])
+      if (board.packet_sent.exists(blocked[i].id))
+        fail($sformatf("room: a 212-byte packet of queue %0d was sent outside a protected window",
+                       blocked[i].queue));
+    foreach (blocked[i])
+      reg_expect(REG_QUEUE_STATUS + 13'(4 * blocked[i].queue), {1'b1, 7'b0, 8'd1, 5'b0, 11'd14},
+                 $sformatf("QUEUE_STATUS[%0d]", blocked[i].queue));
     check_counters("after the room sweep");
   endtask
 
@@ -838,6 +856,9 @@ module cfw_slice_tb;
     tx_frame stalled;
     int cuts_before;
     int drops_before;
+    longint drop_start;
+    rx_frame waiting;
+    rx_frame dropped;
     note("tx_stall: 800-byte transit frames at 70% load, 500-cycle stalls");
     board.allow_transit_loss = 1;
 
@@ -880,14 +901,34 @@ module cfw_slice_tb;
         fail("tx_stall: no frame was dropped whole during the stall");
     end
 
+    // A PTP event frame that overflows behind a first beat waiting at mac_tx is dropped whole
+    note("tx_stall: a PTP event frame overflows behind a waiting 64-byte frame");
+    drops_before = board.drop_seen;
+    drop_start = clock.cycle + 20;
+    tx.stall_at_first = 600;
+    waiting = send_rx(frame_spec(FRAME_PLAIN, 64, 0), 0, drop_start);
+    dropped = send_rx(frame_spec(FRAME_PTP, 400, 0, 0, 0, 8'd0));
+    board.loss_from = drop_start + 16;
+    board.loss_until = drop_start + 100;
+    while (tx.stall_at_first != 0)
+      @(posedge core_clk);
+    cycles(610);
+
     // Frames after the stalls are intact
-    board.loss_from = 0;
-    board.loss_until = 0;
     for (int k = 0; k < 6; k++)
-      void'(send_rx(transit_spec(4 * $urandom_range(16, 200))));
+      void'(send_rx(transit_spec($urandom_range(64, 800))));
     for (int k = 0; k < 4; k++)
       void'(send_rx(frame_spec(FRAME_PTP, 90 + 150 * k, 0, k == 3, 0, 8'(k))));
     drain(10000);
+    if (!waiting.seen)
+      fail("tx_stall: the frame waiting at mac_tx was not sent");
+    if (dropped.seen)
+      fail("tx_stall: the PTP event frame that overflowed before its start was sent");
+    else if (board.drop_seen != drops_before + 1)
+      fail($sformatf("tx_stall: %0d frames dropped whole behind the waiting frame, expected 1",
+                     board.drop_seen - drops_before));
+    board.loss_from = 0;
+    board.loss_until = 0;
     check_counters("after the transmit stalls");
   endtask
 
@@ -902,7 +943,8 @@ module cfw_slice_tb;
     int observed[$];
     local_packet stuck;
     local_packet behind;
-    local_packet stale;
+    local_packet stale[$];
+    local_packet after[$];
     bit [31:0] value;
 
     // Deadline order across the 32-bit wrap, with ties
@@ -914,7 +956,7 @@ module cfw_slice_tb;
     now = clock.tod[31:0];
     for (int k = 0; k < 32; k++) begin
       bit [31:0] deadline = 32'hFFFF_FE00 + 32'(64 * $urandom_range(0, 15));
-      order.push_back(send_ul(k % 16, 4 * $urandom_range(16, 40), deadline));
+      order.push_back(send_ul(k % 16, $urandom_range(64, 160), deadline));
     end
     while (clock.tod < base + 64'd200)
       @(posedge core_clk);
@@ -947,19 +989,24 @@ module cfw_slice_tb;
     end
 
     // A head that can never go expires and frees its queue
-    note("expiry: HEAD_LIMIT 3,000 ns, a 512-byte head with no protected window");
+    note("expiry: HEAD_LIMIT 3,000 ns, a 512-byte head with no protected window, stale heads");
     gates_off();
     set_head_limit(3000);
     now = clock.tod[31:0];
     stuck = send_ul(4, 512, now + 32'd500);
     behind = send_ul(4, 100, now + 32'd600);
     void'(send_ul(4, 64, now + 32'd700));
-    stale = send_ul(7, 64, now - 32'd10000);
+    for (int q = 0; q < QUEUES; q++)
+      if (q != 4 && q != 6)
+        stale.push_back(send_ul(q, 64 + q, now - 32'd10000 - 32'(q)));
     for (int k = 0; k < 5; k++)
       void'(send_ul(6, 80, now + 32'd2000 + 32'(k)));
     drain(12000);
-    if (board.packet_sent.exists(stuck.id) || board.packet_sent.exists(stale.id))
-      fail("expiry: an expired head was sent");
+    if (board.packet_sent.exists(stuck.id))
+      fail("expiry: the expired 512-byte head was sent");
+    foreach (stale[i])
+      if (board.packet_sent.exists(stale[i].id))
+        fail($sformatf("expiry: the stale head of queue %0d was sent", stale[i].queue));
     if (!board.packet_sent.exists(behind.id))
       fail("expiry: the packet behind the expired head was not sent");
     else begin
@@ -972,9 +1019,18 @@ module cfw_slice_tb;
       note($sformatf("expiry: packet behind the expired head left %0d ns past the head's deadline",
                      age));
     end
-    if (board.counts[HEAD_EXPIRED] != 2)
-      fail($sformatf("expiry: model counts %0d expired heads, expected 2",
-                     board.counts[HEAD_EXPIRED]));
+
+    // Every queue whose head expired sends again
+    now = clock.tod[31:0];
+    foreach (stale[i])
+      after.push_back(send_ul(stale[i].queue, 100, now + 32'd1000 + 32'(i)));
+    drain(6000);
+    foreach (after[i])
+      if (!board.packet_sent.exists(after[i].id))
+        fail($sformatf("expiry: queue %0d sent nothing after its head expired", after[i].queue));
+    if (board.counts[HEAD_EXPIRED] != 1 + stale.size())
+      fail($sformatf("expiry: model counts %0d expired heads, expected %0d",
+                     board.counts[HEAD_EXPIRED], 1 + stale.size()));
     set_head_limit(HEAD_LIMIT_RESET);
 
     // eCPRI message types against a local entry
@@ -1032,7 +1088,7 @@ module cfw_slice_tb;
     bit [31:0] deadline = clock.tod[31:0] + 32'd100000;
     local_packet big;
     rx_frame leading;
-    rx_frame event_frame;
+    rx_frame event_frames[2];
     int writes = 0;
 
     // 2,048 bytes in a 128-line region, with back-to-back writes during its read
@@ -1074,17 +1130,18 @@ module cfw_slice_tb;
     for (int q = 0; q < QUEUES; q++)
       set_region(q, 64 * q, 64, 8 * q, 8);
 
-    // Time-of-day steps while PTP event frames wait in the FIFO
-    note("large: time-of-day steps while PTP event frames are resident");
+    // Time-of-day steps while two PTP event frames wait in the FIFO
+    note("large: time-of-day steps while two PTP event frames are resident");
     tx.pace = 0;
     for (int pass = 0; pass < 2; pass++) begin
       longint start = clock.cycle + 20;
-      leading = send_rx(frame_spec(FRAME_PLAIN, 120, 0), 1, start);
-      event_frame = send_rx(frame_spec(FRAME_PTP, 90, 0, pass == 1, 0, 8'(pass)));
+      leading = send_rx(frame_spec(FRAME_PLAIN, 100, 0), 1, start);
+      event_frames[0] = send_rx(frame_spec(FRAME_PTP, 73, 0, pass == 1, 0, 8'(pass)));
+      event_frames[1] = send_rx(frame_spec(FRAME_PTP, 65, 0, pass == 0, 0, 8'(pass + 2)));
       while (!(tx.active() && tx.current.beats >= 2))
         @(posedge core_clk);
       tx.hold = 1;
-      while (!event_frame.started)
+      while (!event_frames[1].started)
         @(posedge core_clk);
       cycles(5);
       step_tod(pass == 0 ? 64'd1000000000 : -64'd1000000);
@@ -1120,7 +1177,7 @@ module cfw_slice_tb;
         while (background) begin
           if (ul.pending.size() == 0 && !ul.active() &&
               board.store.lists[n % 4].items.size() < 2) begin
-            void'(send_ul(n % 4, 4 * $urandom_range(16, 50), deadline + 32'(n)));
+            void'(send_ul(n % 4, $urandom_range(64, 200), deadline + 32'(n)));
             n++;
           end
           @(posedge core_clk);
@@ -1160,12 +1217,46 @@ module cfw_slice_tb;
     foreach (sent[q])
       if (sent[q] < 4)
         fail($sformatf("gates: only %0d packets from queue %0d", sent[q], q));
+
+    // A packet that would cross the cycle end waits for the next cycle, even where its gate stays open
+    note("gates: 200-byte packets of queues 3 and 2 written 30, 50 and 70 ns before a cycle end");
+    for (int trial = 0; trial < 3; trial++) begin
+      local_packet late[2];
+      bit [63:0] cycle_end;
+      longint written;
+      longint give_up;
+      cycle_end = board.gates.first_start +
+                  ((clock.tod - board.gates.first_start) / 64'd3000 + 64'd1) * 64'd3000;
+      if (cycle_end - clock.tod < 64'd500)
+        cycle_end += 64'd3000;
+      written = cycle_at_tod(cycle_end - 64'(30 + 20 * trial));
+      late[0] = send_ul(3, 200, deadline + 32'd1000 + 32'(trial), SLICE, written - 13);
+      late[1] = send_ul(2, 200, deadline + 32'd1000 + 32'(trial), SLICE, written - 13);
+      give_up = clock.cycle + 8000;
+      while (!(board.sent_tod.exists(late[0].id) && board.sent_tod.exists(late[1].id)) &&
+             clock.cycle < give_up)
+        @(posedge core_clk);
+      foreach (late[i])
+        if (!board.sent_tod.exists(late[i].id))
+          fail($sformatf("gates: the late packet of queue %0d was never sent", late[i].queue));
+        else if (board.sent_tod[late[i].id] < cycle_end)
+          fail($sformatf("gates: packet %0d of queue %0d started %0d ns before the cycle end",
+                         late[i].id, late[i].queue, longint'(cycle_end - board.sent_tod[late[i].id])));
+        else
+          note($sformatf("gates: late packet of queue %0d started %0d ns after the cycle end",
+                         late[i].queue, longint'(board.sent_tod[late[i].id] - cycle_end)));
+    end
+    drain(4000);
     check_counters("after the gate schedule");
   endtask
 
   task automatic test_bist();
     bit [31:0] value;
+    bit [4:0] expected_fail = 5'b0;
+    longint start_cycle;
     int waited;
+    if ($value$plusargs("bist_fail=%h", expected_fail))
+      note($sformatf("bist: faulty SRAMs, bist_fail %b expected", expected_fail));
     note("bist: traffic, then bist_run");
     set_entry(1, 1, 17'h00100, 17'h1FFC0, 2'd1);
     start_background(clock.tod[31:0] + 32'd100000);
@@ -1193,18 +1284,21 @@ module cfw_slice_tb;
     bist_start_request = 1;
     @(negedge core_clk);
     bist_start_request = 0;
+    start_cycle = clock.cycle;
     cycles(2);
     if (bist_done !== 1'b0)
       fail("bist: bist_done high after bist_start");
-    waited = 0;
-    while (bist_done !== 1'b1 && waited < 3000) begin
+
+    // March C- makes 10 accesses to each of 256 words, one a cycle at most
+    while (bist_done !== 1'b1 && clock.cycle < start_cycle + 3000)
       @(posedge core_clk);
-      waited++;
-    end
+    waited = int'(clock.cycle - start_cycle);
     if (bist_done !== 1'b1)
       fail("bist: bist_done not high within 3,000 cycles of the start");
-    else if (bist_fail !== 5'b0)
-      fail($sformatf("bist: bist_fail %b on good SRAMs", bist_fail));
+    else if (waited < 2560)
+      fail($sformatf("bist: bist_done after %0d cycles, too soon for 2,560 accesses", waited));
+    if (bist_fail !== expected_fail)
+      fail($sformatf("bist: bist_fail %b, expected %b", bist_fail, expected_fail));
     note($sformatf("bist: done %0d cycles after the start, fail %b", waited, bist_fail));
     cycles(100);
 
@@ -1308,55 +1402,73 @@ module cfw_slice_tb;
     reg_expect(REG_HEAD_LIMIT, 32'h3FFF_FFFF, "HEAD_LIMIT");
     reg_write(REG_HEAD_LIMIT, 32'h1555_5555);
     reg_expect(REG_HEAD_LIMIT, 32'h1555_5555, "HEAD_LIMIT");
+    reg_write(REG_HEAD_LIMIT, 32'hEAAA_AAAA);
+    reg_expect(REG_HEAD_LIMIT, 32'h2AAA_AAAA, "HEAD_LIMIT");
     reg_write(REG_HEAD_LIMIT, HEAD_LIMIT_RESET);
-    for (int i = 0; i < match_entries; i++) begin
-      bit [16:0] key = 17'(32'h1A5A5 ^ (32'h0F0F1 * i));
-      bit [16:0] mask = 17'(32'h15A5A ^ (32'h03331 * i));
-      reg_write(REG_MATCH + 13'(8 * i), {15'h7FFF, key});
-      reg_write(REG_MATCH + 13'(8 * i + 4), {6'h3E, 2'(i), 7'h7F, mask});
-    end
-    for (int i = 0; i < match_entries; i++) begin
-      bit [16:0] key = 17'(32'h1A5A5 ^ (32'h0F0F1 * i));
-      bit [16:0] mask = 17'(32'h15A5A ^ (32'h03331 * i));
-      reg_expect(REG_MATCH + 13'(8 * i), {15'b0, key}, $sformatf("MATCH_KEY[%0d]", i));
-      reg_expect(REG_MATCH + 13'(8 * i + 4), {1'b1, 5'b0, 2'(i), 7'b0, mask},
-                 $sformatf("MATCH_MASK[%0d]", i));
+
+    // Write each pattern, then its complement, so that every stored bit is seen at 0 and at 1
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [31:0] flip = pass == 0 ? 32'h0 : 32'hFFFF_FFFF;
+      for (int i = 0; i < match_entries; i++) begin
+        bit [16:0] key = 17'(32'h1A5A5 ^ (32'h0F0F1 * i));
+        bit [16:0] mask = 17'(32'h15A5A ^ (32'h03331 * i));
+        reg_write(REG_MATCH + 13'(8 * i), {15'h7FFF, key} ^ flip);
+        reg_write(REG_MATCH + 13'(8 * i + 4), {6'h3E, 2'(i), 7'h7F, mask} ^ flip);
+      end
+      for (int i = 0; i < match_entries; i++) begin
+        bit [16:0] key = 17'(32'h1A5A5 ^ (32'h0F0F1 * i));
+        bit [16:0] mask = 17'(32'h15A5A ^ (32'h03331 * i));
+        reg_expect(REG_MATCH + 13'(8 * i), ({15'b0, key} ^ flip) & 32'h0001_FFFF,
+                   $sformatf("MATCH_KEY[%0d]", i));
+        reg_expect(REG_MATCH + 13'(8 * i + 4), ({1'b1, 5'b0, 2'(i), 7'b0, mask} ^ flip) & 32'h8301_FFFF,
+                   $sformatf("MATCH_MASK[%0d]", i));
+      end
     end
     for (int i = 0; i < match_entries; i++) begin
       reg_write(REG_MATCH + 13'(8 * i), 0);
       reg_write(REG_MATCH + 13'(8 * i + 4), 0);
     end
-    for (int q = 0; q < QUEUES; q++) begin
-      reg_write(REG_QUEUE + 13'(8 * q), {5'h1F, 11'(1024 - 60 * q), 6'h3F, 10'(1023 - 61 * q)});
-      reg_write(REG_QUEUE + 13'(8 * q + 4), {8'hFF, 8'(128 - 7 * q), 9'h1FF, 7'(127 - 7 * q)});
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [31:0] flip = pass == 0 ? 32'h0 : 32'hFFFF_FFFF;
+      for (int q = 0; q < QUEUES; q++) begin
+        reg_write(REG_QUEUE + 13'(8 * q), {5'h1F, 11'(1024 - 60 * q), 6'h3F, 10'(1023 - 61 * q)} ^ flip);
+        reg_write(REG_QUEUE + 13'(8 * q + 4), {8'hFF, 8'(128 - 7 * q), 9'h1FF, 7'(127 - 7 * q)} ^ flip);
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        reg_expect(REG_QUEUE + 13'(8 * q),
+                   ({5'b0, 11'(1024 - 60 * q), 6'b0, 10'(1023 - 61 * q)} ^ flip) & 32'h07FF_03FF,
+                   $sformatf("QUEUE_LINES[%0d]", q));
+        reg_expect(REG_QUEUE + 13'(8 * q + 4),
+                   ({8'b0, 8'(128 - 7 * q), 9'b0, 7'(127 - 7 * q)} ^ flip) & 32'h00FF_007F,
+                   $sformatf("QUEUE_DESCS[%0d]", q));
+      end
+      for (int e = 0; e < GCL_ENTRIES; e++) begin
+        reg_write(REG_GCL + 13'(8 * e), (32'h9E37_79B9 * (e + 1)) ^ flip);
+        reg_write(REG_GCL + 13'(8 * e + 4), 32'hFFFF_FFFF ^ (32'h1111 << e) ^ flip);
+      end
+      for (int e = 0; e < GCL_ENTRIES; e++) begin
+        reg_expect(REG_GCL + 13'(8 * e), (32'h9E37_79B9 * (e + 1)) ^ flip,
+                   $sformatf("GCL_INTERVAL[%0d]", e));
+        reg_expect(REG_GCL + 13'(8 * e + 4), 32'h0001_FFFF & (32'hFFFF_FFFF ^ (32'h1111 << e) ^ flip),
+                   $sformatf("GCL_MASK[%0d]", e));
+      end
+      reg_write(REG_GCL_CYCLE, 32'hDEAD_BEEF ^ flip);
+      reg_write(REG_GCL_LENGTH, 32'hFFFF_FFF8 ^ flip);
+      reg_write(REG_GCL_BASE_LO, 32'h8765_4321 ^ flip);
+      reg_write(REG_GCL_BASE_HI, 32'h0123_4567 ^ flip);
+      reg_expect(REG_GCL_CYCLE, 32'hDEAD_BEEF ^ flip, "GCL_CYCLE");
+      reg_expect(REG_GCL_LENGTH, (32'hFFFF_FFF8 ^ flip) & 32'hF, "GCL_LENGTH");
+      reg_expect(REG_GCL_BASE_LO, 32'h8765_4321 ^ flip, "GCL_BASE_LO");
+      reg_expect(REG_GCL_BASE_HI, 32'h0123_4567 ^ flip, "GCL_BASE_HI");
     end
     for (int q = 0; q < QUEUES; q++) begin
-      reg_expect(REG_QUEUE + 13'(8 * q), {5'b0, 11'(1024 - 60 * q), 6'b0, 10'(1023 - 61 * q)},
-                 $sformatf("QUEUE_LINES[%0d]", q));
-      reg_expect(REG_QUEUE + 13'(8 * q + 4), {8'b0, 8'(128 - 7 * q), 9'b0, 7'(127 - 7 * q)},
-                 $sformatf("QUEUE_DESCS[%0d]", q));
       reg_write(REG_QUEUE + 13'(8 * q), {16'd64, 16'(64 * q)});
       reg_write(REG_QUEUE + 13'(8 * q + 4), {16'd8, 16'(8 * q)});
     end
     for (int e = 0; e < GCL_ENTRIES; e++) begin
-      reg_write(REG_GCL + 13'(8 * e), 32'h9E37_79B9 * (e + 1));
-      reg_write(REG_GCL + 13'(8 * e + 4), 32'hFFFF_FFFF ^ (32'h1111 << e));
-    end
-    for (int e = 0; e < GCL_ENTRIES; e++) begin
-      reg_expect(REG_GCL + 13'(8 * e), 32'h9E37_79B9 * (e + 1), $sformatf("GCL_INTERVAL[%0d]", e));
-      reg_expect(REG_GCL + 13'(8 * e + 4), 32'h0001_FFFF & (32'hFFFF_FFFF ^ (32'h1111 << e)),
-                 $sformatf("GCL_MASK[%0d]", e));
       reg_write(REG_GCL + 13'(8 * e), 0);
       reg_write(REG_GCL + 13'(8 * e + 4), 0);
     end
-    reg_write(REG_GCL_CYCLE, 32'hDEAD_BEEF);
-    reg_write(REG_GCL_LENGTH, 32'hFFFF_FFF8);
-    reg_write(REG_GCL_BASE_LO, 32'h8765_4321);
-    reg_write(REG_GCL_BASE_HI, 32'h0123_4567);
-    reg_expect(REG_GCL_CYCLE, 32'hDEAD_BEEF, "GCL_CYCLE");
-    reg_expect(REG_GCL_LENGTH, 32'h8, "GCL_LENGTH");
-    reg_expect(REG_GCL_BASE_LO, 32'h8765_4321, "GCL_BASE_LO");
-    reg_expect(REG_GCL_BASE_HI, 32'h0123_4567, "GCL_BASE_HI");
     reg_write(REG_GCL_CYCLE, 0);
     reg_write(REG_GCL_LENGTH, 1);
     reg_write(REG_GCL_BASE_LO, 0);
@@ -1543,6 +1655,10 @@ module cfw_slice_tb;
       "room": test_room();
       "dl_stall": test_dl_stall();
       "tx_stall": test_tx_stall();
+      "stalls": begin
+        test_dl_stall();
+        test_tx_stall();
+      end
       "expiry": test_expiry();
       "large": test_large();
       "gates": test_gates();
