@@ -13,7 +13,9 @@ STAMPS := $(BUILD)/stamps
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 RTL := $(sort $(wildcard rtl/*.v))
-SLICE_RTL := $(RTL)
+# The slice's own units; the top's units join only the top's synthesis
+TOP_UNITS := cfw_top cfw_sample_stage cfw_skid_buffer cfw_ul_bus cfw_dl_bus cfw_tod cfw_top_regs cfw_ring_ctrl cfw_tap cfw_mbist_ctrl
+SLICE_RTL := $(filter-out $(patsubst %,rtl/%.v,$(TOP_UNITS)),$(RTL))
 TOP_RTL := $(RTL)
 MODES := func shift capture mbist
 
@@ -53,7 +55,10 @@ $(STAMPS)/slice-floorplan.hash: $(STAMPS)/slice-synth.hash FORCE
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
-	$(call hash,slice-place,$< flow/place_repair.tcl flow/place_finish.tcl)
+	$(call hash,slice-place,$< flow/scan_chains.tcl flow/place_repair.tcl flow/place_finish.tcl)
+
+$(STAMPS)/slice-cts.hash: $(STAMPS)/slice-place.hash FORCE
+	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
 
 $(STAMPS)/slice-check.hash: $(STAMPS)/slice-place.hash FORCE
 	$(call hash,slice-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
@@ -90,10 +95,32 @@ define flow_check
 	grep -h '^check:' $(foreach m,$(MODES),$(BUILD)/$(1)/logs/3_check_$(m).log); exit $$failed
 endef
 
-# Slice views from the placed database, one corner a session
-$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-place.hash | $(SLICE)/results/3_place.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+$(SLICE)/results/4_cts.odb: $(STAMPS)/slice-cts.hash | $(SLICE)/results/3_place.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) do-cts
+
+.PHONY: slice-cts
+slice-cts: $(SLICE)/results/4_cts.odb
+
+$(STAMPS)/slice-grt.hash: $(STAMPS)/slice-cts.hash FORCE
+	$(call hash,slice-grt,$< flow/pnr.mk $(wildcard flow/grt_*.tcl))
+
+$(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
+	$(call hash,slice-route,$< flow/pnr.mk $(wildcard flow/drt_*.tcl))
+
+$(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) do-grt
+
+$(SLICE)/results/6_final.gds: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_1_grt.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+.PHONY: slice-grt slice-final
+slice-grt: $(SLICE)/results/5_1_grt.odb
+slice-final: $(SLICE)/results/6_final.gds
+
+# Slice views from the clock tree stage, one corner a session
+$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-cts.hash | $(SLICE)/results/4_cts.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
+	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE)/results/cfw_slice_slow.lib
@@ -103,13 +130,13 @@ slice-abstract: $(SLICE)/results/cfw_slice_slow.lib
 $(STAMPS)/top-synth.hash: FORCE
 	$(call hash,top-synth,$(TOP_RTL) flow/asap7.mk flow/cfw_top/config.mk,$(DONT_USE))
 
-$(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(STAMPS)/slice-place.hash FORCE
-	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(STAMPS)/slice-place.hash flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
+$(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(STAMPS)/slice-cts.hash FORCE
+	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(STAMPS)/slice-cts.hash flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
 	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/ports.tcl \
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/top-place.hash: $(STAMPS)/top-floorplan.hash FORCE
-	$(call hash,top-place,$< flow/place_repair.tcl flow/place_finish.tcl)
+	$(call hash,top-place,$< flow/scan_chains.tcl flow/place_repair.tcl flow/place_finish.tcl)
 
 $(STAMPS)/top-check.hash: $(STAMPS)/top-place.hash FORCE
 	$(call hash,top-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_top_$(m).sdc))
@@ -135,6 +162,28 @@ top-synth: $(TOP)/results/1_2_yosys.v
 top-floorplan: $(TOP)/results/2_floorplan.odb
 top-place: $(TOP)/results/3_place.odb $(TOP)/logs/3_check.done
 
+$(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
+	$(call hash,top-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
+
+$(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
+	$(call hash,top-route,$< flow/pnr.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+
+$(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-cts
+
+$(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-route do-finish do-gds
+
+.PHONY: top-cts top-final
+top-cts: $(TOP)/results/4_cts.odb
+top-final: $(TOP)/results/6_final.gds
+
+# Both levels to GDS, then sign-off of each
+.PHONY: signoff
+signoff: slice-final top-final
+	signoff run signoff/cfw_slice.toml -j $(THREADS) --out build/signoff/cfw_slice
+	signoff run signoff/cfw_top.toml -j $(THREADS) --out build/signoff/cfw_top
+
 # ---------------------------------------------------------------- checks
 
 # Worst setup paths of the placed slice, by unit, in functional mode
@@ -143,6 +192,20 @@ slice-paths: $(SLICE)/results/3_place.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/report_paths.tcl RUN_LOG_NAME_STEM=3_paths \
 	  CHECK_ODB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/sdc/cfw_slice_func.sdc > /dev/null
 	@grep '^paths:' $(SLICE)/logs/3_paths.log | sort -k2 -n | head -40
+
+# Scan chains traced from port to port
+define chain_check
+	@$(call orfs,$(1),$(2)) NUM_CORES=1 $(3) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=3_chains \
+	  CHECK_ODB=$(CURDIR)/$(BUILD)/$(1)/results/3_place.odb > /dev/null || { grep '^chains:' $(BUILD)/$(1)/logs/3_chains.log; exit 1; }
+	@grep '^chains:' $(BUILD)/$(1)/logs/3_chains.log
+endef
+
+.PHONY: slice-chains top-chains
+slice-chains: $(SLICE)/results/3_place.odb
+	$(call chain_check,cfw_slice,$(SLICE_RTL))
+
+top-chains: $(TOP)/results/3_place.odb
+	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
 
 .PHONY: floorplan-check early ci
 floorplan-check: $(SLICE)/results/3_place.odb
@@ -155,15 +218,23 @@ early: $(SLICE)/results/3_place.odb $(TOP)/results/1_2_yosys.v
 	signoff run signoff/cfw_slice.toml --early $(SLICE)/results/3_place.odb
 	signoff run signoff/cfw_top.toml --early $(TOP)/results/1_2_yosys.v
 
-# CI: both levels' function checks beside the slice flow, early checks and the floorplan check
+# CI: both levels' function checks and coverage beside the slice flow, early checks and the floorplan check
 ci:
-	$(MAKE) -j 3 --no-print-directory function-cfw_slice function-cfw_top ci-flow
+	$(MAKE) -j 5 --no-print-directory function-cfw_slice function-cfw_top coverage-cfw_slice coverage-cfw_top ci-flow
 
 # ---------------------------------------------------------------- function
 
-# Sign-off's function checks of one level, on three cores so that the slice flow runs beside them
+# Sign-off's function checks of one level beside the slice flow, with more jobs for the top's
+# longer mutant runs
+FUNCTION_JOBS_cfw_slice := 3
+FUNCTION_JOBS_cfw_top := 4
 .PHONY: function-cfw_slice function-cfw_top ci-flow
 function-cfw_slice function-cfw_top: function-%:
-	signoff run signoff/$*.toml -j 3 --only lock,design,bench,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml -j $(FUNCTION_JOBS_$*) --only lock,design,bench,mutants --out build/signoff/$*.function
 
-ci-flow: slice-place early floorplan-check
+# Line and branch coverage of each level's bench, apart from the mutants so that both run at once
+.PHONY: coverage-cfw_slice coverage-cfw_top
+coverage-cfw_slice coverage-cfw_top: coverage-%:
+	signoff run signoff/$*.toml -j 1 --only coverage --out build/signoff/$*.coverage
+
+ci-flow: slice-place slice-chains early floorplan-check

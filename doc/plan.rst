@@ -250,6 +250,98 @@ The wrappers have these ports:
    * - ``cfw_sram_128x64``
      - as ``cfw_sram_256x128`` with 7 address and 64 data bits
 
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cfw_ul_bus``
+     - ``local_ul`` input stage at the south centre, a port stage beside each slice, and a branch
+       stage on each side for the two outer slices. Slices 2 and 3 take their beats from the input
+       stage.
+   * - ``cfw_dl_bus``
+     - A port stage beside each slice and a second stage for slices 0 and 5, then the round-robin
+       merge and the ``local_dl`` output stage at the south centre.
+   * - ``cfw_skid_buffer``
+     - The stream stage of both buses: two entries written in turn, each behind its own clock gate,
+       with registered valid and ready. It takes a beat every cycle and holds two.
+   * - ``cfw_sample_stage``
+     - Inverting register stage. Four carry the sample bus (west margin, channels 2 and 4, east
+       margin), and eight carry the time of day and timebase (one for each half of the die, one
+       beside each slice).
+   * - ``cfw_tod``
+     - Time of day in three segments a cycle apart, set and adjust with the four cycles of
+       distribution compensated, the free-running timebase, and the capture for ``TOD_READ``.
+   * - ``cfw_top_regs``
+     - Registers of node 6.
+   * - ``cfw_ring_ctrl``
+     - APB target, ring master with its time-out, and the ``cfw_ring_node`` of node 6.
+   * - ``cfw_tap``, ``cfw_mbist_ctrl``
+     - TAP, and the BIST command and status across the ``tck`` to ``core_clk`` crossing.
+
+The library's flops have only an inverted output. The sample stages therefore pass their data
+inverted, in pairs that cancel, and the top registers hold their bits inverted as the slice registers
+do, so neither needs an inverter behind its flops.
+
+The buses run along the south strip, and their stages are spaced by distance. The sample bus shows
+that a core cycle carries a register-to-register path across about 240 um, the distance between
+its stages. A bus hop also passes the steering of the uplink or the merge of the downlink, so every
+hop is kept shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Hop
+     - Length
+   * - uplink
+     - input stage to the port stage of slice 2 or 3
+     - 60 um
+   * - uplink
+     - input stage to a branch stage, and on to the outer port stage
+     - 180 um, then 118 um
+   * - downlink
+     - port stage of slice 1, 2, 3 or 4 to the output stage
+     - up to 211 um
+   * - downlink
+     - port stage of slice 0 or 5 to its second stage, and on to the output stage
+     - up to 165 um each
+
+The lengths run from the middle of a slice's bus pins to the middle of the die. Every stage holds
+two beats, which adds to the slices' downlink buffers, so the stall derived in *Downlink stall*
+still holds.
+
+The synthesis of the top, with the slices as black boxes, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``cfw_ul_bus``, 9 stages
+     - 5,588
+   * - ``cfw_dl_bus``, 9 stages
+     - 5,658
+   * - ``cfw_tod``
+     - 3,195
+   * - sample bus, 4 stages
+     - 1,056
+   * - ``cfw_ring_ctrl`` with its node
+     - 1,817
+   * - ``cfw_mbist_ctrl``
+     - 789
+   * - ``cfw_top_regs``
+     - 639
+   * - ``cfw_tap``
+     - 266
+   * - ring links and reset synchronizers
+     - 300
+   * - top
+     - 19,308, of which 1,326 are buffers and ties
+
 Transit latency
 ---------------
 
@@ -425,6 +517,67 @@ The remaining inputs take no budget:
 * ``slice_id`` is tied off by the top and never changes. It feeds registers of both clock domains
   (the ring node compares it with each request's node number), so it is bounded like a crossing: a
   maximum delay of one core period (one shift period in scan shift), with no hold check.
+
+Scan chains
+-----------
+
+Both levels are full scan with 16 chains. Every register of ``core_clk``, ``ring_clk`` and ``tck``
+is a scan flop, except the two stages of each ``cfw_reset_sync`` and the TAP registers with an
+asynchronous reset. The flow replaces the flops after the floorplan and stitches the chains by
+location after the first global placement, which places the cells without their pins.
+
+Chain *i* starts at the top's ``scan_in[i]``, runs through the top's segment and then from
+``scan_in[i]`` to ``scan_out[i]`` of ``u_slice0`` to ``u_slice5`` in turn, and ends at the top's
+``scan_out[i]``. The RTL ties ``scan_out`` low at both levels and feeds every slice's ``scan_in``
+from the top's port. Stitching removes the ties and those connections.
+
+Each level shares its scan flops evenly among its 16 segments, so that the segments of a level
+differ by at most one flop and the chains of the chip by less than 5%. The present netlists give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Flops a segment
+     - Lockup latches
+   * - slice
+     - 16,827
+     - 1,051 or 1,052
+     - 18
+   * - top
+     - 10,967
+     - 685 or 686
+     - 35
+
+A chain of the chip therefore holds 6,991 to 6,998 flops.
+
+The flops of a level are cut by x into 16 groups of equal count, and chain *i* takes the *i*-th
+group from the west, in the order of the scan pins. Within a group the flops of each clock domain
+stay together, falling-edge flops first and the largest domain last. Each domain runs as a
+serpentine through an even number of columns, so that the segment starts and ends at the south
+edge, near the scan pins. ``SDFHx1`` has only a ``QN`` output, so each flop's ``SI`` takes the
+``QN`` of the flop before it, and the shifted data inverts at every flop.
+
+A flop's domain is the clock port that its clock pin traces back to, through buffers and clock
+gates, together with the edge it samples on. The TAP's two falling-edge registers on ``tck`` are
+therefore a domain of their own. A lockup latch (``DLLx1``, transparent while its clock is low)
+follows the last flop of every segment and sits between any two flops of different domains. It
+takes the clock net of the flop ahead of it and holds that flop's value through the high phase.
+In scan shift the tester drives all clocks in phase, so the next flop, in any domain or level, has
+half a shift period of hold margin whatever the skew between the clock trees.
+
+No segment ends on the first stage of a ``cfw_sync``, because that register's value would then
+leave the level at a scan port, which the crossing check rejects. Where the order would end on
+one, the flop before it takes its place.
+
+You can run the chain check on any database from the stitching onwards. It walks every chain from
+``scan_in`` to ``scan_out``, through buffers and lockups and, at the top, through the slices' pins,
+and reports each segment's length and domains. It fails on a scan flop that is on no chain, a
+chain that does not reach its own port, segments of a level that differ by more than one flop, a
+change of domain or a segment end without a lockup, a lockup on another clock than the flop ahead
+of it, a reset synchronizer flop on a chain, and a segment that ends on a synchronizer's first
+stage.
 
 Local insertion margin
 ----------------------

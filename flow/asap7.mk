@@ -35,3 +35,6 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Settings of the clock tree and later stages
+include $(FLOW_DIR)/pnr.mk

@@ -10,4 +10,12 @@ check-01,cfw_slice,floorplan-check,,,,,,,"fails on MAX_ROUTING_LAYER=M7 as it sh
 early-01,cfw_slice,early,,,,,,,"signoff --early on place-01 with the proposed port entries: lock, placement, exceptions, constrained, sdc pass"
 early-02,cfw_top,early,,,,,,,"signoff --early on the top netlist with a cfw_slice macro entry: lock, exceptions, constrained, sdc pass"
 place-02,cfw_slice,place,-4.1,-5.1,-1.0,1.10,0,19013,"time inputs registered, 80,869 cells, 109.296 x 330.480 um, 53.0% placed, SLVT 23.0%; flow checks pass in all four modes"
+early-03,cfw_slice,early,,,,,,,"signoff --early on place-02 with the proposed port entries: lock, placement (taps), exceptions, constrained, sdc pass"
 check-02,cfw_slice,flow gate,,,,,,,"fails on a misspelled port in the functional constraints; passes all four modes on the real ones"
+top-01,cfw_top,place,-5848.9,,,1.17,,,"die 744.3 x 373.7 um; slack from the placed slice views, whose clock is unbuffered: repair stopped, top repairs no setup until the slice has a clock tree"
+top-02,cfw_top,global place,,,,1.18,,,"die 721.0 x 360.7 um, aspect 2.00, slice supply pins on whole M5 straps; detailed placement and flow gate unfinished at the time of the record"
+place-03,cfw_slice,place,-6.1,-22.2,,,,18983,"slice supply pins on whole M5 straps, before scan stitching; flow checks pass in all four modes"
+cts-01,cfw_slice,cts,-31.6,,-38.2,,,19711,"stock tree: registers 380 to 478 ps at SS, gated ones about 100 ps late; hold repair stopped after 11,300 buffers"
+synth-03,cfw_top,synth,,,,,,,"19,308 cells (17,982 without buffers and ties), from 52,219: clock-gated bus stages, 9 stages a bus, tod pipeline without resets"
+place-04,cfw_slice,place,1.8,0.0,-3.5,,,19071,"scan chains stitched after the first placement: 16 chains of 1051 to 1052 flops, 18 lockups; SLVT 22.1% of 80,652 cells; flow, chain and floorplan checks pass"
+top-03,cfw_top,place,-207.1,-2638.7,,,,,"slice views from cts-01; sample bus stages pulled off their edges, 28 scan_out endpoints unconstrained (pre-scan views); chains pass"

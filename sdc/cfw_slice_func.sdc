@@ -47,6 +47,9 @@ set_input_delay {*}$core -max 426.7 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 426.7 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Drop the at-speed setup check of scan_out. It follows a lockup latch that opens on the falling
+# edge, and the tester strobes it only while shifting at 100 MHz. Its hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Register ring
 set_input_delay {*}$ring -max 2000 [get_ports ring_in_*]

@@ -43,7 +43,9 @@ set_output_delay {*}$core -min 0 $south_outputs
 # Scan ports and shift enable, half the shift period each side
 set_input_delay {*}$core -max 5000 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+# The lockup latch that closes each chain opens on the falling edge, so scan_out gets half a
+# shift period
+set_output_delay {*}$core -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Register ring

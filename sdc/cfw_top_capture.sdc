@@ -53,6 +53,9 @@ set_input_delay {*}$core -max 425 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 425 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Drop the at-speed setup check of scan_out. It follows a lockup latch that opens on the falling
+# edge, and the tester strobes it only while shifting at 100 MHz. Its hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
 
 # APB port of the register ring, southwest
 set apb_inputs [get_ports {ring_psel ring_penable ring_pwrite ring_paddr* ring_pwdata*}]

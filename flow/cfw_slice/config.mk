@@ -36,6 +36,7 @@ export STRAP_OFFSET = 2.7
 export STRAP_CLEARANCE = 0.1
 
 # Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl

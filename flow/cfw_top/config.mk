@@ -33,9 +33,14 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MESH_WIDTH = 1.6
 export MESH_PITCH = 25.0
 
+# Floorplan drops the synthesis buffers, and placement repairs setup on the slices' views from
+# their clock tree stage
+export REMOVE_ABC_BUFFERS = 1
+
 # Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.50
-# No setup repair yet: the slice's views from before its clock tree carry its unbuffered clock net
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 
 # Top signals on M1 to M7, which leaves M6 and M7 over the slices

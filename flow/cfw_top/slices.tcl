@@ -26,6 +26,33 @@ foreach name [lsort -dictionary [dict keys $slices]] {
   set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $::env(TOP_CHANNEL)}]
 }
 
+# Keep each sample bus stage in its strip, the west margin, the channels after slices 1 and 3, and
+# the east margin, so that no hop is longer than the plan's 240 um
+set slice_width [expr {double([[[dict get $slices u_slice0] getMaster] getWidth]) / $dbu}]
+set pitch [expr {$slice_width + $::env(TOP_CHANNEL)}]
+set channel2 [expr {$::env(TOP_MARGIN) + 2 * $slice_width + $::env(TOP_CHANNEL)}]
+set channel4 [expr {$channel2 + 2 * $pitch}]
+set strips [list \
+  u_sample_in 1.08 $::env(TOP_MARGIN) \
+  u_sample_mid1 $channel2 [expr {$channel2 + $::env(TOP_CHANNEL)}] \
+  u_sample_mid2 $channel4 [expr {$channel4 + $::env(TOP_CHANNEL)}] \
+  u_sample_out [expr {$width - $::env(TOP_MARGIN)}] [expr {$width - 1.08}]]
+foreach {stage x0 x1} $strips {
+  set region [odb::dbRegion_create $block $stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($::env(TOP_SOUTH) * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($height - $::env(TOP_NORTH)) * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "$stage/" [$inst getName]] == 0} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} { error "sample stage $stage has no cells" }
+  puts [format "fences: %s, %d cells in x %.2f to %.2f um" $stage $members $x0 $x1]
+}
+
 # MAC ports on the north edge straight above the slice pins they feed
 set placed 0
 foreach bterm [$block getBTerms] {
@@ -45,10 +72,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $placed on the north edge above their slices"
 
-# South edge, west to east; sample bus on the west and east edges over the slice rows
-set south [edge_tracks [[ord::get_db_tech] findLayer $::env(PIN_LAYER)] x $::env(PIN_MARGIN) \
-  [expr {$width - $::env(PIN_MARGIN)}] $::env(PIN_PITCH) {}]
+# Local traffic at the middle of the south edge, two tracks apart, and the rest west of it
+set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
+set centre_names [side_ports $block $centre_ports]
+set half_span [expr {([llength $centre_names] + 4) * $::env(PIN_PITCH)}]
+set centre [edge_tracks $pin_layer x [expr {$width / 2 - $half_span}] [expr {$width / 2 + $half_span}] \
+  [expr {2 * $::env(PIN_PITCH)}] {}]
+place_spread $centre_names $centre $::env(PIN_LAYER) south
+set south [edge_tracks $pin_layer x $::env(PIN_MARGIN) [expr {$width / 2 - $half_span - 1.0}] $::env(PIN_PITCH) {}]
 place_spread [side_ports $block $south_ports] $south $::env(PIN_LAYER) south
+
+# Sample bus on the west and east edges over the slice rows
 set side_layer [[ord::get_db_tech] findLayer $::env(SIDE_PIN_LAYER)]
 set rows [edge_tracks $side_layer y $::env(TOP_SOUTH) [expr {$height - $::env(TOP_NORTH)}] $::env(PIN_PITCH) {}]
 place_spread [side_ports $block $west_ports] $rows $::env(SIDE_PIN_LAYER) west
