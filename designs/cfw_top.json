@@ -88,7 +88,10 @@
       "+test=r4",
       "+test=r5",
       "+test=sample",
-      "+test=tod"
+      "+test=tod",
+      "+test=stall",
+      "+test=queues",
+      "+test=bist +sram_stuck_path=u_slice0.g_bank +sram_stuck_row=5 +sram_stuck_bit=70 +sram_stuck_value=1 +bist_fail=0000000f"
     ]
   },
   "spec": "doc/interface.rst",

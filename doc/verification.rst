@@ -37,6 +37,36 @@ receive driver can start a frame on either beat of a pair. ``core_clk`` takes it
 ``+period_ns`` and ``ring_clk`` runs at 4.0 ns. The time of day and the timebase advance by 55,924
 units of 2^-16 ns each core cycle, and the timebase starts 4,000 cycles before it wraps.
 
+Faulty memories
+~~~~~~~~~~~~~~~
+
+The two SRAM models in ``sim/`` can hold one stuck cell, so that a run can check that BIST reports
+it. Plusargs switch the fault on, and without them the models are plain SRAMs. Every instance whose
+hierarchical name (``%m``) contains the path text takes the fault, so the text can name one SRAM
+(``g_bank[2]``, ``u_desc_sram``), the SRAMs of one slice in the top (``u_slice4.``), or all of them
+(``u_macro``). The stuck bit is forced on every read of its row, and the model prints each instance
+that takes the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Value
+   * - ``+sram_stuck_path=TEXT``
+     - Part of the instance path, matched as plain text
+   * - ``+sram_stuck_row=N``
+     - Row, 0 to 255 in ``fakeram_256x128`` and 0 to 127 in ``fakeram7_128x64``
+   * - ``+sram_stuck_bit=N``
+     - Bit of the word, 0 to 127 and 0 to 63
+   * - ``+sram_stuck_value=V``
+     - 0 or 1
+
+An instance that matches the path but lacks one of the other three plusargs, or gets a value out of
+range, prints the rule and ends the simulation. The slice bench reads ``+bist_fail=HEX`` as the
+``bist_fail`` that its BIST must report, zero by default. Pick a row that the run's traffic does not
+reach, since the stuck cell corrupts packets as well. Row 127 is past the lines and descriptors that
+the ``bist`` run uses.
+
 How the scoreboard decides
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -77,19 +107,20 @@ Runs
      - What it checks
      - Review rows
    * - ``workload``
-     - 420 frames at line rate on ``mac_rx``, about 60% of the link in transit frames of 64 to 532
-       bytes (eCPRI, tagged, IEEE 1914.3, plain, PTP) and the rest in 192-byte local and discard
-       flows, with the 16 queues kept about 40 packets deep in 192-byte packets. The sink takes
-       ``mac_tx`` at line rate. Prints ``FIGURE line_gbps``, the egress rate with 20 bytes a frame
-       over at least 200 frames after 100 frames of warm-up, and ``FIGURE cycles``. This run gives
-       the activity for power.
+     - 420 frames at line rate on ``mac_rx``, about 60% of the link in transit frames of any length
+       from 64 to 532 bytes (eCPRI, tagged, IEEE 1914.3, plain, PTP) and the rest in 192-byte local
+       and discard flows, with the 16 queues kept about 40 packets deep in 192-byte packets. The
+       sink takes ``mac_tx`` at line rate. Prints ``FIGURE line_gbps``, the egress rate with 20
+       bytes a frame over at least 200 frames after 100 frames of warm-up, and ``FIGURE cycles``.
+       This run gives the activity for power.
      - 
    * - ``latency``
-     - Seven frame types with and without a tag, two lengths, both MAC phases, PTP corrections near a
-       carry and across the timebase wrap, alone on the link, then PTP event frames right behind
-       frames of 64 to 92 bytes. Prints
-       ``FIGURE transit_latency_cycles``, from the first beat taken at ``mac_rx`` to the first beat
-       valid at ``mac_tx`` of each frame that finds ``mac_tx`` idle, and fails above 16.
+     - A PTP event frame whose first beat is taken at ``mac_rx`` 8 cycles before the timebase wraps,
+       so that it leaves after the wrap. Seven frame types with and without a tag, 97 and 131 bytes,
+       both MAC phases, PTP corrections near a carry, alone on the link, then PTP event frames right
+       behind frames of 64 to 92 bytes. Prints ``FIGURE transit_latency_cycles``, from the first
+       beat taken at ``mac_rx`` to the first beat valid at ``mac_tx`` of each frame that finds
+       ``mac_tx`` idle, and fails above 16.
      - R11
    * - ``resets``
      - Core reset in mid-traffic with frames part-way on every port, a ring read during it (error),
@@ -107,48 +138,58 @@ Runs
    * - ``room``
      - A 208-byte packet (52 beats, the largest the room rule admits) against a 520-byte transit frame
        whose arrival is swept over 36 cycles behind the previous frame. No transit loss, and the
-       run reports the first alignment at which the packet goes first. A 212-byte packet is never
-       sent.
+       run reports the first alignment at which the packet goes first. A 212-byte head waits in
+       each of the other 15 queues and is never sent.
      - R2
-   * - ``dl_stall``
+   * - ``stalls``
      - ``local_dl_tready`` low for 90 cycles from empty buffers at the first beat and in mid-frame
        while local frames arrive at line rate (no loss), then 260 cycles in a 1,500-byte frame, which
-       is truncated with ``tuser[7]`` and counted while the frames behind it are whole.
-     - R5
-   * - ``tx_stall``
-     - ``mac_tx_tready`` low for 500 cycles in mid-frame, and again from a first beat that is valid
-       but not taken. The frame at ``mac_tx`` is cut (inverted FCS, ``tlast``, ``TRANSIT_CUTS``), a
-       frame that had not started is dropped whole, and the frames after, PTP event frames among
-       them, are intact.
-     - R6, R20
+       is truncated with ``tuser[7]`` and counted while the frames behind it are whole. Then
+       ``mac_tx_tready`` low for 500 cycles in mid-frame, and again from a first beat that is valid
+       but not taken. The frame at ``mac_tx`` is cut (inverted FCS, ``tlast``, ``TRANSIT_CUTS``) and
+       a frame that had not started is dropped whole. A 400-byte PTP event frame that overflows the
+       FIFO behind a 64-byte frame waiting 600 cycles at ``mac_tx`` is dropped whole, and the
+       frames after, PTP event frames among them, are intact with their own residence. You can
+       run either half alone with ``+test=dl_stall`` or ``+test=tx_stall``.
+     - R5, R6, R20
    * - ``expiry``
      - 32 packets released together with deadlines across the 2^32 wrap and ties leave in
        earliest-deadline order. A head that can never go expires after ``HEAD_LIMIT`` and frees its
-       queue, and a packet queued past its limit is never sent. eCPRI message types 0 to 7 with the
-       eAxC of a local entry in bytes 18 and 19: only 0 to 2 go local. Drops for lines and for
+       queue. A head queued past its limit in each of 14 queues is never sent, and each of these
+       queues sends the next packet it gets. eCPRI message types 0 to 7 with the eAxC of a local
+       entry in bytes 18 and 19: only 0 to 2 go local. Drops for lines and for
        descriptors, with a packet that exactly fills its region both right behind a drop and 40
        cycles after it.
      - R16, R17
    * - ``large``
      - A 2,048-byte packet in a 128-line region, read while 48 uplink packets are written back to
        back, and a 16,144-byte packet in a 1,009-line region. Steps of the time of day (+1 s and
-       -1 ms) while PTP event frames wait in the FIFO leave their residence unchanged.
+       -1 ms) while two PTP event frames at a time wait in the FIFO behind a stalled ``mac_tx``
+       leave their residence unchanged.
      - R10, R13, R14
    * - ``gates``
      - A four-entry list with a gate open across the cycle boundary and an entry cut at the cycle
        end. Every packet starts in its gate and ends before it closes. ``STATUS`` entry numbers.
        Steps of the time of day by 2^48 + 7 ns, -1,234,567 ns and 999 ns, with the schedule checked
-       against ``GCL_BASE`` + *n* x ``GCL_CYCLE`` from the next cycle start.
+       against ``GCL_BASE`` + *n* x ``GCL_CYCLE`` from the next cycle start. Packets of 200 bytes
+       written 30, 50 and 70 ns before the cycle end, in a queue whose gate stays open into the
+       next cycle and in one whose gate closes there, wait for the next cycle.
      - R19
    * - ``bist``
      - ``bist_run`` under traffic: ports refuse, ``mac_tx`` idle, ``STATUS`` bit 0 set.
-       ``bist_done`` falls at ``bist_start`` and rises within 3,000 cycles with ``bist_fail`` zero.
-       After ``bist_run`` falls the queues are empty, the table and counters are kept, and the
-       partial frame and packet are counted as fragments.
+       ``bist_done`` falls at ``bist_start`` and rises within 3,000 cycles with ``bist_fail`` zero,
+       but not before 2,560 cycles, the 10 accesses of March C- to each of 256 words. After
+       ``bist_run`` falls the queues are empty, the table and counters are kept, and the partial
+       frame and packet are counted as fragments.
+     - R4
+   * - ``bist`` with a stuck cell
+     - The same with bit 37 of row 127 stuck at 1 in all five SRAMs (see *Faulty memories*):
+       ``bist_fail`` reads all ones.
      - R4
    * - ``registers``
      - Reset value of every register, field widths, address decode of every match entry and all 16
-       queues, unmapped addresses, writes to read-only registers, packets passed on the ring one
+       queues, unmapped addresses, writes to read-only registers, every bit of every read-write
+       field at 0 and at 1 through a pattern and its complement, packets passed on the ring one
        cycle later, a response held while packets pass. Match priority, masks, the type bit,
        actions 0 to 3, disabled entries, a catch-all in the last entry, frames too short for a key,
        bad FCS. The size of the match table is found through the registers, since entries past it
@@ -178,30 +219,8 @@ Results
      - 15
      - 16 or less
 
-Against the RTL as it stands, ten runs pass and two fail on faults of the design:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 76
-
-   * - Run
-     - Result
-     - Miss
-   * - ``tx_stall``
-     - fail
-     - After the two stalls (a cut and a drop), PTP event frames leave ``mac_tx`` with their
-       correction unchanged (residence 0 against 14 or 15 cycles), and ``PTP_UPDATES`` reads 3
-       against 7. The same frames pass on a link that has not stalled.
-   * - ``expiry``
-     - fail
-     - A packet that exactly fills the lines left in its region is dropped when it follows a packet
-       dropped for lines back to back. With 40 idle cycles between the two it is stored. The
-       misses after the first one in this run follow from it.
-   * - all others
-     - pass
-     -
-
-All twelve runs take 12 s together, built as the bench check builds them.
+Against the RTL as it stands, all twelve runs pass. They take 11.6 s together, built as the bench
+check builds them, and the ``workload`` and ``gates`` runs are the longest at 2.2 s and 2.0 s.
 
 The first 100 egress frames of the workload are left out of the rate because the egress settles
 over them: the first local packets start up to 16 cycles late behind a transit frame, since the key
@@ -257,15 +276,17 @@ take back one missed slot, so a single-cycle drop of ``tvalid`` inside a frame c
 nothing. It can also be always ready, randomly ready or held off.
 
 The uplink source sends one packet at a time, holds each beat until it is taken, puts ``tuser[32]``
-and the deadline on the first beat and random bits in ``tuser[31:0]`` of the others. The downlink
-sink reassembles each slice's frames by ``tdest`` and drives ``tready`` always high, at random, or
-low for a stall. The APB master can begin an access at any moment, so an access can start in the
-first cycle after a reset. The JTAG driver changes ``tms`` and ``tdi`` on the falling edge of
-``tck``, samples ``tdo`` on the rising edge, and scans the instruction and data registers from
-Run-Test/Idle.
+and the deadline on the first beat and random bits in ``tuser[31:0]`` of the others. Outside the
+workload, packet lengths are any number of bytes, so the last beat of a packet is often partly
+kept. The workload keeps to whole beats, because the transmit model paces whole beats and would
+otherwise show a rate below the link's. The downlink sink reassembles each slice's frames by
+``tdest`` and drives ``tready`` always high, at random, or low for a stall. The APB master can begin
+an access at any moment, so an access can start in the first cycle after a reset. The JTAG driver
+changes ``tms`` and ``tdi`` on the falling edge of ``tck``, samples ``tdo`` on the rising edge, and
+scans the instruction and data registers from Run-Test/Idle.
 
 ``core_clk`` takes its period from ``+period_ns``, ``ring_clk`` runs at 4.0 ns and ``tck`` at 10 ns.
-The r3 run stops ``core_clk`` for its time-out.
+The r3 run stops ``core_clk`` for its time-out and runs it at 850 ns for one pair of reads.
 
 How results are checked
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,9 +298,13 @@ scoreboard knows every frame that leaves without relying on order. It checks:
 * the route of each frame, from the model's decision on the bench's copy of each slice's table;
 * every byte of each frame at ``mac_tx`` against the model's egress copy, FCS included, with an
   ingress FCS made bad by one flipped bit so that a design that passes the FCS through is caught;
+* a frame cut at a stall of ``mac_tx`` against the frame's own bytes up to the cut and one beat
+  of inverted FCS over them;
 * the residence added to each PTP event frame, measured in core cycles by the bench, to one core
   period when ``mac_tx_tready`` was high in the cycle before the first beat, and otherwise between
-  zero and the cycle in which the first beat was taken;
+  zero and the cycle in which the first beat was taken. While ``TOD_INCREMENT`` keeps its reset
+  value, the residence must also be a whole number of timebase steps, since it is the difference
+  of two timebase samples;
 * every byte of each frame at ``local_dl``, and ``tuser`` (entry on every beat, bad FCS and
   truncation on the last);
 * the order of transit frames at each port, of the packets of each queue and of the frames of each
@@ -291,7 +316,9 @@ scoreboard knows every frame that leaves without relying on order. It checks:
 * that ``mac_tx_tvalid``, ``local_dl_tvalid`` and ``local_ul_tready`` are low in a core reset and in
   the first two cycles after it, that ``ring_pready`` is low in a ring reset, and that ``mac_tx`` and
   ``local_dl`` stay idle in BIST;
-* counters, read through the ring once the traffic has drained.
+* counters, read through the ring once the traffic has drained;
+* the fail bits that BIST reports through the TAP, against the stuck bit that a run puts into the
+  SRAM models.
 
 A core reset or a BIST may lose any frame in flight, and a frame that starts within four cycles of
 its end may go either way. Uplink packets that were taken whole before the queues were flushed must
@@ -320,9 +347,10 @@ Runs
    * - ``latency``
      - Fourteen frame types (plain, eCPRI with and without a hit, message type 5, IEEE 1914.3 with
        a reserved action, PTP event and general, PTP over UDP, with and without a tag), two lengths,
-       both MAC phases, each frame alone on every port. Prints ``FIGURE transit_latency_cycles``,
-       from the first beat taken at ``mac_rx`` to the first beat valid at ``mac_tx``, and fails
-       above 16.
+       both MAC phases, each frame alone on every port. A discard entry for IEEE 1914.3 flows 0 and 2
+       must not take the PTP frames, whose bytes 14 and 15 would read as such a flow. Prints
+       ``FIGURE transit_latency_cycles``, from the first beat taken at ``mac_rx`` to the first beat
+       valid at ``mac_tx``, and fails above 16.
      - R11
    * - ``resets``
      - Core reset alone in mid-traffic: ring accesses during it end with an error, and in the
@@ -338,7 +366,9 @@ Runs
        once. A read as a core reset begins, reads and writes during it (error well inside 100 ring
        cycles), a read in the first ring cycle after it (error or the reset value, never old data).
        With ``core_clk`` stopped, a read and a write time out after 1,024 ring cycles with zero
-       data, and the next accesses, which meet the late answers, read the right registers.
+       data, and the next accesses, which meet the late answers, read the right registers. With
+       ``core_clk`` at 850 ns, a read of slice 2 times out while the slice still works on it, and
+       the read of another register right behind it ends with an error or that register's value.
      - R3
    * - ``r4``
      - IDCODE after Test-Logic-Reset, Capture-IR, BYPASS for its code and an unused one. BIST entered
@@ -349,11 +379,13 @@ Runs
        ends it and traffic resumes.
      - R4
    * - ``r5``
-     - Local frames at line rate on all six ports with ``local_dl_tready`` low for 90 cycles from
-       empty buffers: no loss, and the round robin serves all six slices in every six beats after
-       the stall. A 300-cycle stall: every frame comes out once, whole or truncated with
-       ``tuser[7]``, and frames sent after the buffers drain are whole. Random ``tready`` at a third
-       of the line rate. ``DL_FRAMES`` and ``DL_TRUNCATED``.
+     - Eight local entries on each slice, entries 0 to 7, 8 to 15 or 16 to 23 by slice, each
+       comparing one bit of the eAxC ID with a zero key, so that a frame hits the first entry whose
+       bit it has clear and ``tuser`` shows the priority. Local frames at line rate on all six ports
+       with ``local_dl_tready`` low for 90 cycles from empty buffers: no loss, and the round robin
+       serves all six slices in every six beats after the stall. A 300-cycle stall: every frame
+       comes out once, whole or truncated with ``tuser[7]``, and frames sent after the buffers drain
+       are whole. Random ``tready`` at a third of the line rate. ``DL_FRAMES`` and ``DL_TRUNCATED``.
      - R5
    * - ``sample``
      - A walking one and a walking zero over all 264 bits, then random words through a ring reset
@@ -367,14 +399,43 @@ Runs
        before. Uplink beats for slices 6 and 7 are counted in ``UL_MISROUTED`` and the packets
        around them arrive.
      - R13, R19
+   * - ``stall``
+     - ``mac_tx`` held on every port while a frame of 240 to 304 bytes, in steps of 16, and a
+       100-byte frame arrive, then a 600-byte frame and a 100-byte frame. The first frame of a pair
+       leaves whole or cut, the second whole or not at all, and ``TRANSIT_CUTS``, ``TRANSIT_DROPS``
+       and ``PTP_UPDATES`` agree with what left. The sweep makes the second frame overflow the FIFO
+       at various beats, before and after its key is known. Frames behind the stalls, PTP event
+       frames among them, are whole.
+     - R6, R20
+   * - ``queues``
+     - On slices 0, 2 and 4, queue 13 takes 36 descriptors and passes 40 packets, kept up to ten
+       deep, across the wrap of its region. Then every gate is closed by a list with a 40 ns cycle
+       and no open gate, and every queue of every slice fills: two packets in most queues, 64 lines
+       in queue 2 and one more packet dropped for lack of a line, nine packets in queue 9 and the
+       ninth dropped for lack of a descriptor, and heads past ``HEAD_LIMIT`` in queues 6 and 7 that
+       expire. ``UL_DROPS``, ``HEAD_EXPIRED`` and ``QUEUE_STATUS[9]``. With
+       ``GATE_ENABLE`` cleared and the 40 ns cycle still programmed, every held packet leaves in
+       order. Last, a list of a 335 ns protected window in a 1,000 ns cycle: a 600-byte packet
+       (215 ns with the margin) starts inside a window, and a 980-byte packet (336 ns) never starts.
+     - R1, R15, R16
+   * - ``bist``
+     - A stuck bit in row 5 of the four queue banks of slice 0, set by the run's plusargs. BIST is
+       restarted through the TAP eight times and its status captured 23 to 30 ``tck`` cycles after
+       each start, across the first read of row 5: the four banks must show the failure all
+       together or not at all. A whole BIST then ends within 3,000 cycles with exactly those four
+       fail bits, which stay when BIST is left and ``done`` falls. A packet for slice 5 sent in
+       BIST stalls ``local_ul`` within 8 beats.
+     - R4
 
 Build and run
 ~~~~~~~~~~~~~
 
 You can run the bench with ``signoff run signoff/cfw_top.toml --only design,bench``. To build it yourself, give ``verilator --binary --timing --timescale 1ns/1ps`` the bench
 files, the design files, and the SRAM and clock gate models in ``sim/``, then run the binary with
-``+test=NAME +period_ns=0.853333``. The build takes about 10 minutes on two jobs. The eight runs take
-11 s together as the bench check builds them.
+``+test=NAME +period_ns=0.853333`` and, for the bist run, the other plusargs that the design
+configuration gives it: the stuck-bit plusargs of the SRAM models (see *Faulty memories*) and
+``+bist_fail`` with the fail bits that BIST must report. The build takes about 10 minutes on two
+jobs. The eleven runs take 25 to 28 s together as the bench check builds them.
 
 Results
 ~~~~~~~
@@ -399,7 +460,7 @@ that the README names. Every run passes.
      - 16 or less
    * - ``local_uplink_percent``
      - ``workload``
-     - 39.6
+     - 38.2
      - about 40
 
 Two misses of the first runs changed the design or the specification. Local packets behind a burst of
@@ -408,3 +469,17 @@ fill level, which gave 24.870 Gb/s. The pick now takes the room rule against the
 local start needs (see *Peony-CFW plan*, *Local insertion margin*). In the 300-cycle downlink stall a
 frame that arrived with its slice's buffer full was dropped whole and counted, which the specification
 had not settled. *Peony-CFW interface* now states that outcome, and the ``r5`` run expects it.
+
+Limits
+~~~~~~
+
+A few faults cannot be seen at the top's ports, and the bench leaves some behaviour unchecked:
+
+* each slice's ``bist_done`` reaches the TAP only through the AND over the six slices, which run
+  BIST in lockstep, so a slice whose ``bist_done`` rises too early is not seen;
+* a clock gate on the inverted clock stores its word half a cycle early, and a transit FIFO word
+  is never read in the cycle in which it is written, so the RTL simulation cannot see it;
+* in the ``stall`` run the frames held in a stall are plain or eCPRI frames, and PTP event frames
+  follow only once the stalls are over, so a PTP event frame held in the FIFO during a stall is not
+  checked at the top. The slice testbench's ``stalls`` run sends such frames;
+* runt frames shorter than one beat are not sent.

@@ -44,6 +44,7 @@ module cfw_top_tb;
   localparam int RX_FRAGMENTS = 'h048;
   localparam int TRANSIT_FRAMES = 'h04C;
   localparam int TRANSIT_DROPS = 'h050;
+  localparam int TRANSIT_CUTS = 'h054;
   localparam int DISCARDS = 'h058;
   localparam int DL_FRAMES = 'h05C;
   localparam int DL_TRUNCATED = 'h060;
@@ -51,6 +52,7 @@ module cfw_top_tb;
   localparam int UL_DROPS = 'h068;
   localparam int UL_FRAGMENTS = 'h06C;
   localparam int UL_SENT = 'h070;
+  localparam int HEAD_EXPIRED = 'h074;
   localparam int PTP_UPDATES = 'h078;
   localparam int MATCH_KEY = 'h100;
   localparam int MATCH_MASK = 'h104;
@@ -247,7 +249,9 @@ module cfw_top_tb;
     longint not_before;
     bit optional;
     bit never;
+    string never_reason;
     bit may_truncate;
+    bit may_cut;
     longint forbid_from = -1;
     longint rx_cycle = -1;
     longint done_cycle = -1;
@@ -499,6 +503,7 @@ module cfw_top_tb;
   int rx_discards[PORTS];
   int rx_local[PORTS];
   int transit_seen[PORTS];
+  int transit_cuts[PORTS];
   int ptp_seen[PORTS];
   int uplink_accepted[8];
   int uplink_seen[PORTS];
@@ -584,6 +589,9 @@ module cfw_top_tb;
   int core_low_edges;
   int core_high_edges = 1000;
   bit bist_quiet;
+
+  // Cycle from which TOD_INCREMENT has held its reset value
+  longint timebase_steady_from;
 
   // Time of day from the last capture, or from the last core reset
   longint unsigned tod_reference;
@@ -699,6 +707,10 @@ module cfw_top_tb;
           fail($sformatf("%s: correction grew by %0d, more than %0d cycles", where, $signed(added),
                          taken_delay));
       end
+      // Both ends are timebase samples, so with a steady increment the residence is whole steps
+      if (f.rx_cycle >= timebase_steady_from && longint'(added) % TOD_STEP != 0)
+        fail($sformatf("%s: correction grew by %0d, which is not a whole number of timebase steps of %0d",
+                       where, $signed(added), TOD_STEP));
       ptp_seen[p]++;
     end else
       added = 0;
@@ -717,6 +729,27 @@ module cfw_top_tb;
       if (valid_delay > longint'(LATENCY_LIMIT))
         fail($sformatf("%s: transit latency %0d cycles", where, valid_delay));
     end
+  endfunction
+
+  // A cut frame is a prefix of its ingress bytes and one beat of inverted FCS over that prefix
+  function automatic void check_cut(int p, Frame f, octets_t got);
+    string where = $sformatf("mac_tx %0d frame %0d", p, f.number);
+    octets_t prefix;
+    octets_t expected;
+    if (got.size() < 8 || got.size() >= f.data.size()) begin
+      fail($sformatf("%s: %0d bytes, expected %0d or a cut frame", where, got.size(), f.data.size()));
+      return;
+    end
+    for (int i = 0; i < got.size() - 4; i++)
+      prefix.push_back(f.data[i]);
+    expected = cut_egress(prefix);
+    foreach (expected[i])
+      if (got[i] != expected[i]) begin
+        fail($sformatf("%s: cut after %0d bytes, byte %0d is %02h, expected %02h", where, prefix.size(), i,
+                       got[i], expected[i]));
+        return;
+      end
+    transit_cuts[p]++;
   endfunction
 
   function automatic void check_local(int p, Frame f, octets_t got);
@@ -751,7 +784,10 @@ module cfw_top_tb;
         return;
       if (f.never || (f.forbid_from >= 0 && tx_first_valid[p] >= f.forbid_from))
         fail($sformatf("mac_tx %0d frame %0d came out, but it met a reset or BIST part-way", p, number));
-      check_transit(p, f, got);
+      if (f.may_cut && got.size() != f.data.size())
+        check_cut(p, f, got);
+      else
+        check_transit(p, f, got);
       transit_seen[p]++;
     end else if (got[0] == 8'h02 && got[1] == "U" && got[2] == 8'(p) && got[3] < 8'(QUEUES)) begin
       int q = int'(got[3]);
@@ -759,7 +795,9 @@ module cfw_top_tb;
       f = take_frame(local_expect[p][q], number, $sformatf("mac_tx %0d queue %0d", p, q));
       if (f == null)
         return;
-      if (f.never || (f.forbid_from >= 0 && tx_first_valid[p] >= f.forbid_from))
+      if (f.never && f.never_reason != "")
+        fail($sformatf("mac_tx %0d uplink packet %0d of queue %0d came out, but %s", p, number, q, f.never_reason));
+      else if (f.never || (f.forbid_from >= 0 && tx_first_valid[p] >= f.forbid_from))
         fail($sformatf("mac_tx %0d uplink packet %0d of queue %0d came out after its queue was flushed",
                        p, number, q));
       check_local(p, f, got);
@@ -1339,16 +1377,16 @@ module cfw_top_tb;
     wait_cycles(64);
     if (pending_count(0) > 0) begin
       for (int p = 0; p < PORTS; p++) begin
-        if (transit_expect[p].size() > 0)
+        if (transit_expect[p].count(0) > 0)
           fail($sformatf("%s: mac_tx %0d still owes %0d frames (first %0d)", when, p,
-                         transit_expect[p].size(), transit_expect[p].head().number));
-        if (downlink_expect[p].size() > 0)
+                         transit_expect[p].count(0), transit_expect[p].head().number));
+        if (downlink_expect[p].count(0) > 0)
           fail($sformatf("%s: local_dl slice %0d still owes %0d frames (first %0d)", when, p,
-                         downlink_expect[p].size(), downlink_expect[p].head().number));
+                         downlink_expect[p].count(0), downlink_expect[p].head().number));
         for (int q = 0; q < QUEUES; q++)
-          if (local_expect[p][q].size() > 0)
+          if (local_expect[p][q].count(0) > 0)
             fail($sformatf("%s: mac_tx %0d still owes %0d packets of queue %0d", when, p,
-                           local_expect[p][q].size(), q));
+                           local_expect[p][q].count(0), q));
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -1436,6 +1474,7 @@ module cfw_top_tb;
   int uplink_target = 3;
   int uplink_queues = 4;
   int uplink_max = 208;
+  bit uplink_whole_beats;
 
   // Keep a few packets of every slice on their way, within each queue's default region
   task automatic uplink_source();
@@ -1444,7 +1483,8 @@ module cfw_top_tb;
       for (int s = 0; s < PORTS; s++) begin
         if (ul_outstanding[s] < uplink_target) begin
           int q = next_queue[s];
-          int length = 128 + 4 * $urandom_range((uplink_max - 128) / 4);
+          int length = uplink_whole_beats ? 128 + 4 * $urandom_range((uplink_max - 128) / 4)
+                                          : 128 + $urandom_range(uplink_max - 128);
           next_queue[s] = (q + 1) % uplink_queues;
           if (ul_lines_used[s][q] + lines_of(length) <= 64 && ul_descs_used[s][q] < 8)
             ul_send(uplink_packet(s, q, length, tod_estimate() + 20000 + 8 * ul_outstanding[s]));
@@ -1532,6 +1572,7 @@ module cfw_top_tb;
       rx_discards[p] = 0;
       rx_local[p] = 0;
       transit_seen[p] = 0;
+      transit_cuts[p] = 0;
       ptp_seen[p] = 0;
       uplink_accepted[p] = 0;
       uplink_seen[p] = 0;
@@ -1594,6 +1635,8 @@ module cfw_top_tb;
     uplink_target = 6;
     uplink_queues = 4;
     uplink_max = 208;
+    // The MAC models pace whole beats, so packets of whole beats keep the rate a measure of the link
+    uplink_whole_beats = 1;
     uplink_on = 1;
     fork
       uplink_source();
@@ -1721,10 +1764,13 @@ module cfw_top_tb;
   endtask
 
   task automatic test_latency();
-    $display("[latency] programming a transit entry and a reserved entry on every slice");
+    $display("[latency] programming transit, reserved and discard entries on every slice");
     for (int s = 0; s < PORTS; s++) begin
       program_entry(s, 1, 'h0C00, 'h1FF00, ACTION_TRANSIT, 1);
       program_entry(s, 2, 'h10077, 'h1FFFF, ACTION_RESERVED, 1);
+      // No frame here is IEEE 1914.3 flow 0 or 2, but PTP frames carry 0x02 and UDP frames 0x00
+      // in the byte where that header has its flow ID
+      program_entry(s, 3, 'h10000, 'h1FFFD, ACTION_DISCARD, 1);
     end
     latency_checks = 1;
     $display("[latency] 14 frame types, two lengths, both MAC phases, every port");
@@ -1927,6 +1973,7 @@ module cfw_top_tb;
 
   task automatic test_r3();
     int unsigned value;
+    real nominal_period;
 
     $display("[r3] identity and reset values");
     for (int node = 0; node <= TOP; node++)
@@ -2003,6 +2050,22 @@ module cfw_top_tb;
     reg_expect(1, CONTROL, 0, "CONTROL after a time-out");
     reg_read(0, HEAD_LIMIT, value);
     $display("[r3] write that timed out was %s", value == 999 ? "done later" : "dropped");
+
+    // At 850 ns a core cycle, slice 2 takes the read well inside the time-out and answers it well
+    // after, so the next read reaches a node that is still busy with the first
+    $display("[r3] a read behind a timed-out read of the same node, with a slow core clock");
+    reg_write(2, HEAD_LIMIT, 'h2468);
+    nominal_period = core_period;
+    core_period = 850.0;
+    apb(0, 2, ID, 0);
+    check(apb_error ? apb_rdata == 0 : apb_rdata == 32'h4346_0201,
+          $sformatf("slow read of slice 2 ID: error %0d, data %h", apb_error, apb_rdata));
+    $display("[r3] first read with the slow core clock %s", apb_error ? "timed out" : "was answered");
+    apb(0, 2, HEAD_LIMIT, 0);
+    check(apb_error || apb_rdata == 'h2468,
+          $sformatf("read of slice 2 HEAD_LIMIT behind a timed-out read gave %h without an error", apb_rdata));
+    core_period = nominal_period;
+    reg_expect(2, HEAD_LIMIT, 'h2468, "HEAD_LIMIT after the slow reads");
   endtask
 
   // Memory BIST
@@ -2140,6 +2203,94 @@ module cfw_top_tb;
     wait_drained(3000, "r4");
   endtask
 
+  // Memory BIST with a stuck bit
+
+  // The run's plusargs put a stuck bit into SRAMs of one slice and give the fail bits that BIST must
+  // report. Those SRAMs run in lockstep, so at every sample they must have failed all or none.
+  task automatic test_bist();
+    bit [63:0] value;
+    bit [3:0] ir;
+    bit done;
+    bit running;
+    bit [29:0] failed;
+    bit [29:0] expected = 0;
+    int row = 0;
+    int first_idle;
+    bit unused;
+    int found = 0;
+    longint start;
+    longint captured_at;
+    int beats_before;
+    Frame held;
+
+    if (!$value$plusargs("bist_fail=%h", expected) || expected == 0)
+      fail("the bist run needs +bist_fail with the fail bits that the stuck bit gives");
+    void'($value$plusargs("sram_stuck_row=%d", row));
+
+    $display("[bist] BIST entered, fail bits %h expected from a stuck bit in row %0d", expected, row);
+    shift_ir(IR_MBIST, ir);
+    mbist_status(1, done, running, failed);
+    tx_must_idle = 1;
+    dl_must_idle = 1;
+
+    // The top's buffers toward slice 5 take a few beats of this packet and then hold it
+    wait_cycles(20);
+    held = uplink_packet(5, 0, 208, tod_estimate() + 40000);
+    held.optional = 1;
+    ul_send(held);
+    beats_before = ul_beats_taken;
+
+    // Element 0 writes all 256 words and element 1 reads row N after 2N more operations, which is
+    // about 23 tck after the start for a small N. The samples go one tck apart across that time.
+    first_idle = (256 + 2 * row) / 12 - 2;
+    $display("[bist] restarts sampled %0d to %0d tck after the start", first_idle + 3, first_idle + 10);
+    mbist_status(3, done, running, failed);
+    for (int idle = first_idle; idle < first_idle + 8; idle++) begin
+      repeat (idle)
+        tap_step(0, 0, unused);
+      mbist_status(idle < first_idle + 7 ? 3 : 1, done, running, failed);
+      $display("[bist] %0d tck after the start: fail bits %h", idle + 3, failed);
+      if ((failed & ~expected) != 0 || ((failed & expected) != 0 && (failed & expected) != expected))
+        fail($sformatf("BIST sampled %0d tck after its start reports %h, which is not none or all of %h",
+                       idle + 3, failed, expected));
+      found += failed == expected;
+    end
+    check(found > 0 && found < 8, $sformatf("BIST reported the stuck bit in %0d of 8 samples", found));
+    check(ul_beats_taken - beats_before <= 8, $sformatf("local_ul took %0d beats for slice 5 in BIST",
+                                                        ul_beats_taken - beats_before));
+
+    $display("[bist] whole BIST at core cycle %0d", cycle);
+    shift_dr(32, 3, value);
+    start = jtag_update_cycle;
+    forever begin
+      captured_at = cycle;
+      mbist_status(1, done, running, failed);
+      if (done)
+        break;
+      if (captured_at - start > 3020) begin
+        fail($sformatf("BIST not done %0d cycles after the start", captured_at - start));
+        break;
+      end
+    end
+    check(!running, "MBIST running stays high after done");
+    check(failed == expected, $sformatf("BIST reports failed SRAMs %h, expected %h", failed, expected));
+    $display("[bist] done with fail bits %h", failed);
+
+    $display("[bist] leaving BIST: done falls, the fail bits stay");
+    shift_dr(32, 0, value);
+    tx_must_idle = 0;
+    dl_must_idle = 0;
+    repeat (4)
+      tap_step(0, 0, unused);
+    mbist_status(0, done, running, failed);
+    check(!done && !running && failed == expected,
+          $sformatf("MBIST status after BIST: done %0d running %0d fail %h", done, running, failed));
+    for (int waited = 0; waited < 1500 && !held.seen; waited += 16)
+      wait_cycles(16);
+    $display("[bist] the slice 5 packet held through BIST %s", held.seen ? "came out whole" : "was discarded");
+    wait_drained(200, "bist");
+  endtask
+
   // Downlink
 
   function automatic void dl_round_robin_check(string when);
@@ -2154,13 +2305,39 @@ module cfw_top_tb;
     end
   endfunction
 
+  // Eight local entries a slice, each comparing one bit of the eAxC ID with the key's zero, so a
+  // frame hits the first entry whose bit it has clear. The window moves by eight entries a slice.
+  int window_next[PORTS];
+
+  function automatic int window_first(int slice);
+    return 8 * (slice % 3);
+  endfunction
+
+  task automatic program_window(int slice);
+    for (int b = 0; b < 8; b++) begin
+      int index = window_first(slice) + b;
+      reg_write(slice, MATCH_MASK + 8 * index, {1'b1, 5'b0, 2'(ACTION_LOCAL), 7'b0, 17'(1 << b)});
+      mirror[slice][index].enable = 1;
+      mirror[slice][index].key = 0;
+      mirror[slice][index].mask = 17'(1 << b);
+      mirror[slice][index].action = 2'(ACTION_LOCAL);
+    end
+  endtask
+
+  // Build a local frame for the next entry of its slice's window
+  function automatic Frame window_frame(int p, int length, bit bad);
+    int position = window_next[p] % 8;
+    window_next[p]++;
+    return ingress_frame(p, KIND_ECPRI, length, 1'($urandom), (1 << position) - 1, $urandom_range(2), bad);
+  endfunction
+
   // Six ports of local frames at line rate, all starting in one cycle, with tready held low for
   // stall cycles from the cycle their first beats are taken
   task automatic dl_burst(int frames, int stall, bit may_truncate);
     longint start = cycle + 3;
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < frames; k++) begin
-        Frame f = local_frame(p, 256, k == 3);
+        Frame f = window_frame(p, 256, k == 3);
         f.not_before = start;
         f.may_truncate = may_truncate;
         // A frame that finds its slice's buffer full is dropped whole
@@ -2183,11 +2360,9 @@ module cfw_top_tb;
   endtask
 
   task automatic test_r5();
-    $display("[r5] local entries on every slice");
-    for (int s = 0; s < PORTS; s++) begin
-      program_entry(s, 1, 'h0A00 + s, 'h1FFFF, ACTION_LOCAL, 1);
-      program_entry(s, 2, 'h10040 + s, 'h1FFFF, ACTION_LOCAL, 1);
-    end
+    $display("[r5] eight local entries on every slice");
+    for (int s = 0; s < PORTS; s++)
+      program_window(s);
 
     $display("[r5] %0d-cycle stall from empty buffers, six ports at line rate", DL_STALL_LIMIT);
     dl_burst(16, DL_STALL_LIMIT, 0);
@@ -2200,7 +2375,7 @@ module cfw_top_tb;
     wait_cycles(400);
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < 3; k++)
-        send(p, local_frame(p, 64 + $urandom_range(200), k == 1));
+        send(p, window_frame(p, 64 + $urandom_range(200), k == 1));
     wait_drained(3000, "stall beyond the limit");
     for (int s = 0; s < PORTS; s++) begin
       check(downlink_truncated[s] > 0, $sformatf("slice %0d truncated nothing in a 300-cycle stall", s));
@@ -2212,7 +2387,7 @@ module cfw_top_tb;
     dl_random_percent = 60;
     for (int k = 0; k < 12; k++) begin
       for (int p = 0; p < PORTS; p++) begin
-        Frame f = local_frame(p, 64 + $urandom_range(250), $urandom_range(9) == 0);
+        Frame f = window_frame(p, 64 + $urandom_range(250), $urandom_range(9) == 0);
         f.not_before = cycle + longint'(f.data.size()) + longint'($urandom_range(46));
         send(p, f);
       end
@@ -2248,6 +2423,204 @@ module cfw_top_tb;
     wait_cycles(20);
     trst_n = 1;
     wait_cycles(200);
+  endtask
+
+  // Transmit stalls
+
+  int stall_dropped[PORTS];
+
+  // Hold mac_tx while a frame of length bytes and a 100-byte frame arrive, then drain at line rate.
+  // Depending on length, the first is sent whole or cut and the second sent whole or dropped.
+  task automatic stall_round(int p, int length);
+    Frame first = ingress_frame(p, KIND_PLAIN, length, 0, 0, 0, 0);
+    Frame second = ingress_frame(p, KIND_ECPRI, 100, 1'($urandom), 'h0C00 + $urandom_range(255), 0, 0);
+    first.may_cut = 1;
+    first.optional = 1;
+    second.optional = 1;
+    tx_mode[p] = READY_HOLD;
+    send(p, first);
+    send(p, second);
+    while (!rx_idle(p))
+      @(core_tick);
+    wait_cycles(10);
+    tx_mode[p] = READY_LINE;
+    wait_cycles(220);
+    stall_dropped[p] += !first.seen + !second.seen;
+  endtask
+
+  int stall_ports_done;
+
+  task automatic stall_port(int p);
+    for (int length = 240; length <= 304; length += 16)
+      stall_round(p, length);
+    stall_round(p, 600);
+
+    // Send whole frames behind the stalls, PTP event frames among them
+    for (int k = 0; k < 6; k++) begin
+      Frame f = k % 3 == 1 ? ingress_frame(p, KIND_PTP, 90 + 4 * k, k == 4, 0, k % 4, 0) : transit_frame(p, 30, 1);
+      send(p, f);
+    end
+    while (!rx_idle(p))
+      @(core_tick);
+    stall_ports_done++;
+  endtask
+
+  task automatic test_stall();
+    $display("[stall] mac_tx held on every port while a frame of 240 to 600 bytes and one of 100 arrive");
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        stall_port(port);
+      join_none
+    end
+    while (stall_ports_done < PORTS)
+      wait_cycles(50);
+    wait_drained(1000, "stall");
+    for (int s = 0; s < PORTS; s++) begin
+      $display("[stall] port %0d: %0d frames cut, %0d dropped", s, transit_cuts[s], stall_dropped[s]);
+      check(transit_cuts[s] > 0 && stall_dropped[s] > 0, $sformatf("port %0d cut %0d frames and dropped %0d",
+                                                                   s, transit_cuts[s], stall_dropped[s]));
+      reg_expect(s, TRANSIT_CUTS, transit_cuts[s], "TRANSIT_CUTS");
+      reg_expect(s, TRANSIT_DROPS, stall_dropped[s], "TRANSIT_DROPS");
+      reg_expect(s, PTP_UPDATES, ptp_seen[s], "PTP_UPDATES");
+    end
+  endtask
+
+  // Local queues
+
+  int streams_active;
+
+  // Send count packets to one queue, never more than depth of them queued
+  task automatic queue_stream(int s, int q, int count, int depth);
+    streams_active++;
+    repeat (count) begin
+      while (ul_descs_used[s][q] >= depth)
+        @(core_tick);
+      ul_send(uplink_packet(s, q, 64 + $urandom_range(12), tod_estimate() + 20000));
+      @(core_tick);
+    end
+    streams_active--;
+  endtask
+
+  // Mark a packet that must never leave its slice
+  function automatic void never_sent(Frame f, string reason);
+    f.never = 1;
+    f.optional = 1;
+    f.never_reason = reason;
+  endfunction
+
+  task automatic test_queues();
+    Frame fits[PORTS];
+    int held_lines[PORTS];
+
+    $display("[queues] on slices 0, 2 and 4, queue 13 takes descriptors 92 to 127, queues 11, 12, 14 and 15 one each");
+    for (int s = 0; s < PORTS; s += 2) begin
+      automatic int slice = s;
+      reg_write(s, QUEUE_DESCS + 8 * 11, (1 << 16) | 88);
+      reg_write(s, QUEUE_DESCS + 8 * 12, (1 << 16) | 89);
+      reg_write(s, QUEUE_DESCS + 8 * 14, (1 << 16) | 90);
+      reg_write(s, QUEUE_DESCS + 8 * 15, (1 << 16) | 91);
+      reg_write(s, QUEUE_DESCS + 8 * 13, (36 << 16) | 92);
+      fork
+        queue_stream(slice, 13, 40, 10);
+      join_none
+    end
+
+    // Write the next list's cycle while the gates stay disabled
+    for (int s = 0; s < PORTS; s++)
+      reg_write(s, GCL_CYCLE, 40);
+    while (streams_active > 0)
+      @(core_tick);
+    wait_drained(3000, "queue 13 past the wrap of its region");
+
+    $display("[queues] every gate closed; two packets in most queues, 64 lines and one more packet in queue 2, nine in queue 9, expired heads in queues 6 and 7");
+    for (int s = 0; s < PORTS; s++)
+      reg_write(s, CONTROL, 1);
+    for (int s = 0; s < PORTS; s++) begin
+      held_lines[s] = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        int count = (s % 2 == 0 && q inside {11, 12, 14, 15}) ? 1 : (q == 9 ? 9 : q == 2 ? 6 : 2);
+        for (int k = 0; k < count; k++) begin
+          Frame f;
+          if (q inside {6, 7} && k == 0) begin
+            f = uplink_packet(s, q, 64 + $urandom_range(36), tod_estimate() - 1100000);
+            never_sent(f, "it was queued past HEAD_LIMIT");
+          end else if (q == 2) begin
+            // Fill the 64 lines with four packets of 13 lines and one of 12, so the sixth finds no line
+            f = uplink_packet(s, q, k < 4 ? 208 : k == 4 ? 192 : 64, tod_estimate() + 40000);
+            if (k == 5)
+              never_sent(f, "no line of its queue was free");
+          end else begin
+            f = uplink_packet(s, q, q == 9 ? 64 : 64 + $urandom_range(36), tod_estimate() + 40000);
+            if (q == 9 && k == 8)
+              never_sent(f, "no descriptor of its queue was free");
+            else if (q == 9)
+              held_lines[s] += lines_of(f.data.size());
+          end
+          ul_send(f);
+        end
+      end
+    end
+    while (ul_queue.size() > 0 || ul_frame != null)
+      @(core_tick);
+    wait_cycles(100);
+    for (int s = 0; s < PORTS; s++) begin
+      reg_expect(s, UL_DROPS, 2, "UL_DROPS");
+      reg_expect(s, HEAD_EXPIRED, 2, "HEAD_EXPIRED");
+      reg_expect(s, QUEUE_STATUS + 4 * 9, 32'h8008_0000 | held_lines[s], "QUEUE_STATUS[9]");
+    end
+
+    // A disabled list opens every gate, however short its cycle. The next list is written meanwhile,
+    // all but its cycle, which stays at 40 ns until the queues have drained.
+    $display("[queues] gates disabled with the 40 ns cycle still programmed");
+    for (int s = 0; s < PORTS; s++)
+      reg_write(s, CONTROL, 0);
+    fork
+      wait_drained(3000, "held packets");
+      for (int s = 0; s < PORTS; s++) begin
+        reg_write(s, GCL_LENGTH, 2);
+        reg_write(s, GCL_INTERVAL, 335);
+        reg_write(s, GCL_MASK, 32'h1FFFF);
+        reg_write(s, GCL_MASK + 8, 32'h0FFFF);
+      end
+    join
+    for (int s = 0; s < PORTS; s++)
+      reg_write(s, GCL_CYCLE, 1000);
+
+    // D + 16 ns is 215 ns for 600 bytes and 336 ns for 980 bytes
+    $display("[queues] 335 ns protected windows: a 600-byte packet fits, a 980-byte one never does");
+    for (int s = 0; s < PORTS; s++)
+      reg_write(s, CONTROL, 1);
+    for (int s = 0; s < PORTS; s++) begin
+      Frame too_long = uplink_packet(s, 5, 980, tod_estimate() + 30000);
+      never_sent(too_long, "a 980-byte packet needs 336 ns of protected window");
+      ul_send(too_long);
+      fits[s] = uplink_packet(s, 4, 600, tod_estimate() + 31000);
+      ul_send(fits[s]);
+    end
+    for (int waited = 0; waited < 4000; waited += 16) begin
+      bit all_seen = 1;
+      for (int s = 0; s < PORTS; s++)
+        all_seen &= fits[s].seen;
+      if (all_seen)
+        break;
+      wait_cycles(16);
+    end
+    wait_cycles(1200);
+    wait_drained(200, "packets in protected windows");
+
+    // The 600-byte packet lasts 199 ns, so it starts no later than 136 ns into the window. The
+    // bench's time of day is good to a few ns, and 12 ns are allowed on either side.
+    for (int s = 0; s < PORTS; s++) begin
+      longint start;
+      if (!fits[s].seen)
+        continue;
+      start = longint'(tod_reference) + longint'(real'(fits[s].tx_cycle - tod_reference_cycle) * 0.853333);
+      $display("[queues] slice %0d: 600-byte packet started %0d ns into the cycle", s, start % 1000);
+      check(start % 1000 <= 136 + 12 || start % 1000 >= 1000 - 12,
+            $sformatf("slice %0d: 600-byte packet started %0d ns into the 1,000 ns cycle, outside the window that holds it",
+                      s, start % 1000));
+    end
   endtask
 
   // Time of day
@@ -2354,6 +2727,7 @@ module cfw_top_tb;
         @(core_tick);
 
     $display("[tod] TOD_INCREMENT at twice and at zero");
+    timebase_steady_from = 64'h3FFF_FFFF_FFFF_FFFF;
     reg_write(TOP, TOD_INCREMENT, 32'(2 * TOD_STEP));
     tod_capture(first, first_at);
     wait_cycles(1000);
@@ -2365,6 +2739,7 @@ module cfw_top_tb;
     tod_capture(second, second_at);
     check(second == first, $sformatf("time of day moved from %0d to %0d with a zero increment", first, second));
     reg_write(TOP, TOD_INCREMENT, 32'(TOD_STEP));
+    timebase_steady_from = cycle;
     tod_capture(first, first_at);
     wait_cycles(500);
     tod_capture(second, second_at);
@@ -2466,6 +2841,9 @@ module cfw_top_tb;
       "r5": test_r5();
       "sample": test_sample();
       "tod": test_tod();
+      "stall": test_stall();
+      "queues": test_queues();
+      "bist": test_bist();
       default: fail($sformatf("no run called %s", test_name));
     endcase
 
