@@ -480,11 +480,15 @@ loaded with 10 fF, as at the chip's ports, and hold is checked against a minimum
      - ``ring_clk``
      - 2,000 ps
      - 2,000 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en`` in scan shift
+   * - ``scan_en`` in scan shift
      - all clocks at 10 ns
      - 5,000 ps
-     - 5,000 ps
-   * - ``scan_in``, ``scan_out`` in the other modes
+     -
+   * - ``scan_in``, ``scan_out`` in scan shift
+     - all clocks at 10 ns
+     - 7,500 ps
+     - 2,500 ps
+   * - ``scan_in``, ``scan_out`` in the other modes (``scan_out`` has no setup check there)
      - ``core_clk``
      - 426.7 ps
      - 426.7 ps
@@ -502,7 +506,10 @@ up to 30 um of wire and the skew between the two levels' registers, about 150 ps
 part is an input buffer, the wire to the south band and the setup time, about 80 ps. Neither side
 needs half the period, so the period is split in half: 426.7 ps on each side, which leaves each
 level more than 250 ps of margin. The ring ports follow the same rule at ``ring_clk`` (2,000 ps of
-4,000 ps), and the scan ports at the 10 ns shift clock (5,000 ps).
+4,000 ps), and ``scan_en`` at the 10 ns shift clock (5,000 ps). Scan data leaves each segment through
+a lockup latch that opens on the falling edge, so a link between two segments has half the shift
+period, 2,500 ps on each side: ``scan_out`` has an output delay of 2,500 ps and ``scan_in`` an input
+delay of 7,500 ps.
 
 The remaining inputs take no budget:
 
@@ -532,7 +539,7 @@ Chain *i* starts at the top's ``scan_in[i]``, runs through the top's segment and
 from the top's port. Stitching removes the ties and those connections.
 
 Each level shares its scan flops evenly among its 16 segments, so that the segments of a level
-differ by at most one flop and the chains of the chip by less than 5%. The present netlists give:
+differ by at most one flop and the chains of the chip by less than 5%. Runs place-04 and top-03 give:
 
 .. list-table::
    :header-rows: 1
@@ -546,11 +553,11 @@ differ by at most one flop and the chains of the chip by less than 5%. The prese
      - 1,051 or 1,052
      - 18
    * - top
-     - 10,967
-     - 685 or 686
-     - 35
+     - 9,633
+     - 602 or 603
+     - 36
 
-A chain of the chip therefore holds 6,991 to 6,998 flops.
+A chain of the chip therefore holds 6,908 to 6,915 flops.
 
 The flops of a level are cut by x into 16 groups of equal count, and chain *i* takes the *i*-th
 group from the west, in the order of the scan pins. Within a group the flops of each clock domain

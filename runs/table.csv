@@ -19,3 +19,4 @@ cts-01,cfw_slice,cts,-31.6,,-38.2,,,19711,"stock tree: registers 380 to 478 ps a
 synth-03,cfw_top,synth,,,,,,,"19,308 cells (17,982 without buffers and ties), from 52,219: clock-gated bus stages, 9 stages a bus, tod pipeline without resets"
 place-04,cfw_slice,place,1.8,0.0,-3.5,,,19071,"scan chains stitched after the first placement: 16 chains of 1051 to 1052 flops, 18 lockups; SLVT 22.1% of 80,652 cells; flow, chain and floorplan checks pass"
 top-03,cfw_top,place,-207.1,-2638.7,,,,,"slice views from cts-01; sample bus stages pulled off their edges, 28 scan_out endpoints unconstrained (pre-scan views); chains pass"
+cts-02,cfw_slice,cts,0.2,0.0,-54.4,,,,"scan-stitched slice; SI and SE pins out of setup repair; hold repair stopped at its cap after 3,566 buffers"

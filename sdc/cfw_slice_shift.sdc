@@ -40,11 +40,14 @@ set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 426.7 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
-# Scan ports and shift enable, half the shift period each side
-set_input_delay {*}$core -max 5000 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
-# The lockup latch that closes each chain opens on the falling edge, so scan_out gets half a
-# shift period
+# Shift enable, half the shift period each side
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Scan data leaves every segment through a lockup latch that opens on the falling edge, so a link
+# between two segments has half a shift period, split evenly between its two ends
+set_input_delay {*}$core -max 7500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

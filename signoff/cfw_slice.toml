@@ -60,8 +60,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en"]
+name = ["scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 2.5]
 
