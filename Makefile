@@ -207,6 +207,19 @@ slice-chains: $(SLICE)/results/3_place.odb
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
 
+# Layout pictures of the placed levels for the documents
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+doc/%_placed.png: FORCE
+	PICTURE_ODB=$(CURDIR)/$(BUILD)/cfw_$*/results/3_place.odb PICTURE_DEF=$(CURDIR)/$(BUILD)/cfw_$*/results/3_place.def \
+	  openroad -no_init -exit scripts/write_def.tcl > $(BUILD)/cfw_$*/logs/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/cfw_$*/results/3_place.def -rd picture=$@ \
+	  -rd lefs="$(PICTURE_LEFS) $(if $(filter top,$*),$(SLICE)/results/cfw_slice.lef)"
+
+.PHONY: pictures
+pictures: doc/slice_placed.png doc/top_placed.png
+
 .PHONY: floorplan-check early ci
 floorplan-check: $(SLICE)/results/3_place.odb
 	@$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \

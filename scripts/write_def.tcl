@@ -1,0 +1,4 @@
+# Write a database as DEF for the layout picture
+
+read_db $::env(PICTURE_ODB)
+write_def $::env(PICTURE_DEF)
