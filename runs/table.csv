@@ -20,3 +20,6 @@ synth-03,cfw_top,synth,,,,,,,"19,308 cells (17,982 without buffers and ties), fr
 place-04,cfw_slice,place,1.8,0.0,-3.5,,,19071,"scan chains stitched after the first placement: 16 chains of 1051 to 1052 flops, 18 lockups; SLVT 22.1% of 80,652 cells; flow, chain and floorplan checks pass"
 top-03,cfw_top,place,-207.1,-2638.7,,,,,"slice views from cts-01; sample bus stages pulled off their edges, 28 scan_out endpoints unconstrained (pre-scan views); chains pass"
 cts-02,cfw_slice,cts,0.2,0.0,-54.4,,,,"scan-stitched slice; SI and SE pins out of setup repair; hold repair stopped at its cap after 3,566 buffers"
+top-04,cfw_top,place,-193.7,-1606.7,,,,,"slice views from cts-02; inclusive regions for the sample stages ignored by global placement; 13 unconstrained endpoints (scan_out[2], slice reset pins); chains pass"
+top-05,cfw_top,place,,,,,,,"exclusive regions for the sample stages: global placement held them, detailed placement failed (DPL-0036) on port buffers inside the fences; fences removed"
+grt-01,cfw_slice,global route,-84.6,,,0,,,"M2 to M5, no overflow after extra iterations, 991 mm; setup -84.6 ps with global route parasitics before repair, about -37 ps after 290 passes (run unfinished at the record)"

@@ -26,33 +26,6 @@ foreach name [lsort -dictionary [dict keys $slices]] {
   set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $::env(TOP_CHANNEL)}]
 }
 
-# Keep each sample bus stage in its strip, the west margin, the channels after slices 1 and 3, and
-# the east margin, so that no hop is longer than the plan's 240 um
-set slice_width [expr {double([[[dict get $slices u_slice0] getMaster] getWidth]) / $dbu}]
-set pitch [expr {$slice_width + $::env(TOP_CHANNEL)}]
-set channel2 [expr {$::env(TOP_MARGIN) + 2 * $slice_width + $::env(TOP_CHANNEL)}]
-set channel4 [expr {$channel2 + 2 * $pitch}]
-set strips [list \
-  u_sample_in 1.08 $::env(TOP_MARGIN) \
-  u_sample_mid1 $channel2 [expr {$channel2 + $::env(TOP_CHANNEL)}] \
-  u_sample_mid2 $channel4 [expr {$channel4 + $::env(TOP_CHANNEL)}] \
-  u_sample_out [expr {$width - $::env(TOP_MARGIN)}] [expr {$width - 1.08}]]
-foreach {stage x0 x1} $strips {
-  set region [odb::dbRegion_create $block $stage]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($::env(TOP_SOUTH) * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($height - $::env(TOP_NORTH)) * $dbu)}]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first "$stage/" [$inst getName]] == 0} {
-      $region addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} { error "sample stage $stage has no cells" }
-  puts [format "fences: %s, %d cells in x %.2f to %.2f um" $stage $members $x0 $x1]
-}
-
 # MAC ports on the north edge straight above the slice pins they feed
 set placed 0
 foreach bterm [$block getBTerms] {

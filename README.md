@@ -17,30 +17,36 @@ The specification is `doc/interface.rst` (ports, registers and behaviour) and `d
 
 ## Status
 
-The design is not signed off. This is the trial netlist: both levels are placed at full size with
-the final clock, and the testbenches pass, but clock trees, routing, scan stitching and the full
-sign-off come next. Rows marked CI come from a run of `make ci` on a clean clone of commit 3654009; the others name their run in `runs/`.
+The design is not signed off. Both levels are placed at full size with the final clock and scan
+chains, the testbenches pass and the mutant and coverage bars are met. The slice has a clock tree
+and a global route without overflow; its detailed route, the top's clock trees and routing, GDS and
+the full sign-off come next. Rows
+marked CI come from `make ci` on a clean clone of commit d7d9258, which passed in 44 minutes; the
+others name their run in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | CI, slice and top benches, run `latency` | met |
 | Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | CI, benches, run `workload` | met |
-| Uplink slots filled from local queues, workload | about 40% | 39.6% (top) | CI, top bench, run `workload` | met |
-| Testbench runs | all pass | slice 12 of 12, top 8 of 8 | CI, `signoff run --only design,bench` | met |
-| Mutants caught, all modules / control logic | 85% / 70% | slice 70% / met, top 70% / 60% | CI, `signoff run --only mutants` | open |
-| Cells per slice | about 27,000 (ceiling 54,000) | 80,903 after synthesis (97,181 at the first) | CI; run synth-02 | open |
-| Placed utilization of the slice | 53% at the floorplan | 53.0%, 53.0% placed | CI, floorplan check | met |
-| SLVT share of cells | at most 28% | 23.0% of 79,797 | CI, floorplan check | met |
-| Placed setup slack of the slice at SS | about -43 ps or better | -4.1 ps (TNS -5.1 ps) | CI; runs place-01, place-02 | met |
-| Top placed with a slice abstract | placed | not yet; early checks of its netlist pass | CI | open |
-| Scan chains, clock trees, routing, sign-off | | not started | | open |
-
+| Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | CI, top bench, run `workload` | met |
+| Testbench runs | all pass, under 40 s a level | slice 12 of 12 in 12.7 s, top 11 of 11 in 27.1 s | CI, `signoff run --only bench` | met |
+| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | CI, `signoff run --only mutants` | met |
+| Line and branch coverage | 90% | slice 96.4% / 94.9%, top 97.4% / 94.5% | CI, `signoff run --only coverage` | met |
+| Cells per slice | about 27,000 (ceiling 54,000) | 80,903 after synthesis | runs synth-02, place-04 | open |
+| Cells of the top | 15,000 planned (ceiling 30,000) | 19,308, of which 17,982 logic | run synth-03 | met |
+| Placed utilization of the slice | 53% at the floorplan | 53.0%, 53.1% placed | CI, floorplan check; run place-04 | met |
+| SLVT share of cells | at most 28% | 22.1% of 80,652 | CI, floorplan check; run place-04 | met |
+| Placed setup slack of the slice at SS | about -43 ps or better | +1.8 ps, hold -3.5 ps | run place-04 | met |
+| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, top 602 to 603, chip 6,908 to 6,915 | CI, chain check; runs place-04, top-03 | met |
+| Slice after its clock tree | setup and hold met | setup +0.2 ps at SS, hold -54.4 ps at FF | run cts-02 | open |
+| Top placed with the slice's views | placed, flow checks pass | placed; setup -193.7 ps on the sample bus ports, 13 endpoints unconstrained (`scan_out[2]`, slice reset pins) | runs top-03, top-04 | open |
+| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice globally routed without overflow; detailed routing, GDS, the top's clock trees and routing, and the full `signoff run` not yet run | run grt-01 | open |
 
 The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
 the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
-registers. The mutant scores are below their bars and are listed in `signoff/pending` with the
-survivors that need better tests. The picture above is the placed slice of run place-01, before the
-time inputs were registered; run place-02 has the same floorplan.
+registers. The clock tree of the slice puts the registers below a clock gate about 100 ps (SS)
+after the others, which hold repair cannot absorb (runs cts-01 and cts-02). The picture above is
+the slice of run place-04, placed with its scan chains stitched (`make doc/slice_placed.png`).
 
 ## Layout of the repository
 
@@ -52,7 +58,7 @@ time inputs were registered; run place-02 has the same floorplan.
 | `tb/` | Slice and top testbenches |
 | `sdc/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`), and the flow's own |
 | `flow/` | Settings and Tcl hooks over OpenROAD-flow-scripts |
-| `scripts/` | The floorplan and settings check |
+| `scripts/` | The floorplan and settings check, the scan chain check, path reports and the layout picture |
 | `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
 | `runs/` | Table of runs and records of the deciding ones |
 
@@ -68,12 +74,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, synthesizes the slice and
-takes it through global and detailed placement with the flow's checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies) in every mode, runs
+It runs `signoff run --only lock,design,bench,mutants` and `signoff run --only coverage` at both
+levels, synthesizes the slice and takes it through placement, with the scan chains stitched, and the
+flow's checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
+supplies) in every mode, traces the scan chains from port to port (`scripts/check_chains.tcl`), runs
 `signoff run --early` at both levels, and holds the placed slice and the flow settings to the
 floorplan and scan targets with `scripts/check_floorplan.tcl`. Build results go to `build/`, which
 you should make a link to a folder outside the checkout.
 
-Other targets: `make slice-place`, `make slice-abstract`, `make top-place`, `make slice-paths`
-(worst paths of the placed slice) and `make floorplan-check`.
+Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-final` (routing, fill and GDS),
+`slice-abstract` (the slice's LEF and timing views, one corner a session), `top-place`, `top-cts`,
+`top-final`, `slice-chains`, `top-chains`, `slice-paths` (worst paths of the placed slice),
+`floorplan-check`, and `signoff`, which builds both levels to GDS and runs the full `signoff run` on
+each.
