@@ -207,6 +207,23 @@ slice-chains: $(SLICE)/results/3_place.odb
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
 
+# Netlist checks: scan shift through every chain, four-state reset with tck stopped, and BIST
+# through the TAP. Run them one after another, since each builds a large simulation.
+SLICE_NETLIST ?= $(SLICE)/results/6_final.v
+TOP_NETLIST ?= $(TOP)/results/6_final.v
+.PHONY: scan-shift reset-x tap-bist netlist-checks
+scan-shift:
+	python3 tests/netlist/scan_shift.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) \
+	  --slice-chains $(SLICE)/logs/3_chains.log --top-chains $(TOP)/logs/3_chains.log --out build/netlist/scan_shift
+
+reset-x:
+	python3 tests/netlist/reset_x.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/reset_x
+
+tap-bist:
+	python3 tests/netlist/tap_bist.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/tap_bist
+
+netlist-checks: scan-shift reset-x tap-bist
+
 # Layout pictures of the placed levels for the documents
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -483,3 +483,208 @@ A few faults cannot be seen at the top's ports, and the bench leaves some behavi
   follow only once the stalls are over, so a PTP event frame held in the FIFO during a stall is not
   checked at the top. The slice testbench's ``stalls`` run sends such frames;
 * runt frames shorter than one beat are not sent.
+
+Netlist checks
+--------------
+
+Three checks run on the gate-level netlists that the flow writes with ``write_verilog``: the
+slice's and the top's, which with six copies of the slice make the chip. They look at what the
+RTL benches cannot see: the scan chains, the state that reset leaves, and the memory BIST driven
+through the TAP. Each check is a Python script in ``tests/netlist/`` with its testbench beside it.
+It builds and runs under ``build/netlist/``, prints its progress on lines that begin with its
+name, and ends with ``NAME: PASS`` or with ``NAME: FAIL`` and the reason, with exit code 1. A
+missing tool, model, file or netlist, a simulator that stops with an error, a run that ends
+without a verdict and a time-out (``--timeout``, 2,700 s for each build and each run) all fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 50
+
+   * - Check
+     - Simulator
+     - Netlists
+     - Fails on
+   * - ``scan_shift``
+     - Verilator
+     - slice, then chip
+     - a chain whose ``scan_out`` does not repeat its ``scan_in``, a wrong polarity, chains that
+       differ by more than one flop for each level they pass, a length other than the chain check's
+   * - ``reset_x``
+     - Icarus
+     - RTL, then chip
+     - a control output that is unknown at any sample once the resets have acted
+   * - ``tap_bist``
+     - Verilator
+     - chip
+     - a TAP register or instruction that reads wrong, BIST not done within 3,000 cycles, fail bits
+       other than those of the stuck cell
+
+You can run a check on any pair of netlists. ``tests/netlist/write_netlist.tcl`` writes one from a
+database (``NETLIST_ODB``, ``NETLIST_OUT``) without its taps, fillers and decaps, as the flow's
+``6_final.v`` is written::
+
+    NETLIST_ODB=build/flow/cfw_slice/results/3_place.odb NETLIST_OUT=slice.v \
+      openroad -no_init -exit tests/netlist/write_netlist.tcl
+    python3 tests/netlist/scan_shift.py --slice slice.v --top top.v \
+      --slice-chains build/flow/cfw_slice/logs/3_chains.log --top-chains build/flow/cfw_top/logs/3_chains.log
+    python3 tests/netlist/reset_x.py --top top.v --slice slice.v
+    python3 tests/netlist/tap_bist.py --top top.v --slice slice.v
+
+Verilator builds with three jobs, or with ``THREADS`` when it is lower. ``make scan-shift``,
+``make reset-x`` and ``make tap-bist`` (or ``make netlist-checks``) run the three on the flow's
+``6_final.v`` of both levels, or on the netlists given as ``SLICE_NETLIST`` and ``TOP_NETLIST``.
+
+Cell models
+~~~~~~~~~~~
+
+Before each build the script writes a copy of every netlist in which each cell is renamed to its
+model, and a file of glue models beside it. The kit's models are read where the platform installs
+them (``platforms/asap7/verilog/stdcell`` of ORFS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - Combinational cells of the ``_L``, ``_R`` and ``_SL`` flavours
+     - The kit's RVT model of the same cell
+   * - Registers and latches, in Icarus
+     - The kit's RVT model, with its output delayed by 10 ps
+   * - Registers and latches, in Verilator
+     - The function of the kit's model as a register or latch with non-blocking assignments
+   * - Clock gates ``ICGx1`` to ``ICGx5``
+     - ``sim/ICGx1_ASAP7_75t_R.v``, under the name ``project_clock_gate``
+   * - ``fakeram_256x128``, ``fakeram7_128x64``
+     - The models in ``sim/``, with their stuck-cell plusargs
+
+The clock trees have no delay in these simulations. The kit's register models change their outputs
+in the same time step as the clock edge, so a register on a deeper branch of the tree, or behind a
+clock gate, would take the new value of the register ahead of it. The 10 ps delay prevents that in
+Icarus. In Verilator the kit's register models give about 60 MB of C++ for the slice alone and take
+more than 20 minutes to compile, so the Verilator runs use plain registers, which update after every
+clock has settled. Icarus rejects a second module with a kit cell's name, so the clock gate model is
+loaded under a name of its own.
+
+Scan shift
+~~~~~~~~~~
+
+With ``test_mode`` and ``scan_en`` high and ``core_clk``, ``ring_clk`` and ``tck`` in phase at
+100 MHz, the bench shifts its own pseudo-random stream into each of the 16 chains and samples
+``scan_out`` 1 ns before each rising edge. The inputs change 2 ns after the falling edge, because the
+top's chain 2 starts with the TAP's falling-edge registers. For each chain the bench finds the delay
+at which ``scan_out`` repeats ``scan_in`` over every remaining cycle, at least 256 of them, and that
+delay is the chain's length in flops. ``scan_out`` must be inverted exactly when the length is odd,
+since every ``SDFHx1`` inverts. The search runs to 1.5 times the mean chain that the netlists' scan
+flops give. The lengths must then agree with the chain check's: the slice's own, and at the chip the
+top's segment plus six times the slice's.
+
+Reset
+~~~~~
+
+Icarus starts with every register, latch and memory unknown. ``tck`` is held low throughout,
+``test_mode`` and ``scan_en`` are low, ``core_clk`` runs at 0.853333 ns and ``ring_clk`` at 4 ns.
+Every valid and select input is low, and the data behind them is left unknown, as a source may
+leave it. The three resets are asserted at 20 ns and released together at 180 ns. From 84 ns (16
+``ring_clk`` cycles after the assertion) to 320 ns the bench samples these controls at every falling
+edge of ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Controls
+   * - top ports
+     - ``mac_tx_tvalid``, ``mac_tx_tlast``, ``local_ul_tready``, ``local_dl_tvalid``,
+       ``local_dl_tlast``, ``ring_pready``, ``ring_pslverr``, ``tdo``
+   * - each slice's ports
+     - ``mac_tx_tvalid``, ``mac_tx_tlast``, ``local_ul_tready``, ``local_ul_tvalid``,
+       ``local_dl_tvalid``, ``local_dl_tready``, ``local_dl_tlast``, ``ring_out_valid``,
+       ``ring_out_last``, ``bist_run``, ``bist_start``, ``bist_done``, ``bist_fail``
+
+The top has no separate enable for ``tdo``, so ``tdo`` itself is checked. The bench names each
+control at its first unknown sample.
+
+TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+The bench drives the chip as in functional use, with ``tck`` at 10 ns, every port idle and every
+sink ready. Its JTAG tasks are those of the top testbench, with ``tms`` and ``tdi`` changed 1 ns
+after the falling edge of ``tck``. It checks IDCODE after Test-Logic-Reset, the Capture-IR value,
+BYPASS for 0b1111 and for an unused code, and the IDCODE instruction. Through the MBIST register it
+reads a clear status, sets run, starts March C-, reads ``running``, and polls until ``done``, which
+must come within 3,000 ``core_clk`` cycles of the update, counted to the start of the capture. The
+fail bits must then be those expected, ``running`` low, and after run is cleared ``done`` must fall
+while the fail bits stay. A test reset must select IDCODE again. One build serves two runs: with good
+SRAMs, where no fail bit may be set, and with one stuck cell, where exactly that SRAM's bit must be
+set. The stuck cell is bit 41 of row 77 stuck at 0 in queue bank 1 of slice 2, and
+``--stuck-slice``, ``--stuck-sram`` (4 for the descriptor SRAM), ``--stuck-row``, ``--stuck-bit`` and
+``--stuck-value`` move it.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+``tests/cases/netlist_fault.py`` writes a copy of a netlist with one fault: ``scan-skip`` takes the
+first flop of a chain (``--chain``, 5 by default) out of the chain, ``scan-stuck`` ties the next
+flop's ``SI`` low, and ``reset-hold`` feeds the register behind an output (``--port``,
+``local_ul_tready`` by default) from its own ``QN``, so that no reset reaches it. Each check fails on
+such an input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - ``scan_shift``
+     - slice with ``scan-skip``
+     - ``chain 5 shifts through 1051 flops, the chain check counts 1052``
+   * - ``scan_shift``
+     - slice with ``scan-stuck``
+     - ``chain 5 FAIL scan_out does not repeat scan_in within 1641 cycles``
+   * - ``reset_x``
+     - top with ``reset-hold``
+     - ``local_ul_tready is x at 84.5 ns, in reset``, 20 unknown controls against the RTL's 19
+   * - ``tap_bist``
+     - the built bench run with a stuck cell in slice 4's descriptor SRAM and no ``+bist_fail``
+     - ``BIST reports slice 4 descriptor SRAM failing (bit 24)``, ``TAP FAIL, 2 problems``
+
+Results
+~~~~~~~
+
+On the placed databases with stitched chains (``3_place.odb`` of both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``scan_shift``, slice
+     - 16 chains of 1,051 or 1,052 flops, as the chain check counts
+     - 2.4 min
+   * - ``scan_shift``, chip
+     - 16 chains of 6,908 to 6,915 flops, as the chain checks count
+     - 11.1 min
+   * - ``reset_x``
+     - fails: 19 controls unknown, the same in the RTL and the netlist
+     - 8.5 min
+   * - ``tap_bist``
+     - good SRAMs pass, and the stuck cell is reported in slice 2's queue bank 1 alone
+     - 12.8 min
+
+With the slice's netlist after clock tree synthesis (``4_cts.odb``, 88,494 cells, its clock tree
+built from inverters of several depths) in place of the placed one, every result is the same. The
+chip's shift then takes 10.8 min and the BIST check 16 min. Most of the chip's time is Verilator's
+conversion of the netlists, about 8.5 minutes on one thread. The runs themselves take 24 s for the
+chip's shift and about a minute for each BIST run.
+
+The unknown controls are the ``tlast`` outputs, while their ``tvalid`` is low:
+
+* ``local_dl_tlast`` of the top is unknown even in reset, because the downlink output stage
+  (``cfw_skid_buffer``) keeps its two entries without reset and its output selects one of them;
+* ``mac_tx_tlast`` of every slice, and so of the top, becomes unknown 7 cycles after the release,
+  when the egress port register loads the last flag of the empty pipeline behind it;
+* ``local_dl_tlast`` of every slice becomes unknown 4 cycles after the release, when the port
+  register loads the head of the empty downlink FIFO.
+
+Every valid, ready and BIST control is known from the time the resets have acted.

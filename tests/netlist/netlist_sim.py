@@ -1,6 +1,7 @@
 # Gate-level simulation helpers
 
 import glob
+import json
 import os
 import re
 import shutil
@@ -200,8 +201,8 @@ def prepare(check, netlists, folder, registers):
     os.makedirs(folder, exist_ok=True)
     used = set()
     design = []
-    for netlist in netlists:
-        target = os.path.join(folder, "mapped_" + os.path.basename(netlist))
+    for index, netlist in enumerate(netlists):
+        target = os.path.join(folder, f"mapped_{index}_{os.path.basename(netlist)}")
         cells = map_netlist(check, check.file(netlist), target, used)
         check.say(f"{netlist}: {cells} cells")
         design.append(target)
@@ -215,7 +216,7 @@ def verilator_build(check, top, files, kit, folder, parameters, timeout):
     """A Verilator binary of a bench and its netlists; returns its path"""
     build = os.path.join(folder, "obj")
     # Compile the C++ without optimization: a chip gives some 170 MB of it, which -Os takes about
-    # 15 minutes on three jobs to compile, while the runs take seconds either way
+    # 15 minutes on three jobs to compile, while the runs take under a minute either way
     arguments = [check.tool("verilator"), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-Wno-SPECIFYIGN", "-CFLAGS", "-O0", "--top-module", top, "-j", str(threads()),
                  "--Mdir", build, "-o", top]
@@ -228,7 +229,6 @@ def verilator_build(check, top, files, kit, folder, parameters, timeout):
 
 def rtl_files(check, design):
     """Sources that a design description lists"""
-    import json
     path = check.file(os.path.join(ROOT, "designs", design + ".json"))
     with open(path) as text:
         files = json.load(text)["files"]

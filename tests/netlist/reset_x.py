@@ -37,14 +37,13 @@ def simulate(view, files, libraries):
 
 
 def main():
+    netlist_files, kit = netlist_sim.prepare(check, [options.top, options.slice],
+                                             os.path.join(options.out, "netlist"), "kit")
     rtl = netlist_sim.rtl_files(check, "cfw_top")
     models = [check.file(os.path.join(netlist_sim.ROOT, model))
               for model in netlist_sim.SRAM_MODELS + [netlist_sim.CLOCK_GATE_MODEL]]
     unknown = {"RTL": simulate("rtl", models + rtl, [])}
-
-    folder = os.path.join(options.out, "netlist")
-    files, kit = netlist_sim.prepare(check, [options.top, options.slice], folder, "kit")
-    unknown["netlist"] = simulate("netlist", files, kit)
+    unknown["netlist"] = simulate("netlist", netlist_files, kit)
 
     failed = [f"{view} has {count} unknown controls" for view, count in unknown.items() if count]
     if failed:

@@ -58,14 +58,14 @@ def shift(level, netlists, search, spread, expected):
 
 
 def main():
+    if options.top and not options.top_chains:
+        check.fail("the chip needs the top's chain check log (--top-chains)")
     slice_netlist = check.file(options.slice)
     slice_expected = segment_lengths(options.slice_chains)
     average = scan_flops(slice_netlist) / 16
     shift("slice", [slice_netlist], int(average * 1.5) + 64, 1, slice_expected)
 
     if options.top:
-        if not options.top_chains:
-            check.fail("the chip needs the top's chain check log (--top-chains)")
         top_netlist = check.file(options.top)
         top_expected = segment_lengths(options.top_chains)
         chip_expected = {chain: top_expected[chain] + 6 * slice_expected[chain] for chain in range(16)}
