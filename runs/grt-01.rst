@@ -19,8 +19,12 @@ without overflow after 22 minutes:
 M3, the only vertical layer below the straps' layer besides M5, carries most of the demand. With
 global route parasitics the worst setup slack fell from +0.2 ps (placement estimate after the clock
 tree) to -84.6 ps on 683 endpoints, mostly the gate unit's cycle counters and clock gate enables of
-the transit FIFO. The flow's repair at global route had brought it to about -37 ps after 290 passes
-when this record was written; its hold repair, the detailed route, fill and GDS had not run.
+the transit FIFO. The flow's repair at global route reached about -37 ps after 290 passes, then swung
+between -37 and -81 ps for another 870 passes without converging, on the gate unit's cycle
+counters and accumulators, and the run was stopped after 1,160 passes. No routed database was
+written, and the hold repair, detailed route, fill and GDS did not run. The gate unit's
+``cycle_left`` and accumulator paths need a pipeline stage or a shorter carry before the slice is
+routed again, as placement had already shown them within a few ps of the period.
 
 .. list-table::
    :header-rows: 1
@@ -33,5 +37,5 @@ when this record was written; its hold repair, the detailed route, fill and GDS 
      - 991 mm
    * - worst setup slack at SS, global route parasitics, before repair
      - -84.6 ps (683 endpoints)
-   * - after 290 passes of repair
-     - about -37 ps
+   * - repair at global route
+     - -37 to -81 ps over 1,160 passes, stopped

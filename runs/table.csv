@@ -22,4 +22,4 @@ top-03,cfw_top,place,-207.1,-2638.7,,,,,"slice views from cts-01; sample bus sta
 cts-02,cfw_slice,cts,0.2,0.0,-54.4,,,,"scan-stitched slice; SI and SE pins out of setup repair; hold repair stopped at its cap after 3,566 buffers"
 top-04,cfw_top,place,-193.7,-1606.7,,,,,"slice views from cts-02; inclusive regions for the sample stages ignored by global placement; 13 unconstrained endpoints (scan_out[2], slice reset pins); chains pass"
 top-05,cfw_top,place,,,,,,,"exclusive regions for the sample stages: global placement held them, detailed placement failed (DPL-0036) on port buffers inside the fences; fences removed"
-grt-01,cfw_slice,global route,-84.6,,,0,,,"M2 to M5, no overflow after extra iterations, 991 mm; setup -84.6 ps with global route parasitics before repair, about -37 ps after 290 passes (run unfinished at the record)"
+grt-01,cfw_slice,global route,-84.6,,,0,,,"M2 to M5, no overflow after extra iterations, 991 mm; setup -84.6 ps with global route parasitics; repair swung between -37 and -81 ps over 1,160 passes and was stopped, no routed database"

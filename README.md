@@ -22,7 +22,9 @@ chains, the testbenches pass and the mutant and coverage bars are met. The slice
 and a global route without overflow; its detailed route, the top's clock trees and routing, GDS and
 the full sign-off come next. Rows
 marked CI come from `make ci` on a clean clone of commit d7d9258, which passed in 44 minutes; the
-others name their run in `runs/`.
+others name their run. Runs place-04, cts-02, grt-01, top-03 and top-04 used the flow of commit
+eb7cb6f (top-04 with placement regions that e4543b8 took out again), synth-03 the RTL of aa898de,
+and the netlist checks the files of c7420dd. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -40,7 +42,8 @@ others name their run in `runs/`.
 | Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, top 602 to 603, chip 6,908 to 6,915 | CI, chain check; runs place-04, top-03 | met |
 | Slice after its clock tree | setup and hold met | setup +0.2 ps at SS, hold -54.4 ps at FF | run cts-02 | open |
 | Top placed with the slice's views | placed, flow checks pass | placed; setup -193.7 ps on the sample bus ports, 13 endpoints unconstrained (`scan_out[2]`, slice reset pins) | runs top-03, top-04 | open |
-| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice globally routed without overflow; detailed routing, GDS, the top's clock trees and routing, and the full `signoff run` not yet run | run grt-01 | open |
+| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | chains shift (slice 1,051 to 1,052, chip 6,908 to 6,915 flops); BIST passes and reports a stuck cell alone; 19 `tlast` outputs unknown after reset | `make netlist-checks` on the placed netlists of place-04 and top-03, commit c7420dd | open |
+| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice globally routed without overflow, but timing repair there did not converge (-37 to -81 ps) and was stopped; detailed routing, GDS, the top's clock trees and routing, and the full `signoff run` not yet run | run grt-01 | open |
 
 The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
 the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
@@ -61,6 +64,7 @@ the slice of run place-04, placed with its scan chains stitched (`make doc/slice
 | `scripts/` | The floorplan and settings check, the scan chain check, path reports and the layout picture |
 | `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
 | `runs/` | Table of runs and records of the deciding ones |
+| `tests/` | Netlist checks (`tests/netlist/`) and the writer of their faulty inputs (`tests/cases/`) |
 
 ## Tools
 
