@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
-.DEFAULT_GOAL := slice-place
+.DEFAULT_GOAL := views
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
@@ -18,6 +18,9 @@ TOP_UNITS := cfw_top cfw_sample_stage cfw_skid_buffer cfw_ul_bus cfw_dl_bus cfw_
 SLICE_RTL := $(filter-out $(patsubst %,rtl/%.v,$(TOP_UNITS)),$(RTL))
 TOP_RTL := $(RTL)
 MODES := func shift capture mbist
+include flow/route.mk
+# Repair on the routed database with extracted parasitics, ahead of the filler cells
+ECO_VARS := PRE_FILLCELL_TCL=$(CURDIR)/flow/eco_repair.tcl
 
 SLICE := $(BUILD)/cfw_slice
 TOP := $(BUILD)/cfw_top
@@ -102,36 +105,49 @@ $(SLICE)/results/4_cts.odb: $(STAMPS)/slice-cts.hash | $(SLICE)/results/3_place.
 slice-cts: $(SLICE)/results/4_cts.odb
 
 $(STAMPS)/slice-grt.hash: $(STAMPS)/slice-cts.hash FORCE
-	$(call hash,slice-grt,$< flow/pnr.mk $(wildcard flow/grt_*.tcl))
+	$(call hash,slice-grt,$< flow/pnr.mk flow/route.mk $(wildcard flow/grt_*.tcl))
 
 $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
-	$(call hash,slice-route,$< flow/pnr.mk $(wildcard flow/drt_*.tcl))
+	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk $(wildcard flow/drt_*.tcl))
+
+$(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
+	$(call hash,slice-eco,$< flow/eco_repair.tcl)
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) do-grt
+	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
 
-$(SLICE)/results/6_final.gds: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_1_grt.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+$(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_1_grt.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-5_2_route
 
-.PHONY: slice-grt slice-final
+$(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(ECO_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+.PHONY: slice-grt slice-drt slice-final
 slice-grt: $(SLICE)/results/5_1_grt.odb
+slice-drt: $(SLICE)/results/5_2_route.odb
 slice-final: $(SLICE)/results/6_final.gds
 
-# Slice views from the clock tree stage, one corner a session
-$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-cts.hash | $(SLICE)/results/4_cts.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
-	$(call orfs,cfw_slice,$(SLICE_RTL)) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
+# Slice views from the routed slice, one corner a session, since with several corners loaded the
+# fast view gets the slow corner's clock-to-output. The slow view is written last and stands for all three.
+$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-eco.hash | $(SLICE)/results/6_final.gds
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=fast do-generate_abstract
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=slow do-generate_abstract
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE)/results/cfw_slice_slow.lib
 
 # ---------------------------------------------------------------- top
 
+# The top places the slice by its views, and redoes its floorplan when their content changes
+SLICE_VIEWS ?= $(SLICE)/results
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/cfw_slice,.lef _fast.lib _typ.lib _slow.lib)
+
 $(STAMPS)/top-synth.hash: FORCE
 	$(call hash,top-synth,$(TOP_RTL) flow/asap7.mk flow/cfw_top/config.mk,$(DONT_USE))
 
-$(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(STAMPS)/slice-cts.hash FORCE
-	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(STAMPS)/slice-cts.hash flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
+$(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(SLICE_VIEWS)/cfw_slice_slow.lib FORCE
+	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(wildcard $(SLICE_VIEW_FILES)) flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
 	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/ports.tcl \
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
@@ -146,15 +162,15 @@ $(TOP)/results/1_2_yosys.v: $(STAMPS)/top-synth.hash
 	rm -rf $(TOP)/results/1_* $(TOP)/objects/clock_period.txt
 	$(call orfs,cfw_top,$(TOP_RTL)) do-yosys-canonicalize do-yosys
 
-$(TOP)/results/2_floorplan.odb: $(STAMPS)/top-floorplan.hash | $(TOP)/results/1_2_yosys.v $(SLICE)/results/cfw_slice_slow.lib
+$(TOP)/results/2_floorplan.odb: $(STAMPS)/top-floorplan.hash | $(TOP)/results/1_2_yosys.v
 	cp sdc/cfw_top_flow.sdc $(TOP)/results/1_2_yosys.sdc
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-1_synth do-floorplan
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-1_synth do-floorplan
 
 $(TOP)/results/3_place.odb: $(STAMPS)/top-place.hash | $(TOP)/results/2_floorplan.odb
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-place
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-place
 
 $(TOP)/logs/3_check.done: $(STAMPS)/top-check.hash | $(TOP)/results/3_place.odb
-	$(call flow_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
+	$(call flow_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-place
@@ -166,25 +182,54 @@ $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	$(call hash,top-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
-	$(call hash,top-route,$< flow/pnr.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-cts
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-cts
 
 $(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 do-route do-finish do-gds
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(ECO_VARS) \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-route do-finish do-gds
 
 .PHONY: top-cts top-final
 top-cts: $(TOP)/results/4_cts.odb
 top-final: $(TOP)/results/6_final.gds
 
-# Both levels to GDS, then sign-off of each
+# Top views, one corner a session as for the slice
+$(TOP)/results/cfw_top_slow.lib: $(STAMPS)/top-route.hash | $(TOP)/results/6_final.gds
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) CORNERS=fast do-generate_abstract
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) CORNERS=typ \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(abspath $(SLICE_VIEWS))/cfw_slice_typ.lib' do-generate_abstract
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) CORNERS=slow do-generate_abstract
+
+.PHONY: top-abstract
+top-abstract: $(TOP)/results/cfw_top_slow.lib
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+VIEWS := build/views
+.PHONY: views
+views: slice-abstract top-abstract
+	@for level in cfw_slice cfw_top; do \
+	  mkdir -p $(VIEWS)/$$level; \
+	  for file in 6_final.gds $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib 6_final.v 6_final.spef 6_final.sdc; do \
+	    cp $(BUILD)/$$level/results/$$file $(VIEWS)/$$level/$${file/6_final/$$level}; \
+	  done; \
+	done
+	@ls -l $(VIEWS)/*
+
+# Both levels to GDS and their views, then sign-off of each and the project's own checks
 .PHONY: signoff
-signoff: slice-final top-final
+signoff: views
 	signoff run signoff/cfw_slice.toml -j $(THREADS) --out build/signoff/cfw_slice
 	signoff run signoff/cfw_top.toml -j $(THREADS) --out build/signoff/cfw_top
+	$(MAKE) --no-print-directory netlist-checks
 
 # ---------------------------------------------------------------- checks
+
+# Sign-off's feed points at the top's supply bumps, from the mesh of the top's floorplan
+.PHONY: bumps
+bumps: $(TOP)/results/2_floorplan.odb
+	BUMP_ODB=$(CURDIR)/$< BUMP_TOML=$(CURDIR)/signoff/cfw_top.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # Worst setup paths of the placed slice, by unit, in functional mode
 .PHONY: slice-paths
@@ -205,7 +250,7 @@ slice-chains: $(SLICE)/results/3_place.odb
 	$(call chain_check,cfw_slice,$(SLICE_RTL))
 
 top-chains: $(TOP)/results/3_place.odb
-	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1)
+	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 
 # Netlist checks: scan shift through every chain, four-state reset with tck stopped, and BIST
 # through the TAP. Run them one after another, since each builds a large simulation.
@@ -246,7 +291,7 @@ floorplan-check: $(SLICE)/results/3_place.odb
 
 early: $(SLICE)/results/3_place.odb $(TOP)/results/1_2_yosys.v
 	signoff run signoff/cfw_slice.toml --early $(SLICE)/results/3_place.odb
-	signoff run signoff/cfw_top.toml --early $(TOP)/results/1_2_yosys.v
+	signoff run signoff/cfw_top_early.toml --early $(TOP)/results/1_2_yosys.v
 
 # CI: both levels' function checks and coverage beside the slice flow, early checks and the floorplan check
 ci:

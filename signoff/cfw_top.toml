@@ -1,45 +1,9 @@
-include = "signoff/cfw_top.limits.toml"
+include = ["signoff/cfw_top.common.toml", "signoff/cfw_top.bumps.toml"]
 design = "designs/cfw_top.json"
 
-[files]
-synth = "build/flow/cfw_top/results/1_2_yosys.v"
-odb = "build/flow/cfw_top/results/6_final.odb"
-gds = "build/flow/cfw_top/results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["sdc/cfw_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/cfw_top_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["sdc/cfw_top_capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["sdc/cfw_top_mbist.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
-
-[sim]
-models = ["sim/ICGx1_ASAP7_75t_R.v"]
-
-# Scan enable and scan data of the scan flops are wired after floorplan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
-
-# The slice is a hardened block; its views join once it is routed
+# The slice is a hardened block, with views written from its routed database one corner a session
 [[macro]]
 name = "cfw_slice"
+lef = "build/flow/cfw_slice/results/cfw_slice.lef"
+gds = "build/flow/cfw_slice/results/6_final.gds"
+lib = { slow = "build/flow/cfw_slice/results/cfw_slice_slow.lib", typical = "build/flow/cfw_slice/results/cfw_slice_typ.lib", fast = "build/flow/cfw_slice/results/cfw_slice_fast.lib" }

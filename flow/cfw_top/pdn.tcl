@@ -17,10 +17,11 @@ add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -spacing 1.6 -pitch
   -offset [expr {$::env(MESH_PITCH) / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
-add_pdn_connect -grid top -layers {M8 M9}
+# Space the cuts above M5 apart: pdngen's default arrays break the V6 to V8 spacing rules
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Via stacks from the mesh to each slice's M5 straps, its supply pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells cfw_slice \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.114 0.114}

@@ -1,0 +1,108 @@
+# Timing repair on the routed database
+
+# Time against the built tree, with the scan inputs out of setup repair as after the clock tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI || lib_pin_name == SE"]
+lappend scan_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_inputs] == 0} { error "no scan flop input found" }
+set_false_path -setup -to $scan_inputs
+
+# Extract the routed wires and load them into both corners, each on its own, since one read
+# leaves the fast corner's hold a few ps off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Note every net's pins and every cell's place and master, to find what repair touches
+set block [ord::get_db_block]
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_pins [$net getName] [eco_net_pins $net]
+}
+set cell_state [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_state [$inst getName] [eco_cell_state $inst]
+}
+
+# Repair setup at SS, then hold at FF within a cap, and legalise
+global_route -start_incremental
+repair_timing_helper -setup
+# Reaching the cap stops hold repair with an error, and the misses left go on to sign-off.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed, moved or were resized, so that they are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cell_state $name] && [dict get $cell_state $name] eq [eco_cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, wires taken off $destroyed"
+global_route -end_incremental
+
+# Route the touched nets again, then repair antennas on them
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} { error "eco: nets left unrouted" }
+
+# Extract again and report
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_connect
