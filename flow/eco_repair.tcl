@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup at SS, then hold at FF within a cap, and legalise
+# Bound the setup passes, since at global route repair swung on the same paths without converging
 global_route -start_incremental
-repair_timing_helper -setup
+repair_timing_helper -setup -max_passes 300
 # Reaching the cap stops hold repair with an error, and the misses left go on to sign-off.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
   puts "eco: hold repair stopped: $message"

@@ -130,7 +130,8 @@ module cfw_dl_bus (
 
   assign local_dl_tdata = out_data[127:0];
   assign local_dl_tkeep = out_data[143:128];
-  assign local_dl_tlast = out_data[144];
+  // tlast is gated by tvalid, since the entries behind it have no reset (design review R4)
+  assign local_dl_tlast = out_data[144] & local_dl_tvalid;
   assign local_dl_tuser = out_data[152:145];
   assign local_dl_tdest = out_data[155:153];
 

@@ -388,7 +388,8 @@ module cfw_egress (
         out_valid <= fcs_move;
         out_data  <= port_data;
         out_keep  <= port_keep;
-        out_last  <= fcs_last;
+        // tlast follows tvalid, so that it is known from reset on (design review R4)
+        out_last  <= fcs_last & fcs_move;
         out_local <= fcs_local;
       end
     end else if (fcs_move) begin

@@ -225,7 +225,8 @@ module cfw_local_dl (
         local_dl_tvalid <= out_load;
         local_dl_tdata  <= head[127:0];
         local_dl_tkeep  <= head[143:128];
-        local_dl_tlast  <= head[144];
+        // tlast follows tvalid, so that it is known from reset on (design review R4)
+        local_dl_tlast  <= head[144] & out_load;
         local_dl_tuser  <= {head[146], head[145], head[152:147]};
       end
     end
