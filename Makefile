@@ -127,12 +127,29 @@ slice-grt: $(SLICE)/results/5_1_grt.odb
 slice-drt: $(SLICE)/results/5_2_route.odb
 slice-final: $(SLICE)/results/6_final.gds
 
-# Slice views from the routed slice, one corner a session, since with several corners loaded the
-# fast view gets the slow corner's clock-to-output. The slow view is written last and stands for all three.
-$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-eco.hash | $(SLICE)/results/6_final.gds
-	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=fast do-generate_abstract
-	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
-	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=slow do-generate_abstract
+# Slice views, one corner a session, since with several corners loaded the fast view gets the slow
+# corner's clock-to-output. They are written from an SDC without input drivers.
+define slice_views
+	cp sdc/cfw_slice_views.sdc $(SLICE)/results/views.sdc
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=fast VIEWS_SOURCE=$(1) VIEWS_DIR=$(abspath $(2)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)_fast > /dev/null
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_SOURCE=$(1) \
+	  VIEWS_DIR=$(abspath $(2)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)_typ > /dev/null
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=slow VIEWS_SOURCE=$(1) VIEWS_DIR=$(abspath $(2)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)_slow > /dev/null
+	@ls -l $(2)/cfw_slice.lef $(2)/cfw_slice_fast.lib $(2)/cfw_slice_typ.lib $(2)/cfw_slice_slow.lib
+endef
+
+# Views of the routed slice, for the top's sign-off and hand-off
+$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-eco.hash flow/write_views.tcl sdc/cfw_slice_views.sdc | $(SLICE)/results/6_final.gds
+	$(call slice_views,6_final,$(SLICE)/results)
+
+# Views of the slice after its clock tree, so that the top can be placed while the slice routes
+$(SLICE)/early/cfw_slice_slow.lib: $(STAMPS)/slice-cts.hash flow/write_views.tcl sdc/cfw_slice_views.sdc | $(SLICE)/results/4_cts.odb
+	$(call slice_views,4_cts,$(SLICE)/early)
+
+.PHONY: slice-early-views
+slice-early-views: $(SLICE)/early/cfw_slice_slow.lib
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE)/results/cfw_slice_slow.lib
@@ -187,7 +204,7 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-cts
 
-$(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
+$(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb $(SLICE)/results/6_final.gds
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(ECO_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-route do-finish do-gds
 

@@ -20,6 +20,10 @@ ADDITIONAL_LIBS += $(SLICE_VIEWS)/cfw_slice_slow.lib
 FAST_ADDITIONAL_LIBS += $(SLICE_VIEWS)/cfw_slice_fast.lib
 endif
 
+# The routed slice's layout goes into the top's GDS
+SLICE_GDS ?= $(PROJECT_DIR)/build/flow/cfw_slice/results/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+
 # Floorplan: outline, slices and pins by script
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cfw_top/outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cfw_top/slices.tcl
@@ -38,6 +42,7 @@ export MESH_PITCH = 25.0
 export REMOVE_ABC_BUFFERS = 1
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/cfw_top/sample_stages.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.50
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
