@@ -36,12 +36,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
-# Write a stage's input hash, touching the file only when the hash changes
+# Write a stage's input hash, touching the file only when the hash changes. Each make writes its own
+# scratch file and renames it, so that makes running side by side never read a partial hash.
 define hash
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
-	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; \
-	  else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
+	@new=$(STAMPS)/$(1).new.$$$$; { sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $(STAMPS)/$(1).hash; then rm $$new; \
+	  else mv $$new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
 endef
 
 .PHONY: FORCE

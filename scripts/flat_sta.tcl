@@ -31,26 +31,31 @@ if {$development} {
 # Read the corner's Liberty and both netlists, and link the chip flat
 foreach file [need FLAT_LIBERTY] {
   puts "flat-sta: reading [file tail $file]"
-  read_liberty $file
+  if {[catch {read_liberty $file} message]} { stop "[file tail $file] not read: $message" }
 }
-read_verilog [need FLAT_SLICE_NETLIST]
-read_verilog [need FLAT_TOP_NETLIST]
-if {![link_design cfw_top]} { stop "cfw_top does not link" }
+foreach file [list [need FLAT_SLICE_NETLIST] [need FLAT_TOP_NETLIST]] {
+  puts "flat-sta: reading $file"
+  if {[catch {read_verilog $file} message]} { stop "[file tail $file] not read: $message" }
+}
+if {[catch {link_design cfw_top} linked] || !$linked} { stop "cfw_top does not link" }
 
 # Require the six slices as hierarchical instances, not black boxes
 set slices {}
-foreach inst [get_cells u_slice*] {
+foreach inst [get_cells -quiet u_slice*] {
   if {[get_property $inst ref_name] eq "cfw_slice" && ![$inst is_leaf]} { lappend slices [get_full_name $inst] }
 }
-if {[llength $slices] != 6} { stop "[llength $slices] slices linked from the netlist, not 6" }
-puts "flat-sta: linked cfw_top with [llength [get_cells -hierarchical *]] instances, slices [join [lsort $slices] {, }]"
+set slices [lsort -dictionary $slices]
+if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}} {
+  stop "[llength $slices] slices linked from the netlist ([join $slices {, }]), not u_slice0 to u_slice5"
+}
+puts "flat-sta: linked cfw_top with [sta::network_leaf_instance_count] cells, slices [join $slices {, }]"
 
 # Annotate each level's parasitics, the slice's once for each instance
 proc annotate {} {
   global top_spef slice_spef slices
   puts "flat-sta: reading [file tail $top_spef]"
   if {![read_spef $top_spef]} { stop "$top_spef not read" }
-  foreach slice [lsort $slices] {
+  foreach slice $slices {
     puts "flat-sta: reading [file tail $slice_spef] for $slice"
     if {![read_spef -path $slice $slice_spef]} { stop "$slice_spef not read for $slice" }
   }
@@ -64,21 +69,104 @@ if {!$development} {
 # timed wrongly until they are read once more
 set sdc [need FLAT_SDC]
 puts "flat-sta: reading $sdc"
-read_sdc $sdc
+if {[catch {read_sdc $sdc} message]} { stop "[file tail $sdc] not read: $message" }
 if {!$development} {
   set_propagated_clock [all_clocks]
   puts "flat-sta: reading [file tail $top_spef] again"
   if {![read_spef $top_spef]} { stop "$top_spef not read" }
 }
 
-# Count the unconstrained endpoints
+# Derate the slices' SRAMs as the slice's own constraints do, since the top's have no SRAM to name
+set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_128x64}]
+if {[llength $srams]} {
+  set_timing_derate -cell_delay -early 0.90 $srams
+  set_timing_derate -cell_delay -late 1.10 $srams
+}
+
+# Release the enables of clock gates that the mode holds open. OpenSTA passes no rising edge through
+# an ICG whose ENA or SE is held at 1, which leaves every register behind it untimed. A rising-only
+# case on the pin keeps the gate's default arc.
+set opened 0
+set released {}
+set shut {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  set values {}
+  foreach enable {ENA SE} {
+    set pin [sta::find_pin "$name/$enable"]
+    if {$pin eq "NULL"} { stop "clock gate $name has no $enable pin" }
+    lappend values [sta::pin_sim_logic_value $pin]
+  }
+  if {[lindex $values 0] eq "1" || [lindex $values 1] eq "1"} {
+    foreach enable {ENA SE} value $values {
+      if {$value eq "1"} {
+        set_case_analysis rising [get_pins "$name/$enable"]
+        dict set released "$name/$enable" 1
+      }
+    }
+    incr opened
+  } elseif {$values eq {0 0}} {
+    dict set shut $name 1
+  }
+}
+puts "flat-sta: [llength [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]] clock gates, $opened held open and released, [dict size $shut] held shut"
+
+# Whether a register's clock passes a clock gate that the mode holds shut, traced through buffers and inverters
+set behind {}
+proc behind_shut_gate {inst} {
+  global behind shut
+  if {[dict exists $behind $inst]} { return [dict get $behind $inst] }
+  set result 0
+  set pin [sta::find_pin "$inst/CLK"]
+  for {set depth 0} {$pin ne "NULL" && $depth < 100} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] != 1 || [[lindex $drivers 0] is_top_level_port]} break
+    set cell [get_full_name [[lindex $drivers 0] instance]]
+    if {[dict exists $shut $cell]} { set result 1; break }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [get_property [get_cells $cell] ref_name]]} break
+    set pin [sta::find_pin "$cell/A"]
+  }
+  dict set behind $inst $result
+  return $result
+}
+
+# Count the unconstrained endpoints. Registers behind a gate that the mode holds shut are not
+# clocked in that mode, so their inputs and the endpoints fed only from them are counted apart, as
+# are the released enables, which the mode holds.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
-set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+set listed 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> listed
+set unconstrained {}
+set held 0
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S.*)$} $line -> name]} continue
+  set name [string trim $name]
+  set pin [sta::find_pin $name]
+  set stopped [dict exists $released $name]
+  if {!$stopped && $pin ne "NULL" && [dict size $shut]} {
+    set stopped [behind_shut_gate [get_full_name [$pin instance]]]
+    if {!$stopped} {
+      set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+      set stopped [expr {[llength $starts] > 0}]
+      foreach start $starts {
+        if {[$start is_top_level_port] || ![behind_shut_gate [get_full_name [$start instance]]]} { set stopped 0; break }
+      }
+    }
+  }
+  if {$stopped} { incr held } else { lappend unconstrained $name }
+}
+if {[llength $unconstrained] + $held != $listed} {
+  stop "$listed unconstrained endpoints reported, [expr {[llength $unconstrained] + $held}] read"
+}
+puts "flat-sta: $listed unconstrained endpoints, $held of them held by the mode"
+foreach name [lrange $unconstrained 0 19] { puts "flat-sta: unconstrained $name" }
+set unconstrained [llength $unconstrained]
 
-# Worst slack and failing endpoints of each check
+# Find the worst slack and the failing endpoints of each check
 set failures {}
 set columns {}
 foreach check {setup hold} side {max min} {
@@ -91,25 +179,25 @@ foreach check {setup hold} side {max min} {
     continue
   }
   set slack [sta::time_sta_ui $slack]
-  if {$slack < 0} { lappend failures "$check" }
+  if {$slack < 0} { lappend failures $check }
   lappend columns [format %.1f $slack] $count
   set $check [format "%s %.1f ps, %d failing" $check $slack $count]
 }
 if {$unconstrained} { lappend failures "unconstrained" }
 if {$development} { lappend failures "no parasitics" }
 
-# Worst paths for the log
+# Report the worst paths to the log
 if {[llength $failures]} {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew capacitance fanout}
+  report_checks -path_delay min -fields {slew capacitance fanout}
 }
 
 # Write the row and the summary
 set status [expr {[llength $failures] ? "FAIL" : "pass"}]
-if {[info exists ::env(FLAT_ROW)]} {
-  set out [open $::env(FLAT_ROW) w]
-  puts $out [join [list $mode $corner {*}$columns $unconstrained $parasitics $status] \t]
-  close $out
-}
-puts "flat-sta: $status $label, $setup; $hold; $unconstrained unconstrained; $parasitics"
+set out [open $::env(FLAT_ROW) w]
+puts $out [join [list $mode $corner {*}$columns $unconstrained $held $parasitics $status] \t]
+close $out
+puts "flat-sta: $status $label, $setup; $hold; $unconstrained unconstrained, $held held by the mode; $parasitics"
 exit [expr {$status eq "pass" ? 0 : 1}]
