@@ -297,8 +297,12 @@ doc/%_placed.png: FORCE
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/cfw_$*/results/3_place.def -rd picture=$@ \
 	  -rd lefs="$(PICTURE_LEFS) $(if $(filter top,$*),$(SLICE)/results/cfw_slice.lef)"
 
+# Pictures of the levels' GDS
+doc/%_layout.png: FORCE
+	klayout -zz -r scripts/gds_picture.py -rd layout=$(BUILD)/cfw_$*/results/6_final.gds -rd picture=$@
+
 .PHONY: pictures
-pictures: doc/slice_placed.png doc/top_placed.png
+pictures: doc/slice_placed.png doc/top_placed.png doc/slice_layout.png doc/top_layout.png
 
 .PHONY: floorplan-check early ci
 floorplan-check: $(SLICE)/results/3_place.odb

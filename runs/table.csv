@@ -23,3 +23,4 @@ cts-02,cfw_slice,cts,0.2,0.0,-54.4,,,,"scan-stitched slice; SI and SE pins out o
 top-04,cfw_top,place,-193.7,-1606.7,,,,,"slice views from cts-02; inclusive regions for the sample stages ignored by global placement; 13 unconstrained endpoints (scan_out[2], slice reset pins); chains pass"
 top-05,cfw_top,place,,,,,,,"exclusive regions for the sample stages: global placement held them, detailed placement failed (DPL-0036) on port buffers inside the fences; fences removed"
 grt-01,cfw_slice,global route,-84.6,,,0,,,"M2 to M5, no overflow after extra iterations, 991 mm; setup -84.6 ps with global route parasitics; repair swung between -37 and -81 ps over 1,160 passes and was stopped, no routed database"
+cts-03,cfw_slice,cts,0.2,0.0,-39.4,,,,"rebuilt from commit 4f36288 by its CI run; -balance_levels gave the same tree; hold repair stopped at its cap after 3,571 buffers"
