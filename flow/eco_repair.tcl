@@ -6,6 +6,8 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI || lib_pin_name == SE"]
 lappend scan_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+# At the top, the slices' scan inputs too, which their views time against the core clock
+lappend scan_inputs {*}[get_pins -quiet {u_slice*/scan_en u_slice*/scan_in*}]
 if {[llength $scan_inputs] == 0} { error "no scan flop input found" }
 set_false_path -setup -to $scan_inputs
 
