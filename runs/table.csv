@@ -24,3 +24,6 @@ top-04,cfw_top,place,-193.7,-1606.7,,,,,"slice views from cts-02; inclusive regi
 top-05,cfw_top,place,,,,,,,"exclusive regions for the sample stages: global placement held them, detailed placement failed (DPL-0036) on port buffers inside the fences; fences removed"
 grt-01,cfw_slice,global route,-84.6,,,0,,,"M2 to M5, no overflow after extra iterations, 991 mm; setup -84.6 ps with global route parasitics; repair swung between -37 and -81 ps over 1,160 passes and was stopped, no routed database"
 cts-03,cfw_slice,cts,0.2,0.0,-39.4,,,,"rebuilt from commit 4f36288 by its CI run; -balance_levels gave the same tree; hold repair stopped at its cap after 3,571 buffers"
+grt-02,cfw_slice,global route,,,,0,,,"slice of cts-02 routed globally without repair at global route (SKIP_INCREMENTAL_REPAIR): no overflow, 991 mm; its detailed route was cut off unfinished"
+grt-03,cfw_slice,global route,,,,0,,,"slice of cts-03, no repair at global route: no overflow, 995 mm, 13.5 minutes on 8 threads; M3 62% used"
+top-06,cfw_top,place,-2.7,,,,,,"slice views from cts-03 without input drivers; sample stages fixed level with their pins before global placement; 18 unconstrained endpoints (slice reset pins, chain 13 hops between slices)"
