@@ -141,12 +141,18 @@ define slice_views
 	@ls -l $(2)/cfw_slice.lef $(2)/cfw_slice_fast.lib $(2)/cfw_slice_typ.lib $(2)/cfw_slice_slow.lib
 endef
 
+$(STAMPS)/slice-views.hash: $(STAMPS)/slice-eco.hash FORCE
+	$(call hash,slice-views,$< flow/write_views.tcl sdc/cfw_slice_views.sdc)
+
+$(STAMPS)/slice-early-views.hash: $(STAMPS)/slice-cts.hash FORCE
+	$(call hash,slice-early-views,$< flow/write_views.tcl sdc/cfw_slice_views.sdc)
+
 # Views of the routed slice, for the top's sign-off and hand-off
-$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-eco.hash flow/write_views.tcl sdc/cfw_slice_views.sdc | $(SLICE)/results/6_final.gds
+$(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-views.hash | $(SLICE)/results/6_final.gds
 	$(call slice_views,6_final,$(SLICE)/results)
 
 # Views of the slice after its clock tree, so that the top can be placed while the slice routes
-$(SLICE)/early/cfw_slice_slow.lib: $(STAMPS)/slice-cts.hash flow/write_views.tcl sdc/cfw_slice_views.sdc | $(SLICE)/results/4_cts.odb
+$(SLICE)/early/cfw_slice_slow.lib: $(STAMPS)/slice-early-views.hash | $(SLICE)/results/4_cts.odb
 	$(call slice_views,4_cts,$(SLICE)/early)
 
 .PHONY: slice-early-views
@@ -205,12 +211,17 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-cts
 
-$(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb $(SLICE)/results/6_final.gds
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(ECO_VARS) \
-	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-route do-finish do-gds
+$(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) do-grt do-5_2_route
 
-.PHONY: top-cts top-final
+# The GDS takes in the routed slice's
+$(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(ECO_VARS) \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+.PHONY: top-cts top-route top-final
 top-cts: $(TOP)/results/4_cts.odb
+top-route: $(TOP)/results/5_2_route.odb
 top-final: $(TOP)/results/6_final.gds
 
 # Top views, one corner a session as for the slice
