@@ -252,6 +252,8 @@ signoff: views
 	signoff run signoff/cfw_slice.toml -j $(THREADS) --out build/signoff/cfw_slice
 	signoff run signoff/cfw_top.toml -j $(THREADS) --out build/signoff/cfw_top
 	$(MAKE) --no-print-directory netlist-checks
+	$(MAKE) --no-print-directory slice-chains top-chains
+	$(MAKE) --no-print-directory chip-checks
 
 # ---------------------------------------------------------------- checks
 
@@ -297,6 +299,9 @@ tap-bist:
 	python3 tests/netlist/tap_bist.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/tap_bist
 
 netlist-checks: scan-shift reset-x tap-bist
+
+# Flat timing, shift-mode IR drop and the top's floorplan check
+include scripts/checks.mk
 
 # Layout pictures of the placed levels for the documents
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -51,29 +51,53 @@ if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}} {
 puts "flat-sta: linked cfw_top with [sta::network_leaf_instance_count] cells, slices [join $slices {, }]"
 
 # Annotate each level's parasitics, the slice's once for each instance
-proc annotate {} {
-  global top_spef slice_spef slices
+if {!$development} {
   puts "flat-sta: reading [file tail $top_spef]"
-  if {![read_spef $top_spef]} { stop "$top_spef not read" }
+  if {[catch {read_spef $top_spef} read] || !$read} { stop "$top_spef not read" }
   foreach slice $slices {
     puts "flat-sta: reading [file tail $slice_spef] for $slice"
-    if {![read_spef -path $slice $slice_spef]} { stop "$slice_spef not read for $slice" }
+    if {[catch {read_spef -path $slice $slice_spef} read] || !$read} { stop "$slice_spef not read for $slice" }
   }
-}
-if {!$development} {
-  annotate
   set ::clock_tree_built 1
 }
 
-# Read the mode's constraints, then the top's parasitics again, since a load set after them is
-# timed wrongly until they are read once more
+# Read the mode's constraints, with the clocks propagated through the built trees
 set sdc [need FLAT_SDC]
 puts "flat-sta: reading $sdc"
 if {[catch {read_sdc $sdc} message]} { stop "[file tail $sdc] not read: $message" }
+if {!$development} { set_propagated_clock [all_clocks] }
+
+# Count the drivers that no SPEF annotated, leaving out those that drive no load, such as the
+# clock tree's dummy loads
+set unannotated ""
 if {!$development} {
-  set_propagated_clock [all_clocks]
-  puts "flat-sta: reading [file tail $top_spef] again"
-  if {![read_spef $top_spef]} { stop "$top_spef not read" }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> missing] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    stop "the parasitic annotation report is unreadable"
+  }
+  set unannotated 0
+  set idle 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { stop "unannotated driver $name not found" }
+    set loads 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {$other ne $pin && [$other is_load]} { incr loads }
+    }
+    $pins finish
+    if {!$loads} { incr idle; continue }
+    if {[incr unannotated] <= 20} { puts "flat-sta: unannotated $name" }
+  }
+  if {$unannotated + $idle != $missing + $partial} {
+    stop "[expr {$missing + $partial}] unannotated drivers reported, [expr {$unannotated + $idle}] read"
+  }
+  puts "flat-sta: $missing drivers unannotated and $partial partially, $idle of them without loads"
 }
 
 # Derate the slices' SRAMs as the slice's own constraints do, since the top's have no SRAM to name
@@ -89,7 +113,8 @@ if {[llength $srams]} {
 set opened 0
 set released {}
 set shut {}
-foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+foreach gate $gates {
   set name [get_full_name $gate]
   set values {}
   foreach enable {ENA SE} {
@@ -109,7 +134,7 @@ foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
     dict set shut $name 1
   }
 }
-puts "flat-sta: [llength [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]] clock gates, $opened held open and released, [dict size $shut] held shut"
+puts "flat-sta: [llength $gates] clock gates, $opened held open and released, [dict size $shut] held shut"
 
 # Whether a register's clock passes a clock gate that the mode holds shut, traced through buffers and inverters
 set behind {}
@@ -184,6 +209,7 @@ foreach check {setup hold} side {max min} {
   set $check [format "%s %.1f ps, %d failing" $check $slack $count]
 }
 if {$unconstrained} { lappend failures "unconstrained" }
+if {$unannotated ne "" && $unannotated > 0} { lappend failures "unannotated" }
 if {$development} { lappend failures "no parasitics" }
 
 # Report the worst paths to the log
@@ -197,7 +223,8 @@ if {[llength $failures]} {
 # Write the row and the summary
 set status [expr {[llength $failures] ? "FAIL" : "pass"}]
 set out [open $::env(FLAT_ROW) w]
-puts $out [join [list $mode $corner {*}$columns $unconstrained $held $parasitics $status] \t]
+puts $out [join [list $mode $corner {*}$columns $unconstrained $held $unannotated $parasitics $status] \t]
 close $out
-puts "flat-sta: $status $label, $setup; $hold; $unconstrained unconstrained, $held held by the mode; $parasitics"
+puts "flat-sta: $status $label, $setup; $hold; $unconstrained unconstrained, $held held by the mode;\
+ [expr {$development ? "no parasitics" : "$unannotated drivers unannotated"}]"
 exit [expr {$status eq "pass" ? 0 : 1}]

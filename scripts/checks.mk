@@ -1,0 +1,84 @@
+# Chip checks of both levels together
+
+CHECKS ?= build/checks
+CHECK_OUT = $(abspath $(CHECKS))
+
+# Final netlists, parasitics and databases of both levels
+FLAT_SLICE_NETLIST ?= $(SLICE)/results/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP)/results/6_final.v
+FLAT_SLICE_SPEF ?= $(SLICE)/results/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP)/results/6_final.spef
+IR_SLICE_ODB ?= $(SLICE)/results/6_final.odb
+IR_TOP_ODB ?= $(TOP)/results/6_final.odb
+IR_SLICE_SPEF ?= $(SLICE)/results/6_final.spef
+IR_TOP_SPEF ?= $(TOP)/results/6_final.spef
+FLOORPLAN_TOP_ODB ?= $(TOP)/results/6_final.odb
+FLOORPLAN_SLICE_ODB ?= $(SLICE)/results/6_final.odb
+FLOORPLAN_TOP_CHAINS ?= $(TOP)/logs/3_chains.log
+FLOORPLAN_SLICE_CHAINS ?= $(SLICE)/logs/3_chains.log
+
+# Two sta sessions at a time, each with half the threads. A session with the chip's parasitics holds
+# 10 GB or more, so set FLAT_JOBS=1 beside another large run.
+FLAT_JOBS ?= 2
+FLAT_THREADS = $(shell echo $$(( $(THREADS) / $(FLAT_JOBS) > 0 ? $(THREADS) / $(FLAT_JOBS) : 1 )))
+
+.PHONY: flat-sta flat-sta-early ir-shift top-floorplan-check chip-checks check-faults
+
+# Flat timing of the chip in every mode at SS and FF, one session a mode and corner
+flat-sta:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_sta.py --slice $(FLAT_SLICE_NETLIST) --top $(FLAT_TOP_NETLIST) \
+	  --slice-spef $(FLAT_SLICE_SPEF) --top-spef $(FLAT_TOP_SPEF) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
+	  --out $(CHECK_OUT)/flat_sta
+
+# Development run without parasitics, on the top's synthesized netlist and the placed slice's. Every
+# line fails, since nothing is annotated.
+flat-sta-early:
+	@mkdir -p $(CHECK_OUT)/flat_sta_early
+	timeout 1800 openroad -no_init -no_splash -exit <(printf 'read_db %s\nwrite_verilog %s\n' \
+	  $(abspath $(SLICE)/results/3_place.odb) $(CHECK_OUT)/flat_sta_early/cfw_slice_place.v) \
+	  > $(CHECK_OUT)/flat_sta_early/netlist.log
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_sta.py --slice $(CHECK_OUT)/flat_sta_early/cfw_slice_place.v \
+	  --top $(TOP)/results/1_2_yosys.v --no-parasitics --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
+	  --out $(CHECK_OUT)/flat_sta_early
+
+# Static IR drop in scan shift, the slice from its supply pins, the top from sign-off's bump points
+ir-shift:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_shift.py --slice $(IR_SLICE_ODB) --top $(IR_TOP_ODB) \
+	  $(if $(IR_SLICE_SPEF),--slice-spef $(IR_SLICE_SPEF)) $(if $(IR_TOP_SPEF),--top-spef $(IR_TOP_SPEF)) \
+	  --bumps signoff/cfw_top.bumps.toml --threads $(THREADS) --out $(CHECK_OUT)/ir_shift
+
+# Floorplan, scan balance and routing layers of the top, with the slice's database and both chain
+# logs: top database, output folder, slice database, top chains, slice chains
+floorplan_run = { mkdir -p $(CHECK_OUT)/$(2) && timeout 3600 $(call orfs,cfw_top,$(TOP_RTL)) \
+  RESULTS_DIR=$(CHECK_OUT)/$(2) LOG_DIR=$(CHECK_OUT)/$(2) REPORTS_DIR=$(CHECK_OUT)/$(2) OBJECTS_DIR=$(CHECK_OUT)/$(2) \
+  run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check \
+  CHECK_ODB=$(abspath $(1)) CHECK_SLICE_ODB=$(abspath $(3)) CHECK_TOP_CHAINS=$(abspath $(4)) CHECK_SLICE_CHAINS=$(abspath $(5)) \
+  > /dev/null; }
+
+top-floorplan-check:
+	@$(call floorplan_run,$(FLOORPLAN_TOP_ODB),top_floorplan,$(FLOORPLAN_SLICE_ODB),$(FLOORPLAN_TOP_CHAINS),$(FLOORPLAN_SLICE_CHAINS)) \
+	  || { grep '^top-floorplan-check:' $(CHECK_OUT)/top_floorplan/check.log; exit 1; }
+	@grep '^top-floorplan-check:' $(CHECK_OUT)/top_floorplan/check.log
+
+chip-checks: top-floorplan-check ir-shift flat-sta
+
+# Each check on a faulty input, which must fail for the fault's reason
+check-faults:
+	@mkdir -p $(CHECK_OUT)/faults
+	python3 tests/cases/flat_sta_fault.py $(FLAT_TOP_NETLIST) $(CHECK_OUT)/faults/cfw_top_fault.v
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_sta.py --slice $(FLAT_SLICE_NETLIST) --top $(CHECK_OUT)/faults/cfw_top_fault.v \
+	  --slice-spef $(FLAT_SLICE_SPEF) --top-spef $(FLAT_TOP_SPEF) --modes func --corners slow --jobs 1 --threads 1 \
+	  --out $(CHECK_OUT)/faults/flat_sta > $(CHECK_OUT)/faults/flat_sta.log
+	grep -E '^flat-sta: FAIL func slow, 5 slices linked' $(CHECK_OUT)/faults/flat_sta.log
+	FAULT_SLICE_ODB=$(abspath $(IR_SLICE_ODB)) FAULT_OUT=$(CHECK_OUT)/faults/cfw_slice_ir.odb \
+	  timeout 1800 openroad -no_init -no_splash -exit tests/cases/ir_fault.tcl > $(CHECK_OUT)/faults/ir_fault.log
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_shift.py --slice $(CHECK_OUT)/faults/cfw_slice_ir.odb \
+	  $(if $(IR_SLICE_SPEF),--slice-spef $(IR_SLICE_SPEF)) --threads $(THREADS) \
+	  --out $(CHECK_OUT)/faults/ir_shift > $(CHECK_OUT)/faults/ir_shift.log
+	grep -E '^ir-shift: FAIL slice VDD worst drop' $(CHECK_OUT)/faults/ir_shift.log
+	FAULT_TOP_ODB=$(abspath $(FLOORPLAN_TOP_ODB)) FAULT_SLICE_ODB=$(abspath $(FLOORPLAN_SLICE_ODB)) \
+	  FAULT_TOP_CHAINS=$(abspath $(FLOORPLAN_TOP_CHAINS)) FAULT_SLICE_CHAINS=$(abspath $(FLOORPLAN_SLICE_CHAINS)) \
+	  FAULT_OUT=$(CHECK_OUT)/faults/floorplan timeout 1800 openroad -no_init -no_splash -exit tests/cases/floorplan_fault.tcl \
+	  > $(CHECK_OUT)/faults/floorplan_fault.log
+	! $(call floorplan_run,$(CHECK_OUT)/faults/floorplan/top.odb,faults/top_floorplan,$(CHECK_OUT)/faults/floorplan/slice.odb,$(CHECK_OUT)/faults/floorplan/top_chains.log,$(CHECK_OUT)/faults/floorplan/slice_chains.log)
+	grep '^top-floorplan-check: FAIL' $(CHECK_OUT)/faults/top_floorplan/check.log
