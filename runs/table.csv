@@ -27,3 +27,4 @@ cts-03,cfw_slice,cts,0.2,0.0,-39.4,,,,"rebuilt from commit 4f36288 by its CI run
 grt-02,cfw_slice,global route,,,,0,,,"slice of cts-02 routed globally without repair at global route (SKIP_INCREMENTAL_REPAIR): no overflow, 991 mm; its detailed route was cut off unfinished"
 grt-03,cfw_slice,global route,,,,0,,,"slice of cts-03, no repair at global route: no overflow, 995 mm, 13.5 minutes on 8 threads; M3 62% used"
 top-06,cfw_top,place,-2.7,,,,,,"slice views from cts-03 without input drivers; sample stages fixed level with their pins before global placement; 18 unconstrained endpoints (slice reset pins, chain 13 hops between slices)"
+top-07,cfw_top,cts,-121.7,,-195.3,,,,"stock trees on top-06; slices scan_en and scan_in out of setup repair; registers 465 to 930 ps at FF, hold repair stopped at its cap after 1,842 buffers; tighter clusters failed DPL-0036"

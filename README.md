@@ -17,39 +17,36 @@ The specification is `doc/interface.rst` (ports, registers and behaviour) and `d
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size with the final clock and scan
-chains, the testbenches pass and the mutant and coverage bars are met. The slice has a clock tree
-and a global route without overflow; its detailed route, the top's clock trees and routing, GDS and
-the full sign-off come next. Rows
-marked CI come from `make ci` on a clean clone of commit d7d9258, which passed in 44 minutes; the
-others name their run. Runs place-04, cts-02, grt-01, top-03 and top-04 used the flow of commit
-eb7cb6f (top-04 with placement regions that e4543b8 took out again), synth-03 the RTL of aa898de,
-and the netlist checks the files of c7420dd. Open items stand in `signoff/pending`.
+The design is not signed off. The RTL is frozen at commit 4f36288: later RTL changes need a reason
+from a report, a review or a failing test. Both levels were rebuilt from that RTL in the runs named
+below. Rows marked CI come from `make ci` on a clean clone of commit 4f36288, which passed in 24
+minutes; the others name their run and the flow of the commit given in its record. Open items stand
+in `signoff/pending`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | CI, slice and top benches, run `latency` | met |
 | Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | CI, benches, run `workload` | met |
 | Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | CI, top bench, run `workload` | met |
-| Testbench runs | all pass, under 40 s a level | slice 12 of 12 in 12.7 s, top 11 of 11 in 27.1 s | CI, `signoff run --only bench` | met |
+| Testbench runs | all pass, under 40 s of simulation a level | slice 12 of 12 in 9.7 s, top 11 of 11 in 16.4 s | CI, `signoff run --only bench` | met |
 | Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | CI, `signoff run --only mutants` | met |
 | Line and branch coverage | 90% | slice 96.4% / 94.9%, top 97.4% / 94.5% | CI, `signoff run --only coverage` | met |
-| Cells per slice | about 27,000 (ceiling 54,000) | 80,903 after synthesis | runs synth-02, place-04 | open |
+| Cells per slice | about 27,000 (ceiling 54,000) | 81,242 after synthesis, 80,788 placed | CI, synthesis report and floorplan check | open |
 | Cells of the top | 15,000 planned (ceiling 30,000) | 19,308, of which 17,982 logic | run synth-03 | met |
-| Placed utilization of the slice | 53% at the floorplan | 53.0%, 53.1% placed | CI, floorplan check; run place-04 | met |
-| SLVT share of cells | at most 28% | 22.1% of 80,652 | CI, floorplan check; run place-04 | met |
-| Placed setup slack of the slice at SS | about -43 ps or better | +1.8 ps, hold -3.5 ps | run place-04 | met |
-| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, top 602 to 603, chip 6,908 to 6,915 | CI, chain check; runs place-04, top-03 | met |
-| Slice after its clock tree | setup and hold met | setup +0.2 ps at SS, hold -54.4 ps at FF | run cts-02 | open |
-| Top placed with the slice's views | placed, flow checks pass | placed; setup -193.7 ps on the sample bus ports, 13 endpoints unconstrained (`scan_out[2]`, slice reset pins) | runs top-03, top-04 | open |
-| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | chains shift (slice 1,051 to 1,052, chip 6,908 to 6,915 flops); BIST passes and reports a stuck cell alone; 19 `tlast` outputs unknown after reset | `make netlist-checks` on the placed netlists of place-04 and top-03, commit c7420dd | open |
-| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice globally routed without overflow, but timing repair there did not converge (-37 to -81 ps) and was stopped; detailed routing, GDS, the top's clock trees and routing, and the full `signoff run` not yet run | run grt-01 | open |
+| Placed utilization of the slice | 53% at the floorplan | 53.0% | CI, floorplan check | met |
+| SLVT share of cells | at most 28% | 23.2% of 80,788 placed | CI, floorplan check | met |
+| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 | CI, chain check; run top-06 | met |
+| Slice after its clock tree | setup and hold met | setup +0.2 ps at SS, hold -39.4 ps at FF | run cts-03 | open |
+| Top placed with the slice's views | placed, flow checks pass | functional setup -2.7 ps at SS; 18 endpoints unconstrained (slice reset pins, chain 13 between slices) | run top-06 | open |
+| Top after its clock trees | setup and hold met | setup -121.7 ps at SS, hold -195.3 ps at FF | run top-07 | open |
+| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | RTL passes the four-state reset check since 4f36288; NETLIST_CHECKS | NETLIST_SOURCE | open |
+| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | ROUTING_STATE | ROUTING_SOURCE | open |
 
 The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
 the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
-registers. The clock tree of the slice puts the registers below a clock gate about 100 ps (SS)
-after the others, which hold repair cannot absorb (runs cts-01 and cts-02). The picture above is
-the slice of run place-04, placed with its scan chains stitched (`make doc/slice_placed.png`).
+registers. The clock tree of the slice puts the registers below a clock gate later than the others,
+which hold repair cannot absorb within its cap (runs cts-01 to cts-03). The picture above is
+the slice placed with its scan chains stitched (`make doc/slice_placed.png`).
 
 ## Layout of the repository
 
