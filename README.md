@@ -58,10 +58,10 @@ the slice placed with its scan chains stitched (`make doc/slice_placed.png`).
 | `tb/` | Slice and top testbenches |
 | `sdc/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`), and the flow's own |
 | `flow/` | Settings and Tcl hooks over OpenROAD-flow-scripts |
-| `scripts/` | The floorplan and settings check, the scan chain check, path reports and the layout picture |
+| `scripts/` | The floorplan and settings checks, the scan chain check, the chip checks (flat timing, shift IR drop), path reports and the layout pictures |
 | `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
 | `runs/` | Table of runs and records of the deciding ones |
-| `tests/` | Netlist checks (`tests/netlist/`) and the writer of their faulty inputs (`tests/cases/`) |
+| `tests/` | Netlist checks (`tests/netlist/`) and the writers of the checks' faulty inputs (`tests/cases/`) |
 
 ## Tools
 
@@ -83,8 +83,16 @@ supplies) in every mode, traces the scan chains from port to port (`scripts/chec
 floorplan and scan targets with `scripts/check_floorplan.tcl`. Build results go to `build/`, which
 you should make a link to a folder outside the checkout.
 
-Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-final` (routing, fill and GDS),
-`slice-abstract` (the slice's LEF and timing views, one corner a session), `top-place`, `top-cts`,
-`top-final`, `slice-chains`, `top-chains`, `slice-paths` (worst paths of the placed slice),
-`floorplan-check`, and `signoff`, which builds both levels to GDS and runs the full `signoff run` on
-each.
+Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-drt`, `slice-final` (repair on
+the routed database, fill and GDS), `slice-abstract` (the routed slice's LEF and Liberty at SS, TT and
+FF, one corner a session, from `sdc/cfw_slice_views.sdc`, which leaves out the input drivers),
+`slice-early-views` (the same views from the clock tree stage, so that the top can be placed while
+the slice routes: give the top targets `SLICE_VIEWS=build/flow/cfw_slice/early`), `top-place`,
+`top-cts`, `top-route`, `top-final`, `top-abstract`, `slice-chains`, `top-chains`, `slice-paths`
+(worst paths of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from
+the top's floorplan), `netlist-checks`, `chip-checks` (flat timing of both levels in every mode at
+SS and FF, static IR drop in scan shift, and the top's floorplan, chain and routing layer check),
+`check-faults` (each chip check on a faulty input, which it must fail), `pictures`, and `signoff`,
+which builds both levels to GDS and their views and runs the full `signoff run` on each, then the
+netlist and chip checks. `make` alone builds the hand-off views of both levels into `build/views/`:
+GDS, LEF, Liberty at three corners, netlist, SPEF and SDC.
