@@ -20,6 +20,7 @@ TOP_RTL := $(RTL)
 MODES := func shift capture mbist
 include flow/route.mk
 include flow/cfw_top/route.mk
+include flow/drt.mk
 # Repair on the routed database with extracted parasitics, ahead of the filler cells
 ECO_VARS := PRE_FILLCELL_TCL=$(CURDIR)/flow/eco_repair.tcl
 
@@ -110,7 +111,7 @@ $(STAMPS)/slice-grt.hash: $(STAMPS)/slice-cts.hash FORCE
 	$(call hash,slice-grt,$< flow/pnr.mk flow/route.mk $(wildcard flow/grt_*.tcl))
 
 $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
-	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk $(wildcard flow/drt_*.tcl))
+	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
 	$(call hash,slice-eco,$< flow/eco_repair.tcl)
@@ -119,10 +120,10 @@ $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
 
 $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_1_grt.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-5_2_route
+	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_2_route
 
 $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(ECO_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) $(ECO_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final
 slice-grt: $(SLICE)/results/5_1_grt.odb
@@ -207,17 +208,17 @@ $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	$(call hash,top-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
-	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/fastroute.tcl flow/cfw_top/grt_rules.tcl flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/fastroute.tcl flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-cts
 
 $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) do-grt do-5_2_route
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) do-grt do-5_2_route
 
 # The GDS takes in the routed slice's
 $(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(ECO_VARS) \
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) $(ECO_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: top-cts top-route top-final
