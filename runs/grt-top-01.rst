@@ -13,7 +13,21 @@ the bus stages, the slices' scan hops and the clock trunk cross:
         comment: capacity:3 usage:4 overflow:1
 
 After its 30 extra iterations the router took the spacing rule off one clock net and began again,
-and it did so once more with ``-allow_congestion``. Each round took about 25 minutes. The top now
-derates its layers by 15% (``flow/cfw_top/fastroute.tcl``), takes the tree's spacing rules off its
-135 clock nets before global routing (``flow/cfw_top/grt_rules.tcl``), and leaves the overflow that
-remains after 15 extra iterations to the detailed router.
+and it did so once more with ``-allow_congestion``. Each round took about 25 minutes. A third run,
+with a 15% derate given as ``FASTROUTE_TCL``, showed the same capacities, since the flow reads that
+script only at the floorplan, and ended with 3,574 tiles over, 3,116 of them on M6 over the
+slices, where the top's horizontal wires cross:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1162770        293885           25.27%             2 /  0 / 172
+    M4             1136914        358162           31.50%             2 /  0 / 283
+    M6             2751845        570701           20.74%             6 /  0 / 3116
+    M7             4788341         24657            0.51%             0 /  0 /  0
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+``-allow_congestion`` let the first global route end, but the flow's incremental route after
+power recovery stopped on the same overflow. The top now sets its layer derates in its hook
+before global routing (``flow/cfw_top/grt_rules.tcl``): 15% on M2 to M5 and 5% on M6 and M7. The
+hook also takes the tree's spacing rules off the 135 clock nets.
