@@ -11,6 +11,8 @@ the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample
 
 ![Placed slice](doc/slice_placed.png)
 
+![Placed top](doc/top_placed.png)
+
 The specification is `doc/interface.rst` (ports, registers and behaviour) and `doc/plan.rst`
 (units, clocking, floorplan and the derived sizes). `doc/design_review.rst` keeps the review table and
 `doc/verification.rst` the testbenches. Runs that decided something are recorded in `runs/`.
@@ -45,8 +47,11 @@ in `signoff/pending`.
 The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
 the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
 registers. The clock tree of the slice puts the registers below a clock gate later than the others,
-which hold repair cannot absorb within its cap (runs cts-01 to cts-03). The picture above is
-the slice placed with its scan chains stitched (`make doc/slice_placed.png`).
+which hold repair cannot absorb within its cap (runs cts-01 to cts-03). The pictures above are
+the slice placed with its scan chains stitched (`make doc/slice_placed.png`, run place-04) and the
+top of run top-06, with its six slices, the sample bus columns at the edges and in two channels,
+and its logic in the south strip (`make doc/top_placed.png`, drawn with the slice's views from the
+clock tree stage).
 
 ## Layout of the repository
 
