@@ -31,3 +31,19 @@ slices, where the top's horizontal wires cross:
 power recovery stopped on the same overflow. The top now sets its layer derates in its hook
 before global routing (``flow/cfw_top/grt_rules.tcl``): 15% on M2 to M5 and 5% on M6 and M7. The
 hook also takes the tree's spacing rules off the 135 clock nets.
+
+With those settings (``grt-top-02``) the top routed globally without overflow after 15 extra
+iterations:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1326166        276036           20.81%             0 /  0 /  0
+    M4             1267526        375086           29.59%             0 /  0 /  0
+    M6             2997766        580231           19.36%             0 /  0 /  0
+    M7             6300905         15787            0.25%             0 /  0 /  0
+    Total         14703044       1496248           10.18%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 945775 um
+
+Taking the clock nets' spacing rules off leaves their crosstalk and electromigration margins to
+be judged by sign-off.

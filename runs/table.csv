@@ -30,3 +30,4 @@ top-06,cfw_top,place,-2.7,,,,,,"slice views from cts-03 without input drivers; s
 top-07,cfw_top,cts,-121.7,,-195.3,,,,"stock trees on top-06; slices scan_en and scan_in out of setup repair; registers 465 to 930 ps at FF, hold repair stopped at its cap after 1,842 buffers; tighter clusters failed DPL-0036"
 drt-01,cfw_slice,detailed route,,,,,5334,,"stock detailed route of grt-03 on 8 threads: 40,445 / 6,618 / 5,334 violations after iterations 0 to 2, about an hour each, 35 GB; stopped in iteration 3, no database"
 grt-top-01,cfw_top,global route,,,,500,,,"25% derate: about 500 tiles one track over in the south strip after 25 extra iterations; the router then looped on clock net rules and was stopped"
+grt-top-02,cfw_top,global route,,,,0,,,"layer derates 15% on M2 to M5 and 5% on M6 and M7 set before global routing, clock spacing rules off: no overflow after 15 extra iterations, 946 mm"
