@@ -35,6 +35,6 @@ iteration bound. The first three iterations took about an hour each, and the rou
 Most violations are end-of-line keep-outs on M2 and metal spacing on M3, the layer that global
 route had found 62% used (``grt-03``). At this pace the router would not have finished in the
 session, and a detailed route writes no database until it ends, so the run was stopped in its
-fourth iteration. The first pass now bounds detailed routing to two iterations (``flow/drt.mk``)
+fourth iteration. The first pass now ends detailed routing after its iteration 2, three iterations in all (``flow/drt.mk``),
 and goes on to GDS and sign-off with the violations listed. The density of M2 and M3 in the slice,
 which holds three times the planned cells, is the cause to work on.

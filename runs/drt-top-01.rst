@@ -1,7 +1,7 @@
 First detailed route of the top
 ===============================
 
-The top of ``grt-top-02`` was routed in detail with the two-iteration bound on 5 threads, beside
+The top of ``grt-top-02`` was routed in detail with the bound of ``flow/drt.mk`` (three iterations) on 5 threads, beside
 the slice's bounded detailed route on 10 threads. The first iteration reached 80% with 14,715
 violations after about 55 minutes, when the machine ran out of memory (the slice's router held
 35 GB and the top's 12.6 GB) and the top's router was killed:

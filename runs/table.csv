@@ -31,4 +31,4 @@ top-07,cfw_top,cts,-121.7,,-195.3,,,,"stock trees on top-06; slices scan_en and 
 drt-01,cfw_slice,detailed route,,,,,5334,,"stock detailed route of grt-03 on 8 threads: 40,445 / 6,618 / 5,334 violations after iterations 0 to 2, about an hour each, 35 GB; stopped in iteration 3, no database"
 grt-top-01,cfw_top,global route,,,,500,,,"25% derate: about 500 tiles one track over in the south strip after 25 extra iterations; the router then looped on clock net rules and was stopped"
 grt-top-02,cfw_top,global route,,,,0,,,"layer derates 15% on M2 to M5 and 5% on M6 and M7 set before global routing, clock spacing rules off: no overflow after 15 extra iterations, 946 mm"
-drt-top-01,cfw_top,detailed route,,,,,14715,,"two-iteration bound on 5 threads beside the slice: killed out of memory at 80% of iteration 0 (14,715 violations), 12.6 GB beside the slice's 35 GB"
+drt-top-01,cfw_top,detailed route,,,,,14715,,"three-iteration bound on 5 threads beside the slice: killed out of memory at 80% of iteration 0 (14,715 violations), 12.6 GB beside the slice's 35 GB"
