@@ -41,7 +41,7 @@ in `signoff/pending`.
 | Slice after its clock tree | setup and hold met | setup +0.2 ps at SS, hold -39.4 ps at FF | run cts-03 | open |
 | Top placed with the slice's views | placed, flow checks pass | functional setup -2.7 ps at SS; 18 endpoints unconstrained (slice reset pins, chain 13 between slices) | run top-06 | open |
 | Top after its clock trees | setup and hold met | setup -121.7 ps at SS, hold -195.3 ps at FF | run top-07 | open |
-| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | the RTL passes the four-state reset check since 4f36288 (Icarus, RTL view); the rebuilt netlists have not been through the checks | RTL run of `tests/netlist/reset_x_tb.v` | open |
+| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | all three pass on the clock tree netlists of this build: no control unknown after reset, chains shift (slice 1,051 to 1,052, chip 6,908 to 6,915 flops), BIST reports the stuck SRAM alone; not yet on final netlists | run netlist-02 | open |
 | Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice: global route without overflow (995 mm); the stock detailed route stalled near 5,000 violations, and the bounded one (three iterations) had 6,618 after two. Top: global route without overflow (946 mm) after lower layer derates; its detailed route was killed out of memory beside the slice's. No GDS and no full `signoff run` yet | runs grt-03, drt-01, drt-02, grt-top-02, drt-top-01 | open |
 
 The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
