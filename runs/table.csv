@@ -34,3 +34,4 @@ grt-top-02,cfw_top,global route,,,,0,,,"layer derates 15% on M2 to M5 and 5% on 
 drt-top-01,cfw_top,detailed route,,,,,14715,,"three-iteration bound on 5 threads beside the slice: killed out of memory at 80% of iteration 0 (14,715 violations), 12.6 GB beside the slice's 35 GB"
 netlist-02,both,netlist checks,,,,,,,"on the clock tree netlists of cts-03 and top-07: four-state reset passes on RTL and netlist, all chains shift (chip 6,908 to 6,915), BIST through the TAP finds the stuck bit alone"
 drt-02,cfw_slice,detailed route,,,,,5334,,"bounded detailed route of grt-03 on 10 threads: 40,445 / 6,618 / 5,334 violations after iterations 0 to 2, 2 h 23 min, 36 GB; no antenna violations"
+final-01,cfw_slice,gds,,,,,5334,,"drt-02 filled and streamed to GDS without the repair stage on the routed database; no routed timing figure"
