@@ -53,7 +53,7 @@ which hold repair cannot absorb within its cap (runs cts-01 to cts-03). The pict
 the slice placed with its scan chains stitched (`make doc/slice_placed.png`, run place-04) and the
 top of run top-06, with its six slices, the sample bus columns at the edges and in two channels,
 and its logic in the south strip (`make doc/top_placed.png`, drawn with the slice's views from the
-clock tree stage).
+clock tree stage). The third is the slice's GDS from its bounded route (run final-01).
 
 ## Layout of the repository
 
