@@ -35,3 +35,4 @@ drt-top-01,cfw_top,detailed route,,,,,14715,,"three-iteration bound on 5 threads
 netlist-02,both,netlist checks,,,,,,,"on the clock tree netlists of cts-03 and top-07: four-state reset passes on RTL and netlist, all chains shift (chip 6,908 to 6,915), BIST through the TAP finds the stuck bit alone"
 drt-02,cfw_slice,detailed route,,,,,5334,,"bounded detailed route of grt-03 on 10 threads: 40,445 / 6,618 / 5,334 violations after iterations 0 to 2, 2 h 23 min, 36 GB; no antenna violations"
 final-01,cfw_slice,gds,,,,,5334,,"drt-02 filled and streamed to GDS without the repair stage on the routed database; no routed timing figure"
+signoff-01,cfw_slice,partial sign-off,,,,,,,"--only runs on final-01: placement, size, grid, macros, parasitics, corners pass; lvs 6 of 7, electrical 13 of 25; power and ir ended in error; the rest did not finish"

@@ -44,7 +44,7 @@ in `signoff/pending`.
 | Top placed with the slice's views | placed, flow checks pass | functional setup -2.7 ps at SS; 18 endpoints unconstrained (slice reset pins, chain 13 between slices) | run top-06 | open |
 | Top after its clock trees | setup and hold met | setup -121.7 ps at SS, hold -195.3 ps at FF | run top-07 | open |
 | Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | all three pass on the clock tree netlists of this build: no control unknown after reset, chains shift (slice 1,051 to 1,052, chip 6,908 to 6,915 flops), BIST reports the stuck SRAM alone; not yet on final netlists | run netlist-02 | open |
-| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice: global route without overflow (995 mm); the stock detailed route stalled near 5,000 violations, and the bounded one (three iterations) ended with 5,334 after three. Top: global route without overflow (946 mm) after lower layer derates; its detailed route was killed out of memory beside the slice's. The slice's bounded route reached GDS with 5,334 violations, without the repair stage; no top GDS and no full `signoff run` yet | runs grt-03, drt-01, drt-02, final-01, grt-top-02, drt-top-01 | open |
+| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice: global route without overflow (995 mm); the stock detailed route stalled near 5,000 violations, and the bounded one (three iterations) ended with 5,334 after three. Top: global route without overflow (946 mm) after lower layer derates; its detailed route was killed out of memory beside the slice's. The slice's bounded route reached GDS with 5,334 violations, without the repair stage; partial sign-off runs on it: placement, size, grid, macros, parasitics and corners pass, lvs and electrical fail, power and ir ended in error. No top GDS and no full `signoff run` yet | runs grt-03, drt-01, drt-02, final-01, signoff-01, grt-top-02, drt-top-01 | open |
 
 The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
 the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
