@@ -24,8 +24,10 @@ The specification is `doc/interface.rst` (ports, registers and behaviour) and `d
 The design is not signed off. The RTL is frozen at commit 4f36288: later RTL changes need a reason
 from a report, a review or a failing test. Both levels were rebuilt from that RTL in the runs named
 below. Rows marked CI come from `make ci` on a clean clone of commit 4f36288, which passed in 24
-minutes; the others name their run and the flow of the commit given in its record. Open items stand
-in `signoff/pending`.
+minutes; the others name their run. The slice's runs cts-03 and grt-03 used the flow of commit
+ff5591b, drt-02 and final-01 that of 4b45e63 (drt-01 that of ff5591b), top-06 that of ff5591b,
+top-07 that of 8322d3e, grt-top-02 that of bf463f2, and signoff-01 the sign-off settings of
+5e71131. Closed targets are marked met, the others open; open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -36,7 +38,7 @@ in `signoff/pending`.
 | Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | CI, `signoff run --only mutants` | met |
 | Line and branch coverage | 90% | slice 96.4% / 94.9%, top 97.4% / 94.5% | CI, `signoff run --only coverage` | met |
 | Cells per slice | about 27,000 (ceiling 54,000) | 81,242 after synthesis, 80,788 placed | CI, synthesis report and floorplan check | open |
-| Cells of the top | 15,000 planned (ceiling 30,000) | 19,308, of which 17,982 logic | run synth-03 | met |
+| Cells of the top | 15,000 planned (ceiling 30,000) | 20,356 after synthesis of the RTL of 4f36288 (19,308 in synth-03) | synthesis report of run top-06 | met |
 | Placed utilization of the slice | 53% at the floorplan | 53.0% | CI, floorplan check | met |
 | SLVT share of cells | at most 28% | 23.2% of 80,788 placed | CI, floorplan check | met |
 | Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 | CI, chain check; run top-06 | met |
