@@ -36,3 +36,4 @@ netlist-02,both,netlist checks,,,,,,,"on the clock tree netlists of cts-03 and t
 drt-02,cfw_slice,detailed route,,,,,5334,,"bounded detailed route of grt-03 on 10 threads: 40,445 / 6,618 / 5,334 violations after iterations 0 to 2, 2 h 23 min, 36 GB; no antenna violations"
 final-01,cfw_slice,gds,,,,,5334,,"drt-02 filled and streamed to GDS without the repair stage on the routed database; no routed timing figure"
 signoff-01,cfw_slice,partial sign-off,,,,,,,"--only runs on final-01: placement, size, grid, macros, parasitics, corners pass; lvs 6 of 7, electrical 13 of 25; power and ir ended in error; the rest did not finish"
+ci-4f36288,both,CI,,,,,,,"clean clone of 4f36288, empty HOME: .ci/run passed in 23.5 minutes (benches, mutants, coverage of both levels, slice through placement, chain, early and floorplan checks)"
