@@ -1,5 +1,7 @@
 include = "signoff/cfw_slice.limits.toml"
 design = "designs/cfw_slice.json"
+# Tool time-outs scaled for the slice: its activity simulation alone ran past the default (run signoff-01)
+patience = 4
 
 [files]
 synth = "build/flow/cfw_slice/results/1_2_yosys.v"

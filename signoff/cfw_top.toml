@@ -1,4 +1,6 @@
 include = ["signoff/cfw_top.common.toml", "signoff/cfw_top.bumps.toml"]
+# Tool time-outs scaled for the top with six hardened slices
+patience = 8
 design = "designs/cfw_top.json"
 
 # The slice is a hardened block, with views written from its routed database one corner a session
