@@ -21,8 +21,13 @@ MODES := func shift capture mbist
 include flow/route.mk
 include flow/cfw_top/route.mk
 include flow/drt.mk
-# Repair on the routed database with extracted parasitics, ahead of the filler cells
-ECO_VARS := PRE_FILLCELL_TCL=$(CURDIR)/flow/eco_repair.tcl
+# Repair on the routed database with extracted parasitics, ahead of the filler cells. The first
+# pass leaves it out (ECO=0): it reroutes the touched nets with the detailed router, which on the
+# slice's bounded route would also work on its 5,334 violations at about an hour an iteration (the
+# router's pace in runs drt-01 and drt-02), and the stage has not yet run on either level. ECO=1
+# puts it in.
+ECO ?= 0
+ECO_VARS := $(if $(filter 1,$(ECO)),PRE_FILLCELL_TCL=$(CURDIR)/flow/eco_repair.tcl)
 
 SLICE := $(BUILD)/cfw_slice
 TOP := $(BUILD)/cfw_top
@@ -131,9 +136,10 @@ slice-drt: $(SLICE)/results/5_2_route.odb
 slice-final: $(SLICE)/results/6_final.gds
 
 # Slice views, one corner a session, since with several corners loaded the fast view gets the slow
-# corner's clock-to-output. They are written from an SDC without input drivers.
+# corner's clock-to-output. They are written from an SDC without input drivers, given as the third
+# argument: the routed slice's views leave test_mode free, the early views keep it at 0.
 define slice_views
-	cp sdc/cfw_slice_views.sdc $(SLICE)/results/views.sdc
+	cp $(3) $(SLICE)/results/views.sdc
 	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=fast VIEWS_SOURCE=$(1) VIEWS_DIR=$(abspath $(2)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)_fast > /dev/null
 	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_SOURCE=$(1) \
@@ -144,18 +150,18 @@ define slice_views
 endef
 
 $(STAMPS)/slice-views.hash: $(STAMPS)/slice-eco.hash FORCE
-	$(call hash,slice-views,$< flow/write_views.tcl sdc/cfw_slice_views.sdc)
+	$(call hash,slice-views,$< flow/write_views.tcl sdc/cfw_slice_views.sdc sdc/cfw_slice_handoff_views.sdc)
 
 $(STAMPS)/slice-early-views.hash: $(STAMPS)/slice-cts.hash FORCE
 	$(call hash,slice-early-views,$< flow/write_views.tcl sdc/cfw_slice_views.sdc)
 
 # Views of the routed slice, for the top's sign-off and hand-off
 $(SLICE)/results/cfw_slice_slow.lib: $(STAMPS)/slice-views.hash | $(SLICE)/results/6_final.gds
-	$(call slice_views,6_final,$(SLICE)/results)
+	$(call slice_views,6_final,$(SLICE)/results,sdc/cfw_slice_handoff_views.sdc)
 
 # Views of the slice after its clock tree, so that the top can be placed while the slice routes
 $(SLICE)/early/cfw_slice_slow.lib: $(STAMPS)/slice-early-views.hash | $(SLICE)/results/4_cts.odb
-	$(call slice_views,4_cts,$(SLICE)/early)
+	$(call slice_views,4_cts,$(SLICE)/early,sdc/cfw_slice_views.sdc)
 
 .PHONY: slice-early-views
 slice-early-views: $(SLICE)/early/cfw_slice_slow.lib
