@@ -42,6 +42,17 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
 
+# Lockup latches of the scan chains (DLLx1), added with the chains after placement
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches at the ends of chain segments and where a chain changes clock, added by the scan script after placement; transparent while the clock is low, they hold the last bit for half a cycle so that shift holds across the segment"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_rx_tkeep[0]"]
+reason = "the parser takes the MAC's tkeep as contiguous from bit 0, as Ethernet MACs give it (only a frame's last beat is partial), so bit 0 is 1 on every valid beat and the byte count reads bits 3 to 1"
+
 # Slice port budgets, derived in the plan's section of that name. The first entry is the loosest,
 # since later entries may only tighten it. slice_id and the resets are bounded by set_max_delay.
 [[timing.port]]

@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
+
+# Lockup latches of the scan chains (DLLx1), added with the chains after placement
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches at the ends of chain segments and where a chain changes clock, added by the scan script after placement; transparent while the clock is low, they hold the last bit for half a cycle so that shift holds across the segment"
