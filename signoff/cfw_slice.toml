@@ -83,3 +83,47 @@ modes = ["shift"]
 input_ns = [0.0, 7.5]
 output_ns = [0.0, 2.5]
 
+
+# Clock-domain crossings (core_clk and ring_clk are unrelated). The ring node passes register
+# accesses by a four-phase handshake: request_level and acknowledge_level each cross through a
+# two-stage synchroniser, and the request's fields and the read answer are held while the level
+# that qualifies them crosses.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_ring_node.u_core_reset_copy.stage1", "u_ring_node.u_core_reset_copy.stage2"]
+modes = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously and released through two-stage synchronisers, one in each clock domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchroniser on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode at 1 the reset synchronisers are bypassed, so that the tester drives the registers' resets straight from the reset ports and holds them inactive through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_level", "u_ring_node.acknowledge_level"]
+reason = "the handshake's two levels, each into a two-stage synchroniser (cfw_sync) in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_data", "u_ring_node.request_address", "u_ring_node.request_write"]
+reason = "the request's fields are held on ring_clk from before request_level rises until the acknowledge returns, and core_clk loads them only on the synchronised request_seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+reason = "the read answer is held on core_clk from before acknowledge_level rises until the request falls, and ring_clk loads it into response_data only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "the node number is tied off by the top for each slice and never changes"
