@@ -1644,6 +1644,10 @@ module cfw_slice_tb;
     #0.3 core_rst_n = 1;
     @(posedge ring_clk);
     #0.7 ring_rst_n = 1;
+    // No flit on ring_out is judged before the ring reset has acted: drop what the monitor
+    // collected while the node's registers still held their power-up values
+    ring_bus.building = null;
+    ring_bus.received.delete();
     repeat (10) @(posedge core_clk);
     note($sformatf("run %s, core period %.6f ns, slice %0d", test, core_period, SLICE));
 
