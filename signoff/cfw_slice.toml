@@ -84,6 +84,12 @@ input_ns = [0.0, 7.5]
 output_ns = [0.0, 2.5]
 
 
+# Bit 0 of each downlink entry's keep is written as 1 on every write (lane 0 of a beat is always
+# valid), so synthesis ties those register bits to 1; an unwritten entry is never read
+[[retimed]]
+registers = ["u_local_dl.entries[128]", "u_local_dl.entries[281]", "u_local_dl.entries[434]", "u_local_dl.entries[587]", "u_local_dl.entries[740]", "u_local_dl.entries[893]", "u_local_dl.entries[1046]", "u_local_dl.entries[1199]", "u_local_dl.entries[1352]", "u_local_dl.entries[1505]", "u_local_dl.entries[1658]", "u_local_dl.entries[1811]", "u_local_dl.entries[1964]", "u_local_dl.entries[2117]", "u_local_dl.entries[2270]", "u_local_dl.entries[2423]"]
+reason = "synthesis replaced bit 0 of each stored keep field by a constant 1, which every write stores; the bits differ from the RTL only at power-up, in entries that are not read before they are written"
+
 # Clock-domain crossings (core_clk and ring_clk are unrelated). The ring node passes register
 # accesses by a four-phase handshake: request_level and acknowledge_level each cross through a
 # two-stage synchroniser, and the request's fields and the read answer are held while the level
