@@ -35,10 +35,10 @@ models = ["sim/ICGx1_ASAP7_75t_R.v"]
 
 # Scan enable and scan data of the scan flops are wired after floorplan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL"
+reason = "plain flops become scan flops after floorplan and the chains are stitched after placement, so scan_out is tied low in the RTL, whose slices all take their scan inputs from the scan_in ports; the chains rewire those inputs, which the slices ignore with scan_en at 0"
 
 # Lockup latches of the scan chains (DLLx1), added with the chains after placement
 [[allow]]
@@ -113,5 +113,5 @@ reason = "each status bit crosses into tck through a two-stage synchroniser of i
 [[crossing]]
 scheme = "other"
 from = ["u_slice*.scan_out", "scan_lockup_*"]
-to = ["u_slice*.scan_in", "scan_out"]
+to = ["u_slice*.scan_in"]
 reason = "scan data between chain segments, which moves only in shift mode, where a lockup latch ends every segment; the slices' views carry no case analysis, so their scan pins keep clocks in every mode"

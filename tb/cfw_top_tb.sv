@@ -588,6 +588,7 @@ module cfw_top_tb;
   longint core_release_cycle;
   int core_low_edges;
   int core_high_edges = 1000;
+  bit core_released_once;
   bit bist_quiet;
 
   // Cycle from which TOD_INCREMENT has held its reset value
@@ -1129,11 +1130,16 @@ module cfw_top_tb;
     if (core_rst_n) begin
       core_high_edges++;
       core_low_edges = 0;
+      core_released_once = 1;
     end else begin
       core_low_edges++;
       core_high_edges = 0;
     end
-    in_reset = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2);
+    // At power-up the reset port is low from time 0 without an edge, so a simulation that starts
+    // from random register values asserts the synchronisers' asynchronous reset only at the first
+    // clock edge, one cycle after silicon would: judge the power-up reset from its fourth edge
+    in_reset = (!core_rst_n && core_low_edges >= (core_released_once ? 3 : 4))
+               || (core_rst_n && core_high_edges <= 2);
     if (in_reset) begin
       if (mac_tx_tvalid != 0)
         fail($sformatf("mac_tx_tvalid %b in core reset", mac_tx_tvalid));
