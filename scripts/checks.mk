@@ -60,7 +60,11 @@ top-floorplan-check:
 	  || { grep '^top-floorplan-check:' $(CHECK_OUT)/top_floorplan/check.log; exit 1; }
 	@grep '^top-floorplan-check:' $(CHECK_OUT)/top_floorplan/check.log
 
-chip-checks: top-floorplan-check ir-shift flat-sta
+# Every check runs even when an earlier one fails; the target fails if any did
+chip-checks:
+	@failed=; for check in top-floorplan-check ir-shift flat-sta; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "chip-checks: FAIL$$failed"; exit 1; fi; echo "chip-checks: all pass"
 
 # Each check on a faulty input, which must fail for the fault's reason
 check-faults:
