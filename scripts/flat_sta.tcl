@@ -175,7 +175,12 @@ foreach line [split $text \n] {
   if {!$stopped && $pin ne "NULL" && [dict size $shut]} {
     set stopped [behind_shut_gate [get_full_name [$pin instance]]]
     if {!$stopped} {
-      set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+      # An output port is no pin: trace from the port, since get_fanin with nothing to start
+      # from ends the session (a segmentation fault in func mode at scan_out[13])
+      set ends [get_pins -quiet $name]
+      if {$ends eq ""} { set ends [get_ports -quiet $name] }
+      if {$ends eq ""} { stop "unconstrained endpoint $name is neither a pin nor a port" }
+      set starts [get_fanin -to $ends -startpoints_only -flat]
       set stopped [expr {[llength $starts] > 0}]
       foreach start $starts {
         if {[$start is_top_level_port] || ![behind_shut_gate [get_full_name [$start instance]]]} { set stopped 0; break }
