@@ -37,3 +37,12 @@ drt-02,cfw_slice,detailed route,,,,,5334,,"bounded detailed route of grt-03 on 1
 final-01,cfw_slice,gds,,,,,5334,,"drt-02 filled and streamed to GDS without the repair stage on the routed database; no routed timing figure"
 signoff-01,cfw_slice,partial sign-off,,,,,,,"--only runs on final-01: placement, size, grid, macros, parasitics, corners pass; lvs 6 of 7, electrical 13 of 25; power and ir ended in error; the rest did not finish"
 ci-4f36288,both,CI,,,,,,,"clean clone of 4f36288, empty HOME: .ci/run passed in 23.5 minutes (benches, mutants, coverage of both levels, slice through placement, chain, early and floorplan checks)"
+views-02,cfw_slice,views,,,,,,,"routed slice's views written with test_mode free (sdc/cfw_slice_handoff_views.sdc): scan_out[13] gets its arc, 963 ps from the falling core_clk edge at SS"
+drt-top-02,cfw_top,detailed route,,,,,4764,,"bounded detailed route of grt-top-02 alone on 10 threads: 23,628 / 5,444 / 4,764 violations after iterations 0 to 2, 1 h 26 min, 15.3 GB; no antenna violations"
+final-top-01,cfw_top,gds,,,,,4764,,"drt-top-02 filled and streamed to GDS with the slice's GDS of final-01, without the repair stage; top views written with the slice's early views"
+netlist-03,both,netlist checks,,,,,,,"on the final netlists of final-01 and final-top-01: four-state reset passes, all chains shift (chip 6,908 to 6,915), BIST through the TAP finds the stuck bit alone"
+signoff-02,cfw_slice,sign-off,-210.9,,-480.7,,95,13963,"full run on final-01: FAIL, 15 passed; gatesim, rtl, structure, crossings, routing, drc, clocks failed; power and ir errors (workload failed on the netlist)"
+signoff-top-01,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"full run on final-top-01: FAIL, 16 passed; gatesim (seed 2), equiv, rtl, crossings, routing, ir, drc, lvs, clocks, electrical, levels, record failed; 20.99 mW"
+signoff-03,cfw_slice,sign-off,-210.9,,-480.7,,95,13963,"second full run with --record: FAIL, 18 passed; gatesim, routing, drc, clocks failed; power, ir, lvs, slack, electrical open"
+chip-01,both,chip checks,-1390.4,,-483.9,,,,"top floorplan check all met; shift IR slice 0.072/0.077% pass, top 6.7/7.7% fail; flat timing misses in all 8 modes and corners (func and mbist rerun after the port fix)"
+ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 21.4 minutes beside two sign-off runs"
