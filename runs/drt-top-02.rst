@@ -2,7 +2,7 @@ Bounded detailed route of the top
 =================================
 
 The top of ``grt-top-02`` (placed on the slice's clock tree views, trees of ``top-07``) was routed
-in detail alone on the machine, on 10 threads, with the bound of ``flow/drt.mk`` (iterations 0 to 2)
+in detail alone on the machine, on 10 threads, with the flow of commit 6681ca5, the bound of ``flow/drt.mk`` (iterations 0 to 2)
 and the routing rules of ``flow/cfw_top/route.mk``. The global route was not run again: the route
 stage's hash changed only through a comment in ``flow/drt.mk``, so the stamp was renewed by hand and
 the detailed route started from the database of ``grt-top-02``. The slices are the abstracts of the

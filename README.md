@@ -15,47 +15,65 @@ the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample
 
 ![Slice GDS](doc/slice_layout.png)
 
+![Top GDS](doc/top_layout.png)
+
 The specification is `doc/interface.rst` (ports, registers and behaviour) and `doc/plan.rst`
 (units, clocking, floorplan and the derived sizes). `doc/design_review.rst` keeps the review table and
 `doc/verification.rst` the testbenches. Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 4f36288: later RTL changes need a reason
-from a report, a review or a failing test. Both levels were rebuilt from that RTL in the runs named
-below. Rows marked CI come from `make ci` on a clean clone of commit 4f36288, which passed in 24
-minutes; the others name their run. The slice's runs cts-03 and grt-03 used the flow of commit
-ff5591b, drt-02 and final-01 that of 4b45e63 (drt-01 that of ff5591b), top-06 that of ff5591b,
-top-07 that of 8322d3e, grt-top-02 that of bf463f2, and signoff-01 the sign-off settings of
-5e71131. Closed targets are marked met, the others open; open items stand in `signoff/pending`.
+The design is not signed off: both levels reach GDS and a full `signoff run` in every mode, and
+neither passes. The RTL is frozen at commit 4f36288: later RTL changes need a reason from a report,
+a review or a failing test. Both levels were built from that RTL in the runs named below; each row
+names its run, and `runs/` names each run's commit. Rows marked CI come from `make ci` on a clean
+clone of commit 4f36288 (24 minutes); a clean clone of f702b72, whose benches changed, ran it again
+(run ci-f702b72). The layouts come from the flow of commits ff5591b (slice to its global route, top
+placement), 8322d3e (top clock trees), 4b45e63 (slice detailed route and GDS) and bf463f2 (top
+global route); the top's detailed route and GDS (drt-top-02, final-top-01) and the sign-off runs
+come from commits 6681ca5 to f702b72. Open items stand in `signoff/pending`, each
+with its figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | CI, slice and top benches, run `latency` | met |
 | Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | CI, benches, run `workload` | met |
 | Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | CI, top bench, run `workload` | met |
-| Testbench runs | all pass, under 40 s of simulation a level | slice 12 of 12 in 9.7 s, top 11 of 11 in 16.4 s | CI, `signoff run --only bench` | met |
-| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | CI, `signoff run --only mutants` | met |
-| Line and branch coverage | 90% | slice 96.4% / 94.9%, top 97.4% / 94.5% | CI, `signoff run --only coverage` | met |
-| Cells per slice | about 27,000 (ceiling 54,000) | 81,242 after synthesis, 80,788 placed | CI, synthesis report and floorplan check | open |
-| Cells of the top | 15,000 planned (ceiling 30,000) | 20,356 after synthesis of the RTL of 4f36288 (19,308 in synth-03) | synthesis report of run top-06 | met |
-| Placed utilization of the slice | 53% at the floorplan | 53.0% | CI, floorplan check | met |
-| SLVT share of cells | at most 28% | 23.2% of 80,788 placed | CI, floorplan check | met |
-| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 | CI, chain check; run top-06 | met |
-| Slice after its clock tree | setup and hold met | setup +0.2 ps at SS, hold -39.4 ps at FF | run cts-03 | open |
-| Top placed with the slice's views | placed, flow checks pass | functional setup -2.7 ps at SS; 18 endpoints unconstrained (slice reset pins, chain 13 between slices) | run top-06 | open |
-| Top after its clock trees | setup and hold met | setup -121.7 ps at SS, hold -195.3 ps at FF | run top-07 | open |
-| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | all three pass on the clock tree netlists of this build: no control unknown after reset, chains shift (slice 1,051 to 1,052, chip 6,908 to 6,915 flops), BIST reports the stuck SRAM alone; not yet on final netlists | run netlist-02 | open |
-| Routing, GDS and full sign-off of both levels | SIGNOFF PASS | slice: global route without overflow (995 mm); the stock detailed route stalled near 5,000 violations, and the bounded one (three iterations) ended with 5,334 after three. Top: global route without overflow (946 mm) after lower layer derates; its detailed route was killed out of memory beside the slice's. The slice's bounded route reached GDS with 5,334 violations, without the repair stage; partial sign-off runs on it: placement, size, grid, macros, parasitics and corners pass, lvs and electrical fail, power and ir ended in error. No top GDS and no full `signoff run` yet | runs grt-03, drt-01, drt-02, final-01, signoff-01, grt-top-02, drt-top-01 | open |
+| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 in 6.0 s, top 16 of 16 in 11.5 s | runs signoff-03, signoff-top-02 | met |
+| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | CI; runs signoff-03, signoff-top-01 | met |
+| Line and branch coverage | 90% | slice 96.4% / 94.9%, top 97.4% / 94.5% | CI; runs signoff-03, signoff-top-01 | met |
+| Cells per slice | about 27,000 (ceiling 54,000) | 81,237 after synthesis, 88,631 placed (sign-off's count) | run signoff-03 | open |
+| Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed (sign-off's count) | run signoff-top-01 | met |
+| SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | CI floorplan check; run chip-01 | met |
+| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 (0.10% apart) | runs netlist-03, chip-01 | met |
+| Top floorplan: channels, margins, pin sides, macro orientation, routing layers | the plan's | all targets met | run chip-01 | met |
+| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | all three pass on the final netlists of both levels | run netlist-03 | met |
+| Slice routing and GDS | clean | 5,334 router violations after the bounded detailed route, no antenna violation; GDS without the repair stage | runs drt-02, final-01 | open |
+| Top routing and GDS | clean | 4,764 router violations after the bounded detailed route, no antenna violation; GDS with the slice's six times | runs drt-top-02, final-top-01 | open |
+| Slice timing, routed | setup and hold met in every mode | func setup -210.9 ps at SS, hold -132.6 ps at FF; shift hold -480.7 ps at SS | run signoff-03 | open |
+| Top timing, routed (slices by their views) | setup and hold met in every mode | func setup -606.1 ps and hold -291.7 ps at SS; shift setup -1,513.5 ps and hold -483.9 ps at SS | run signoff-top-02 | open |
+| Flat timing of both levels | setup and hold met in every mode at SS and FF | misses in all eight: func setup -532.1 ps and hold -292.9 ps at SS; worst setup -1,390.4 ps and hold -483.9 ps in shift at SS | run chip-01 | open |
+| Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% (VDD) and 0.077% (VSS); top 6.7% and 7.7% | run chip-01 | open |
+| Sign-off of the slice | SIGNOFF PASS | FAIL: 18 checks pass; gatesim, routing, drc and clocks fail; power, ir, lvs, slack and electrical open | run signoff-03 | open |
+| Sign-off of the top | SIGNOFF PASS | FAIL: 19 checks pass; crossings, routing, ir, drc, lvs, clocks, electrical and levels fail; slack open | run signoff-top-02 | open |
 
-The slice is about three times the planned cell count, mostly in registers (16,827 scan flops against
-the plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
-registers. The clock tree of the slice puts the registers below a clock gate later than the others,
-which hold repair cannot absorb within its cap (runs cts-01 to cts-03). The pictures above are
-the slice placed with its scan chains stitched (`make doc/slice_placed.png`, run place-04) and the
-top of run top-06, with its six slices, the sample bus columns at the edges and in two channels,
-and its logic in the south strip (`make doc/top_placed.png`, drawn with the slice's views from the
-clock tree stage). The third is the slice's GDS from its bounded route (run final-01).
+The slice is about three times the planned cell count, mostly in registers (16,840 against the
+plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
+registers. The first pass bounds detailed routing to three iterations, since the stock router
+stalled near 5,000 violations on the slice at about an hour an iteration (runs drt-01, drt-02), and
+leaves out the repair stage on the routed database (`ECO=0`), which has not yet run. The
+violations that remain are what lvs, drc and routing report, and they short VDD to VSS in places,
+which leaves the top's IR figure unreliable. The other causes of the misses, found in these runs: the flow
+holds `test_mode` by case analysis, so repair leaves its nets unbuffered (4 to 5 ns of slew); the
+registers behind clock gates are clocked late and hold repair stops at its cap; the scan script
+keeps synchroniser first stages from a segment's end but not from a change of clock inside it; and
+the slice's gate-level runs fail on the first ring access, cause not yet found (see
+`signoff/pending`).
+
+The pictures above are the slice placed with its scan chains stitched (`make doc/slice_placed.png`,
+run place-04), the top of run top-06 (`make doc/top_placed.png`, drawn with the slice's views from
+the clock tree stage), and the GDS of both levels (`make doc/slice_layout.png`, run final-01;
+`make doc/top_layout.png`, run final-top-01).
 
 ## Layout of the repository
 
@@ -92,16 +110,21 @@ supplies) in every mode, traces the scan chains from port to port (`scripts/chec
 floorplan and scan targets with `scripts/check_floorplan.tcl`. Build results go to `build/`, which
 you should make a link to a folder outside the checkout.
 
-Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-drt`, `slice-final` (repair on
-the routed database, fill and GDS), `slice-abstract` (the routed slice's LEF and Liberty at SS, TT and
-FF, one corner a session, from `sdc/cfw_slice_views.sdc`, which leaves out the input drivers),
-`slice-early-views` (the same views from the clock tree stage, so that the top can be placed while
-the slice routes: give the top targets `SLICE_VIEWS=build/flow/cfw_slice/early`), `top-place`,
-`top-cts`, `top-route`, `top-final`, `top-abstract`, `slice-chains`, `top-chains`, `slice-paths`
-(worst paths of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from
-the top's floorplan), `netlist-checks`, `chip-checks` (flat timing of both levels in every mode at
-SS and FF, static IR drop in scan shift, and the top's floorplan, chain and routing layer check),
-`check-faults` (each chip check on a faulty input, which it must fail), `pictures`, and `signoff`,
-which builds both levels to GDS and their views and runs the full `signoff run` on each, then the
-netlist and chip checks. `make` alone builds the hand-off views of both levels into `build/views/`:
-GDS, LEF, Liberty at three corners, netlist, SPEF and SDC.
+Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-drt`, `slice-final` (fill and
+GDS; with `ECO=1`, first the repair stage on the routed database, which has not yet run),
+`slice-abstract` (the routed slice's LEF and Liberty at SS, TT and FF, one corner a session, from
+`sdc/cfw_slice_handoff_views.sdc`, which leaves out the input drivers and leaves `test_mode` free),
+`slice-early-views` (the same views from the clock tree stage with `test_mode` at 0, so that the top
+can be placed while the slice routes: give every top target `SLICE_VIEWS=build/flow/cfw_slice/early`
+then, since the top's floorplan stage hashes the views it was built with), `top-place`, `top-cts`,
+`top-route`, `top-final`, `top-abstract`, `slice-chains`, `top-chains`, `slice-paths` (worst paths
+of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from the top's
+floorplan), `netlist-checks`, `chip-checks` (the top's floorplan, chain and routing layer check,
+static IR drop in scan shift, and flat timing of both levels in every mode at SS and FF, each run
+even when an earlier one fails), `check-faults` (each chip check on a faulty input, which it must
+fail), `pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
+`signoff run` on each, then the netlist and chip checks; it has not yet run whole from a clean
+checkout, only stage by stage in the runs above. `make` alone builds the hand-off views of
+both levels into `build/views/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC. The
+build in the runs above placed the top on the early views, and the top's views of run
+final-top-01 were written with them.
