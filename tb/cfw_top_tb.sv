@@ -122,10 +122,13 @@ module cfw_top_tb;
     end
   end
 
-  // Design under test
-  logic core_rst_n = 0;
-  logic ring_rst_n = 0;
-  logic trst_n = 0;
+  // Design under test. The resets fall 1 ps after time 0, so that their asynchronous assertion
+  // acts at power-up as in silicon: a reset that starts low has no edge, and a simulation started
+  // from random register values would then assert it only at the first clock edge
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+  logic trst_n = 1;
+  initial #0.001 {core_rst_n, ring_rst_n, trst_n} = 3'b000;
   logic [191:0] mac_rx_tdata;
   logic [23:0] mac_rx_tkeep;
   logic [5:0] mac_rx_tlast;
@@ -588,7 +591,6 @@ module cfw_top_tb;
   longint core_release_cycle;
   int core_low_edges;
   int core_high_edges = 1000;
-  bit core_released_once;
   bit bist_quiet;
 
   // Cycle from which TOD_INCREMENT has held its reset value
@@ -1130,16 +1132,11 @@ module cfw_top_tb;
     if (core_rst_n) begin
       core_high_edges++;
       core_low_edges = 0;
-      core_released_once = 1;
     end else begin
       core_low_edges++;
       core_high_edges = 0;
     end
-    // At power-up the reset port is low from time 0 without an edge, so a simulation that starts
-    // from random register values asserts the synchronisers' asynchronous reset only at the first
-    // clock edge, one cycle after silicon would: judge the power-up reset from its fourth edge
-    in_reset = (!core_rst_n && core_low_edges >= (core_released_once ? 3 : 4))
-               || (core_rst_n && core_high_edges <= 2);
+    in_reset = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2);
     if (in_reset) begin
       if (mac_tx_tvalid != 0)
         fail($sformatf("mac_tx_tvalid %b in core reset", mac_tx_tvalid));
