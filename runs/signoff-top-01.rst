@@ -40,9 +40,11 @@ state). What followed:
   are now held at 0 in the comparison as inserted (commit 1e6e55a).
 - gatesim: from random values, seed 2 found slice 1's ``mac_tx_tvalid`` high at the third clock
   edge of the power-up reset. The simulator asserts the reset synchronisers' asynchronous reset
-  at the first clock edge, not at time 0, since the reset port starts low with no edge. The top
-  bench now judges the power-up reset from its fourth edge (commit 1e6e55a); the RTL then passes
-  from seeds 1, 2, 3, 5, 7 and 8 and from zeros.
+  at the first clock edge, not at time 0, since the reset port starts low with no edge. Commit
+  1e6e55a judged the power-up reset from its fourth edge, which loosened the check; commit 6ea81e3
+  puts it back at the third edge and lets the bench's resets fall 1 ps after time 0, so that the
+  asynchronous assertion acts at power-up. With that bench the top's RTL passes every run from
+  zeros, from ones and from seeds 1 to 8 (``latency``); the gate-level runs were not repeated.
 - ir: the sign-off's drop of 23.5 % on VSS at a clock delay buffer in the south strip comes with
   the VDD-to-VSS shorts that lvs traced; the project's own shift-mode check reads 6.7 % and 7.7 %
   (run ``chip-01``).

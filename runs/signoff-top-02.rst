@@ -3,8 +3,10 @@ Full sign-off of the top, second run
 
 ``signoff run signoff/cfw_top.toml -j 5 --record`` on the same top (``final-top-01``), with the
 sign-off settings and benches of commit f702b72: the slices' rewired scan inputs held as inserted,
-the scan crossing without ``scan_out``, and the top bench that judges the power-up reset from its
-fourth edge. It took 94 minutes, drc most of it, beside the flat timing runs and the CI run of
+the scan crossing without ``scan_out``, and the top bench that judged the power-up reset from its
+fourth edge. That allowance loosened the check and was taken out after this run (commit 6ea81e3): the
+bench's resets now fall 1 ps after time 0 and the check is back at the third edge. Its gate-level
+runs (gatesim, 22 of 22 here) were not repeated with that bench; its RTL runs pass. It took 94 minutes, drc most of it, beside the flat timing runs and the CI run of
 f702b72. Verdict ``SIGNOFF FAIL``: 19 checks passed; crossings, routing, ir, drc, lvs, clocks,
 electrical and levels failed; slack was open. ``--record`` wrote the top's 16 main figures to
 ``runs/signoff.csv``. The run read the ``signoff/pending`` of f702b72, before the top's misses were
