@@ -44,7 +44,8 @@ state). What followed:
   1e6e55a judged the power-up reset from its fourth edge, which loosened the check; commit 6ea81e3
   puts it back at the third edge and lets the bench's resets fall 1 ps after time 0, so that the
   asynchronous assertion acts at power-up. With that bench the top's RTL passes every run from
-  zeros, from ones and from seeds 1 to 8 (``latency``); the gate-level runs were not repeated.
+  zeros, from ones and from seeds 1 to 8 (``latency``), and ``signoff run --only gatesim`` on the
+  top's netlists passes 22 of 22 (173 s).
 - ir: the sign-off's drop of 23.5 % on VSS at a clock delay buffer in the south strip comes with
   the VDD-to-VSS shorts that lvs traced; the project's own shift-mode check reads 6.7 % and 7.7 %
   (run ``chip-01``).

@@ -5,8 +5,9 @@ Full sign-off of the top, second run
 sign-off settings and benches of commit f702b72: the slices' rewired scan inputs held as inserted,
 the scan crossing without ``scan_out``, and the top bench that judged the power-up reset from its
 fourth edge. That allowance loosened the check and was taken out after this run (commit 6ea81e3): the
-bench's resets now fall 1 ps after time 0 and the check is back at the third edge. Its gate-level
-runs (gatesim, 22 of 22 here) were not repeated with that bench; its RTL runs pass. It took 94 minutes, drc most of it, beside the flat timing runs and the CI run of
+bench's resets now fall 1 ps after time 0 and the check is back at the third edge. With that bench
+``signoff run --only gatesim`` on the same netlists passed 22 of 22 again (173 s), and its RTL runs
+pass. It took 94 minutes, drc most of it, beside the flat timing runs and the CI run of
 f702b72. Verdict ``SIGNOFF FAIL``: 19 checks passed; crossings, routing, ir, drc, lvs, clocks,
 electrical and levels failed; slack was open. ``--record`` wrote the top's 16 main figures to
 ``runs/signoff.csv``. The run read the ``signoff/pending`` of f702b72, before the top's misses were

@@ -47,3 +47,4 @@ signoff-03,cfw_slice,sign-off,-210.9,,-480.7,,95,13963,"second full run with --r
 chip-01,both,chip checks,-1390.4,,-483.9,,,,"top floorplan check all met; shift IR slice 0.072/0.077% pass, top 6.7/7.7% fail; flat timing misses in all 8 modes and corners (func and mbist rerun after the port fix)"
 ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 21.4 minutes beside two sign-off runs"
 signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with --record: FAIL, 19 passed; crossings, routing, ir, drc, lvs, clocks, electrical, levels failed; slack open; gatesim, equiv, rtl now pass"
+gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
