@@ -1,4 +1,4 @@
-# cfw_slice outline from the synthesized netlist
+# cfw_slice outline and bands
 
 source $::env(FLOW_DIR)/hierarchy.tcl
 source $::env(FLOW_DIR)/ports.tcl
@@ -103,33 +103,22 @@ dict for {name count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
 }
 set stack [expr {max([lindex $column_heights 0], [lindex $column_heights 1]) + 2 * $halo_y}]
 
-# Core area at the target utilization, taps included
-set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set total [expr {$cell_area + $macro_area}]
-set area [expr {$total / $utilization}]
-set area [expr {$area + $area / 0.27 / 25.0 * [master_area $tap]}]
-
-# Width that makes the die about 2:1 with six slices in a row, solved from
-# 6 w + margins = aspect * (area / w + insets + strips)
+# Outline fixed at RTL freeze, rows clear of the north and south edges
 set inset 1.08
-set margins [expr {2 * $::env(TOP_MARGIN) + 5 * $::env(TOP_CHANNEL)}]
-set strips [expr {2 * $inset + $::env(TOP_SOUTH) + $::env(TOP_NORTH)}]
-set b [expr {$margins - $::env(DIE_ASPECT) * $strips}]
-set width [expr {(-$b + sqrt($b * $b + 24.0 * $::env(DIE_ASPECT) * $area)) / 12.0}]
-set width [expr {round($width / 0.432) * 0.432}]
+set width $::env(SLICE_WIDTH)
+set height $::env(SLICE_HEIGHT)
+set core_height [expr {$height - 2 * $inset}]
 
 # Bands at the target density: the MAC side's units north, the port registers south, the SRAMs and the rest between
 set north [expr {ceil($north_area / ($utilization * $width) / 2.16) * 2.16}]
 set south [expr {ceil(max($south_area / ($utilization * $width), 4.32) / 2.16) * 2.16}]
-set core_height [expr {ceil($area / $width / 2.16) * 2.16}]
 set column_band [expr {$core_height - $north - $south}]
 if {$column_band < $stack} {
-  set column_band [expr {ceil($stack / 2.16) * 2.16}]
-  set core_height [expr {$north + $column_band + $south}]
-  set width [expr {round($area / $core_height / 0.432) * 0.432}]
-  puts "outline: the SRAM stacks set the height, so the die is wider than $::env(DIE_ASPECT):1"
+  error [format "outline: the SRAM stacks need %.2f um, the fixed outline leaves %.2f" $stack $column_band]
 }
-set height [expr {$core_height + 2 * $inset}]
+set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set area [expr {($cell_area + $macro_area) / $utilization}]
+set area [expr {$area + $area / 0.27 / 25.0 * [master_area $tap]}]
 puts [format "outline: %.3f by %.3f um, bands north %.2f, columns %.2f, south %.2f" $width $height $north $column_band $south]
 puts [format "outline: utilization %.1f%%, taps included" [expr {100 * $area * $utilization / ($width * $core_height)}]]
 
