@@ -23,9 +23,10 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 repair_timing_helper -setup
 report_worst_slack -max
 report_tns
-# Cap the hold buffers, since the gated registers' late clock makes hold repair run away (cts-01).
-# Reaching the cap stops repair with an error, and the misses left go on to sign-off.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+# Cap the hold buffers at 10% of the instances. With test_mode free the tree builder balances the
+# SRAM bypass branches too, so the repair needs far fewer buffers than in the first pass. Reaching
+# the cap stops repair with an error, and the misses left go on to the repair on the routed database.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   puts "cts: hold repair stopped: $message"
 }
 detailed_placement

@@ -2,11 +2,12 @@
 
 source $::env(PROJECT_DIR)/sdc/cfw_slice_func.sdc
 
-# Free the shift enable, so that its tree is buffered and shift paths get hold repair. It is
-# not an at-speed signal, so it starts at the clock edge.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core -max 0 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Free the test pins, so that repair buffers their nets and the tree builder and hold repair see
+# the clocks and paths of shift and capture too. Neither is an at-speed signal, so both start at
+# the clock edge.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Drive the clock ports ideally, so that the slice's timing views leave out a driver that the top provides
 set_drive 0 [get_ports {core_clk ring_clk}]
