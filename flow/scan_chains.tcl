@@ -95,6 +95,29 @@ proc serpentine {items} {
   return $order
 }
 
+# Keep synchronizer first stages off both ends of a domain's run, where the chain meets a lockup
+# latch, another clock or a port, since the crossing check fails a first stage there. The nearest
+# other register of the run takes the end's place.
+proc clear_ends {run first} {
+  if {[llength $run] < 3} {
+    foreach item $run {
+      if {[dict exists $first [lindex $item 0]]} { error "scan: synchronizer first stage [[lindex $item 0] getName] in a run of [llength $run]" }
+    }
+    return $run
+  }
+  foreach end {0 1} {
+    set run [lreverse $run]
+    if {![dict exists $first [lindex $run end 0]]} continue
+    set index [expr {[llength $run] - 2}]
+    while {$index > 0 && [dict exists $first [lindex $run $index 0]]} { incr index -1 }
+    if {$index == 0} { error "scan: a run of [llength $run] registers holds only synchronizer first stages" }
+    set item [lindex $run $index]
+    set run [lreplace $run $index $index]
+    lappend run $item
+  }
+  return $run
+}
+
 # Remove the tie and buffers that drove a net which now drives nothing
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -192,24 +215,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order {}
   foreach rank [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ranks]]] {
-    lappend order {*}[serpentine [dict get $domains [lindex $rank 2]]]
-  }
-
-  # Move the nearest other register of the last domain to the end, so that no chain ends on a
-  # synchronizer's first stage, which the crossing check fails
-  set end [expr {[llength $order] - 1}]
-  set domain [lindex $order end 3]
-  for {set index $end} {$index >= 0} {incr index -1} {
-    set item [lindex $order $index]
-    if {[lindex $item 3] ne $domain} break
-    if {![dict exists $first [lindex $item 0]]} {
-      set order [lreplace $order $index $index]
-      lappend order $item
-      break
-    }
-  }
-  if {[dict exists $first [lindex $order end 0]]} {
-    error "scan: chain $chain ends on synchronizer first stage [[lindex $order end 0] getName]"
+    lappend order {*}[clear_ends [serpentine [dict get $domains [lindex $rank 2]]] $first]
   }
   lappend orders $order
 }

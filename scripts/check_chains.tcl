@@ -127,7 +127,8 @@ proc chain_loads {net} {
 }
 
 # Check one segment for a lockup at each change of domain and after the last flop, each on the clock
-# of the flop ahead of it, for reset synchronizer flops, and for a synchronizer's first stage at the end
+# of the flop ahead of it, for reset synchronizer flops, and for a synchronizer's first stage next to
+# a lockup or at the segment's start
 proc check_segment {label elements} {
   global first reset_paths
   set flops 0
@@ -141,6 +142,9 @@ proc check_segment {label elements} {
       if {$last ne "" && [clock_source $inst] ne [clock_source $last]} {
         fail "$label: lockup [$inst getName] is not on the clock of [$last getName]"
       }
+      if {$last ne "" && [llength $latches] == 0 && [dict exists $first $last]} {
+        fail "$label: synchronizer first stage [$last getName] feeds lockup [$inst getName]"
+      }
       lappend latches $inst
       incr lockups
       continue
@@ -152,6 +156,9 @@ proc check_segment {label elements} {
     if {$last ne "" && $domain ne [flop_domain $last] && [llength $latches] == 0} {
       fail "$label: [flop_domain $last] to $domain without a lockup, [$last getName] -> [$inst getName]"
     }
+    if {($last eq "" || [llength $latches]) && [dict exists $first $inst]} {
+      fail "$label: synchronizer first stage [$inst getName] follows [expr {$last eq "" ? "the segment's start" : "a lockup"}]"
+    }
     if {$last eq "" || $domain ne [lindex $domains end]} { lappend domains $domain }
     set last $inst
     set latches {}
@@ -161,7 +168,6 @@ proc check_segment {label elements} {
     return [list 0 $lockups {}]
   }
   if {[llength $latches] == 0} { fail "$label: ends on [$last getName] without a lockup" }
-  if {[dict exists $first $last]} { fail "$label: ends on synchronizer first stage [$last getName]" }
   return [list $flops $lockups $domains]
 }
 
