@@ -232,27 +232,32 @@ top-cts: $(TOP)/results/4_cts.odb
 top-route: $(TOP)/results/5_2_route.odb
 top-final: $(TOP)/results/6_final.gds
 
-# Top views, one corner a session as for the slice
-$(TOP)/results/cfw_top_slow.lib: $(STAMPS)/top-route.hash | $(TOP)/results/6_final.gds
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) CORNERS=fast do-generate_abstract
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) CORNERS=typ \
-	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(abspath $(SLICE_VIEWS))/cfw_slice_typ.lib' do-generate_abstract
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) CORNERS=slow do-generate_abstract
+# Top views, one corner a session as for the slice. They time the slices by the routed slice's
+# views whatever SLICE_VIEWS the layout was built with, and follow those views' content.
+ROUTED_SLICE_VIEWS := $(abspath $(SLICE)/results)
+
+$(STAMPS)/top-views.hash: $(STAMPS)/top-route.hash $(SLICE)/results/cfw_slice_slow.lib FORCE
+	$(call hash,top-views,$< $(addprefix $(SLICE)/results/cfw_slice,.lef _fast.lib _typ.lib _slow.lib))
+
+$(TOP)/results/cfw_top_slow.lib: $(STAMPS)/top-views.hash | $(TOP)/results/6_final.gds
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(ROUTED_SLICE_VIEWS) CORNERS=fast do-generate_abstract
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(ROUTED_SLICE_VIEWS) CORNERS=typ \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(ROUTED_SLICE_VIEWS)/cfw_slice_typ.lib' do-generate_abstract
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(ROUTED_SLICE_VIEWS) CORNERS=slow do-generate_abstract
 
 .PHONY: top-abstract
 top-abstract: $(TOP)/results/cfw_top_slow.lib
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+# Hand-off views of both levels in one folder: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist,
+# the SDC of each mode and a manifest of them all
 VIEWS := build/views
+VIEW_CORNERS := slow typ fast
 .PHONY: views
 views: slice-abstract top-abstract
-	@for level in cfw_slice cfw_top; do \
-	  mkdir -p $(VIEWS)/$$level; \
-	  for file in 6_final.gds $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib 6_final.v 6_final.spef 6_final.sdc; do \
-	    cp $(BUILD)/$$level/results/$$file $(VIEWS)/$$level/$${file/6_final/$$level}; \
-	  done; \
-	done
-	@ls -l $(VIEWS)/*
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/handoff_views.py --out $(VIEWS) --logs build/views_logs \
+	  --corners '$(VIEW_CORNERS)' --modes '$(MODES)' \
+	  --level cfw_slice $(SLICE)/results $(STAMPS)/slice-eco.hash $(STAMPS)/slice-views.hash \
+	  --level cfw_top $(TOP)/results $(STAMPS)/top-route.hash $(STAMPS)/top-views.hash
 
 # Both levels to GDS and their views, then sign-off of each and the project's own checks
 .PHONY: signoff
