@@ -333,6 +333,16 @@ doc/%_layout.png: FORCE
 .PHONY: pictures
 pictures: doc/slice_placed.png doc/top_placed.png doc/slice_layout.png doc/top_layout.png
 
+# Pin order tables of both levels for the integration guide, from their final databases. Give
+# PINS_RUN_cfw_slice and PINS_RUN_cfw_top to name the runs in the tables.
+PINS_ODB_cfw_slice ?= $(SLICE)/results/6_final.odb
+PINS_ODB_cfw_top ?= $(TOP)/results/6_final.odb
+doc/pins_%.rst: FORCE
+	openroad -python -no_splash -exit scripts/pin_table.py --odb $(PINS_ODB_$*) --out $@ $(if $(PINS_RUN_$*),--run $(PINS_RUN_$*))
+
+.PHONY: pins
+pins: doc/pins_cfw_slice.rst doc/pins_cfw_top.rst
+
 .PHONY: floorplan-check early ci
 floorplan-check: $(SLICE)/results/3_place.odb
 	@$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \
