@@ -19,7 +19,9 @@ the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample
 
 The specification is `doc/interface.rst` (ports, registers and behaviour) and `doc/plan.rst`
 (units, clocking, floorplan and the derived sizes). `doc/design_review.rst` keeps the review table and
-`doc/verification.rst` the testbenches. Runs that decided something are recorded in `runs/`.
+`doc/verification.rst` the testbenches. *Peony-CFW integration guide* (`doc/integration.rst`)
+gives the chip team the hand-off views, pins, ring, clocks, power and test, with the pin orders that
+`make pins` generates beside it. Runs that decided something are recorded in `runs/`.
 
 ## Status
 
@@ -86,7 +88,7 @@ the clock tree stage), and the GDS of both levels (`make doc/slice_layout.png`, 
 | `tb/` | Slice and top testbenches |
 | `sdc/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`), and the flow's own |
 | `flow/` | Settings and Tcl hooks over OpenROAD-flow-scripts |
-| `scripts/` | The floorplan and settings checks, the scan chain check, the chip checks (flat timing, shift IR drop), path reports and the layout pictures |
+| `scripts/` | The floorplan and settings checks, the scan chain check, the chip checks (flat timing, shift IR drop), path reports, the layout pictures, the hand-off views and the pin order tables |
 | `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
 | `runs/` | Table of runs and records of the deciding ones |
 | `tests/` | Netlist checks (`tests/netlist/`) and the writers of the checks' faulty inputs (`tests/cases/`) |
@@ -125,7 +127,10 @@ static IR drop in scan shift, and flat timing of both levels in every mode at SS
 even when an earlier one fails), `check-faults` (each chip check on a faulty input, which it must
 fail), `pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
 `signoff run` on each, then the netlist and chip checks; it has not yet run whole from a clean
-checkout, only stage by stage in the runs above. `make` alone builds the hand-off views of
-both levels into `build/views/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC. The
-build in the runs above placed the top on the early views, and the top's views of run
-final-top-01 were written with them.
+checkout, only stage by stage in the runs above. `make` alone (`make views`) builds the hand-off
+views of both levels into `build/views/`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the
+SDC of each mode, and a manifest of sizes, sha256 and source databases. The top's views time the
+slices by the routed slice's views, whatever `SLICE_VIEWS` the top was built with. The build in the
+runs above placed the top on the early views, and the top's views of run final-top-01 were written
+with them; run handoff-01 wrote them again with the routed slice's views. `make pins` writes the pin
+order tables of both levels from their final databases into `doc/`.
