@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 
@@ -100,6 +101,8 @@ parser.add_argument("--run", default="", help="name of the run that built the da
 args = parser.parse_args(sys.argv[1:])
 
 # Read the database
+if not os.path.isfile(args.odb):
+    fail(f"{args.odb} does not exist")
 print(f"pins: reading {args.odb}", flush=True)
 database = odb.dbDatabase.create()
 if odb.read_db(database, args.odb) is None or database.getChip() is None:
