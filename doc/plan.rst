@@ -383,11 +383,12 @@ type in both phases.
 Slice floorplan
 ---------------
 
-The slice's outline is derived from its synthesized netlist each time the flow runs, so that it
-follows the RTL. The cell area counts every plain flop as the scan flop that replaces it. The core
-is sized at 53% utilization of cells, taps and SRAMs, and its width is the one that makes the die
-about 2:1 with six slices in a row, 8.2 um channels, 12.1 um margins west and east, a 25.9 um strip
-in the south and 4.3 um in the north. Rows stop 1.08 um short of the north and south edges.
+The slice's outline is fixed at 109.296 by 330.480 um (36,120 um2), the size that the frozen RTL
+gave at 53% utilization of cells, taps and SRAMs, and the specification holds the die area to at
+most 36,200 um2. The cell area counts every plain flop as the scan flop that replaces it. Six
+slices in a row, with 8.2 um channels, 12.1 um margins west and east, a 25.9 um strip in the south
+and 4.3 um in the north, make the die 721.0 by 360.7 um, about 2:1, within the specification's
+265,000 um2. Rows stop 1.08 um short of the north and south edges.
 
 Three bands stack from south to north:
 
@@ -438,6 +439,73 @@ The synthesis of the RTL with the time inputs registered at the port and 24 matc
      - 6.48, 257.04 and 64.80 um
    * - top die
      - 721.0 by 360.7 um
+
+The first estimate of 27,000 cells a slice was low by a factor of three. The registers are most
+of the difference (17,083 against about 6,000 planned), in the transit FIFO, the downlink buffer,
+the queue state and head cache, and the configuration registers, and the logic around them grew
+with them. The corrected size is about 81,000 cells a slice after synthesis. By unit, counted on the
+floorplan database of the first pass (the frozen RTL with 24 match entries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``u_local_ul``
+     - 11,764
+     - 1,357
+   * - ``u_queue_mgr``
+     - 11,271
+     - 2,245
+   * - ``u_gate``
+     - 8,479
+     - 787
+   * - ``u_transit_fifo``
+     - 7,683
+     - 3,335
+   * - ``u_egress``
+     - 7,610
+     - 647
+   * - ``u_local_dl``
+     - 6,348
+     - 2,912
+   * - ``u_regs``
+     - 5,969
+     - 2,739
+   * - ``u_edf_pick``
+     - 5,284
+     - 249
+   * - ``u_local_read``
+     - 5,191
+     - 1,056
+   * - ``u_rx_parse``
+     - 5,188
+     - 538
+   * - SRAM wrappers, four 256x128 and one 128x64
+     - 3,331
+     - 581
+   * - ``u_ring_node``
+     - 1,256
+     - 274
+   * - ``u_match``
+     - 1,062
+     - 82
+   * - ``u_mbist``
+     - 1,015
+     - 111
+   * - ``u_merge``
+     - 372
+     - 51
+   * - slice level and reset synchronizers
+     - 284
+     - 119
+   * - slice
+     - 82,107
+     - 17,083
+
+Synthesis counts 81,242 cells. The floorplan adds the difference, since it gives tie loads their own
+tie cells (910 in place of 11).
 
 Each SRAM keeps 2.16 um of row-free space beside it and 1.08 um above and below. The SRAMs of a
 column stand 0.24 um apart, which holds no row, so no row narrower than 14 um lies beside a macro
