@@ -38,9 +38,10 @@ export STRAP_CLEARANCE = 0.1
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.62
-# Two sites either side in global placement and one in legalisation: the first pass's detailed
-# route failed mostly on M2 end-of-line and M3 spacing rules between neighbouring cells' pins
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+# One site either side in global placement and in legalisation: the first pass's detailed route
+# failed mostly on M2 end-of-line and M3 spacing rules between neighbouring cells' pins. Two sites
+# in global placement lengthened the wires by 14% and left setup at -89 ps after placement.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
