@@ -282,6 +282,14 @@ slice-paths: $(SLICE)/results/3_place.odb
 	  CHECK_ODB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/sdc/cfw_slice_func.sdc > /dev/null
 	@grep '^paths:' $(SLICE)/logs/3_paths.log | sort -k2 -n | head -40
 
+# Register clock arrivals of the slice's tree at SS, free, gated and SRAM bypass branches apart. The
+# flow's constraints leave test_mode free: held at 1, it would stop OpenSTA's clock at the bypass gates.
+.PHONY: slice-clocks
+slice-clocks: $(SLICE)/results/4_cts.odb
+	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl RUN_LOG_NAME_STEM=4_clocks \
+	  CHECK_ODB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/sdc/cfw_slice_flow.sdc > /dev/null
+	@grep '^clocks:' $(SLICE)/logs/4_clocks.log
+
 # Scan chains traced from port to port
 define chain_check
 	@$(call orfs,$(1),$(2)) NUM_CORES=1 $(3) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=3_chains \
