@@ -50,3 +50,4 @@ signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with
 gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
 handoff-01,both,views,,,,,,,"hand-off scripts on final-01 and final-top-01: top views rewritten with the routed slice views of views-02, 26 files with manifest (1,202 MB, SPEF at SS, TT and FF from one extraction), pin tables of both levels; make views not run"
+chains-01,both,chain check,,,,,,,"chain check with the first-stage rule on the first pass placed databases: fails slice chain 1 (ring acknowledge synchronizer after scan_in) and top chains 1, 9 and 11 (mbist status synchronizer), which the old check passed"
