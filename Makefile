@@ -69,7 +69,7 @@ $(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
 	$(call hash,slice-place,$< flow/scan_chains.tcl flow/place_repair.tcl flow/place_finish.tcl)
 
 $(STAMPS)/slice-cts.hash: $(STAMPS)/slice-place.hash FORCE
-	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
+	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/mode_hold.tcl sdc/cfw_slice_shift.sdc)
 
 $(STAMPS)/slice-check.hash: $(STAMPS)/slice-place.hash FORCE
 	$(call hash,slice-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
@@ -106,8 +106,13 @@ define flow_check
 	grep -h '^check:' $(foreach m,$(MODES),$(BUILD)/$(1)/logs/3_check_$(m).log); exit $$failed
 endef
 
+# The clock tree stage repairs under the flow's constraints, then hold again in shift, where the
+# core and ring clocks come in phase
 $(SLICE)/results/4_cts.odb: $(STAMPS)/slice-cts.hash | $(SLICE)/results/3_place.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) do-cts
+	$(call orfs,cfw_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  MODE_SDC=$(CURDIR)/sdc/cfw_slice_shift.sdc > /dev/null || { rm -f $@; exit 1; }
+	@grep -A1 '^shift hold:' $(SLICE)/logs/4_2_shift_hold.log
 
 .PHONY: slice-cts
 slice-cts: $(SLICE)/results/4_cts.odb

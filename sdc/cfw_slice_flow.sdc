@@ -9,10 +9,5 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
-# Check hold between the core and ring clocks as well. In shift the tester drives both in phase,
-# and the shift mode times their crossings for hold.
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
 # Drive the clock ports ideally, so that the slice's timing views leave out a driver that the top provides
 set_drive 0 [get_ports {core_clk ring_clk}]

@@ -1,0 +1,32 @@
+# Hold repair in shift
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+
+# Read the shift constraints against the built tree. In shift the tester drives core_clk and
+# ring_clk in phase, so their crossings are timed for hold, which the functional constraints of
+# the clock tree stage leave out.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+puts "shift hold: before repair"
+report_worst_slack -min
+report_tns -min
+
+# Repair within a cap of its own, and legalise
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  puts "shift hold: repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+global_connect
+puts "shift hold: after repair"
+report_worst_slack -min
+report_worst_slack -max
+report_tns -min
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
