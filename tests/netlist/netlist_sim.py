@@ -1,6 +1,7 @@
 # Gate-level simulation helpers
 
 import glob
+import hashlib
 import json
 import os
 import re
@@ -25,11 +26,14 @@ class CheckFailed(Exception):
 
 
 class Check:
-    """Progress lines and the verdict of one check"""
+    """Progress lines, the verdict and the summary file of one check"""
 
     def __init__(self, name):
         self.name = name
         self.started = time.time()
+        self.folder = None
+        self.inputs = []
+        self.results = []
 
     def say(self, message):
         print(f"{self.name}: {message}", flush=True)
@@ -37,16 +41,47 @@ class Check:
     def fail(self, message):
         raise CheckFailed(message)
 
+    def result(self, message):
+        """A line for the summary, also printed as progress"""
+        self.results.append(message)
+        self.say(message)
+
+    def input(self, label, path):
+        """An input file that the summary names with its sha256"""
+        path = self.file(path)
+        with open(path, "rb") as data:
+            digest = hashlib.sha256(data.read()).hexdigest()
+        self.inputs.append((label, path, digest))
+        self.say(f"{label}: {path} (sha256 {digest[:16]})")
+        return path
+
     def run(self, body):
+        verdict = None
         try:
             body()
         except CheckFailed as error:
-            self.say(f"FAIL {error}")
-            sys.exit(1)
+            verdict = f"FAIL {error}"
         except Exception as error:
-            self.say(f"FAIL {type(error).__name__}: {error}")
-            sys.exit(1)
-        self.say(f"PASS in {time.time() - self.started:.0f} s")
+            verdict = f"FAIL {type(error).__name__}: {error}"
+        elapsed = time.time() - self.started
+        if verdict is None:
+            verdict = f"PASS in {elapsed:.0f} s"
+        self.write_summary(verdict, elapsed)
+        self.say(verdict)
+        sys.exit(0 if verdict.startswith("PASS") else 1)
+
+    def write_summary(self, verdict, elapsed):
+        if not self.folder:
+            return
+        os.makedirs(self.folder, exist_ok=True)
+        lines = [f"check: {self.name}", f"verdict: {verdict}", f"run time: {elapsed:.0f} s",
+                 f"finished: {time.strftime('%Y-%m-%d %H:%M:%S')}", f"command: {' '.join(sys.argv)}"]
+        for label, path, digest in self.inputs:
+            lines += [f"input {label}: {path}", f"  sha256 {digest}"]
+        lines += [f"result: {line}" for line in self.results]
+        with open(os.path.join(self.folder, "summary.txt"), "w") as summary:
+            summary.write("\n".join(lines) + "\n")
+        self.say(f"summary in {os.path.join(self.folder, 'summary.txt')}")
 
     def tool(self, name):
         path = shutil.which(name)
@@ -223,6 +258,8 @@ def verilator_build(check, top, files, kit, folder, parameters, timeout):
     arguments += [f"-G{name}={value}" for name, value in parameters.items()] + files
     for model in kit:
         arguments += ["-v", model]
+    version = subprocess.run([arguments[0], "--version"], capture_output=True, text=True).stdout.strip()
+    check.result(f"simulator {version or 'verilator, version unknown'}")
     check.command(arguments, os.path.join(folder, "build.log"), timeout)
     return check.file(os.path.join(build, top))
 
