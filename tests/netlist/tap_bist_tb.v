@@ -229,9 +229,10 @@ module tap_bist_tb;
       $display("tap_bist_tb: done, captured %0d core cycles after the start", captured_at - start);
     if (running !== 1'b0)
       fail("running stays high after done");
+    $display("tap_bist_tb: fail bits %h", failed);
     show_failed(failed);
     if (failed !== expected) begin
-      $display("tap_bist_tb: fail bits %h, expected %h", failed, expected);
+      $display("tap_bist_tb: fail bits expected %h", expected);
       fail("BIST reports other SRAMs than expected");
     end
 
