@@ -6,11 +6,13 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Write a copy of a netlist with one fault that a netlist check must find")
-parser.add_argument("fault", choices=["scan-skip", "scan-stuck", "reset-hold"])
+parser.add_argument("fault", choices=["scan-skip", "scan-stuck", "capture-stuck", "reset-hold", "bist-swap"])
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--chain", type=int, default=5, help="scan chain of the scan faults")
 parser.add_argument("--port", default="local_ul_tready", help="output whose register loses its reset")
+parser.add_argument("--slice", type=int, default=2, help="slice instance whose BIST fail bits are swapped")
+parser.add_argument("--srams", default="1,2", help="the two SRAMs of that slice whose fail bits are swapped")
 options = parser.parse_args()
 
 with open(options.netlist) as text:
@@ -81,6 +83,29 @@ if options.fault in ("scan-skip", "scan-stuck"):
     else:
         result = replace_pin(second, "SI", second_pins["SI"], "1'b0")
         change = f"SI of {second.group(2).strip()} tied low"
+elif options.fault == "capture-stuck":
+    # Tie every load of the scan_en port high, so that the level shifts on the capture clock
+    result, count = re.subn(r"\.(\w+)\(scan_en\s*\)", lambda match: f".{match.group(1)}(1'b1 )", source)
+    if count == 0:
+        sys.exit("netlist_fault: no cell pin on the scan_en port")
+    change = f"{count} loads of scan_en tied high"
+elif options.fault == "bist-swap":
+    # Swap two bits of one slice's bist_fail bus where the top connects it
+    first, second = (int(sram) for sram in options.srams.split(","))
+    block = re.search(r"^ cfw_slice u_slice" + str(options.slice) + r" \(.*?\);\n", source, re.M | re.S)
+    if block is None:
+        sys.exit(f"netlist_fault: no instance u_slice{options.slice}")
+    bus = re.search(r"\.bist_fail\(\{([^}]*)\}\)", block.group(0))
+    if bus is None:
+        sys.exit(f"netlist_fault: u_slice{options.slice} has no bist_fail bus")
+    nets = [net.strip() for net in bus.group(1).split(",")]
+    if len(nets) != 5:
+        sys.exit(f"netlist_fault: bist_fail of u_slice{options.slice} has {len(nets)} bits, not 5")
+    # The bus lists bit 4 first
+    nets[4 - first], nets[4 - second] = nets[4 - second], nets[4 - first]
+    changed = block.group(0)[:bus.start(1)] + ",\n    ".join(f"{net} " for net in nets) + block.group(0)[bus.end(1):]
+    result = source[:block.start()] + changed + source[block.end():]
+    change = f"bist_fail[{first}] and bist_fail[{second}] of u_slice{options.slice} swapped"
 else:
     # Follow the output back through buffers to its register, and feed the register its own QN
     current = options.port
