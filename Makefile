@@ -291,20 +291,24 @@ slice-chains: $(SLICE)/results/3_place.odb
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 
-# Netlist checks: scan shift through every chain, four-state reset with tck stopped, and BIST
-# through the TAP. Run them one after another, since each builds a large simulation.
+# Netlist checks of the chip: scan shift and capture through every chain, four-state reset with
+# tck stopped, and BIST through the TAP. Run them one after another, since each builds a large
+# simulation.
 SLICE_NETLIST ?= $(SLICE)/results/6_final.v
 TOP_NETLIST ?= $(TOP)/results/6_final.v
+SLICE_CHAINS ?= $(SLICE)/logs/3_chains.log
+TOP_CHAINS ?= $(TOP)/logs/3_chains.log
+NETLIST_OUT ?= build/netlist
 .PHONY: scan-shift reset-x tap-bist netlist-checks
 scan-shift:
 	python3 tests/netlist/scan_shift.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) \
-	  --slice-chains $(SLICE)/logs/3_chains.log --top-chains $(TOP)/logs/3_chains.log --out build/netlist/scan_shift
+	  --slice-chains $(SLICE_CHAINS) --top-chains $(TOP_CHAINS) --out $(NETLIST_OUT)/scan_shift
 
 reset-x:
-	python3 tests/netlist/reset_x.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/reset_x
+	python3 tests/netlist/reset_x.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out $(NETLIST_OUT)/reset_x
 
 tap-bist:
-	python3 tests/netlist/tap_bist.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/tap_bist
+	python3 tests/netlist/tap_bist.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out $(NETLIST_OUT)/tap_bist
 
 netlist-checks: scan-shift reset-x tap-bist
 
