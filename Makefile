@@ -312,6 +312,26 @@ tap-bist:
 
 netlist-checks: scan-shift reset-x tap-bist
 
+# Each netlist check on a bad input, which it must fail for the fault's own reason
+.PHONY: netlist-faults
+netlist-faults:
+	@mkdir -p $(NETLIST_OUT)/faults/inputs
+	python3 tests/cases/netlist_fault.py capture-stuck $(SLICE_NETLIST) $(NETLIST_OUT)/faults/inputs/slice_capture_stuck.v
+	! python3 tests/netlist/scan_shift.py --slice $(NETLIST_OUT)/faults/inputs/slice_capture_stuck.v --top $(TOP_NETLIST) \
+	  --slice-chains $(SLICE_CHAINS) --top-chains $(TOP_CHAINS) --out $(NETLIST_OUT)/faults/scan_shift \
+	  > $(NETLIST_OUT)/faults/scan_shift.log
+	grep '^scan_shift: chip shift: 16 chains' $(NETLIST_OUT)/faults/scan_shift.log
+	test $$(grep -c '^scan_shift: chain [0-9]*: no flop of u_slice[0-5] ' $(NETLIST_OUT)/faults/scan_shift.log) -eq 96
+	python3 tests/cases/netlist_fault.py reset-hold $(TOP_NETLIST) $(NETLIST_OUT)/faults/inputs/top_reset_hold.v
+	! python3 tests/netlist/reset_x.py --top $(NETLIST_OUT)/faults/inputs/top_reset_hold.v --slice $(SLICE_NETLIST) \
+	  --out $(NETLIST_OUT)/faults/reset_x > $(NETLIST_OUT)/faults/reset_x.log
+	grep '^reset_x: netlist: local_ul_tready is x' $(NETLIST_OUT)/faults/reset_x.log
+	python3 tests/cases/netlist_fault.py bist-swap $(TOP_NETLIST) $(NETLIST_OUT)/faults/inputs/top_bist_swap.v
+	! python3 tests/netlist/tap_bist.py --top $(NETLIST_OUT)/faults/inputs/top_bist_swap.v --slice $(SLICE_NETLIST) \
+	  --out $(NETLIST_OUT)/faults/tap_bist > $(NETLIST_OUT)/faults/tap_bist.log
+	grep '^tap_bist: miss: stuck1: stuck bit in slice 2 queue bank 1, BIST reports slice 2 queue bank 2$$' \
+	  $(NETLIST_OUT)/faults/tap_bist.log
+
 # Flat timing, shift-mode IR drop and the top's floorplan check
 include scripts/checks.mk
 
