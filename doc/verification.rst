@@ -487,14 +487,19 @@ A few faults cannot be seen at the top's ports, and the bench leaves some behavi
 Netlist checks
 --------------
 
-Three checks run on the gate-level netlists that the flow writes with ``write_verilog``: the
-slice's and the top's, which with six copies of the slice make the chip. They look at what the
-RTL benches cannot see: the scan chains, the state that reset leaves, and the memory BIST driven
-through the TAP. Each check is a Python script in ``tests/netlist/`` with its testbench beside it.
-It builds and runs under ``build/netlist/``, prints its progress on lines that begin with its
-name, and ends with ``NAME: PASS`` or with ``NAME: FAIL`` and the reason, with exit code 1. A
-missing tool, model, file or netlist, a simulator that stops with an error, a run that ends
-without a verdict and a time-out (``--timeout``, 2,700 s for each build and each run) all fail.
+Three checks run on the chip's gate-level netlist: the top's netlist, which the flow writes with
+``write_verilog``, with its six slice instances bound to the slice's. They look at what the RTL
+benches cannot see: the scan chains and their capture, the state that reset leaves, and the memory
+BIST driven through the TAP. Each check is a Python script in ``tests/netlist/`` with its testbench
+beside it. It builds and runs in its own folder under ``build/netlist/``, prints its progress on
+lines that begin with its name, and ends with one line, ``NAME: PASS`` or ``NAME: FAIL`` with the
+reason and exit code 1. A missing tool, model, file or netlist, a simulator that stops with an
+error, a run that ends without a verdict, a record line that cannot be parsed and a time-out
+(``--timeout``, 2,700 s for each build and each run) all fail.
+
+Each check also writes ``summary.txt`` into its folder, whatever its verdict. It holds the verdict,
+the run time, the command, the path and sha256 of every netlist and chain log that the check read,
+the simulator's version and the result lines. A run record names its netlists from this file.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +511,11 @@ without a verdict and a time-out (``--timeout``, 2,700 s for each build and each
      - Fails on
    * - ``scan_shift``
      - Verilator
-     - slice, then chip
+     - chip, or the slice alone when no top is given
      - a chain whose ``scan_out`` does not repeat its ``scan_in``, a wrong polarity, chains that
-       differ by more than one flop for each level they pass, a length other than the chain check's
+       differ by more than one flop for each level they pass, a length other than the chain check's,
+       a shifted bit that differs from the stream sent, a segment in which no flop is seen to
+       capture, two captures from the same load that differ
    * - ``reset_x``
      - Icarus
      - RTL, then chip
@@ -516,8 +523,8 @@ without a verdict and a time-out (``--timeout``, 2,700 s for each build and each
    * - ``tap_bist``
      - Verilator
      - chip
-     - a TAP register or instruction that reads wrong, BIST not done within 3,000 cycles, fail bits
-       other than those of the stuck cell
+     - a TAP register or instruction that reads wrong, BIST not done within 3,000 cycles, a fail bit
+       with good SRAMs, a stuck bit that is reported for any SRAM other than its own or not at all
 
 You can run a check on any pair of netlists. ``tests/netlist/write_netlist.tcl`` writes one from a
 database (``NETLIST_ODB``, ``NETLIST_OUT``) without its taps, fillers and decaps, as the flow's
@@ -532,7 +539,19 @@ database (``NETLIST_ODB``, ``NETLIST_OUT``) without its taps, fillers and decaps
 
 Verilator builds with three jobs, or with ``THREADS`` when it is lower. ``make scan-shift``,
 ``make reset-x`` and ``make tap-bist`` (or ``make netlist-checks``) run the three on the flow's
-``6_final.v`` of both levels, or on the netlists given as ``SLICE_NETLIST`` and ``TOP_NETLIST``.
+``6_final.v`` of both levels and its chain logs. These make variables point them elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``SLICE_NETLIST``, ``TOP_NETLIST``
+     - ``build/flow/cfw_slice/results/6_final.v``, ``build/flow/cfw_top/results/6_final.v``
+   * - ``SLICE_CHAINS``, ``TOP_CHAINS``
+     - ``build/flow/cfw_slice/logs/3_chains.log``, ``build/flow/cfw_top/logs/3_chains.log``
+   * - ``NETLIST_OUT``
+     - ``build/netlist``, which holds a folder for each check
 
 Cell models
 ~~~~~~~~~~~
@@ -565,18 +584,73 @@ more than 20 minutes to compile, so the Verilator runs use plain registers, whic
 clock has settled. Icarus rejects a second module with a kit cell's name, so the clock gate model is
 loaded under a name of its own.
 
-Scan shift
-~~~~~~~~~~
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
 
-With ``test_mode`` and ``scan_en`` high and ``core_clk``, ``ring_clk`` and ``tck`` in phase at
-100 MHz, the bench shifts its own pseudo-random stream into each of the 16 chains and samples
-``scan_out`` 1 ns before each rising edge. The inputs change 2 ns after the falling edge, because the
-top's chain 2 starts with the TAP's falling-edge registers. For each chain the bench finds the delay
-at which ``scan_out`` repeats ``scan_in`` over every remaining cycle, at least 256 of them, and that
-delay is the chain's length in flops. ``scan_out`` must be inverted exactly when the length is odd,
-since every ``SDFHx1`` inverts. The search runs to 1.5 times the mean chain that the netlists' scan
-flops give. The lengths must then agree with the chain check's: the slice's own, and at the chip the
-top's segment plus six times the slice's.
+With ``test_mode`` high, the bench drives ``core_clk``, ``ring_clk`` and ``tck`` from one 10 ns
+clock, in phase, as the tester does in scan shift. The inputs change 2 ns after the falling edge,
+because the top's chain 2 starts with the TAP's falling-edge registers, and ``scan_out`` is sampled
+1 ns before each rising edge. With ``scan_en`` high the bench first shifts its own pseudo-random
+stream into each of the 16 chains. For each chain it finds the delay at which ``scan_out`` repeats
+``scan_in`` over every remaining cycle, at least 256 of them, and that delay is the chain's length
+in flops. ``scan_out`` must be inverted exactly when the length is odd, since every ``SDFHx1``
+inverts. The search runs to 1.5 times the mean chain that the netlists' scan flops give. The lengths
+must then agree with the chain check's: the top's segment plus six times the slice's.
+
+The bench then shifts seven more windows, each 256 cycles longer than the longest chain, with a
+capture cycle before some of them. A capture cycle is one clock with ``scan_en`` low, as in the scan
+capture mode of the specification (Test modes), and ``scan_in`` held. In a reset capture the bench
+also asserts ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` for that cycle, which in ``test_mode``
+act directly on the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Stream shifted in
+     - Cycle before the window
+   * - 1
+     - ones
+     - none
+   * - 2
+     - zeros
+     - reset capture
+   * - 3
+     - ones
+     - reset capture
+   * - 4
+     - pseudo-random, seed A
+     - reset capture
+   * - 5
+     - pseudo-random, seed A
+     - capture with the resets released
+   * - 6
+     - pseudo-random, seed B
+     - capture with the resets released
+   * - 7
+     - zeros
+     - none
+
+The bench writes every window's ``scan_in`` and ``scan_out`` to ``record.txt``, and the script
+judges them chain by chain:
+
+* In every window ``scan_out`` must repeat the window's own stream after the chain's length. In
+  windows 1 and 7, which follow no capture, the whole previous load must come out unchanged.
+* A window after a capture first unloads the captured state, the flop nearest ``scan_out`` first.
+  In a constant load every flop holds the same bit of the stream, so a flop that kept its value or
+  took its ``SI`` on the capture clock would unload that bit unchanged. A changed bit therefore
+  shows that its flop took its ``D`` input. In a random load the same holds wherever a flop's bit
+  equals the bit of the flop ahead of it. At least one flop must be seen to capture in every
+  segment of every chain, the top's and each slice's, 112 segments in all. This shows that
+  ``scan_en`` low and the capture clock reach every segment.
+* Windows 4 and 6 unload captures of the same loads as windows 2 and 5, after other shifts, SRAM
+  writes and captures in between. They must agree bit for bit, which shows that a captured response
+  depends on the scan state alone, as the tester's expected responses assume.
+
+The bench has no independent model of the next state, so the captured values themselves are not
+compared with the RTL. A flop whose ``D`` equals its loaded bit in all three loads is not seen to
+capture, and Verilator has no unknown values. Without ``--top`` the script checks the slice alone,
+with one segment a chain.
 
 Reset
 ~~~~~
@@ -614,20 +688,44 @@ BYPASS for 0b1111 and for an unused code, and the IDCODE instruction. Through th
 reads a clear status, sets run, starts March C-, reads ``running``, and polls until ``done``, which
 must come within 3,000 ``core_clk`` cycles of the update, counted to the start of the capture. The
 fail bits must then be those expected, ``running`` low, and after run is cleared ``done`` must fall
-while the fail bits stay. A test reset must select IDCODE again. One build serves two runs: with good
-SRAMs, where no fail bit may be set, and with one stuck cell, where exactly that SRAM's bit must be
-set. The stuck cell is bit 41 of row 77 stuck at 0 in queue bank 1 of slice 2, and
-``--stuck-slice``, ``--stuck-sram`` (4 for the descriptor SRAM), ``--stuck-row``, ``--stuck-bit`` and
-``--stuck-value`` move it.
+while the fail bits stay. A test reset must select IDCODE again.
+
+One build serves three runs: one with good SRAMs and one with a stuck cell in each kind of SRAM. By
+default these are bit 41 of row 77 stuck at 0 in queue bank 1 (``fakeram_256x128``) of slice 2, and
+bit 57 of row 100 stuck at 1 in the descriptor SRAM (``fakeram7_128x64``) of slice 4. The script
+reads the fail bits of the MBIST status and the SRAMs that the bench names from them. With good
+SRAMs no bit may be set, and with a stuck cell exactly the bit of that slice and SRAM index
+(``fail[5n + k]``) must be set. Every run is made even after a miss, and the misses are listed.
+``--stuck SLICE:SRAM:ROW:BIT:VALUE`` replaces the defaults, once for each run, with SRAM 4 for the
+descriptor SRAM, and the check fails unless both kinds get a stuck cell.
 
 Faulty inputs
 ~~~~~~~~~~~~~
 
-``tests/cases/netlist_fault.py`` writes a copy of a netlist with one fault: ``scan-skip`` takes the
-first flop of a chain (``--chain``, 5 by default) out of the chain, ``scan-stuck`` ties the next
-flop's ``SI`` low, and ``reset-hold`` feeds the register behind an output (``--port``,
-``local_ul_tready`` by default) from its own ``QN``, so that no reset reaches it. Each check fails on
-such an input:
+``tests/cases/netlist_fault.py`` writes a copy of a netlist with one fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+   * - ``scan-skip``
+     - takes the first flop of a chain (``--chain``, 5 by default) out of the chain
+   * - ``scan-stuck``
+     - ties the ``SI`` of that chain's second flop low
+   * - ``capture-stuck``
+     - ties every load of the ``scan_en`` port high, so that the level shifts on the capture clock
+   * - ``reset-hold``
+     - feeds the register behind an output (``--port``, ``local_ul_tready`` by default) from its own
+       ``QN``, so that no reset reaches it
+   * - ``bist-swap``
+     - swaps two bits of one slice's ``bist_fail`` where the top connects them (``--slice`` 2 and
+       ``--srams`` 1,2 by default)
+
+Each check fails on such an input. ``make netlist-faults`` writes the last three inputs of the table
+below from ``SLICE_NETLIST`` and ``TOP_NETLIST``, runs each check on its own, and fails unless the
+check fails for that fault's reason. The first two rows are from the checks' first version on the
+slice alone, the others from run netlist-04 on the chip's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -641,17 +739,27 @@ such an input:
    * - ``scan_shift``
      - slice with ``scan-stuck``
      - ``chain 5 FAIL scan_out does not repeat scan_in within 1641 cycles``
+   * - ``scan_shift``
+     - chip, slice with ``capture-stuck``
+     - every chain shifts, but ``no flop of u_slice0 (1052 flops) is seen to capture`` and the same
+       in all 96 slice segments
    * - ``reset_x``
-     - top with ``reset-hold``
-     - ``local_ul_tready is x at 84.5 ns, in reset``, 20 unknown controls against the RTL's 19
+     - chip, top with ``reset-hold``
+     - ``local_ul_tready is x at 84.5 ns, in reset``, one unknown control against none in the RTL
    * - ``tap_bist``
-     - the built bench run with a stuck cell in slice 4's descriptor SRAM and no ``+bist_fail``
-     - ``BIST reports slice 4 descriptor SRAM failing (bit 24)``, ``TAP FAIL, 2 problems``
+     - chip, top with ``bist-swap``
+     - ``stuck1: stuck bit in slice 2 queue bank 1, BIST reports slice 2 queue bank 2``, the other
+       two runs pass
 
 Results
 ~~~~~~~
 
-On the placed databases with stitched chains (``3_place.odb`` of both levels):
+Run netlist-04 holds the present checks on the chip's final netlist. All three pass: every chain
+shifts at its length, 49,500 of the 110,595 scan flops are seen to capture with at least 11 in every
+segment, every control is known after reset, and each stuck cell is reported for its own SRAM alone.
+
+The results below are from the checks' first version, which shifted without a capture and planted
+one stuck cell. On the placed databases with stitched chains (``3_place.odb`` of both levels):
 
 .. list-table::
    :header-rows: 1

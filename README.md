@@ -46,9 +46,9 @@ with its figure.
 | Cells per slice | about 27,000 (ceiling 54,000) | 81,237 after synthesis, 88,631 placed (sign-off's count) | run signoff-03 | open |
 | Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed (sign-off's count) | run signoff-top-01 | met |
 | SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | CI floorplan check; run chip-01 | met |
-| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 (0.10% apart) | runs netlist-03, chip-01 | met |
+| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 (0.10% apart) | runs netlist-04, chip-01 | met |
 | Top floorplan: channels, margins, pin sides, macro orientation, routing layers | the plan's | all targets met | run chip-01 | met |
-| Netlist checks: scan shift, four-state reset, BIST through the TAP | all pass | all three pass on the final netlists of both levels | run netlist-03 | met |
+| Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's final netlist, with 44.8% of scan flops seen to capture (at least 11 in every segment) and a stuck cell in each kind of SRAM reported for its own SRAM alone | run netlist-04 | met |
 | Slice routing and GDS | clean | 5,334 router violations after the bounded detailed route, no antenna violation; GDS without the repair stage | runs drt-02, final-01 | open |
 | Top routing and GDS | clean | 4,764 router violations after the bounded detailed route, no antenna violation; GDS with the slice's six times | runs drt-top-02, final-top-01 | open |
 | Slice timing, routed | setup and hold met in every mode | func setup -210.9 ps at SS, hold -132.6 ps at FF; shift hold -480.7 ps at SS | run signoff-03 | open |
@@ -120,7 +120,8 @@ can be placed while the slice routes: give every top target `SLICE_VIEWS=build/f
 then, since the top's floorplan stage hashes the views it was built with), `top-place`, `top-cts`,
 `top-route`, `top-final`, `top-abstract`, `slice-chains`, `top-chains`, `slice-paths` (worst paths
 of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from the top's
-floorplan), `netlist-checks`, `chip-checks` (the top's floorplan, chain and routing layer check,
+floorplan), `netlist-checks`, `netlist-faults` (each netlist check on a faulty input, which it must
+fail), `chip-checks` (the top's floorplan, chain and routing layer check,
 static IR drop in scan shift, and flat timing of both levels in every mode at SS and FF, each run
 even when an earlier one fails), `check-faults` (each chip check on a faulty input, which it must
 fail), `pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
