@@ -49,3 +49,4 @@ ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 
 signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with --record: FAIL, 19 passed; crossings, routing, ir, drc, lvs, clocks, electrical, levels failed; slack open; gatesim, equiv, rtl now pass"
 gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
+netlist-04,both,netlist checks,,,,,,,"chip netlist of final-01 and final-top-01, checks of b8e8a6b: shift and six captures pass (chains of 6,908 to 6,915, 44.8% of scan flops seen to capture, at least 11 in every segment), four-state reset passes, BIST names a stuck cell in a queue bank and in a descriptor SRAM alone; each check fails on its bad input (make netlist-faults)"
