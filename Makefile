@@ -309,22 +309,46 @@ slice-chains: $(SLICE)/results/3_place.odb
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 
-# Netlist checks: scan shift through every chain, four-state reset with tck stopped, and BIST
-# through the TAP. Run them one after another, since each builds a large simulation.
+# Netlist checks of the chip: scan shift and capture through every chain, four-state reset with
+# tck stopped, and BIST through the TAP. Run them one after another, since each builds a large
+# simulation.
 SLICE_NETLIST ?= $(SLICE)/results/6_final.v
 TOP_NETLIST ?= $(TOP)/results/6_final.v
+SLICE_CHAINS ?= $(SLICE)/logs/3_chains.log
+TOP_CHAINS ?= $(TOP)/logs/3_chains.log
+NETLIST_OUT ?= build/netlist
 .PHONY: scan-shift reset-x tap-bist netlist-checks
 scan-shift:
 	python3 tests/netlist/scan_shift.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) \
-	  --slice-chains $(SLICE)/logs/3_chains.log --top-chains $(TOP)/logs/3_chains.log --out build/netlist/scan_shift
+	  --slice-chains $(SLICE_CHAINS) --top-chains $(TOP_CHAINS) --out $(NETLIST_OUT)/scan_shift
 
 reset-x:
-	python3 tests/netlist/reset_x.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/reset_x
+	python3 tests/netlist/reset_x.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out $(NETLIST_OUT)/reset_x
 
 tap-bist:
-	python3 tests/netlist/tap_bist.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out build/netlist/tap_bist
+	python3 tests/netlist/tap_bist.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --out $(NETLIST_OUT)/tap_bist
 
 netlist-checks: scan-shift reset-x tap-bist
+
+# Each netlist check on a bad input, which it must fail for the fault's own reason
+.PHONY: netlist-faults
+netlist-faults:
+	@mkdir -p $(NETLIST_OUT)/faults/inputs
+	python3 tests/cases/netlist_fault.py capture-stuck $(SLICE_NETLIST) $(NETLIST_OUT)/faults/inputs/slice_capture_stuck.v
+	! python3 tests/netlist/scan_shift.py --slice $(NETLIST_OUT)/faults/inputs/slice_capture_stuck.v --top $(TOP_NETLIST) \
+	  --slice-chains $(SLICE_CHAINS) --top-chains $(TOP_CHAINS) --out $(NETLIST_OUT)/faults/scan_shift \
+	  > $(NETLIST_OUT)/faults/scan_shift.log
+	grep '^scan_shift: chip shift: 16 chains' $(NETLIST_OUT)/faults/scan_shift.log
+	test $$(grep -c '^scan_shift: chain [0-9]*: no flop of u_slice[0-5] ' $(NETLIST_OUT)/faults/scan_shift.log) -eq 96
+	python3 tests/cases/netlist_fault.py reset-hold $(TOP_NETLIST) $(NETLIST_OUT)/faults/inputs/top_reset_hold.v
+	! python3 tests/netlist/reset_x.py --top $(NETLIST_OUT)/faults/inputs/top_reset_hold.v --slice $(SLICE_NETLIST) \
+	  --out $(NETLIST_OUT)/faults/reset_x > $(NETLIST_OUT)/faults/reset_x.log
+	grep '^reset_x: netlist: local_ul_tready is x' $(NETLIST_OUT)/faults/reset_x.log
+	python3 tests/cases/netlist_fault.py bist-swap $(TOP_NETLIST) $(NETLIST_OUT)/faults/inputs/top_bist_swap.v
+	! python3 tests/netlist/tap_bist.py --top $(NETLIST_OUT)/faults/inputs/top_bist_swap.v --slice $(SLICE_NETLIST) \
+	  --out $(NETLIST_OUT)/faults/tap_bist > $(NETLIST_OUT)/faults/tap_bist.log
+	grep '^tap_bist: miss: stuck1: stuck bit in slice 2 queue bank 1, BIST reports slice 2 queue bank 2$$' \
+	  $(NETLIST_OUT)/faults/tap_bist.log
 
 # Flat timing, shift-mode IR drop and the top's floorplan check
 include scripts/checks.mk

@@ -51,3 +51,4 @@ gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
 handoff-01,both,views,,,,,,,"hand-off scripts on final-01 and final-top-01: top views rewritten with the routed slice views of views-02, 26 files with manifest (1,202 MB, SPEF at SS, TT and FF from one extraction), pin tables of both levels; make views not run"
 chains-01,both,chain check,,,,,,,"chain check with the first-stage rule on the first pass placed databases: fails slice chain 1 (ring acknowledge synchronizer after scan_in) and top chains 1, 9 and 11 (mbist status synchronizer), which the old check passed"
+netlist-04,both,netlist checks,,,,,,,"chip netlist of final-01 and final-top-01, checks of b8e8a6b: shift and six captures pass (chains of 6,908 to 6,915, 44.8% of scan flops seen to capture, at least 11 in every segment), four-state reset passes, BIST names a stuck cell in a queue bank and in a descriptor SRAM alone; each check fails on its bad input (make netlist-faults)"
