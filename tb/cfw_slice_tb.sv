@@ -1639,6 +1639,12 @@ module cfw_slice_tb;
 
     // Power-up reset, with outputs judged once the synchronizer has acted
     board.path_reset(4, 1);
+
+    // Start the sinks at the flush: the path reset register clears the output registers only
+    // from its second edge, so the first beats carry power-up values
+    tx.judged_from = board.reset_from + board.refuse_after;
+    dl.judged_from = tx.judged_from;
+
     repeat (20) @(posedge core_clk);
     board.path_release(clock.cycle + 1);
     #0.3 core_rst_n = 1;

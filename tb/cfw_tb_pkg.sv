@@ -410,6 +410,7 @@ package cfw_tb_pkg;
     bit held;
     bit [36:0] held_beat;
     longint busy_cycles;
+    longint unsigned judged_from;
 
     function new(virtual cfw_mac_if vif, virtual cfw_clock_if ck);
       this.vif = vif;
@@ -442,6 +443,13 @@ package cfw_tb_pkg;
       bit valid = vif.tvalid === 1'b1;
       bit ready = ready_now;
       bit [36:0] beat = {vif.tdata, vif.tkeep, vif.tlast};
+
+      // Skip power-up values until the reset has acted
+      if (ck.cycle < judged_from) begin
+        held = 0;
+        previous_ready = ready;
+        return;
+      end
 
       // Protocol: a beat is held until taken
       if (check_protocol && held) begin
@@ -650,6 +658,7 @@ package cfw_tb_pkg;
     bit ready_now;
     bit held;
     bit [152:0] held_beat;
+    longint unsigned judged_from;
 
     function new(virtual cfw_downlink_if vif, virtual cfw_clock_if ck);
       this.vif = vif;
@@ -677,6 +686,13 @@ package cfw_tb_pkg;
     function void sample();
       bit valid = vif.tvalid === 1'b1;
       bit [152:0] beat = {vif.tdata, vif.tkeep, vif.tlast, vif.tuser};
+
+      // Skip power-up values until the reset has acted
+      if (ck.cycle < judged_from) begin
+        held = 0;
+        return;
+      end
+
       if (check_protocol && held) begin
         if (!valid)
           fail($sformatf("local_dl: tvalid fell before the beat was taken, cycle %0d", ck.cycle));
