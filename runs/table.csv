@@ -49,3 +49,4 @@ ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 
 signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with --record: FAIL, 19 passed; crossings, routing, ir, drc, lvs, clocks, electrical, levels failed; slack open; gatesim, equiv, rtl now pass"
 gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
+gatesim-slice-01,cfw_slice,gate-level,,,,,,,"signoff run --only gatesim on signoff-03's netlists: 0 of 24 with the benches of f9001e3 and of d0ebcb3 (power-up beats no longer judged: 24 runs with cycle-1 errors before, 0 after); every run's first ring access unanswered because Verilator 5.046 evaluates the ring node's node-number compare only at time 0 (tool row); with a constant core clock period in a copy of the bench 48 of 48 runs pass on each netlist; RTL bench 16 of 16"

@@ -68,7 +68,8 @@ which leaves the top's IR figure unreliable. The other causes of the misses, fou
 holds `test_mode` by case analysis, so repair leaves its nets unbuffered (4 to 5 ns of slew); the
 registers behind clock gates are clocked late and hold repair stops at its cap; the scan script
 keeps synchroniser first stages from a segment's end but not from a change of clock inside it; and
-the slice's gate-level runs fail on the first ring access, cause not yet found (see
+the slice's gate-level runs fail on the first ring access, because the gate-level simulator
+evaluates the ring node's node-number compare only at time 0 (run gatesim-slice-01, a tool row in
 `signoff/pending`).
 
 The pictures above are the slice placed with its scan chains stitched (`make doc/slice_placed.png`,
