@@ -52,3 +52,4 @@ ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset 
 handoff-01,both,views,,,,,,,"hand-off scripts on final-01 and final-top-01: top views rewritten with the routed slice views of views-02, 26 files with manifest (1,202 MB, SPEF at SS, TT and FF from one extraction), pin tables of both levels; make views not run"
 chains-01,both,chain check,,,,,,,"chain check with the first-stage rule on the first pass placed databases: fails slice chain 1 (ring acknowledge synchronizer after scan_in) and top chains 1, 9 and 11 (mbist status synchronizer), which the old check passed"
 netlist-04,both,netlist checks,,,,,,,"chip netlist of final-01 and final-top-01, checks of b8e8a6b: shift and six captures pass (chains of 6,908 to 6,915, 44.8% of scan flops seen to capture, at least 11 in every segment), four-state reset passes, BIST names a stuck cell in a queue bank and in a descriptor SRAM alone; each check fails on its bad input (make netlist-faults)"
+gatesim-slice-01,cfw_slice,gate-level,,,,,,,"signoff run --only gatesim on signoff-03's netlists: 0 of 24 with the benches of f9001e3 and of d0ebcb3 (power-up beats no longer judged: 24 runs with cycle-1 errors before, 0 after); every run's first ring access unanswered because Verilator 5.046 evaluates the ring node's node-number compare only at time 0 (tool row); with a constant core clock period in a copy of the bench 48 of 48 runs pass on each netlist; RTL bench 16 of 16"
