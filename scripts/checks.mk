@@ -86,3 +86,27 @@ check-faults:
 	  > $(CHECK_OUT)/faults/floorplan_fault.log
 	! $(call floorplan_run,$(CHECK_OUT)/faults/floorplan/top.odb,faults/top_floorplan,$(CHECK_OUT)/faults/floorplan/slice.odb,$(CHECK_OUT)/faults/floorplan/top_chains.log,$(CHECK_OUT)/faults/floorplan/slice_chains.log)
 	grep '^top-floorplan-check: FAIL' $(CHECK_OUT)/faults/top_floorplan/check.log
+	$(MAKE) --no-print-directory exception-fault
+
+# Table of the timing exceptions of both levels, counted on the final databases with the slow
+# Liberty. Name the run, which the table gives: make exception-table RUN=exceptions-NN
+EXCEPTION_SLICE_ODB ?= $(SLICE)/results/6_final.odb
+EXCEPTION_TOP_ODB ?= $(TOP)/results/6_final.odb
+EXCEPTION_SLICE_LIBERTY ?= $(SLICE_VIEWS)/cfw_slice_slow.lib
+EXCEPTION_JOBS ?= 2
+.PHONY: exception-table exception-fault
+exception-table:
+	@test -n "$(RUN)" || { echo "exception-table: name the run, RUN=exceptions-NN"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/exception_table.py --slice-odb $(EXCEPTION_SLICE_ODB) --top-odb $(EXCEPTION_TOP_ODB) \
+	  --slice-liberty $(EXCEPTION_SLICE_LIBERTY) --run $(RUN) --table doc/exceptions.rst --jobs $(EXCEPTION_JOBS) \
+	  --out $(CHECK_OUT)/exceptions
+
+# The exception table on the slice's functional constraints with one exception that selects no path,
+# which must fail
+exception-fault:
+	@mkdir -p $(CHECK_OUT)/faults
+	python3 tests/cases/exception_fault.py sdc/cfw_slice_func.sdc $(CHECK_OUT)/faults/cfw_slice_func_fault.sdc
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/exception_table.py --slice-odb $(EXCEPTION_SLICE_ODB) --levels cfw_slice --modes func \
+	  --sdc func=$(CHECK_OUT)/faults/cfw_slice_func_fault.sdc --run fault --jobs 1 --out $(CHECK_OUT)/faults/exceptions \
+	  > $(CHECK_OUT)/faults/exceptions.log
+	grep -E '^exceptions: FAIL cfw_slice: .*cfw_slice_func_fault.sdc:[0-9]+ matches nothing in any mode' $(CHECK_OUT)/faults/exceptions.log
