@@ -286,10 +286,10 @@ foreach exception $exceptions {
     set pair "[expr {[set from [start_clock $start]] eq {} ? {none} : $from}] to [expr {$clock eq {} ? {none} : $clock}]"
     dict incr pairs $pair
     set cell [synchronizer $pin]
-    if {$cell ne ""} {
-      set group "synchronizer $cell"
-    } elseif {[regexp {(^|/)(SI|SE|scan_\w+(\[\d+\])?)$} $pin]} {
+    if {[regexp {(^|/)(SI|SE|scan_\w+(\[\d+\])?)$} $pin]} {
       set group "scan"
+    } elseif {$cell ne ""} {
+      set group "synchronizer $cell"
     } else {
       set group [regsub -all {\[\d+\]} [regsub {(\$[^/]*)?/[^/]+$} $pin {}] {}]
     }
