@@ -200,9 +200,9 @@ def write_table(rows, levels, stamp):
                     and members[0]["command"] != "set_case_analysis":
                 ends = {}
                 for row in members:
-                    names = tuple(found.strip() for found in re.findall(r"([^,]+?) \(\d+\)(?:, |$)", row["ends"]))
-                    ends.setdefault(names, []).append(row["mode"])
-                for names, modes in ends.items():
+                    names = [found.strip() for found in re.findall(r"([^,]+?) \(\d+\)(?:, |$)", row["ends"])]
+                    ends.setdefault(tuple(sorted(names)), (names, []))[1].append(row["mode"])
+                for names, modes in ends.values():
                     crossings.append((level, modes, written, source, names))
         lines.append("")
     if crossings:
