@@ -259,7 +259,7 @@ def main():
     # An exception must select some path in at least one mode that reads it
     selected = {}
     for row in rows:
-        key = (row["level"], os.path.relpath(row["file"], ROOT), row["line"])
+        key = (row["level"], os.path.basename(row["file"]), row["line"])
         selected[key] = selected.get(key, 0) + int(row["selected"])
     for (level, source, line), total in selected.items():
         if total == 0:
