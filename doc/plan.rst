@@ -525,6 +525,114 @@ The remaining inputs take no budget:
   (the ring node compares it with each request's node number), so it is bounded like a crossing: a
   maximum delay of one core period (one shift period in scan shift), with no hold check.
 
+Timing exceptions
+-----------------
+
+The tables below hold every exception of both levels: the false paths, maximum delays and clock
+groups of each mode's constraints, the case analysis that defines the mode, and the setup false path
+that the flow sets on scan inputs before its repair after the clock tree. The mode ``flow`` stands
+for the flow's own constraints, which are those of functional use with ``scan_en`` free, together
+with that false path.
+
+You regenerate the tables with ``make exception-table RUN=exceptions-NN``. One OpenSTA session for
+each level and mode reads the final database with the slow Liberty (the top with the slice's slow
+view), without parasitics, and reads the mode's constraints while it records each exception with its
+line and the comment above it. Each exception is then taken off alone and put back. The worst setup
+and hold path to each endpoint that it selects is compared with and without it, over every endpoint
+for a case analysis and over the paths between the groups for clock groups. An endpoint is counted as
+removed when only the timing without the exception checks it, as added when only the timing with it
+does, and as retimed when both check it with different slack. The clocks are those at the start and
+the end of the changed paths, and ``none`` stands for an input without a clock. The target fails when
+a session fails, when a count cannot be read, or when an exception selects no path in any mode that
+reads it. ``make exception-fault`` adds a bound from ``ring_clk`` to ``mac_tx_tvalid`` to the slice's
+functional constraints and expects that failure.
+
+Some exceptions change no check in OpenSTA. The clock groups are set with ``-allow_paths``, so the
+timer keeps the paths between the groups and the maximum delays time them. The hold false paths from
+``core_rst_n``, ``ring_rst_n``, ``slice_id`` and ``trst_n`` remove nothing, because these inputs have
+no input delay and are timed only by their maximum delay. At the top, the bounds to the slices' reset
+pins repeat the bounds from the reset ports. In the flow mode the top's bounds between ``ring_clk``
+and ``tck`` select no path, because their three endpoints are scan inputs, whose setup the flow's
+false path removes, and no functional path joins the two clocks. Note also that the case analysis
+on ``bist_run`` changes a single endpoint, since the slice registers ``bist_run`` at its port
+(``bist_run_q``), so the constant stops there and does not reach the SRAM wrappers or the data path
+reset that its comment names.
+
+.. include:: exceptions.rst
+
+Crossings and inputs without a clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path that a crossing exception changes ends at one of these:
+
+* a first stage of a two-stage synchronizer (``cfw_sync``). In the slice's ring node,
+  ``request_level`` crosses into ``core_clk`` through ``u_ring_node/u_request_sync`` and
+  ``acknowledge_level`` into ``ring_clk`` through ``u_ring_node/u_acknowledge_sync``. The top's ring
+  node has the same pair under ``u_ring_ctrl/u_node``. The BIST command crosses from ``tck`` through
+  ``u_mbist_ctrl/u_run_sync`` and ``u_mbist_ctrl/u_toggle_sync``, and the BIST status back through
+  ``u_mbist_ctrl/u_status_sync``. The status crosses as a 32-bit word through one synchronizer, so
+  a capture while it changes can mix old and new bits. The top testbench's ``bist`` run captures it
+  across such a change and requires the four failing banks' bits together or not at all, but the
+  RTL simulation does not model skew between the bits.
+* a register that loads a held field on the synchronized level: ``reg_address``, ``reg_write_data``
+  and ``reg_write`` from the request on ``ring_clk``, and ``response_data`` from the read answer
+  (``read_hold``) on ``core_clk``. The four-phase handshake holds each field from before its level
+  changes until the other side has answered.
+* a scan input where a chain passes from one clock domain to another. Such a hop follows a lockup
+  latch, and it carries data only in scan shift, where the tester drives all clocks in phase and the
+  shift mode times the hop within one clock.
+
+The bounds on ``core_rst_n`` and ``ring_rst_n`` end at the reset synchronizers (``cfw_reset_sync``)
+in functional use and memory BIST: ``u_core_reset_sync``, ``u_ring_reset_sync`` and
+``u_ring_node/u_core_reset_copy`` in the slice, and ``u_core_reset``, ``u_ring_reset`` and
+``u_ring_ctrl/u_node/u_core_reset_copy`` at the top. In scan shift and capture the resets bypass
+them and reach the registers of their domain directly. The bounds there, like those on ``slice_id``
+and ``trst_n``, add checks to inputs that would otherwise have none and remove no check.
+
+Paths within one clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+An exception that changes paths which start and end on the same clock needs a proof or a testbench
+assertion. None of the exceptions below has one, so each stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 38 12
+
+   * - Exception
+     - Modes
+     - What it changes and what it rests on
+     - State
+   * - Setup false path to ``scan_out``, both levels
+     - func, capture, mbist
+     - Removes the setup check of 15 or 16 ports from the lockup latches that end the chains, on
+       ``core_clk``. It rests on the tester strobing ``scan_out`` only while shifting, which the
+       shift mode times, and no bench checks it.
+     - open
+   * - ``test_mode`` held at 0 or 1
+     - slice in every mode, top in capture and shift
+     - Removes or retimes 1,798 slice endpoints in functional use and BIST, 4,774 in capture and
+       5,350 in shift, among them the SRAM wrappers' bypass registers, whose clock gate
+       ``test_mode`` opens, and 495 top endpoints in capture and shift. It rests on the mode's
+       definition, and the other modes time the other value. At the top in functional use and BIST
+       it only adds the reset bounds at the synchronizers' multiplexers.
+     - open
+   * - ``scan_en`` held at 0, both levels
+     - func, capture, mbist
+     - Retimes the scan inputs of 13,219 slice and 8,854 top endpoints, since the library gives the
+       scan flops' checks by the state of their shift enable. It removes no check, and the shift
+       mode times ``scan_en`` as an input.
+     - open
+   * - ``bist_run`` held at 1, slice
+     - mbist
+     - Retimes one endpoint, ``bist_run_q``. It rests on the top holding ``bist_run`` through BIST.
+     - open
+   * - Setup false path to the scan inputs, flow
+     - flow
+     - Removes the setup check of 32,690 slice and 19,412 top endpoints from the repair after the
+       clock tree. Sign-off reads no such exception and times these inputs in every mode.
+     - open
+
 Scan chains
 -----------
 
