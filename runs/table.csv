@@ -49,3 +49,4 @@ ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 
 signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with --record: FAIL, 19 passed; crossings, routing, ir, drc, lvs, clocks, electrical, levels failed; slack open; gatesim, equiv, rtl now pass"
 gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
+exceptions-01,both,exceptions,,,,,,,"48 slice and 66 top exceptions in the sign-off modes, 62 and 86 with the flow: every crossing ends at a synchronizer, a held field or a scan hop; five kinds within one clock open (scan_out setup, test_mode, scan_en, bist_run, flow scan inputs); the fault case fails as it must"

@@ -122,8 +122,10 @@ then, since the top's floorplan stage hashes the views it was built with), `top-
 of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from the top's
 floorplan), `netlist-checks`, `chip-checks` (the top's floorplan, chain and routing layer check,
 static IR drop in scan shift, and flat timing of both levels in every mode at SS and FF, each run
-even when an earlier one fails), `check-faults` (each chip check on a faulty input, which it must
-fail), `pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
+even when an earlier one fails), `exception-table` (every timing exception of both levels with the
+endpoints whose checks it changes, written into *Peony-CFW plan*; name the run with `RUN=`),
+`check-faults` (each chip check and the exception table on a faulty input, which it must fail),
+`pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
 `signoff run` on each, then the netlist and chip checks; it has not yet run whole from a clean
 checkout, only stage by stage in the runs above. `make` alone builds the hand-off views of
 both levels into `build/views/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC. The
