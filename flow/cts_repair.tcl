@@ -19,6 +19,57 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# Delay the ring clock at its port until its registers' mean arrival meets the core clock's. In
+# shift the tester drives both clocks in phase, and a ring tree shorter than the core's tree fails
+# hold on every crossing between them (-245 ps before the shift-mode repair in run cts-04).
+proc mean_arrivals {} {
+  set sums {core_clk 0.0 ring_clk 0.0}
+  set counts {core_clk 0 ring_clk 0}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "-inf" || $arrival eq "inf"} continue
+    set name [get_full_name $pin]
+    set inst [sta::sta_to_db_inst [get_cells [string range $name 0 [expr {[string last / $name] - 1}]]]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set port ""
+    for {set depth 0} {$net ne "NULL" && $port eq "" && $depth < 100} {incr depth} {
+      foreach bterm [$net getBTerms] { set port [$bterm getName] }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $port ne ""} break
+      set net NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+      }
+    }
+    if {![dict exists $sums $port]} continue
+    dict set sums $port [expr {[dict get $sums $port] + $arrival}]
+    dict incr counts $port
+  }
+  dict for {clock count} $counts {
+    if {$count == 0} { error "cts: no register found on $clock" }
+  }
+  return [list [expr {[dict get $sums core_clk] / [dict get $counts core_clk]}] \
+    [expr {[dict get $sums ring_clk] / [dict get $counts ring_clk]}]]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ring_port [$block findBTerm ring_clk]
+if {[env_var_equals RING_CLOCK_BALANCE 1]} {
+  if {$ring_port eq "NULL"} { error "cts: no ring_clk port" }
+  set box [$ring_port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+  lassign [mean_arrivals] core ring
+  puts [format "cts: mean register arrival core_clk %.1f ps, ring_clk %.1f ps" $core $ring]
+  for {set count 0} {$ring < $core - 10.0 && $count < 40} {incr count} {
+    insert_buffer -net [[$ring_port getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name ring_clk_delay_$count
+    estimate_parasitics -placement
+    lassign [mean_arrivals] core ring
+  }
+  puts [format "cts: %d delay buffers at ring_clk, mean arrival core_clk %.1f ps, ring_clk %.1f ps" $count $core $ring]
+}
+
 # Repair setup at SS, then hold at FF, and legalise
 repair_timing_helper -setup
 report_worst_slack -max

@@ -17,7 +17,8 @@ puts "shift hold: before repair"
 report_worst_slack -min
 report_tns -min
 
-# Repair within a cap of its own, and legalise
+# Repair within a cap of its own, and legalise with the flow's padding
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
   puts "shift hold: repair stopped: $message"
 }

@@ -38,6 +38,45 @@ proc clock_domain {inst} {
   error "scan: no clock port found for [$inst getName]"
 }
 
+# Clock branch of a register: the clock gate that it hangs below, or the free tree
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} { return [$source getName] }
+    set pin [through_pin $source]
+    if {$pin eq ""} break
+    set net [$pin getNet]
+  }
+  return free
+}
+
+# Order a domain's registers branch by branch, each branch as a serpentine, the branches by a
+# serpentine of their centres. The tree clocks branches tens of ps apart, so a hop between two of
+# them needs hold buffers, while a hop within one needs few.
+proc branch_order {items} {
+  set branches {}
+  foreach item $items { dict lappend branches [lindex $item 4] $item }
+  set centres {}
+  dict for {branch members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach item $members {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    set count [llength $members]
+    lappend centres [list $branch [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set order {}
+  foreach centre [serpentine $centres] {
+    lappend order {*}[serpentine [dict get $branches [lindex $centre 0]]]
+  }
+  return $order
+}
+
 # First stages of the synchronizers, which are the registers whose D does not come from a register of
 # their own synchronizer
 proc first_stages {block} {
@@ -195,7 +234,7 @@ foreach inst [$block getInsts] {
   if {[under_paths $inst $reset_paths]} { error "scan: reset synchronizer flop [$inst getName] is a scan flop" }
   set box [$inst getBBox]
   lappend items [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [clock_domain $inst]]
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [clock_domain $inst] [clock_branch $inst]]
 }
 set total [llength $items]
 if {$total < $chain_count} { error "scan: $total scan flops for $chain_count chains" }
@@ -215,7 +254,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order {}
   foreach rank [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ranks]]] {
-    lappend order {*}[clear_ends [serpentine [dict get $domains [lindex $rank 2]]] $first]
+    lappend order {*}[clear_ends [branch_order [dict get $domains [lindex $rank 2]]] $first]
   }
   lappend orders $order
 }
@@ -247,7 +286,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set domains {}
   set count 0
   foreach item [lindex $orders $chain] {
-    lassign $item flop x y domain
+    lassign $item flop x y domain branch
     if {$previous ne "" && $domain ne [lindex $previous 3]} {
       set net [add_lockup $block [lindex $previous 0] "scan_lockup_${chain}_$count"]
       incr lockups

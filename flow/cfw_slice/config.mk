@@ -46,5 +46,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 
+# Clock tree: delay ring_clk at its port to the core clock's mean arrival, for shift
+export RING_CLOCK_BALANCE = 1
+
 # Slice signals stay on M1 to M5
 export MAX_ROUTING_LAYER = M5
