@@ -54,3 +54,5 @@ chains-01,both,chain check,,,,,,,"chain check with the first-stage rule on the f
 netlist-04,both,netlist checks,,,,,,,"chip netlist of final-01 and final-top-01, checks of b8e8a6b: shift and six captures pass (chains of 6,908 to 6,915, 44.8% of scan flops seen to capture, at least 11 in every segment), four-state reset passes, BIST names a stuck cell in a queue bank and in a descriptor SRAM alone; each check fails on its bad input (make netlist-faults)"
 gatesim-slice-01,cfw_slice,gate-level,,,,,,,"signoff run --only gatesim on signoff-03's netlists: 0 of 24 with the benches of f9001e3 and of d0ebcb3 (power-up beats no longer judged: 24 runs with cycle-1 errors before, 0 after); every run's first ring access unanswered because Verilator 5.046 evaluates the ring node's node-number compare only at time 0 (tool row); with a constant core clock period in a copy of the bench 48 of 48 runs pass on each netlist; RTL bench 16 of 16"
 exceptions-01,both,exceptions,,,,,,,"48 slice and 66 top exceptions in the sign-off modes, 62 and 86 with the flow: every crossing ends at a synchronizer, a held field or a scan hop; five kinds within one clock open (scan_out setup, test_mode, scan_en, bist_run, flow scan inputs); the fault case fails as it must"
+place-05,cfw_slice,place,-15.3,-118.9,,,,,"outline fixed at 109.296 x 330.480 um, test_mode and scan_en free in the flow, padding 1 site in global placement and legalisation: overflow estimate 277 (525 with 2 sites, 239 without), HPWL 658 mm; chain and floorplan checks pass"
+cts-04,cfw_slice,cts,-23.5,-430.1,-48.3,0,,,"bypass branches balanced (218 to 308 ps against 686 to 707 ps in cts-03); hold repair filled its 10% cap (8,976) and the shift session its 3% (2,962) on chain hops between branches and ring-to-core crossings (ring 186 ps, core 475 ps); global route 1,074 mm without overflow, stopped at the padding check"
