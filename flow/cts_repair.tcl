@@ -74,10 +74,12 @@ if {[env_var_equals RING_CLOCK_BALANCE 1]} {
 repair_timing_helper -setup
 report_worst_slack -max
 report_tns
-# Cap the hold buffers at 10% of the instances. With test_mode free the tree builder balances the
-# SRAM bypass branches too, so the repair needs far fewer buffers than in the first pass. Reaching
-# the cap stops repair with an error, and the misses left go on to the repair on the routed database.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+# Repair hold to 10 ps, which covers the 4 to 6 ps by which flat timing reads a block's hold worse
+# than the block alone. At the flow's default of 20 ps, 14,313 endpoints were below the margin
+# against 2,360 at 10 ps, and repair filled its cap (run cts-05). Cap the buffers at 10% of the
+# instances; reaching the cap stops repair with an error, and the misses left go on to the shift
+# session and the repair on the routed database.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
   puts "cts: hold repair stopped: $message"
 }
 detailed_placement

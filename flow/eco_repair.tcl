@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing_helper -setup -max_passes 300
 # Reaching the cap stops hold repair with an error, and the misses left go on to sign-off.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -17,9 +17,9 @@ puts "shift hold: before repair"
 report_worst_slack -min
 report_tns -min
 
-# Repair within a cap of its own, and legalise with the flow's padding
+# Repair to the clock tree stage's margin within a cap of its own, and legalise with the flow's padding
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
   puts "shift hold: repair stopped: $message"
 }
 detailed_placement
