@@ -58,3 +58,4 @@ place-05,cfw_slice,place,-15.3,-118.9,,,,,"outline fixed at 109.296 x 330.480 um
 cts-04,cfw_slice,cts,-23.5,-430.1,-48.3,0,,,"bypass branches balanced (218 to 308 ps against 686 to 707 ps in cts-03); hold repair filled its 10% cap (8,976) and the shift session its 3% (2,962) on chain hops between branches and ring-to-core crossings (ring 186 ps, core 475 ps); global route 1,074 mm without overflow, stopped at the padding check"
 place-06,cfw_slice,place,1.5,0.0,,,,,"chains ordered branch by branch within each domain: overflow estimate 264, HPWL 672 mm; chain and floorplan checks pass"
 cts-05,cfw_slice,cts,-7.6,-126.0,10.0,,,,"ring_clk delayed 18 buffers to the core's mean arrival (189 to 494 ps); hold to 10 ps: 2,849 buffers, then 52 in shift (48 endpoints, -61.9 ps before); no cap reached"
+grt-04,cfw_slice,global route,,,,0,,,"tree of cts-05, no repair at global route: no overflow after two rounds of extra iterations (the second with the clock nets' spacing rules dropped), 1,059 mm, M3 66%, 9.9 minutes; the last overflow sat at the transit FIFO's word clocks in the north-east corner (x 90 to 100 um, y 260 to 300 um)"
