@@ -932,6 +932,100 @@ module cfw_slice_tb;
     check_counters("after the transmit stalls");
   endtask
 
+  // Runt PTP event frames held in the FIFO ahead of whole ones
+  function automatic rx_frame send_ptp(int length, bit vlan, int message_type);
+    return send_rx(frame_spec(FRAME_PTP, length, 0, vlan, 0, 8'(message_type)));
+  endfunction
+
+  // Hold mac_tx until the frames sent so far are in, then a while longer, and let it take every beat
+  task automatic ptp_hold_release(int extra);
+    while (!rx.idle())
+      @(posedge core_clk);
+    cycles(extra);
+    tx.hold = 0;
+    drain(6000);
+  endtask
+
+  task automatic test_ptp_runts();
+    int lengths[$];
+    rx_frame whole[$];
+    rx_frame runts[$];
+    int exact_before;
+    int drops_before;
+    longint burst_start;
+    note("ptp_runts: runt PTP event frames held behind a stalled mac_tx, then whole event frames");
+    tx.pace = 0;
+    exact_before = board.exact_ptp;
+
+    // Six 5-beat runts, which end before their correctionField, and two whole frames behind them
+    tx.hold = 1;
+    lengths = '{19, 20, 19, 20, 19, 20};
+    foreach (lengths[i])
+      runts.push_back(send_ptp(lengths[i], 0, i % 4));
+    whole.push_back(send_ptp(64, 0, 0));
+    whole.push_back(send_ptp(64, 1, 1));
+    ptp_hold_release(150);
+
+    // Runts that end inside the correctionField or just after it
+    tx.hold = 1;
+    runts.push_back(send_ptp(23, 1, 2));
+    lengths = '{26, 29, 30, 32, 33};
+    foreach (lengths[i])
+      runts.push_back(send_ptp(lengths[i], 0, (i + 3) % 4));
+    whole.push_back(send_ptp(64, 0, 3));
+    ptp_hold_release(150);
+
+    // The same mix at line rate with mac_tx always ready
+    lengths = '{19, 34, 23, 35, 26, 64, 30, 40, 33, 52};
+    foreach (lengths[i]) begin
+      rx_frame frame = send_ptp(lengths[i], lengths[i] == 23 || lengths[i] == 40, i % 4);
+      if (lengths[i] >= 34)
+        whole.push_back(frame);
+      else
+        runts.push_back(frame);
+    end
+    drain(4000);
+
+    // Runts overflow the FIFO during a stall and are dropped whole, as is a whole frame among them
+    note("ptp_runts: runts and a 100-byte event frame overflow the FIFO during a stall");
+    board.allow_transit_loss = 1;
+    drops_before = board.drop_seen;
+    burst_start = clock.cycle;
+    tx.hold = 1;
+    for (int k = 0; k < 16; k++) begin
+      runts.push_back(send_ptp(19 + k % 2, 0, k % 4));
+      if (k == 9)
+        void'(send_ptp(100, k % 2, 0));
+    end
+    while (!rx.idle())
+      @(posedge core_clk);
+    board.loss_from = burst_start;
+    board.loss_until = clock.cycle;
+    cycles(100);
+    tx.hold = 0;
+    for (int k = 0; k < 6; k++)
+      whole.push_back(send_ptp(64 + 12 * k, k % 2, k % 4));
+    drain(6000);
+    board.loss_from = 0;
+    board.loss_until = 0;
+    board.allow_transit_loss = 0;
+    tx.pace = 1;
+
+    foreach (whole[i])
+      if (!whole[i].seen)
+        fail($sformatf("ptp_runts: whole PTP event frame %0d (%0d bytes) did not leave mac_tx", whole[i].id,
+                       whole[i].bytes.size()));
+    if (board.drop_seen == drops_before)
+      fail("ptp_runts: no frame was dropped whole in the overflow");
+    note($sformatf("ptp_runts: %0d runts sent, %0d dropped whole in the overflow, %0d whole event frames, %0d residences checked to one period",
+                   runts.size(), board.drop_seen - drops_before, whole.size(),
+                   board.exact_ptp - exact_before));
+    if (board.exact_ptp - exact_before < whole.size())
+      fail($sformatf("ptp_runts: only %0d of %0d whole event frames had mac_tx_tready high before their first beat",
+                     board.exact_ptp - exact_before, whole.size()));
+    check_counters("after the runt PTP event frames");
+  endtask
+
   // Head expiry, deadline order modulo 2^32, eCPRI message types and region drops
   task automatic test_expiry();
     bit [31:0] intervals[] = new[1];
@@ -1079,6 +1173,156 @@ module cfw_slice_tb;
     gates_off();
     drain(10000);
     check_counters("after expiry, message types and region drops");
+    test_release_room();
+  endtask
+
+  // Time of day in a later cycle, from the bench's own count, while no step is pending
+  function automatic bit [63:0] tod_in_cycle(longint cycle);
+    longint ahead = cycle - longint'(clock.cycle);
+    return clock.tod + 64'((longint'(tod_fraction) + ahead * longint'(TIMEBASE_STEP)) >>> 16);
+  endfunction
+
+  localparam int RELEASE_QUEUE = 10;
+
+  // One packet whose last beat is taken d cycles after its queue's head passes HEAD_LIMIT. The
+  // queue is full up to that head's lines, or up to its descriptors, and the slice's answer is read
+  // from QUEUE_STATUS once the head has gone.
+  task automatic release_trial(int d, bit by_descriptors, output bit admitted);
+    int q = RELEASE_QUEUE;
+    longint expire_cycle;
+    bit [31:0] later;
+    local_packet head;
+    local_packet filler;
+    local_packet probe;
+    longint last_beat = -1;
+    bit [31:0] status;
+    int filler_lines;
+
+    while (board.store.lists[q].items.size() != 0 || !ul.idle())
+      @(posedge core_clk);
+    @(negedge core_clk);
+
+    // Expire the head in a cycle in which the time of day rises, at the same phase in every trial
+    expire_cycle = (longint'(clock.cycle) + 200 + 63) / 64 * 64;
+    while (tod_in_cycle(expire_cycle) == tod_in_cycle(expire_cycle - 1))
+      expire_cycle += 64;
+    later = 32'(tod_in_cycle(expire_cycle + 64'(d) + 300)) - 32'(board.head_limit);
+    head = send_ul(q, 64, 32'(tod_in_cycle(expire_cycle)) - 32'(board.head_limit) - 1);
+    filler = send_ul(q, by_descriptors ? 64 : 80, later);
+    probe = send_ul(q, 64, later + 1, SLICE, expire_cycle + 64'(d) - 3);
+    board.admission_read[probe.id] = 1;
+    filler_lines = lines_of(filler.length());
+
+    until_cycle(expire_cycle);
+    if (clock.tod != tod_in_cycle(expire_cycle) || age_ns(clock.tod, head.deadline) != board.head_limit + 1)
+      fail($sformatf("bench: time of day %0d in cycle %0d is not the one predicted", clock.tod,
+                     expire_cycle));
+    while (!ul.idle())
+      @(posedge core_clk);
+    foreach (ul.log[i])
+      if (ul.log[i].packet == probe)
+        last_beat = ul.log[i].accepts[ul.log[i].accepts.size()-1];
+    if (last_beat != expire_cycle + 64'(d))
+      fail($sformatf("bench: last beat of packet %0d taken in cycle %0d, not %0d", probe.id,
+                     last_beat, expire_cycle + 64'(d)));
+
+    // Read once the head has surely gone, so that only the probe can differ
+    until_cycle(expire_cycle + 100 > last_beat + 8 ? expire_cycle + 100 : last_beat + 8);
+    reg_read(REG_QUEUE_STATUS + 13'(4 * q), status);
+    if (status == {1'b1, 7'b0, 8'd1, 5'b0, 11'(filler_lines)})
+      admitted = 0;
+    else if (status == {1'b1, 7'b0, 8'd2, 5'b0, 11'(filler_lines + 4)})
+      admitted = 1;
+    else begin
+      admitted = 0;
+      fail($sformatf("release: QUEUE_STATUS[%0d] %08h after the head expired, neither the filler alone nor with the probe",
+                     q, status));
+    end
+    board.settle_admission(probe, admitted);
+  endtask
+
+  // First offset from the head's expiry at which the probe is taken
+  task automatic release_sweep(bit by_descriptors, int from, output int first);
+    bit admitted;
+    int coarse = from;
+    first = -100;
+    do begin
+      release_trial(coarse, by_descriptors, admitted);
+      if (!admitted)
+        coarse += 4;
+    end while (!admitted && coarse <= 48);
+    if (!admitted) begin
+      fail($sformatf("release: no packet taken up to 48 cycles after the head expired (%s)",
+                     by_descriptors ? "descriptors" : "lines"));
+      return;
+    end
+    first = coarse;
+    for (int d = coarse - 3; d < coarse; d++) begin
+      if (d < from)
+        continue;
+      release_trial(d, by_descriptors, admitted);
+      if (admitted) begin
+        first = d;
+        break;
+      end
+    end
+    release_trial(first + 1, by_descriptors, admitted);
+    if (!admitted)
+      fail($sformatf("release: packet taken at offset %0d but dropped at %0d (%s)", first,
+                     first + 1, by_descriptors ? "descriptors" : "lines"));
+  endtask
+
+  // A head that passes HEAD_LIMIT frees its lines and its descriptor together, so a packet whose
+  // last beat needs either of them must be taken from the same cycle on
+  task automatic test_release_room();
+    bit [31:0] intervals[] = new[1];
+    bit [16:0] masks[] = new[1];
+    int by_lines;
+    int by_descriptors;
+    bit admitted;
+    int q = RELEASE_QUEUE;
+    note("release: packets whose last beat meets the release of an expired head, queue full up to it");
+    intervals[0] = 32'd1000000;
+    masks[0] = 17'h0FFFF;
+    gates_on(clock.tod + 64'd100000000, 32'd1000000, 1, intervals, masks);
+    set_head_limit(1000);
+
+    // Lines: 12-line region, a 4-line head, a 5-line filler and a 4-line probe
+    set_region(q, 64 * q, 12, 8 * q, 8);
+    release_sweep(0, -4, by_lines);
+    note($sformatf("release: with lines short, the probe is first taken %0d cycles after the head's limit",
+                   by_lines));
+
+    // Descriptors: 2-descriptor region, a head, a filler and a probe
+    while (board.store.lists[q].items.size() != 0)
+      @(posedge core_clk);
+    set_region(q, 64 * q, 64, 8 * q, 2);
+    if (by_lines > -100) begin
+      release_trial(by_lines - 1, 1, admitted);
+      if (admitted)
+        fail($sformatf("release: with descriptors short, the probe is taken at offset %0d, where lines short drop it",
+                       by_lines - 1));
+      release_trial(by_lines, 1, admitted);
+      if (!admitted)
+        fail($sformatf("release: with descriptors short, the probe is dropped at offset %0d, where the same release of lines takes it",
+                       by_lines));
+    end
+    release_sweep(1, by_lines > -100 ? by_lines : -4, by_descriptors);
+    note($sformatf("release: with descriptors short, the probe is first taken %0d cycles after the head's limit",
+                   by_descriptors));
+    if ((by_lines > -100 && by_lines < 0) || (by_descriptors > -100 && by_descriptors < 0))
+      fail("release: a probe was taken before the head had passed HEAD_LIMIT");
+    if (by_descriptors != by_lines)
+      fail($sformatf("release: the expired head's descriptor is taken %0d cycles after its lines",
+                     by_descriptors - by_lines));
+
+    while (board.store.lists[q].items.size() != 0)
+      @(posedge core_clk);
+    set_region(q, 64 * q, 64, 8 * q, 8);
+    set_head_limit(HEAD_LIMIT_RESET);
+    gates_off();
+    drain(4000);
+    check_counters("after the releases");
   endtask
 
   // Largest regions, a time-of-day step during residence, writes during reads
@@ -1590,6 +1834,249 @@ module cfw_slice_tb;
     void'(send_rx(frame_spec(FRAME_IEEE1914, 64, 0, 0, 16'h0077)));
     drain(3000);
     check_counters("after clearing the catch-all entry");
+    test_counter_rates();
+  endtask
+
+  // Every counter at the highest rate that the ports allow while the counters are read back to back
+
+  bit rates_rx;
+  bit rates_ul;
+  bit rates_sent;
+  bit rates_drops;
+  bit rates_reading;
+  bit rates_reader_busy;
+  int rates_reads;
+  bit [31:0] rates_first[COUNTERS];
+  bit [31:0] rates_last[COUNTERS];
+
+  // Short frames at line rate: local, discarded, PTP event and other transit, some with a bad FCS
+  task automatic rates_rx_source();
+    int k = 0;
+    while (rates_rx) begin
+      if (rx.pending.size() < 2) begin
+        frame_spec_t spec;
+        int pick = $urandom_range(0, 9);
+        int length = $urandom_range(28, 72);
+        if (pick < 3)
+          spec = frame_spec(FRAME_ECPRI, length, 0, pick == 0, 16'h0100 + 16'(k % 256), 8'd0);
+        else if (pick < 5)
+          spec = frame_spec(FRAME_ECPRI, length, 0, 0, 16'h0200 + 16'(k % 256), 8'd1);
+        else if (pick < 7)
+          spec = frame_spec(FRAME_PTP, 64 + length % 9, 0, pick == 6, 0, 8'(k % 4));
+        else if (pick < 9)
+          spec = frame_spec(FRAME_ECPRI, length, 0, 0, 16'h3000 + 16'(k % 256), 8'd2);
+        else
+          spec = frame_spec(FRAME_PLAIN, length, 0);
+        spec.bad_fcs = k % 7 == 3;
+        void'(send_rx(spec));
+        k++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // 64-byte packets back to back: sent from queues 0 to 3, stale ones that expire in queues 8 to
+  // 15, and drops in queue 5, whose one descriptor is held behind a closed gate
+  task automatic rates_ul_source(bit [31:0] hold_deadline);
+    int k = 0;
+    int stale = 0;
+    while (rates_ul) begin
+      if (ul.pending.size() == 0) begin
+        int slot = k % 4;
+        int q = (k / 4) % 4;
+        bit [31:0] now = clock.tod[31:0];
+        if (slot == 0 && rates_sent && board.store.lists[q].items.size() < 3)
+          void'(send_ul(q, 64, now + 32'd5000));
+        else if (slot == 3 && rates_drops)
+          void'(send_ul(5, 64, hold_deadline));
+        else if (board.store.lists[8 + stale % 8].items.size() == 0) begin
+          void'(send_ul(8 + stale % 8, 64, now - 32'd100000));
+          stale++;
+        end
+        k++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Reads cycle over the 15 counters, and no counter may ever read less than before
+  task automatic rates_reader();
+    int i = 0;
+    rates_reader_busy = 1;
+    while (rates_reading) begin
+      bit [31:0] value;
+      bit error;
+      bit timeout;
+      ring_bus.access(0, NODE, REG_COUNTERS + 13'(4 * i), 0, value, error, timeout);
+      if (timeout || error)
+        fail($sformatf("rates: read of %s ended with error %0b, time-out %0b", counter_name(i), error,
+                       timeout));
+      else if (value < rates_last[i])
+        fail($sformatf("rates: %s reads %0d after %0d", counter_name(i), value, rates_last[i]));
+      else
+        rates_last[i] = value;
+      rates_reads++;
+      i = (i + 1) % COUNTERS;
+    end
+    rates_reader_busy = 0;
+  endtask
+
+  task automatic test_counter_rates();
+    bit [31:0] intervals[] = new[1];
+    bit [16:0] masks[] = new[1];
+    int disabled[] = '{2, 3, 5, 6, 7, 9, 12};
+    longint stall_start;
+    bit [63:0] base;
+    int wraps = 0;
+
+    note("rates: local flows 0x01xx, discard flows 0x02xx, HEAD_LIMIT 2,000 ns, queue 5 with one descriptor and a closed gate");
+    foreach (disabled[i])
+      set_entry(disabled[i], 0, 17'h0, 17'h0, 2'd0);
+    set_entry(0, 1, 17'h00100, 17'h1FF00, 2'd1);
+    set_entry(1, 1, 17'h00200, 17'h1FF00, 2'd2);
+    set_head_limit(2000);
+    set_region(5, 320, 64, 40, 1);
+    base = clock.tod + 64'd1000;
+    intervals[0] = 32'd1000000;
+    masks[0] = 17'h0FFDF;
+    gates_on(base, 32'd1000000, 1, intervals, masks);
+    while (clock.tod < base + 64'd20)
+      @(posedge core_clk);
+    foreach (rates_last[i]) begin
+      reg_read(REG_COUNTERS + 13'(4 * i), rates_first[i]);
+      rates_last[i] = rates_first[i];
+    end
+
+    // Line-rate traffic on every port, every uplink beat taken, reads back to back
+    note("rates: short frames at line rate, 64-byte packets back to back, counters read back to back");
+    rates_rx = 1;
+    rates_ul = 1;
+    rates_sent = 1;
+    rates_drops = 1;
+    rates_reading = 1;
+    rates_reads = 0;
+    fork
+      rates_rx_source();
+      rates_ul_source(clock.tod[31:0] + 32'd9000);
+      rates_reader();
+    join_none
+    cycles(6000);
+
+    // Stalls of both outputs: transit frames dropped whole and cut, local frames truncated and
+    // dropped whole. No packet is sent meanwhile, so that no local start meets a dropped frame.
+    rates_sent = 0;
+    while (board.store.lists[0].items.size() + board.store.lists[1].items.size() +
+           board.store.lists[2].items.size() + board.store.lists[3].items.size() > 0)
+      @(posedge core_clk);
+    // Stall with a 600-byte transit frame part-way at mac_tx, so that it is cut
+    note("rates: mac_tx held for 600 cycles and local_dl for 400");
+    begin
+      rx_frame long_frame = send_rx(frame_spec(FRAME_ECPRI, 600, 0, 0, 16'h3999, 8'd0));
+      while (!(tx.active() && tx.current.beats >= 4 && {tx.current.bytes[10], tx.current.bytes[11]} ==
+               long_frame.id[15:0]))
+        @(posedge core_clk);
+    end
+    board.allow_transit_loss = 1;
+    board.allow_truncation = 1;
+    board.allow_dl_loss = 1;
+    stall_start = clock.cycle;
+    board.loss_from = stall_start - 450;
+    board.dl_loss_from = stall_start - 100;
+    board.loss_until = 64'h0FFF_FFFF_FFFF_FFFF;
+    board.dl_loss_until = 64'h0FFF_FFFF_FFFF_FFFF;
+    tx.hold = 1;
+    dl.hold = 1;
+    for (int k = 0; k < 8; k++)
+      void'(send_rx(frame_spec(FRAME_ECPRI, 72, 0, k % 2, 16'h0180 + 16'(k), 8'd0)));
+    cycles(400);
+    dl.hold = 0;
+    board.dl_loss_until = clock.cycle + 60;
+    cycles(200);
+    tx.hold = 0;
+    board.loss_until = clock.cycle + 100;
+    cycles(1500);
+
+    // BIST entry and exit with a frame and a packet part-way: one fragment of each. The stale
+    // heads are left to expire first, since BIST would flush them uncounted.
+    note("rates: bist_run with a frame and a packet part-way");
+    rates_drops = 0;
+    rates_ul = 0;
+    while (!ul.idle())
+      @(posedge core_clk);
+    cycles(100);
+    void'(send_ul(6, 64, clock.tod[31:0] + 32'd5000));
+    while (!(ul.active() && ul.position >= 16))
+      @(posedge core_clk);
+    ul.pause = 1;
+
+    // Enter with mac_rx quiet, as a frame that ends as BIST begins may be lost, and with the last
+    // four beats of a PTP event frame held on their way to mac_tx, past the point where the
+    // correction is made
+    rates_rx = 0;
+    while (!rx.idle() || board.transit_q.size() > 0 || tx.active())
+      @(posedge core_clk);
+    begin
+      rx_frame tail = send_rx(frame_spec(FRAME_PTP, 72, 0, 0, 0, 8'd0));
+      while (!(tx.active() && tx.current.beats >= 14 && {tx.current.bytes[10], tx.current.bytes[11]} ==
+               tail.id[15:0]))
+        @(posedge core_clk);
+    end
+    tx.hold = 1;
+    cycles(10);
+    @(negedge core_clk);
+    bist_run_request = 1;
+    board.path_reset(clock.cycle + 1, 0, 4);
+    cycles(60);
+    tx.hold = 0;
+    rates_rx = 1;
+    fork
+      rates_rx_source();
+    join_none
+    while (!(rx.active() && rx.position >= 8 && rx.current.bytes.size() - rx.position >= 24))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    bist_run_request = 0;
+    board.path_release(clock.cycle + 1);
+    ul.pause = 0;
+    while (!ul.idle())
+      @(posedge core_clk);
+    rates_ul = 1;
+    fork
+      rates_ul_source(0);
+    join_none
+    cycles(1500);
+
+    rates_rx = 0;
+    rates_ul = 0;
+    while (!rx.idle() || !ul.idle())
+      @(posedge core_clk);
+    rates_reading = 0;
+    while (rates_reader_busy)
+      @(posedge core_clk);
+    drain(20000);
+    board.loss_from = 0;
+    board.loss_until = 0;
+    board.dl_loss_from = 0;
+    board.dl_loss_until = 0;
+    board.allow_transit_loss = 0;
+    board.allow_truncation = 0;
+    board.allow_dl_loss = 0;
+    check_counters("after every counter at its highest rate");
+
+    // Every counter moved while it was read, and the fast ones passed many multiples of 32
+    for (int i = 0; i < COUNTERS; i++) begin
+      int passed = int'(rates_last[i] >> 5) - int'(rates_first[i] >> 5);
+      if (rates_last[i] == rates_first[i])
+        fail($sformatf("rates: %s did not move while it was read", counter_name(i)));
+      wraps += passed;
+      note($sformatf("rates: %s from %0d to %0d while read, %0d in the model at the end",
+                     counter_name(i), rates_first[i], rates_last[i], board.counts[i]));
+    end
+    note($sformatf("rates: %0d counter reads, low five bits wrapped %0d times between the first and last reads",
+                   rates_reads, wraps));
+    gates_off();
+    set_region(5, 320, 64, 40, 8);
+    set_head_limit(HEAD_LIMIT_RESET);
   endtask
 
   // Main
@@ -1662,7 +2149,9 @@ module cfw_slice_tb;
       "stalls": begin
         test_dl_stall();
         test_tx_stall();
+        test_ptp_runts();
       end
+      "ptp_runts": test_ptp_runts();
       "expiry": test_expiry();
       "large": test_large();
       "gates": test_gates();

@@ -896,6 +896,7 @@ package cfw_tb_pkg;
     queue_store store;
     int head_limit;
     local_packet packet_by_id[int];
+    bit admission_read[int];
     bit packet_sent[int];
     bit packet_expired[int];
     longint sent_cycle[int];
@@ -924,6 +925,9 @@ package cfw_tb_pkg;
     bit allow_truncation;
     longint loss_from;
     longint loss_until;
+    bit allow_dl_loss;
+    longint dl_loss_from;
+    longint dl_loss_until;
     int transit_busy_margin;
 
     // Figures
@@ -938,6 +942,7 @@ package cfw_tb_pkg;
     int cut_seen;
     int drop_seen;
     int truncated_seen;
+    int dl_dropped_seen;
 
     function new(virtual cfw_clock_if ck, mac_rx_driver rx, mac_tx_sink tx, uplink_driver ul,
                  downlink_sink dl, int slice_id);
@@ -1078,6 +1083,8 @@ package cfw_tb_pkg;
         if (item.slice != slice_id)
           continue;
         item.packet.written_cycle = last;
+        if (admission_read.exists(item.packet.id))
+          continue;
         if (sending_head(item.packet.queue) && lines_of(item.packet.length()) >
             store.line_count[item.packet.queue] - store.lines_used[item.packet.queue])
           fail($sformatf("bench: packet %0d reaches queue %0d while its head is sent, so its admission depends on when lines are freed",
@@ -1091,6 +1098,23 @@ package cfw_tb_pkg;
                          item.packet.queue, reason));
         end
       end
+    endfunction
+
+    // A run that reads a packet's admission back from the slice settles it here
+    function void settle_admission(local_packet packet, bit admitted);
+      string reason;
+      admission_read.delete(packet.id);
+      if (!admitted) begin
+        counts[UL_DROPS]++;
+        return;
+      end
+      if (!store.admit(packet, reason)) begin
+        fail($sformatf("bench: packet %0d that the slice took finds no room in the model (%s)",
+                       packet.id, reason));
+        return;
+      end
+      counts[UL_PACKETS]++;
+      packet_by_id[packet.id] = packet;
     endfunction
 
     function bit sending_head(int q);
@@ -1392,6 +1416,18 @@ package cfw_tb_pkg;
       end
     endfunction
 
+    // A local frame that found its downlink buffer full is dropped whole and counted as truncated
+    function bit dl_may_lose(rx_frame frame);
+      return allow_dl_loss && !frame.optional && frame.first_cycle >= dl_loss_from &&
+             frame.first_cycle <= dl_loss_until;
+    endfunction
+
+    function void dl_dropped(rx_frame frame);
+      dl_dropped_seen++;
+      counts[DL_TRUNCATED]++;
+      note($sformatf("local frame %0d dropped whole at local_dl", frame.id));
+    endfunction
+
     function void process_dl();
       while (dl.frames.size() > 0) begin
         dl_frame frame = dl.frames.pop_front();
@@ -1401,6 +1437,9 @@ package cfw_tb_pkg;
         while (local_q.size() > 0 && local_q[0].optional && frame.bytes.size() >= 12 &&
                {frame.bytes[10], frame.bytes[11]} != local_q[0].id[15:0])
           void'(local_q.pop_front());
+        while (local_q.size() > 0 && frame.bytes.size() >= 12 &&
+               {frame.bytes[10], frame.bytes[11]} != local_q[0].id[15:0] && dl_may_lose(local_q[0]))
+          dl_dropped(local_q.pop_front());
         if (local_q.size() == 0) begin
           fail($sformatf("local_dl: unexpected frame at cycle %0d", frame.first_cycle));
           continue;
@@ -1550,7 +1589,9 @@ package cfw_tb_pkg;
       end
       transit_q.delete();
       foreach (local_q[i])
-        if (!local_q[i].optional)
+        if (dl_may_lose(local_q[i]))
+          dl_dropped(local_q[i]);
+        else if (!local_q[i].optional)
           fail($sformatf("local frame %0d never left local_dl", local_q[i].id));
       local_q.delete();
     endfunction

@@ -508,6 +508,7 @@ module cfw_top_tb;
   int transit_seen[PORTS];
   int transit_cuts[PORTS];
   int ptp_seen[PORTS];
+  int ptp_exact[PORTS];
   int uplink_accepted[8];
   int uplink_seen[PORTS];
   int downlink_seen[PORTS];
@@ -702,6 +703,7 @@ module cfw_top_tb;
     if (f.ptp_event) begin
       added = correction_of(got, f.correction_at) - correction_of(f.data, f.correction_at);
       if (tx_first_ready_before[p]) begin
+        ptp_exact[p]++;
         if ($signed(added) < (valid_delay - 1) * TOD_STEP || $signed(added) > (valid_delay + 1) * TOD_STEP)
           fail($sformatf("%s: correction grew by %0d, expected %0d cycles of %0d", where,
                          $signed(added), valid_delay, TOD_STEP));
@@ -2451,12 +2453,48 @@ module cfw_top_tb;
     stall_dropped[p] += !first.seen + !second.seen;
   endtask
 
+  // Hold mac_tx while a 64-byte frame and three 64-byte PTP event frames fill the FIFO to 64 beats,
+  // then take every beat. Each held event frame then has tready high in the cycle before its first
+  // beat, so its residence, the stall included, is checked to one period.
+  task automatic stall_ptp_round(int p, int hold, bit lead_event);
+    Frame lead = ingress_frame(p, lead_event ? KIND_PTP : KIND_PLAIN, 64, 0, 0, 0, 0);
+    Frame held[3];
+    int exact_before = ptp_exact[p];
+    int waited = 0;
+    tx_mode[p] = READY_HOLD;
+    send(p, lead);
+    for (int k = 0; k < 3; k++) begin
+      held[k] = ingress_frame(p, KIND_PTP, 64, k == 1, 0, (k + p) % 4, 0);
+      send(p, held[k]);
+    end
+    while (!rx_idle(p))
+      @(core_tick);
+    wait_cycles(hold);
+    tx_mode[p] = READY_ALWAYS;
+    while (!(lead.seen && held[2].seen) && waited < 400) begin
+      @(core_tick);
+      waited++;
+    end
+    wait_cycles(20);
+    tx_mode[p] = READY_LINE;
+    foreach (held[k])
+      check(held[k].seen, $sformatf("mac_tx %0d: PTP event frame %0d held in a %0d-cycle stall did not leave",
+                                    p, held[k].number, hold));
+    check(ptp_exact[p] - exact_before >= 3,
+          $sformatf("mac_tx %0d: %0d of the 3 held PTP event frames had tready high before their first beat",
+                    p, ptp_exact[p] - exact_before));
+  endtask
+
   int stall_ports_done;
 
   task automatic stall_port(int p);
     for (int length = 240; length <= 304; length += 16)
       stall_round(p, length);
     stall_round(p, 600);
+
+    // PTP event frames held in the FIFO through stalls of several lengths
+    stall_ptp_round(p, 30 + 53 * p, 0);
+    stall_ptp_round(p, 400 - 41 * p, 1);
 
     // Send whole frames behind the stalls, PTP event frames among them
     for (int k = 0; k < 6; k++) begin
@@ -2469,7 +2507,7 @@ module cfw_top_tb;
   endtask
 
   task automatic test_stall();
-    $display("[stall] mac_tx held on every port while a frame of 240 to 600 bytes and one of 100 arrive");
+    $display("[stall] mac_tx held on every port while a frame of 240 to 600 bytes and one of 100 arrive, then while PTP event frames wait in the FIFO");
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
       fork
@@ -2480,7 +2518,8 @@ module cfw_top_tb;
       wait_cycles(50);
     wait_drained(1000, "stall");
     for (int s = 0; s < PORTS; s++) begin
-      $display("[stall] port %0d: %0d frames cut, %0d dropped", s, transit_cuts[s], stall_dropped[s]);
+      $display("[stall] port %0d: %0d frames cut, %0d dropped, %0d PTP residences checked to one period", s,
+               transit_cuts[s], stall_dropped[s], ptp_exact[s]);
       check(transit_cuts[s] > 0 && stall_dropped[s] > 0, $sformatf("port %0d cut %0d frames and dropped %0d",
                                                                    s, transit_cuts[s], stall_dropped[s]));
       reg_expect(s, TRANSIT_CUTS, transit_cuts[s], "TRANSIT_CUTS");
