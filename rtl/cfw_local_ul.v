@@ -19,6 +19,8 @@ module cfw_local_ul (
     input  wire [127:0] cfg_queue_desc_count,
 
     input  wire [127:0] desc_used,
+    input  wire         desc_free_valid,
+    input  wire [3:0]   desc_free_queue,
     input  wire         line_free_valid,
     input  wire [3:0]   line_free_queue,
     input  wire [10:0]  line_free_count,
@@ -213,7 +215,27 @@ module cfw_local_ul (
     assign recent_descs = {1'b0, commit_valid & (commit_queue == beat_queue)}
                         + {1'b0, commit_history[0] & (commit_history_queue[3:0] == beat_queue)}
                         + {1'b0, commit_history[1] & (commit_history_queue[7:4] == beat_queue)};
-    assign desc_ok = beat_desc_room > {6'd0, recent_descs};
+
+    // Nor are those released in the last two, which the line room already holds
+    reg         desc_free_history;
+    reg  [3:0]  desc_free_history_queue;
+    wire [1:0]  recent_frees;
+
+    always @(posedge core_clk) begin
+        if (path_reset) begin
+            desc_free_history <= 1'b0;
+        end else begin
+            desc_free_history <= desc_free_valid;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        desc_free_history_queue <= desc_free_queue;
+    end
+
+    assign recent_frees = {1'b0, desc_free_valid & (desc_free_queue == beat_queue)}
+                        + {1'b0, desc_free_history & (desc_free_history_queue == beat_queue)};
+    assign desc_ok = {1'b0, beat_desc_room} + {7'd0, recent_frees} > {7'd0, recent_descs};
 
     // Classify the beat
     wire        starting;

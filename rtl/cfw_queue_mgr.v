@@ -19,6 +19,8 @@ module cfw_queue_mgr (
     output reg          line_free_valid,
     output reg  [3:0]   line_free_queue,
     output reg  [10:0]  line_free_count,
+    output reg          desc_free_valid,
+    output reg  [3:0]   desc_free_queue,
 
     input  wire         local_start,
     input  wire [3:0]   offer_queue,
@@ -295,6 +297,19 @@ module cfw_queue_mgr (
     always @(posedge core_clk) begin
         line_free_queue <= read_done ? read_done_queue : scan_b_queue;
         line_free_count <= read_done ? read_done_lines : scan_b_lines;
+    end
+
+    // Descriptor release towards the writer, in the cycle an expiry's lines are released
+    always @(posedge core_clk) begin
+        if (path_reset) begin
+            desc_free_valid <= 1'b0;
+        end else begin
+            desc_free_valid <= release_valid;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        desc_free_queue <= release_queue;
     end
 
     // Per-queue pointers and head cache

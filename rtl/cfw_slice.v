@@ -406,6 +406,8 @@ module cfw_slice #(
   wire [10:0]  line_free_count;
   wire [175:0] line_used;
   wire [127:0] desc_used;
+  wire         desc_free_valid;
+  wire [3:0]   desc_free_queue;
   wire         commit_valid;
   wire [3:0]   commit_queue;
   wire [63:0]  commit_descriptor;
@@ -429,6 +431,8 @@ module cfw_slice #(
     .cfg_queue_line_count (cfg_queue_line_count),
     .cfg_queue_desc_count (cfg_queue_desc_count),
     .desc_used            (desc_used),
+    .desc_free_valid      (desc_free_valid),
+    .desc_free_queue      (desc_free_queue),
     .line_free_valid      (line_free_valid),
     .line_free_queue      (line_free_queue),
     .line_free_count      (line_free_count),
@@ -480,6 +484,8 @@ module cfw_slice #(
     .line_free_valid      (line_free_valid),
     .line_free_queue      (line_free_queue),
     .line_free_count      (line_free_count),
+    .desc_free_valid      (desc_free_valid),
+    .desc_free_queue      (desc_free_queue),
     .local_start          (local_start),
     .offer_queue          (offer_queue),
     .read_done            (read_done),
