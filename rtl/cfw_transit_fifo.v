@@ -1,6 +1,6 @@
 // Transit FIFO
 module cfw_transit_fifo #(
-  parameter RECORDS = 5
+  parameter RECORDS = 13
 ) (
   input             core_clk,
   input             path_reset,
@@ -103,10 +103,11 @@ module cfw_transit_fifo #(
   wire resolve_drop  = overflow_pending & ~started;
 
   // PTP records, head at index 0
-  // A frame keeps its record until egress reaches its correctionField. Event frames have at least
-  // 15 beats, so at most five of them can hold a record while the FIFO is full.
+  // A frame keeps its record until egress reaches its correctionField, or its last beat when it ends
+  // before. A frame is flagged at its fifth beat and nothing sets a shortest frame, so every frame that
+  // holds a record but the one at egress fills five of the 64 words, and at most 13 hold one.
   reg [1:0]   record_state;
-  reg [2:0]   record_count;
+  reg [3:0]   record_count;
   reg [RECORDS:0] record_level;
   wire [129*RECORDS-1:0] record_store;
 
@@ -122,12 +123,12 @@ module cfw_transit_fifo #(
   wire [RECORDS-1:0] push_slot_stay;
   wire [RECORDS-1:0] push_slot_pop;
 
-  wire [2:0] record_count_next = record_count - {2'd0, pop_record} - {2'd0, unpush} + {2'd0, accept_push};
+  wire [3:0] record_count_next = record_count - {3'd0, pop_record} - {3'd0, unpush} + {3'd0, accept_push};
 
   always @(posedge core_clk) begin
     if (path_reset) begin
       record_state <= RECORD_NONE;
-      record_count <= 3'd0;
+      record_count <= 4'd0;
       record_level <= {{RECORDS{1'b0}}, 1'b1};
     end else begin
       record_count <= record_count_next;
@@ -172,7 +173,7 @@ module cfw_transit_fifo #(
     end
   endgenerate
 
-  assign record_valid           = record_count != 3'd0;
+  assign record_valid           = record_count != 4'd0;
   assign record_head_update     = record_store[128];
   assign record_head_correction = record_store[63:0];
   assign record_head_time       = record_store[127:64];
