@@ -124,6 +124,7 @@ module cfw_rx_parse (
   wire at6     = in_body & (beat_count == 4'd6);
   wire at7     = in_body & (beat_count == 4'd7);
   wire at8     = in_body & (beat_count == 4'd8);
+  wire at9     = in_body & (beat_count == 4'd9);
 
   wire is_tag   = half_low == 16'h8100;
   wire is_ecpri = half_low == 16'hAEFE;
@@ -203,7 +204,11 @@ module cfw_rx_parse (
   wire cf_middle = vlan ? at7 : at6;
   wire cf_last   = vlan ? at8 : at7;
   wire ptp_live  = ptp_now | ptp_frame;
-  wire cf_done   = cf_last & port_keep[1];
+
+  // The field is whole only with the four FCS bytes behind it, so the frame must reach byte 33
+  // (37 behind a tag); a shorter frame is pushed without an update when it ends
+  wire cf_after  = vlan ? at9 : at8;
+  wire cf_done   = cf_after & port_keep[1];
 
   always @(posedge core_clk) begin
     if (path_reset)
