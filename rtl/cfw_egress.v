@@ -58,6 +58,7 @@ module cfw_egress (
   reg        ptp_bad;
   reg        ptp_cut;
   reg        ptp_local;
+  reg        ptp_update;
   reg [31:0] ptp_term [1:4];
 
   reg        fcs_valid;
@@ -66,6 +67,7 @@ module cfw_egress (
   reg        fcs_first;
   reg        fcs_last;
   reg        fcs_local;
+  reg        fcs_update;
   reg [3:0]  fcs_lane;
   reg [7:0]  fcs_index;
   reg        fcs_invert;
@@ -76,6 +78,7 @@ module cfw_egress (
   reg [3:0]  out_keep;
   reg        out_last;
   reg        out_local;
+  reg        out_update;
 
   reg        skid_valid;
   reg [31:0] skid_data;
@@ -83,6 +86,7 @@ module cfw_egress (
   reg        skid_last;
   reg        skid_first;
   reg        skid_local;
+  reg        skid_update;
 
   // stage handshakes
   wire port_ready   = ~skid_valid;
@@ -216,11 +220,8 @@ module cfw_egress (
       frame_vlan    <= 1'b0;
       frame_popped  <= 1'b0;
       frame_apply   <= 1'b0;
-      ev_ptp_update <= 1'b0;
       record_pop    <= 1'b0;
     end else begin
-      // Count an update when the frame ends whole, since the next hop discards a cut frame.
-      ev_ptp_update <= ptp_fire & merge_last & ~merge_first & ~merge_cut & frame_apply;
       record_pop    <= take_record;
       if (ptp_fire) begin
         if (merge_first) begin
@@ -262,6 +263,7 @@ module cfw_egress (
       ptp_bad   <= 1'b0;
       ptp_cut   <= 1'b0;
       ptp_local <= 1'b0;
+      ptp_update <= 1'b0;
       for (term = 1; term <= 4; term = term + 1)
         ptp_term[term] <= 32'd0;
     end else if (ptp_can_load) begin
@@ -273,6 +275,8 @@ module cfw_egress (
       ptp_bad   <= merge_bad;
       ptp_cut   <= merge_cut;
       ptp_local <= merge_local;
+      // Mark the last beat of an updated frame that ends whole, since the next hop discards a cut frame
+      ptp_update <= ptp_fire & merge_last & ~merge_first & ~merge_cut & frame_apply;
       for (term = 1; term <= 4; term = term + 1)
         ptp_term[term] <= data_term[term];
     end
@@ -329,6 +333,7 @@ module cfw_egress (
       fcs_first  <= 1'b0;
       fcs_last   <= 1'b0;
       fcs_local  <= 1'b0;
+      fcs_update <= 1'b0;
       fcs_lane   <= 4'd0;
       fcs_index  <= 8'd0;
       fcs_invert <= 1'b0;
@@ -339,6 +344,7 @@ module cfw_egress (
       fcs_first  <= ptp_first;
       fcs_last   <= ptp_last;
       fcs_local  <= ptp_local;
+      fcs_update <= ptp_update;
       fcs_lane   <= lane_fcs;
       fcs_index  <= lane_index;
       fcs_invert <= ptp_last ? (ptp_bad | ptp_cut) : merge_bad;
@@ -370,12 +376,14 @@ module cfw_egress (
       out_keep   <= 4'd0;
       out_last   <= 1'b0;
       out_local  <= 1'b0;
+      out_update <= 1'b0;
       skid_valid <= 1'b0;
       skid_data  <= 32'd0;
       skid_keep  <= 4'd0;
       skid_last  <= 1'b0;
       skid_first <= 1'b0;
       skid_local <= 1'b0;
+      skid_update <= 1'b0;
     end else if (out_free) begin
       if (skid_valid) begin
         out_valid  <= 1'b1;
@@ -383,6 +391,7 @@ module cfw_egress (
         out_keep   <= skid_keep;
         out_last   <= skid_last;
         out_local  <= skid_local;
+        out_update <= skid_update;
         skid_valid <= 1'b0;
       end else begin
         out_valid <= fcs_move;
@@ -391,6 +400,7 @@ module cfw_egress (
         // tlast follows tvalid, so that it is known from reset on (design review R4)
         out_last  <= fcs_last & fcs_move;
         out_local <= fcs_local;
+        out_update <= fcs_update & fcs_move;
       end
     end else if (fcs_move) begin
       skid_valid <= 1'b1;
@@ -399,6 +409,7 @@ module cfw_egress (
       skid_last  <= fcs_last;
       skid_first <= fcs_first;
       skid_local <= fcs_local;
+      skid_update <= fcs_update;
     end
   end
 
@@ -407,16 +418,18 @@ module cfw_egress (
   assign mac_tx_tlast  = out_last;
   assign mac_tx_tvalid = out_valid;
 
-  // completion events
+  // completion events, counted as the last beat is taken
   wire sent_last = out_valid & mac_tx_tready & out_last;
 
   always @(posedge core_clk) begin
     if (path_reset) begin
       tx_local_done    <= 1'b0;
       ev_transit_frame <= 1'b0;
+      ev_ptp_update    <= 1'b0;
     end else begin
       tx_local_done    <= sent_last & out_local;
       ev_transit_frame <= sent_last & ~out_local;
+      ev_ptp_update    <= sent_last & out_update;
     end
   end
 
