@@ -3,10 +3,12 @@ Peony-CFW design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the area, timing and power
-budgets. A second reading of the plan and the requirements added rows R15 to R20. Every row below
-held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
-interface*. The last column names the testbench run or flow run that shows the fix. Benches are
-named by level and the run's plusargs.
+budgets. A second reading of the plan and the requirements added rows R15 to R20. Every row up to
+R20 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
+interface*. Rows R21 to R26 come from directed tests written later against weak points of the RTL.
+Where such a test failed, the fix is in the RTL, and rows R24 and R26 record tests that found no
+fault. The last column names the testbench run or flow run that shows the fix. Benches are named by
+level and the run's plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,50 @@ named by level and the run's plusargs.
      - A frame is started when its first beat is read from the FIFO. It is rewound only before that,
        and cut after.
      - slice ``test=stalls``
+   * - R21
+     - A queue is full up to its head when the head passes ``HEAD_LIMIT``, and a packet's last beat
+       comes just after. With the queue short of a line the packet is taken from 2 cycles after the
+       limit, and with it short of a descriptor only from 4 cycles, because the uplink writer saw a
+       descriptor release two cycles after the release of the same head's lines.
+     - minor
+     - The queue manager passes each descriptor release to the uplink writer in the cycle in which
+       it releases the lines, and the writer counts the releases of the last two cycles as it counts
+       commits. Both cases now take the packet from 2 cycles after the limit.
+     - slice ``test=expiry``
+   * - R22
+     - Six runt PTP event frames of 19 and 20 bytes wait in the transit FIFO behind a stalled
+       ``mac_tx`` and hold all five PTP records. The two 64-byte event frames behind them get no
+       record and leave with their ``correctionField`` unchanged.
+     - serious
+     - The FIFO holds 13 records. A frame is flagged at its fifth beat, so no more than 13 frames
+       can hold a record in 64 words and the merge register.
+     - slice ``test=stalls``
+   * - R23
+     - A PTP event frame of 30 to 33 bytes, whose ``correctionField`` runs into its FCS, had bytes 22
+       to 27 changed by a residence update.
+     - minor
+     - A record asks for an update only when the four FCS bytes follow the field, from 34 bytes
+       (38 behind a tag). *Peony-CFW interface* does not settle such a frame, and the RTL now
+       forwards it unchanged apart from the FCS, as the reference model does.
+     - slice ``test=stalls``
+   * - R24
+     - Every counter counts at the highest rate that the ports allow while the 15 counters are read
+       back to back on the ring, so that their shared carry incrementer is used while reads hold up
+       its loop.
+     - none
+     - No change. No read was lower than the one before, and every counter matched the model.
+     - slice ``test=registers``
+   * - R25
+     - BIST begins while the last four beats of a 72-byte PTP event frame wait for ``mac_tx``. The
+       frame is abandoned after 56 bytes, but ``PTP_UPDATES`` had counted it when its last beat
+       passed the correction stage.
+     - minor
+     - The update is counted as the frame's last beat is taken at ``mac_tx``, where
+       ``TRANSIT_FRAMES`` is counted.
+     - slice ``test=registers``
+   * - R26
+     - Three PTP event frames wait in the transit FIFO during a stall of 30 to 400 cycles on every
+       port, and ``mac_tx`` then takes every beat.
+     - none
+     - No change. Each residence, the stall included, matched to one period.
+     - top ``test=stall``

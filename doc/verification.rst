@@ -94,7 +94,10 @@ A reset or BIST flushes the expected outputs. A frame whose first beat comes in 
 cycles after release may come out whole or be counted as a fragment, and the scoreboard accepts
 either outcome once and counts accordingly. A packet's admission is predicted when its last beat is
 written. The bench keeps queues far enough from full that the time at which a packet in flight
-frees its lines never decides a drop, and it reports an error if a run breaks that rule.
+frees its lines never decides a drop, and it reports an error if a run breaks that rule. The
+``expiry`` run's last part is the exception: it reads each admission back from ``QUEUE_STATUS``.
+While a run holds ``local_dl`` past the stated limit, a local frame that never appears there is
+taken as dropped whole and counted in ``DL_TRUNCATED``.
 
 Runs
 ~~~~
@@ -149,9 +152,13 @@ Runs
        but not taken. The frame at ``mac_tx`` is cut (inverted FCS, ``tlast``, ``TRANSIT_CUTS``) and
        a frame that had not started is dropped whole. A 400-byte PTP event frame that overflows the
        FIFO behind a 64-byte frame waiting 600 cycles at ``mac_tx`` is dropped whole, and the
-       frames after, PTP event frames among them, are intact with their own residence. You can
-       run either half alone with ``+test=dl_stall`` or ``+test=tx_stall``.
-     - R5, R6, R20
+       frames after, PTP event frames among them, are intact with their own residence. Last, runt
+       PTP event frames of 19 to 33 bytes, which end before or inside their ``correctionField``,
+       wait behind a stalled ``mac_tx`` ahead of whole event frames, whose residence is checked to
+       one period. The same mix follows at line rate, then 16 runts and a 100-byte event frame
+       that overflow the FIFO, and whole event frames behind them. You can run the three parts
+       alone with ``+test=dl_stall``, ``+test=tx_stall`` or ``+test=ptp_runts``.
+     - R5, R6, R20, R22, R23
    * - ``expiry``
      - 32 packets released together with deadlines across the 2^32 wrap and ties leave in
        earliest-deadline order. A head that can never go expires after ``HEAD_LIMIT`` and frees its
@@ -159,8 +166,11 @@ Runs
        queues sends the next packet it gets. eCPRI message types 0 to 7 with the eAxC of a local
        entry in bytes 18 and 19: only 0 to 2 go local. Drops for lines and for
        descriptors, with a packet that exactly fills its region both right behind a drop and 40
-       cycles after it.
-     - R16, R17
+       cycles after it. Last, a 64-byte probe whose last beat is taken a set number of cycles
+       after its queue's head passes a ``HEAD_LIMIT`` of 1,000 ns, with the queue full up to that
+       head's lines and then up to its descriptors. One discard frees both, so the first cycle
+       in which the probe is taken must be the same in the two cases, and never before the limit.
+     - R16, R17, R21
    * - ``large``
      - A 2,048-byte packet in a 128-line region, read while 48 uplink packets are written back to
        back, and a 16,144-byte packet in a 1,009-line region. Steps of the time of day (+1 s and
@@ -193,8 +203,14 @@ Runs
        cycle later, a response held while packets pass. Match priority, masks, the type bit,
        actions 0 to 3, disabled entries, a catch-all in the last entry, frames too short for a key,
        bad FCS. The size of the match table is found through the registers, since entries past it
-       are unmapped and read zero.
-     - R17
+       are unmapped and read zero. Last, every counter counts at the highest rate that the ports
+       allow while the 15 counters are read back to back on the ring: frames of 28 to 72 bytes
+       of every route at line rate, a 64-byte uplink packet every four cycles (sent, stale and
+       expiring, or dropped), ``mac_tx`` and ``local_dl`` held past their limits, and BIST
+       entered while the last four beats of a PTP event frame wait for ``mac_tx`` and left with a
+       frame and a packet part-way. No read may be lower than the one before, and every counter
+       must match the model at the end.
+     - R17, R24, R25
 
 You can run the bench with ``signoff run signoff/cfw_slice.toml --only design,bench``, or build it
 yourself with ``verilator --binary --timing`` from the files that the design configuration lists, the
@@ -219,8 +235,10 @@ Results
      - 15
      - 16 or less
 
-Against the RTL as it stands, all twelve runs pass. They take 11.6 s together, built as the bench
-check builds them, and the ``workload`` and ``gates`` runs are the longest at 2.2 s and 2.0 s.
+Against the RTL as it stands, all twelve runs pass (run tests-01). They take 5.3 s together, built
+as the bench check builds them, and the ``registers``, ``gates`` and ``workload`` runs are the
+longest at 1.0 s, 0.9 s and 0.8 s. Before the fixes of rows R21 to R25 of *Peony-CFW design
+review*, the ``expiry``, ``stalls`` and ``registers`` runs failed on their last parts.
 
 The first 100 egress frames of the workload are left out of the rate because the egress settles
 over them: the first local packets start up to 16 cycles late behind a transit frame, since the key
@@ -238,7 +256,11 @@ The bench leaves some behaviour unchecked, where the specification leaves it ope
 * the ring node's outputs while the ring domain is in reset are not judged, and a ring request is
   sent from the fourth ring cycle after release, when the bench's own controller would have left
   reset;
-* truncated ``local_dl`` frames are checked beat by beat up to the last beat, whose data is free.
+* truncated ``local_dl`` frames are checked beat by beat up to the last beat, whose data is free;
+* the specification gives no latency for discarding an expired head, so the ``expiry`` run judges
+  when its descriptor is free against when its lines are free, and not against the limit itself;
+* the specification does not settle a PTP event frame whose ``correctionField`` runs into its FCS
+  (30 to 33 bytes, 34 to 37 behind a tag), and the model forwards it unchanged apart from the FCS.
 
 Top testbench
 -------------
@@ -404,9 +426,13 @@ Runs
        100-byte frame arrive, then a 600-byte frame and a 100-byte frame. The first frame of a pair
        leaves whole or cut, the second whole or not at all, and ``TRANSIT_CUTS``, ``TRANSIT_DROPS``
        and ``PTP_UPDATES`` agree with what left. The sweep makes the second frame overflow the FIFO
-       at various beats, before and after its key is known. Frames behind the stalls, PTP event
-       frames among them, are whole.
-     - R6, R20
+       at various beats, before and after its key is known. Then a 64-byte frame, plain in one
+       round and a PTP event frame in the other, and three 64-byte PTP event frames fill each
+       port's FIFO during stalls of 30 to 400 cycles, and ``mac_tx`` takes every beat after them.
+       Each held event frame has ``tready`` high in the cycle before its first beat, so its
+       residence, the stall included, is checked to one period.
+       Frames behind the stalls, PTP event frames among them, are whole.
+     - R6, R20, R26
    * - ``queues``
      - On slices 0, 2 and 4, queue 13 takes 36 descriptors and passes 40 packets, kept up to ten
        deep, across the wrap of its region. Then every gate is closed by a list with a 40 ns cycle
@@ -435,7 +461,7 @@ files, the design files, and the SRAM and clock gate models in ``sim/``, then ru
 ``+test=NAME +period_ns=0.853333`` and, for the bist run, the other plusargs that the design
 configuration gives it: the stuck-bit plusargs of the SRAM models (see *Faulty memories*) and
 ``+bist_fail`` with the fail bits that BIST must report. The build takes about 10 minutes on two
-jobs. The eleven runs take 25 to 28 s together as the bench check builds them.
+jobs. The eleven runs take 11.1 s together as the bench check builds them (run tests-01).
 
 Results
 ~~~~~~~
@@ -479,9 +505,8 @@ A few faults cannot be seen at the top's ports, and the bench leaves some behavi
   BIST in lockstep, so a slice whose ``bist_done`` rises too early is not seen;
 * a clock gate on the inverted clock stores its word half a cycle early, and a transit FIFO word
   is never read in the cycle in which it is written, so the RTL simulation cannot see it;
-* in the ``stall`` run the frames held in a stall are plain or eCPRI frames, and PTP event frames
-  follow only once the stalls are over, so a PTP event frame held in the FIFO during a stall is not
-  checked at the top. The slice testbench's ``stalls`` run sends such frames;
+* a PTP event frame whose first beat is valid at ``mac_tx`` during a stall, such as the first frame
+  of the ``stall`` run's PTP rounds when it is an event frame, has its residence bounded only;
 * runt frames shorter than one beat are not sent.
 
 Netlist checks

@@ -49,3 +49,4 @@ ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 
 signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with --record: FAIL, 19 passed; crossings, routing, ir, drc, lvs, clocks, electrical, levels failed; slack open; gatesim, equiv, rtl now pass"
 gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
+tests-01,both,function,,,,,,,"directed tests of four weak points (1fbf91f) and RTL fixes for the three that failed (97daa6d, e3a21aa, da08680, a1ba6a6); signoff --only bench, mutants, coverage: slice 16 of 16 (5.3 s), 96.7 / 100 %, 96.4 / 95.3 %; top 16 of 16 (11.1 s), 93.3 / 95 %, 97.4 / 94.5 %"

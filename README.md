@@ -25,7 +25,8 @@ The specification is `doc/interface.rst` (ports, registers and behaviour) and `d
 
 The design is not signed off: both levels reach GDS and a full `signoff run` in every mode, and
 neither passes. The RTL is frozen at commit 4f36288: later RTL changes need a reason from a report,
-a review or a failing test. Both levels were built from that RTL in the runs named below; each row
+a review or a failing test. Commits 97daa6d, e3a21aa, da08680 and a1ba6a6 changed the slice's RTL
+for failing directed tests (run tests-01), after every layout, netlist and sign-off run named below. Both levels were built from that RTL in the runs named below; each row
 names its run, and `runs/` names each run's commit. Rows marked CI come from `make ci` on a clean
 clone of commit 4f36288 (24 minutes); clean clones of f702b72 and 10434c6, whose benches changed,
 ran it again (runs ci-f702b72, ci-10434c6: 21 and 19 minutes). The layouts come from the flow of commits ff5591b (slice to its global route, top
@@ -40,9 +41,9 @@ with its figure.
 | Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | CI, slice and top benches, run `latency` | met |
 | Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | CI, benches, run `workload` | met |
 | Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | CI, top bench, run `workload` | met |
-| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 in 6.0 s, top 16 of 16 in 11.5 s; both 16 of 16 again with the benches of 10434c6 | runs signoff-03, signoff-top-02, ci-10434c6 | met |
-| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | CI; runs signoff-03, signoff-top-01 | met |
-| Line and branch coverage | 90% | slice 96.4% / 94.9%, top 97.4% / 94.5% | CI; runs signoff-03, signoff-top-01 | met |
+| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 in 5.3 s, top 16 of 16 in 11.1 s, with the benches and RTL of a1ba6a6 | run tests-01 | met |
+| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | run tests-01 | met |
+| Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.4% / 94.5% | run tests-01 | met |
 | Cells per slice | about 27,000 (ceiling 54,000) | 81,237 after synthesis, 88,631 placed (sign-off's count) | run signoff-03 | open |
 | Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed (sign-off's count) | run signoff-top-01 | met |
 | SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | CI floorplan check; run chip-01 | met |
