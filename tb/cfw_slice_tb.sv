@@ -84,9 +84,18 @@ module cfw_slice_tb;
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+`ifdef CORE_PERIOD_NS
+    // Gate-level builds give the period as a constant, because Verilator 5.046 then schedules the
+    // ring node's address compare correctly. The plusarg must give exactly the same value.
+    if (core_period != `CORE_PERIOD_NS)
+      $fatal(1, "core period %.9f ns from +period_ns differs from CORE_PERIOD_NS %.9f ns", core_period,
+             `CORE_PERIOD_NS);
+    forever #(`CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+`else
     // verilator lint_off ZERODLY
     forever #(core_period / 2.0) core_clk = ~core_clk;
     // verilator lint_on ZERODLY
+`endif
   end
 
   initial begin
