@@ -350,6 +350,23 @@ netlist-faults:
 	grep '^tap_bist: miss: stuck1: stuck bit in slice 2 queue bank 1, BIST reports slice 2 queue bank 2$$' \
 	  $(NETLIST_OUT)/faults/tap_bist.log
 
+# The slice testbench on the slice's synthesized and final netlists, every run from three random
+# starts and from all ones. It stands in for sign-off's gatesim check of the slice, whose build
+# evaluates the ring node's address compare only at time 0.
+SLICE_SYNTH_NETLIST ?= $(SLICE)/results/1_2_yosys.v
+.PHONY: slice-gatesim slice-gatesim-fault
+slice-gatesim:
+	python3 tests/netlist/slice_gatesim.py --netlist synth=$(SLICE_SYNTH_NETLIST) --netlist final=$(SLICE_NETLIST) \
+	  --out $(NETLIST_OUT)/slice_gatesim
+
+# The same runs on a synthesized netlist whose egress drives mac_tx_tvalid inverted, which every run must fail
+slice-gatesim-fault:
+	@mkdir -p $(NETLIST_OUT)/faults/inputs
+	python3 tests/cases/gatesim_fault.py $(SLICE_SYNTH_NETLIST) $(NETLIST_OUT)/faults/inputs/slice_tvalid_inverted.v
+	! python3 tests/netlist/slice_gatesim.py --netlist inverted=$(NETLIST_OUT)/faults/inputs/slice_tvalid_inverted.v \
+	  --out $(NETLIST_OUT)/faults/slice_gatesim > $(NETLIST_OUT)/faults/slice_gatesim.log
+	grep '^slice_gatesim: inverted: 0 of 48 runs pass$$' $(NETLIST_OUT)/faults/slice_gatesim.log
+
 # Flat timing, shift-mode IR drop and the top's floorplan check
 include scripts/checks.mk
 

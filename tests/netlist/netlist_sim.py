@@ -14,7 +14,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SRAM_MODELS = ["sim/fakeram_256x128.v", "sim/fakeram7_128x64.v"]
 CLOCK_GATE_MODEL = "sim/ICGx1_ASAP7_75t_R.v"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL)")
-CELL = re.compile(r"^ ([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL) ")
+CELL = re.compile(r"^( +)([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL) ")
 
 # The kit's register and latch models update their outputs at once, so a register behind a deeper
 # branch of a zero-delay clock tree would sample the new value. Their outputs are therefore delayed.
@@ -149,13 +149,13 @@ def map_netlist(check, source, target, used):
     """Copy a netlist with every kit cell renamed to its RVT model, to the glue of its register or
     latch, or to the project's clock gate model"""
     def rename(match):
-        base = match.group(1)
+        indent, base = match.group(1), match.group(2)
         used.add(base)
         if base.startswith("ICG"):
-            return " project_clock_gate "
+            return f"{indent}project_clock_gate "
         if SEQUENTIAL.match(base):
-            return f" {base}_model "
-        return f" {base}_ASAP7_75t_R "
+            return f"{indent}{base}_model "
+        return f"{indent}{base}_ASAP7_75t_R "
 
     cells = 0
     with open(source) as reader, open(target, "w") as writer:
@@ -247,7 +247,7 @@ def prepare(check, netlists, folder, registers):
     return [glue] + models + design, kit
 
 
-def verilator_build(check, top, files, kit, folder, parameters, timeout):
+def verilator_build(check, top, files, kit, folder, parameters, timeout, extra=()):
     """A Verilator binary of a bench and its netlists; returns its path"""
     build = os.path.join(folder, "obj")
     # Compile the C++ without optimization: a chip gives some 170 MB of it, which -Os takes about
@@ -255,7 +255,7 @@ def verilator_build(check, top, files, kit, folder, parameters, timeout):
     arguments = [check.tool("verilator"), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-Wno-SPECIFYIGN", "-CFLAGS", "-O0", "--top-module", top, "-j", str(threads()),
                  "--Mdir", build, "-o", top]
-    arguments += [f"-G{name}={value}" for name, value in parameters.items()] + files
+    arguments += list(extra) + [f"-G{name}={value}" for name, value in parameters.items()] + files
     for model in kit:
         arguments += ["-v", model]
     version = subprocess.run([arguments[0], "--version"], capture_output=True, text=True).stdout.strip()
