@@ -359,13 +359,15 @@ slice-gatesim:
 	python3 tests/netlist/slice_gatesim.py --netlist synth=$(SLICE_SYNTH_NETLIST) --netlist final=$(SLICE_NETLIST) \
 	  --out $(NETLIST_OUT)/slice_gatesim
 
-# The same runs on a synthesized netlist whose egress drives mac_tx_tvalid inverted, which every run must fail
+# The same runs on a synthesized netlist whose egress drives mac_tx_tvalid inverted, which every run
+# must fail on that output
 slice-gatesim-fault:
 	@mkdir -p $(NETLIST_OUT)/faults/inputs
 	python3 tests/cases/gatesim_fault.py $(SLICE_SYNTH_NETLIST) $(NETLIST_OUT)/faults/inputs/slice_tvalid_inverted.v
 	! python3 tests/netlist/slice_gatesim.py --netlist inverted=$(NETLIST_OUT)/faults/inputs/slice_tvalid_inverted.v \
 	  --out $(NETLIST_OUT)/faults/slice_gatesim > $(NETLIST_OUT)/faults/slice_gatesim.log
 	grep '^slice_gatesim: inverted: 0 of 48 runs pass$$' $(NETLIST_OUT)/faults/slice_gatesim.log
+	test $$(grep -c '^slice_gatesim: miss: inverted .*: \[[0-9.]* ns\] ERROR: mac_tx_tvalid ' $(NETLIST_OUT)/faults/slice_gatesim.log) -eq 48
 
 # Flat timing, shift-mode IR drop and the top's floorplan check
 include scripts/checks.mk

@@ -200,6 +200,11 @@ You can run the bench with ``signoff run signoff/cfw_slice.toml --only design,be
 yourself with ``verilator --binary --timing`` from the files that the design configuration lists, the
 SRAM and clock gate models in ``sim/``, and ``+test=NAME +period_ns=0.853333``.
 
+If you define ``CORE_PERIOD_NS`` in the build (``-DCORE_PERIOD_NS=0.853333``), the bench drives
+``core_clk`` from that constant and stops with a fatal error when ``+period_ns`` gives any other
+value. Gate-level builds of the slice need it (see *Slice netlists*). Without the define the bench
+takes its period from ``+period_ns`` alone.
+
 Results
 ~~~~~~~
 
@@ -490,8 +495,9 @@ Netlist checks
 Three checks run on the chip's gate-level netlist: the top's netlist, which the flow writes with
 ``write_verilog``, with its six slice instances bound to the slice's. They look at what the RTL
 benches cannot see: the scan chains and their capture, the state that reset leaves, and the memory
-BIST driven through the TAP. Each check is a Python script in ``tests/netlist/`` with its testbench
-beside it. It builds and runs in its own folder under ``build/netlist/``, prints its progress on
+BIST driven through the TAP. A fourth runs the slice testbench on the slice's own netlists. Each
+check is a Python script in ``tests/netlist/``, with its testbench beside it where it has one of
+its own. It builds and runs in its own folder under ``build/netlist/``, prints its progress on
 lines that begin with its name, and ends with one line, ``NAME: PASS`` or ``NAME: FAIL`` with the
 reason and exit code 1. A missing tool, model, file or netlist, a simulator that stops with an
 error, a run that ends without a verdict, a record line that cannot be parsed and a time-out
@@ -525,6 +531,11 @@ the simulator's version and the result lines. A run record names its netlists fr
      - chip
      - a TAP register or instruction that reads wrong, BIST not done within 3,000 cycles, a fail bit
        with good SRAMs, a stuck bit that is reported for any SRAM other than its own or not at all
+   * - ``slice_gatesim``
+     - Verilator
+     - slice, synthesized and final
+     - a run of the slice testbench that fails, from any of four starts, a ``core_clk`` that differs
+       from the RTL bench's, an RTL run whose output changes with ``CORE_PERIOD_NS``
 
 You can run a check on any pair of netlists. ``tests/netlist/write_netlist.tcl`` writes one from a
 database (``NETLIST_ODB``, ``NETLIST_OUT``) without its taps, fillers and decaps, as the flow's
@@ -699,6 +710,61 @@ SRAMs no bit may be set, and with a stuck cell exactly the bit of that slice and
 ``--stuck SLICE:SRAM:ROW:BIT:VALUE`` replaces the defaults, once for each run, with SRAM 4 for the
 descriptor SRAM, and the check fails unless both kinds get a stuck cell.
 
+Slice netlists
+~~~~~~~~~~~~~~
+
+``slice_gatesim`` builds the slice testbench (see *Slice testbench*) on each slice netlist with the
+cell models above and runs all twelve runs of the design configuration from four starts. These are
+the starts of sign-off's gate-level check, and every run gets its plusargs in the same order:
+``+verilator+seed+1``, the run's own plusargs, ``+period_ns=0.853333``, then those of the start.
+Verilator builds with ``--x-initial unique --x-assign unique``, so a start sets every register,
+latch and SRAM word of the netlist and every variable of the bench that has no initial value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Plusargs
+     - State at time 0
+   * - ``seed1``, ``seed2``, ``seed3``
+     - ``+verilator+rand+reset+2 +verilator+seed+N``
+     - random, from seed N
+   * - ``ones``
+     - ``+verilator+rand+reset+1``
+     - all ones
+
+The gate-level builds define ``CORE_PERIOD_NS`` as the design configuration's core period. Without
+it, Verilator 5.046 evaluates one net of the ring node's node-number compare only at time 0 in
+gate-level builds of the slice, so the first register access over the ring gets no response (runs
+gatesim-slice-01 and gatesim-slice-02). The constant period must leave the bench as it was, and
+the check shows this before it builds any netlist:
+
+* The RTL bench is built with and without the define, and each of the 48 runs prints the same
+  lines from both builds, apart from Verilator's wall and CPU times.
+* ``tests/netlist/clock_probe.sv``, bound into the bench of every build, prints the number of
+  ``core_clk`` rising edges, the shortest and longest period and a digest of every edge time. Its
+  line is among those compared.
+* The constant build must stop when it is given ``+period_ns=0.853334``.
+
+Every gate-level run must then show the RTL runs' ``core_clk`` period, 854 ps, since each half
+period of 0.4266665 ns rounds to 427 ps at the bench's 1 ps precision. A run passes when the
+simulator ends with exit code 0 and its last line is ``BENCH PASS``, with no ``ERROR:``, ``BENCH
+FAIL``, ``%Error``, ``%Fatal`` or failed assertion. Verilator's report lines and the probe's line
+are not read for the last line. A run is stopped after ``--run-timeout`` seconds (600 by default)
+and fails. Every run is made even after a miss, and the misses are listed.
+
+``make slice-gatesim`` runs the check on the flow's synthesized and final netlists into
+``build/netlist/slice_gatesim``, which holds a folder for each build with its logs. The variables
+``SLICE_SYNTH_NETLIST`` (``build/flow/cfw_slice/results/1_2_yosys.v`` by default) and
+``SLICE_NETLIST`` point it elsewhere. To run it on other netlists, name each one::
+
+    python3 tests/netlist/slice_gatesim.py --netlist synth=slice_synth.v --netlist final=slice.v
+
+Sign-off's gatesim check stands in ``signoff/pending`` as a tool row, and this check stands in for
+it. The two share the bench, the runs and the starts, but not the model of the netlist: sign-off
+writes its own flat model of each netlist from the cells' Liberty functions, while this check
+keeps the hierarchy and uses the cell models of the table above.
+
 Faulty inputs
 ~~~~~~~~~~~~~
 
@@ -751,10 +817,21 @@ slice alone, the others from run netlist-04 on the chip's final netlist.
      - ``stuck1: stuck bit in slice 2 queue bank 1, BIST reports slice 2 queue bank 2``, the other
        two runs pass
 
+``tests/cases/gatesim_fault.py`` writes a copy of a slice netlist, flat or hierarchical, in which
+one cell drives the opposite value: an inverter becomes a buffer, an AND gate a NAND gate, and so
+on. The cell is ``u_egress/_5047_`` by default, the inverter that drives ``mac_tx_tvalid``, and
+``--cell UNIT/NAME`` names another. ``make slice-gatesim-fault`` runs ``slice_gatesim`` on such a
+copy of ``SLICE_SYNTH_NETLIST`` and fails unless all 48 runs fail on ``mac_tx_tvalid``. In run
+gatesim-slice-02 every run failed with ``mac_tx_tvalid high in reset, cycle 6``.
+
 Results
 ~~~~~~~
 
-Run netlist-04 holds the present checks on the chip's final netlist. All three pass: every chain
+Run gatesim-slice-02 holds ``slice_gatesim`` on the slice's synthesized and final netlists of the
+first pass. All 96 runs pass, and 92 of them print exactly what the RTL run from the same start
+prints.
+
+Run netlist-04 holds the other checks on the chip's final netlist. All three pass: every chain
 shifts at its length, 49,500 of the 110,595 scan flops are seen to capture with at least 11 in every
 segment, every control is known after reset, and each stuck cell is reported for its own SRAM alone.
 

@@ -56,3 +56,4 @@ gatesim-slice-01,cfw_slice,gate-level,,,,,,,"signoff run --only gatesim on signo
 exceptions-01,both,exceptions,,,,,,,"48 slice and 66 top exceptions in the sign-off modes, 62 and 86 with the flow: every crossing ends at a synchronizer, a held field or a scan hop; five kinds within one clock open (scan_out setup, test_mode, scan_en, bist_run, flow scan inputs); the fault case fails as it must"
 place-05,cfw_slice,place,-15.3,-118.9,,,,,"outline fixed at 109.296 x 330.480 um, test_mode and scan_en free in the flow, padding 1 site in global placement and legalisation: overflow estimate 277 (525 with 2 sites, 239 without), HPWL 658 mm; chain and floorplan checks pass"
 cts-04,cfw_slice,cts,-23.5,-430.1,-48.3,0,,,"bypass branches balanced (218 to 308 ps against 686 to 707 ps in cts-03); hold repair filled its 10% cap (8,976) and the shift session its 3% (2,962) on chain hops between branches and ring-to-core crossings (ring 186 ps, core 475 ps); global route 1,074 mm without overflow, stopped at the padding check"
+gatesim-slice-02,cfw_slice,gate-level,,,,,,,"make slice-gatesim of 8f36749 on signoff-03's netlists: 96 of 96 runs pass (12 runs from seeds 1 to 3 and all ones on the synthesized and final netlists) with the core period compiled as CORE_PERIOD_NS, which leaves all 48 RTL runs' output and core_clk edges unchanged; 92 gate-level logs equal the RTL's; without the define 0 of 96 pass; an inverted mac_tx_tvalid driver fails 48 of 48; 530 s"

@@ -50,6 +50,7 @@ with its figure.
 | SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | CI floorplan check; run chip-01 | met |
 | Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 (0.10% apart) | runs netlist-04, chip-01 | met |
 | Top floorplan: channels, margins, pin sides, macro orientation, routing layers | the plan's | all targets met | run chip-01 | met |
+| Slice testbench on the slice's synthesized and final netlists, from three random starts and all ones (stands in for sign-off's gatesim) | all runs pass | 96 of 96 | run gatesim-slice-02 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's final netlist, with 44.8% of scan flops seen to capture (at least 11 in every segment) and a stuck cell in each kind of SRAM reported for its own SRAM alone | run netlist-04 | met |
 | Slice routing and GDS | clean | 5,334 router violations after the bounded detailed route, no antenna violation; GDS without the repair stage | runs drt-02, final-01 | open |
 | Top routing and GDS | clean | 4,764 router violations after the bounded detailed route, no antenna violation; GDS with the slice's six times | runs drt-top-02, final-top-01 | open |
@@ -70,9 +71,10 @@ which leaves the top's IR figure unreliable. The other causes of the misses, fou
 holds `test_mode` by case analysis, so repair leaves its nets unbuffered (4 to 5 ns of slew); the
 registers behind clock gates are clocked late and hold repair stops at its cap; the scan script
 keeps synchroniser first stages from a segment's end but not from a change of clock inside it; and
-the slice's gate-level runs fail on the first ring access, because the gate-level simulator
-evaluates the ring node's node-number compare only at time 0 (run gatesim-slice-01, a tool row in
-`signoff/pending`).
+sign-off's gate-level runs of the slice fail on the first ring access, because the gate-level
+simulator evaluates the ring node's node-number compare only at time 0 (run gatesim-slice-01, a
+tool row in `signoff/pending`). The project's own check, `make slice-gatesim`, stands in for them
+and passes (run gatesim-slice-02).
 
 The pictures above are the slice placed with its scan chains stitched (`make doc/slice_placed.png`,
 run place-04), the top of run top-06 (`make doc/top_placed.png`, drawn with the slice's views from
@@ -124,9 +126,12 @@ then, since the top's floorplan stage hashes the views it was built with), `top-
 `top-route`, `top-final`, `top-abstract`, `slice-chains`, `top-chains`, `slice-paths` (worst paths
 of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from the top's
 floorplan), `netlist-checks`, `netlist-faults` (each netlist check on a faulty input, which it must
-fail), `chip-checks` (the top's floorplan, chain and routing layer check,
-static IR drop in scan shift, and flat timing of both levels in every mode at SS and FF, each run
-even when an earlier one fails), `exception-table` (every timing exception of both levels with the
+fail), `slice-gatesim` (the slice testbench on the slice's synthesized and final netlists, every run
+from three random starts and from all ones, which stands in for sign-off's gatesim check of the
+slice; `SLICE_SYNTH_NETLIST` and `SLICE_NETLIST` point it at other netlists), `slice-gatesim-fault`
+(the same on a synthesized netlist with one inverted cell, which every run must fail),
+`chip-checks` (the top's floorplan, chain and routing layer check, static IR drop in scan shift,
+and flat timing of both levels in every mode at SS and FF, each run even when an earlier one fails), `exception-table` (every timing exception of both levels with the
 endpoints whose checks it changes, written into *Peony-CFW plan*; name the run with `RUN=`),
 `check-faults` (each chip check and the exception table on a faulty input, which it must fail),
 `pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
