@@ -3,7 +3,7 @@ Slice testbench on the slice's netlists
 
 ``make slice-gatesim`` of commit 8f36749 ran the slice testbench on the first pass's synthesized
 netlist (``1_2_yosys.v``) and final netlist (``6_final.v`` of ``final-01``), the netlists of
-``signoff-03`` and ``gatesim-slice-01``. It ran alone on three threads and passed in 530 s. The
+``signoff-03`` and ``gatesim-slice-01``. It ran on three threads and passed in 530 s. The
 summary file names the inputs:
 
 .. list-table::
