@@ -60,3 +60,4 @@ place-06,cfw_slice,place,1.5,0.0,,,,,"chains ordered branch by branch within eac
 cts-05,cfw_slice,cts,-7.6,-126.0,10.0,,,,"ring_clk delayed 18 buffers to the core's mean arrival (189 to 494 ps); hold to 10 ps: 2,849 buffers, then 52 in shift (48 endpoints, -61.9 ps before); no cap reached"
 grt-04,cfw_slice,global route,,,,0,,,"tree of cts-05, no repair at global route: no overflow after two rounds of extra iterations (the second with the clock nets' spacing rules dropped), 1,059 mm, M3 66%, 9.9 minutes; the last overflow sat at the transit FIFO's word clocks in the north-east corner (x 90 to 100 um, y 260 to 300 um)"
 tests-01,both,function,,,,,,,"directed tests of four weak points (1fbf91f) and RTL fixes for the three that failed (97daa6d, e3a21aa, da08680, a1ba6a6); signoff --only bench, mutants, coverage: slice 16 of 16 (5.3 s), 96.7 / 100 %, 96.4 / 95.3 %; top 16 of 16 (11.1 s), 93.3 / 95 %, 97.4 / 94.5 %"
+gatesim-slice-02,cfw_slice,gate-level,,,,,,,"make slice-gatesim of 8f36749 on signoff-03's netlists: 96 of 96 runs pass (12 runs from seeds 1 to 3 and all ones on the synthesized and final netlists) with the core period compiled as CORE_PERIOD_NS, which leaves all 48 RTL runs' output and core_clk edges unchanged; 92 gate-level logs equal the RTL's; without the define 0 of 96 pass; an inverted mac_tx_tvalid driver fails 48 of 48; 530 s"
