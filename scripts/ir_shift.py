@@ -18,6 +18,7 @@ parser.add_argument("--slice-limit", type=float, default=0.4, help="percent of V
 parser.add_argument("--top-limit", type=float, default=2.0, help="percent of VDD")
 parser.add_argument("--bumps", default=os.path.join(ROOT, "signoff/cfw_top.bumps.toml"), help="sign-off's feed points of the top")
 parser.add_argument("--bump-size", type=float, default=1.6, help="um, side of each feed point's source")
+parser.add_argument("--pin-piece", type=float, default=5.4, help="um, pieces that the slice's supply pins are cut into at the top")
 parser.add_argument("--sram-mw", default="fakeram_256x128 2.0 fakeram7_128x64 1.0", help="power of each SRAM, as master and mW")
 parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/ir_shift"))
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each level")
@@ -94,6 +95,32 @@ def level(name, database, spef, limit, extra):
     return [line for line in lines if not line.startswith("pass")], power
 
 
+def cut_pins(database):
+    """A copy of the top's database whose slices have their supply pins cut into pieces"""
+    path = os.path.join(options.out, "top_cut.odb")
+    log = os.path.join(options.out, "top_cut.log")
+    if os.path.exists(path):
+        os.remove(path)
+    environment = dict(os.environ, CUT_ODB=os.path.abspath(database), CUT_PIECE=str(options.pin_piece),
+                       CUT_MASTERS="cfw_slice", CUT_OUT=path)
+    say(f"top: cutting the slices' supply pins, log {log}")
+    with open(log, "w") as stream:
+        try:
+            code = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(ROOT, "scripts/ir_cut_pins.tcl")],
+                                  stdout=stream, stderr=subprocess.STDOUT, env=environment, timeout=options.timeout,
+                                  cwd=options.out).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"top: cutting the pins timed out after {options.timeout} s, see {log}")
+        except OSError as error:
+            fail(f"top: openroad did not start: {error}")
+    with open(log) as stream:
+        lines = re.findall(r"^ir-shift: (cfw_slice supply pins cut into .*)$", stream.read(), re.M)
+    if code != 0 or not lines or not os.path.exists(path):
+        fail(f"top: the slices' supply pins were not cut (exit {code}), see {log}")
+    say(f"top: {lines[0]}")
+    return path
+
+
 def bump_file():
     """Sign-off's feed points as lines of net, layer, x and y"""
     try:
@@ -127,7 +154,7 @@ def main():
                                         {"IR_MACRO_MW": options.sram_mw})
     say(f"slice: {slice_power:.3f} mW in shift, each of six instances")
     if options.top:
-        top_failures, _ = level("top", options.top, options.top_spef, options.top_limit,
+        top_failures, _ = level("top", cut_pins(options.top), options.top_spef, options.top_limit,
                                 {"IR_MACRO_MW": f"cfw_slice {slice_power}", "IR_BUMPS": bumps,
                                  "IR_BUMP_SIZE": str(options.bump_size)})
     else:
