@@ -22,7 +22,10 @@ FLOORPLAN_SLICE_CHAINS ?= $(SLICE)/logs/3_chains.log
 FLAT_JOBS ?= 2
 FLAT_THREADS = $(shell echo $$(( $(THREADS) / $(FLAT_JOBS) > 0 ? $(THREADS) / $(FLAT_JOBS) : 1 )))
 
-.PHONY: flat-sta flat-sta-early ir-shift top-floorplan-check chip-checks check-faults
+SCAN_TOP_ODB ?= $(TOP)/results/6_final.odb
+SCAN_SLICE_ODB ?= $(SLICE)/results/6_final.odb
+
+.PHONY: flat-sta flat-sta-early ir-shift top-floorplan-check scan-enable chip-checks check-faults
 
 # Flat timing of the chip in every mode at SS and FF, one session a mode and corner
 flat-sta:
@@ -47,6 +50,15 @@ ir-shift:
 	  $(if $(IR_SLICE_SPEF),--slice-spef $(IR_SLICE_SPEF)) $(if $(IR_TOP_SPEF),--top-spef $(IR_TOP_SPEF)) \
 	  --bumps signoff/cfw_top.bumps.toml --threads $(THREADS) --out $(CHECK_OUT)/ir_shift
 
+# Scan enable reach of both levels, on which the top's setup exceptions on scan data inputs rest in
+# the modes that hold scan_en at 0
+scan_enable_run = SCAN_ODB=$(abspath $(1)) SCAN_LEVEL=$(2) SCAN_HELD_SDCS='$(3)' timeout 1800 openroad -no_init -no_splash -exit \
+  scripts/scan_enable.tcl | grep '^scan-enable:'
+
+scan-enable:
+	@$(call scan_enable_run,$(SCAN_SLICE_ODB),slice,)
+	@$(call scan_enable_run,$(SCAN_TOP_ODB),top,$(foreach m,func capture mbist,sdc/cfw_top_$(m).sdc))
+
 # Floorplan, scan balance and routing layers of the top, with the slice's database and both chain
 # logs: top database, output folder, slice database, top chains, slice chains
 floorplan_run = { mkdir -p $(CHECK_OUT)/$(2) && timeout 3600 $(call orfs,cfw_top,$(TOP_RTL)) \
@@ -62,7 +74,7 @@ top-floorplan-check:
 
 # Every check runs even when an earlier one fails; the target fails if any did
 chip-checks:
-	@failed=; for check in top-floorplan-check ir-shift flat-sta; do \
+	@failed=; for check in top-floorplan-check ir-shift scan-enable flat-sta; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "chip-checks: FAIL$$failed"; exit 1; fi; echo "chip-checks: all pass"
 
@@ -86,3 +98,7 @@ check-faults:
 	  > $(CHECK_OUT)/faults/floorplan_fault.log
 	! $(call floorplan_run,$(CHECK_OUT)/faults/floorplan/top.odb,faults/top_floorplan,$(CHECK_OUT)/faults/floorplan/slice.odb,$(CHECK_OUT)/faults/floorplan/top_chains.log,$(CHECK_OUT)/faults/floorplan/slice_chains.log)
 	grep '^top-floorplan-check: FAIL' $(CHECK_OUT)/faults/top_floorplan/check.log
+	FAULT_ODB=$(abspath $(SCAN_TOP_ODB)) FAULT_OUT=$(CHECK_OUT)/faults/cfw_top_scan_enable.odb \
+	  timeout 1800 openroad -no_init -no_splash -exit tests/cases/scan_enable_fault.tcl > $(CHECK_OUT)/faults/scan_enable_fault.log
+	! $(call scan_enable_run,$(CHECK_OUT)/faults/cfw_top_scan_enable.odb,top,) > $(CHECK_OUT)/faults/scan_enable.log
+	grep -E '^scan-enable: FAIL top scan_en reaches .*/SE inverted' $(CHECK_OUT)/faults/scan_enable.log
