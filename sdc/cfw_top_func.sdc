@@ -56,6 +56,12 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Drop the at-speed setup check of scan_out. It follows a lockup latch that opens on the falling
 # edge, and the tester strobes it only while shifting at 100 MHz. Its hold check stays.
 set_false_path -setup -to [get_ports scan_out*]
+# Drop the setup check of the scan data inputs: the slices' scan_in pins and the SI pins of the top's
+# scan flops. scan_en is held low above and reaches every SE pin of both levels through buffers
+# alone, so no flop selects SI in functional use. The library's SI setup arcs are conditioned on SE,
+# but each has an unconditioned twin that case analysis leaves on. Their hold checks stay.
+set_false_path -setup -to [get_pins u_slice*/scan_in*]
+set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
 
 # APB port of the register ring, southwest
 set apb_inputs [get_ports {ring_psel ring_penable ring_pwrite ring_paddr* ring_pwdata*}]
