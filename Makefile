@@ -180,7 +180,7 @@ $(STAMPS)/top-synth.hash: FORCE
 
 $(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(SLICE_VIEWS)/cfw_slice_slow.lib FORCE
 	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(wildcard $(SLICE_VIEW_FILES)) flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
-	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/ports.tcl \
+	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/cfw_top/pdn_strip.tcl flow/ports.tcl \
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/top-place.hash: $(STAMPS)/top-floorplan.hash FORCE
@@ -290,6 +290,14 @@ slice-chains: $(SLICE)/results/3_place.odb
 
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
+
+# Tracks of the top's south strip against the nets that cross it, on the placed top; STRIP_DERATES
+# gives the global router's layer derates as layer and share pairs
+STRIP_DERATES ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+.PHONY: top-strip
+top-strip: $(TOP)/results/3_place.odb
+	STRIP_ODB=$(CURDIR)/$< STRIP_DERATES='$(STRIP_DERATES)' timeout 1800 openroad -no_init -no_splash -exit scripts/strip_tracks.tcl \
+	  | grep '^strip:'
 
 # Netlist checks: scan shift through every chain, four-state reset with tck stopped, and BIST
 # through the TAP. Run them one after another, since each builds a large simulation.

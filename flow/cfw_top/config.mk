@@ -30,12 +30,15 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cfw_top/slices.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/short_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/cfw_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/cfw_top/pdn_strip.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
-# M8 and M9 mesh under the bumps, joined to M5 straps in the top's rows and on the slices
+# M8 and M9 mesh under the bumps, joined to M5 straps in the top's rows and on the slices, and one
+# strap pair in four under the slices
 export MESH_WIDTH = 1.6
-export MESH_PITCH = 25.0
+export MESH_PITCH = 12.8
+export STRIP_STRAP_STEP = 4
 
 # Floorplan drops the synthesis buffers, and placement repairs setup on the slices' views from
 # their clock tree stage

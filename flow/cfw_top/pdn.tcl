@@ -11,9 +11,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -spacing 1.6 -pitch $::env(MESH_PITCH) \
+add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
   -offset [expr {$::env(MESH_PITCH) / 2}]
-add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -spacing 1.6 -pitch $::env(MESH_PITCH) \
+add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
   -offset [expr {$::env(MESH_PITCH) / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
