@@ -20,6 +20,7 @@ TOP_RTL := $(RTL)
 MODES := func shift capture mbist
 include flow/route.mk
 include flow/cfw_top/route.mk
+include flow/cfw_top/cts.mk
 include flow/drt.mk
 # Repair on the routed database with extracted parasitics, ahead of the filler cells. The first
 # pass leaves it out (ECO=0): it reroutes the touched nets with the detailed router, which on the
@@ -211,13 +212,14 @@ top-floorplan: $(TOP)/results/2_floorplan.odb
 top-place: $(TOP)/results/3_place.odb $(TOP)/logs/3_check.done
 
 $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
-	$(call hash,top-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
+	$(call hash,top-cts,$< flow/pnr.mk flow/cts_repair.tcl flow/cfw_top/cts.mk flow/cfw_top/cts.tcl flow/cfw_top/cts_finish.tcl \
+	  flow/cfw_top/cts_report.tcl)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-cts
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_CTS_VARS) do-cts
 
 $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) do-grt do-5_2_route
