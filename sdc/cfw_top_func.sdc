@@ -56,12 +56,24 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Drop the at-speed setup check of scan_out. It follows a lockup latch that opens on the falling
 # edge, and the tester strobes it only while shifting at 100 MHz. Its hold check stays.
 set_false_path -setup -to [get_ports scan_out*]
-# Drop the setup check of the scan data inputs: the slices' scan_in pins and the SI pins of the top's
-# scan flops. scan_en is held low above and reaches every SE pin of both levels through buffers
-# alone, so no flop selects SI in functional use. The library's SI setup arcs are conditioned on SE,
-# but each has an unconditioned twin that case analysis leaves on. Their hold checks stay.
-set_false_path -setup -to [get_pins u_slice*/scan_in*]
-set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+# Drop the setup check of the scan data inputs within each clock: the SI pins of the top's scan
+# flops and the slices' scan_in pins. scan_en is held at 0 above and reaches every SE pin of both
+# levels through buffers alone (make scan-enable), so no flop selects SI in functional use. The
+# library's SI setup arcs are conditioned on SE, but each has an unconditioned twin that case
+# analysis leaves on. Crossings into SI keep their bounds below, and the hold checks stay.
+set_false_path -setup -from [get_clocks core_clk] -to [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == SI"]
+# As above, for the ring clock.
+set_false_path -setup -from [get_clocks ring_clk] -to [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SI"]
+# As above, for tck.
+set_false_path -setup -from [get_clocks tck] -to [get_pins -of_objects [all_registers -clock tck -cells] -filter "lib_pin_name == SI"]
+# Find the slices' scan_in pins that their views time against the core clock
+set core_scan_inputs {}
+foreach pin [get_pins u_slice*/scan_in*] {
+  set slice [lindex [split [get_full_name $pin] /] 0]
+  if {[llength [get_timing_edges -from [get_pins $slice/core_clk] -to $pin]]} { lappend core_scan_inputs $pin }
+}
+# As above, for those pins of the slices. Crossings into the others keep their bounds.
+set_false_path -setup -from [get_clocks core_clk] -to $core_scan_inputs
 
 # APB port of the register ring, southwest
 set apb_inputs [get_ports {ring_psel ring_penable ring_pwrite ring_paddr* ring_pwdata*}]
