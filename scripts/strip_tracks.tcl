@@ -160,3 +160,31 @@ foreach inst [$block getInsts] {
 set strip_area [expr {double($top - $bottom) * ([$die xMax] - [$die xMin]) / $dbu / $dbu}]
 puts [format "strip: %d cells, %.0f um2 (%.1f%% of the strip), %d signal pins, %.2f a square um" $cells $area \
   [expr {100 * $area / $strip_area}] $pins [expr {$pins / $strip_area}]]
+
+# Map the strip's horizontal demand after global routing: for each 40 um of length, the wires that
+# the route guides put along each layer, against the layer's tracks at its derate
+set guides 0
+foreach net [$block getNets] { if {[llength [$net getGuides]]} { incr guides; break } }
+if {$guides} {
+  set bin [expr {40 * $dbu}]
+  set bins [expr {int(ceil(double($length) / $bin))}]
+  foreach layer {M2 M4 M6} { set demand($layer) [lrepeat $bins 0.0] }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {![info exists demand($layer)]} continue
+      set box [$guide getBox]
+      if {([$box yMin] + [$box yMax]) / 2 >= $top} continue
+      for {set i [expr {[$box xMin] / $bin}]} {$i <= min($bins - 1, [$box xMax] / $bin)} {incr i} {
+        set overlap [expr {min([$box xMax], ($i + 1) * $bin) - max([$box xMin], $i * $bin)}]
+        if {$overlap > 0} { lset demand($layer) $i [expr {[lindex $demand($layer) $i] + double($overlap) / $bin}] }
+      }
+    }
+  }
+  puts "strip: map of guide demand against tracks at the derate, in percent, 40 um a column, west to east"
+  foreach layer {M2 M4 M6} {
+    set row [lmap value $demand($layer) { format %3.0f [expr {100 * $value / $capacity($layer)}] }]
+    puts [format "strip: %-3s %s  (peak %.0f%%)" $layer [join $row " "] [expr {100 * [tcl::mathfunc::max {*}$demand($layer)] / $capacity($layer)}]]
+  }
+}
