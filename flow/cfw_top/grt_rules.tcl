@@ -1,10 +1,8 @@
 # Global routing settings of the top
 
-# Derate the layers by 15%, and M6 and M7 by 5%, not the platform's 25%, which the floorplan
-# stored. At 25% about 3,500 tiles stayed over after the extra iterations, 3,116 of them on M6
-# over the slices, where the top's horizontal wires cross.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 0.15
-set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.05
+# Keep the platform's 25% layer derate, which the floorplan stored. With the 32.4 um south strip
+# the top routes at 25% without overflow (run top-08); the 15% and 5% derates that the 25.9 um
+# strip needed left 4,128 router violations in the strip (run drt-top-02).
 
 # Take the tree's spacing rules off the clock nets. With them, global routing looped, taking the
 # rule off one clock net after each round of extra iterations.
