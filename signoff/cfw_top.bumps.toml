@@ -1,4 +1,4 @@
 # Supply bumps of the top as sign-off's feed points, written by scripts/bump_sources.tcl (make bumps)
 [power]
-sources.VDD = [["M9", 16.780, 25.000], ["M9", 116.780, 25.000], ["M9", 216.780, 25.000], ["M9", 316.780, 25.000], ["M9", 416.780, 25.000], ["M9", 516.780, 25.000], ["M9", 616.780, 25.000], ["M9", 66.780, 75.000], ["M9", 166.780, 75.000], ["M9", 266.780, 75.000], ["M9", 366.780, 75.000], ["M9", 466.780, 75.000], ["M9", 566.780, 75.000], ["M9", 666.780, 75.000], ["M9", 16.780, 125.000], ["M9", 116.780, 125.000], ["M9", 216.780, 125.000], ["M9", 316.780, 125.000], ["M9", 416.780, 125.000], ["M9", 516.780, 125.000], ["M9", 616.780, 125.000], ["M9", 66.780, 175.000], ["M9", 166.780, 175.000], ["M9", 266.780, 175.000], ["M9", 366.780, 175.000], ["M9", 466.780, 175.000], ["M9", 566.780, 175.000], ["M9", 666.780, 175.000], ["M9", 16.780, 225.000], ["M9", 116.780, 225.000], ["M9", 216.780, 225.000], ["M9", 316.780, 225.000], ["M9", 416.780, 225.000], ["M9", 516.780, 225.000], ["M9", 616.780, 225.000], ["M9", 66.780, 275.000], ["M9", 166.780, 275.000], ["M9", 266.780, 275.000], ["M9", 366.780, 275.000], ["M9", 466.780, 275.000], ["M9", 566.780, 275.000], ["M9", 666.780, 275.000], ["M9", 16.780, 325.000], ["M9", 116.780, 325.000], ["M9", 216.780, 325.000], ["M9", 316.780, 325.000], ["M9", 416.780, 325.000], ["M9", 516.780, 325.000], ["M9", 616.780, 325.000]]
-sources.VSS = [["M9", 63.580, 25.000], ["M9", 163.580, 25.000], ["M9", 263.580, 25.000], ["M9", 363.580, 25.000], ["M9", 463.580, 25.000], ["M9", 563.580, 25.000], ["M9", 663.580, 25.000], ["M9", 13.580, 75.000], ["M9", 113.580, 75.000], ["M9", 213.580, 75.000], ["M9", 313.580, 75.000], ["M9", 413.580, 75.000], ["M9", 513.580, 75.000], ["M9", 613.580, 75.000], ["M9", 63.580, 125.000], ["M9", 163.580, 125.000], ["M9", 263.580, 125.000], ["M9", 363.580, 125.000], ["M9", 463.580, 125.000], ["M9", 563.580, 125.000], ["M9", 663.580, 125.000], ["M9", 13.580, 175.000], ["M9", 113.580, 175.000], ["M9", 213.580, 175.000], ["M9", 313.580, 175.000], ["M9", 413.580, 175.000], ["M9", 513.580, 175.000], ["M9", 613.580, 175.000], ["M9", 63.580, 225.000], ["M9", 163.580, 225.000], ["M9", 263.580, 225.000], ["M9", 363.580, 225.000], ["M9", 463.580, 225.000], ["M9", 563.580, 225.000], ["M9", 663.580, 225.000], ["M9", 13.580, 275.000], ["M9", 113.580, 275.000], ["M9", 213.580, 275.000], ["M9", 313.580, 275.000], ["M9", 413.580, 275.000], ["M9", 513.580, 275.000], ["M9", 613.580, 275.000], ["M9", 63.580, 325.000], ["M9", 163.580, 325.000], ["M9", 263.580, 325.000], ["M9", 363.580, 325.000], ["M9", 463.580, 325.000], ["M9", 563.580, 325.000], ["M9", 663.580, 325.000]]
+sources.VDD = [["M9", 23.480, 25.000], ["M9", 125.880, 25.000], ["M9", 228.280, 25.000], ["M9", 330.680, 25.000], ["M9", 420.280, 25.000], ["M9", 522.680, 25.000], ["M9", 625.080, 25.000], ["M9", 74.680, 75.000], ["M9", 177.080, 75.000], ["M9", 279.480, 75.000], ["M9", 369.080, 75.000], ["M9", 471.480, 75.000], ["M9", 573.880, 75.000], ["M9", 676.280, 75.000], ["M9", 23.480, 125.000], ["M9", 125.880, 125.000], ["M9", 228.280, 125.000], ["M9", 330.680, 125.000], ["M9", 420.280, 125.000], ["M9", 522.680, 125.000], ["M9", 625.080, 125.000], ["M9", 74.680, 175.000], ["M9", 177.080, 175.000], ["M9", 279.480, 175.000], ["M9", 369.080, 175.000], ["M9", 471.480, 175.000], ["M9", 573.880, 175.000], ["M9", 676.280, 175.000], ["M9", 23.480, 225.000], ["M9", 125.880, 225.000], ["M9", 228.280, 225.000], ["M9", 330.680, 225.000], ["M9", 420.280, 225.000], ["M9", 522.680, 225.000], ["M9", 625.080, 225.000], ["M9", 74.680, 275.000], ["M9", 177.080, 275.000], ["M9", 279.480, 275.000], ["M9", 369.080, 275.000], ["M9", 471.480, 275.000], ["M9", 573.880, 275.000], ["M9", 676.280, 275.000], ["M9", 23.480, 325.000], ["M9", 125.880, 325.000], ["M9", 228.280, 325.000], ["M9", 330.680, 325.000], ["M9", 420.280, 325.000], ["M9", 522.680, 325.000], ["M9", 625.080, 325.000]]
+sources.VSS = [["M9", 71.480, 25.000], ["M9", 173.880, 25.000], ["M9", 276.280, 25.000], ["M9", 378.680, 25.000], ["M9", 481.080, 25.000], ["M9", 570.680, 25.000], ["M9", 673.080, 25.000], ["M9", 20.280, 75.000], ["M9", 122.680, 75.000], ["M9", 225.080, 75.000], ["M9", 327.480, 75.000], ["M9", 429.880, 75.000], ["M9", 519.480, 75.000], ["M9", 621.880, 75.000], ["M9", 71.480, 125.000], ["M9", 173.880, 125.000], ["M9", 276.280, 125.000], ["M9", 378.680, 125.000], ["M9", 481.080, 125.000], ["M9", 570.680, 125.000], ["M9", 673.080, 125.000], ["M9", 20.280, 175.000], ["M9", 122.680, 175.000], ["M9", 225.080, 175.000], ["M9", 327.480, 175.000], ["M9", 429.880, 175.000], ["M9", 519.480, 175.000], ["M9", 621.880, 175.000], ["M9", 71.480, 225.000], ["M9", 173.880, 225.000], ["M9", 276.280, 225.000], ["M9", 378.680, 225.000], ["M9", 481.080, 225.000], ["M9", 570.680, 225.000], ["M9", 673.080, 225.000], ["M9", 20.280, 275.000], ["M9", 122.680, 275.000], ["M9", 225.080, 275.000], ["M9", 327.480, 275.000], ["M9", 429.880, 275.000], ["M9", 519.480, 275.000], ["M9", 621.880, 275.000], ["M9", 71.480, 325.000], ["M9", 173.880, 325.000], ["M9", 276.280, 325.000], ["M9", 378.680, 325.000], ["M9", 481.080, 325.000], ["M9", 570.680, 325.000], ["M9", 673.080, 325.000]]
