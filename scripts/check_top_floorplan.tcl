@@ -7,7 +7,7 @@ set chain_spread_max 5.0
 set chain_count 16
 set channel_width 8.2
 set margin_width 12.1
-set south_strip 25.9
+set south_strip 30.2
 set north_strip 4.3
 set size_tolerance 0.05
 set halo_min 1.0
