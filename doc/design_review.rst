@@ -3,7 +3,8 @@ Peony-CFW design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the area, timing and power
-budgets. A second reading of the plan and the requirements added rows R15 to R20. Every row below
+budgets. A second reading of the plan and the requirements added rows R15 to R20, and the first pass
+of the top's layout rows R21 to R25. Every row below
 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
 interface*. The last column names the testbench run or flow run that shows the fix. Benches are
 named by level and the run's plusargs.
@@ -161,3 +162,42 @@ named by level and the run's plusargs.
      - A frame is started when its first beat is read from the FIFO. It is rewound only before that,
        and cut after.
      - slice ``test=stalls``
+   * - R21
+     - About 950 nets cross the 25.9 um south strip lengthwise at its busiest cut, against about 700
+       tracks on M4 and M6 at the router's 25% derate. Global routing ended without overflow only at
+       lower derates, and the bounded detailed route left 4,128 violations in the strip.
+     - serious
+     - The strip is 30.24 um high (about 820 tracks), and under the slices it keeps one M5 strap pair
+       in four. The router finishes at 25% without overflow.
+     - run top-08, ``make top-strip``
+   * - R22
+     - The top reached each slice only where its 25 um M8 mesh crossed the slice's straps, and the
+       shift IR check read 6.7% (VDD) and 7.7% (VSS) against 2.0%, most of it the slices' straps from
+       their middle row, where the check drew each slice's current, to the nearest M8 strap.
+     - serious
+     - The mesh pitch is 12.8 um (520 stacks a slice and rail), derived in the plan, and the check
+       draws each slice's current along its straps.
+     - ``make ir-shift``, run top-09
+   * - R23
+     - The stock trees clocked the top's flops 188 ps apart at FF, the sample stage columns 175 ps
+       apart, and the slices' port registers about 100 ps before the mean of the top's flops. Hold
+       repair stopped at its cap.
+     - serious
+     - The top's own clock script: a tap for each sample column, a branch of its own to the slices'
+       clock pins, and a balance against the views' shortest clock tree path.
+     - run top-09
+   * - R24
+     - In functional use, capture and BIST the top timed the scan data into the slices' ``scan_in``
+       pins and its own SI pins at the core clock (-606 ps), although ``scan_en`` is held low.
+     - minor
+     - Setup false paths within each clock on those pins, with a check that ``scan_en`` reaches every
+       SE pin of both levels through buffers alone.
+     - ``make scan-enable``, sign-off's early run on the placed top
+   * - R25
+     - The flow held ``test_mode`` by case analysis, so its net was never buffered (4 to 5 ns of
+       slew), and in shift the TAP's falling-edge registers got none of the period for ``scan_en``
+       (-1,513 ps).
+     - minor
+     - The flow's constraints leave both free with their setup out of repair, and shift gives
+       ``scan_en`` a quarter of the period.
+     - run top-08

@@ -42,6 +42,41 @@ a synchronous reset from the synchronizer's output. In ``test_mode`` the synchro
 slice's data path is reset by ``path_reset``, which is the core reset or ``bist_run``. The
 configuration registers and counters take the core reset alone, so they survive a BIST.
 
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The top builds its own clock trees around the flow's tree builder. Each clock port reaches the six
+slices' clock pins through a branch of its own: a root at the middle of the six pins, a buffer for
+each half with a repeater halfway to it, and a leaf under each pin. Each sample stage column hangs
+on a tap at its middle, below which the builder makes the column's tree, and the builder makes the
+rest, clock gates included, from the port.
+
+A slice's register is clocked at its pin's arrival plus the slice's own latency. The top takes that
+latency from the shortest clock tree path in the slice's views (``min_clock_tree_path`` of
+``core_clk`` and ``ring_clk``), because the slice's port registers stand at the short end of its
+tree: in the routed slice of the first pass they are clocked 40 to 50 ps after the views' shortest
+path at both corners, and 110 ps (FF) before the middle of the views' range. Delay buffers at the
+root of whichever side is early then balance the two at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, after the clock tree
+     - Limit
+   * - slices' port registers (pin arrival and the views' shortest path) against the mean of the
+       top's flops, each clock, at FF
+     - 10 ps
+   * - the top's port registers (the ``sample_in`` and ``sample_out`` stages, the ``local_ul`` input
+       stage and the ``local_dl`` output stage) from their mean, at every corner
+     - 5% of the period, 42.7 ps
+   * - each sample stage from the mean of all four, at every corner
+     - 42.7 ps
+   * - the six slices' clock pins, from each other
+     - 30 ps
+
+The flow reports these spreads after the tree and again after its repair, with the slice-facing
+flops (those that start or end a path at a slice pin) beside them.
+
 Slice units
 -----------
 
@@ -386,8 +421,8 @@ Slice floorplan
 The slice's outline is derived from its synthesized netlist each time the flow runs, so that it
 follows the RTL. The cell area counts every plain flop as the scan flop that replaces it. The core
 is sized at 53% utilization of cells, taps and SRAMs, and its width is the one that makes the die
-about 2:1 with six slices in a row, 8.2 um channels, 12.1 um margins west and east, a 25.9 um strip
-in the south and 4.3 um in the north. Rows stop 1.08 um short of the north and south edges.
+about 2:1 with six slices in a row, 8.2 um channels, 12.1 um margins west and east, a 30.2 um strip
+in the south (see *Top floorplan*) and 4.3 um in the north. Rows stop 1.08 um short of the north and south edges.
 
 Three bands stack from south to north:
 
@@ -413,7 +448,8 @@ Three bands stack from south to north:
 Heights are rounded to 2.16 um and widths to 0.432 um, so that rows, M4 tracks at the SRAM pins and
 M5 tracks at the slice pins stay on their grids at both levels.
 
-The synthesis of the RTL with the time inputs registered at the port and 24 match entries gives:
+The synthesis of the RTL with the time inputs registered at the port and 24 match entries gives,
+with the first pass's 25.9 um strip:
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +488,60 @@ edge holds, west to east: the ring links, ``ring_clk`` and ``ring_rst_n``, the s
 The grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide at a 5.4 um pitch, which
 are the slice's supply pins. The straps cross the SRAMs and join their M4 supply pins. Slice
 signals use M2 to M5.
+
+Top floorplan
+-------------
+
+The six slices stand in one row over the south strip, with 8.2 um channels between them, 12.1 um
+margins for the sample stages west and east, and 4.3 um under the MAC pins in the north. The strip
+holds the buses' stages, the time of day, the ring controller, the TAP and the BIST controller. Its
+cells fill only a fifth of it, but every wire between them runs along it, so its height is set by
+the wires that cross it.
+
+You can measure the strip on any placed top with ``make top-strip``. It counts each horizontal
+layer's tracks across the strip, the share of their length that the supply straps and their via
+stacks leave free, and what remains at the global router's 25% derate, and it counts the nets
+whose pins all lie in the strip across a cut at the middle of every slice and channel. The busiest
+cut, between slices 3 and 4 beside the downlink merge, is crossed by 945 to 975 such nets (the
+downlink heads of slices 3 to 5, the uplink input and branch stages, the time of day). M2 is mostly
+taken by the cells' own pins, about four a square micron, so the long wires need M4 and M6, or M7
+and M6 over the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Free length
+     - Tracks at 25%, 25.9 um strip
+     - Tracks at 25%, 30.2 um strip
+   * - M2
+     - 87%
+     - 436
+     - 508
+   * - M4
+     - 99%
+     - 402
+     - 469
+   * - M6
+     - 99%
+     - 302
+     - 353
+   * - M4 and M6
+     -
+     - 704
+     - 822
+
+At 25.9 um the global router still had 146 tiles over in the strip after 15 extra iterations at
+25%, and the first pass, routed at lower derates, left 4,128 of its 4,133 router violations there.
+At 30.2 um it finishes without overflow after 6 extra iterations. The strip is therefore 30.24 um
+high (``TOP_SOUTH``), 4.32 um more than first planned. With the first pass's slice the die is 721.0
+by 365.0 um, and with the slice's outline derived afresh for the taller strip at most 726.2 by
+362.9 um (263,521 um2). A 32.4 um strip routes as well but can take the die over 265,000 um2 once
+the slice is derived again.
+
+Under the slices the top keeps one pair of M5 straps in four, 21.6 um apart, and takes out the
+others with their via stacks, which land on M3 and M4 beside every rail where the buses cross. The
+strip's rails drop less than 0.1 mV between straps.
 
 Slice port budgets
 ------------------
@@ -634,3 +724,43 @@ shared as 0.4% inside a slice (from its M5 straps to its cells) and 2.0% in the 
 the slices' straps). VDD and VSS bumps alternate on a 50 um pitch, so bumps of one rail are 70.7 um
 apart, and the M8 and M9 mesh of the top carries most of the drop. SRAM power for the analysis is
 2.0 mW for each 256x128 and 1.0 mW for each 128x64.
+
+The top's grid is sized in scan shift, its heaviest case. Each slice then draws 21.7 mW, 31.0 mA a
+rail at 0.70 V, and the top's own cells 4.8 mW, so each rail carries about 193 mA through its 49
+bumps, 3.9 mA a bump. From the bumps the current spreads over the M9 and M8 mesh, whose straps are
+1.6 um wide, and reaches each slice through via stacks where an M8 strap crosses one of the slice's
+M5 straps, its supply pins. The top's own rows take it from M5 straps joined to the mesh the same
+way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Sizing
+     - Drop a rail
+   * - mesh, bumps to the stacks
+     - M8 and M9 straps of each rail 12.8 um apart, 0.21 and 0.22 ohm/um each, which act as a
+       sheet of 2.7 to 2.8 ohm a square in each direction (5.3 to 5.6 at a 25 um pitch)
+     - most of the top's drop
+   * - stacks into a slice
+     - 520 a slice and rail, each with 14 cuts a level at a 0.114 um cut pitch (V5 11.8 ohm, V6
+       and V7 8.2 ohm a cut), 2.0 ohm a stack, 3.9 milliohm a slice
+     - 0.12 mV, 0.02%
+   * - a slice's M5 straps between stacks
+     - 12.8 um apart, 3.9 ohm/um, 4.7 uA/um a strap
+     - 0.37 mV, 0.05%
+   * - the strip's rails
+     - an M5 strap pair every 21.6 um
+     - under 0.1 mV
+
+The stacks cost routing over the slices. Their M6 and M7 pads, 0.12 by 1.6 um, stand under every M8
+strap at each of the slice's straps, 2.7 um apart, so the M6 tracks under the M8 straps, a quarter
+of them, carry no long wire there. About 3,870 of the 5,164 M6 tracks over a slice remain for the
+top's wires, of which the sample bus takes 264, and the M7 tracks above the slice's straps, about
+7% of them, are cut at every M8 strap. M8 and M9 carry no signals.
+
+Neither level's check sees the strap between two stacks. The slice's run feeds its straps as
+ideal sources, and the top's run cuts each slice's supply pins into 5.4 um pieces, tied together,
+so that the slice's current enters along its straps. Left whole, the solver draws a slice's current
+into its straps at their middle row, and the straps' own resistance up to the nearest M8 strap then
+reads as several percent of the top's drop.
