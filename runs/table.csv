@@ -49,3 +49,6 @@ ci-f702b72,both,CI,,,,,,,"clean clone of f702b72, empty HOME: .ci/run passed in 
 signoff-top-02,cfw_top,sign-off,-1513.5,,-483.9,,2367,5759,"second full run with --record: FAIL, 19 passed; crossings, routing, ir, drc, lvs, clocks, electrical, levels failed; slack open; gatesim, equiv, rtl now pass"
 gatesim-top-01,cfw_top,gate-level,,,,,,,"signoff run --only gatesim on final-top-01's netlists with the bench of the 1 ps reset edge and the third-edge check: 22 of 22 pass in 173 s"
 ci-10434c6,both,CI,,,,,,,"clean clone of 10434c6 (top bench with the 1 ps reset edge), empty HOME: .ci/run passed in 19.3 minutes"
+top-08,cfw_top,place,,,,0,,,"south strip 30.24 um (TOP_SOUTH on make's command line, die.mk still 25.92), 12.8 um mesh, one M5 strap pair in four under the slices, test_mode free in the flow; placed tops routed globally at 25%: 25.9 um 3,057 overflow (first pass 3,444), 30.24 um none after 6 extra iterations; sign-off's early run passes constrained, exceptions and sdc"
+top-09,cfw_top,cts,0.0,0.0,-112.9,,,,"top's own clock script on top-08: sample columns on taps, slice branches, balanced to the views' shortest clock tree path at FF (7 ps); port registers 50.3/35.2 ps from their mean at SS/FF (limit 42.7), sample stages 32.6/16.5; hold repair stopped at its cap after 1,846 buffers; shift IR 0.977% VDD and 1.534% VSS, placed"
+grt-top-03,cfw_top,global route,,,,0,,,"flow's do-grt on top-09 at 25% on M2 to M7, clock spacing rules off: no overflow after 14 extra iterations (1,236 tiles after 5, 33 in the strip), 966 mm; no detailed route"
