@@ -293,8 +293,8 @@ slice-chains: $(SLICE)/results/3_place.odb
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 
-# Tracks of the top's south strip against the nets that cross it, on the placed top; STRIP_DERATES
-# gives the global router's layer derates as layer and share pairs
+# Tracks of the top's south strip against the nets that cross it, on the placed top. STRIP_DERATES
+# gives the global router's layer derates as pairs of layer and share.
 STRIP_DERATES ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 .PHONY: top-strip
 top-strip: $(TOP)/results/3_place.odb
