@@ -74,6 +74,16 @@ foreach pin [get_pins u_slice*/scan_in*] {
 }
 # As above, for those pins of the slices. Crossings into the others keep their bounds.
 set_false_path -setup -from [get_clocks core_clk] -to $core_scan_inputs
+# Bound every path into the scan data inputs by the shift period, which keeps the scan hops that
+# cross clocks timed. They end only at inputs that no flop selects here, and shift mode times them
+# at that period.
+set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == SI"]
+# As above, for the ring clock's flops.
+set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SI"]
+# As above, for the flops of tck.
+set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects [all_registers -clock tck -cells] -filter "lib_pin_name == SI"]
+# As above, for the slices' scan_in pins.
+set_max_delay 10000 -ignore_clock_latency -to [get_pins u_slice*/scan_in*]
 
 # APB port of the register ring, southwest
 set apb_inputs [get_ports {ring_psel ring_penable ring_pwrite ring_paddr* ring_pwdata*}]

@@ -45,13 +45,11 @@ set_input_delay {*}$core -min 0 [get_ports sample_in*]
 set_output_delay {*}$core -max 385 [get_ports sample_out*]
 set_output_delay {*}$core -min 0 [get_ports sample_out*]
 
-# Scan ports, half the shift period each side
-set_input_delay {*}$core -max 5000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-# The shift enable, a quarter period. The TAP's falling-edge registers take it half a shift period
-# after the edge that launches it, so half the period outside left them nothing.
-set_input_delay {*}$core -max 2500 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Scan inputs and shift enable, a quarter of the shift period. The TAP's falling-edge registers,
+# first on their chains, take both half a period after the edge that launches them, so half the
+# period outside left them nothing.
+set_input_delay {*}$core -max 2500 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
 # The lockup latch that closes each chain opens on the falling edge, so scan_out gets half a
 # shift period
 set_output_delay {*}$core -max 2500 [get_ports scan_out*]
