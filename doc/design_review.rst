@@ -191,7 +191,8 @@ named by level and the run's plusargs.
        pins and its own SI pins at the core clock (-606 ps), although ``scan_en`` is held low.
      - minor
      - Setup false paths within each clock on those pins, with a check that ``scan_en`` reaches every
-       SE pin of both levels through buffers alone.
+       SE pin of both levels through buffers alone. The hops that cross clocks are bounded by the
+       shift period.
      - ``make scan-enable``, sign-off's early run on the placed top
    * - R25
      - The flow held ``test_mode`` by case analysis, so its net was never buffered (4 to 5 ns of
@@ -199,5 +200,5 @@ named by level and the run's plusargs.
        (-1,513 ps).
      - minor
      - The flow's constraints leave both free with their setup out of repair, and shift gives
-       ``scan_en`` a quarter of the period.
+       ``scan_en`` and the scan inputs a quarter of the period.
      - run top-08

@@ -98,6 +98,35 @@ is placed, so that switching is estimated. On the first pass's placed top the ch
      - 0.977%
      - 1.534%
 
+Each mode's own constraints (those of commit 99b89ce, read on this database with placement
+parasitics and propagated clocks, both corners in one session) give the figures below. The
+first pass's figures are sign-off's on the routed top, so they are not like for like.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, ``signoff-top-02``
+     - Setup, after the trees
+     - Hold, after the trees
+   * - func, capture, mbist
+     - -606.1 ps (``scan_in[8]`` to an SI pin)
+     - met
+     - -112.6 ps (scan hops into ``u_top_regs``)
+   * - shift
+     - -1,513.5 ps (``scan_en`` to a falling-edge TAP register)
+     - met
+     - -334.6 ps (``tck`` to the first stage of a core synchroniser)
+
+In shift all three clocks run in phase, and the ``tck`` tree (206 ps at SS) is 440 ps shorter than
+the core tree, so the hops from the TAP's registers into the core domain's synchronisers miss hold.
+Those D inputs are deselected while shifting, but no exception covers them, and that miss is open.
+The constraints of 08964fe, which the tree stage read, bounded the scan hops that cross clocks at
+the core period and left -425.6 ps on them in func. Commit 99b89ce bounds them by the shift period,
+since no flop selects SI in that mode, and gives the scan inputs a quarter of the shift period, as
+``scan_en`` already had: chain 1 starts on the TAP's falling-edge ``tdo_data`` register, which took
+``scan_in[1]`` with -839.8 ps at half the period.
+
 The scan enable check passed on this database and on the routed slice (``make scan-enable``):
 ``scan_en`` reaches all 9,633 scan flops of the top, its 44 clock gates and the six slices through
 buffers alone, and all 16,827 scan flops of the slice; the scan inputs reach scan data pins alone.
