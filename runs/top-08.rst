@@ -70,8 +70,9 @@ The flow check of the 30.2 um placement finds every constraint name in all four 
 constrained now that the views come from ``views-02``. The sign-off's early run on that placement
 (``signoff run signoff/cfw_top.toml --early``) passed constrained, exceptions and sdc in all four
 modes. Its first run failed constrained, because setup false paths into every SI pin had removed
-the bound on the scan hops that cross clocks; the exceptions now stay within each clock
-(commit 08964fe).
+the bound on the scan hops that cross clocks. The exceptions now stay within each clock (commit
+08964fe), and with the shift-period bound of commit 99b89ce the early run passes the same checks
+on the clock tree database of ``top-09``.
 
 Not run: detailed routing, and the strip heights' effect on the slice, whose outline was not derived
 again.
