@@ -20,6 +20,7 @@ TOP_RTL := $(RTL)
 MODES := func shift capture mbist
 include flow/route.mk
 include flow/cfw_top/route.mk
+include flow/cfw_top/cts.mk
 include flow/drt.mk
 # Repair on the routed database with extracted parasitics, ahead of the filler cells. The first
 # pass leaves it out (ECO=0): it reroutes the touched nets with the detailed router, which on the
@@ -185,7 +186,7 @@ $(STAMPS)/top-synth.hash: FORCE
 
 $(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(SLICE_VIEWS)/cfw_slice_slow.lib FORCE
 	$(call hash,top-floorplan,$(STAMPS)/top-synth.hash $(wildcard $(SLICE_VIEW_FILES)) flow/die.mk sdc/cfw_top_flow.sdc sdc/cfw_top_func.sdc \
-	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/ports.tcl \
+	  flow/cfw_top/outline.tcl flow/cfw_top/slices.tcl flow/cfw_top/sides.tcl flow/cfw_top/pdn.tcl flow/cfw_top/pdn_strip.tcl flow/ports.tcl \
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/top-place.hash: $(STAMPS)/top-floorplan.hash FORCE
@@ -216,13 +217,14 @@ top-floorplan: $(TOP)/results/2_floorplan.odb
 top-place: $(TOP)/results/3_place.odb $(TOP)/logs/3_check.done
 
 $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
-	$(call hash,top-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl)
+	$(call hash,top-cts,$< flow/pnr.mk flow/cts_repair.tcl flow/cfw_top/cts.mk flow/cfw_top/cts.tcl flow/cfw_top/cts_finish.tcl \
+	  flow/cfw_top/cts_report.tcl)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) do-cts
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_CTS_VARS) do-cts
 
 $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) do-grt do-5_2_route
@@ -308,6 +310,14 @@ slice-chains: $(SLICE)/results/3_place.odb
 
 top-chains: $(TOP)/results/3_place.odb
 	$(call chain_check,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
+
+# Tracks of the top's south strip against the nets that cross it, on the placed top. STRIP_DERATES
+# gives the global router's layer derates as pairs of layer and share.
+STRIP_DERATES ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+.PHONY: top-strip
+top-strip: $(TOP)/results/3_place.odb
+	STRIP_ODB=$(CURDIR)/$< STRIP_DERATES='$(STRIP_DERATES)' timeout 1800 openroad -no_init -no_splash -exit scripts/strip_tracks.tcl \
+	  | grep '^strip:'
 
 # Netlist checks of the chip: scan shift and capture through every chain, four-state reset with
 # tck stopped, and BIST through the TAP. Run them one after another, since each builds a large

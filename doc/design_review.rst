@@ -7,8 +7,9 @@ budgets. A second reading of the plan and the requirements added rows R15 to R20
 R20 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
 interface*. Rows R21 to R26 come from directed tests written later against weak points of the RTL.
 Where such a test failed, the fix is in the RTL, and rows R24 and R26 record tests that found no
-fault. The last column names the testbench run or flow run that shows the fix. Benches are named by
-level and the run's plusargs.
+fault. Rows R27 to R38 come from the first pass of the layout and its sign-off runs, and their fixes
+are in the flow, the constraints and the scan script. The last column names the testbench run or
+flow run that shows the fix. Benches are named by level and the run's plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,99 @@ level and the run's plusargs.
      - none
      - No change. Each residence, the stall included, matched to one period.
      - top ``test=stall``
+   * - R27
+     - About 950 nets cross the 25.9 um south strip lengthwise at its busiest cut, against about 700
+       tracks on M4 and M6 at the router's 25% derate. Global routing ended without overflow only at
+       lower derates, and the bounded detailed route left 4,128 violations in the strip.
+     - serious
+     - The strip is 30.24 um high (about 820 tracks), and under the slices it keeps one M5 strap pair
+       in four. The router finishes at 25% without overflow.
+     - run top-08, ``make top-strip``
+   * - R28
+     - The top reached each slice only where its 25 um M8 mesh crossed the slice's straps, and the
+       shift IR check read 6.7% (VDD) and 7.7% (VSS) against 2.0%, most of it the slices' straps from
+       their middle row, where the check drew each slice's current, to the nearest M8 strap.
+     - serious
+     - The mesh pitch is 12.8 um (520 stacks a slice and rail), derived in the plan, and the check
+       draws each slice's current along its straps.
+     - ``make ir-shift``, run top-09
+   * - R29
+     - The stock trees clocked the top's flops 188 ps apart at FF, the sample stage columns 175 ps
+       apart, and the slices' port registers about 100 ps before the mean of the top's flops. Hold
+       repair stopped at its cap.
+     - serious
+     - The top's own clock script: a tap for each sample column, a branch of its own to the slices'
+       clock pins, and a balance against the views' shortest clock tree path.
+     - run top-09
+   * - R30
+     - In functional use, capture and BIST the top timed the scan data into the slices' ``scan_in``
+       pins and its own SI pins at the core clock (-606 ps), although ``scan_en`` is held low.
+     - minor
+     - Setup false paths within each clock on those pins, with a check that ``scan_en`` reaches every
+       SE pin of both levels through buffers alone. The hops that cross clocks are bounded by the
+       shift period.
+     - ``make scan-enable``, sign-off's early run on the placed top
+   * - R31
+     - The flow held ``test_mode`` by case analysis, so its net was never buffered (4 to 5 ns of
+       slew), and in shift the TAP's falling-edge registers got none of the period for ``scan_en``
+       (-1,513 ps).
+     - minor
+     - The flow's constraints leave both free with their setup out of repair, and shift gives
+       ``scan_en`` and the scan inputs a quarter of the period.
+     - run top-08
+   * - R32
+     - The first detailed route of the slice was stopped after its iteration 2 with 5,334
+       violations, most of them M2 end-of-line keep-outs and M3 spacing between the pins of
+       neighbouring cells, spread over the logic and densest between the SRAM columns, while the
+       global route had no overflow.
+     - serious
+     - Cells are padded by one site in global placement and legalisation (two sites cost 89 ps of
+       setup), and detailed routing has no iteration bound and is judged from iteration 3 on.
+     - runs ``place-05``, ``drt-03``
+   * - R33
+     - The flow held ``test_mode`` at 0, so repair left its nets unbuffered (4.155 ns of slew at the
+       SRAM wrappers), and the tree builder saw the SRAM bypass gates as unclocked and padded their
+       branches with delay chains, 450 ps behind the other registers (shift hold -480.7 ps, capture
+       port skew 0.40 ns).
+     - serious
+     - The slice's flow constraints leave ``test_mode`` free as well as ``scan_en``. The bypass
+       registers now sit at 272 to 320 ps among the others at 271 to 346 ps.
+     - runs ``cts-04``, ``cts-05``
+   * - R34
+     - Hold was repaired only under the functional constraints, so the crossings between
+       ``core_clk`` and ``ring_clk``, which the tester drives in phase in shift, were never repaired,
+       and repair at a 20 ps margin spent its cap on 14,313 endpoints.
+     - serious
+     - ``ring_clk`` is delayed at its port to the core clock's mean register arrival, hold is repaired
+       to 10 ps under the flow's constraints and then in a session of its own under the shift
+       constraints, and the routed repair stage uses the same margin.
+     - run ``cts-05``
+   * - R35
+     - The chains hopped between gated and free branches of the tree, which the builder clocks 50 to
+       80 ps apart at FF, so 4,679 of 5,492 hold misses before repair were chain hops.
+     - serious
+     - Each chain's domain run is ordered branch by branch. 1,001 endpoints missed hold before repair
+       on the next tree.
+     - runs ``cts-04``, ``cts-05``
+   * - R36
+     - The slice's gate-level runs failed on both netlists, while the RTL passed and the netlists
+       were proved equal to it. The simulator that sign-off builds evaluates one net of the ring
+       node's address compare only at time 0.
+     - serious
+     - No design change. The item stands in ``signoff/pending`` as a fault of the tool, and the
+       slice's own gate-level check, with the core clock period fixed at compile time, stands in
+       for it. The bench's sinks no longer judge beats before the power-up flush.
+     - runs ``gatesim-slice-01``, ``gatesim-slice-02``
+   * - R37
+     - A chain could end a domain's run on a synchronizer's first stage, or start one there, where
+       the clock changes (top chain 11, slice chain 1), which the crossing check fails.
+     - serious
+     - The scan script keeps first stages off both ends of every domain run, and the chain check
+       fails on a first stage next to a lockup or at a segment's start.
+     - run ``chains-01``
+   * - R38
+     - The slice had 12,966 excepted endpoints with no table of what each exception covers.
+     - minor
+     - *Peony-CFW plan* lists every exception with its endpoints by mode and its reason. Five kinds
+       within one clock have no proof or testbench assertion and stand open there.
+     - run ``exceptions-01``

@@ -61,3 +61,6 @@ cts-05,cfw_slice,cts,-7.6,-126.0,10.0,,,,"ring_clk delayed 18 buffers to the cor
 grt-04,cfw_slice,global route,,,,0,,,"tree of cts-05, no repair at global route: no overflow after two rounds of extra iterations (the second with the clock nets' spacing rules dropped), 1,059 mm, M3 66%, 9.9 minutes; the last overflow sat at the transit FIFO's word clocks in the north-east corner (x 90 to 100 um, y 260 to 300 um)"
 tests-01,both,function,,,,,,,"directed tests of four weak points (1fbf91f) and RTL fixes for the three that failed (97daa6d, e3a21aa, da08680, a1ba6a6); signoff --only bench, mutants, coverage: slice 16 of 16 (5.3 s), 96.7 / 100 %, 96.4 / 95.3 %; top 16 of 16 (11.1 s), 93.3 / 95 %, 97.4 / 94.5 %"
 gatesim-slice-02,cfw_slice,gate-level,,,,,,,"make slice-gatesim of 8f36749 on signoff-03's netlists: 96 of 96 runs pass (12 runs from seeds 1 to 3 and all ones on the synthesized and final netlists) with the core period compiled as CORE_PERIOD_NS, which leaves all 48 RTL runs' output and core_clk edges unchanged; 92 gate-level logs equal the RTL's; without the define 0 of 96 pass; an inverted mac_tx_tvalid driver fails 48 of 48; 530 s"
+top-08,cfw_top,place,,,,0,,,"south strip 30.24 um (TOP_SOUTH on make's command line, die.mk still 25.92), 12.8 um mesh, one M5 strap pair in four under the slices, test_mode free in the flow; placed tops routed globally at 25%: 25.9 um 3,057 overflow (first pass 3,444), 30.24 um none after 6 extra iterations; sign-off's early run passes constrained, exceptions and sdc"
+top-09,cfw_top,cts,0.0,0.0,-112.9,,,,"top's own clock script on top-08: sample columns on taps, slice branches, balanced to the views' shortest clock tree path at FF (7 ps); port registers 50.3/35.2 ps from their mean at SS/FF (limit 42.7), sample stages 32.6/16.5; hold repair stopped at its cap after 1,846 buffers; shift IR 0.977% VDD and 1.534% VSS, placed"
+grt-top-03,cfw_top,global route,,,,0,,,"flow's do-grt on top-09 at 25% on M2 to M7, clock spacing rules off: no overflow after 14 extra iterations (1,236 tiles after 5, 33 in the strip), 966 mm; no detailed route"
