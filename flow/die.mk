@@ -3,7 +3,7 @@
 # Six slices in a row between the sample stage margins, over the south strip, about 2:1
 export TOP_MARGIN = 12.096
 export TOP_CHANNEL = 8.208
-export TOP_SOUTH = 25.92
+export TOP_SOUTH = 30.24
 export TOP_NORTH = 4.32
 
 # Slice outline, fixed at RTL freeze: 53% of the core holds cells, taps and SRAMs
