@@ -64,3 +64,4 @@ gatesim-slice-02,cfw_slice,gate-level,,,,,,,"make slice-gatesim of 8f36749 on si
 top-08,cfw_top,place,,,,0,,,"south strip 30.24 um (TOP_SOUTH on make's command line, die.mk still 25.92), 12.8 um mesh, one M5 strap pair in four under the slices, test_mode free in the flow; placed tops routed globally at 25%: 25.9 um 3,057 overflow (first pass 3,444), 30.24 um none after 6 extra iterations; sign-off's early run passes constrained, exceptions and sdc"
 top-09,cfw_top,cts,0.0,0.0,-112.9,,,,"top's own clock script on top-08: sample columns on taps, slice branches, balanced to the views' shortest clock tree path at FF (7 ps); port registers 50.3/35.2 ps from their mean at SS/FF (limit 42.7), sample stages 32.6/16.5; hold repair stopped at its cap after 1,846 buffers; shift IR 0.977% VDD and 1.534% VSS, placed"
 grt-top-03,cfw_top,global route,,,,0,,,"flow's do-grt on top-09 at 25% on M2 to M7, clock spacing rules off: no overflow after 14 extra iterations (1,236 tiles after 5, 33 in the strip), 966 mm; no detailed route"
+bench-02,both,function,,,,,,,"signoff run --only bench on the merged benches and RTL of 1727406: slice 16 of 16 (line rate 25 Gb/s, transit latency 15 cycles), top 16 of 16 (24.999 Gb/s, 38.2% local uplink, 15 cycles)"

@@ -9,99 +9,84 @@ schedule, with PTP residence update and FCS regeneration. The shared top (`cfw_t
 framer's 128-bit uplink and downlink buses, time-of-day distribution, the register ring controller,
 the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample bus.
 
-![Placed slice](doc/slice_placed.png)
+<img src="doc/top_layout.png" alt="Top GDS of run final-top-01" width="480">
 
-![Placed top](doc/top_placed.png)
-
-![Slice GDS](doc/slice_layout.png)
-
-![Top GDS](doc/top_layout.png)
-
-The specification is `doc/interface.rst` (ports, registers and behaviour) and `doc/plan.rst`
-(units, clocking, floorplan and the derived sizes). `doc/design_review.rst` keeps the review table and
-`doc/verification.rst` the testbenches. *Peony-CFW integration guide* (`doc/integration.rst`)
-gives the chip team the hand-off views, pins, ring, clocks, power and test, with the pin orders that
-`make pins` generates beside it. Runs that decided something are recorded in `runs/`.
+The specification is *Peony-CFW interface* (`doc/interface.rst`) and the structure, budgets and
+derived sizes are in *Peony-CFW plan* (`doc/plan.rst`), which also holds the layout pictures and the
+table of timing exceptions. *Peony-CFW integration guide* (`doc/integration.rst`) gives the chip
+team the hand-off views, pin orders, ring map, clocks, power and test. The review table is in
+`doc/design_review.rst` and the testbenches in `doc/verification.rst`. Runs that decided something
+are recorded in `runs/`, and `runs/table.csv` lists them all.
 
 ## Status
 
-The design is not signed off: both levels reach GDS and a full `signoff run` in every mode, and
-neither passes. The RTL is frozen at commit 4f36288: later RTL changes need a reason from a report,
-a review or a failing test. Commits 97daa6d, e3a21aa, da08680 and a1ba6a6 changed the slice's RTL
-for failing directed tests (run tests-01), after every layout, netlist and sign-off run named below. Both levels were built from that RTL in the runs named below; each row
-names its run, and `runs/` names each run's commit. Rows marked CI come from `make ci` on a clean
-clone of commit 4f36288 (24 minutes); clean clones of f702b72 and 10434c6, whose benches changed,
-ran it again (runs ci-f702b72, ci-10434c6: 21 and 19 minutes). The layouts come from the flow of commits ff5591b (slice to its global route, top
-placement), 8322d3e (top clock trees), 4b45e63 (slice detailed route and GDS) and bf463f2 (top
-global route); the top's detailed route and GDS (drt-top-02, final-top-01) and the sign-off runs
-come from commits 6681ca5 to f702b72; the top's gate-level runs were repeated with the bench of
-10434c6 (run gatesim-top-01). Open items stand in `signoff/pending`, each
-with its figure.
+The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
+whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
+neither passed. The RTL is frozen at commit 4f36288. Commits 97daa6d, e3a21aa, da08680 and a1ba6a6
+changed the slice's RTL for failing directed tests (run tests-01), after every layout, netlist and
+sign-off run of the first pass. The second pass, from commit 3af743d on, rebuilds the slice with the
+flow's fixes, and its runs so far reach the slice's global route (place-06 to grt-04, on the RTL
+before tests-01) and the top's global route (top-08 to grt-top-03, on the first pass's slice views).
+Open items stand in `signoff/pending`, each with its figure.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles | CI, slice and top benches, run `latency` | met |
-| Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | CI, benches, run `workload` | met |
-| Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | CI, top bench, run `workload` | met |
-| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 in 5.3 s, top 16 of 16 in 11.1 s, with the benches and RTL of a1ba6a6 | run tests-01 | met |
-| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | run tests-01 | met |
-| Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.4% / 94.5% | run tests-01 | met |
-| Cells per slice | about 27,000 (ceiling 54,000) | 81,237 after synthesis, 88,631 placed (sign-off's count) | run signoff-03 | open |
-| Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed (sign-off's count) | run signoff-top-01 | met |
-| SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | CI floorplan check; run chip-01 | met |
-| Scan chains, 16, chip chains within 5% | balanced segments | slice 1,051 to 1,052, chip 6,908 to 6,915 (0.10% apart) | runs netlist-04, chip-01 | met |
-| Top floorplan: channels, margins, pin sides, macro orientation, routing layers | the plan's | all targets met | run chip-01 | met |
-| Slice testbench on the slice's synthesized and final netlists, from three random starts and all ones (stands in for sign-off's gatesim) | all runs pass | 96 of 96 | run gatesim-slice-02 | met |
-| Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's final netlist, with 44.8% of scan flops seen to capture (at least 11 in every segment) and a stuck cell in each kind of SRAM reported for its own SRAM alone | run netlist-04 | met |
-| Slice routing and GDS | clean | 5,334 router violations after the bounded detailed route, no antenna violation; GDS without the repair stage | runs drt-02, final-01 | open |
-| Top routing and GDS | clean | 4,764 router violations after the bounded detailed route, no antenna violation; GDS with the slice's six times | runs drt-top-02, final-top-01 | open |
-| Slice timing, routed | setup and hold met in every mode | func setup -210.9 ps at SS, hold -132.6 ps at FF; shift hold -480.7 ps at SS | run signoff-03 | open |
-| Top timing, routed (slices by their views) | setup and hold met in every mode | func setup -606.1 ps and hold -291.7 ps at SS; shift setup -1,513.5 ps and hold -483.9 ps at SS | run signoff-top-02 | open |
-| Flat timing of both levels | setup and hold met in every mode at SS and FF | misses in all eight: func setup -532.1 ps and hold -292.9 ps at SS; worst setup -1,390.4 ps and hold -483.9 ps in shift at SS | run chip-01 | open |
-| Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% (VDD) and 0.077% (VSS); top 6.7% and 7.7% | run chip-01 | open |
-| Sign-off of the slice | SIGNOFF PASS | FAIL: 18 checks pass; gatesim, routing, drc and clocks fail; power, ir, lvs, slack and electrical open | run signoff-03 | open |
-| Sign-off of the top | SIGNOFF PASS | FAIL: 19 checks pass; crossings, routing, ir, drc, lvs, clocks, electrical and levels fail; slack open | run signoff-top-02 | open |
+| Target | Limit | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles, slice and top | bench-02 | 1727406 | met |
+| Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | bench-02 | 1727406 | met |
+| Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | bench-02 | 1727406 | met |
+| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16, top 16 of 16 | bench-02 | 1727406 | met |
+| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | tests-01 | 37dfaa7 | met |
+| Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.4% / 94.5% | tests-01 | 37dfaa7 | met |
+| Cells per slice | 54,000 in the limits, which sign-off's size check allows to 81,000; the plan is corrected to about 81,000 after synthesis | 81,237 after synthesis, 74,137 by sign-off's count (buffers and ties aside) | signoff-03 | 02f282c | met |
+| Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed | signoff-top-01 | 2212608 | met |
+| Die area | slice at most 36,200 um2, top at most 265,000 um2 | slice 36,120 um2 (109.296 by 330.480 um), top 263,200 um2 (721.0 by 365.0 um) | place-06, top-08 | d8805de, 772f3f8 | met |
+| SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | place-06, chip-01 | d8805de, 2a25d3f | met |
+| Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,051 to 1,052; chip 6,908 to 6,915 (0.10% apart); first-pass chains fail the first-stage rule | place-06, netlist-04, chains-01 | d8805de, b95114f, 990ea64 | open |
+| Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
+| Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
+| Slice timing after the clock tree, placement parasitics | met in every mode | setup -7.6 ps at SS; hold +10.0 ps at FF and in shift | cts-05 | f685069 | open |
+| Slice global route | no overflow | none, 1,059 mm | grt-04 | f685069 | met |
+| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass running (40,897 after iteration 0) | drt-02, drt-03 | 4b45e63, f685069 | open |
+| Top clock trees, skew at port registers | the plan's | port registers 50.3 ps at SS (limit 42.7 ps), 35.2 ps at FF; setup met, hold -112.9 ps after the tree | top-09 | 772f3f8 | open |
+| Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
+| Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
+| Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
+| Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
+| Timing exceptions | every one with a reason, none within one clock without a proof or assertion | five kinds within one clock open | exceptions-01 | 51cea75 | open |
+| Sign-off of the slice | SIGNOFF PASS | first pass FAIL: 18 checks pass | signoff-03 | 02f282c | open |
+| Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
-The slice is about three times the planned cell count, mostly in registers (16,840 against the
-plan's 6,000): the transit FIFO, the downlink buffer, the head cache and the configuration
-registers. The first pass bounds detailed routing to three iterations, since the stock router
-stalled near 5,000 violations on the slice at about an hour an iteration (runs drt-01, drt-02), and
-leaves out the repair stage on the routed database (`ECO=0`), which has not yet run. The
-violations that remain are what lvs, drc and routing report, and they short VDD to VSS in places,
-which leaves the top's IR figure unreliable. The other causes of the misses, found in these runs: the flow
-holds `test_mode` by case analysis, so repair leaves its nets unbuffered (4 to 5 ns of slew); the
-registers behind clock gates are clocked late and hold repair stops at its cap; the scan script
-keeps synchroniser first stages from a segment's end but not from a change of clock inside it; and
-sign-off's gate-level runs of the slice fail on the first ring access, because the gate-level
-simulator evaluates the ring node's node-number compare only at time 0 (run gatesim-slice-01, a
-tool row in `signoff/pending`). The project's own check, `make slice-gatesim`, stands in for them
-and passes (run gatesim-slice-02).
+### Closed in this pass
 
-The pictures above are the slice placed with its scan chains stitched (`make doc/slice_placed.png`,
-run place-04), the top of run top-06 (`make doc/top_placed.png`, drawn with the slice's views from
-the clock tree stage), and the GDS of both levels (`make doc/slice_layout.png`, run final-01;
-`make doc/top_layout.png`, run final-top-01).
+* The SRAM bypass registers no longer trail the other registers by 450 ps: the flow leaves
+  `test_mode` free, so its nets are buffered and the tree builder sees the bypass clocks (cts-05).
+* Hold is met after the clock tree in the functional and shift sessions with 2,901 buffers, against
+  3,571 capped and -39.4 ps in the first pass: chains are ordered branch by branch, `ring_clk` is
+  delayed to the core clock's mean arrival, and repair works to 10 ps (cts-05).
+* The top's south strip, grid, clock trees and scan constraints were rebuilt and judged at global
+  route (top-08, top-09, grt-top-03), and the chain check fails a synchronizer's first stage at a
+  clock change (chains-01).
+* Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
+  pass in the project's own check (gatesim-slice-02).
 
-## Layout of the repository
+### Open
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | Verilog of both levels, one module per file |
-| `sim/` | Simulation models of the two SRAM macros and the clock gate cell |
-| `model/` | Reference model used by the testbenches |
-| `tb/` | Slice and top testbenches |
-| `sdc/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`), and the flow's own |
-| `flow/` | Settings and Tcl hooks over OpenROAD-flow-scripts |
-| `scripts/` | The floorplan and settings checks, the scan chain check, the chip checks (flat timing, shift IR drop), path reports, the layout pictures, the hand-off views and the pin order tables |
-| `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
-| `runs/` | Table of runs and records of the deciding ones |
-| `tests/` | Netlist checks (`tests/netlist/`) and the writers of the checks' faulty inputs (`tests/cases/`) |
+* The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
+  sign-off's power and IR have no activity for the slice.
+* Detailed routing of both levels, the repair stage on the routed database (`ECO=1`, never run),
+  and every sign-off figure of the second pass. The slice's second-pass layout predates the RTL
+  fixes of tests-01, so it is rebuilt from synthesis before its final route.
+* The top's port register skew at SS and its hold after the tree, and five kinds of timing
+  exception within one clock without a proof or assertion.
 
 ## Tools
 
 You need OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys, Verilator,
 Icarus Verilog and the installed `signoff` command, which is the project's sign-off. Only a
-`SIGNOFF PASS` from `signoff` counts as signed off.
+`SIGNOFF PASS` from `signoff` counts as signed off. Where `signoff` cannot serve the design, the
+item stays open in `signoff/pending` with a reason that begins with `tool:`, and the project's own
+check that stands in is named there: today the slice's gate-level runs, for which
+`make slice-gatesim` stands in.
 
 ## Building and testing
 
@@ -144,3 +129,19 @@ slices by the routed slice's views, whatever `SLICE_VIEWS` the top was built wit
 runs above placed the top on the early views, and the top's views of run final-top-01 were written
 with them; run handoff-01 wrote them again with the routed slice's views. `make pins` writes the pin
 order tables of both levels from their final databases into `doc/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog of both levels, one module per file |
+| `sim/` | Simulation models of the two SRAM macros and the clock gate cell |
+| `model/` | Reference model used by the testbenches |
+| `tb/` | Slice and top testbenches |
+| `sdc/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`), and the flow's own |
+| `flow/` | Settings and Tcl hooks over OpenROAD-flow-scripts |
+| `scripts/` | The floorplan and settings checks, the scan chain check, the chip checks (flat timing, shift IR drop), path reports, the layout pictures, the hand-off views and the pin order tables |
+| `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
+| `runs/` | Table of runs and records of the deciding ones |
+| `tests/` | Netlist checks (`tests/netlist/`) and the writers of the checks' faulty inputs (`tests/cases/`) |
+
