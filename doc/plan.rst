@@ -557,6 +557,16 @@ The grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide at a 5.4 
 are the slice's supply pins. The straps cross the SRAMs and join their M4 supply pins. Slice
 signals use M2 to M5.
 
+The pictures show the slice placed with its chains stitched (run ``place-04``, ``make
+doc/slice_placed.png``) and its GDS (run ``final-01``, ``make doc/slice_layout.png``), both from the
+first pass.
+
+.. image:: slice_placed.png
+   :width: 45%
+
+.. image:: slice_layout.png
+   :width: 45%
+
 Top floorplan
 -------------
 
@@ -610,6 +620,16 @@ the slice is derived again.
 Under the slices the top keeps one pair of M5 straps in four, 21.6 um apart, and takes out the
 others with their via stacks, which land on M3 and M4 beside every rail where the buses cross. The
 strip's rails drop less than 0.1 mV between straps.
+
+The pictures show the top placed on the slice's early views (run ``top-06``, ``make
+doc/top_placed.png``) and its GDS with the slice's six times (run ``final-top-01``, ``make
+doc/top_layout.png``), both from the first pass, with the 25.9 um strip.
+
+.. image:: top_placed.png
+   :width: 90%
+
+.. image:: top_layout.png
+   :width: 90%
 
 Slice port budgets
 ------------------
