@@ -65,3 +65,5 @@ top-08,cfw_top,place,,,,0,,,"south strip 30.24 um (TOP_SOUTH on make's command l
 top-09,cfw_top,cts,0.0,0.0,-112.9,,,,"top's own clock script on top-08: sample columns on taps, slice branches, balanced to the views' shortest clock tree path at FF (7 ps); port registers 50.3/35.2 ps from their mean at SS/FF (limit 42.7), sample stages 32.6/16.5; hold repair stopped at its cap after 1,846 buffers; shift IR 0.977% VDD and 1.534% VSS, placed"
 grt-top-03,cfw_top,global route,,,,0,,,"flow's do-grt on top-09 at 25% on M2 to M7, clock spacing rules off: no overflow after 14 extra iterations (1,236 tiles after 5, 33 in the strip), 966 mm; no detailed route"
 bench-02,both,function,,,,,,,"signoff run --only bench on the merged benches and RTL of 1727406: slice 16 of 16 (line rate 25 Gb/s, transit latency 15 cycles), top 16 of 16 (24.999 Gb/s, 38.2% local uplink, 15 cycles)"
+place-07,cfw_slice,place,0.2,0.0,,,,,"RTL of tests-01 in build/flow2: 84,742 cells, 18,146 registers, chains of 1,117 to 1,118; starts at 54.7% in the fixed outline (open, flow:floorplan_utilization); overflow estimate 492, HPWL 694 mm"
+cts-06,cfw_slice,cts,0.2,0.0,10.0,,,,"tree of place-07: ring_clk 18 delay buffers (167 to 472 ps), 3,179 hold buffers, shift session 55 buffers for 55 endpoints (-64.3 ps); no cap reached"

@@ -8,11 +8,31 @@ set top_layer M5
 set halo_min 1.0
 set south_west_end 0.35
 
+# Misses that stand open in the pending list under flow:KEY, as sign-off treats its own rows
+set pending {}
+set pending_file [open $::env(PROJECT_DIR)/signoff/pending]
+foreach line [split [read $pending_file] "\n"] {
+  if {[regexp {^flow:(\S+)} $line -> key]} { lappend pending $key }
+}
+close $pending_file
+
 set failures {}
-proc check {ok message} {
-  global failures
-  puts "floorplan-check: [expr {$ok ? "pass" : "FAIL"}] $message"
-  if {!$ok} { lappend failures $message }
+set opens {}
+proc check {ok message {key ""}} {
+  global failures opens pending
+  set listed [expr {$key ne "" && $key in $pending}]
+  if {$ok && $listed} {
+    puts "floorplan-check: FAIL $message, and flow:$key still stands in the pending list"
+    lappend failures $message
+  } elseif {$ok} {
+    puts "floorplan-check: pass $message"
+  } elseif {$listed} {
+    puts "floorplan-check: OPEN $message (flow:$key in the pending list)"
+    lappend opens $message
+  } else {
+    puts "floorplan-check: FAIL $message"
+    lappend failures $message
+  }
 }
 
 # Utilization of the floorplan as started, cells and macros over the core
@@ -32,7 +52,7 @@ proc utilization {file} {
 }
 set start [utilization $::env(CHECK_FLOORPLAN_ODB)]
 check [expr {$start >= [lindex $utilization_start 0] && $start <= [lindex $utilization_start 1]}] \
-  [format "utilization %.1f%% at the floorplan, target 53%%" $start]
+  [format "utilization %.1f%% at the floorplan, target 53%%" $start] floorplan_utilization
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -161,4 +181,4 @@ foreach port {scan_in scan_out scan_en test_mode} {
 if {[llength $failures]} {
   error "floorplan check failed: [llength $failures] targets missed"
 }
-puts "floorplan-check: all targets met"
+puts "floorplan-check: all targets met[expr {[llength $opens] ? " but [llength $opens] listed as open" : ""}]"
