@@ -56,16 +56,21 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Drop the at-speed setup check of scan_out. It follows a lockup latch that opens on the falling
 # edge, and the tester strobes it only while shifting at 100 MHz. Its hold check stays.
 set_false_path -setup -to [get_ports scan_out*]
+# Collect the scan data inputs of each clock's registers. The synthesized netlist has none, since
+# its flops become scan flops after floorplan, so each command below acts only where they exist.
+foreach clock {core_clk ring_clk tck} {
+  set scan_data($clock) [get_pins -quiet -of_objects [all_registers -clock $clock -cells] -filter "lib_pin_name == SI"]
+}
 # Drop the setup check of the scan data inputs within each clock: the SI pins of the top's scan
 # flops and the slices' scan_in pins. scan_en is held at 0 above and reaches every SE pin of both
 # levels through buffers alone (make scan-enable), so no flop selects SI in BIST. The
 # library's SI setup arcs are conditioned on SE, but each has an unconditioned twin that case
 # analysis leaves on. Crossings into SI keep their bounds below, and the hold checks stay.
-set_false_path -setup -from [get_clocks core_clk] -to [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == SI"]
+if {[llength $scan_data(core_clk)]} { set_false_path -setup -from [get_clocks core_clk] -to $scan_data(core_clk) }
 # As above, for the ring clock.
-set_false_path -setup -from [get_clocks ring_clk] -to [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SI"]
+if {[llength $scan_data(ring_clk)]} { set_false_path -setup -from [get_clocks ring_clk] -to $scan_data(ring_clk) }
 # As above, for tck.
-set_false_path -setup -from [get_clocks tck] -to [get_pins -of_objects [all_registers -clock tck -cells] -filter "lib_pin_name == SI"]
+if {[llength $scan_data(tck)]} { set_false_path -setup -from [get_clocks tck] -to $scan_data(tck) }
 # Find the slices' scan_in pins that their views time against the core clock
 set core_scan_inputs {}
 foreach pin [get_pins u_slice*/scan_in*] {
@@ -73,15 +78,15 @@ foreach pin [get_pins u_slice*/scan_in*] {
   if {[llength [get_timing_edges -from [get_pins $slice/core_clk] -to $pin]]} { lappend core_scan_inputs $pin }
 }
 # As above, for those pins of the slices. Crossings into the others keep their bounds.
-set_false_path -setup -from [get_clocks core_clk] -to $core_scan_inputs
+if {[llength $core_scan_inputs]} { set_false_path -setup -from [get_clocks core_clk] -to $core_scan_inputs }
 # Bound every path into the scan data inputs by the shift period, which keeps the scan hops that
 # cross clocks timed. They end only at inputs that no flop selects here, and shift mode times them
 # at that period.
-set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "lib_pin_name == SI"]
+if {[llength $scan_data(core_clk)]} { set_max_delay 10000 -ignore_clock_latency -to $scan_data(core_clk) }
 # As above, for the ring clock's flops.
-set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SI"]
+if {[llength $scan_data(ring_clk)]} { set_max_delay 10000 -ignore_clock_latency -to $scan_data(ring_clk) }
 # As above, for the flops of tck.
-set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects [all_registers -clock tck -cells] -filter "lib_pin_name == SI"]
+if {[llength $scan_data(tck)]} { set_max_delay 10000 -ignore_clock_latency -to $scan_data(tck) }
 # As above, for the slices' scan_in pins.
 set_max_delay 10000 -ignore_clock_latency -to [get_pins u_slice*/scan_in*]
 
