@@ -24,10 +24,12 @@ The design is not signed off, and release 1.0 has not been named: no `make signo
 whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
 neither passed. The RTL is frozen at commit 4f36288. Commits 97daa6d, e3a21aa, da08680 and a1ba6a6
 changed the slice's RTL for failing directed tests (run tests-01), after every layout, netlist and
-sign-off run of the first pass. The second pass, from commit 3af743d on, rebuilds the slice with the
-flow's fixes, and its runs so far reach the slice's global route (place-06 to grt-04, on the RTL
-before tests-01) and the top's global route (top-08 to grt-top-03, on the first pass's slice views).
-Open items stand in `signoff/pending`, each with its figure.
+sign-off run of the first pass. The second pass rebuilds the slice on that RTL with the flow's
+fixes; its runs so far reach the slice's global route (place-07 to grt-05) and the top's global
+route (top-08 to grt-top-03, on the first pass's slice views), and the slice's detailed route is
+running. `make ci` on a clean clone of commit 6620036 with an empty HOME passed in 22.6 minutes (run
+ci-6620036); later commits change records and documents only. Open items stand in
+`signoff/pending`, each with its figure.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -39,14 +41,15 @@ Open items stand in `signoff/pending`, each with its figure.
 | Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.4% / 94.5% | tests-01 | 37dfaa7 | met |
 | Cells per slice | 54,000 in the limits, which sign-off's size check allows to 81,000; the plan is corrected to about 81,000 after synthesis | 81,237 after synthesis, 74,137 by sign-off's count (buffers and ties aside) | signoff-03 | 02f282c | met |
 | Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed | signoff-top-01 | 2212608 | met |
-| Die area | slice at most 36,200 um2, top at most 265,000 um2 | slice 36,120 um2 (109.296 by 330.480 um), top 263,200 um2 (721.0 by 365.0 um) | place-06, top-08 | d8805de, 772f3f8 | met |
-| SLVT share of cells | at most 28% | slice 23.2%, top 19.1%, chip 21.7% | place-06, chip-01 | d8805de, 2a25d3f | met |
-| Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,051 to 1,052; chip 6,908 to 6,915 (0.10% apart); first-pass chains fail the first-stage rule | place-06, netlist-04, chains-01 | d8805de, b95114f, 990ea64 | open |
+| Slice utilization at the floorplan | 53% (window 52 to 54%) | 54.7% in the fixed outline on the fixed RTL | place-07 | 1727406 | open |
+| Die area | slice at most 36,200 um2, top at most 265,000 um2 | slice 36,120 um2 (109.296 by 330.480 um), top 263,200 um2 (721.0 by 365.0 um) | place-07, top-08 | 1727406, 772f3f8 | met |
+| SLVT share of cells | at most 28% | slice 23.2% (place-06), top 19.1%, chip 21.7% (chip-01) | place-06, chip-01 | d8805de, 2a25d3f | met |
+| Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL); chip 6,908 to 6,915 in the first pass (0.10% apart), whose chains fail the first-stage rule | place-07, netlist-04, chains-01 | 1727406, b95114f, 990ea64 | open |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
-| Slice timing after the clock tree, placement parasitics | met in every mode | setup -7.6 ps at SS; hold +10.0 ps at FF and in shift | cts-05 | f685069 | open |
-| Slice global route | no overflow | none, 1,059 mm | grt-04 | f685069 | met |
-| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass running (40,897 after iteration 0) | drt-02, drt-03 | 4b45e63, f685069 | open |
+| Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
+| Slice global route | no overflow | none, 1,087 mm (fixed RTL) | grt-05 | 1727406 | met |
+| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass 40,897 after iteration 0 on the RTL before tests-01, then stopped; the route of grt-05 is running | drt-02, drt-03 | 4b45e63, f685069 | open |
 | Top clock trees, skew at port registers | the plan's | port registers 50.3 ps at SS (limit 42.7 ps), 35.2 ps at FF; setup met, hold -112.9 ps after the tree | top-09 | 772f3f8 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
@@ -62,7 +65,8 @@ Open items stand in `signoff/pending`, each with its figure.
   `test_mode` free, so its nets are buffered and the tree builder sees the bypass clocks (cts-05).
 * Hold is met after the clock tree in the functional and shift sessions with 2,901 buffers, against
   3,571 capped and -39.4 ps in the first pass: chains are ordered branch by branch, `ring_clk` is
-  delayed to the core clock's mean arrival, and repair works to 10 ps (cts-05).
+  delayed to the core clock's mean arrival, and repair works to 10 ps (cts-05). On the fixed RTL
+  setup and hold are met after the tree (cts-06), and the global route has no overflow (grt-05).
 * The top's south strip, grid, clock trees and scan constraints were rebuilt and judged at global
   route (top-08, top-09, grt-top-03), and the chain check fails a synchronizer's first stage at a
   clock change (chains-01).
@@ -78,6 +82,9 @@ Open items stand in `signoff/pending`, each with its figure.
   fixes of tests-01, so it is rebuilt from synthesis before its final route.
 * The top's port register skew at SS and its hold after the tree, and five kinds of timing
   exception within one clock without a proof or assertion.
+* The fixed RTL starts the slice at 54.7% utilization in the outline that the die area goal fixes
+  (`flow:floorplan_utilization`), and its transit FIFO crowds the north-east corner, where the
+  global route cleared last (grt-05).
 
 ## Tools
 
