@@ -78,8 +78,8 @@ ci-6620036); later commits change records and documents only. Open items stand i
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
 * Detailed routing of both levels, the repair stage on the routed database (`ECO=1`, never run),
-  and every sign-off figure of the second pass. The slice's second-pass layout predates the RTL
-  fixes of tests-01, so it is rebuilt from synthesis before its final route.
+  and every sign-off figure of the second pass. The slice on the fixed RTL has reached its global
+  route (grt-05), and its detailed route had not ended when these figures were written.
 * The top's port register skew at SS and its hold after the tree, and five kinds of timing
   exception within one clock without a proof or assertion.
 * The fixed RTL starts the slice at 54.7% utilization in the outline that the die area goal fixes
