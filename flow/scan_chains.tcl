@@ -241,9 +241,61 @@ if {$total < $chain_count} { error "scan: $total scan flops for $chain_count cha
 
 # Cut the flops into equal groups by x, west to east, one a chain
 set items [lsort -real -index 1 $items]
+set groups {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend groups [lrange $items [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+}
+
+# Move a domain's synchronizer first stages to the nearest chain whose run of that domain has other
+# registers for both ends, when their own run has too few, and take back as many registers of the
+# receiving chain's largest domain, the nearest to the giving chain, so that the lengths stay equal
+proc domain_counts {group first} {
+  set counts {}
+  foreach item $group {
+    dict incr counts [lindex $item 3]
+    if {![dict exists $first [lindex $item 0]]} { dict incr counts "[lindex $item 3] others" }
+  }
+  return $counts
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set counts [domain_counts [lindex $groups $chain] $first]
+  foreach domain [dict keys $counts] {
+    if {[string match "* others" $domain]} continue
+    set size [dict get $counts $domain]
+    set others [expr {[dict exists $counts "$domain others"] ? [dict get $counts "$domain others"] : 0}]
+    if {$others == $size || ($others >= 2 && $size >= 3)} continue
+    set stages [lmap item [lindex $groups $chain] {
+      expr {[lindex $item 3] eq $domain && [dict exists $first [lindex $item 0]] ? $item : [continue]}
+    }]
+    set target -1
+    for {set step 1} {$step < $chain_count && $target < 0} {incr step} {
+      foreach candidate [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+        if {$candidate < 0 || $candidate >= $chain_count || $target >= 0} continue
+        set other [domain_counts [lindex $groups $candidate] $first]
+        if {[dict exists $other "$domain others"] && [dict get $other "$domain others"] >= 2} { set target $candidate }
+      }
+    }
+    if {$target < 0} { error "scan: no chain takes the synchronizer first stages of $domain from chain $chain" }
+    set receiving [lindex $groups $target]
+    set largest ""
+    dict for {key count} [domain_counts $receiving $first] {
+      if {![string match "* others" $key] && ($largest eq "" || $count > [dict get [domain_counts $receiving $first] $largest])} { set largest $key }
+    }
+    set centre [expr {[tcl::mathop::+ {*}[lmap item [lindex $groups $chain] {lindex $item 1}]] / [llength [lindex $groups $chain]]}]
+    set movable [lmap item $receiving {
+      expr {[lindex $item 3] eq $largest && ![dict exists $first [lindex $item 0]] ? [list [expr {abs([lindex $item 1] - $centre)}] $item] : [continue]}
+    }]
+    set returned [lmap pair [lrange [lsort -real -index 0 $movable] 0 [expr {[llength $stages] - 1}]] {lindex $pair 1}]
+    if {[llength $returned] < [llength $stages]} { error "scan: chain $target cannot give back [llength $stages] registers" }
+    lset groups $chain [concat [lmap item [lindex $groups $chain] {expr {$item in $stages ? [continue] : $item}}] $returned]
+    lset groups $target [concat [lmap item $receiving {expr {$item in $returned ? [continue] : $item}}] $stages]
+    puts "scan: [llength $stages] first stages of $domain moved from chain $chain to chain $target, [llength $returned] registers of $largest back"
+  }
+}
+
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set group [lrange $items [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  set group [lindex $groups $chain]
 
   # Keep each domain together, falling edges first and the largest domain last
   set domains {}
