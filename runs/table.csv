@@ -70,3 +70,4 @@ cts-06,cfw_slice,cts,0.2,0.0,10.0,,,,"tree of place-07: ring_clk 18 delay buffer
 drt-03,cfw_slice,detailed route,,,,,40897,,"grt-04 routed without an iteration bound on 8 threads: 40,897 violations after iteration 0 in 32.5 minutes (M2 end-of-line keep-outs 10,233, M2 recheck 5,631, M3 spacing 3,239), 32 GB; killed by the kernel for memory 15 minutes into iteration 1 when a CI run was started beside it; no database"
 grt-05,cfw_slice,global route,,,,0,,,"tree of cts-06 (fixed RTL): no overflow after five rounds of extra iterations, each dropping the spacing rules of more clock nets, 1,087 mm, M3 68%, 33 minutes; the overflow that remained longest sat in the north-east corner (x 80 to 100 um, y 280 to 320 um), where 3,677 transit FIFO cells stand at 57% density"
 ci-6620036,both,CI,,,,,,,"clean clone of 6620036 (fixed RTL, second-pass flow, top constraints guarded for the synthesized netlist), empty HOME: .ci/run passed in 22.6 minutes; the floorplan check reports the slice start utilization of 54.7% as open"
+place-08,cfw_slice,global place,-19.2,-297.2,,,,,"experiment on place-07's floorplan (3 threads, not kept): a partial placement blockage at 45% over the north-east corner (32 by 60 um) lowered the placer's routing overflow estimate from 492 to 434 but lengthened HPWL from 694 to 719 mm and left setup at -19.2 ps after placement repair"
