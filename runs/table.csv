@@ -71,3 +71,4 @@ drt-03,cfw_slice,detailed route,,,,,40897,,"grt-04 routed without an iteration b
 grt-05,cfw_slice,global route,,,,0,,,"tree of cts-06 (fixed RTL): no overflow after five rounds of extra iterations, each dropping the spacing rules of more clock nets, 1,087 mm, M3 68%, 33 minutes; the overflow that remained longest sat in the north-east corner (x 80 to 100 um, y 280 to 320 um), where 3,677 transit FIFO cells stand at 57% density"
 ci-6620036,both,CI,,,,,,,"clean clone of 6620036 (fixed RTL, second-pass flow, top constraints guarded for the synthesized netlist), empty HOME: .ci/run passed in 22.6 minutes; the floorplan check reports the slice start utilization of 54.7% as open"
 place-08,cfw_slice,global place,-19.2,-297.2,,,,,"experiment on place-07's floorplan (3 threads, not kept): a partial placement blockage at 45% over the north-east corner (32 by 60 um) lowered the placer's routing overflow estimate from 492 to 434 but lengthened HPWL from 694 to 719 mm and left setup at -19.2 ps after placement repair"
+top-10,cfw_top,place,0.0,0.0,,,,,"top of the merged second-pass flow on the early views of cts-06 (fixed RTL), 4 threads: tck's first stages moved from chain 9 to chain 10 by the scan script, 16 chains of 602 to 603 with 39 lockups, chain check with the first-stage rule passes; setup met after placement repair; the flow check still counts 12 unconstrained slice reset pins (flow:top_constrained)"
