@@ -44,7 +44,7 @@ ci-6620036); later commits change records and documents only. Open items stand i
 | Slice utilization at the floorplan | 53% (window 52 to 54%) | 54.7% in the fixed outline on the fixed RTL | place-07 | 1727406 | open |
 | Die area | slice at most 36,200 um2, top at most 265,000 um2 | slice 36,120 um2 (109.296 by 330.480 um), top 263,200 um2 (721.0 by 365.0 um) | place-07, top-08 | 1727406, 772f3f8 | met |
 | SLVT share of cells | at most 28% | slice 23.2% (place-06), top 19.1%, chip 21.7% (chip-01) | place-06, chip-01 | d8805de, 2a25d3f | met |
-| Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL); chip 6,908 to 6,915 in the first pass (0.10% apart), whose chains fail the first-stage rule | place-07, netlist-04, chains-01 | 1727406, b95114f, 990ea64 | open |
+| Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
@@ -68,8 +68,8 @@ ci-6620036); later commits change records and documents only. Open items stand i
   delayed to the core clock's mean arrival, and repair works to 10 ps (cts-05). On the fixed RTL
   setup and hold are met after the tree (cts-06), and the global route has no overflow (grt-05).
 * The top's south strip, grid, clock trees and scan constraints were rebuilt and judged at global
-  route (top-08, top-09, grt-top-03), and the chain check fails a synchronizer's first stage at a
-  clock change (chains-01).
+  route (top-08, top-09, grt-top-03). The chain check fails a synchronizer's first stage at a clock
+  change (chains-01), and the chains of both levels now pass it (place-07, top-10).
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
 
