@@ -72,3 +72,4 @@ grt-05,cfw_slice,global route,,,,0,,,"tree of cts-06 (fixed RTL): no overflow af
 ci-6620036,both,CI,,,,,,,"clean clone of 6620036 (fixed RTL, second-pass flow, top constraints guarded for the synthesized netlist), empty HOME: .ci/run passed in 22.6 minutes; the floorplan check reports the slice start utilization of 54.7% as open"
 place-08,cfw_slice,global place,-19.2,-297.2,,,,,"experiment on place-07's floorplan (3 threads, not kept): a partial placement blockage at 45% over the north-east corner (32 by 60 um) lowered the placer's routing overflow estimate from 492 to 434 but lengthened HPWL from 694 to 719 mm and left setup at -19.2 ps after placement repair"
 top-10,cfw_top,place,0.0,0.0,,,,,"top of the merged second-pass flow on the early views of cts-06 (fixed RTL), 4 threads: tck's first stages moved from chain 9 to chain 10 by the scan script, 16 chains of 602 to 603 with 39 lockups, chain check with the first-stage rule passes; setup met after placement repair; the flow check still counts 12 unconstrained slice reset pins (flow:top_constrained)"
+ci-flow-c4788ce,cfw_slice,CI flow part,,,,,,,"make ci-flow on a clean clone of c4788ce (scan script with the first-stage move), empty HOME: slice placed and stitched (16 chains of 1,117 to 1,118), chain check, early runs of both levels and floorplan check (utilization open as listed) pass in 16.7 minutes; the function checks of ci-6620036 are unchanged by that commit"
