@@ -73,3 +73,5 @@ ci-6620036,both,CI,,,,,,,"clean clone of 6620036 (fixed RTL, second-pass flow, t
 place-08,cfw_slice,global place,-19.2,-297.2,,,,,"experiment on place-07's floorplan (3 threads, not kept): a partial placement blockage at 45% over the north-east corner (32 by 60 um) lowered the placer's routing overflow estimate from 492 to 434 but lengthened HPWL from 694 to 719 mm and left setup at -19.2 ps after placement repair"
 top-10,cfw_top,place,0.0,0.0,,,,,"top of the merged second-pass flow on the early views of cts-06 (fixed RTL), 4 threads: tck's first stages moved from chain 9 to chain 10 by the scan script, 16 chains of 602 to 603 with 39 lockups, chain check with the first-stage rule passes; setup met after placement repair; the flow check still counts 12 unconstrained slice reset pins (flow:top_constrained)"
 ci-flow-c4788ce,cfw_slice,CI flow part,,,,,,,"make ci-flow on a clean clone of c4788ce (scan script with the first-stage move), empty HOME: slice placed and stitched (16 chains of 1,117 to 1,118), chain check, early runs of both levels and floorplan check (utilization open as listed) pass in 16.7 minutes; the function checks of ci-6620036 are unchanged by that commit"
+drt-04,cfw_slice,detailed route,,,,,8364,,"grt-05 (fixed RTL) routed without an iteration bound on 8 threads, alone but for a top run on 4: 42,145 violations after iteration 0 (31 minutes), 8,364 after iteration 1 (about 43 minutes), against 40,445 and 6,618 in the first pass's drt-02; 36 GB; still running when recorded"
+top-11,cfw_top,cts,-61.1,-12111.6,,,,,"top clock tree of the merged flow on top-10, 4 threads: hold repair under the 10 ps margin left -61.1 ps at a sample stage's scan input after 1,052 buffers, and legalisation then failed on 3 hold buffers (DPL-0036), so no database; port flops at FF within 38.8 ps of their mean on ring_clk, slice-facing flops 109.5 ps of skew at SS on core_clk"
