@@ -557,9 +557,9 @@ The grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide at a 5.4 
 are the slice's supply pins. The straps cross the SRAMs and join their M4 supply pins. Slice
 signals use M2 to M5.
 
-The pictures show the slice placed with its chains stitched (run ``place-04``, ``make
-doc/slice_placed.png``) and its GDS (run ``final-01``, ``make doc/slice_layout.png``), both from the
-first pass.
+The pictures show the slice placed on the fixed RTL with its chains stitched (run ``place-07``,
+``make BUILD=build/flow2 doc/slice_placed.png``) and the first pass's GDS (run ``final-01``, ``make
+doc/slice_layout.png``).
 
 .. image:: slice_placed.png
    :width: 45%
