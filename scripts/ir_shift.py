@@ -57,6 +57,19 @@ def flow_lists():
     return found
 
 
+def openroad(arguments, environment, log, label):
+    """Exit code of an openroad session logged to a file, failing on a time-out or a missing tool"""
+    with open(log, "w") as stream:
+        try:
+            return subprocess.run(["openroad", "-no_init", "-exit", *arguments], stdout=stream,
+                                  stderr=subprocess.STDOUT, env=environment, timeout=options.timeout,
+                                  cwd=options.out).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"{label}: timed out after {options.timeout} s, see {log}")
+        except OSError as error:
+            fail(f"{label}: openroad did not start: {error}")
+
+
 def level(name, database, spef, limit, extra):
     """One openroad session; the summary lines, and the level's shift power in mW"""
     lists = flow_lists()
@@ -69,16 +82,8 @@ def level(name, database, spef, limit, extra):
     if os.path.exists(power_file):
         os.remove(power_file)
     say(f"{name}: started, log {log}")
-    with open(log, "w") as stream:
-        try:
-            code = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(options.threads),
-                                   os.path.join(ROOT, "scripts/ir_shift.tcl")],
-                                  stdout=stream, stderr=subprocess.STDOUT, env=environment, timeout=options.timeout,
-                                  cwd=options.out).returncode
-        except subprocess.TimeoutExpired:
-            fail(f"{name}: timed out after {options.timeout} s, see {log}")
-        except OSError as error:
-            fail(f"{name}: openroad did not start: {error}")
+    code = openroad(["-threads", str(options.threads), os.path.join(ROOT, "scripts/ir_shift.tcl")],
+                    environment, log, name)
     with open(log) as stream:
         lines = re.findall(r"^ir-shift: ((?:pass|FAIL) .*)$", stream.read(), re.M)
     for line in lines:
@@ -104,15 +109,7 @@ def cut_pins(database):
     environment = dict(os.environ, CUT_ODB=os.path.abspath(database), CUT_PIECE=str(options.pin_piece),
                        CUT_MASTERS="cfw_slice", CUT_OUT=path)
     say(f"top: cutting the slices' supply pins, log {log}")
-    with open(log, "w") as stream:
-        try:
-            code = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(ROOT, "scripts/ir_cut_pins.tcl")],
-                                  stdout=stream, stderr=subprocess.STDOUT, env=environment, timeout=options.timeout,
-                                  cwd=options.out).returncode
-        except subprocess.TimeoutExpired:
-            fail(f"top: cutting the pins timed out after {options.timeout} s, see {log}")
-        except OSError as error:
-            fail(f"top: openroad did not start: {error}")
+    code = openroad([os.path.join(ROOT, "scripts/ir_cut_pins.tcl")], environment, log, "top: cutting the pins")
     with open(log) as stream:
         lines = re.findall(r"^ir-shift: (cfw_slice supply pins cut into .*)$", stream.read(), re.M)
     if code != 0 or not lines or not os.path.exists(path):
