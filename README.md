@@ -27,8 +27,9 @@ changed the slice's RTL for failing directed tests (run tests-01), after every l
 sign-off run of the first pass. The second pass rebuilds the slice on that RTL with the flow's
 fixes; its runs so far reach the slice's global route (place-07 to grt-05) and the top's global
 route (top-08 to grt-top-03, on the first pass's slice views), and the slice's detailed route is
-running. `make ci` on a clean clone of commit 6620036 with an empty HOME passed in 22.6 minutes (run
-ci-6620036); later commits change records and documents only. Open items stand in
+running. `make ci` on a clean clone of commit aa635bd with an empty HOME passed in 43.3 minutes on a new machine, with
+the slice flow running beside it (run ci-aa635bd). The slice rebuilt there from an empty build folder gave
+the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebuild-01). Open items stand in
 `signoff/pending`, each with its figure.
 
 | Target | Limit | Measured | Run | Commit | State |
