@@ -76,4 +76,4 @@ ci-flow-c4788ce,cfw_slice,CI flow part,,,,,,,"make ci-flow on a clean clone of c
 drt-04,cfw_slice,detailed route,,,,,8364,,"grt-05 (fixed RTL) routed without an iteration bound on 8 threads, alone but for a top run on 4: 42,145 violations after iteration 0 (31 minutes), 8,364 after iteration 1 (about 43 minutes), against 40,445 and 6,618 in the first pass's drt-02; 36 GB; still running when recorded"
 top-11,cfw_top,cts,-61.1,-12111.6,,,,,"top clock tree of the merged flow on top-10, 4 threads: hold repair under the 10 ps margin left -61.1 ps at a sample stage's scan input after 1,052 buffers, and legalisation then failed on 3 hold buffers (DPL-0036), so no database; port flops at FF within 38.8 ps of their mean on ring_clk, slice-facing flops 109.5 ps of skew at SS on core_clk"
 ci-aa635bd,both,CI,,,,,,,"clean clone of aa635bd on a new Debian 13.6 machine, empty HOME: .ci/run passed in 43.3 minutes with the slice flow running beside it on 8 threads (22.6 minutes alone in ci-6620036); every check of ci-6620036 passes again, and the floorplan check lists the slice utilization of 54.7% as open"
-rebuild-01,cfw_slice,detailed route,0.18,0.0,10.0,0,30795,,"the slice of aa635bd rebuilt from an empty build folder on the new machine, 8 threads: synthesis 7 minutes, floorplan and placement 37 minutes, clock tree with the shift session 76 minutes (3,179 and 55 hold buffers, setup +0.18 ps, hold +10.0 ps, as cts-06), global route 1,086,690 um with no overflow (as grt-05), and the detailed route's iteration 0 42,145 violations in 84 minutes (as drt-04); the route was still running when the session's work was landed, so no later iteration or database is in this record"
+rebuild-01,cfw_slice,detailed route,0.18,0.0,10.0,0,42145,,"the slice of aa635bd rebuilt from an empty build folder on the new machine, 8 threads: synthesis 7 minutes, floorplan and placement 37 minutes, clock tree with the shift session 76 minutes (3,179 and 55 hold buffers, setup +0.18 ps, hold +10.0 ps, as cts-06), global route 1,086,690 um with no overflow (as grt-05), and the detailed route's iteration 0 42,145 violations in 84 minutes (as drt-04); the route was still running when the session's work was landed, so no later iteration or database is in this record"

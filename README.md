@@ -26,8 +26,8 @@ neither passed. The RTL is frozen at commit 4f36288. Commits 97daa6d, e3a21aa, d
 changed the slice's RTL for failing directed tests (run tests-01), after every layout, netlist and
 sign-off run of the first pass. The second pass rebuilds the slice on that RTL with the flow's
 fixes; its runs so far reach the slice's global route (place-07 to grt-05) and the top's global
-route (top-08 to grt-top-03, on the first pass's slice views), and the slice's detailed route is
-running. `make ci` on a clean clone of commit aa635bd with an empty HOME passed in 43.3 minutes on a new machine, with
+route (top-08 to grt-top-03, on the first pass's slice views). No detailed route of the second
+pass has ended. `make ci` on a clean clone of commit aa635bd with an empty HOME passed in 43.3 minutes on a new machine, with
 the slice flow running beside it (run ci-aa635bd). The slice rebuilt there from an empty build folder gave
 the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebuild-01). Open items stand in
 `signoff/pending`, each with its figure.
@@ -50,7 +50,7 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
 | Slice global route | no overflow | none, 1,087 mm (fixed RTL) | grt-05 | 1727406 | met |
-| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass 40,897 after iteration 0 on the RTL before tests-01, then stopped; the route of grt-05 is running | drt-02, drt-03 | 4b45e63, f685069 | open |
+| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass 40,897 after iteration 0 on the RTL before tests-01, then stopped; on the fixed RTL 42,145 after iteration 0 and 8,364 after iteration 1, not ended | drt-02, drt-03, drt-04, rebuild-01 | 4b45e63, f685069, 1727406, aa635bd | open |
 | Top clock trees, skew at port registers | the plan's | port registers 50.3 ps at SS (limit 42.7 ps), 35.2 ps at FF; setup met, hold -112.9 ps after the tree | top-09 | 772f3f8 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
@@ -80,7 +80,8 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
   sign-off's power and IR have no activity for the slice.
 * Detailed routing of both levels, the repair stage on the routed database (`ECO=1`, never run),
   and every sign-off figure of the second pass. The slice on the fixed RTL has reached its global
-  route (grt-05), and its detailed route had not ended when these figures were written.
+  route (grt-05), and none of its detailed routes had ended when these figures were written (drt-04,
+  rebuild-01).
 * The top's port register skew at SS and its hold after the tree, and five kinds of timing
   exception within one clock without a proof or assertion.
 * The fixed RTL starts the slice at 54.7% utilization in the outline that the die area goal fixes
