@@ -31,6 +31,7 @@ count and the earlier records hold for this machine.
     [INFO DRT-0267] cpu time = 10:37:15, elapsed time = 01:24:17, memory = 30728.54 (MB), peak = 33307.40 (MB)
 
 Synthesis took 7 minutes, floorplan and placement 37, and the clock tree stage with its shift
-session 76. The route's iteration 0 took 84 minutes, because CI ran beside it on 8 threads for its
-first part. Memory peaked at 33 GB. The route was still in iteration 1 when this record was written,
+session 76. The route's iteration 0 took 84 minutes, against 31 in ``drt-04`` on the earlier machine, and
+the cause of the difference was not looked into. Memory peaked at 33 GB. CI ran beside the
+placement and the clock tree stage, not beside the route. The route was still in iteration 1 when this record was written,
 so it gives no later iteration, no database and no sign-off figure.
