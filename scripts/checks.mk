@@ -126,3 +126,27 @@ exception-fault:
 	  --sdc func=$(CHECK_OUT)/faults/cfw_slice_func_fault.sdc --run fault --jobs 1 --out $(CHECK_OUT)/faults/exceptions \
 	  > $(CHECK_OUT)/faults/exceptions.log
 	grep -E '^exceptions: FAIL cfw_slice: .*cfw_slice_func_fault.sdc:[0-9]+ matches nothing in any mode' $(CHECK_OUT)/faults/exceptions.log
+
+# Test and BIST pins in every run of both benches, on which the case analysis of the functional and
+# BIST modes rests
+BENCH_MODES_OUT = $(CHECK_OUT)/bench_modes
+.PHONY: bench-modes bench-modes-fault
+bench-modes:
+	THREADS=3 python3 scripts/bench_modes.py --out $(BENCH_MODES_OUT)
+
+# The same benches with a pin forced part-way through a run, which every run must fail on that pin
+bench_mode_faults = \
+  --run 'cfw_slice=+test=latency +mode_fault=test_mode' --run 'cfw_slice=+test=latency +mode_fault=scan_en' \
+  --run 'cfw_slice=+test=bist +mode_fault=bist_run +mode_fault_cycle=500' \
+  --run 'cfw_top=+test=latency +mode_fault=test_mode' \
+  --run 'cfw_top=+test=bist +sram_stuck_path=u_slice0.g_bank +sram_stuck_row=5 +sram_stuck_bit=70 +sram_stuck_value=1 +bist_fail=0000000f +mode_fault=bist_run +mode_fault_cycle=500'
+
+bench-modes-fault:
+	@mkdir -p $(CHECK_OUT)/faults
+	! THREADS=3 python3 scripts/bench_modes.py --source tests/cases/bench_mode_fault.sv $(bench_mode_faults) \
+	  --out $(CHECK_OUT)/faults/bench_modes > $(CHECK_OUT)/faults/bench_modes.log
+	grep '^bench-modes: FAIL runs pass: cfw_slice 0 of 3, cfw_top 0 of 2$$' $(CHECK_OUT)/faults/bench_modes.log
+	test $$(grep -cE '^bench-modes: cfw_(slice|top) test=[a-z]+,mode_fault=(test_mode|scan_en): FAIL mode-check: FAIL [^ ]+: (test_mode|scan_en) is 1 in a functional run' \
+	  $(CHECK_OUT)/faults/bench_modes.log) -eq 3
+	test $$(grep -cE '^bench-modes: cfw_(slice|top) test=bist,([a-z_]+=[^,]+,)*mode_fault=bist_run,mode_fault_cycle=500: FAIL mode-check: FAIL [^ ]+: bist_run (of slice 0 )?is 0 during the BIST sequence' \
+	  $(CHECK_OUT)/faults/bench_modes.log) -eq 2
