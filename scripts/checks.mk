@@ -150,3 +150,40 @@ bench-modes-fault:
 	  $(CHECK_OUT)/faults/bench_modes.log) -eq 3
 	test $$(grep -cE '^bench-modes: cfw_(slice|top) test=bist,([a-z_]+=[^,]+,)*mode_fault=bist_run,mode_fault_cycle=500: FAIL mode-check: FAIL [^ ]+: bist_run (of slice 0 )?is 0 during the BIST sequence' \
 	  $(CHECK_OUT)/faults/bench_modes.log) -eq 2
+
+# Scan structure of both levels, on which the setup exceptions on scan pins and the case analysis of
+# scan_en rest, and the setup checks of every scan pin in shift, which the flow's setup false path on
+# scan inputs rests on. Each level runs even when the other fails.
+SCAN_PROOF_SLICE_ODB ?= $(SLICE)/results/3_place.odb
+SCAN_PROOF_TOP_ODB ?= $(TOP)/results/3_place.odb
+scan_proof_run = FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_proof.py --odb $(1) --level $(2) --out $(3) $(4)
+.PHONY: scan-proof scan-proof-shift scan-proof-fault exception-proofs exception-proof-faults
+scan-proof scan-proof-shift: scan-proof%:
+	@mkdir -p $(CHECK_OUT)/scan_proof
+	@failed=; $(call scan_proof_run,$(SCAN_PROOF_SLICE_ODB),cfw_slice,$(CHECK_OUT)/scan_proof,$(if $*,--shift)) || failed="$$failed cfw_slice"; \
+	  $(call scan_proof_run,$(SCAN_PROOF_TOP_ODB),cfw_top,$(CHECK_OUT)/scan_proof,$(if $*,--shift) --extra-liberty $(SLICE_VIEWS)/cfw_slice_slow.lib) \
+	  || failed="$$failed cfw_top"; \
+	  if [ -n "$$failed" ]; then echo "scan-proof$*: FAIL$$failed"; exit 1; fi
+
+# The scan proof on a copy of the placed slice with one scan flop's SE inverted and one functional
+# clock gate's test enable moved to test_mode, which must fail on both
+scan-proof-fault:
+	@mkdir -p $(CHECK_OUT)/faults
+	FAULT_ODB=$(abspath $(SCAN_PROOF_SLICE_ODB)) FAULT_OUT=$(CHECK_OUT)/faults/cfw_slice_scan_proof.odb \
+	  timeout 1800 openroad -no_init -no_splash -exit tests/cases/scan_proof_fault.tcl > $(CHECK_OUT)/faults/scan_proof_fault.log
+	! $(call scan_proof_run,$(CHECK_OUT)/faults/cfw_slice_scan_proof.odb,cfw_slice,$(CHECK_OUT)/faults/scan_proof) \
+	  > $(CHECK_OUT)/faults/scan_proof.log
+	grep -E '^scan-proof: FAIL scan_en reaches .*/SE inverted$$' $(CHECK_OUT)/faults/scan_proof.log
+	grep -E '^scan-proof: FAIL .* takes SE from port test_mode and ENA from ' $(CHECK_OUT)/faults/scan_proof.log
+	grep -E '^scan-proof: FAIL cfw_slice: 17882 scan flops with SE from scan_en, .* 2 failures; ' $(CHECK_OUT)/faults/scan_proof.log
+
+# The checks that back the timing exceptions within one clock, each run even when another fails
+exception-proofs:
+	@failed=; for check in bench-modes scan-proof scan-proof-shift; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "exception-proofs: FAIL$$failed"; exit 1; fi; echo "exception-proofs: all pass"
+
+exception-proof-faults:
+	@failed=; for check in bench-modes-fault scan-proof-fault; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "exception-proof-faults: FAIL$$failed"; exit 1; fi; echo "exception-proof-faults: all pass"
