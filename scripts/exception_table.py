@@ -118,15 +118,57 @@ def session(level, mode, files, sync_names, overrides):
     return lines[-1], result
 
 
+# Checks that back the exceptions within one clock. Each rule gives a level, its modes and a pattern of
+# the command as written, and the first rule that matches a mode names the check or the reason that
+# the exception stays open.
+PROTOCOL = "open: the tester holds it through scan shift and capture, and no check drives that protocol here"
+NO_TOP = "the scan proofs have not run on the top, which has no placed database here"
+SHIFT_MISS = "not backed: make scan-proof-shift fails on the slice, where 1,162 of 36,022 scan pins have no setup " \
+             "check in shift (run exceptions-02)"
+BACKING = [
+    (r"^set_case_analysis 0 \[get_ports (test_mode|scan_en)\]", "*", {"func", "mbist", "flow"}, "backed: make bench-modes"),
+    (r"^set_case_analysis 1 \[get_ports bist_run\]", "cfw_slice", {"mbist"}, "backed: make bench-modes"),
+    (r"^set_case_analysis 1 \[get_ports test_mode\]", "*", {"shift"},
+     PROTOCOL + "; what it removes fails make scan-proof-shift"),
+    (r"^set_case_analysis", "*", {"capture"}, PROTOCOL),
+    (r"^set_false_path -setup -to \[get_ports scan_out\*\]", "cfw_slice", {"func", "capture", "mbist", "flow"},
+     "backed: make scan-proof"),
+    (r"^set_false_path -setup -to \[get_ports scan_out\*\]", "cfw_top", {"func", "capture", "mbist", "flow"},
+     f"open: {NO_TOP}"),
+    (r"set_false_path -setup -from \[get_clocks \w+\] -to \$(scan_data|core_scan_inputs)", "cfw_top",
+     {"func", "mbist", "flow"}, f"open: rests on make bench-modes and make scan-proof, and {NO_TOP}"),
+    (r"set_false_path -setup -from \[get_clocks \w+\] -to \$(scan_data|core_scan_inputs)", "cfw_top", {"capture"},
+     f"{PROTOCOL}, and {NO_TOP}"),
+    (r"^set_false_path -setup -to \$scan_inputs", "cfw_slice", {"flow"}, SHIFT_MISS),
+    (r"^set_false_path -setup -to \$scan_inputs", "cfw_top", {"flow"}, f"{SHIFT_MISS}, and {NO_TOP}"),
+    (r"^set_false_path -setup -from \[get_ports \{test_mode scan_en\}\]", "cfw_top", {"flow"},
+     f"open: make bench-modes holds both at 0 in every run, and scan_en is timed in shift, but {NO_TOP}"),
+]
+
+
+def backing(row):
+    """The check that backs one level and mode of an exception within one clock"""
+    for pattern, level, modes, verdict in BACKING:
+        if re.search(pattern, row["written"]) and level in ("*", row["level"]) and row["mode"] in modes:
+            return verdict
+    return "open: within one clock, no proof or bench assertion"
+
+
 def state(rows):
-    """What holds an exception: a synchronizer crossing, a bound on an input, nothing changed, or open"""
+    """What holds an exception: a synchronizer crossing, a bound on an input, nothing changed, or the
+    check that backs it within one clock"""
     if all(row["changed"] == "0" for row in rows):
         return "no check changed"
     pairs = set()
     for row in rows:
         pairs.update(re.findall(r"(\S+) to (\S+) \(\d+\)", row["clocks"]))
     if any(start == end and start != "none" for start, end in pairs):
-        return "open: within one clock, no proof or bench assertion"
+        verdicts = {}
+        for row in rows:
+            verdicts.setdefault(backing(row), []).append(row["mode"])
+        if len(verdicts) == 1:
+            return next(iter(verdicts))
+        return "; ".join(f"{verdict} ({', '.join(modes)})" for verdict, modes in verdicts.items())
     if all(start == "none" for start, end in pairs):
         kinds = set(re.findall(r"\d+ (\w+)", " ".join(row["kinds"] for row in rows)))
         if kinds != {"added"}:

@@ -49,14 +49,17 @@ proc record {command arguments} {
   }
   set call [linsert $arguments 0 original_$command]
 
-  # Take a case analysis off the record when it is unset
+  # Take a case analysis off the record when all its pins are unset, as the flow's constraints unset
+  # scan_en and test_mode in one command
   if {$command eq "unset_case_analysis"} {
     set pins [lsort [lmap pin [lindex $arguments end] {get_full_name $pin}]]
     set kept {}
     foreach exception $exceptions {
-      if {[dict get $exception command] ne "set_case_analysis" || [dict get $exception pins] ne $pins} {
-        lappend kept $exception
+      set left 0
+      if {[dict get $exception command] eq "set_case_analysis"} {
+        foreach pin [dict get $exception pins] { if {$pin ni $pins} { incr left } }
       }
+      if {[dict get $exception command] ne "set_case_analysis" || $left} { lappend kept $exception }
     }
     if {[llength $kept] == [llength $exceptions]} { stop "unset_case_analysis at [file tail $file]:$line unsets nothing recorded" }
     set exceptions $kept
