@@ -304,6 +304,8 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
    * - R38
      - The slice had 12,966 excepted endpoints with no table of what each exception covers.
      - minor
-     - *Peony-CFW plan* lists every exception with its endpoints by mode and its reason. Five kinds
-       within one clock have no proof or testbench assertion and stand open there.
-     - run ``exceptions-01``
+     - *Peony-CFW plan* lists every exception with its endpoints by mode and its reason. Bench
+       assertions back the case analysis of functional use and BIST, and a scan proof the slice's
+       ``scan_out`` setup false path. The test modes' case analysis, the top's scan exceptions and
+       the flow's false path on scan inputs stand open there.
+     - runs ``exceptions-01``, ``exceptions-02``

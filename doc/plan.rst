@@ -771,7 +771,28 @@ Paths within one clock
 ~~~~~~~~~~~~~~~~~~~~~~
 
 An exception that changes paths which start and end on the same clock needs a proof or a testbench
-assertion. None of the exceptions below has one, so each stays open.
+assertion. Three checks back them, and none of them is part of ``make ci``:
+
+* ``make bench-modes`` builds both testbenches with a checker bound to every slice and to the top
+  (``tb/cfw_slice_mode_check.sv``, ``tb/cfw_top_mode_check.sv``) and runs every bench run. A run
+  fails when ``test_mode`` or ``scan_en`` is not 0 at a core clock edge, or when a slice's
+  ``bist_run`` is not 1 from its ``bist_start`` to its ``bist_done``. A test reset ends BIST at once
+  by design, so at the top a sequence that it cuts short is counted apart.
+* ``make scan-proof`` reads a placed or routed database and the slow Liberty. It fails unless
+  ``scan_en`` reaches the SE pin of every scan flop and every functional clock gate through buffers
+  and inverters without inversion, the SRAM bypass gates take SE and ENA from ``test_mode``, each
+  scan cell's next state ignores SI while SE is 0, the scan inputs and lockup latches reach only SI
+  pins and scan outputs, and each ``scan_out`` is driven by a lockup latch or a scan flop.
+* ``make scan-proof-shift`` times the database with the shift constraints and fails unless every SI
+  and SE pin of the scan flops and every clock gate's SE pin has a setup check.
+
+``make exception-proofs`` runs all three, and ``make exception-proof-faults`` gives the first two a
+faulty input each (a pin forced part-way through a bench run, and a database with one inverted SE
+and one test enable moved to ``test_mode``), which they must fail. The exception table names the
+check that backs each exception in its State column once it is regenerated. The tables above are
+still those of run ``exceptions-01``, which shows every such exception open. The counts below come
+from that run and the states from run ``exceptions-02``, on the placed slice. The top has no placed
+database on the build machine, so neither scan proof has run on it.
 
 .. list-table::
    :header-rows: 1
@@ -781,35 +802,47 @@ assertion. None of the exceptions below has one, so each stays open.
      - Modes
      - What it changes and what it rests on
      - State
-   * - Setup false path to ``scan_out``, both levels
-     - func, capture, mbist
-     - Removes the setup check of 15 or 16 ports from the lockup latches that end the chains, on
-       ``core_clk``. It rests on the tester strobing ``scan_out`` only while shifting, which the
-       shift mode times, and no bench checks it.
-     - open
-   * - ``test_mode`` held at 0 or 1
-     - slice in every mode, top in capture and shift
-     - Removes or retimes 1,798 slice endpoints in functional use and BIST, 4,774 in capture and
-       5,350 in shift, among them the SRAM wrappers' bypass registers, whose clock gate
-       ``test_mode`` opens, and 495 top endpoints in capture and shift. It rests on the mode's
-       definition, and the other modes time the other value. At the top in functional use and BIST
-       it only adds the reset bounds at the synchronizers' multiplexers.
-     - open
-   * - ``scan_en`` held at 0, both levels
-     - func, capture, mbist
-     - Retimes the scan inputs of 13,219 slice and 8,854 top endpoints, since the library gives the
-       scan flops' checks by the state of their shift enable. It removes no check, and the shift
-       mode times ``scan_en`` as an input.
-     - open
+   * - ``test_mode`` and ``scan_en`` held at 0, both levels
+     - func, mbist
+     - Removes or retimes 1,798 slice endpoints, among them the bypass registers, whose clock gate
+       ``test_mode`` closes, and retimes the scan inputs of 13,219 slice and 8,854 top endpoints. It
+       rests on both pins staying at 0 in functional use and BIST.
+     - backed by ``make bench-modes``
    * - ``bist_run`` held at 1, slice
      - mbist
      - Retimes one endpoint, ``bist_run_q``. It rests on the top holding ``bist_run`` through BIST.
-     - open
+     - backed by ``make bench-modes``
+   * - ``test_mode`` held at 1, ``scan_en`` held at 0 in capture
+     - capture, shift
+     - Removes or retimes 4,774 slice endpoints in capture and 5,350 in shift, and 495 top
+       endpoints. It rests on the tester holding both pins through shift and capture.
+     - open: no check drives the tester's protocol, and in shift ``make scan-proof-shift`` fails on
+       what the case analysis removes
+   * - Setup false path to ``scan_out``, both levels
+     - func, capture, mbist
+     - Removes the setup check of 15 or 16 ports from the lockup latches that end the chains, on
+       ``core_clk``. It rests on ``scan_out`` carrying only the chain's last bit, which the tester
+       strobes only while shifting and the shift mode times.
+     - slice backed by ``make scan-proof``, top open
+   * - Setup false path to the scan data pins within each clock, top
+     - func, capture, mbist
+     - Removes the setup check of the top's SI pins and the slices' ``scan_in`` pins from their own
+       clock. It rests on ``scan_en`` at 0 reaching every SE pin of both levels, and on the scan
+       cells ignoring SI while SE is 0. Run ``exceptions-01`` predates these constraints, so the
+       table above does not yet count them.
+     - open: ``make scan-proof`` has not run on the top
+   * - Setup false path from ``test_mode`` and ``scan_en``, top
+     - flow
+     - Leaves both inputs' setup out of the top's repair. It rests on both being static at speed,
+       with ``scan_en`` timed in shift. Not yet counted in the table above.
+     - open: ``make scan-proof-shift`` has not run on the top
    * - Setup false path to the scan inputs, flow
      - flow
      - Removes the setup check of 32,690 slice and 19,412 top endpoints from the repair after the
-       clock tree. Sign-off reads no such exception and times these inputs in every mode.
-     - open
+       clock tree. It rests on shift mode timing every scan input, which the slice does not: 1,162
+       of its 36,022 scan data and enable pins have no setup check in shift. Sign-off reads no such
+       exception and times these inputs in every mode.
+     - not backed (``flow:scan_proof_shift`` in ``signoff/pending``)
 
 Scan chains
 -----------
