@@ -49,6 +49,12 @@ inverter and one functional clock gate's test enable moved to ``test_mode``
     scan-proof: FAIL scan_en reaches bist_run_q$_SDFF_PP0_/SE inverted
     scan-proof: FAIL u_local_dl/g_entry\[0\].u_gate/u_icg takes SE from port test_mode and ENA from u_local_dl/_9310_/Y
 
+The same target then reads the placed slice with a copy of the low-Vt sequential Liberty in which
+``SDFHx1_ASAP7_75t_L`` reads SI while SE is 0 (``tests/cases/scan_liberty_fault.py``), and the proof
+fails on that cell alone::
+
+    scan-proof: FAIL cfw_slice: SDFHx1_ASAP7_75t_L next_state "(!D * !SE * !SI) + (!D * !SI) + (SE * !SI)" reads SI or ignores D while SE is 0
+
 ``make scan-proof-shift`` reads the slice with the shift constraints and asks for the setup slack of
 every scan flop's SI and SE pin and every clock gate's SE pin. It fails on both slice databases
 with the same count, in 22 s::
@@ -83,7 +89,9 @@ slice alone into the build folder, where all five sessions passed; ``doc/excepti
 regenerated, since it needs the final databases of both levels, which are not on the build machine.
 The run also found the generator stopping on the slice's flow constraints, which unset ``scan_en``
 and ``test_mode`` in one command, and it now takes a case analysis off its record when all its pins
-are unset.
+are unset. ``make exception-fault`` on the placed slice still fails as it must::
+
+    exceptions: FAIL cfw_slice: cfw_slice_func_fault.sdc:81 matches nothing in any mode
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +143,6 @@ are unset.
      - not backed: 1,162 of 36,022 slice scan pins untimed in shift
 
 Not checked: the bench assertions run on the RTL alone, not on netlists. The tester's protocol in
-capture and shift has no check. The Liberty part of the scan proof was given no faulty cell, and
-``make scan-proof-shift`` has failed only, never passed. The shift sessions use ideal clocks on
+capture and shift has no check, and ``make scan-proof-shift`` has failed only, never passed. The shift sessions use ideal clocks on
 both databases. Neither scan proof has run on the top, and ``doc/exceptions.rst`` still holds the
 tables of ``exceptions-01``.

@@ -166,7 +166,8 @@ scan-proof scan-proof-shift: scan-proof%:
 	  if [ -n "$$failed" ]; then echo "scan-proof$*: FAIL$$failed"; exit 1; fi
 
 # The scan proof on a copy of the placed slice with one scan flop's SE inverted and one functional
-# clock gate's test enable moved to test_mode, which must fail on both
+# clock gate's test enable moved to test_mode, which must fail on both, and on the placed slice with
+# a Liberty copy whose low-Vt scan flop reads SI while SE is 0
 scan-proof-fault:
 	@mkdir -p $(CHECK_OUT)/faults
 	FAULT_ODB=$(abspath $(SCAN_PROOF_SLICE_ODB)) FAULT_OUT=$(CHECK_OUT)/faults/cfw_slice_scan_proof.odb \
@@ -176,6 +177,13 @@ scan-proof-fault:
 	grep -E '^scan-proof: FAIL scan_en reaches .*/SE inverted$$' $(CHECK_OUT)/faults/scan_proof.log
 	grep -E '^scan-proof: FAIL .* takes SE from port test_mode and ENA from ' $(CHECK_OUT)/faults/scan_proof.log
 	grep -E '^scan-proof: FAIL cfw_slice: 17882 scan flops with SE from scan_en, .* 2 failures; ' $(CHECK_OUT)/faults/scan_proof.log
+	python3 tests/cases/scan_liberty_fault.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  $(CHECK_OUT)/faults/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+	! $(call scan_proof_run,$(SCAN_PROOF_SLICE_ODB),cfw_slice,$(CHECK_OUT)/faults/scan_liberty,\
+	  --liberty-override $(CHECK_OUT)/faults/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib) > $(CHECK_OUT)/faults/scan_liberty.log
+	grep -E '^scan-proof: FAIL cfw_slice: SDFHx1_ASAP7_75t_L next_state ".*" reads SI or ignores D while SE is 0$$' \
+	  $(CHECK_OUT)/faults/scan_liberty.log
+	grep -E '^scan-proof: FAIL cfw_slice: .* 0 failures; 1 scan cells fail in Liberty$$' $(CHECK_OUT)/faults/scan_liberty.log
 
 # The checks that back the timing exceptions within one clock, each run even when another fails
 exception-proofs:

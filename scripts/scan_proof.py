@@ -21,6 +21,8 @@ parser.add_argument("--level", required=True, choices=["cfw_slice", "cfw_top"])
 parser.add_argument("--shift", action="store_true", help="check setup in shift in place of the structure")
 parser.add_argument("--sdc", help="shift constraints, by default the level's own")
 parser.add_argument("--extra-liberty", nargs="*", default=[], help="more slow Liberty, such as the slice's view at the top")
+parser.add_argument("--liberty-override", nargs="*", default=[],
+                    help="Liberty files that replace the flow's files of the same name")
 parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/scan_proof"))
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for the openroad session")
 options = parser.parse_args()
@@ -212,6 +214,12 @@ def main():
     if not os.path.isfile(options.odb):
         fail(f"{options.odb} is missing")
     files = liberty() + options.extra_liberty
+    for override in options.liberty_override:
+        names = [os.path.basename(path) for path in files]
+        if os.path.basename(override) not in names:
+            fail(f"--liberty-override {override} replaces no Liberty file of the flow")
+        files[names.index(os.path.basename(override))] = os.path.abspath(override)
+        say(f"Liberty {os.path.basename(override)} read from {override}")
     for path in files:
         if not os.path.isfile(path):
             fail(f"Liberty {path} is missing")
