@@ -786,9 +786,10 @@ assertion. Three checks back them, and none of them is part of ``make ci``:
 * ``make scan-proof-shift`` times the database with the shift constraints and fails unless every SI
   and SE pin of the scan flops and every clock gate's SE pin has a setup check.
 
-``make exception-proofs`` runs all three, and ``make exception-proof-faults`` gives the first two a
-faulty input each (a pin forced part-way through a bench run, and a database with one inverted SE
-and one test enable moved to ``test_mode``), which they must fail. The exception table names the
+``make exception-proofs`` runs all three, and ``make exception-proof-faults`` gives the first two
+faulty inputs (a pin forced part-way through a bench run, a database with one inverted SE and one
+test enable moved to ``test_mode``, and a Liberty copy whose scan flop reads SI while SE is 0),
+which they must fail. The exception table names the
 check that backs each exception in its State column once it is regenerated. The tables above are
 still those of run ``exceptions-01``, which shows every such exception open. The counts below come
 from that run and the states from run ``exceptions-02``, on the placed slice. The top has no placed
