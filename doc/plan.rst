@@ -792,8 +792,8 @@ test enable moved to ``test_mode``, and a Liberty copy whose scan flop reads SI 
 which they must fail. The exception table names the
 check that backs each exception in its State column once it is regenerated. The tables above are
 still those of run ``exceptions-01``, which shows every such exception open. The counts below come
-from that run and the states from run ``exceptions-02``, on the placed slice. The top has no placed
-database on the build machine, so neither scan proof has run on it.
+from that run and the states from runs ``exceptions-02`` (the placed slice) and ``exceptions-03``
+(the top placed on the slice's early views).
 
 .. list-table::
    :header-rows: 1
@@ -824,26 +824,29 @@ database on the build machine, so neither scan proof has run on it.
      - Removes the setup check of 15 or 16 ports from the lockup latches that end the chains, on
        ``core_clk``. It rests on ``scan_out`` carrying only the chain's last bit, which the tester
        strobes only while shifting and the shift mode times.
-     - slice backed by ``make scan-proof``, top open
+     - backed by ``make scan-proof``
    * - Setup false path to the scan data pins within each clock, top
      - func, capture, mbist
      - Removes the setup check of the top's SI pins and the slices' ``scan_in`` pins from their own
        clock. It rests on ``scan_en`` at 0 reaching every SE pin of both levels, and on the scan
        cells ignoring SI while SE is 0. Run ``exceptions-01`` predates these constraints, so the
        table above does not yet count them.
-     - open: ``make scan-proof`` has not run on the top
+     - backed by ``make bench-modes`` and ``make scan-proof`` in func and mbist; capture rests on
+       the tester's protocol
    * - Setup false path from ``test_mode`` and ``scan_en``, top
      - flow
      - Leaves both inputs' setup out of the top's repair. It rests on both being static at speed,
        with ``scan_en`` timed in shift. Not yet counted in the table above.
-     - open: ``make scan-proof-shift`` has not run on the top
+     - backed by ``make bench-modes`` and ``make scan-proof-shift``, which times every scan pin of
+       the top in shift
    * - Setup false path to the scan inputs, flow
      - flow
      - Removes the setup check of 32,690 slice and 19,412 top endpoints from the repair after the
        clock tree. It rests on shift mode timing every scan input, which the slice does not: 1,162
        of its 36,022 scan data and enable pins have no setup check in shift. Sign-off reads no such
        exception and times these inputs in every mode.
-     - not backed (``flow:scan_proof_shift`` in ``signoff/pending``)
+     - not backed at the slice (``flow:scan_proof_shift`` in ``signoff/pending``); every scan pin
+       of the top has a setup check in shift
 
 Scan chains
 -----------

@@ -78,3 +78,4 @@ top-11,cfw_top,cts,-61.1,-12111.6,,,,,"top clock tree of the merged flow on top-
 ci-aa635bd,both,CI,,,,,,,"clean clone of aa635bd on a new Debian 13.6 machine, empty HOME: .ci/run passed in 43.3 minutes with the slice flow running beside it on 8 threads (22.6 minutes alone in ci-6620036); every check of ci-6620036 passes again, and the floorplan check lists the slice utilization of 54.7% as open"
 rebuild-01,cfw_slice,detailed route,0.18,0.0,10.0,0,42145,,"the slice of aa635bd rebuilt from an empty build folder on the new machine, 8 threads: synthesis 7 minutes, floorplan and placement 37 minutes, clock tree with the shift session 76 minutes (3,179 and 55 hold buffers, setup +0.18 ps, hold +10.0 ps, as cts-06), global route 1,086,690 um with no overflow (as grt-05), and the detailed route's iteration 0 42,145 violations in 84 minutes (as drt-04); the route was still running when the session's work was landed, so no later iteration or database is in this record"
 exceptions-02,both,exceptions,,,,,,,"checks behind the exceptions within one clock: make bench-modes passes slice 12 of 12 and top 11 of 11 runs with test_mode and scan_en at 0 and bist_run held through BIST; make scan-proof passes on the placed slice (17,882 scan flops, 258 clock gates, 18 lockups, 16 scan outputs); make scan-proof-shift fails, 1,162 of 36,022 slice scan pins untimed in shift at the SRAM bypass gates; both fault cases fail as they must; no placed top, and doc/exceptions.rst not regenerated"
+exceptions-03,cfw_top,scan proof,,,,,,,"scan proofs of a727c31 on a top placed from 62b0482 on the early slice views: scan-proof passes on both levels (top 9,633 scan flops, 44 clock gates, 39 lockups, 16 scan outputs), scan-proof-shift passes on the top (19,310 of 19,310 scan pins timed in shift) and fails on the slice as in exceptions-02; the top's scan exceptions are backed but for capture"

@@ -122,7 +122,6 @@ def session(level, mode, files, sync_names, overrides):
 # the command as written, and the first rule that matches a mode names the check or the reason that
 # the exception stays open.
 PROTOCOL = "open: the tester holds it through scan shift and capture, and no check drives that protocol here"
-NO_TOP = "the scan proofs have not run on the top, which has no placed database here"
 SHIFT_MISS = "not backed: make scan-proof-shift fails on the slice, where 1,162 of 36,022 scan pins have no setup " \
              "check in shift (run exceptions-02)"
 BACKING = [
@@ -134,15 +133,17 @@ BACKING = [
     (r"^set_false_path -setup -to \[get_ports scan_out\*\]", "cfw_slice", {"func", "capture", "mbist", "flow"},
      "backed: make scan-proof"),
     (r"^set_false_path -setup -to \[get_ports scan_out\*\]", "cfw_top", {"func", "capture", "mbist", "flow"},
-     f"open: {NO_TOP}"),
+     "backed: make scan-proof"),
     (r"set_false_path -setup -from \[get_clocks \w+\] -to \$(scan_data|core_scan_inputs)", "cfw_top",
-     {"func", "mbist", "flow"}, f"open: rests on make bench-modes and make scan-proof, and {NO_TOP}"),
+     {"func", "mbist", "flow"}, "backed: make bench-modes and make scan-proof"),
     (r"set_false_path -setup -from \[get_clocks \w+\] -to \$(scan_data|core_scan_inputs)", "cfw_top", {"capture"},
-     f"{PROTOCOL}, and {NO_TOP}"),
+     PROTOCOL),
     (r"^set_false_path -setup -to \$scan_inputs", "cfw_slice", {"flow"}, SHIFT_MISS),
-    (r"^set_false_path -setup -to \$scan_inputs", "cfw_top", {"flow"}, f"{SHIFT_MISS}, and {NO_TOP}"),
+    (r"^set_false_path -setup -to \$scan_inputs", "cfw_top", {"flow"},
+     "backed at the top: make scan-proof-shift times every scan pin of the top in shift; the slices' own scan pins "
+     "are the slice's miss"),
     (r"^set_false_path -setup -from \[get_ports \{test_mode scan_en\}\]", "cfw_top", {"flow"},
-     f"open: make bench-modes holds both at 0 in every run, and scan_en is timed in shift, but {NO_TOP}"),
+     "backed: make bench-modes holds both at 0 in every run, and make scan-proof-shift times scan_en in shift"),
 ]
 
 

@@ -56,7 +56,7 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
 | Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
-| Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the slice's `scan_out` setup false path by the scan proof; the test modes' case analysis, the top's scan exceptions and the flow's scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02 | 91e0b33, b0dc80a | open |
+| Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
 | Sign-off of the slice | SIGNOFF PASS | first pass FAIL: 18 checks pass | signoff-03 | 02f282c | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
@@ -84,9 +84,9 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
   rebuild-01).
 * The top's port register skew at SS and its hold after the tree.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
-  the tester's protocol, the top's setup exceptions on scan pins, for which no placed top was at
-  hand to prove, and the flow's setup false path on scan inputs, which shift mode does not back
-  (`flow:scan_proof_shift`, exceptions-02).
+  the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
+  does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
+  the scan proofs on the placed top (exceptions-03).
 * The fixed RTL starts the slice at 54.7% utilization in the outline that the die area goal fixes
   (`flow:floorplan_utilization`), and its transit FIFO crowds the north-east corner, where the
   global route cleared last (grt-05).
