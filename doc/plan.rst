@@ -767,6 +767,16 @@ in functional use and memory BIST: ``u_core_reset_sync``, ``u_ring_reset_sync`` 
 them and reach the registers of their domain directly. The bounds there, like those on ``slice_id``
 and ``trst_n``, add checks to inputs that would otherwise have none and remove no check.
 
+In scan shift the tester drives the three clocks in phase, so the top's shift constraints have no
+clock groups, and the functional crossings (``tck`` into ``core_clk``, ``core_clk`` into ``tck``,
+and ``core_clk`` and ``ring_clk`` both ways) would be timed as paths within one period. They end
+at the D pins of scan flops, which no flop selects while ``scan_en`` is high. These paths are
+bounded by the shift period with no hold check, in the same way as the crossings in functional
+use. The exception rests on ``scan_en`` reaching every SE pin through buffers alone, which
+``make scan-enable`` checks on both levels. Crossings into the flops that are not on a chain (the
+reset synchronizers and the TAP registers with an asynchronous reset) keep their checks. The
+exception tables above predate these bounds.
+
 Paths within one clock
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -77,3 +77,26 @@ set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_slice*/core_rst_n u_s
 # The test reset clears the TAP and the BIST command asynchronously, bounded by one tck period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# Collect the data inputs of each clock's scan flops. The synthesized netlist has none, since its
+# flops become scan flops after floorplan, so each command below acts only where they exist.
+foreach clock {core_clk ring_clk tck} {
+  set scan_cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [all_registers -clock $clock -cells] -filter "lib_pin_name == SI"]]
+  set shift_data($clock) [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == D"]
+}
+# Bound the functional crossings into the scan flops' D pins by the shift period, with no hold
+# check. scan_en is high at every shift edge and reaches every SE pin of both levels through
+# buffers alone (make scan-enable), so no scan flop takes its D input while shifting. The tester
+# drives the clocks in phase and the tck tree is far shorter than the core tree, so these hops
+# would otherwise take hold buffers for paths that never capture.
+if {[llength $shift_data(core_clk)]} { set_max_delay 10000 -ignore_clock_latency -from [get_clocks {ring_clk tck}] -to $shift_data(core_clk) }
+# As above, with no hold check into the core clock's flops.
+if {[llength $shift_data(core_clk)]} { set_false_path -hold -from [get_clocks {ring_clk tck}] -to $shift_data(core_clk) }
+# As above, from the core clock into the ring clock's flops.
+if {[llength $shift_data(ring_clk)]} { set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $shift_data(ring_clk) }
+# As above, with no hold check into the ring clock's flops.
+if {[llength $shift_data(ring_clk)]} { set_false_path -hold -from [get_clocks core_clk] -to $shift_data(ring_clk) }
+# As above, from the core clock into the flops of tck.
+if {[llength $shift_data(tck)]} { set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $shift_data(tck) }
+# As above, with no hold check into the flops of tck.
+if {[llength $shift_data(tck)]} { set_false_path -hold -from [get_clocks core_clk] -to $shift_data(tck) }
