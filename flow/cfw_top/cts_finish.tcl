@@ -75,11 +75,49 @@ proc view_latency {views clock corner} {
   return $value
 }
 
-# Time the trees as the repair will
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+# Time the trees with the stage's own constraints, and read the flow's constraints only once, in
+# the repair. Read here as well, the second reading took over 20 minutes, since OpenSTA writes out
+# the pins of every exception that a path carries in each path tag that the arrival helper reads.
 set_wire_rc -clock -layer M5
 set views $::env(CTS_SLICE_VIEWS)
+
+# Report each sample stage tap's registers against the mean of the top's core clock flops at both
+# corners. The taps reach their columns over long wires, whose delay does not shrink at FF, while
+# the tree builder balances the rest of the tree with chains of buffers, which do (run top-12).
+proc flops_below {inst} {
+  set found {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential]} {
+        lappend found [get_full_name [sta::find_pin [$iterm getName]]]
+      } elseif {[set output [$load findITerm Y]] ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+set core_flops [lmap pin [flop_clock_pins *] {
+  expr {"core_clk" in [lmap item [get_property $pin clocks] { get_full_name $item }] ? $pin : [continue]}
+}]
+estimate_parasitics -placement
+set latency [dict get [clock_latency_at $core_flops] core_clk]
+foreach tap [lsort [lmap inst [get_cells *_clock_tap_*] { get_full_name $inst }]] {
+  set pins [flops_below [sta::sta_to_db_inst [get_cells $tap]]]
+  set offsets {}
+  foreach corner {slow fast} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values [dict get $latency $corner]]] / [dict size [dict get $latency $corner]]}]
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [dict get $latency $corner $pin]}] }
+    lappend offsets [format %.1f [expr {$total / [llength $pins] - $mean}]]
+  }
+  puts "cts: [llength $pins] registers of $tap at [join $offsets { and }] ps from the core clock flops' mean (slow and fast)"
+}
 
 # Mean latency of the slice pins and of the top's flops of a clock, in ps, at a corner
 proc mean_latency {pins clock corner} {

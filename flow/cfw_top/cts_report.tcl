@@ -1,25 +1,33 @@
 # cfw_top clock arrival report
 
-# Latency of the rising edge at each pin, midway between early and late, in ps, by corner
+# Latency of the rising edge at each pin, midway between early and late, in ps, by corner. The
+# corners are told apart by size, the slow one's arrivals being the larger, since a path's tag, which
+# names its corner, also writes out every exception that the path carries and takes minutes to read.
 proc clock_latency_at {pins} {
   sta::worst_slack_cmd max
-  set found {}
+  set latency {}
   foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { error "cts: [get_full_name $pin] takes [llength $clocks] clocks" }
+    set values {}
     set vertex [lindex [$pin vertices] 0]
     foreach side {min max} {
       set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
-        dict lappend found [list $clock $corner [get_full_name $pin]] [sta::time_sta_ui [$path arrival]]
-      }
+      while {[$paths has_next]} { lappend values [sta::time_sta_ui [[$paths next] arrival]] }
       $paths finish
     }
-  }
-  set latency {}
-  dict for {key values} $found {
-    lassign $key clock corner pin
-    dict set latency $clock $corner $pin [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    set values [lsort -real $values]
+    set split 0
+    for {set index 1} {$index < [llength $values]} {incr index} {
+      if {[lindex $values $index] - [lindex $values [expr {$index - 1}]] > \
+          [lindex $values $split] - [lindex $values [expr {max($split - 1, 0)}]]} { set split $index }
+    }
+    if {$split == 0} { error "cts: no fast and slow arrivals at [get_full_name $pin]" }
+    set fast [lrange $values 0 [expr {$split - 1}]]
+    set slow [lrange $values $split end]
+    set clock [get_full_name [lindex $clocks 0]]
+    dict set latency $clock fast [get_full_name $pin] [expr {([lindex $fast 0] + [lindex $fast end]) / 2}]
+    dict set latency $clock slow [get_full_name $pin] [expr {([lindex $slow 0] + [lindex $slow end]) / 2}]
   }
   return $latency
 }
