@@ -70,7 +70,7 @@ $(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
 	$(call hash,slice-place,$< flow/scan_chains.tcl flow/place_repair.tcl flow/place_finish.tcl)
 
 $(STAMPS)/slice-cts.hash: $(STAMPS)/slice-place.hash FORCE
-	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/mode_hold.tcl sdc/cfw_slice_shift.sdc)
+	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_slice_shift.sdc)
 
 $(STAMPS)/slice-check.hash: $(STAMPS)/slice-place.hash FORCE
 	$(call hash,slice-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))
@@ -218,7 +218,7 @@ top-place: $(TOP)/results/3_place.odb $(TOP)/logs/3_check.done
 
 $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	$(call hash,top-cts,$< flow/pnr.mk flow/cts_repair.tcl flow/cfw_top/cts.mk flow/cfw_top/cts.tcl flow/cfw_top/cts_finish.tcl \
-	  flow/cfw_top/cts_report.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
+	  flow/cfw_top/cts_report.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
@@ -300,6 +300,17 @@ slice-clocks: $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl RUN_LOG_NAME_STEM=4_clocks \
 	  CHECK_ODB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/sdc/cfw_slice_flow.sdc > /dev/null
 	@grep '^clocks:' $(SLICE)/logs/4_clocks.log
+
+# Worst hold paths of the top by kind and the row use in its sample stage strips, in the mode that
+# HOLD_SDC gives, on the database that HOLD_ODB gives
+HOLD_ODB ?= $(TOP)/results/4_cts.odb
+HOLD_SDC ?= sdc/cfw_top_flow.sdc
+.PHONY: top-holds
+top-holds:
+	$(call orfs,cfw_top,$(TOP_RTL)) NUM_CORES=1 SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/scripts/top_holds.tcl \
+	  RUN_LOG_NAME_STEM=holds_$(basename $(notdir $(HOLD_ODB)))_$(basename $(notdir $(HOLD_SDC))) \
+	  CHECK_ODB=$(abspath $(HOLD_ODB)) CHECK_SDC=$(abspath $(HOLD_SDC)) > /dev/null
+	@grep '^holds:' $(TOP)/logs/holds_$(basename $(notdir $(HOLD_ODB)))_$(basename $(notdir $(HOLD_SDC))).log
 
 # Scan chains traced from port to port
 define chain_check

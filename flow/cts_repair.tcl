@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source $::env(FLOW_DIR)/hold_steps.tcl
+
 # Read the constraints again against the built tree, so that port budgets count from the mean
 # clock arrival at the registers
 set ::clock_tree_built 1
@@ -74,6 +76,8 @@ if {[env_var_equals RING_CLOCK_BALANCE 1]} {
 repair_timing_helper -setup
 report_worst_slack -max
 report_tns
+delay_scan_inputs
+
 # Repair hold to 10 ps, which covers the 4 to 6 ps by which flat timing reads a block's hold worse
 # than the block alone. At the flow's default of 20 ps, 14,313 endpoints were below the margin
 # against 2,360 at 10 ps, and repair filled its cap (run cts-05). Cap the buffers at 10% of the
@@ -82,7 +86,14 @@ report_tns
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
   puts "cts: hold repair stopped: $message"
 }
-detailed_placement
+move_into_core
+
+# Keep the repaired database when legalisation fails, so that the cells it could not place can be
+# found
+if {[catch {detailed_placement} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_unplaced.odb
+  error "cts: legalisation after repair failed, database in 4_1_unplaced.odb: $message"
+}
 check_placement -verbose
 global_connect
 
