@@ -312,6 +312,14 @@ top-holds:
 	  CHECK_ODB=$(abspath $(HOLD_ODB)) CHECK_SDC=$(abspath $(HOLD_SDC)) > /dev/null
 	@grep '^holds:' $(TOP)/logs/holds_$(basename $(notdir $(HOLD_ODB)))_$(basename $(notdir $(HOLD_SDC))).log
 
+# Earliest and latest flops of the top's slice-facing and port groups with their clock paths, timed
+# with the placement's clock constraints on the database that HOLD_ODB gives
+.PHONY: top-clock-tails
+top-clock-tails:
+	$(call orfs,cfw_top,$(TOP_RTL)) NUM_CORES=1 SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/scripts/top_clock_tails.tcl \
+	  RUN_LOG_NAME_STEM=tails_$(basename $(notdir $(HOLD_ODB))) CHECK_ODB=$(abspath $(HOLD_ODB)) CHECK_SDC=$(CURDIR)/$(TOP)/results/3_place.sdc > /dev/null
+	@grep '^tails:' $(TOP)/logs/tails_$(basename $(notdir $(HOLD_ODB))).log
+
 # Scan chains traced from port to port
 define chain_check
 	@$(call orfs,$(1),$(2)) NUM_CORES=1 $(3) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=3_chains \
