@@ -58,6 +58,14 @@ tree: in the routed slice of the first pass they are clocked 40 to 50 ps after t
 path at both corners, and 110 ps (FF) before the middle of the views' range. Delay buffers at the
 root of whichever side is early then balance the two at FF.
 
+The taps reach their columns over long wires, whose delay stays the same at FF while the cells
+speed up, and the tree builder balances the strip's registers against them with chains of buffers.
+The columns therefore stand early at SS and late at FF against the other flops, and ``u_sample_in``
+sets the port registers' spread at FF (run top-12). Two taps for each column, one for each half,
+bring the port registers within their limit at both corners (run top-17), but then leave the
+``sample_in`` inputs too little room between setup at SS and hold at FF (run top-18), so the flow
+keeps one tap for each column (``CTS_SAMPLE_TAPS``).
+
 .. list-table::
    :header-rows: 1
 
@@ -620,6 +628,10 @@ the slice is derived again.
 Under the slices the top keeps one pair of M5 straps in four, 21.6 um apart, and takes out the
 others with their via stacks, which land on M3 and M4 beside every rail where the buses cross. The
 strip's rails drop less than 0.1 mV between straps.
+
+No rows stand above the slices, where the MAC ports are. Repair puts the hold buffers of an input
+at its port, so the flow moves those of the MAC inputs beside the cells they feed, the ports' input
+buffers in the channels and margins, before it legalises (run top-15).
 
 The pictures show the top placed on the slice's early views (run ``top-06``, ``make
 doc/top_placed.png``) and its GDS with the slice's six times (run ``final-top-01``, ``make

@@ -77,3 +77,9 @@ drt-04,cfw_slice,detailed route,,,,,8364,,"grt-05 (fixed RTL) routed without an 
 top-11,cfw_top,cts,-61.1,-12111.6,,,,,"top clock tree of the merged flow on top-10, 4 threads: hold repair under the 10 ps margin left -61.1 ps at a sample stage's scan input after 1,052 buffers, and legalisation then failed on 3 hold buffers (DPL-0036), so no database; port flops at FF within 38.8 ps of their mean on ring_clk, slice-facing flops 109.5 ps of skew at SS on core_clk"
 ci-aa635bd,both,CI,,,,,,,"clean clone of aa635bd on a new Debian 13.6 machine, empty HOME: .ci/run passed in 43.3 minutes with the slice flow running beside it on 8 threads (22.6 minutes alone in ci-6620036); every check of ci-6620036 passes again, and the floorplan check lists the slice utilization of 54.7% as open"
 rebuild-01,cfw_slice,detailed route,0.18,0.0,10.0,0,42145,,"the slice of aa635bd rebuilt from an empty build folder on the new machine, 8 threads: synthesis 7 minutes, floorplan and placement 37 minutes, clock tree with the shift session 76 minutes (3,179 and 55 hold buffers, setup +0.18 ps, hold +10.0 ps, as cts-06), global route 1,086,690 um with no overflow (as grt-05), and the detailed route's iteration 0 42,145 violations in 84 minutes (as drt-04); the route was still running when the session's work was landed, so no later iteration or database is in this record"
+top-12,cfw_top,cts,0.0,0.0,-61.1,,,,"top-11 again on the rebuilt slice's early views (18:54 UTC) with the shift constraints of f1f792f, 4 threads: 1,052 hold buffers, -61.06 ps held at u_sample_mid1/q[6]/SI, DPL-0036 on three hold buffers of MAC inputs that repair put at their ports on the north edge over slices 0 and 2, 26 to 34 um from any row (database kept on failure); channels and margins 6 to 11% used; port registers 35.0/46.3 ps from their mean at SS/FF, slice-facing skew 109.5/59.8 ps; u_sample_in 46.7 ps after the core flops' mean at FF and 13.3 ps before it at SS; the stage takes 7 minutes once the constraints are read once and the arrival report reads no path tags"
+top-13,cfw_top,cts,-20.3,-39.0,-87.7,,,,"four taps a sample column on top-12's placement: port registers 55.8/27.1 ps at SS/FF, sample stages 39.0/20.5 ps, taps of a column up to 67 ps apart at SS; setup repair left -20.3 ps on sample bus hops, hold repair reached its cap (4,624 buffers); stopped before the shift session; not kept"
+top-14,cfw_top,cts,,,,,,,"CTS_BUF_DISTANCE=50 with a tap a column on top-12's placement: every group wider (port registers 53.9/59.4 ps at SS/FF, all flops skew 134.0/95.3 ps); stopped before repair; not kept"
+top-15,cfw_top,cts,-135.6,,10.0,,,,"top-12 with the cells that repair leaves outside the core moved beside the cell they feed (847): legalisation passes; flow session setup met, hold -61.06 ps; shift session 480 endpoints, 494 buffers, hold +10.0 ps; on the stage's database func, capture and mbist read setup -135.6 ps (MAC and sample_in inputs, delay cells that the shift session took without the flow's dont-use list) and hold +10.0 ps, shift reads setup -873.2 ps (scan_en buffered as a 20-stage chain in placement) and hold +10.0 ps"
+top-16,cfw_top,cts,,,,,,,"-balance_levels through CTS_ARGS on top-12's placement: the tree the same as top-15 to 0.1 ps; stopped; not kept"
+top-17,cfw_top,cts,0.0,0.0,-57.0,,,,"two taps a sample column on top-12's placement: port registers 42.6/31.0 ps at SS/FF (limit 42.7), sample stages 28.9/21.0 ps, slice-facing skew 110.8/73.3 ps; hold repair reached its cap (4,624 buffers) with -92.1 ps held at a scan input; the shift session stopped at -68.8 ps at a scan input and failed legalisation on three hold buffers, so no database"
