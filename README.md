@@ -51,7 +51,7 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
 | Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
 | Slice global route | no overflow | none, 1,087 mm (fixed RTL) | grt-05 | 1727406 | met |
 | Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass 40,897 after iteration 0 on the RTL before tests-01, then stopped; on the fixed RTL 42,145 after iteration 0 and 8,364 after iteration 1, not ended | drt-02, drt-03, drt-04, rebuild-01 | 4b45e63, f685069, 1727406, aa635bd | open |
-| Top clock trees, skew at port registers | the plan's | port registers 50.3 ps at SS (limit 42.7 ps), 35.2 ps at FF; setup met, hold -112.9 ps after the tree | top-09 | 772f3f8 | open |
+| Top clock trees, skew at port registers | the plan's | on the rebuilt slice's early views, port registers 35.0 ps at SS and 46.3 ps at FF (limit 42.7 ps); after the tree and its shift session hold +10.0 ps in every mode, setup -52.3 ps in func and -873.2 ps in shift | top-12, top-19 | 9ab2390 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
@@ -71,6 +71,10 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
 * The top's south strip, grid, clock trees and scan constraints were rebuilt and judged at global
   route (top-08, top-09, grt-top-03). The chain check fails a synchronizer's first stage at a clock
   change (chains-01), and the chains of both levels now pass it (place-07, top-10).
+* The top's clock tree stage now repairs hold in a shift session of its own, where the functional
+  crossings into scan flops' D pins are bounded by the shift period, and it legalises: hold is met
+  at 10 ps in every mode after the tree, against -112.9 ps (func) and -334.6 ps (shift) in top-09
+  (top-19).
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
 
@@ -82,7 +86,8 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
   and every sign-off figure of the second pass. The slice on the fixed RTL has reached its global
   route (grt-05), and none of its detailed routes had ended when these figures were written (drt-04,
   rebuild-01).
-* The top's port register skew at SS and its hold after the tree, and five kinds of timing
+* The top's port register skew at FF, its functional setup at the MAC, local and sample inputs and
+  its shift setup at ``scan_en`` after the tree, and five kinds of timing
   exception within one clock without a proof or assertion.
 * The fixed RTL starts the slice at 54.7% utilization in the outline that the die area goal fixes
   (`flow:floorplan_utilization`), and its transit FIFO crowds the north-east corner, where the
