@@ -80,6 +80,23 @@ The clock groups are those of ``top-12``:
      - 27.5 ps
      - 26.4 ps
 
-Not run: the scan enable check, the shift IR check and flat timing. The slices were timed by the early views, whose
+The shift constraints' bounds on the crossings into scan flops' D pins rest on ``scan_en``
+reaching every SE pin, and the scan enable check passes on this database (the top's part of
+``make scan-enable``, run on its own since there is no routed slice database)::
+
+    scan-enable: pass top: scan_en reaches 9633 scan flops, 44 clock gates and 6 slices through buffers, and 0 other pins; the 16 scan inputs reach 16 scan data pins
+
+Sign-off's early run on this database (``signoff run signoff/cfw_top.toml --early``, with the early
+views copied where the configuration names the routed slice's) passes constrained, exceptions and
+sdc in all four modes. In its shift timing the new bounds select 47 endpoints into ``core_clk``, 33
+into ``ring_clk`` and 32 into ``tck`` (the 32 first stages of ``u_mbist_ctrl/u_status_sync``), and
+it lists none of them among the exceptions inside one clock::
+
+    PASS  constrained  33 of 33 items passed, 374 s
+    PASS  exceptions   3 of 3 items passed, 374 s
+    PASS  sdc          40 of 40 items passed, 377 s
+
+Not run: the shift IR check and flat timing. The exception table in *Peony-CFW plan* was not
+written again, since it reads final databases. The slices were timed by the early views, whose
 clock latency the closing notes put about 40 ps over the routed slice's; the balance was not
 corrected for it.
