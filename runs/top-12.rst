@@ -100,7 +100,8 @@ stopped. The tree script read them once for its balance and the repair read them
 exceptions over thousands of scan inputs loaded, OpenSTA writes out every exception's pins in each
 path tag, and both the arrival report and sign-off's arrival helper read tags. The script now reads
 the constraints once, in the repair, and tells the corners apart by size in its own arrival report.
-The stage then took 7 minutes, with the same arrivals, balance and repair figures to 0.1 ps.
+The stage then took 7 minutes, with the same arrivals and balance to 0.1 ps as the stopped
+attempt, and the repair of ``top-11`` (1,052 buffers, -61.06 ps, the same three cells unplaced).
 
 Before that, a trim of the slice-facing flops was tried, which gave a delay buffer to every leaf
 net whose flops all stood more than half a buffer below the group's mean at both corners. Three
