@@ -62,9 +62,10 @@ The taps reach their columns over long wires, whose delay stays the same at FF w
 speed up, and the tree builder balances the strip's registers against them with chains of buffers.
 The columns therefore stand early at SS and late at FF against the other flops, and ``u_sample_in``
 sets the port registers' spread at FF (run top-12). Two taps for each column, one for each half,
-bring the port registers within their limit at both corners (run top-17), but then leave the
-``sample_in`` inputs too little room between setup at SS and hold at FF (run top-18), so the flow
-keeps one tap for each column (``CTS_SAMPLE_TAPS``).
+bring the port registers within their limit at both corners (run top-17), but hold repair then
+fills its cap and the functional setup at the inputs reads -113.3 ps, against 979 buffers and
+-52.3 ps with one tap (runs top-18, top-19), so the flow keeps one tap for each column
+(``CTS_SAMPLE_TAPS``).
 
 .. list-table::
    :header-rows: 1
