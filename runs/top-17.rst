@@ -39,8 +39,8 @@ both corners, 0.1 ps inside the limit at SS:
 
 The repair of the functional session met setup, but hold repair reached its cap. It held
 ``u_ul_bus/g_port[0].u_port/write_select/SI`` at -92.1 ps from its 400th iteration on, as it had
-held a sample stage's scan input in ``top-12``, while its total went from -17,995 ps to -17,748 ps
-over the last 1,600 buffers::
+held a sample stage's scan input in ``top-12``, and its total moved from -17,995 ps to -17,748 ps
+while it added 850 buffers::
 
     [INFO RSZ-0046] Found 3283 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 4624 hold buffers.
