@@ -58,6 +58,15 @@ tree: in the routed slice of the first pass they are clocked 40 to 50 ps after t
 path at both corners, and 110 ps (FF) before the middle of the views' range. Delay buffers at the
 root of whichever side is early then balance the two at FF.
 
+The taps reach their columns over long wires, whose delay stays the same at FF while the cells
+speed up, and the tree builder balances the strip's registers against them with chains of buffers.
+The columns therefore stand early at SS and late at FF against the other flops, and ``u_sample_in``
+sets the port registers' spread at FF (run top-12). Two taps for each column, one for each half,
+bring the port registers within their limit at both corners (run top-17), but hold repair then
+fills its cap and the functional setup at the inputs reads -113.3 ps, against 979 buffers and
+-52.3 ps with one tap (runs top-18, top-19), so the flow keeps one tap for each column
+(``CTS_SAMPLE_TAPS``).
+
 .. list-table::
    :header-rows: 1
 
@@ -621,6 +630,10 @@ Under the slices the top keeps one pair of M5 straps in four, 21.6 um apart, and
 others with their via stacks, which land on M3 and M4 beside every rail where the buses cross. The
 strip's rails drop less than 0.1 mV between straps.
 
+No rows stand above the slices, where the MAC ports are. Repair puts the hold buffers of an input
+at its port, so the flow moves those of the MAC inputs beside the cells they feed, the ports' input
+buffers in the channels and margins, before it legalises (run top-15).
+
 The pictures show the top placed on the slice's early views (run ``top-06``, ``make
 doc/top_placed.png``) and its GDS with the slice's six times (run ``final-top-01``, ``make
 doc/top_layout.png``), both from the first pass, with the 25.9 um strip.
@@ -766,6 +779,16 @@ in functional use and memory BIST: ``u_core_reset_sync``, ``u_ring_reset_sync`` 
 ``u_ring_ctrl/u_node/u_core_reset_copy`` at the top. In scan shift and capture the resets bypass
 them and reach the registers of their domain directly. The bounds there, like those on ``slice_id``
 and ``trst_n``, add checks to inputs that would otherwise have none and remove no check.
+
+In scan shift the tester drives the three clocks in phase, so the top's shift constraints have no
+clock groups, and the functional crossings (``tck`` into ``core_clk``, ``core_clk`` into ``tck``,
+and ``core_clk`` and ``ring_clk`` both ways) would be timed as paths within one period. They end
+at the D pins of scan flops, which no flop selects while ``scan_en`` is high. These paths are
+bounded by the shift period with no hold check, in the same way as the crossings in functional
+use. The exception rests on ``scan_en`` reaching every SE pin through buffers alone, which
+``make scan-enable`` checks on both levels. Crossings into the flops that are not on a chain (the
+reset synchronizers and the TAP registers with an asynchronous reset) keep their checks. The
+exception tables above predate these bounds.
 
 Paths within one clock
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -79,3 +79,11 @@ ci-aa635bd,both,CI,,,,,,,"clean clone of aa635bd on a new Debian 13.6 machine, e
 rebuild-01,cfw_slice,detailed route,0.18,0.0,10.0,0,42145,,"the slice of aa635bd rebuilt from an empty build folder on the new machine, 8 threads: synthesis 7 minutes, floorplan and placement 37 minutes, clock tree with the shift session 76 minutes (3,179 and 55 hold buffers, setup +0.18 ps, hold +10.0 ps, as cts-06), global route 1,086,690 um with no overflow (as grt-05), and the detailed route's iteration 0 42,145 violations in 84 minutes (as drt-04); the route was still running when the session's work was landed, so no later iteration or database is in this record"
 exceptions-02,both,exceptions,,,,,,,"checks behind the exceptions within one clock: make bench-modes passes slice 12 of 12 and top 11 of 11 runs with test_mode and scan_en at 0 and bist_run held through BIST; make scan-proof passes on the placed slice (17,882 scan flops, 258 clock gates, 18 lockups, 16 scan outputs); make scan-proof-shift fails, 1,162 of 36,022 slice scan pins untimed in shift at the SRAM bypass gates; both fault cases fail as they must; no placed top, and doc/exceptions.rst not regenerated"
 exceptions-03,cfw_top,scan proof,,,,,,,"scan proofs of a727c31 on a top placed from 62b0482 on the early slice views: scan-proof passes on both levels (top 9,633 scan flops, 44 clock gates, 39 lockups, 16 scan outputs), scan-proof-shift passes on the top (19,310 of 19,310 scan pins timed in shift) and fails on the slice as in exceptions-02; the top's scan exceptions are backed but for capture"
+top-12,cfw_top,cts,0.0,0.0,-61.1,,,,"top-11 again on the rebuilt slice's early views (18:54 UTC) with the shift constraints of f1f792f, 4 threads: 1,052 hold buffers, -61.06 ps held at u_sample_mid1/q[6]/SI, DPL-0036 on three hold buffers of MAC inputs that repair put at their ports on the north edge over slices 0 and 2, 26 to 34 um from any row (database kept on failure); channels and margins 6 to 11% used; port registers 35.0/46.3 ps from their mean at SS/FF, slice-facing skew 109.5/59.8 ps; u_sample_in 46.7 ps after the core flops' mean at FF and 13.3 ps before it at SS; the stage takes 7 minutes once the constraints are read once and the arrival report reads no path tags"
+top-13,cfw_top,cts,-20.3,-39.0,-87.7,,,,"four taps a sample column on top-12's placement: port registers 55.8/27.1 ps at SS/FF, sample stages 39.0/20.5 ps, taps of a column up to 67 ps apart at SS; setup repair left -20.3 ps on sample bus hops, hold repair reached its cap (4,624 buffers); stopped before the shift session; not kept"
+top-14,cfw_top,cts,,,,,,,"CTS_BUF_DISTANCE=50 with a tap a column on top-12's placement: every group wider (port registers 53.9/59.4 ps at SS/FF, all flops skew 134.0/95.3 ps); stopped before repair; not kept"
+top-15,cfw_top,cts,-135.6,,10.0,,,,"top-12 with the cells that repair leaves outside the core moved beside the cell they feed (847): legalisation passes; flow session setup met, hold -61.06 ps; shift session 480 endpoints, 494 buffers, hold +10.0 ps; on the stage's database func, capture and mbist read setup -135.6 ps (MAC and sample_in inputs, delay cells that the shift session took without the flow's dont-use list) and hold +10.0 ps, shift reads setup -873.2 ps (scan_en buffered as a 20-stage chain in placement) and hold +10.0 ps"
+top-16,cfw_top,cts,,,,,,,"-balance_levels through CTS_ARGS on top-12's placement: the tree the same as top-15 to 0.1 ps; stopped; not kept"
+top-17,cfw_top,cts,0.0,0.0,-57.0,,,,"two taps a sample column on top-12's placement: port registers 42.6/31.0 ps at SS/FF (limit 42.7), sample stages 28.9/21.0 ps, slice-facing skew 110.8/73.3 ps; hold repair reached its cap (4,624 buffers) with -92.1 ps held at a scan input; the shift session stopped at -68.8 ps at a scan input and failed legalisation on three hold buffers, so no database"
+top-18,cfw_top,cts,-113.3,,9.1,,,,"two taps a sample column with the hold steps of 80d86dd in both sessions: scan inputs met in seven rounds, hold repair then held u_sample_in/q[230]/D at -64.3 ps and reached its cap (4,694 buffers, -31.8 ps); the shift session met hold with 50 buffers and legalised; on the stage's database func, capture and mbist read setup -113.3 ps (mac_tx_tready through five hold buffers, local_ul_tvalid) and hold +9.1 ps, shift setup -691.5 ps (scan_en chain); port registers 42.6/31.0 ps at SS/FF"
+top-19,cfw_top,cts,-52.3,,10.0,,,,"clock tree stage of 9ab2390 (a tap a column, hold steps in both sessions, shift constraints of f1f792f) on top-12's placement: functional session 979 hold buffers after the scan input rounds, setup met, hold -50.1 ps at a sample_in input; shift session 413 endpoints, 892 buffers, hold +10.0 ps; on the stage's database func, capture and mbist read setup -52.3 ps (113 endpoints at mac_tx_tready, local_ul_tvalid, local_dl_tready and sample_in inputs, after the shift session's buffers) and hold +10.0 ps, shift setup -873.2 ps (scan_en chain from placement) and hold +10.0 ps; port registers 35.0/46.3 ps at SS/FF from their mean, slice-facing skew 109.5/59.8 ps"
