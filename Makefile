@@ -22,13 +22,19 @@ include flow/route.mk
 include flow/cfw_top/route.mk
 include flow/cfw_top/cts.mk
 include flow/drt.mk
-# Repair on the routed database with extracted parasitics, ahead of the filler cells. The first
-# pass leaves it out (ECO=0): it reroutes the touched nets with the detailed router, which on the
-# slice's bounded route would also work on its 5,334 violations at about an hour an iteration (the
-# router's pace in runs drt-01 and drt-02), and the stage has not yet run on either level. ECO=1
-# puts it in.
+# Repair on the routed database with extracted parasitics, ahead of the filler cells: hold in shift,
+# where the core and ring clocks come in phase, then setup and hold under the flow's constraints.
+# Each session reads the router's own database (5_2_drt.odb, kept by the route stage) or the one
+# before it, and writes 5_2_route.odb, so that the stage can run again. ECO=0 leaves it out.
 ECO ?= 0
-ECO_VARS := $(if $(filter 1,$(ECO)),PRE_FILLCELL_TCL=$(CURDIR)/flow/eco_repair.tcl)
+define eco_stage
+	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_NAME=shift \
+	  ECO_IN=5_2_drt.odb ECO_SDC=$(CURDIR)/sdc/$(1)_shift.sdc ECO_SETUP=0 > /dev/null
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_flow ECO_NAME=flow \
+	  ECO_IN=5_2_route.odb ECO_SDC=$(CURDIR)/sdc/$(1)_flow.sdc ECO_SETUP=1 > /dev/null
+	@grep -h -A3 '^eco [a-z]*: \(before\|after\)' $(BUILD)/$(1)/logs/5_eco_shift.log $(BUILD)/$(1)/logs/5_eco_flow.log
+endef
 
 SLICE := $(BUILD)/cfw_slice
 TOP := $(BUILD)/cfw_top
@@ -125,16 +131,19 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_repair.tcl)
+	$(call hash,slice-eco,$< flow/eco_repair.tcl sdc/cfw_slice_shift.sdc,$(ECO))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
 
 $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_1_grt.odb
+	rm -f $(SLICE)/results/5_2_drt.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_2_route
+	cp $@ $(SLICE)/results/5_2_drt.odb
 
 $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
-	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) $(ECO_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
+	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final
 slice-grt: $(SLICE)/results/5_1_grt.odb
@@ -221,17 +230,20 @@ $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	  flow/cfw_top/cts_report.tcl)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
-	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_CTS_VARS) do-cts
 
 $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.odb
+	rm -f $(TOP)/results/5_2_drt.odb
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) do-grt do-5_2_route
+	cp $@ $(TOP)/results/5_2_drt.odb
 
 # The GDS takes in the routed slice's
 $(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) $(ECO_VARS) \
+	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
+	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: top-cts top-route top-final

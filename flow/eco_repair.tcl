@@ -1,26 +1,38 @@
 # Timing repair on the routed database
 
-# Time against the built tree, with the scan inputs out of setup repair as after the clock tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI || lib_pin_name == SE"]
-lappend scan_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-# At the top, the slices' scan inputs too, which their views time against the core clock
-lappend scan_inputs {*}[get_pins -quiet {u_slice*/scan_en u_slice*/scan_in*}]
-if {[llength $scan_inputs] == 0} { error "no scan flop input found" }
-set_false_path -setup -to $scan_inputs
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
+set name $::env(ECO_NAME)
 
-# Extract the routed wires and load them into both corners, each on its own, since one read
-# leaves the fast corner's hold a few ps off
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Time one mode against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Keep the scan inputs out of setup repair, as after the clock tree. At the top this includes the
+# slices' scan inputs, which their views time against the core clock.
+if {$::env(ECO_SETUP)} {
+  set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI || lib_pin_name == SE"]
+  lappend scan_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  lappend scan_inputs {*}[get_pins -quiet {u_slice*/scan_en u_slice*/scan_in*}]
+  if {[llength $scan_inputs] == 0} { error "eco $name: no scan flop input found" }
+  set_false_path -setup -to $scan_inputs
 }
-puts "eco: before repair"
+
+# Extract the routed wires into each corner on its own, since one read leaves the fast corner's
+# hold a few ps off
+define_process_corner -ext_model_index 0 X
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_extract
+puts "eco $name: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -47,23 +59,25 @@ foreach inst [$block getInsts] {
   dict set cell_state [$inst getName] [eco_cell_state $inst]
 }
 
-# Repair setup at SS, then hold at FF within a cap, and legalise
-# Bound the setup passes, since at global route repair swung on the same paths without converging
+# Repair setup at SS within a bound on passes, since at global route repair swung on the same
+# paths without converging, then hold at FF within a cap, and legalise
 global_route -start_incremental
-repair_timing_helper -setup -max_passes 300
+if {$::env(ECO_SETUP)} {
+  repair_timing_helper -setup -max_passes 300
+}
 # Reaching the cap stops hold repair with an error, and the misses left go on to sign-off.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
+  puts "eco $name: hold repair stopped: $message"
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
-# Take the wires off every net whose pins changed, moved or were resized, so that they are routed again
+# Take the wires off every net whose pins changed, moved or were resized
 set touched [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cell_state $name] && [dict get $cell_state $name] eq [eco_cell_state $inst]} continue
+  set inst_name [$inst getName]
+  if {[dict exists $cell_state $inst_name] && [dict get $cell_state $inst_name] eq [eco_cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
@@ -71,42 +85,40 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
-    dict set touched $name $net
+  set net_name [$net getName]
+  if {![dict exists $net_pins $net_name] || [dict get $net_pins $net_name] ne [eco_net_pins $net]} {
+    dict set touched $net_name $net
   }
 }
 set destroyed 0
-dict for {name net} $touched {
+dict for {net_name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets touched, wires taken off $destroyed"
+puts "eco $name: [dict size $touched] nets touched, wires taken off $destroyed"
 global_route -end_incremental
 
 # Route the touched nets again, then repair antennas on them
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${name}_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
-if {[repair_antennas]} {
+if {[dict size $touched] > 0} {
   detailed_route {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} { error "eco: nets left unrouted" }
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${name}_antennas.log
+if {![design_is_routed]} { error "eco $name: nets left unrouted" }
 
-# Extract again and report
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-puts "eco: after repair"
+eco_extract
+puts "eco $name: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 global_connect
+write_db $::env(RESULTS_DIR)/5_2_route.odb
