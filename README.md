@@ -25,11 +25,12 @@ whole from a clean checkout. Both levels reached GDS and a full `signoff run` in
 neither passed. The RTL is frozen at commit 4f36288. Commits 97daa6d, e3a21aa, da08680 and a1ba6a6
 changed the slice's RTL for failing directed tests (run tests-01), after every layout, netlist and
 sign-off run of the first pass. The second pass rebuilds the slice on that RTL with the flow's
-fixes; its runs so far reach the slice's global route (place-07 to grt-05) and the top's global
-route (top-08 to grt-top-03, on the first pass's slice views). No detailed route of the second
-pass has ended. `make ci` on a clean clone of commit aa635bd with an empty HOME passed in 43.3 minutes on a new machine, with
-the slice flow running beside it (run ci-aa635bd). The slice rebuilt there from an empty build folder gave
-the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebuild-01). Open items stand in
+fixes; its runs so far reach the slice's detailed route (place-07 to drt-05) and the top's clock
+tree on early slice views (top-19). No detailed route of the second pass has ended: the slice's
+unbounded route came down to 808 violations after its iteration 4 (drt-05). On commit 8d9c023, CI's
+pieces were run one after another beside that route on a clean clone with an empty HOME: the flow
+part (`make ci-flow`) passed in 17 minutes, and the function, coverage and mutant checks passed
+(run ci-8d9c023). Open items stand in
 `signoff/pending`, each with its figure.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -50,7 +51,7 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
 | Slice global route | no overflow | none, 1,087 mm (fixed RTL) | grt-05 | 1727406 | met |
-| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; second pass 40,897 after iteration 0 on the RTL before tests-01, then stopped; on the fixed RTL 42,145 after iteration 0 and 8,364 after iteration 1, not ended | drt-02, drt-03, drt-04, rebuild-01 | 4b45e63, f685069, 1727406, aa635bd | open |
+| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; on the fixed RTL 42,145 after iteration 0 and 808 after iteration 4, not ended | drt-02, drt-05 | 4b45e63, a727c31 | open |
 | Top clock trees, skew at port registers | the plan's | on the rebuilt slice's early views, port registers 35.0 ps at SS and 46.3 ps at FF (limit 42.7 ps); after the tree and its shift session hold +10.0 ps in every mode, setup -52.3 ps in func and -873.2 ps in shift | top-12, top-19 | 9ab2390 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
@@ -84,8 +85,8 @@ the figures of cts-06, grt-05 and the first iteration of drt-04 again (run rebui
   sign-off's power and IR have no activity for the slice.
 * Detailed routing of both levels, the repair stage on the routed database (`ECO=1`, never run),
   and every sign-off figure of the second pass. The slice on the fixed RTL has reached its global
-  route (grt-05), and none of its detailed routes had ended when these figures were written (drt-04,
-  rebuild-01).
+  route (grt-05), and its unbounded detailed route stood at 808 violations after iteration 4 when
+  these figures were written (drt-05).
 * The top's port register skew at FF, its functional setup at the MAC, local and sample inputs and
   its shift setup at `scan_en` after the tree (top-19).
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
@@ -120,7 +121,8 @@ floorplan and scan targets with `scripts/check_floorplan.tcl`. Build results go 
 you should make a link to a folder outside the checkout.
 
 Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-drt`, `slice-final` (fill and
-GDS; with `ECO=1`, first the repair stage on the routed database, which has not yet run),
+GDS; with `ECO=1`, first the repair stage on the routed database, a hold session in shift and a
+setup and hold session under the flow's constraints, which has not yet run),
 `slice-abstract` (the routed slice's LEF and Liberty at SS, TT and FF, one corner a session, from
 `sdc/cfw_slice_handoff_views.sdc`, which leaves out the input drivers and leaves `test_mode` free),
 `slice-early-views` (the same views from the clock tree stage with `test_mode` at 0, so that the top
