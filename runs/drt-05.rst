@@ -30,11 +30,11 @@ top's clock tree runs on 4 threads, CI's pieces and a second slice clock tree st
      - 808
      - 32 min
    * - 5
-     - 746 at 70% when this record was written
-     - over 25 min
+     - 690
+     - 34 min
 
 Iteration 0 gives drt-04's and rebuild-01's count exactly, and iteration 1 drt-04's. From
-iteration 3 on the count halves each iteration until the fifth, which removes few. The router's
+iteration 3 on the count halves each iteration until the fifth, which removes only 118. The router's
 memory peaked at 35.6 GB. After iteration 4 the violations lie on M2 to M5, with no class
 dominating::
 
@@ -47,8 +47,17 @@ dominating::
     Short               36      5     45      2     55      2      7
     eolKeepOut          69      0     59      0    106      0     15
 
-Against the first pass's bounded route (drt-02: 5,334 after iteration 2) and iteration 0's 42,145
-(11,082 M2 end-of-line keep-outs, 6,043 M2 rechecks, 3,190 M3 spacing), the route on the fixed RTL
-comes down to 808 by iteration 4. The route had not ended when this record was written, so there
-is no routed database, no repair stage and no GDS from it yet. Not done: the marker map by region
-has not been read for this route, and the route's later iterations are not in this record.
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``) places 659 of the 690
+violations in one box of 12 by 31 um (x 83 to 95 um, y 286 to 317 um) in the north-east corner,
+and 857 of the nets that its markers name belong to ``u_transit_fifo`` (31 to ``u_regs``). By kind,
+216 are end-of-line keep-outs, 206 metal spacing, 122 shorts and 60 cut spacing, on M3 (227), M4
+(199) and M2 (129). This is the corner where the global route's overflow cleared last (grt-05),
+with the transit FIFO's cells at 57% density, so the route's last violations come from local pin
+and wire density of the transit FIFO there, not from the rest of the slice. The fix belongs in
+placement: a density screen or cell padding over that box, smaller than place-08's 32 by 60 um
+blockage, which lengthened the wires by 3.6% and left setup at -19.2 ps.
+
+Against the first pass's bounded route (drt-02: 5,334 after iteration 2), the route on the fixed
+RTL comes down to 690 by iteration 5. The route had not ended when this record was written, so
+there is no routed database, no repair stage and no GDS from it yet. The route's later iterations
+are not in this record.
