@@ -53,9 +53,23 @@ and 857 of the nets that its markers name belong to ``u_transit_fifo`` (31 to ``
 216 are end-of-line keep-outs, 206 metal spacing, 122 shorts and 60 cut spacing, on M3 (227), M4
 (199) and M2 (129). This is the corner where the global route's overflow cleared last (grt-05),
 with the transit FIFO's cells at 57% density, so the route's last violations come from local pin
-and wire density of the transit FIFO there, not from the rest of the slice. The fix belongs in
-placement: a density screen or cell padding over that box, smaller than place-08's 32 by 60 um
-blockage, which lengthened the wires by 3.6% and left setup at -19.2 ps.
+and wire density of the transit FIFO there, not from the rest of the slice. A count of the clock tree stage's database in that box (an OpenROAD session reading ``4_cts.odb``)
+gives the cause more closely::
+
+    box 83 286 95 317: 1220 cells, 78.1% of 372 um2, 13.00 signal pins per um2
+      masters: {SDFHx1 443} {OA22x2 238} {BUFx12f 199} {AND4x1 84} {ICGx1 64} {BUFx2 64} ...
+    box 60 250 109 330: 11584 cells, 55.8% of 3920 um2, 11.00 signal pins per um2
+    box 0 0 109 330: 91048 cells, 40.5% of 35970 um2, 9.00 signal pins per um2
+
+The box holds 64 of the transit FIFO's clock gates with 443 of its registers, and 199 BUFx12f
+clock buffers of those gates' branches (``clkbuf_*_u_transit_fifo*``), about 14% of its area. Cells
+cover 78% of it, against 56% in the corner around it, with 13 signal pins a square micron against
+9 over the slice. The tree builder gives each gate of about seven registers a branch of the
+largest buffer in the flow's list, and places them where the gates stand. Two fixes follow for the
+next build, to be judged at placement and global route: buffers no larger than BUFx6f on the
+branches below clock gates, and cell padding or a density screen over the transit FIFO's gate
+cluster, smaller than place-08's 32 by 60 um blockage, which lengthened the wires by 3.6% and left
+setup at -19.2 ps.
 
 Against the first pass's bounded route (drt-02: 5,334 after iteration 2), the route on the fixed
 RTL comes down to 690 by iteration 5. The route had not ended when this record was written, so
