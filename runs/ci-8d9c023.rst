@@ -19,8 +19,11 @@ one after the other::
     ci-flow rc=0 in 17 min
     PASS  design       14 of 14 items passed, 2 s
     PASS  bench        16 of 16 items passed, 114 s
+    PASS  mutants      2 of 2 items passed, 1225 s
+    function-cfw_top rc=0 at 38 min
 
 ``make ci-flow`` (the slice placed and stitched, the flow checks in all four modes, the chain check,
 both early runs and the floorplan check) passed, with the slice's start utilization listed as open
-as before. The top's mutant run had not ended when this record was written. ``.ci/run`` has not
-passed whole on this commit, and the lock was not compared, since the clone had no lock beside it.
+as before, and the top's function checks (design, bench 16 of 16, mutants) passed. So every part of
+``make ci`` passed on this commit, but ``.ci/run`` has not passed whole in one run here, and the lock
+was not compared, since the clone had no lock beside it.

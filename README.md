@@ -30,8 +30,8 @@ tree on early slice views (top-19). No detailed route of the second pass has end
 unbounded route came down to 690 violations after its iteration 5, 659 of them in one 12 by 31 um box of
 the transit FIFO in the north-east corner (drt-05). On commit 8d9c023, CI's
 pieces were run one after another beside that route on a clean clone with an empty HOME: the flow
-part (`make ci-flow`) passed in 17 minutes, and the function, coverage and mutant checks passed
-(run ci-8d9c023). Open items stand in
+part (`make ci-flow`) passed in 17 minutes, and the function, coverage and mutant checks of both levels passed (run
+ci-8d9c023), though not in one run. Open items stand in
 `signoff/pending`, each with its figure.
 
 | Target | Limit | Measured | Run | Commit | State |
