@@ -233,8 +233,11 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        repair stopped at its cap.
      - serious
      - The top's own clock script: a tap for each sample column, a branch of its own to the slices'
-       clock pins, and a balance against the views' shortest clock tree path.
-     - run top-09
+       clock pins, and a balance against the views' shortest clock tree path. Hold buffers that
+       repair puts outside the rows are moved beside their loads, scan inputs get a buffer ahead of
+       repair, and a shift session repairs hold again. Hold is met in every mode after the tree;
+       port registers at FF (46.3 ps against 42.7 ps) and setup at a few inputs stay open.
+     - runs top-09, top-12, top-19
    * - R30
      - In functional use, capture and BIST the top timed the scan data into the slices' ``scan_in``
        pins and its own SI pins at the core clock (-606 ps), although ``scan_en`` is held low.
@@ -258,8 +261,10 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        global route had no overflow.
      - serious
      - Cells are padded by one site in global placement and legalisation (two sites cost 89 ps of
-       setup), and detailed routing has no iteration bound and is judged from iteration 3 on.
-     - runs ``place-05``, ``drt-03``
+       setup), and detailed routing has no iteration bound and is judged from iteration 3 on. The
+       route then falls to 690 after iteration 5, 659 of them in one box of the transit FIFO's clock
+       gates and their branch buffers, which the next placement must relieve.
+     - runs ``place-05``, ``drt-03``, ``drt-05``, ``cts-08``
    * - R33
      - The flow held ``test_mode`` at 0, so repair left its nets unbuffered (4.155 ns of slew at the
        SRAM wrappers), and the tree builder saw the SRAM bypass gates as unclocked and padded their
@@ -276,8 +281,9 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - serious
      - ``ring_clk`` is delayed at its port to the core clock's mean register arrival, hold is repaired
        to 10 ps under the flow's constraints and then in a session of its own under the shift
-       constraints, and the routed repair stage uses the same margin.
-     - run ``cts-05``
+       constraints, and the routed repair stage uses the same margin, in a shift session and a
+       session under the flow's constraints. That stage has not yet run.
+     - runs ``cts-05``, ``cts-07``
    * - R35
      - The chains hopped between gated and free branches of the tree, which the builder clocks 50 to
        80 ps apart at FF, so 4,679 of 5,492 hold misses before repair were chain hops.
@@ -306,6 +312,7 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - minor
      - *Peony-CFW plan* lists every exception with its endpoints by mode and its reason. Bench
        assertions back the case analysis of functional use and BIST, and a scan proof the slice's
-       ``scan_out`` setup false path. The test modes' case analysis, the top's scan exceptions and
-       the flow's false path on scan inputs stand open there.
-     - runs ``exceptions-01``, ``exceptions-02``
+       ``scan_out`` setup false path, and the scan proofs on the placed top back the top's scan
+       exceptions. The test modes' case analysis and the slice's flow false path on scan inputs
+       stand open there.
+     - runs ``exceptions-01``, ``exceptions-02``, ``exceptions-03``
