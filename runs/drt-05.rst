@@ -31,10 +31,18 @@ top's clock tree runs on 4 threads, CI's pieces and a second slice clock tree st
      - 32 min
    * - 5
      - 690
-     - 34 min
+     - 26 min
+   * - 6
+     - 611
+     - 28 min
+   * - 7
+     - 418
+     - 22 min
 
 Iteration 0 gives drt-04's and rebuild-01's count exactly, and iteration 1 drt-04's. From
-iteration 3 on the count halves each iteration until the fifth, which removes only 118. The router's
+iteration 3 on the count halves each iteration until the fifth, which removes only 118, and then
+falls by 11% and 32%. Eight iterations took 5 hours 32 minutes, more than a session leaves after
+the hour that the stages before the route take. The router's
 memory peaked at 35.6 GB. After iteration 4 the violations lie on M2 to M5, with no class
 dominating::
 
