@@ -264,7 +264,7 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        setup), and detailed routing has no iteration bound and is judged from iteration 3 on. The
        route then falls to 690 after iteration 5, 659 of them in one box of the transit FIFO's clock
        gates and their branch buffers, which the next placement must relieve.
-     - runs ``place-05``, ``drt-03``, ``drt-05``, ``cts-08``, ``cts-09``
+     - runs ``place-05``, ``drt-03``, ``drt-05``, ``cts-08``, ``cts-09``, ``place-09``
    * - R33
      - The flow held ``test_mode`` at 0, so repair left its nets unbuffered (4.155 ns of slew at the
        SRAM wrappers), and the tree builder saw the SRAM bypass gates as unclocked and padded their
