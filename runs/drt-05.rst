@@ -38,10 +38,13 @@ top's clock tree runs on 4 threads, CI's pieces and a second slice clock tree st
    * - 7
      - 418
      - 22 min
+   * - 8
+     - 345
+     - 28 min
 
 Iteration 0 gives drt-04's and rebuild-01's count exactly, and iteration 1 drt-04's. From
 iteration 3 on the count halves each iteration until the fifth, which removes only 118, and then
-falls by 11% and 32%. Eight iterations took 5 hours 32 minutes, more than a session leaves after
+falls by 11%, 32% and 17%. Nine iterations took 6 hours, more than a session leaves after
 the hour that the stages before the route take. The router's
 memory peaked at 35.6 GB. After iteration 4 the violations lie on M2 to M5, with no class
 dominating::

@@ -88,7 +88,7 @@ top-17,cfw_top,cts,0.0,0.0,-57.0,,,,"two taps a sample column on top-12's placem
 top-18,cfw_top,cts,-113.3,,9.1,,,,"two taps a sample column with the hold steps of 80d86dd in both sessions: scan inputs met in seven rounds, hold repair then held u_sample_in/q[230]/D at -64.3 ps and reached its cap (4,694 buffers, -31.8 ps); the shift session met hold with 50 buffers and legalised; on the stage's database func, capture and mbist read setup -113.3 ps (mac_tx_tready through five hold buffers, local_ul_tvalid) and hold +9.1 ps, shift setup -691.5 ps (scan_en chain); port registers 42.6/31.0 ps at SS/FF"
 top-19,cfw_top,cts,-52.3,,10.0,,,,"clock tree stage of 9ab2390 (a tap a column, hold steps in both sessions, shift constraints of f1f792f) on top-12's placement: functional session 979 hold buffers after the scan input rounds, setup met, hold -50.1 ps at a sample_in input; shift session 413 endpoints, 892 buffers, hold +10.0 ps; on the stage's database func, capture and mbist read setup -52.3 ps (113 endpoints at mac_tx_tready, local_ul_tvalid, local_dl_tready and sample_in inputs, after the shift session's buffers) and hold +10.0 ps, shift setup -873.2 ps (scan_en chain from placement) and hold +10.0 ps; port registers 35.0/46.3 ps at SS/FF from their mean, slice-facing skew 109.5/59.8 ps"
 cts-07,cfw_slice,cts,0.18,0.0,10.0,,,,"clock tree stage of 8cb65f5 (scan input buffers ahead of hold repair, cells outside the core moved in, dont-use list in the shift session) on place-07's placement, 8 threads: 1,263 scan input and 1,914 hold buffers (cts-06: 3,179), shift session 12 and 81 (cts-06: 55), setup +0.18 ps, hold +10.0 ps in both sessions; 278 cells moved from outside the core; not routed"
-drt-05,cfw_slice,detailed route,,,,,690,,"slice of a727c31 rebuilt from an empty build folder (cts-06 and grt-05 figures again), routed without an iteration bound on 8 threads: 42,145, 8,364, 6,120, 1,522 and 808, 690, 611 and 418 violations after iterations 0 to 7 (46, 64, 62, 52, 32, 26, 28 and 22 minutes); 659 of the 690 in a 12 by 31 um box of the north-east corner (x 83 to 95, y 286 to 317 um) on transit FIFO nets; peak 35.6 GB; still running when recorded"
+drt-05,cfw_slice,detailed route,,,,,345,,"slice of a727c31 rebuilt from an empty build folder (cts-06 and grt-05 figures again), routed without an iteration bound on 8 threads: 42,145, 8,364, 6,120, 1,522 and 808, 690, 611, 418 and 345 violations after iterations 0 to 8 (46, 64, 62, 52, 32, 26, 28, 22 and 28 minutes); 659 of the 690 in a 12 by 31 um box of the north-east corner (x 83 to 95, y 286 to 317 um) on transit FIFO nets; peak 35.6 GB; still running when recorded"
 ci-8d9c023,both,CI,,,,,,,"clean clone of 8d9c023, empty HOME, beside the slice route: .ci/run lost its mbist flow check and the top function checks to the kernel's memory killer (rc 2 in 28 min), every other check passed; make ci-flow alone passed in 17 min, the top's function checks (design, bench 16 of 16, mutants) passed alone in 21 min, so every part passed but not in one run"
 cts-08,cfw_slice,cts,-9.89,,10.0,,,,"experiment (not kept): cts-07 without BUFx12f in the tree builder's list: core_clk arrival 525.3 ps against 466.1, setup -9.89 ps, hold buffers 2,335 and 155 (cts-07: 1,914 and 81); drt-05's hot box at 72.3% area against 78.1%, with 208 BUFx6f branch buffers in place of 199 BUFx12f"
 cts-09,cfw_slice,cts,0.31,,10.0,,,,"experiment (not kept): every clock gate moved to the middle of its registers before the tree: setup +0.31 ps, hold buffers 1,816 and 81; drt-05's hot box unchanged at 78.1% (1,223 cells), since each transit FIFO gate's registers span the FIFO and their middles all fall at its centre"
