@@ -79,9 +79,6 @@ ci-8d9c023), though not in one run. Open items stand in
   (top-19).
 * Bench assertions and structural scan proofs back the case analysis of functional use and BIST,
   the `scan_out` setup false paths and the top's scan exceptions (exceptions-02, exceptions-03).
-* The slice's detailed route on the fixed RTL falls to 345 violations after iteration 8, and the
-  router's report traces most of the rest to one box of the transit FIFO's clock gates and branch
-  buffers (drt-05).
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
 
