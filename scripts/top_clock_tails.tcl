@@ -1,14 +1,6 @@
 # Earliest and latest flops of the top's clock groups
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CHECK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+source [file dirname [info script]]/load_tree.tcl
 source $::env(FLOW_DIR)/cfw_top/cts_report.tcl
 
 # Chain of cells from a clock pin back to the port: each cell's master, and the leaf's fanout
