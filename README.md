@@ -52,7 +52,7 @@ ci-8d9c023), though not in one run. Open items stand in
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
 | Slice global route | no overflow | none, 1,087 mm (fixed RTL) | grt-05 | 1727406 | met |
-| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; on the fixed RTL 42,145 after iteration 0, 690 after iteration 5 (659 of them in one 12 by 31 um box of the transit FIFO) 418 after iteration 7 and 345 after iteration 8, not ended | drt-02, drt-05 | 4b45e63, a727c31 | open |
+| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; on the fixed RTL 42,145 after iteration 0, 690 after iteration 5 (659 of them in one 12 by 31 um box of the transit FIFO), 418 after iteration 7 and 345 after iteration 8, not ended | drt-02, drt-05 | 4b45e63, a727c31 | open |
 | Top clock trees, skew at port registers | the plan's | on the rebuilt slice's early views, port registers 35.0 ps at SS and 46.3 ps at FF (limit 42.7 ps); after the tree and its shift session hold +10.0 ps in every mode, setup -52.3 ps in func and -873.2 ps in shift | top-12, top-19 | 9ab2390 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
