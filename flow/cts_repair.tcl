@@ -19,6 +19,38 @@ set_false_path -setup -to $scan_inputs
 puts "cts: [llength $scan_inputs] scan inputs left out of setup repair"
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Clear the tree builder's wide-spacing rule below the clock gates. It gives every gated tree's
+# root nets double spacing, and those roots stack up where the gated registers' boxes share a
+# centre: 297 of the 690 router markers left at the transit FIFO in run drt-05 were on such nets.
+# The rule stays on the trees from the clock ports.
+proc clear_gated_rules {net} {
+  set count 0
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr count
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [clear_gated_rules [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+set gates 0
+set cleared 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { incr cleared [clear_gated_rules $gated] }
+}
+puts "cts: spacing rule cleared on $cleared nets below $gates clock gates"
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Delay the ring clock at its port until its registers' mean arrival meets the core clock's. In
