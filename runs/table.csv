@@ -93,3 +93,5 @@ ci-8d9c023,both,CI,,,,,,,"clean clone of 8d9c023, empty HOME, beside the slice r
 cts-08,cfw_slice,cts,-9.89,,10.0,,,,"experiment (not kept): cts-07 without BUFx12f in the tree builder's list: core_clk arrival 525.3 ps against 466.1, setup -9.89 ps, hold buffers 2,335 and 155 (cts-07: 1,914 and 81); drt-05's hot box at 72.3% area against 78.1%, with 208 BUFx6f branch buffers in place of 199 BUFx12f"
 cts-09,cfw_slice,cts,0.31,,10.0,,,,"experiment (not kept): every clock gate moved to the middle of its registers before the tree: setup +0.31 ps, hold buffers 1,816 and 81; drt-05's hot box unchanged at 78.1% (1,223 cells), since each transit FIFO gate's registers span the FIFO and their middles all fall at its centre"
 place-09,cfw_slice,place,-3.5,,,,,,"experiment (not kept): a 45% partial placement blockage over x 78 to 101, y 276 to 327 um around drt-05's hot box: HPWL 718 mm against 694, setup -3.5 ps after placement repair, then legalisation failed on 51 transit FIFO registers (DPL-0036), so no database"
+cts-10,cfw_slice,cts,0.18,0.0,10.0,,,,"clock tree stage of 1a57367 on place-07's placement, 8 threads: the tree builder's double-spacing rule cleared on 514 nets below 258 clock gates (44 kept on the port trees), otherwise cts-07's figures (1,914 hold buffers, shift 81)"
+grt-06,cfw_slice,global route,,,,0,,,"tree of cts-10: no overflow after 4 extra iterations against grt-05's 30, 67 s against 2,052 s, 1,062,119 um against 1,086,690, M3 66.2%"
