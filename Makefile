@@ -36,6 +36,12 @@ define eco_stage
 	@grep -h -A3 '^eco [a-z]*: \(before\|after\)' $(BUILD)/$(1)/logs/5_eco_shift.log $(BUILD)/$(1)/logs/5_eco_flow.log
 endef
 
+# Keep net names apart from cell names in the routed database, ahead of the filler cells
+define net_names
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl RUN_LOG_NAME_STEM=5_net_names > /dev/null
+	@grep -h '^net names:' $(BUILD)/$(1)/logs/5_net_names.log
+endef
+
 SLICE := $(BUILD)/cfw_slice
 TOP := $(BUILD)/cfw_top
 
@@ -131,7 +137,7 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_repair.tcl sdc/cfw_slice_shift.sdc,$(ECO))
+	$(call hash,slice-eco,$< flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(ECO))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
@@ -143,6 +149,7 @@ $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_
 
 $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
+	$(call net_names,cfw_slice,$(SLICE_RTL))
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final
@@ -230,7 +237,7 @@ $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	  flow/cfw_top/cts_report.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
-	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
@@ -247,6 +254,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 # The GDS takes in the routed slice's
 $(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
+	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

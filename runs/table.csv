@@ -95,3 +95,4 @@ cts-09,cfw_slice,cts,0.31,,10.0,,,,"experiment (not kept): every clock gate move
 place-09,cfw_slice,place,-3.5,,,,,,"experiment (not kept): a 45% partial placement blockage over x 78 to 101, y 276 to 327 um around drt-05's hot box: HPWL 718 mm against 694, setup -3.5 ps after placement repair, then legalisation failed on 51 transit FIFO registers (DPL-0036), so no database"
 cts-10,cfw_slice,cts,0.18,0.0,10.0,,,,"clock tree stage of 1a57367 on place-07's placement, 8 threads: the tree builder's double-spacing rule cleared on 514 nets below 258 clock gates (44 kept on the port trees), otherwise cts-07's figures (1,914 hold buffers, shift 81)"
 grt-06,cfw_slice,global route,,,,0,,,"tree of cts-10: no overflow after 4 extra iterations against grt-05's 30, 67 s against 2,052 s, 1,062,119 um against 1,086,690, M3 66.2%"
+gatesim-slice-03,cfw_slice,gate-level,,,,,,,"signoff 1.6d run --only gatesim with cts-10's 4_cts.odb in place of the final database (configuration not committed): synthesized netlist 0 of 12 runs, the ring's first write still gets no response (tool row stands); the netlist of 4_cts.odb does not build, 297 nets named like inserted cells (scan_hold_N), now renamed by flow/net_names.tcl"
