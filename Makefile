@@ -27,13 +27,19 @@ include flow/drt.mk
 # Each session reads the router's own database (5_2_drt.odb, kept by the route stage) or the one
 # before it, and writes 5_2_route.odb, so that the stage can run again. ECO=0 leaves it out.
 ECO ?= 0
+define eco_session
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_before ECO_NAME=$(4) \
+	  ECO_DB=$(5) ECO_LABEL='before repair' ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) > /dev/null
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
+	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) > /dev/null
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_after ECO_NAME=$(4)_after \
+	  ECO_DB=5_2_route.odb ECO_LABEL='after repair' ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) > /dev/null
+	@grep -h -A3 '^eco [a-z_]*: \(before\|after\)' $(BUILD)/$(1)/logs/5_eco_$(4)_before.log $(BUILD)/$(1)/logs/5_eco_$(4)_after.log
+endef
 define eco_stage
 	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
-	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_NAME=shift \
-	  ECO_IN=5_2_drt.odb ECO_SDC=$(CURDIR)/sdc/$(1)_shift.sdc ECO_SETUP=0 > /dev/null
-	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_flow ECO_NAME=flow \
-	  ECO_IN=5_2_route.odb ECO_SDC=$(CURDIR)/sdc/$(1)_flow.sdc ECO_SETUP=1 > /dev/null
-	@grep -h -A3 '^eco [a-z]*: \(before\|after\)' $(BUILD)/$(1)/logs/5_eco_shift.log $(BUILD)/$(1)/logs/5_eco_flow.log
+	$(call eco_session,$(1),$(2),$(3),shift,5_2_drt.odb,0)
+	$(call eco_session,$(1),$(2),$(3),flow,5_2_route.odb,1)
 endef
 
 # Keep net names apart from cell names in the routed database, ahead of the filler cells
@@ -137,7 +143,7 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(ECO))
+	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(ECO))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
@@ -237,7 +243,7 @@ $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	  flow/cfw_top/cts_report.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
-	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb

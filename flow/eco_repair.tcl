@@ -1,41 +1,13 @@
 # Timing repair on the routed database
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 set name $::env(ECO_NAME)
+set eco_db $::env(ECO_IN)
+source [file join [file dirname [info script]] eco_load.tcl]
 
-# Time one mode against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-
-# Keep the scan inputs out of setup repair, as after the clock tree. At the top this includes the
-# slices' scan inputs, which their views time against the core clock.
-if {$::env(ECO_SETUP)} {
-  set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI || lib_pin_name == SE"]
-  lappend scan_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-  lappend scan_inputs {*}[get_pins -quiet {u_slice*/scan_en u_slice*/scan_in*}]
-  if {[llength $scan_inputs] == 0} { error "eco $name: no scan flop input found" }
-  set_false_path -setup -to $scan_inputs
+# Read the wires extracted from the same database by a session of its own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$name.spef
 }
-
-# Extract the routed wires into each corner on its own, since one read leaves the fast corner's
-# hold a few ps off
-define_process_corner -ext_model_index 0 X
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-eco_extract
-puts "eco $name: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # Note every net's pins and every cell's place and master, to find what repair touches
 set block [ord::get_db_block]
@@ -59,18 +31,39 @@ foreach inst [$block getInsts] {
   dict set cell_state [$inst getName] [eco_cell_state $inst]
 }
 
+# Keep repair off the cells that the flow bars, as in the stages before
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair setup at SS within a bound on passes, since at global route repair swung on the same
 # paths without converging, then hold at FF within a cap, and legalise
 global_route -start_incremental
-if {$::env(ECO_SETUP)} {
-  repair_timing_helper -setup -max_passes 300
+# Setup repair can stop where a changed net's global route is incomplete (RSZ-0074, seen on a
+# small block): the stage then goes on to hold repair and routing with what it has done.
+if {$::env(ECO_SETUP) && [catch {repair_timing_helper -setup -max_passes 300} message]} {
+  puts "eco $name: setup repair stopped: $message"
 }
 # Reaching the cap stops hold repair with an error, and the misses left go on to sign-off.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
   puts "eco $name: hold repair stopped: $message"
 }
+
+# Legalise with every cell that repair left alone locked, so that only new and resized cells move
+# and the routed wires of the rest stay. Unlocked, legalisation on a small routed block moved cells
+# on 416 nets for 3 new buffers, and the router then left two of them open (DRT-0206).
+set locked {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {![dict exists $cell_state $inst_name] || [dict get $cell_state $inst_name] ne [eco_cell_state $inst]} continue
+  set status [$inst getPlacementStatus]
+  if {$status ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net whose pins changed, moved or were resized
@@ -115,10 +108,5 @@ if {[dict size $touched] > 0} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${name}_antennas.log
 if {![design_is_routed]} { error "eco $name: nets left unrouted" }
 
-eco_extract
-puts "eco $name: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 global_connect
 write_db $::env(RESULTS_DIR)/5_2_route.odb
