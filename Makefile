@@ -42,7 +42,7 @@ define eco_stage
 	$(call eco_session,$(1),$(2),$(3),flow,5_2_route.odb,1)
 endef
 
-# Keep net names apart from cell names in the routed database, ahead of the filler cells
+# Keep net names apart from cell names in the routed database, ahead of the repair and the filler cells
 define net_names
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl RUN_LOG_NAME_STEM=5_net_names > /dev/null
 	@grep -h '^net names:' $(BUILD)/$(1)/logs/5_net_names.log
@@ -154,8 +154,8 @@ $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_
 	cp $@ $(SLICE)/results/5_2_drt.odb
 
 $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
-	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
 	$(call net_names,cfw_slice,$(SLICE_RTL))
+	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final
@@ -259,8 +259,8 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 
 # The GDS takes in the routed slice's
 $(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
-	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
+	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
