@@ -99,10 +99,53 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${name}_drc.rpt -verb
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# The router can stop where a pin next to the changes has no access point left (DRT-1231), on a
+# net that repair did not touch. Take the wires off every net of the cells within 2 um of each
+# such pin, and route again.
+proc eco_route {route_args} {
+  global block dbu name
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {![llength $pins]} { error $message }
+    set cleared 0
+    foreach pin $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "eco $name: no cell $inst_name for a pin without access" }
+      set box [$inst getBBox]
+      set margin [expr {2 * $dbu}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+        if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+          }
+        }
+      }
+    }
+    puts "eco $name: route attempt $attempt stopped at [llength $pins] pins without access, wires taken off $cleared nets around them"
+  }
+  error "eco $name: route did not end after $attempt attempts"
+}
+set dbu [$block getDbUnitsPerMicron]
 if {[dict size $touched] > 0} {
-  detailed_route {*}$route_args
+  eco_route $route_args
   if {[repair_antennas]} {
-    detailed_route {*}$route_args
+    eco_route $route_args
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${name}_antennas.log
