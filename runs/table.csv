@@ -97,3 +97,4 @@ cts-10,cfw_slice,cts,0.18,0.0,10.0,,,,"clock tree stage of 1a57367 on place-07's
 grt-06,cfw_slice,global route,,,,0,,,"tree of cts-10: no overflow after 4 extra iterations against grt-05's 30, 67 s against 2,052 s, 1,062,119 um against 1,086,690, M3 66.2%"
 gatesim-slice-03,cfw_slice,gate-level,,,,,,,"signoff 1.6d run --only gatesim with cts-10's 4_cts.odb in place of the final database (configuration not committed): synthesized netlist 0 of 12 runs, the ring's first write still gets no response (tool row stands); the netlist of 4_cts.odb does not build, 297 nets named like inserted cells (scan_hold_N), now renamed by flow/net_names.tcl"
 drt-06,cfw_slice,detailed route,,,,,1,,"grt-06 routed on 12 threads with the flow's bound of 64 iterations: 33,844, 4,488, 3,115, 103, 7 and 1 violations after iterations 0 to 5 (12.8, 15.9, 10.8 and 4.3 minutes for the first four), then 1 to the end; 48 minutes in all, 35.0 GB, 880,334 um; the one left is M4 spacing between a queue SRAM read data net and the descriptor SRAM's obstruction at x 92.6, y 30.2 um"
+eco-01,cfw_slice,eco,,,-5.14,,,,"first run of the repair stage on drt-06 (ECO=1): shift hold -5.14 ps at FF before repair, 423 hold buffers for 436 endpoints, 843 nets rerouted; the router stopped in its third iteration (885, 167 violations) with DRT-1231 at a scan input; functional session not run; the stage's faults on a small block fixed first (extraction in its own session, locked legalisation, setup stop RSZ-0074)"
