@@ -1,5 +1,7 @@
 # cfw_slice constraints for the flow
 
+# Keep the functional setup check from scan_in, which sign-off's functional constraints drop
+set ::cfw_flow_constraints 1
 source $::env(PROJECT_DIR)/sdc/cfw_slice_func.sdc
 
 # Free the test pins, so that repair buffers their nets and the tree builder and hold repair see

@@ -45,6 +45,13 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
+# Repair slew and load to 20% inside their limits: signoff-04 read 281 pins over the slew limit at SS
+# on the routed slice (worst 0.530 ns against 0.32) that placement's estimates had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# Repair setup after the tree to 40 ps: signoff-04 read the routed slice 66 ps worse than the tree
+# stage's placement parasitics on paths into clock gate enables (-66 ps) and the egress unit (-51 ps).
+export SETUP_SLACK_MARGIN = 40
 
 # Clock tree: delay ring_clk at its port to the core clock's mean arrival, for shift
 export RING_CLOCK_BALANCE = 1
