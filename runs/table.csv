@@ -98,3 +98,6 @@ grt-06,cfw_slice,global route,,,,0,,,"tree of cts-10: no overflow after 4 extra 
 gatesim-slice-03,cfw_slice,gate-level,,,,,,,"signoff 1.6d run --only gatesim with cts-10's 4_cts.odb in place of the final database (configuration not committed): synthesized netlist 0 of 12 runs, the ring's first write still gets no response (tool row stands); the netlist of 4_cts.odb does not build, 297 nets named like inserted cells (scan_hold_N), now renamed by flow/net_names.tcl"
 drt-06,cfw_slice,detailed route,,,,,1,,"grt-06 routed on 12 threads with the flow's bound of 64 iterations: 33,844, 4,488, 3,115, 103, 7 and 1 violations after iterations 0 to 5 (12.8, 15.9, 10.8 and 4.3 minutes for the first four), then 1 to the end; 48 minutes in all, 35.0 GB, 880,334 um; the one left is M4 spacing between a queue SRAM read data net and the descriptor SRAM's obstruction at x 92.6, y 30.2 um"
 eco-01,cfw_slice,eco,,,-5.14,,,,"first run of the repair stage on drt-06 (ECO=1): shift hold -5.14 ps at FF before repair, 423 hold buffers for 436 endpoints, 843 nets rerouted; the router stopped in its third iteration (885, 167 violations) with DRT-1231 at a scan input; functional session not run; the stage's faults on a small block fixed first (extraction in its own session, locked legalisation, setup stop RSZ-0074)"
+final-02,cfw_slice,final,,,,,1,,"drt-06's routed slice (commit 60fac2e) finished with make ECO=0 slice-final (fill, net names, GDS) and its views written one corner a session (make slice-abstract); the databases were lost with the machine before the top's route ended"
+signoff-04,cfw_slice,signoff,-184.9,-5440,-5.1,,1,,"signoff 1.6d run on final-02 with -j 6, cut off by the machine's stop after 17 checks: design, size, structure, grid, equiv (1,234 s), placement, crossings, parasitics, corners and macros pass; lvs fails only on its stale pending row; electrical open (281 slew pins at SS, worst 0.530 ns against 0.32); slack open (func setup -184.9 ps at SS from scan_in into the chains' first SI pins, then -66 ps into clock gate enables and -51 ps in the egress unit; func TT -24.6 ps; hold func SS -5.1 ps at 12 endpoints, FF -0.85 ps, shift FF -18.0 ps); clocks, routing, drc, gatesim, power, ir, bench, coverage and mutants not reached"
+top-23,cfw_top,cts,0.0,,-7.59,,,,"top on final-02's routed slice views with the scan_en tree and the repeated sample-stage taps: functional session setup 0.00 ps and hold -7.59 ps after 768 hold buffers, shift session -258.38 to +10.02 ps, slice-facing core_clk skew 81.7 ps at SS and 73.0 ps at FF, all core_clk flops 113.0 ps at SS; global route ended, detailed route cut off by the machine's stop, and the commits of the two fixes were lost with it"
