@@ -1,0 +1,142 @@
+Building and checking Peony-CFW
+===============================
+
+Peony-CFW is built with OpenROAD-flow-scripts over its ASAP7 platform, driven by the repository's
+``Makefile``. Each flow stage of each level is a make target, and each stage hashes the content of
+its inputs, so that it runs again only when one of them changes. Build results go to ``build/``,
+which you should make a link to a folder outside the checkout, because a full build holds tens of
+gigabytes.
+
+You need OpenROAD-flow-scripts with its ASAP7 platform (``FLOW_HOME``), OpenROAD, Yosys, Verilator,
+Icarus Verilog and the installed ``signoff`` command, which is the project's sign-off.
+
+Continuous integration
+----------------------
+
+CI runs ``.ci/run``, which checks that the tools are installed and then runs ``make ci``:
+
+* ``signoff run --only lock,design,bench,mutants`` and ``signoff run --only coverage`` at both
+  levels;
+* the slice from synthesis through placement with its scan chains stitched, and the flow's checks
+  in every mode (unconstrained endpoints, constraints that match nothing, illegal macros,
+  unconnected supplies);
+* the scan chain trace from port to port (``scripts/check_chains.tcl``);
+* ``signoff run --early`` at both levels;
+* the floorplan and scan targets on the placed slice and the flow settings
+  (``scripts/check_floorplan.tcl``).
+
+Layout targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it builds
+   * - ``slice-place``, ``slice-cts``, ``slice-grt``, ``slice-drt``
+     - The slice to placement, clock tree, global route and detailed route.
+   * - ``slice-final``
+     - Net renaming, filler cells and GDS of the routed slice. With ``ECO=1``, the repair stage on
+       the routed database runs first: a hold session under the shift constraints, then a setup
+       and hold session under the flow's constraints, each with extraction before and after.
+   * - ``slice-abstract``
+     - The routed slice's LEF and its Liberty at SS, TT and FF, one corner a session, from
+       ``sdc/cfw_slice_handoff_views.sdc``, which leaves out the input drivers and leaves
+       ``test_mode`` free.
+   * - ``slice-early-views``
+     - The same views from the clock tree stage with ``test_mode`` at 0, so that the top can be
+       placed while the slice routes. Give every top target ``SLICE_VIEWS=build/flow/cfw_slice/early``
+       then, since the top's floorplan stage hashes the views that it was built with.
+   * - ``top-place``, ``top-cts``, ``top-route``, ``top-final``
+     - The top to placement, its own clock trees, route, and GDS with the routed slice's layout.
+   * - ``top-abstract``
+     - The top's LEF and Liberty at SS, TT and FF, timed with the routed slice's views whatever
+       ``SLICE_VIEWS`` the layout was built with.
+   * - ``views`` (the default goal)
+     - The hand-off views of both levels in ``build/views/``: GDS, LEF, netlist, Liberty and SPEF
+       at SS, TT and FF, the SDC of each mode, and a manifest of sizes, sha256 and source databases.
+   * - ``pins``
+     - The pin order tables of both levels from their final databases, written into ``doc/``.
+   * - ``pictures``
+     - The layout pictures in ``doc/``.
+   * - ``signoff``
+     - Both levels to GDS and their views, the full ``signoff run`` of each, then the netlist and
+       chip checks.
+
+Project checks
+--------------
+
+These cover what ``signoff`` does not measure. Each prints its progress and ends with a pass or fail
+line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it checks
+   * - ``netlist-checks``
+     - Scan shift and capture through the 16 chip chains, the four-state reset with ``tck``
+       stopped, and March C- BIST of the 30 SRAMs through the TAP, on the chip's netlists.
+   * - ``netlist-faults``
+     - Each netlist check on a faulty input, which it must fail.
+   * - ``slice-gatesim``
+     - The slice testbench on the slice's synthesized and final netlists, every run from three
+       random starts and from all ones. It stands in for sign-off's gate-level check of the slice.
+       ``SLICE_SYNTH_NETLIST`` and ``SLICE_NETLIST`` point it at other netlists.
+   * - ``slice-gatesim-fault``
+     - The same on a synthesized netlist with one inverted cell, which every run must fail.
+   * - ``slice-chains``, ``top-chains``
+     - The scan chain trace of each level.
+   * - ``floorplan-check``
+     - The floorplan and scan targets of the placed slice.
+   * - ``chip-checks``
+     - The top's floorplan, chain and routing layer check, static IR drop in scan shift, and flat
+       timing of both levels in every mode at SS and FF. Each part runs even when an earlier one
+       fails.
+   * - ``check-faults``
+     - Each chip check and the exception table on a faulty input, which it must fail.
+   * - ``exception-table``
+     - Every timing exception of both levels with the endpoints whose checks it changes, written
+       into *Peony-CFW plan*. Name the run with ``RUN=``.
+   * - ``exception-proofs``
+     - ``bench-modes``, ``scan-proof`` and ``scan-proof-shift``, the checks that back the
+       exceptions within one clock. ``exception-proof-faults`` runs the first two on faulty inputs.
+   * - ``slice-paths``, ``slice-clocks``, ``top-holds``, ``top-clock-tails``
+     - Reports of the worst paths, the clock arrivals and the hold paths of the placed levels.
+   * - ``bumps``
+     - Sign-off's supply feed points from the top's floorplan.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - Verilog of both levels, one module per file
+   * - ``sim/``
+     - Simulation models of the two SRAM macros and the clock gate cell
+   * - ``model/``
+     - Reference model used by the testbenches
+   * - ``tb/``
+     - Slice and top testbenches
+   * - ``sdc/``
+     - Constraints by level and mode (``func``, ``shift``, ``capture``, ``mbist``), and the flow's
+       own
+   * - ``flow/``
+     - Settings and Tcl hooks over OpenROAD-flow-scripts
+   * - ``scripts/``
+     - The floorplan and settings checks, the scan chain check, the chip checks, path reports, the
+       layout pictures, the hand-off views and the pin order tables
+   * - ``designs/``, ``signoff/``
+     - Design descriptions and sign-off configuration of both levels
+   * - ``runs/``
+     - Table of runs and records of the deciding ones
+   * - ``tests/``
+     - Netlist checks (``tests/netlist/``) and the writers of the checks' faulty inputs
+       (``tests/cases/``)

@@ -11,28 +11,21 @@ the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample
 
 <img src="doc/top_layout.png" alt="Top GDS of run final-top-01" width="480">
 
-The specification is *Peony-CFW interface* (`doc/interface.rst`) and the structure, budgets and
-derived sizes are in *Peony-CFW plan* (`doc/plan.rst`), which also holds the layout pictures and the
-table of timing exceptions. *Peony-CFW integration guide* (`doc/integration.rst`) gives the chip
-team the hand-off views, pin orders, ring map, clocks, power and test. The review table is in
-`doc/design_review.rst` and the testbenches in `doc/verification.rst`. Runs that decided something
-are recorded in `runs/`, and `runs/table.csv` lists them all.
+The specification is *Peony-CFW interface* (`doc/interface.rst`). *Peony-CFW plan* (`doc/plan.rst`)
+holds the structure, budgets, derived sizes, layout pictures and timing exceptions, and *Peony-CFW
+integration guide* (`doc/integration.rst`) gives the chip team the hand-off views, pin orders, ring
+map, clocks, power and test. The review table is in `doc/design_review.rst`, the testbenches are
+described in `doc/verification.rst`, and *Building and checking Peony-CFW* (`doc/building.rst`) lists
+every make target. Runs that decided something are recorded in `runs/`, and `runs/table.csv` lists
+them all.
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
 whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
-neither passed. The RTL is frozen at commit 4f36288. Commits 97daa6d, e3a21aa, da08680 and a1ba6a6
-changed the slice's RTL for failing directed tests (run tests-01), after every layout, netlist and
-sign-off run of the first pass. The second pass rebuilds the slice on that RTL with the flow's
-fixes; its runs so far reach the slice's detailed route (place-07 to drt-05) and the top's clock
-tree on early slice views (top-19). No detailed route of the second pass has ended: the slice's
-unbounded route came down to 345 violations after its iteration 8 in 6 hours, and after iteration 5,
-659 of its 690 lay in one 12 by 31 um box of the transit FIFO in the north-east corner (drt-05). On commit 8d9c023, CI's
-pieces were run one after another beside that route on a clean clone with an empty HOME: the flow
-part (`make ci-flow`) passed in 17 minutes, and the function, coverage and mutant checks of both levels passed (run
-ci-8d9c023), though not in one run. Open items stand in
-`signoff/pending`, each with its figure.
+neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
+(run tests-01). Open items stand in `signoff/pending`, each with its figure. The table gives each
+figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -62,7 +55,7 @@ ci-8d9c023), though not in one run. Open items stand in
 | Sign-off of the slice | SIGNOFF PASS | first pass FAIL: 18 checks pass | signoff-03 | 02f282c | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
-### Closed in this pass
+### Closed
 
 * The SRAM bypass registers no longer trail the other registers by 450 ps: the flow leaves
   `test_mode` free, so its nets are buffered and the tree builder sees the bypass clocks (cts-05).
@@ -116,57 +109,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` and `signoff run --only coverage` at both
-levels, synthesizes the slice and takes it through placement, with the scan chains stitched, and the
-flow's checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
-supplies) in every mode, traces the scan chains from port to port (`scripts/check_chains.tcl`), runs
-`signoff run --early` at both levels, and holds the placed slice and the flow settings to the
-floorplan and scan targets with `scripts/check_floorplan.tcl`. Build results go to `build/`, which
-you should make a link to a folder outside the checkout.
-
-Other targets: `make slice-place`, `slice-cts`, `slice-grt`, `slice-drt`, `slice-final` (fill and
-GDS; with `ECO=1`, first the repair stage on the routed database, a hold session in shift and a
-setup and hold session under the flow's constraints, which has not yet run),
-`slice-abstract` (the routed slice's LEF and Liberty at SS, TT and FF, one corner a session, from
-`sdc/cfw_slice_handoff_views.sdc`, which leaves out the input drivers and leaves `test_mode` free),
-`slice-early-views` (the same views from the clock tree stage with `test_mode` at 0, so that the top
-can be placed while the slice routes: give every top target `SLICE_VIEWS=build/flow/cfw_slice/early`
-then, since the top's floorplan stage hashes the views it was built with), `top-place`, `top-cts`,
-`top-route`, `top-final`, `top-abstract`, `slice-chains`, `top-chains`, `slice-paths` (worst paths
-of the placed slice), `floorplan-check`, `bumps` (sign-off's supply feed points from the top's
-floorplan), `netlist-checks`, `netlist-faults` (each netlist check on a faulty input, which it must
-fail), `slice-gatesim` (the slice testbench on the slice's synthesized and final netlists, every run
-from three random starts and from all ones, which stands in for sign-off's gatesim check of the
-slice; `SLICE_SYNTH_NETLIST` and `SLICE_NETLIST` point it at other netlists), `slice-gatesim-fault`
-(the same on a synthesized netlist with one inverted cell, which every run must fail),
-`chip-checks` (the top's floorplan, chain and routing layer check, static IR drop in scan shift,
-and flat timing of both levels in every mode at SS and FF, each run even when an earlier one fails), `exception-table` (every timing exception of both levels with the
-endpoints whose checks it changes, written into *Peony-CFW plan*; name the run with `RUN=`),
-`check-faults` (each chip check and the exception table on a faulty input, which it must fail),
-`exception-proofs` (`bench-modes`, `scan-proof` and `scan-proof-shift`, the checks that back the
-exceptions within one clock) and `exception-proof-faults` (the first two on faulty inputs),
-`pictures`, and `signoff`, which builds both levels to GDS and their views and runs the full
-`signoff run` on each, then the netlist and chip checks; it has not yet run whole from a clean
-checkout, only stage by stage in the runs above. `make` alone (`make views`) builds the hand-off
-views of both levels into `build/views/`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the
-SDC of each mode, and a manifest of sizes, sha256 and source databases. The top's views time the
-slices by the routed slice's views, whatever `SLICE_VIEWS` the top was built with. The build in the
-runs above placed the top on the early views, and the top's views of run final-top-01 were written
-with them; run handoff-01 wrote them again with the routed slice's views. `make pins` writes the pin
-order tables of both levels from their final databases into `doc/`.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | Verilog of both levels, one module per file |
-| `sim/` | Simulation models of the two SRAM macros and the clock gate cell |
-| `model/` | Reference model used by the testbenches |
-| `tb/` | Slice and top testbenches |
-| `sdc/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`), and the flow's own |
-| `flow/` | Settings and Tcl hooks over OpenROAD-flow-scripts |
-| `scripts/` | The floorplan and settings checks, the scan chain check, the chip checks (flat timing, shift IR drop), path reports, the layout pictures, the hand-off views and the pin order tables |
-| `designs/`, `signoff/` | Design descriptions and sign-off configuration of both levels |
-| `runs/` | Table of runs and records of the deciding ones |
-| `tests/` | Netlist checks (`tests/netlist/`) and the writers of the checks' faulty inputs (`tests/cases/`) |
-
+Make `build/` a link to a folder outside the checkout first. `make` alone builds the hand-off views
+of both levels, and `make signoff` builds both levels and signs them off. *Building and checking
+Peony-CFW* (`doc/building.rst`) lists every target.
