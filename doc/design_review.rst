@@ -7,7 +7,7 @@ budgets. A second reading of the plan and the requirements added rows R15 to R20
 R20 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
 interface*. Rows R21 to R26 come from directed tests written later against weak points of the RTL.
 Where such a test failed, the fix is in the RTL, and rows R24 and R26 record tests that found no
-fault. Rows R27 to R38 come from the first pass of the layout and its sign-off runs, and their fixes
+fault. Rows R27 to R39 come from the first pass of the layout and its sign-off runs, and their fixes
 are in the flow, the constraints and the scan script. The last column names the testbench run or
 flow run that shows the fix. Benches are named by level and the run's plusargs.
 
@@ -262,9 +262,12 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - serious
      - Cells are padded by one site in global placement and legalisation (two sites cost 89 ps of
        setup), and detailed routing has no iteration bound and is judged from iteration 3 on. The
-       route then falls to 690 after iteration 5, 659 of them in one box of the transit FIFO's clock
-       gates and their branch buffers, which the next placement must relieve.
-     - runs ``place-05``, ``drt-03``, ``drt-05``, ``cts-08``, ``cts-09``, ``place-09``
+       route then fell to 690 after iteration 5, 659 of them in one box of the transit FIFO's clock
+       gates and their branch buffers, whose root nets stacked there under the tree builder's
+       double-spacing rule. The rule is cleared on the 514 nets below the clock gates, and the route
+       ends in 48 minutes with one violation, an M4 spacing at a queue SRAM's read data pin.
+     - runs ``place-05``, ``drt-03``, ``drt-05``, ``cts-08``, ``cts-09``, ``place-09``, ``cts-10``,
+       ``drt-06``
    * - R33
      - The flow held ``test_mode`` at 0, so repair left its nets unbuffered (4.155 ns of slew at the
        SRAM wrappers), and the tree builder saw the SRAM bypass gates as unclocked and padded their
@@ -282,8 +285,10 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - ``ring_clk`` is delayed at its port to the core clock's mean register arrival, hold is repaired
        to 10 ps under the flow's constraints and then in a session of its own under the shift
        constraints, and the routed repair stage uses the same margin, in a shift session and a
-       session under the flow's constraints. That stage has not yet run.
-     - runs ``cts-05``, ``cts-07``
+       session under the flow's constraints. Its first run on the routed slice placed 423 shift
+       hold buffers and stopped in the router at a pin without an access point, which the stage
+       now handles by rerouting the nets around it.
+     - runs ``cts-05``, ``cts-07``, ``eco-01``
    * - R35
      - The chains hopped between gated and free branches of the tree, which the builder clocks 50 to
        80 ps apart at FF, so 4,679 of 5,492 hold misses before repair were chain hops.
@@ -316,3 +321,13 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        exceptions. The test modes' case analysis and the slice's flow false path on scan inputs
        stand open there.
      - runs ``exceptions-01``, ``exceptions-02``, ``exceptions-03``
+   * - R39
+     - Sign-off of the routed slice timed ``scan_in`` into the chains' first SI pins at the core clock
+       in functional use (-184.9 ps at SS), although ``scan_en`` is held low, and read paths into
+       clock gate enables 66 ps worse than the clock tree stage had with placement parasitics. 281
+       pins were over the slew limit at SS, which placement's estimates had passed.
+     - serious
+     - A setup false path from ``scan_in`` in sign-off's func, capture and mbist constraints, backed
+       as the top's, with the flow's constraints keeping the check for the views. Setup is repaired
+       after the tree to a 40 ps margin, and slew and load to 20% inside their limits.
+     - run ``signoff-04``
