@@ -101,3 +101,7 @@ eco-01,cfw_slice,eco,,,-5.14,,,,"first run of the repair stage on drt-06 (ECO=1)
 final-02,cfw_slice,final,,,,,1,,"drt-06's routed slice (commit 60fac2e) finished with make ECO=0 slice-final (fill, net names, GDS) and its views written one corner a session (make slice-abstract); the databases were lost with the machine before the top's route ended"
 signoff-04,cfw_slice,signoff,-184.9,-5440,-5.1,,1,,"signoff 1.6d run on final-02 with -j 6, cut off by the machine's stop after 17 checks: design, size, structure, grid, equiv (1,234 s), placement, crossings, parasitics, corners and macros pass; lvs fails only on its stale pending row; electrical open (281 slew pins at SS, worst 0.530 ns against 0.32); slack open (func setup -184.9 ps at SS from scan_in into the chains' first SI pins, then -66 ps into clock gate enables and -51 ps in the egress unit; func TT -24.6 ps; hold func SS -5.1 ps at 12 endpoints, FF -0.85 ps, shift FF -18.0 ps); clocks, routing, drc, gatesim, power, ir, bench, coverage and mutants not reached"
 top-23,cfw_top,cts,0.0,,-7.59,,,,"top on final-02's routed slice views with the scan_en tree and the repeated sample-stage taps: functional session setup 0.00 ps and hold -7.59 ps after 768 hold buffers, shift session -258.38 to +10.02 ps, slice-facing core_clk skew 81.7 ps at SS and 73.0 ps at FF, all core_clk flops 113.0 ps at SS; global route ended, detailed route cut off by the machine's stop, and the commits of the two fixes were lost with it"
+cts-11,cfw_slice,cts,9.82,0.0,10.0,,,,"slice of 2376797 rebuilt from an empty build folder (synthesis 85,974 cells), clock tree stage with setup repaired to a 40 ps margin: -216.0 ps before repair, +9.82 ps after (37 endpoints under the margin, 519 resized, 78 buffers, 561 s), 946 hold buffers, hold +10.0 ps; shift session -48.08 to +10.00 ps; placement parasitics"
+grt-07,cfw_slice,global route,,,,0,,,"tree of cts-11: no overflow after 4 extra iterations, 1,044,186 um"
+drt-07,cfw_slice,detailed route,,,,,1,,"grt-07 on 12 threads beside a top placement on 3: 34,778, 5,195, 3,844, 131 and 1 violations after iterations 0 to 4, then 1 to the bound of 64; 82 minutes, 36.0 GB peak, 862,827 um; the one left is again the M4 spacing at x 92.58, y 30.24 um, where rd_out[0] of g_bank[2]'s SRAM (0.048 um above its south edge) faces the descriptor SRAM's M4 obstruction, since the east column stacks the two SRAMs edge to edge"
+final-03,cfw_slice,final,,,,,1,,"drt-07 finished with make ECO=0 slice-abstract: 280 nets renamed apart from cells, fill, GDS, and views one corner a session; the flow's IR report 0.88%"
