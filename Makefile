@@ -212,7 +212,8 @@ $(STAMPS)/top-floorplan.hash: $(STAMPS)/top-synth.hash $(SLICE_VIEWS)/cfw_slice_
 	  flow/hierarchy.tcl flow/scan_flops.tcl flow/short_rows.tcl)
 
 $(STAMPS)/top-place.hash: $(STAMPS)/top-floorplan.hash FORCE
-	$(call hash,top-place,$< flow/scan_chains.tcl flow/place_repair.tcl flow/place_finish.tcl)
+	$(call hash,top-place,$< flow/cfw_top/sample_stages.tcl flow/scan_chains.tcl flow/cfw_top/test_trees.tcl flow/place_repair.tcl \
+	  flow/place_finish.tcl)
 
 $(STAMPS)/top-check.hash: $(STAMPS)/top-place.hash FORCE
 	$(call hash,top-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_top_$(m).sdc))

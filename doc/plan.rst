@@ -879,6 +879,14 @@ is a scan flop, except the two stages of each ``cfw_reset_sync`` and the TAP reg
 asynchronous reset. The flow replaces the flops after the floorplan and stitches the chains by
 location after the first global placement, which places the cells without their pins.
 
+At the top, ``scan_en`` and ``test_mode`` reach their sinks through trees that placement builds
+after its global placement, ahead of its repair. Each port's sinks (every slice's pin, and at
+``scan_en`` the top's scan flops and clock gates) are halved across the wider side of their spread
+until a part holds at most 32 sinks within 60 um, each part on a buffer at its centre, with a
+repeater every 80 um on the way to it. Repair then leaves the trees' nets alone. Left to repair,
+``scan_en`` was buffered as a chain of 20 buffers, 2.46 ns at SS, and missed its shift setup at the
+TAP's falling-edge registers by 873 ps (run top-15).
+
 Chain *i* starts at the top's ``scan_in[i]``, runs through the top's segment and then from
 ``scan_in[i]`` to ``scan_out[i]`` of ``u_slice0`` to ``u_slice5`` in turn, and ends at the top's
 ``scan_out[i]``. The RTL ties ``scan_out`` low at both levels and feeds every slice's ``scan_in``

@@ -47,6 +47,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/cfw_top/sample_stages.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cfw_top/test_trees.tcl
 export PLACE_DENSITY = 0.50
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
