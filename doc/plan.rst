@@ -47,9 +47,11 @@ Top clock trees
 
 The top builds its own clock trees around the flow's tree builder. Each clock port reaches the six
 slices' clock pins through a branch of its own: a root at the middle of the six pins, a buffer for
-each half with a repeater halfway to it, and a leaf under each pin. Each sample stage column hangs
-on a tap at its middle, below which the builder makes the column's tree, and the builder makes the
-rest, clock gates included, from the port.
+each half with a repeater halfway to it, and a leaf under each pin. Each sample stage column is
+clocked from a tap at its middle, which the port feeds through a repeater every 50 um along the
+south strip and up the column. Below the tap the column's registers are halved by height down to 33
+registers a buffer, so every register of a column stands as many buffers and as much wire from the
+tap. The builder makes the rest, clock gates included, from the port.
 
 A slice's register is clocked at its pin's arrival plus the slice's own latency. The top takes that
 latency from the shortest clock tree path in the slice's views (``min_clock_tree_path`` of
@@ -58,14 +60,16 @@ tree: in the routed slice of the first pass they are clocked 40 to 50 ps after t
 path at both corners, and 110 ps (FF) before the middle of the views' range. Delay buffers at the
 root of whichever side is early then balance the two at FF.
 
-The taps reach their columns over long wires, whose delay stays the same at FF while the cells
-speed up, and the tree builder balances the strip's registers against them with chains of buffers.
-The columns therefore stand early at SS and late at FF against the other flops, and ``u_sample_in``
-sets the port registers' spread at FF (run top-12). Two taps for each column, one for each half,
-bring the port registers within their limit at both corners (run top-17), but hold repair then
-fills its cap and the functional setup at the inputs reads -113.3 ps, against 979 buffers and
--52.3 ps with one tap (runs top-18, top-19), so the flow keeps one tap for each column
-(``CTS_SAMPLE_TAPS``).
+On a tap of the builder's tree, a column reached its registers over long wires, whose delay stays
+the same at FF while the cells speed up, and the builder balanced the strip's registers against
+them with chains of buffers. The columns stood early at SS and late at FF against the other flops,
+and ``u_sample_in`` set the port registers' spread at FF (run top-12). Two taps for each column
+brought the port registers within their limit, but hold repair then filled its cap (runs top-17 and
+top-18). Through repeaters of the builder's own LVT buffer, a column's delay follows the corners as
+the rest of the tree does. The feed to the outer columns crosses half the die, so the builder's tree
+and the slices' branches are first delayed at the port until the other core clock flops meet the
+latest column. Delay buffers ahead of each tap then bring every column onto their mean, taken over
+both corners.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,10 @@
 # Clock tree settings of the top, given on the flow's command line so that its earlier stages keep
 # their input hashes
 
-# Sample stage columns on a tap each, the slices' clock pins on branches built after the
-# trees, and each clock's two sides balanced at the fast corner to within 10 ps. The taps are no
-# buffers of the tree builder's list, so that it builds the trees below them.
+# Sample stage columns and the slices' clock pins off the builder's trees, each column clocked after
+# them from a tap at its middle with a tree of its own down to 33 registers a buffer, the slices on
+# branches of their own, and each clock's two sides balanced at the fast corner to within 10 ps
 TOP_CTS_VARS = PRE_CTS_TCL=$(CURDIR)/flow/cfw_top/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/cfw_top/cts_finish.tcl \
-  CTS_TAP_BUFFER=BUFx16f_ASAP7_75t_SL CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_PS=10 CTS_SAMPLE_TAPS=1 \
+  CTS_TAP_BUFFER=BUFx16f_ASAP7_75t_SL CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_PS=10 \
+  CTS_SAMPLE_LEAF=33 CTS_REPEATER_BUFFER=BUFx12f_ASAP7_75t_L CTS_REPEATER_STEP=50 \
   CTS_SLICE_VIEWS=$(abspath $(SLICE_VIEWS))

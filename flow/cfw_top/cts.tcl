@@ -5,31 +5,24 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give each sample stage column taps of its own, one at the middle of each of its equal parts by
-# height. A tap is no buffer of the tree builder's list, so the builder builds the part's tree below
-# it and balances the tap by its insertion, where the stock tree reached the columns 175 ps apart at
-# FF. One tap for a whole column left 56 ps of skew in the columns at FF against 34 ps at SS, since
-# the wire of a tree that spans 330 um keeps its delay at FF while the cells speed up (run top-12).
+# Take the sample stage columns off the port net, to be clocked once the trees stand from a tap at
+# each column's middle, fed through repeaters up the column. On a tap of the builder's tree, a
+# column reached its registers over long wires, whose delay stays at FF while the cells speed up,
+# so the columns stood 13 ps early at SS and 47 ps late at FF (run top-12).
+set clock_net [[$block findBTerm core_clk] getNet]
+set ::sample_columns {}
 foreach stage {u_sample_in u_sample_mid1 u_sample_mid2 u_sample_out} {
-  set flops {}
+  set pins {}
   foreach inst [$block getInsts] {
     if {![string match $stage/* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-    lappend flops [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne $clock_net} { error "cts: [$inst getName] is not clocked from the core_clk port" }
+    lappend pins [$iterm getName]
+    $iterm disconnect
   }
-  if {![llength $flops]} { error "cts: no registers in $stage" }
-  set flops [lsort -integer -index 2 $flops]
-  set parts $::env(CTS_SAMPLE_TAPS)
-  for {set part 0} {$part < $parts} {incr part} {
-    set members [lrange $flops [expr {$part * [llength $flops] / $parts}] [expr {($part + 1) * [llength $flops] / $parts - 1}]]
-    set pins [lmap item $members { sta::find_pin [[[lindex $item 0] findITerm CLK] getName] }]
-    set xs [lmap item $members { lindex $item 1 }]
-    set ys [lmap item $members { lindex $item 2 }]
-    set x [expr {double([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $dbu}]
-    set y [expr {double([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / $dbu}]
-    insert_buffer -net core_clk -load_pins $pins -buffer_cell $::env(CTS_TAP_BUFFER) -location [list $x $y] \
-      -buffer_name ${stage}_clock_tap_$part -net_name ${stage}_clock_$part
-    puts [format "cts: %d registers of %s on a tap at %.1f %.1f um" [llength $pins] $stage $x $y]
-  }
+  if {![llength $pins]} { error "cts: no registers in $stage" }
+  dict set ::sample_columns $stage $pins
+  puts "cts: [llength $pins] registers of $stage off the trees"
 }
 
 # Take the slices' clock pins off the trees, to be joined again on a branch of their own once the

@@ -1,7 +1,8 @@
-# cfw_top slice clock branches and tree balance
+# cfw_top clock branches and tree balance
 
 source $::env(FLOW_DIR)/cfw_top/cts_report.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set buffer $::env(CTS_TAP_BUFFER)
 
 # Join the slices' clock pins to their port nets again
@@ -15,7 +16,7 @@ proc pin_centre {pins} {
   set xs {}
   set ys {}
   foreach pin $pins {
-    set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
     lappend ys [$box yMin]
   }
@@ -81,9 +82,144 @@ proc view_latency {views clock corner} {
 set_wire_rc -clock -layer M5
 set views $::env(CTS_SLICE_VIEWS)
 
+# Mean latency of the slice pins and of the top's flops of a clock, in ps, at a corner
+proc mean_latency {pins clock corner} {
+  set values [dict values [dict get [clock_latency_at $pins] $clock $corner]]
+  set total 0.0
+  foreach value $values { set total [expr {$total + $value}] }
+  return [expr {$total / [llength $values]}]
+}
+
+# Put repeaters every CTS_REPEATER_STEP um ahead of a pin, along the strip first and then up, from
+# a point in um
+proc repeat_to {pin from cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  lassign $from x0 y0
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set count 0
+  for {set distance 0.0} {$distance < $length - $::env(CTS_REPEATER_STEP) / 2.0} {set distance [expr {$distance + $::env(CTS_REPEATER_STEP)}]} {
+    if {$distance <= $across} {
+      set location [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+    } else {
+      set location [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]]
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location -buffer_name ${name}_$count \
+      -net_name ${name}_$count
+    incr count
+  }
+  return $count
+}
+
+# Halve a column's registers by height until each part holds at most CTS_SAMPLE_LEAF, each half on
+# a buffer at its middle. The halves match in count and length, so every register of the column
+# stands as many buffers and as much wire from the tap.
+proc split_column {net pins x name} {
+  if {[llength $pins] <= $::env(CTS_SAMPLE_LEAF)} return
+  set middle [expr {[llength $pins] / 2}]
+  foreach half [list [lrange $pins 0 [expr {$middle - 1}]] [lrange $pins $middle end]] side {south north} {
+    set y [expr {([lindex $half 0 1] + [lindex $half end 1]) / 2.0}]
+    set branch [insert_buffer -net [$net getName] -load_pins [lmap item $half { lindex $item 0 }] \
+      -buffer_cell $::env(CTS_REPEATER_BUFFER) -location [list $x $y] -buffer_name ${name}_$side -net_name ${name}_$side]
+    split_column [buffer_net $branch] $half $x ${name}_$side
+  }
+}
+
+# Clock each sample stage column from a tap at its middle, fed from the port through repeaters along
+# the south strip and up the column, with a balanced tree of buffers below it. Build it from the tree
+# builder's own LVT buffer, whose delay follows the corners as the rest of the tree does.
+set core [$block getCoreArea]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$core yMin] / double($dbu) + 1.0}]]
+set ::sample_taps {}
+dict for {stage names} $::sample_columns {
+  set port_net [[$block findBTerm core_clk] getNet]
+  foreach name $names { [$block findITerm $name] connect $port_net }
+  set pins [lsort -real -index 1 [lmap name $names {
+    list [sta::find_pin $name] [expr {[[[$block findITerm $name] getBBox] yMin] / double($dbu)}]
+  }]]
+  lassign [pin_centre [lmap item $pins { lindex $item 0 }]] x
+  set y [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2.0}]
+
+  # Put the tap at the column's middle and the tree below it
+  set tap [insert_buffer -net [$port_net getName] -load_pins [lmap item $pins { lindex $item 0 }] \
+    -buffer_cell $::env(CTS_REPEATER_BUFFER) -location [list $x $y] -buffer_name ${stage}_clock_tap_ -net_name ${stage}_clock_]
+  dict set ::sample_taps $stage $tap
+  split_column [buffer_net $tap] $pins $x ${stage}_clock
+
+  # Feed the tap from the port
+  set feed [repeat_to [buffer_input $tap] $port $::env(CTS_REPEATER_BUFFER) ${stage}_clock_feed]
+  puts [format "cts: %s on a tap at %.1f %.1f um, %d repeaters from the port" $stage $x $y $feed]
+}
+
+# Mean latency of a set of core clock pins over both corners, in ps
+proc mean_both {pins} {
+  set latency [dict get [clock_latency_at $pins] core_clk]
+  set total 0.0
+  foreach corner {slow fast} {
+    foreach value [dict values [dict get $latency $corner]] { set total [expr {$total + $value}] }
+  }
+  return [expr {$total / (2 * [llength $pins])}]
+}
+
+# Delay a set of loads through buffers in series at a location, until the mean latency of some pins
+# over both corners comes within half the balance of a target. The first buffer sets the step for
+# the rest.
+proc delay_to {loads location name pins target} {
+  set added 0
+  set unit 0.0
+  set previous 0.0
+  for {set step 0} {$step < 10 && $added < 60} {incr step} {
+    estimate_parasitics -placement
+    set gap [expr {$target - [mean_both $pins]}]
+    if {$step == 1} { set unit [expr {$previous - $gap}] }
+    if {$gap <= $::env(CTS_BALANCE_PS) / 2.0 || ($step > 1 && $unit <= 0)} break
+    set previous $gap
+    set count [expr {$step == 0 || $unit <= 0 ? 1 : max(1, int($gap / $unit))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set net_option [expr {[llength $loads] > 1 ? [list -net [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]] : {}}]
+      set delay [insert_buffer {*}$net_option -load_pins $loads -buffer_cell $::env(CTS_DELAY_BUFFER) -location $location \
+        -buffer_name ${name}_$added -net_name ${name}_$added]
+      set loads [list [buffer_input $delay]]
+      incr added
+    }
+  }
+  return [list $added $gap]
+}
+
+# Delay the builder's tree and the slices' branches at the port until the top's other core clock
+# flops meet the latest column, whose feed crosses half the die
+set others [lmap pin [flop_clock_pins *] {
+  expr {"core_clk" in [lmap item [get_property $pin clocks] { get_full_name $item }] && ![string match u_sample_* [get_full_name $pin]] ? $pin : [continue]}
+}]
+estimate_parasitics -placement
+set columns {}
+dict for {stage names} $::sample_columns {
+  dict set columns $stage [mean_both [lmap name $names { sta::find_pin $name }]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $columns]]
+set rest {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![string match *_clock_feed_0* [[$iterm getInst] getName]]} { lappend rest [sta::find_pin [$iterm getName]] }
+}
+lassign [delay_to $rest $port core_clk_rest_delay $others $latest] added gap
+puts [format "cts: the rest of core_clk delayed by %d buffers to %.1f ps of the latest column" $added $gap]
+
+# Delay each column ahead of its tap until it meets the other flops
+set target [mean_both $others]
+dict for {stage tap} $::sample_taps {
+  set pins [lmap name [dict get $::sample_columns $stage] { sta::find_pin $name }]
+  lassign [pin_centre [list [buffer_input $tap]]] x y
+  lassign [delay_to [list [buffer_input $tap]] [list $x [expr {$y - 1.0}]] ${stage}_clock_delay $pins $target] added gap
+  puts [format "cts: %s balanced with %d delay buffers, %.1f ps from the other flops' mean" $stage $added $gap]
+}
+
 # Report each sample stage tap's registers against the mean of the top's core clock flops at both
-# corners. The taps reach their columns over long wires, whose delay does not shrink at FF, while
-# the tree builder balances the rest of the tree with chains of buffers, which do (run top-12).
+# corners
 proc flops_below {inst} {
   set found {}
   set nets [list [[$inst findITerm Y] getNet]]
@@ -117,14 +253,6 @@ foreach tap [lsort [lmap inst [get_cells *_clock_tap_*] { get_full_name $inst }]
     lappend offsets [format %.1f [expr {$total / [llength $pins] - $mean}]]
   }
   puts "cts: [llength $pins] registers of $tap at [join $offsets { and }] ps from the core clock flops' mean (slow and fast)"
-}
-
-# Mean latency of the slice pins and of the top's flops of a clock, in ps, at a corner
-proc mean_latency {pins clock corner} {
-  set values [dict values [dict get [clock_latency_at $pins] $clock $corner]]
-  set total 0.0
-  foreach value $values { set total [expr {$total + $value}] }
-  return [expr {$total / [llength $values]}]
 }
 
 # Balance each clock at the fast corner, where hold is decided: the slices' port registers, at
