@@ -98,3 +98,4 @@ grt-06,cfw_slice,global route,,,,0,,,"tree of cts-10: no overflow after 4 extra 
 gatesim-slice-03,cfw_slice,gate-level,,,,,,,"signoff 1.6d run --only gatesim with cts-10's 4_cts.odb in place of the final database (configuration not committed): synthesized netlist 0 of 12 runs, the ring's first write still gets no response (tool row stands); the netlist of 4_cts.odb does not build, 297 nets named like inserted cells (scan_hold_N), now renamed by flow/net_names.tcl"
 drt-06,cfw_slice,detailed route,,,,,1,,"grt-06 routed on 12 threads with the flow's bound of 64 iterations: 33,844, 4,488, 3,115, 103, 7 and 1 violations after iterations 0 to 5 (12.8, 15.9, 10.8 and 4.3 minutes for the first four), then 1 to the end; 48 minutes in all, 35.0 GB, 880,334 um; the one left is M4 spacing between a queue SRAM read data net and the descriptor SRAM's obstruction at x 92.6, y 30.2 um"
 eco-01,cfw_slice,eco,,,-5.14,,,,"first run of the repair stage on drt-06 (ECO=1): shift hold -5.14 ps at FF before repair, 423 hold buffers for 436 endpoints, 843 nets rerouted; the router stopped in its third iteration (885, 167 violations) with DRT-1231 at a scan input; functional session not run; the stage's faults on a small block fixed first (extraction in its own session, locked legalisation, setup stop RSZ-0074)"
+top-24,cfw_top,place,0.0,0.0,,,,,"early views of the slice's clock tree stage, 3 threads: scan_en and test_mode on trees built after global placement (1,076 and 19 buffers, 28 and 5 of them repeaters, nets kept from repair) in place of placement's 20-stage chain; shift setup from scan_en with ideal clocks +1,761.4 ps at the TAP's falling-edge registers (410 ps from the port at SS) and +5,558.0 ps at the slices' pins, hold +201 ps; scan enable and chain checks pass; the flow check fails on the 12 slice reset pins as before"
