@@ -90,6 +90,44 @@ proc mean_latency {pins clock corner} {
   return [expr {$total / [llength $values]}]
 }
 
+# Balance each clock at the fast corner, where hold is decided: the slices' port registers, at
+# their pins' arrival plus the views' latency, against the mean of the top's flops. Delay whichever
+# side is early by one buffer at a time at its root.
+foreach clock {core_clk ring_clk} {
+  set slice_pins [get_pins u_slice*/$clock]
+  set flops [lmap pin [flop_clock_pins *] {
+    expr {$clock in [lmap item [get_property $pin clocks] { get_full_name $item }] ? $pin : [continue]}
+  }]
+  set inside [view_latency $views $clock fast]
+  set added 0
+  set previous 0
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set slices [expr {[mean_latency $slice_pins $clock fast] + $inside}]
+    set top [mean_latency $flops $clock fast]
+    set gap [expr {$top - $slices}]
+    if {$step == 0} {
+      puts [format "cts: %s at fast: slices' port registers %.1f ps (pins and %.1f in the view), top's flops %.1f ps" $clock $slices $inside $top]
+    }
+    if {abs($gap) <= $::env(CTS_BALANCE_PS) || $gap * $previous < 0} break
+    set previous $gap
+
+    # Add a delay buffer ahead of the late side's root
+    set root [sta::sta_to_db_inst [dict get $::slice_roots $clock]]
+    set port_net [[$root findITerm A] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {([$iterm getInst] eq $root) == ($gap > 0)} { lappend loads [sta::find_pin [$iterm getName]] }
+    }
+    set side [expr {$gap > 0 ? "slices" : "top"}]
+    lassign [pin_centre $loads] x y
+    insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $::env(CTS_DELAY_BUFFER) \
+      -location [list $x [expr {$y + 1.0}]] -buffer_name ${clock}_${side}_delay_$step -net_name ${clock}_${side}_delay_$step
+    incr added
+  }
+  puts [format "cts: %s balanced with %d delay buffers: slices' port registers %.1f ps, top's flops %.1f ps at fast" $clock $added $slices $top]
+}
 # Put repeaters every CTS_REPEATER_STEP um ahead of a pin, along the strip first and then up, from
 # a point in um
 proc repeat_to {pin from cell name} {
@@ -136,9 +174,13 @@ set core [$block getCoreArea]
 set port_box [[$block findBTerm core_clk] getBBox]
 set port [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$core yMin] / double($dbu) + 1.0}]]
 set ::sample_taps {}
+set port_net [[$block findBTerm core_clk] getNet]
+estimate_parasitics -placement
 dict for {stage names} $::sample_columns {
-  set port_net [[$block findBTerm core_clk] getNet]
   foreach name $names { [$block findITerm $name] connect $port_net }
+}
+estimate_parasitics -placement
+dict for {stage names} $::sample_columns {
   set pins [lsort -real -index 1 [lmap name $names {
     list [sta::find_pin $name] [expr {[[[$block findITerm $name] getBBox] yMin] / double($dbu)}]
   }]]
@@ -255,44 +297,6 @@ foreach tap [lsort [lmap inst [get_cells *_clock_tap_*] { get_full_name $inst }]
   puts "cts: [llength $pins] registers of $tap at [join $offsets { and }] ps from the core clock flops' mean (slow and fast)"
 }
 
-# Balance each clock at the fast corner, where hold is decided: the slices' port registers, at
-# their pins' arrival plus the views' latency, against the mean of the top's flops. Delay whichever
-# side is early by one buffer at a time at its root.
-foreach clock {core_clk ring_clk} {
-  set slice_pins [get_pins u_slice*/$clock]
-  set flops [lmap pin [flop_clock_pins *] {
-    expr {$clock in [lmap item [get_property $pin clocks] { get_full_name $item }] ? $pin : [continue]}
-  }]
-  set inside [view_latency $views $clock fast]
-  set added 0
-  set previous 0
-  for {set step 0} {$step < 40} {incr step} {
-    estimate_parasitics -placement
-    set slices [expr {[mean_latency $slice_pins $clock fast] + $inside}]
-    set top [mean_latency $flops $clock fast]
-    set gap [expr {$top - $slices}]
-    if {$step == 0} {
-      puts [format "cts: %s at fast: slices' port registers %.1f ps (pins and %.1f in the view), top's flops %.1f ps" $clock $slices $inside $top]
-    }
-    if {abs($gap) <= $::env(CTS_BALANCE_PS) || $gap * $previous < 0} break
-    set previous $gap
-
-    # Add a delay buffer ahead of the late side's root
-    set root [sta::sta_to_db_inst [dict get $::slice_roots $clock]]
-    set port_net [[$root findITerm A] getNet]
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {([$iterm getInst] eq $root) == ($gap > 0)} { lappend loads [sta::find_pin [$iterm getName]] }
-    }
-    set side [expr {$gap > 0 ? "slices" : "top"}]
-    lassign [pin_centre $loads] x y
-    insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $::env(CTS_DELAY_BUFFER) \
-      -location [list $x [expr {$y + 1.0}]] -buffer_name ${clock}_${side}_delay_$step -net_name ${clock}_${side}_delay_$step
-    incr added
-  }
-  puts [format "cts: %s balanced with %d delay buffers: slices' port registers %.1f ps, top's flops %.1f ps at fast" $clock $added $slices $top]
-}
 report_clock_groups
 
 # Repair as on the slice
