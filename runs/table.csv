@@ -99,3 +99,4 @@ gatesim-slice-03,cfw_slice,gate-level,,,,,,,"signoff 1.6d run --only gatesim wit
 drt-06,cfw_slice,detailed route,,,,,1,,"grt-06 routed on 12 threads with the flow's bound of 64 iterations: 33,844, 4,488, 3,115, 103, 7 and 1 violations after iterations 0 to 5 (12.8, 15.9, 10.8 and 4.3 minutes for the first four), then 1 to the end; 48 minutes in all, 35.0 GB, 880,334 um; the one left is M4 spacing between a queue SRAM read data net and the descriptor SRAM's obstruction at x 92.6, y 30.2 um"
 eco-01,cfw_slice,eco,,,-5.14,,,,"first run of the repair stage on drt-06 (ECO=1): shift hold -5.14 ps at FF before repair, 423 hold buffers for 436 endpoints, 843 nets rerouted; the router stopped in its third iteration (885, 167 violations) with DRT-1231 at a scan input; functional session not run; the stage's faults on a small block fixed first (extraction in its own session, locked legalisation, setup stop RSZ-0074)"
 top-24,cfw_top,place,0.0,0.0,,,,,"early views of the slice's clock tree stage, 3 threads: scan_en and test_mode on trees built after global placement (1,076 and 19 buffers, 28 and 5 of them repeaters, nets kept from repair) in place of placement's 20-stage chain; shift setup from scan_en with ideal clocks +1,761.4 ps at the TAP's falling-edge registers (410 ps from the port at SS) and +5,558.0 ps at the slices' pins, hold +201 ps; scan enable and chain checks pass; the flow check fails on the 12 slice reset pins as before"
+top-25,cfw_top,cts,-128.2,-726.8,10.0,,,,"clock tree stage on top-24 with the sample stage columns off the builder, each on a tap at its middle fed through a BUFx12f every 50 um from the port and a halving tree below, balanced over both corners (7 to 19 delay buffers a column; 15 and 22 at the top's roots for the slices): port registers 26.7/18.6 ps from their mean at SS/FF (limit 42.7), sample stages 15.4/7.7, u_sample_in -13.5/+8.0 ps against the core flops' mean, slice-facing skew 69.5/55.8 ps; flow session setup -46.66 ps at the slices' mac_tx_tready, hold -22.49 ps after 332 buffers; shift session -164.31 to +10.00 ps with 759 buffers; on the stage's database func setup -128.2 ps (mac_tx_tready) and hold +10.0 ps, shift setup 0.00 (latch borrow) with scan_en +1,245.2 ps at the TAP and hold +10.0 ps; 20 minutes"
