@@ -66,7 +66,8 @@ them with chains of buffers. The columns stood early at SS and late at FF agains
 and ``u_sample_in`` set the port registers' spread at FF (run top-12). Two taps for each column
 brought the port registers within their limit, but hold repair then filled its cap (runs top-17 and
 top-18). Through repeaters of the builder's own LVT buffer, a column's delay follows the corners as
-the rest of the tree does. The feed to the outer columns crosses half the die, so the builder's tree
+the rest of the tree does: ``u_sample_in`` stands 13.5 ps early at SS and 8.0 ps late at FF, and the
+port registers 26.7 ps (SS) and 18.6 ps (FF) from their mean (run top-25). The feed to the outer columns crosses half the die, so the builder's tree
 and the slices' branches are first delayed at the port until the other core clock flops meet the
 latest column. Delay buffers ahead of each tap then bring every column onto their mean, taken over
 both corners.
@@ -889,7 +890,8 @@ after its global placement, ahead of its repair. Each port's sinks (every slice'
 until a part holds at most 32 sinks within 60 um, each part on a buffer at its centre, with a
 repeater every 80 um on the way to it. Repair then leaves the trees' nets alone. Left to repair,
 ``scan_en`` was buffered as a chain of 20 buffers, 2.46 ns at SS, and missed its shift setup at the
-TAP's falling-edge registers by 873 ps (run top-15).
+TAP's falling-edge registers by 873 ps (run top-15). On the tree it meets that setup by 1,245 ps
+after the clock tree (run top-25).
 
 Chain *i* starts at the top's ``scan_in[i]``, runs through the top's segment and then from
 ``scan_in[i]`` to ``scan_out[i]`` of ``u_slice0`` to ``u_slice5`` in turn, and ends at the top's
