@@ -87,7 +87,7 @@ clocks, both corners in one session:
    * - Mode
      - ``top-19``, setup / hold
      - this run, setup / hold
-   * - func
+   * - func, capture, mbist
      - -52.3 / +10.0 ps
      - -128.2 ps (``mac_tx_tready`` into the slices) / +10.0 ps
    * - shift
@@ -111,9 +111,13 @@ do, so at SS the slices' port registers stand early (pin arrival 209.5 ps and 35
 view, against 659.7 ps for the top's flops) and the 340 ps input delay leaves them too little. The
 shift session's hold buffers on these inputs take the rest, as in ``top-18`` and ``top-19``.
 
+The scan enable check passes on this database::
+
+    scan-enable: pass top: scan_en reaches 9633 scan flops, 44 clock gates and 6 slices through buffers, and 0 other pins; the 16 scan inputs reach 16 scan data pins
+
 Not checked
 -----------
 
-The capture and mbist modes, the scan enable and IR checks on this database, flat timing, and
-sign-off's early run. The slices were timed by their early views, whose clock latency the closing
+The IR check, flat timing and sign-off's early run on this database, and a slice balance that would
+keep the ``mac_tx_tready`` budget at SS. The slices were timed by their early views, whose clock latency the closing
 notes put about 40 ps over the routed slice's.
