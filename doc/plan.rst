@@ -47,9 +47,11 @@ Top clock trees
 
 The top builds its own clock trees around the flow's tree builder. Each clock port reaches the six
 slices' clock pins through a branch of its own: a root at the middle of the six pins, a buffer for
-each half with a repeater halfway to it, and a leaf under each pin. Each sample stage column hangs
-on a tap at its middle, below which the builder makes the column's tree, and the builder makes the
-rest, clock gates included, from the port.
+each half with a repeater halfway to it, and a leaf under each pin. Each sample stage column is
+clocked from a tap at its middle, which the port feeds through a repeater every 50 um along the
+south strip and up the column. Below the tap the column's registers are halved by height down to 33
+registers a buffer, so every register of a column stands as many buffers and as much wire from the
+tap. The builder makes the rest, clock gates included, from the port.
 
 A slice's register is clocked at its pin's arrival plus the slice's own latency. The top takes that
 latency from the shortest clock tree path in the slice's views (``min_clock_tree_path`` of
@@ -58,14 +60,17 @@ tree: in the routed slice of the first pass they are clocked 40 to 50 ps after t
 path at both corners, and 110 ps (FF) before the middle of the views' range. Delay buffers at the
 root of whichever side is early then balance the two at FF.
 
-The taps reach their columns over long wires, whose delay stays the same at FF while the cells
-speed up, and the tree builder balances the strip's registers against them with chains of buffers.
-The columns therefore stand early at SS and late at FF against the other flops, and ``u_sample_in``
-sets the port registers' spread at FF (run top-12). Two taps for each column, one for each half,
-bring the port registers within their limit at both corners (run top-17), but hold repair then
-fills its cap and the functional setup at the inputs reads -113.3 ps, against 979 buffers and
--52.3 ps with one tap (runs top-18, top-19), so the flow keeps one tap for each column
-(``CTS_SAMPLE_TAPS``).
+On a tap of the builder's tree, a column reached its registers over long wires, whose delay stays
+the same at FF while the cells speed up, and the builder balanced the strip's registers against
+them with chains of buffers. The columns stood early at SS and late at FF against the other flops,
+and ``u_sample_in`` set the port registers' spread at FF (run top-12). Two taps for each column
+brought the port registers within their limit, but hold repair then filled its cap (runs top-17 and
+top-18). Through repeaters of the builder's own LVT buffer, a column's delay follows the corners as
+the rest of the tree does: ``u_sample_in`` stands 13.5 ps early at SS and 8.0 ps late at FF, and the
+port registers 26.7 ps (SS) and 18.6 ps (FF) from their mean (run top-25). The feed to the outer columns crosses half the die, so the builder's tree
+and the slices' branches are first delayed at the port until the other core clock flops meet the
+latest column. Delay buffers ahead of each tap then bring every column onto their mean, taken over
+both corners.
 
 .. list-table::
    :header-rows: 1
@@ -886,6 +891,15 @@ Both levels are full scan with 16 chains. Every register of ``core_clk``, ``ring
 is a scan flop, except the two stages of each ``cfw_reset_sync`` and the TAP registers with an
 asynchronous reset. The flow replaces the flops after the floorplan and stitches the chains by
 location after the first global placement, which places the cells without their pins.
+
+At the top, ``scan_en`` and ``test_mode`` reach their sinks through trees that placement builds
+after its global placement, ahead of its repair. Each port's sinks (every slice's pin, and at
+``scan_en`` the top's scan flops and clock gates) are halved across the wider side of their spread
+until a part holds at most 32 sinks within 60 um, each part on a buffer at its centre, with a
+repeater every 80 um on the way to it. Repair then leaves the trees' nets alone. Left to repair,
+``scan_en`` was buffered as a chain of 20 buffers, 2.46 ns at SS, and missed its shift setup at the
+TAP's falling-edge registers by 873 ps (run top-15). On the tree it meets that setup by 1,245 ps
+after the clock tree (run top-25).
 
 Chain *i* starts at the top's ``scan_in[i]``, runs through the top's segment and then from
 ``scan_in[i]`` to ``scan_out[i]`` of ``u_slice0`` to ``u_slice5`` in turn, and ends at the top's
