@@ -3,7 +3,7 @@
 
 # Sample stage columns and the slices' clock pins off the builder's trees, each column clocked after
 # them from a tap at its middle with a tree of its own down to 33 registers a buffer, the slices on
-# branches of their own, and each clock's two sides balanced at the fast corner to within 10 ps
+# branches of their own, and each clock's two sides balanced over both corners to within 10 ps
 TOP_CTS_VARS = PRE_CTS_TCL=$(CURDIR)/flow/cfw_top/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/cfw_top/cts_finish.tcl \
   CTS_TAP_BUFFER=BUFx16f_ASAP7_75t_SL CTS_DELAY_BUFFER=BUFx4f_ASAP7_75t_L CTS_BALANCE_PS=10 \
   CTS_SAMPLE_LEAF=33 CTS_REPEATER_BUFFER=BUFx12f_ASAP7_75t_L CTS_REPEATER_STEP=50 \

@@ -90,24 +90,30 @@ proc mean_latency {pins clock corner} {
   return [expr {$total / [llength $values]}]
 }
 
-# Balance each clock at the fast corner, where hold is decided: the slices' port registers, at
-# their pins' arrival plus the views' latency, against the mean of the top's flops. Delay whichever
-# side is early by one buffer at a time at its root.
+# Balance each clock over both corners: the slices' port registers, at their pins' arrival plus the
+# views' latency, against the mean of the top's flops. Delay whichever side is early by one buffer
+# at a time at its root. Balanced at the fast corner alone, the top's delay buffers slowed more at
+# SS than the slices' trees, which left the slices' port registers 95 ps early there and missed
+# setup at mac_tx_tready by 128 ps (run top-25).
 foreach clock {core_clk ring_clk} {
   set slice_pins [get_pins u_slice*/$clock]
   set flops [lmap pin [flop_clock_pins *] {
     expr {$clock in [lmap item [get_property $pin clocks] { get_full_name $item }] ? $pin : [continue]}
   }]
-  set inside [view_latency $views $clock fast]
+  set inside_fast [view_latency $views $clock fast]
+  set inside_slow [view_latency $views $clock slow]
   set added 0
   set previous 0
   for {set step 0} {$step < 40} {incr step} {
     estimate_parasitics -placement
-    set slices [expr {[mean_latency $slice_pins $clock fast] + $inside}]
+    set slices [expr {[mean_latency $slice_pins $clock fast] + $inside_fast}]
     set top [mean_latency $flops $clock fast]
-    set gap [expr {$top - $slices}]
+    set slices_slow [expr {[mean_latency $slice_pins $clock slow] + $inside_slow}]
+    set top_slow [mean_latency $flops $clock slow]
+    set gap [expr {($top - $slices + $top_slow - $slices_slow) / 2.0}]
     if {$step == 0} {
-      puts [format "cts: %s at fast: slices' port registers %.1f ps (pins and %.1f in the view), top's flops %.1f ps" $clock $slices $inside $top]
+      puts [format "cts: %s at fast: slices' port registers %.1f ps (pins and %.1f in the view), top's flops %.1f ps" $clock $slices $inside_fast $top]
+      puts [format "cts: %s at slow: slices' port registers %.1f ps (pins and %.1f in the view), top's flops %.1f ps" $clock $slices_slow $inside_slow $top_slow]
     }
     if {abs($gap) <= $::env(CTS_BALANCE_PS) || $gap * $previous < 0} break
     set previous $gap
@@ -126,7 +132,7 @@ foreach clock {core_clk ring_clk} {
       -location [list $x [expr {$y + 1.0}]] -buffer_name ${clock}_${side}_delay_$step -net_name ${clock}_${side}_delay_$step
     incr added
   }
-  puts [format "cts: %s balanced with %d delay buffers: slices' port registers %.1f ps, top's flops %.1f ps at fast" $clock $added $slices $top]
+  puts [format "cts: %s balanced with %d delay buffers: slices' port registers %.1f and %.1f ps, top's flops %.1f and %.1f ps at fast and slow" $clock $added $slices $slices_slow $top $top_slow]
 }
 # Put repeaters every CTS_REPEATER_STEP um ahead of a pin, along the strip first and then up, from
 # a point in um
