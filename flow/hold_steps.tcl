@@ -54,6 +54,26 @@ proc move_into_core {} {
         }
       }
     }
+    # Fall back to the nearest cell inside the core that drives it, for a buffer whose loads are
+    # all hardened blocks (a slice input fed from a north edge port, DPL-0036 in run top-26)
+    set previous $inst
+    for {set depth 0} {$depth < 20 && $target eq "NULL" && $previous ne "NULL"} {incr depth} {
+      set input NULL
+      foreach iterm [$previous getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm } }
+      set previous NULL
+      if {$input eq "NULL"} break
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      set source_box [$source getBBox]
+      if {[[$source getMaster] isBlock]} break
+      if {[$source_box yMin] >= [$core yMin] && [$source_box yMax] <= [$core yMax]
+          && [$source_box xMin] >= [$core xMin] && [$source_box xMax] <= [$core xMax]} {
+        set target $source
+      } else {
+        set previous $source
+      }
+    }
     if {$target eq "NULL"} continue
     $inst setLocation [[$target getBBox] xMin] [[$target getBBox] yMin]
     incr moved
