@@ -104,7 +104,7 @@ south edge, at the x positions of runs final-01 and final-top-01:
      - 2.268 um
 
 The views carry each clock pin's insertion delay as its minimum and maximum clock tree path. For the
-slice these are the views of run views-02, from the routed database of final-01 (rise edge, ps):
+slice these are the views of run final-03, from its routed database (rise edge, ps):
 
 .. list-table::
    :header-rows: 1
@@ -115,26 +115,25 @@ slice these are the views of run views-02, from the routed database of final-01 
      - ``ring_clk`` min / max
      - ``ring_clk`` spread
    * - SS
-     - 300.7 / 810.8
-     - 510.1
-     - 89.5 / 116.6
-     - 27.1
+     - 278.0 / 395.1
+     - 117.2
+     - 357.4 / 399.2
+     - 41.8
    * - TT
-     - 232.2 / 615.7
-     - 383.6
-     - 71.4 / 95.8
-     - 24.4
+     - 216.6 / 308.2
+     - 91.6
+     - 267.6 / 303.1
+     - 35.5
    * - FF
-     - 191.5 / 506.9
-     - 315.5
-     - 61.1 / 84.2
-     - 23.0
+     - 181.8 / 261.4
+     - 79.6
+     - 215.9 / 247.5
+     - 31.7
 
-The views are written with ``test_mode`` free, and the ``core_clk`` maximum comes from registers
-that only test mode clocks. A timing session of run handoff-01 on the slice at SS found the latest
-``core_clk`` register at 851.3 ps, a bypass register of the SRAM wrapper ``g_bank[2].u_sram``, whose
-clock gate opens in test mode. With ``test_mode`` held at 0 the ``core_clk`` registers lay between
-285.7 and 521.0 ps.
+The views are written with ``test_mode`` free, so the registers that only test mode clocks (the
+SRAM wrappers' bypass registers) are among those counted. The tree builder balances them with the
+rest. ``ring_clk`` is delayed at its pin to the core clock's mean register arrival, so that the two
+clocks come in phase in scan shift, which is why its minimum stands above that of ``core_clk``.
 
 The top's views of run handoff-01, written with those slice views, give at SS ``core_clk`` 290.5 /
 385.9 ps, ``ring_clk`` 293.6 / 600.4 ps and ``tck`` 222.0 / 250.0 ps. In the same run the top's tree
