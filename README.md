@@ -43,16 +43,16 @@ figure with the run and commit that made it.
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
-| Slice timing after the clock tree, placement parasitics | met in every mode | setup +0.2 ps at SS; hold +10.0 ps at FF and in shift (fixed RTL) | cts-06 | 1727406 | met |
-| Slice global route | no overflow | none, 1,087 mm (fixed RTL) | grt-05 | 1727406 | met |
-| Slice detailed route and GDS | clean | first pass 5,334 violations after a bounded route; on the fixed RTL 42,145 after iteration 0, 690 after iteration 5 (659 of them in one 12 by 31 um box of the transit FIFO), 418 after iteration 7 and 345 after iteration 8, not ended | drt-02, drt-05 | 4b45e63, a727c31 | open |
-| Top clock trees, skew at port registers | the plan's | on the rebuilt slice's early views, port registers 35.0 ps at SS and 46.3 ps at FF (limit 42.7 ps); after the tree and its shift session hold +10.0 ps in every mode, setup -52.3 ps in func and -873.2 ps in shift | top-12, top-19 | 9ab2390 | open |
+| Slice timing after the clock tree, placement parasitics | met in every mode | setup +9.82 ps at SS with a 40 ps repair margin; hold +10.0 ps at FF and in shift | cts-11 | 2376797 | met |
+| Slice global route | no overflow | none, 1,044 mm | grt-07 | 2376797 | met |
+| Slice detailed route and GDS | clean | 1 violation after 82 minutes (M4 spacing where the east column's SRAMs abut), GDS and views written | drt-07, final-03 | 2376797 | open |
+| Top clock trees, skew at port registers | the plan's | port flops 26.7 / 36.2 ps from their mean at FF / SS (limit 42.7 ps), sample stages 15.4 / 10.3 ps; func setup 0.00 ps and hold -15.96 ps after the tree, shift hold +10.0 ps | top-26, top-27 | 53f694d | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
-| Top detailed route and GDS | clean | first pass 4,764 violations after a bounded route | drt-top-02 | 6681ca5 | open |
+| Top detailed route and GDS | clean | routed to GDS and views on the routed slice's views, not yet signed off | top-27 | 53f694d | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | first pass FAIL: 18 checks pass | signoff-03 | 02f282c | open |
+| Sign-off of the slice | SIGNOFF PASS | FAIL: 16 checks pass; setup -102.7 ps and hold -5.7 ps, 302 slew pins, clock slew 63.4 ps at TT, one routing violation, rtl outputs mac_tx_tkeep[1:3] differ, gatesim, power and ir a tool row | signoff-05 | 3822f56 | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
 ### Closed
