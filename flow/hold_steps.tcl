@@ -25,55 +25,53 @@ proc delay_scan_inputs {} {
   }
 }
 
+# Whether a cell lies wholly inside the core
+proc cell_in_core {inst core} {
+  set box [$inst getBBox]
+  return [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]
+    && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+}
+
+# Walk from a cell through its loads (forward) or its drivers (backward), past hardened blocks, to the
+# first standard cell inside the core
+proc core_neighbour {inst core direction} {
+  set cell $inst
+  for {set depth 0} {$depth < 20 && $cell ne "NULL"} {incr depth} {
+    set pin NULL
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { set pin $iterm }
+    }
+    if {$pin eq "NULL"} break
+    set cells {}
+    if {$direction eq "forward"} {
+      foreach iterm [[$pin getNet] getITerms] { if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] } }
+    } elseif {[set driver [[$pin getNet] getFirstOutput]] ne "NULL"} {
+      lappend cells [$driver getInst]
+    }
+    set cell NULL
+    foreach other $cells {
+      if {[[$other getMaster] isBlock]} continue
+      if {[cell_in_core $other $core]} { return $other }
+      set cell $other
+    }
+  }
+  return NULL
+}
+
 # Move each cell that repair left outside the core beside the first cell that it feeds inside it.
 # Repair puts the hold buffers of an input at its port, and the top's MAC ports stand on the north
 # edge over the slices, where no row lies within the legaliser's reach (DPL-0036 in run top-12).
+# A buffer whose loads are all hardened blocks goes beside the cell inside the core that drives it
+# (a slice input fed from a north edge port, DPL-0036 in run top-26).
 proc move_into_core {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved 0
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ([$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]
-        && [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax])} continue
-    set target NULL
-    set next $inst
-    for {set depth 0} {$depth < 20 && $target eq "NULL" && $next ne "NULL"} {incr depth} {
-      set output NULL
-      foreach iterm [$next getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm } }
-      set next NULL
-      if {$output eq "NULL"} break
-      foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        set load_box [$load getBBox]
-        if {[$load_box yMin] >= [$core yMin] && [$load_box yMax] <= [$core yMax] && ![[$load getMaster] isBlock]} {
-          set target $load
-        } elseif {![[$load getMaster] isBlock]} {
-          set next $load
-        }
-      }
-    }
-    # Fall back to the nearest cell inside the core that drives it, for a buffer whose loads are
-    # all hardened blocks (a slice input fed from a north edge port, DPL-0036 in run top-26)
-    set previous $inst
-    for {set depth 0} {$depth < 20 && $target eq "NULL" && $previous ne "NULL"} {incr depth} {
-      set input NULL
-      foreach iterm [$previous getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm } }
-      set previous NULL
-      if {$input eq "NULL"} break
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver eq "NULL"} break
-      set source [$driver getInst]
-      set source_box [$source getBBox]
-      if {[[$source getMaster] isBlock]} break
-      if {[$source_box yMin] >= [$core yMin] && [$source_box yMax] <= [$core yMax]
-          && [$source_box xMin] >= [$core xMin] && [$source_box xMax] <= [$core xMax]} {
-        set target $source
-      } else {
-        set previous $source
-      }
-    }
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [cell_in_core $inst $core]} continue
+    set target [core_neighbour $inst $core forward]
+    if {$target eq "NULL"} { set target [core_neighbour $inst $core backward] }
     if {$target eq "NULL"} continue
     $inst setLocation [[$target getBBox] xMin] [[$target getBBox] yMin]
     incr moved
