@@ -52,11 +52,14 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Drop the at-speed setup check of scan_out. It follows a lockup latch that opens on the falling
 # edge, and the tester strobes it only while shifting at 100 MHz. Its hold check stays.
 set_false_path -setup -to [get_ports scan_out*]
-# Drop the setup check from scan_in. scan_en is held at 0 above, it reaches every SE pin through
-# buffers alone and no scan cell selects SI while SE is 0 (make scan-proof), so scan_in reaches no
-# register in BIST; shift mode times it. Its hold check stays. The flow's constraints, from
-# which the timing views are written, keep the check, so that the views hold the arc for shift.
-if {![info exists ::cfw_flow_constraints]} { set_false_path -setup -from [get_ports scan_in*] }
+# Bound the paths from scan_in by the shift period in place of the core period. scan_en is held
+# at 0 above, it reaches every SE pin through buffers alone and no scan cell selects SI while SE
+# is 0 (make scan-proof), so scan_in reaches no register in BIST, and shift mode times it at
+# that period. A bound rather than a false path keeps the crossing into the ring clock's first
+# chain flops bounded (a false path left it unbounded in run signoff-05). The hold check stays.
+# The flow's constraints, from which the timing views are written, keep the core period, so that
+# the views hold the arc that the top times in shift.
+if {![info exists ::cfw_flow_constraints]} { set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] }
 
 # Register ring
 set_input_delay {*}$ring -max 2000 [get_ports ring_in_*]
