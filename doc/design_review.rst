@@ -327,7 +327,9 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        clock gate enables 66 ps worse than the clock tree stage had with placement parasitics. 281
        pins were over the slew limit at SS, which placement's estimates had passed.
      - serious
-     - A setup false path from ``scan_in`` in sign-off's func, capture and mbist constraints, backed
-       as the top's, with the flow's constraints keeping the check for the views. Setup is repaired
+     - A bound of one shift period from ``scan_in`` in sign-off's func, capture and mbist
+       constraints, backed as the top's exceptions, with the flow's constraints keeping the core
+       period for the views. A false path there had left the crossing into the ring clock unbounded
+       (signoff-05). Setup is repaired
        after the tree to a 40 ps margin, and slew and load to 20% inside their limits.
-     - run ``signoff-04``
+     - runs ``signoff-04``, ``signoff-05``, ``signoff-06``

@@ -853,12 +853,13 @@ from that run and the states from runs ``exceptions-02`` (the placed slice) and 
        ``core_clk``. It rests on ``scan_out`` carrying only the chain's last bit, which the tester
        strobes only while shifting and the shift mode times.
      - backed by ``make scan-proof``
-   * - Setup false path from ``scan_in``, slice
+   * - Shift period bound from ``scan_in``, slice
      - func, capture, mbist
-     - Removes the setup check of the chains' first SI pins from the 16 ``scan_in`` ports on
-       ``core_clk``. It rests on ``scan_en`` at 0 reaching every SE pin and on the scan cells
-       ignoring SI while SE is 0. The flow's constraints keep the check, so that the slice's views
-       hold the arc that the top times in shift. Run ``exceptions-01`` predates it.
+     - Times the paths from the 16 ``scan_in`` ports to the chains' first SI pins against 10 ns
+       instead of the core period, on ``core_clk`` and into ``ring_clk``. It rests on ``scan_en`` at 0
+       reaching every SE pin and on the scan cells ignoring SI while SE is 0. The flow's constraints
+       keep the core period, so that the slice's views hold the arc that the top times in shift.
+       Run ``exceptions-01`` predates it.
      - backed by ``make bench-modes`` and ``make scan-proof`` in func and mbist; capture rests on
        the tester's protocol
    * - Setup false path to the scan data pins within each clock, top
