@@ -9,7 +9,7 @@ schedule, with PTP residence update and FCS regeneration. The shared top (`cfw_t
 framer's 128-bit uplink and downlink buses, time-of-day distribution, the register ring controller,
 the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample bus.
 
-<img src="doc/top_layout.png" alt="Top GDS of run final-top-01" width="480">
+<img src="doc/top_layout.png" alt="Top GDS of run top-27" width="480">
 
 The specification is *Peony-CFW interface* (`doc/interface.rst`). *Peony-CFW plan* (`doc/plan.rst`)
 holds the structure, budgets, derived sizes, layout pictures and timing exceptions, and *Peony-CFW
@@ -75,17 +75,23 @@ figure with the run and commit that made it.
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
 
+* Both levels route: the slice to one violation in 82 minutes (drt-07), after the tree builder's
+  spacing rule was cleared on the gated trees (cts-10, drt-06), and the top on the routed slice's
+  views to none (top-27), against 4,311 and 4,133 in the first pass.
+* The top's `scan_en` and `test_mode` are fan-out trees built at placement (shift setup from
+  `scan_en` +1,245 ps against -873 ps, top-24, top-25), its sample stage columns are clocked from
+  taps of their own (port flops 26.7 / 36.2 ps from their mean at FF / SS, top-27), and the slices
+  are balanced against the top's flops over both corners (func setup 0.00 ps after the tree, top-27).
+
 ### Open
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* Detailed routing of both levels, the repair stage on the routed database (`ECO=1`, never run),
-  and every sign-off figure of the second pass. The slice on the fixed RTL has reached its global
-  route (grt-05), and its unbounded detailed route stood at 690 violations after iteration 5 when
-  these figures were written, 659 of them in one 12 by 31 um box of the transit FIFO in the
-  north-east corner, where placement must make room (drt-05).
-* The top's port register skew at FF, its functional setup at the MAC, local and sample inputs and
-  its shift setup at `scan_en` after the tree (top-19).
+* The slice's sign-off (signoff-05): setup -102.7 ps at SS into the register read path, hold
+  -5.7 ps at FF, 302 slew pins, clock slew 63.4 ps at TT, one routing violation where two SRAMs
+  abut, and 3 outputs and 1,595 register next states that differ from the RTL in its rtl check,
+  cause not yet found. The top's sign-off, flat timing and the netlist checks on the new netlists
+  have not run. The repair stage on the routed database has not completed (eco-01, eco-02).
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
