@@ -111,3 +111,5 @@ eco-02,cfw_slice,eco,,,-7.76,,,,"repair stage (ECO=1) on a copy of final-03's ro
 top-26,cfw_top,cts,,,-15.96,,,,"top of f7d3826 with its balance over both corners on final-03's views: core_clk slices' port registers 311.4/465.3 ps against the top's flops 288.3/487.6 ps at FF/SS with 6 delay buffers (ring_clk 16), sample stages 15.4/10.3 ps skew, port flops 26.7/36.2 ps from their mean at FF/SS; hold repair left -15.96 ps at a time of day port register after 816 buffers, and legalisation failed on one hold buffer of u_slice0's mac_rx_tvalid at the north edge (DPL-0036), whose loads are all slice pins, so no database"
 signoff-05,cfw_slice,signoff,-102.7,-4123,-5.7,,1,,"signoff 1.6d on final-03 (commit 3822f56), -j 6, 8,390 s: SIGNOFF FAIL, 16 checks pass (equiv, bench 16 of 16, coverage, mutants, crossings, placement, grid, parasitics, corners, macros, exceptions, sdc among them); lvs and drc fail only on their stale pending rows (removed); constrained fails 3 of 33; rtl fails: 3 outputs (mac_tx_tkeep[1:3]) and 1,595 register next states differ from the RTL with scan_en at 0, not yet read; open: slack (setup -102.7 ps at SS into u_regs/picked, hold -5.7 ps at FF), electrical (302 slew pins at SS), clocks (clock slew 63.4 ps at TT at 3 ring node clock pins against 60), routing (the one M4 spacing where two SRAMs abut), gatesim, power and ir (tool row)"
 top-27,cfw_top,final,0.0,,-15.96,,,,"top of 53f694d (scan enable trees, sample columns on repeated feeds, balance over both corners, hold step fix) on final-03's views: clock tree stage func setup 0.00 ps, hold -15.96 ps at a time of day port register after 816 buffers, shift session -201.63 to +10.01 ps; routed, GDS and views written one corner a session; not signed off in this pass"
+signoff-06,cfw_slice,signoff,-102.7,-4123,-5.7,,,,"signoff 1.6d --only constrained,slack on final-03 with scan_in bounded by the shift period (commit c617c18): constrained 33 of 33 pass (signoff-05: 30 of 33), slack as in signoff-05"
+ci-c617c18,both,CI,,,,,,,"clean clone of c617c18, empty HOME: .ci/run exited without a make error in 40 min (real 39m58s) beside a sign-off run on 4 jobs; function, coverage, flow and early checks of both levels passed"
