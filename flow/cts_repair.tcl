@@ -104,7 +104,11 @@ if {[env_var_equals RING_CLOCK_BALANCE 1]} {
   puts [format "cts: %d delay buffers at ring_clk, mean arrival core_clk %.1f ps, ring_clk %.1f ps" $count $core $ring]
 }
 
-# Repair setup at SS, then hold at FF, and legalise
+# Repair slew, load and fanout against the built tree first: the flow skips the repair at global
+# route, so without this the nets buffered in placement and moved by the tree reached sign-off
+# unrepaired (302 slew misses at SS in signoff-05, worst 0.533 ns against 0.32 ns). Then repair
+# setup at SS, then hold at FF, and legalise.
+repair_design_helper
 repair_timing_helper -setup
 report_worst_slack -max
 report_tns

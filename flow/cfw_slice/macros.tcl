@@ -37,7 +37,7 @@ proc facing {master side} {
   return [expr {($side eq "west") == $pins_west ? "R0" : "MY"}]
 }
 
-# Stack one column from the top of the south band, on the M4 track and row grid
+# Stack one column from the top of the south band, on the M4 track and row grid, a halo apart
 proc stack {insts x side} {
   global dbu south halo_y
   set y [expr {$south + $halo_y}]
@@ -48,7 +48,10 @@ proc stack {insts x side} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts "macros: [$inst getName] ([$master getName]) at $x $y, $orient, pins facing $side"
-    set y [expr {$y + double([$master getHeight]) / $dbu}]
+    # Keep the halo between stacked SRAMs as well: abutted, the descriptor SRAM's M4 obstruction
+    # faced bank 2's rd_out[0] pin 0.048 um above its edge, and that spacing violation stood after
+    # every detailed route (runs drt-06 and drt-07)
+    set y [expr {$y + double([$master getHeight]) / $dbu + $halo_y}]
   }
 }
 
