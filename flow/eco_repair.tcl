@@ -39,6 +39,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 # Setup repair can stop where a changed net's global route is incomplete (RSZ-0074, seen on a
 # small block): the stage then goes on to hold repair and routing with what it has done.
+# Slew and load first, in the functional session, since the flow has no repair after the tree's
+if {$::env(ECO_SETUP)} {
+  repair_design_helper
+}
 if {$::env(ECO_SETUP) && [catch {repair_timing_helper -setup -max_passes 300} message]} {
   puts "eco $name: setup repair stopped: $message"
 }
@@ -83,15 +87,19 @@ foreach net [$block getNets] {
     dict set touched $net_name $net
   }
 }
+# Count the touched nets that come here without wires as well: eco-02 took off none of 761
 set destroyed 0
+set unrouted 0
 dict for {net_name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
+  } else {
+    incr unrouted
   }
 }
-puts "eco $name: [dict size $touched] nets touched, wires taken off $destroyed"
+puts "eco $name: [dict size $touched] nets touched, wires taken off $destroyed, $unrouted already without wires"
 global_route -end_incremental
 
 # Route the touched nets again, then repair antennas on them
