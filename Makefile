@@ -88,7 +88,7 @@ $(STAMPS)/slice-place.hash: $(STAMPS)/slice-floorplan.hash FORCE
 	$(call hash,slice-place,$< flow/scan_chains.tcl flow/place_repair.tcl flow/place_finish.tcl)
 
 $(STAMPS)/slice-cts.hash: $(STAMPS)/slice-place.hash FORCE
-	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_slice_shift.sdc)
+	$(call hash,slice-cts,$< flow/pnr.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/clock_sinks.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_slice_shift.sdc)
 
 $(STAMPS)/slice-check.hash: $(STAMPS)/slice-place.hash FORCE
 	$(call hash,slice-check,$< flow/check_flow.tcl $(foreach m,$(MODES),sdc/cfw_slice_$(m).sdc))

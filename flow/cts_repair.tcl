@@ -18,6 +18,12 @@ if {[llength $scan_inputs] == 0} { error "no scan flop input found" }
 set_false_path -setup -to $scan_inputs
 puts "cts: [llength $scan_inputs] scan inputs left out of setup repair"
 set_wire_rc -clock -layer M5
+
+# Move the tree's outlying sinks to nearer leaves of the same depth
+if {[env_var_equals CLOCK_SINK_REHOME 1]} {
+  source $::env(FLOW_DIR)/clock_sinks.tcl
+  rehome_clock_sinks 30 40
+}
 estimate_parasitics -placement
 
 # Clear the tree builder's wide-spacing rule below the clock gates. It gives every gated tree's

@@ -55,6 +55,10 @@ export SETUP_SLACK_MARGIN = 40
 
 # Clock tree: delay ring_clk at its port to the core clock's mean arrival, for shift
 export RING_CLOCK_BALANCE = 1
+# Move sinks over 30 um from their leaf buffer to a leaf of the same depth within 40 um and half
+# the distance: the tree left ring_clk sinks 118 and 125 um from their buffer, and signoff-05 read
+# 63.4 ps of clock slew at TT on ring node clock pins against 60 ps
+export CLOCK_SINK_REHOME = 1
 
 # Slice signals stay on M1 to M5
 export MAX_ROUTING_LAYER = M5
