@@ -22,24 +22,32 @@ include flow/route.mk
 include flow/cfw_top/route.mk
 include flow/cfw_top/cts.mk
 include flow/drt.mk
-# Repair on the routed database with extracted parasitics, ahead of the filler cells: hold in shift,
-# where the core and ring clocks come in phase, then setup and hold under the flow's constraints.
-# Each session reads the router's own database (5_2_drt.odb, kept by the route stage) or the one
-# before it, and writes 5_2_route.odb, so that the stage can run again. ECO=0 leaves it out.
+# Repair on the routed database with extracted parasitics, ahead of the filler cells: setup and hold
+# under the flow's constraints, then hold in shift, where the core and ring clocks come in phase.
+# The first session reads the router's own database (5_2_drt.odb, kept by the route stage) and
+# leaves its changes unrouted, so the second times their nets without wires and routes both
+# sessions' changes in one detailed route. Each writes 5_2_route.odb, so that the stage can run
+# again. ECO=0 leaves it out.
 ECO ?= 0
-define eco_session
-	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_before ECO_NAME=$(4) \
-	  ECO_DB=$(5) ECO_LABEL='before repair' ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) > /dev/null
+define eco_timing
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_timing ECO_NAME=$(4) \
+	  ECO_DB=$(5) ECO_LABEL='$(6)' ECO_SDC=$(CURDIR)/sdc/$(1)_$(7).sdc ECO_SETUP=$(8) > /dev/null
+	@grep -h -A3 '^eco [a-z_]*: \(before\|after\)' $(BUILD)/$(1)/logs/5_eco_$(4)_timing.log
+endef
+define eco_repair
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
-	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) > /dev/null
-	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_after ECO_NAME=$(4)_after \
-	  ECO_DB=5_2_route.odb ECO_LABEL='after repair' ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) > /dev/null
-	@grep -h -A3 '^eco [a-z_]*: \(before\|after\)' $(BUILD)/$(1)/logs/5_eco_$(4)_before.log $(BUILD)/$(1)/logs/5_eco_$(4)_after.log
+	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) > /dev/null
+	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef
 define eco_stage
 	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
-	$(call eco_session,$(1),$(2),$(3),shift,5_2_drt.odb,0)
-	$(call eco_session,$(1),$(2),$(3),flow,5_2_route.odb,1)
+	$(call eco_timing,$(1),$(2),$(3),flow,5_2_drt.odb,before repair,flow,1)
+	$(call eco_timing,$(1),$(2),$(3),shift_routed,5_2_drt.odb,before repair,shift,0)
+	$(call eco_repair,$(1),$(2),$(3),flow,5_2_drt.odb,1,0)
+	$(call eco_timing,$(1),$(2),$(3),shift,5_2_route.odb,before repair,shift,0)
+	$(call eco_repair,$(1),$(2),$(3),shift,5_2_route.odb,0,1)
+	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
+	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
 endef
 
 # Keep net names apart from cell names in the routed database, ahead of the repair and the filler cells

@@ -102,6 +102,27 @@ dict for {net_name net} $touched {
 puts "eco $name: [dict size $touched] nets touched, wires taken off $destroyed, $unrouted already without wires"
 global_route -end_incremental
 
+# Leave the route to the last session, which routes every session's changes at once
+if {!$::env(ECO_ROUTE)} {
+  global_connect
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# Take the wires off every signal net and route them all again on their guides. Routed around the
+# old wires, eco-03's 493 shift hold buffers left 1,479 shorts and spacing violations that 60
+# iterations did not lower.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco $name: wires taken off all $cleared routed signal nets"
+
 # Route the touched nets again, then repair antennas on them
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${name}_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {

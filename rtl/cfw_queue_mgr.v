@@ -39,7 +39,7 @@ module cfw_queue_mgr (
     output reg          desc_enable,
     output reg          desc_write,
     output reg  [6:0]   desc_address,
-    output reg  [63:0]  desc_write_data,
+    output wire [63:0]  desc_write_data,
     input  wire [63:0]  desc_read_data,
 
     output reg          ev_head_expired,
@@ -128,11 +128,16 @@ module cfw_queue_mgr (
         end
     end
 
+    // Drive the descriptor word's unused top byte as a constant. Held in a register without reset,
+    // it read as its power-up value until the first commit, which the netlist ties to 0.
+    reg  [55:0]  desc_write_low;
+    assign desc_write_data = {8'd0, desc_write_low};
+
     always @(posedge core_clk) begin
         desc_address <= commit_valid ? commit_address : refill_address;
         op_load_queue <= commit_valid ? commit_queue : refill_queue;
         if (commit_valid) begin
-            desc_write_data <= commit_descriptor;
+            desc_write_low <= commit_descriptor[55:0];
         end
     end
 
@@ -154,7 +159,7 @@ module cfw_queue_mgr (
         return_queue <= op_load_queue;
         return_direct <= op_direct;
         if (op_load_valid & op_direct) begin
-            return_write_data <= desc_write_data[55:0];
+            return_write_data <= desc_write_low;
         end
     end
 
