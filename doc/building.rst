@@ -38,8 +38,10 @@ Layout targets
      - The slice to placement, clock tree, global route and detailed route.
    * - ``slice-final``
      - Net renaming, filler cells and GDS of the routed slice. With ``ECO=1``, the repair stage on
-       the routed database runs first: a hold session under the shift constraints, then a setup
-       and hold session under the flow's constraints, each with extraction before and after.
+       the routed database runs first: a setup and hold session under the flow's constraints, then
+       a hold session under the shift constraints, each on extracted parasitics, and one detailed
+       route of every signal net on its guides. Extracted timing in both modes is reported before
+       and after.
    * - ``slice-abstract``
      - The routed slice's LEF and its Liberty at SS, TT and FF, one corner a session, from
        ``sdc/cfw_slice_handoff_views.sdc``, which leaves out the input drivers and leaves
