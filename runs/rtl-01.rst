@@ -18,10 +18,13 @@ drt-08 build's databases, each under a throw-away configuration with the entries
      - 217 of 217
      - 17,836 of 17,869
      - 9 differences, at ``u_desc_sram.u_macro/wd_in[56:63]`` in cycle 0
-   * - placement, clock tree, global and detailed route
+   * - placement, clock tree, global and detailed route, final (final-04)
      - 217 of 217
      - 17,836 of 17,869
      - the same 9
+
+On final-04 itself, ``signoff run --only rtl`` (run rtl-final04) gave the same picture: 6 of 7
+items pass, and the random runs find the 9 differences at ``wd_in[56:63]`` in cycle 0.
 
 The databases from the clock tree stage on were read after the flow's net renaming, since a net
 that shares its name with a cell stops the netlist reader. The ``mac_tx_tkeep`` difference did not
