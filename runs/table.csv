@@ -113,3 +113,15 @@ signoff-05,cfw_slice,signoff,-102.7,-4123,-5.7,,1,,"signoff 1.6d on final-03 (co
 top-27,cfw_top,final,0.0,,-15.96,,,,"top of 53f694d (scan enable trees, sample columns on repeated feeds, balance over both corners, hold step fix) on final-03's views: clock tree stage func setup 0.00 ps, hold -15.96 ps at a time of day port register after 816 buffers, shift session -201.63 to +10.01 ps; routed, GDS and views written one corner a session; not signed off in this pass"
 signoff-06,cfw_slice,signoff,-102.7,-4123,-5.7,,,,"signoff 1.6d --only constrained,slack on final-03 with scan_in bounded by the shift period (commit c617c18): constrained 33 of 33 pass (signoff-05: 30 of 33), slack as in signoff-05"
 ci-c617c18,both,CI,,,,,,,"clean clone of c617c18, empty HOME: .ci/run exited without a make error in 40 min (real 39m58s) beside a sign-off run on 4 jobs; function, coverage, flow and early checks of both levels passed"
+cts-12,cfw_slice,cts,21.6,0.0,10.0,,,,"slice of a6519d4 from an empty build folder (halo between stacked SRAMs, fanout cap of 24, slew repair after the tree): func setup +21.6 ps at SS and hold +10.0 ps at FF on placement parasitics under the functional constraints (-15.7 ps under the flow's, from test_mode); 2,038 hold buffers; shift session -65.21 to +10.01 ps with 105; ring_clk leaf sinks 118 and 125 um from their buffer at 114 ps of clock slew at TT, 48.4 ps worst after re-homing them by hand on a copy"
+grt-08,cfw_slice,grt,,,,0,,,"global route of cts-12: no overflow, 1,083 mm"
+drt-08,cfw_slice,drt,,,,,0,,"detailed route of grt-08 on 12 threads: 33,801, 5,354, 3,998, 89, 24, 9, 9 and 0 violations after iterations 0 to 7; 44 min, 36.3 GB, 893 mm"
+final-04,cfw_slice,final,,,,,,,"fill, GDS and views of drt-08 one corner a session; latency SS core_clk 292.3/419.9 ps, ring_clk 391.9/462.2 ps; the early views of cts-12 read 70 to 80 ps later with the same LEF"
+top-28,cfw_top,cts,0.0,0.0,-63.64,,,,"top of a6519d4 on cts-12's early views, 4 threads: balance pulled apart by the early latencies, func hold -63.64 ps with 4,747 buffers at the cap, shift hold -200.01 to -39.46 ps at the cap; not routed"
+top-29,cfw_top,cts,0.0,0.0,-33.76,,,,"top of a6519d4 on final-04's routed views, 4 threads: core_clk 6 and ring_clk 17 delay buffers, func hold -33.76 ps after 1,139 buffers, shift hold -173.42 to +10.01 ps, core_clk port flops 36.2/49.0 ps from their mean at FF/SS against 42.7; not routed"
+rtl-01,cfw_slice,rtl,,,,,,,"signoff --only rtl on copies of drt-08's databases: 217 of 217 outputs and 17,836 of 17,869 registers proved at every stage, 9 random differences at the descriptor SRAM's wd_in[56:63] in cycle 0; with the queue manager's fix (f9df3e4) on a synthesized netlist all 7 items pass; signoff-05's mac_tx_tkeep difference did not appear"
+rtl-final04,cfw_slice,rtl,,,,,,,"signoff 1.6d --only rtl on final-04 (a6519d4): 6 of 7 items pass, the same 9 random differences at wd_in[56:63]"
+fn-f9df3e4,both,function,,,,,,,"signoff --only design,bench,mutants and coverage at both levels on f9df3e4: slice bench 16 of 16, mutants 96.7%/100%, lines and branches 96.4%/95.3%; top bench 16 of 16, mutants 93.3%/95%, lines and branches 97.4%/94.5%"
+eco-03,cfw_slice,eco,-85.89,-4267,6.87,,0,,"repair stage on a copy of drt-08: first try (a6519d4) stalled at 1,479 router violations routing around the old wires; second (f12337b): functional session unrouted (941 hold buffers, 543 resized), shift session 266 hold buffers, all 91,304 signal nets routed on their guides to 0 violations in 57 min at 36.7 GB; hold -12.89 to +6.87 ps at FF, setup -52.63 to -85.89 ps at SS under the flow constraints"
+signoff-07,cfw_slice,signoff,-52.6,-395,-12.9,,0,,"signoff 1.6d --only slack,electrical,clocks,routing,antenna -j 4 on final-04 (a6519d4, no repair stage): setup -52.6 ps at SS (34 endpoints) from the core reset synchroniser into register unit clock gate enables, capture -28.8 ps; hold -12.9 ps at FF at 26 scan hops; 4 slew pins at SS (worst 0.396 ns); routing passes; clocks unfinished when recorded"
+signoff-08,cfw_slice,signoff,-97.3,-4280,,,0,,"the same checks on eco-03's result: hold and slew met, routing passes, setup -97.3 ps at SS (217 endpoints) from timebase[18] through five hold buffers of the repair stage; clocks unfinished when recorded"

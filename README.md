@@ -24,7 +24,8 @@ them all.
 The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
 whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
-(run tests-01). Open items stand in `signoff/pending`, each with its figure. The table gives each
+(run tests-01) and one for sign-off's rtl check (rtl-01, commit f9df3e4), on which no layout has been
+built yet. Open items stand in `signoff/pending`, each with its figure. The table gives each
 figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -43,16 +44,16 @@ figure with the run and commit that made it.
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
-| Slice timing after the clock tree, placement parasitics | met in every mode | setup +9.82 ps at SS with a 40 ps repair margin; hold +10.0 ps at FF and in shift | cts-11 | 2376797 | met |
-| Slice global route | no overflow | none, 1,044 mm | grt-07 | 2376797 | met |
-| Slice detailed route and GDS | clean | 1 violation after 82 minutes (M4 spacing where the east column's SRAMs abut), GDS and views written | drt-07, final-03 | 2376797 | open |
-| Top clock trees, skew at port registers | the plan's | port flops 26.7 / 36.2 ps from their mean at FF / SS (limit 42.7 ps), sample stages 15.4 / 10.3 ps; func setup 0.00 ps and hold -15.96 ps after the tree, shift hold +10.0 ps | top-26, top-27 | 53f694d | open |
+| Slice timing after the clock tree, placement parasitics | met in every mode | func setup +21.6 ps at SS with a 40 ps repair margin, hold +10.0 ps at FF; shift hold +10.01 ps | cts-12 | a6519d4 | met |
+| Slice global route | no overflow | none, 1,083 mm | grt-08 | a6519d4 | met |
+| Slice detailed route and GDS | clean | 0 violations after 44 minutes with a halo between stacked SRAMs, GDS and views written; sign-off's routing check not yet run on it | drt-08, final-04 | a6519d4 | met |
+| Top clock trees, skew at port registers | the plan's | on drt-08's views: port flops 36.2 / 49.0 ps from their mean at FF / SS (limit 42.7 ps); func setup 0.00 ps and hold -33.76 ps after the tree, shift hold +10.01 ps | top-29 | a6519d4 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | routed to GDS and views on the routed slice's views, not yet signed off | top-27 | 53f694d | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | FAIL: 16 checks pass; setup -102.7 ps and hold -5.7 ps, 302 slew pins, clock slew 63.4 ps at TT, one routing violation, rtl outputs mac_tx_tkeep[1:3] differ, gatesim, power and ir a tool row | signoff-05 | 3822f56 | open |
+| Sign-off of the slice | SIGNOFF PASS | last full run FAIL (signoff-05, 3822f56): 16 checks pass. On the rebuilt slice, partial runs: routing passes, setup -52.6 ps at SS, hold -12.9 ps at FF, 4 slew pins (signoff-07); with the repair stage hold and slew met and setup -97.3 ps (signoff-08); rtl differs only at the descriptor SRAM's top write byte, fixed in the RTL (rtl-final04, rtl-01) | signoff-07, signoff-08, rtl-final04 | a6519d4, f12337b | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
 ### Closed
@@ -75,9 +76,11 @@ figure with the run and commit that made it.
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
 
-* Both levels route: the slice to one violation in 82 minutes (drt-07), after the tree builder's
-  spacing rule was cleared on the gated trees (cts-10, drt-06), and the top on the routed slice's
-  views to none (top-27), against 4,311 and 4,133 in the first pass.
+* Both levels route clean: the slice to 0 violations in 44 minutes with a halo between stacked
+  SRAMs (drt-08), which sign-off's routing check passes (signoff-07), and the top on the routed
+  slice's views (top-27), against 4,311 and 4,133 in the first pass.
+* The slice's slew misses at SS fell from 302 pins to 4 with a fanout cap of 24 and slew repair
+  after the clock tree (signoff-07).
 * The top's `scan_en` and `test_mode` are fan-out trees built at placement (shift setup from
   `scan_en` +1,245 ps against -873 ps, top-24, top-25), its sample stage columns are clocked from
   taps of their own (port flops 26.7 / 36.2 ps from their mean at FF / SS, top-27), and the slices
@@ -87,11 +90,13 @@ figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice's sign-off (signoff-05): setup -102.7 ps at SS into the register read path, hold
-  -5.7 ps at FF, 302 slew pins, clock slew 63.4 ps at TT, one routing violation where two SRAMs
-  abut, and 3 outputs and 1,595 register next states that differ from the RTL in its rtl check,
-  cause not yet found. The top's sign-off, flat timing and the netlist checks on the new netlists
-  have not run. The repair stage on the routed database has not completed (eco-01, eco-02).
+* The slice's timing (signoff-07): setup -52.6 ps at SS from the core reset synchroniser into the
+  register unit's clock gate enables, hold -12.9 ps at FF at scan hops, and 4 slew pins. The
+  repair stage on the routed database now completes (eco-03) and closes hold and slew, but its
+  route of every net costs setup (-97.3 ps, signoff-08), so it is not the default. The clock slew
+  fix (re-homing outlying sinks) and the RTL fix for the rtl check are committed but not yet in a
+  built layout. The full sign-off of the rebuilt slice, the top's route and sign-off, flat timing
+  and the netlist checks on the new netlists have not run.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
