@@ -572,7 +572,7 @@ are the slice's supply pins. The straps cross the SRAMs and join their M4 supply
 signals use M2 to M5.
 
 The pictures show the slice placed on the fixed RTL with its chains stitched (run ``place-07``,
-``make BUILD=build/flow2 doc/slice_placed.png``) and the first pass's GDS (run ``final-01``, ``make
+``make BUILD=build/flow2 doc/slice_placed.png``) and the GDS of run ``final-04`` (``make
 doc/slice_layout.png``).
 
 .. image:: slice_placed.png
