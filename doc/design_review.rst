@@ -7,8 +7,8 @@ budgets. A second reading of the plan and the requirements added rows R15 to R20
 R20 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
 interface*. Rows R21 to R26 come from directed tests written later against weak points of the RTL.
 Where such a test failed, the fix is in the RTL, and rows R24 and R26 record tests that found no
-fault. Rows R27 to R39 come from the first pass of the layout and its sign-off runs, and their fixes
-are in the flow, the constraints and the scan script. The last column names the testbench run or
+fault. Rows R27 to R41 come from the first pass of the layout and its sign-off runs, and their fixes
+are in the flow, the constraints and the scan script, but for R41, whose fix is in the RTL. The last column names the testbench run or
 flow run that shows the fix. Benches are named by level and the run's plusargs.
 
 .. list-table::
@@ -265,9 +265,11 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        route then fell to 690 after iteration 5, 659 of them in one box of the transit FIFO's clock
        gates and their branch buffers, whose root nets stacked there under the tree builder's
        double-spacing rule. The rule is cleared on the 514 nets below the clock gates, and the route
-       ends in 48 minutes with one violation, an M4 spacing at a queue SRAM's read data pin.
+       ends in 48 minutes with one violation, an M4 spacing at a queue SRAM's read data pin where two
+       SRAMs of one column abutted. With the row halo kept between stacked SRAMs the route ends at
+       0 in 44 minutes, and sign-off's routing check passes.
      - runs ``place-05``, ``drt-03``, ``drt-05``, ``cts-08``, ``cts-09``, ``place-09``, ``cts-10``,
-       ``drt-06``
+       ``drt-06``, ``drt-08``, ``signoff-07``
    * - R33
      - The flow held ``test_mode`` at 0, so repair left its nets unbuffered (4.155 ns of slew at the
        SRAM wrappers), and the tree builder saw the SRAM bypass gates as unclocked and padded their
@@ -287,8 +289,11 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        constraints, and the routed repair stage uses the same margin, in a shift session and a
        session under the flow's constraints. Its first run on the routed slice placed 423 shift
        hold buffers and stopped in the router at a pin without an access point, which the stage
-       now handles by rerouting the nets around it.
-     - runs ``cts-05``, ``cts-07``, ``eco-01``
+       now handles by rerouting the nets around it. Routed around the old wires, its changes left
+       1,479 violations, so the stage now routes every signal net again on its guides in one route
+       after both sessions. That run closes hold (+6.87 ps at FF) but leaves setup 33 ps worse, and
+       the stage is not yet the default.
+     - runs ``cts-05``, ``cts-07``, ``eco-01``, ``eco-03``, ``signoff-08``
    * - R35
      - The chains hopped between gated and free branches of the tree, which the builder clocks 50 to
        80 ps apart at FF, so 4,679 of 5,492 hold misses before repair were chain hops.
@@ -331,5 +336,24 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        constraints, backed as the top's exceptions, with the flow's constraints keeping the core
        period for the views. A false path there had left the crossing into the ring clock unbounded
        (signoff-05). Setup is repaired
-       after the tree to a 40 ps margin, and slew and load to 20% inside their limits.
-     - runs ``signoff-04``, ``signoff-05``, ``signoff-06``
+       after the tree to a 40 ps margin, and slew and load to 20% inside their limits. The slew
+       misses sat on buffered nets of up to 128 loads, so the flow caps fanout at 24 and repairs
+       slew again after the tree: 4 pins stay over the limit, against 302.
+     - runs ``signoff-04``, ``signoff-05``, ``signoff-06``, ``signoff-07``
+   * - R40
+     - The tree builder left clock sinks on leaves up to 125 um away (``ring_clk`` at the ring
+       node, 114 ps of clock slew at TT on placement parasitics), and sign-off read 63.4 ps at ring
+       node clock pins against 60 ps.
+     - minor
+     - After the tree, each sink over 30 um from its leaf buffer moves to the nearest leaf of the
+       same root and depth within 40 um and half its distance. On a copy of cts-12's tree the worst
+       register clock slew fell to 48.4 ps. Not yet in a built layout.
+     - run ``drt-08``
+   * - R41
+     - Sign-off's rtl check found the descriptor SRAM's top write byte different from the RTL in
+       cycle 0: the queue manager held it in a register without reset that only ever loads 0, which
+       synthesis ties to 0.
+     - minor
+     - The queue manager drives the byte as a constant. A netlist synthesized from the fixed RTL
+       passes the check; the layout is not yet rebuilt on it.
+     - runs ``rtl-01``, ``rtl-final04``
