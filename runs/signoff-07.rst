@@ -34,6 +34,10 @@ SIGNOFF PARTIAL.
      - 1 violation
      - passes
      - passes
+   * - clock slew at TT
+     - 63.4 ps at 3 ring node pins
+     - 166.1 ps at ``u_ring_node/request_data[12]``, 3 pins
+     - not finished
 
 signoff-07's worst setup path runs from the core reset synchroniser's last stage into the enables
 of the register unit's clock gates::
@@ -49,5 +53,9 @@ them (``hold28845`` to ``hold28848`` and ``hold29110``) between the port and ``t
 
     timebase[18] to timebase_q[18]$_DFF_P_/D   -0.0973 ns
 
-The clocks check had not finished on either database when this record was written, and drc, lvs,
-rtl (see rtl-01 and rtl-final04) and the rest did not run on either.
+The clock slew misses are the outlying sinks that drt-08 found on cts-12's tree: the register at
+166.1 ps hangs on a ``ring_clk`` leaf buffer 125 um away. The re-homing step of commit a5bc5fc is
+aimed at them and has not yet run in a build.
+
+The clocks check had not finished on signoff-08 when this record was written, and drc, lvs, rtl (see
+rtl-01 and rtl-final04) and the rest did not run on either database.

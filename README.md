@@ -53,7 +53,7 @@ figure with the run and commit that made it.
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | last full run FAIL (signoff-05, 3822f56): 16 checks pass. On the rebuilt slice, partial runs: routing passes, setup -52.6 ps at SS, hold -12.9 ps at FF, 4 slew pins (signoff-07); with the repair stage hold and slew met and setup -97.3 ps (signoff-08); rtl differs only at the descriptor SRAM's top write byte, fixed in the RTL (rtl-final04, rtl-01) | signoff-07, signoff-08, rtl-final04 | a6519d4, f12337b | open |
+| Sign-off of the slice | SIGNOFF PASS | last full run FAIL (signoff-05, 3822f56): 16 checks pass. On the rebuilt slice, partial runs: routing passes, setup -52.6 ps at SS, hold -12.9 ps at FF, 4 slew pins, clock slew 166.1 ps at TT at 3 outlying ring node sinks (signoff-07); with the repair stage hold and slew met and setup -97.3 ps (signoff-08); rtl differs only at the descriptor SRAM's top write byte, fixed in the RTL (rtl-final04, rtl-01) | signoff-07, signoff-08, rtl-final04 | a6519d4, f12337b | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
 ### Closed
@@ -91,7 +91,8 @@ figure with the run and commit that made it.
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
 * The slice's timing (signoff-07): setup -52.6 ps at SS from the core reset synchroniser into the
-  register unit's clock gate enables, hold -12.9 ps at FF at scan hops, and 4 slew pins. The
+  register unit's clock gate enables, hold -12.9 ps at FF at scan hops, 4 slew pins, and clock
+  slew of 166.1 ps at TT at three sinks that the tree left on far leaves. The
   repair stage on the routed database now completes (eco-03) and closes hold and slew, but its
   route of every net costs setup (-97.3 ps, signoff-08), so it is not the default. The clock slew
   fix (re-homing outlying sinks) and the RTL fix for the rtl check are committed but not yet in a
