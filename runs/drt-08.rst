@@ -71,7 +71,7 @@ slew against the 60 ps limit; signoff-05 read 63.4 ps on ring node clock pins af
 
 ``flow/clock_sinks.tcl`` moves each such sink to the nearest leaf of the same root at the same
 buffer depth, within 40 um and half its present distance, and leaves SRAM clock pins on their delay
-branches. Run by hand on a copy of cts-12's tree, it moved 37 sinks and left 11:
+branches. Run in a session of its own on a copy of cts-12's tree, it moved 37 sinks and left 11:
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,7 @@ signoff-05,cfw_slice,signoff,-102.7,-4123,-5.7,,1,,"signoff 1.6d on final-03 (co
 top-27,cfw_top,final,0.0,,-15.96,,,,"top of 53f694d (scan enable trees, sample columns on repeated feeds, balance over both corners, hold step fix) on final-03's views: clock tree stage func setup 0.00 ps, hold -15.96 ps at a time of day port register after 816 buffers, shift session -201.63 to +10.01 ps; routed, GDS and views written one corner a session; not signed off in this pass"
 signoff-06,cfw_slice,signoff,-102.7,-4123,-5.7,,,,"signoff 1.6d --only constrained,slack on final-03 with scan_in bounded by the shift period (commit c617c18): constrained 33 of 33 pass (signoff-05: 30 of 33), slack as in signoff-05"
 ci-c617c18,both,CI,,,,,,,"clean clone of c617c18, empty HOME: .ci/run exited without a make error in 40 min (real 39m58s) beside a sign-off run on 4 jobs; function, coverage, flow and early checks of both levels passed"
-cts-12,cfw_slice,cts,21.6,0.0,10.0,,,,"slice of a6519d4 from an empty build folder (halo between stacked SRAMs, fanout cap of 24, slew repair after the tree): func setup +21.6 ps at SS and hold +10.0 ps at FF on placement parasitics under the functional constraints (-15.7 ps under the flow's, from test_mode); 2,038 hold buffers; shift session -65.21 to +10.01 ps with 105; ring_clk leaf sinks 118 and 125 um from their buffer at 114 ps of clock slew at TT, 48.4 ps worst after re-homing them by hand on a copy"
+cts-12,cfw_slice,cts,21.6,0.0,10.0,,,,"slice of a6519d4 from an empty build folder (halo between stacked SRAMs, fanout cap of 24, slew repair after the tree): func setup +21.6 ps at SS and hold +10.0 ps at FF on placement parasitics under the functional constraints (-15.7 ps under the flow's, from test_mode); 2,038 hold buffers; shift session -65.21 to +10.01 ps with 105; ring_clk leaf sinks 118 and 125 um from their buffer at 114 ps of clock slew at TT, 48.4 ps worst after re-homing them on a copy in a session of its own"
 grt-08,cfw_slice,grt,,,,0,,,"global route of cts-12: no overflow, 1,083 mm"
 drt-08,cfw_slice,drt,,,,,0,,"detailed route of grt-08 on 12 threads: 33,801, 5,354, 3,998, 89, 24, 9, 9 and 0 violations after iterations 0 to 7; 44 min, 36.3 GB, 893 mm"
 final-04,cfw_slice,final,,,,,,,"fill, GDS and views of drt-08 one corner a session; latency SS core_clk 292.3/419.9 ps, ring_clk 391.9/462.2 ps; the early views of cts-12 read 70 to 80 ps later with the same LEF"
