@@ -37,7 +37,7 @@ SIGNOFF PARTIAL.
    * - clock slew at TT
      - 63.4 ps at 3 ring node pins
      - 166.1 ps at ``u_ring_node/request_data[12]``, 3 pins
-     - not finished
+     - 161.0 ps at the same pin, 3 pins
 
 signoff-07's worst setup path runs from the core reset synchroniser's last stage into the enables
 of the register unit's clock gates::
@@ -57,5 +57,4 @@ The clock slew misses are the outlying sinks that drt-08 found on cts-12's tree:
 166.1 ps hangs on a ``ring_clk`` leaf buffer 125 um away. The re-homing step of commit a5bc5fc is
 aimed at them and has not yet run in a build.
 
-The clocks check had not finished on signoff-08 when this record was written, and drc, lvs, rtl (see
-rtl-01 and rtl-final04) and the rest did not run on either database.
+drc, lvs, rtl (see rtl-01 and rtl-final04) and the rest did not run on either database.
