@@ -125,3 +125,4 @@ fn-f9df3e4,both,function,,,,,,,"signoff --only design,bench,mutants and coverage
 eco-03,cfw_slice,eco,-85.89,-4267,6.87,,0,,"repair stage on a copy of drt-08: first try (a6519d4) stalled at 1,479 router violations routing around the old wires; second (f12337b): functional session unrouted (941 hold buffers, 543 resized), shift session 266 hold buffers, all 91,304 signal nets routed on their guides to 0 violations in 57 min at 36.7 GB; hold -12.89 to +6.87 ps at FF, setup -52.63 to -85.89 ps at SS under the flow constraints"
 signoff-07,cfw_slice,signoff,-52.6,-395,-12.9,,0,,"signoff 1.6d --only slack,electrical,clocks,routing,antenna -j 4 on final-04 (a6519d4, no repair stage): setup -52.6 ps at SS (34 endpoints) from the core reset synchroniser into register unit clock gate enables, capture -28.8 ps; hold -12.9 ps at FF at 26 scan hops; 4 slew pins at SS (worst 0.396 ns); routing passes; clock slew 166.1 ps at TT at u_ring_node/request_data[12] (3 pins, limit 60)"
 signoff-08,cfw_slice,signoff,-97.3,-4280,,,0,,"the same checks on eco-03's result: hold and slew met, routing passes, setup -97.3 ps at SS (217 endpoints) from timebase[18] through five hold buffers of the repair stage; clock slew 161.0 ps at TT at the same 3 sinks"
+ci-8e3d8b5,both,CI,,,,,,,"clean clone of 8e3d8b5, empty HOME: .ci/run exited without a make error in 29 min (real 28m46s) beside two partial sign-off runs; function, coverage, flow, chain, floorplan and early checks of both levels passed; an earlier try on d54f207 was killed for memory in its flow check by the kernel beside two sign-off routing checks"
