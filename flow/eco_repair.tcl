@@ -123,7 +123,7 @@ foreach net [$block getNets] {
 }
 puts "eco $name: wires taken off all $cleared routed signal nets"
 
-# Route the touched nets again, then repair antennas on them
+# Route every signal net on its guides, then repair antennas
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${name}_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
