@@ -29,6 +29,13 @@ include flow/drt.mk
 # sessions' changes in one detailed route. Each writes 5_2_route.odb, so that the stage can run
 # again. ECO=0 leaves it out.
 ECO ?= 0
+# Hold repair's margin, the setup margin that it keeps, and for the shift session each clock's
+# functional period and setup uncertainty (ps), which guard functional setup there
+ECO_HOLD_MARGIN := 10
+ECO_SETUP_MARGIN := 20
+ECO_GUARD_cfw_slice := core_clk 853.333 25.6 ring_clk 4000 120
+ECO_GUARD_cfw_top := core_clk 853.333 25.6 ring_clk 4000 120 tck 10000 300
+ECO_SETTINGS = $(ECO) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
 define eco_timing
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_timing ECO_NAME=$(4) \
 	  ECO_DB=$(5) ECO_LABEL='$(6)' ECO_SDC=$(CURDIR)/sdc/$(1)_$(7).sdc ECO_SETUP=$(8) > /dev/null
@@ -36,7 +43,8 @@ define eco_timing
 endef
 define eco_repair
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
-	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) > /dev/null
+	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' > /dev/null
 	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef
 define eco_stage
@@ -151,7 +159,7 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(ECO))
+	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(call ECO_SETTINGS,cfw_slice))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
@@ -252,7 +260,10 @@ $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	  flow/cfw_top/cts_report.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
-	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
+
+$(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
+	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
@@ -267,7 +278,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 	cp $@ $(TOP)/results/5_2_drt.odb
 
 # The GDS takes in the routed slice's
-$(TOP)/results/6_final.gds: $(STAMPS)/top-route.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
+$(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
@@ -282,7 +293,7 @@ top-final: $(TOP)/results/6_final.gds
 # views whatever SLICE_VIEWS the layout was built with, and follow those views' content.
 ROUTED_SLICE_VIEWS := $(abspath $(SLICE)/results)
 
-$(STAMPS)/top-views.hash: $(STAMPS)/top-route.hash $(SLICE)/results/cfw_slice_slow.lib FORCE
+$(STAMPS)/top-views.hash: $(STAMPS)/top-eco.hash $(SLICE)/results/cfw_slice_slow.lib FORCE
 	$(call hash,top-views,$< $(addprefix $(SLICE)/results/cfw_slice,.lef _fast.lib _typ.lib _slow.lib))
 
 $(TOP)/results/cfw_top_slow.lib: $(STAMPS)/top-views.hash | $(TOP)/results/6_final.gds
@@ -303,7 +314,7 @@ views: slice-abstract top-abstract
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/handoff_views.py --out $(VIEWS) --logs build/views_logs \
 	  --corners '$(VIEW_CORNERS)' --modes '$(MODES)' \
 	  --level cfw_slice $(SLICE)/results $(STAMPS)/slice-eco.hash $(STAMPS)/slice-views.hash \
-	  --level cfw_top $(TOP)/results $(STAMPS)/top-route.hash $(STAMPS)/top-views.hash
+	  --level cfw_top $(TOP)/results $(STAMPS)/top-eco.hash $(STAMPS)/top-views.hash
 
 # Both levels to GDS and their views, then sign-off of each and the project's own checks
 .PHONY: signoff

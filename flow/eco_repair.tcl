@@ -46,8 +46,37 @@ if {$::env(ECO_SETUP)} {
 if {$::env(ECO_SETUP) && [catch {repair_timing_helper -setup -max_passes 300} message]} {
   puts "eco $name: setup repair stopped: $message"
 }
-# Reaching the cap stops hold repair with an error, and the misses left go on to sign-off.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
+# In the shift session, guard the functional setup of every path that both modes time. Shift
+# clocks run at 10 ns, so hold repair there saw room for any delay, and in eco-03 it put hold
+# buffers on the port path from timebase[18], which functional setup then missed by 97.3 ps
+# (signoff-08). ECO_GUARD lists each clock with its functional period and setup uncertainty; each
+# clock's setup uncertainty here is raised by its shift period less its functional period, so that
+# a setup check in this session has the functional window. Paths that only scan uses keep no setup
+# check, since the guard would fail every one of them: into scan data and enable pins and lockup
+# latches, from scan_in and scan_en, and to scan_out.
+if {!$::env(ECO_SETUP) && [env_var_exists_and_non_empty ECO_GUARD]} {
+  foreach {clock_name period uncertainty} $::env(ECO_GUARD) {
+    set clock [get_clocks $clock_name]
+    if {[llength $clock] != 1} { error "eco $name: no clock $clock_name for the setup guard" }
+    set shift_period [get_property $clock period]
+    set guard [expr {$shift_period - $period + $uncertainty}]
+    set_clock_uncertainty -setup $guard $clock
+    puts "eco $name: setup guard on $clock_name, uncertainty $guard ps over a period of $shift_period ps"
+  }
+  set scan_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI || lib_pin_name == SE"]
+  lappend scan_pins {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  lappend scan_pins {*}[get_pins -quiet -of_objects [get_cells -quiet scan_lockup_*] -filter "direction == input"]
+  lappend scan_pins {*}[get_pins -quiet {u_slice*/scan_en u_slice*/scan_in*}]
+  if {[llength $scan_pins] == 0} { error "eco $name: no scan pin found for the setup guard" }
+  set_false_path -setup -to $scan_pins
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
+# Reaching the cap stops hold repair with an error, and the misses left go on to sign-off. Repair
+# keeps a setup margin, since the route that follows changes every wire: after eco-03's route
+# setup read 33 ps worse than repair had left it.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose} message]} {
   puts "eco $name: hold repair stopped: $message"
 }
 
