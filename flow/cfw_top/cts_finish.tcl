@@ -303,6 +303,94 @@ foreach tap [lsort [lmap inst [get_cells *_clock_tap_*] { get_full_name $inst }]
   puts "cts: [llength $pins] registers of $tap at [join $offsets { and }] ps from the core clock flops' mean (slow and fast)"
 }
 
+# Move each port flop that stands more than a limit from the mean of its clock's flops, at either
+# corner, to a leaf of the same root within a radius whose registers stand nearest that mean. In
+# top-30 the tree left the input stage's out_valid and in_ready of u_ul_bus 48.6 ps after the core
+# clock flops' mean at SS, on a leaf whose other registers sat 23 ps earlier, against the
+# specification's 42.7 ps for port registers.
+source $::env(FLOW_DIR)/clock_sinks.tcl
+proc rehome_port_flops {limit radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flops [flop_clock_pins *]
+  set latency [clock_latency_at $flops]
+  set objects {}
+  foreach pin $flops { dict set objects [get_full_name $pin] $pin }
+  # Each leaf's clock, root and mean latency at each corner, from the registers that it drives
+  set leaves {}
+  dict for {clock corners} $latency {
+    dict for {pin value} [dict get $corners slow] {
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects [dict get $objects $pin]]] findITerm CLK]
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![clock_is_buffer [$driver getInst]]} continue
+      set key [$net getName]
+      if {![dict exists $leaves $key]} {
+        dict set leaves $key [dict create net $net clock $clock root [lindex [clock_root $net] 0] \
+          center [clock_center [$driver getInst]] slow {} fast {}]
+      }
+      dict set leaves $key slow [concat [dict get $leaves $key slow] $value]
+      dict set leaves $key fast [concat [dict get $leaves $key fast] [dict get $corners fast $pin]]
+    }
+  }
+  set means {}
+  dict for {clock corners} $latency {
+    foreach corner {slow fast} {
+      set values [dict values [dict get $corners $corner]]
+      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  proc leaf_offset {leaf means} {
+    set worst 0.0
+    foreach corner {slow fast} {
+      set values [dict get $leaf $corner]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set worst [expr {max($worst, abs($mean - [dict get $means [dict get $leaf clock] $corner]))}]
+    }
+    return $worst
+  }
+  set moved 0
+  set left 0
+  foreach pin [port_clock_pins ports] {
+    set name [get_full_name $pin]
+    set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+    if {![dict exists $latency $clock slow $name]} continue
+    set offset 0.0
+    foreach corner {slow fast} {
+      set offset [expr {max($offset, abs([dict get $latency $clock $corner $name] - [dict get $means $clock $corner]))}]
+    }
+    if {$offset <= $limit} continue
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    set net [$iterm getNet]
+    set root [lindex [clock_root $net] 0]
+    lassign [clock_center [$iterm getInst]] x y
+    set best NULL
+    set best_offset $offset
+    dict for {key leaf} $leaves {
+      if {[dict get $leaf root] ne $root || [dict get $leaf net] eq $net} continue
+      lassign [dict get $leaf center] leaf_x leaf_y
+      if {(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu > $radius} continue
+      set leaf_offset [leaf_offset $leaf $means]
+      if {$leaf_offset < $best_offset} {
+        set best $key
+        set best_offset $leaf_offset
+      }
+    }
+    if {$best eq "NULL"} {
+      puts [format "cts: port flop %s stays, %.1f ps from its clock's mean, no leaf nearer the mean within %.0f um" $name $offset $radius]
+      incr left
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $leaves $best net]
+    puts [format "cts: port flop %s moved from %s (%.1f ps from the mean) to %s (its registers at most %.1f ps)" $name [$net getName] $offset $best $best_offset]
+    incr moved
+  }
+  puts "cts: $moved port flops moved nearer their clock's mean, $left left"
+}
+rehome_port_flops $::env(CTS_PORT_FLOP_LIMIT) $::env(CTS_PORT_FLOP_RADIUS)
+estimate_parasitics -placement
+
 report_clock_groups
 
 # Repair as on the slice
