@@ -347,13 +347,14 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - minor
      - After the tree, each sink over 30 um from its leaf buffer moves to the nearest leaf of the
        same root and depth within 40 um and half its distance. On a copy of cts-12's tree the worst
-       register clock slew fell to 48.4 ps. Not yet in a built layout.
-     - run ``drt-08``
+       register clock slew fell to 48.4 ps. In the rebuilt slice it moved 13 sinks, and sign-off's
+       clocks check passes (signoff-09).
+     - runs ``drt-08``, ``final-05``, ``signoff-09``
    * - R41
      - Sign-off's rtl check found the descriptor SRAM's top write byte different from the RTL in
        cycle 0: the queue manager held it in a register without reset that only ever loads 0, which
        synthesis ties to 0.
      - minor
      - The queue manager drives the byte as a constant. A netlist synthesized from the fixed RTL
-       passes the check; the layout is not yet rebuilt on it.
-     - runs ``rtl-01``, ``rtl-final04``
+       passes the check, and so does the slice rebuilt on it (signoff-09).
+     - runs ``rtl-01``, ``rtl-final04``, ``signoff-09``
