@@ -126,3 +126,8 @@ eco-03,cfw_slice,eco,-85.89,-4267,6.87,,0,,"repair stage on a copy of drt-08: fi
 signoff-07,cfw_slice,signoff,-52.6,-395,-12.9,,0,,"signoff 1.6d --only slack,electrical,clocks,routing,antenna -j 4 on final-04 (a6519d4, no repair stage): setup -52.6 ps at SS (34 endpoints) from the core reset synchroniser into register unit clock gate enables, capture -28.8 ps; hold -12.9 ps at FF at 26 scan hops; 4 slew pins at SS (worst 0.396 ns); routing passes; clock slew 166.1 ps at TT at u_ring_node/request_data[12] (3 pins, limit 60)"
 signoff-08,cfw_slice,signoff,-97.3,-4280,,,0,,"the same checks on eco-03's result: hold and slew met, routing passes, setup -97.3 ps at SS (217 endpoints) from timebase[18] through five hold buffers of the repair stage; clock slew 161.0 ps at TT at the same 3 sinks"
 ci-8e3d8b5,both,CI,,,,,,,"clean clone of 8e3d8b5, empty HOME: .ci/run exited without a make error in 29 min (real 28m46s) beside two partial sign-off runs; function, coverage, flow, chain, floorplan and early checks of both levels passed; an earlier try on d54f207 was killed for memory in its flow check by the kernel beside two sign-off routing checks"
+cts-13,cfw_slice,cts,4.4,,10.01,,,,"slice of a47d5ec from an empty build folder on a new machine: 13 outlying clock sinks moved to nearer leaves, 24 left; 14 ring_clk delay buffers; func setup +4.4 ps at SS (functional constraints, at mac_tx_tready into u_egress), -22.6 ps under the flow constraints from test_mode into the ring node; 1,315 scan data buffers and 1,964 hold buffers, shift -40.28 to +10.01 ps with 87"
+grt-09,cfw_slice,grt,,,,0,,,"no overflow, 1,063 mm"
+drt-09,cfw_slice,drt,,,,,0,,"0 violations after iteration 7 in 31 min on 12 threads at 35.9 GB: 33,727, 5,096, 3,868, 118, 9, 1, 1, 0; 878 mm of wire"
+final-05,cfw_slice,final,,,,,,,"filled, GDS and the three views one corner a session, no repair stage; about an hour from synthesis to views"
+signoff-09,cfw_slice,signoff,-34.0,-506,-6.5,,,,"signoff 1.6d --only slack,electrical,clocks,rtl -j 4 on copies of final-05 (a47d5ec, no repair stage): setup -34.0 ps at SS (31 endpoints) from u_regs/select_address[8] into u_regs/picked[7], whose gated clock arrives 84 ps before the launching register's; hold -6.5 ps at FF at 11 scan hops; 1 slew pin at 0.3219 ns; clocks and rtl pass but for their pending rows, which nothing fails"
