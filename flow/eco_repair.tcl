@@ -43,7 +43,9 @@ global_route -start_incremental
 if {$::env(ECO_SETUP)} {
   repair_design_helper
 }
-if {$::env(ECO_SETUP) && [catch {repair_timing_helper -setup -max_passes 300} message]} {
+# Size and swap only: in eco-04 a gate clone that repair judged on estimated wires drove 9 loads
+# and 49 fF from an AND4x1 once routed, at 798 ps of slew, and setup fell from -34.0 to -248.6 ps.
+if {$::env(ECO_SETUP) && [catch {repair_timing_helper -setup -max_passes 300 -skip_gate_cloning -skip_buffering -skip_buffer_removal} message]} {
   puts "eco $name: setup repair stopped: $message"
 }
 # In the shift session, guard the functional setup of every path that both modes time. Shift
