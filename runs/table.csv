@@ -131,3 +131,5 @@ grt-09,cfw_slice,grt,,,,0,,,"no overflow, 1,063 mm"
 drt-09,cfw_slice,drt,,,,,0,,"0 violations after iteration 7 in 31 min on 12 threads at 35.9 GB: 33,727, 5,096, 3,868, 118, 9, 1, 1, 0; 878 mm of wire"
 final-05,cfw_slice,final,,,,,,,"filled, GDS and the three views one corner a session, no repair stage; about an hour from synthesis to views"
 signoff-09,cfw_slice,signoff,-34.0,-506,-6.5,,,,"signoff 1.6d --only slack,electrical,clocks,rtl -j 4 on copies of final-05 (a47d5ec, no repair stage): setup -34.0 ps at SS (31 endpoints) from u_regs/select_address[8] into u_regs/picked[7], whose gated clock arrives 84 ps before the launching register's; hold -6.5 ps at FF at 11 scan hops; 1 slew pin at 0.3219 ns; clocks and rtl pass but for their pending rows, which nothing fails"
+eco-04,cfw_slice,eco,-248.64,,6.98,,0,,"repair stage of aea4178 on drt-09: shift-session setup guard and a 20 ps setup margin in hold repair; a gate clone of setup repair drove 49 fF at 798 ps of slew once routed, so setup fell from -34.02 to -248.64 ps (flow constraints); hold -6.54 to +6.98 ps"
+eco-05,cfw_slice,eco,-91.12,-1392,6.20,,0,,"repair stage of b0049b2 (setup repair sizes and swaps only) on drt-09: 469 cells resized, 518 + 208 hold buffers, full route to 0 violations; setup -34.02 to -91.12 ps at timebase[33] through four functional-session hold buffers, register unit -48.6 ps; hold +6.20 ps; not adopted"
