@@ -35,7 +35,10 @@ ECO_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 20
 ECO_GUARD_cfw_slice := core_clk 853.333 25.6 ring_clk 4000 120
 ECO_GUARD_cfw_top := core_clk 853.333 25.6 ring_clk 4000 120 tck 10000 300
-ECO_SETTINGS = $(ECO) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
+# ECO=scan runs only the scan-scope session: slew and load at their limits and buffers ahead of
+# scan data inputs under this hold margin, routed around the existing wires
+ECO_SCAN_HOLD_MARGIN := 3
+ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
 define eco_timing
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_timing ECO_NAME=$(4) \
 	  ECO_DB=$(5) ECO_LABEL='$(6)' ECO_SDC=$(CURDIR)/sdc/$(1)_$(7).sdc ECO_SETUP=$(8) > /dev/null
@@ -44,7 +47,7 @@ endef
 define eco_repair
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
 	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) ECO_SCOPE=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
 	  $(if $(filter 1,$(7)),$(DRT_VARS)) > /dev/null
 	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef
@@ -55,6 +58,13 @@ define eco_stage
 	$(call eco_repair,$(1),$(2),$(3),flow,5_2_drt.odb,1,0)
 	$(call eco_timing,$(1),$(2),$(3),shift,5_2_route.odb,before repair,shift,0)
 	$(call eco_repair,$(1),$(2),$(3),shift,5_2_route.odb,0,1)
+	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
+	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
+endef
+define eco_scan_stage
+	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
+	$(call eco_timing,$(1),$(2),$(3),shift,5_2_drt.odb,before repair,shift,0)
+	$(call eco_repair,$(1),$(2),$(3),shift,5_2_drt.odb,0,1,scan)
 	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
 	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
 endef
@@ -173,6 +183,7 @@ $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_
 $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
 	$(call net_names,cfw_slice,$(SLICE_RTL))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
+	$(if $(filter scan,$(ECO)),$(call eco_scan_stage,cfw_slice,$(SLICE_RTL)))
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final

@@ -40,12 +40,36 @@ global_route -start_incremental
 # Setup repair can stop where a changed net's global route is incomplete (RSZ-0074, seen on a
 # small block): the stage then goes on to hold repair and routing with what it has done.
 # Slew and load first, in the functional session, since the flow has no repair after the tree's
-if {$::env(ECO_SETUP)} {
+# ECO_SCOPE scan repairs only what needs no functional path to change: slew and load at the
+# limits themselves, and hold at scan data inputs, each by a buffer straight ahead of the pin. Its
+# few changes are routed around the existing wires.
+set scan_scope [expr {[env_var_exists_and_non_empty ECO_SCOPE] && $::env(ECO_SCOPE) eq "scan"}]
+if {$scan_scope} {
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SCAN_HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] eq "SI"} { lappend pins $pin }
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -net [$pin net] -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_scan_hold_$round -net_name eco_scan_hold_$round
+    }
+    estimate_parasitics -placement
+    puts "eco $name: round $round, [llength $pins] scan data inputs under $::env(ECO_SCAN_HOLD_MARGIN) ps of hold given a buffer each"
+  }
+}
+if {$::env(ECO_SETUP) && !$scan_scope} {
   repair_design_helper
 }
 # Size and swap only: in eco-04 a gate clone that repair judged on estimated wires drove 9 loads
 # and 49 fF from an AND4x1 once routed, at 798 ps of slew, and setup fell from -34.0 to -248.6 ps.
-if {$::env(ECO_SETUP) && [catch {repair_timing_helper -setup -max_passes 300 -skip_gate_cloning -skip_buffering -skip_buffer_removal} message]} {
+if {$::env(ECO_SETUP) && !$scan_scope && [catch {repair_timing_helper -setup -max_passes 300 -skip_gate_cloning -skip_buffering -skip_buffer_removal} message]} {
   puts "eco $name: setup repair stopped: $message"
 }
 # In the shift session, guard the functional setup of every path that both modes time. Shift
@@ -78,7 +102,7 @@ if {!$::env(ECO_SETUP) && [env_var_exists_and_non_empty ECO_GUARD]} {
 # Reaching the cap stops hold repair with an error, and the misses left go on to sign-off. Repair
 # keeps a setup margin, since the route that follows changes every wire: after eco-03's route
 # setup read 33 ps worse than repair had left it.
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+if {!$scan_scope && [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose} message]} {
   puts "eco $name: hold repair stopped: $message"
 }
 
@@ -144,7 +168,7 @@ if {!$::env(ECO_ROUTE)} {
 # old wires, eco-03's 493 shift hold buffers left 1,479 shorts and spacing violations that 60
 # iterations did not lower.
 set cleared 0
-foreach net [$block getNets] {
+foreach net [expr {$scan_scope ? {} : [$block getNets]}] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -152,7 +176,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-puts "eco $name: wires taken off all $cleared routed signal nets"
+if {!$scan_scope} { puts "eco $name: wires taken off all $cleared routed signal nets" }
 
 # Route every signal net on its guides, then repair antennas
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${name}_drc.rpt -verbose 1]
