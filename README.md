@@ -24,8 +24,8 @@ them all.
 The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
 whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
-(run tests-01) and one for sign-off's rtl check (rtl-01, commit f9df3e4), on which no layout has been
-built yet. Open items stand in `signoff/pending`, each with its figure. The table gives each
+(run tests-01) and one for sign-off's rtl check (rtl-01, commit f9df3e4), on which the slice of
+final-05 is built. Open items stand in `signoff/pending`, each with its figure. The table gives each
 figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -44,9 +44,9 @@ figure with the run and commit that made it.
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
-| Slice timing after the clock tree, placement parasitics | met in every mode | func setup +21.6 ps at SS with a 40 ps repair margin, hold +10.0 ps at FF; shift hold +10.01 ps | cts-12 | a6519d4 | met |
-| Slice global route | no overflow | none, 1,083 mm | grt-08 | a6519d4 | met |
-| Slice detailed route and GDS | clean | 0 violations after 44 minutes with a halo between stacked SRAMs, GDS and views written; sign-off's routing check not yet run on it | drt-08, final-04 | a6519d4 | met |
+| Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.4 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.01 ps at FF; shift hold +10.01 ps | cts-13 | a47d5ec | met |
+| Slice global route | no overflow | none, 1,063 mm | grt-09 | a47d5ec | met |
+| Slice detailed route and GDS | clean | 0 violations after 31 minutes, GDS and views written | drt-09, final-05 | a47d5ec | met |
 | Top clock trees, skew at port registers | the plan's | on drt-08's views: port flops 36.2 / 49.0 ps from their mean at FF / SS (limit 42.7 ps); func setup 0.00 ps and hold -33.76 ps after the tree, shift hold +10.01 ps | top-29 | a6519d4 | open |
 | Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
 | Top detailed route and GDS | clean | routed to GDS and views on the routed slice's views, not yet signed off | top-27 | 53f694d | open |
