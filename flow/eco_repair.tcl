@@ -47,7 +47,9 @@ set scan_scope [expr {[env_var_exists_and_non_empty ECO_SCOPE] && $::env(ECO_SCO
 if {$scan_scope} {
   repair_design -slew_margin 0 -cap_margin 0 -verbose
   set dbu [$block getDbUnitsPerMicron]
-  for {set round 0} {$round < 4} {incr round} {
+  # One round on the extracted wires: estimating afterwards would time every net on placement
+  # estimates, and on drt-09 a second round then found 109 more pins against 18 in the first.
+  for {set round 0} {$round < 1} {incr round} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SCAN_HOLD_MARGIN)] {
       set pin [get_property $path endpoint]
@@ -60,7 +62,6 @@ if {$scan_scope} {
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name eco_scan_hold_$round -net_name eco_scan_hold_$round
     }
-    estimate_parasitics -placement
     puts "eco $name: round $round, [llength $pins] scan data inputs under $::env(ECO_SCAN_HOLD_MARGIN) ps of hold given a buffer each"
   }
 }
