@@ -133,3 +133,6 @@ final-05,cfw_slice,final,,,,,,,"filled, GDS and the three views one corner a ses
 signoff-09,cfw_slice,signoff,-34.0,-506,-6.5,,,,"signoff 1.6d --only slack,electrical,clocks,rtl -j 4 on copies of final-05 (a47d5ec, no repair stage): setup -34.0 ps at SS (31 endpoints) from u_regs/select_address[8] into u_regs/picked[7], whose gated clock arrives 84 ps before the launching register's; hold -6.5 ps at FF at 11 scan hops; 1 slew pin at 0.3219 ns; clocks and rtl pass but for their pending rows, which nothing fails"
 eco-04,cfw_slice,eco,-248.64,,6.98,,0,,"repair stage of aea4178 on drt-09: shift-session setup guard and a 20 ps setup margin in hold repair; a gate clone of setup repair drove 49 fF at 798 ps of slew once routed, so setup fell from -34.02 to -248.64 ps (flow constraints); hold -6.54 to +6.98 ps"
 eco-05,cfw_slice,eco,-91.12,-1392,6.20,,0,,"repair stage of b0049b2 (setup repair sizes and swaps only) on drt-09: 469 cells resized, 518 + 208 hold buffers, full route to 0 violations; setup -34.02 to -91.12 ps at timebase[33] through four functional-session hold buffers, register unit -48.6 ps; hold +6.20 ps; not adopted"
+top-30,cfw_top,cts,0.0,0.0,8.4,,,,"top of a47d5ec on final-05's routed views, 4 threads: core_clk port flops 38.0/51.0 ps from their mean at FF/SS, ring_clk 52.6/54.0; hold +8.4 ps in func, capture and mbist after the tree (functional constraints)"
+top-31,cfw_top,route,,,,0,0,,"top of b0049b2 (port flops over 30 ps from their clock's mean moved to a nearer leaf: 7 moved) on final-05's views: core_clk port flops 28.1/40.6 ps at FF/SS, ring_clk 9.1/19.9; global route no overflow, 981 mm; detailed route 0 violations after iteration 6 in 64 min at 16.8 GB; GDS written"
+signoff-10,cfw_slice,signoff,-34.0,-506,-6.5,,0,,"full signoff run on final-05 (-j 6), killed for memory after 80 min beside a repair-stage route, before rtl, levels, goals, faults and record reported: 21 checks pass (drc, lvs and routing among them); slack, electrical, gatesim, power and ir open"
