@@ -27,8 +27,9 @@ include flow/drt.mk
 # The first session reads the router's own database (5_2_drt.odb, kept by the route stage) and
 # leaves its changes unrouted, so the second times their nets without wires and routes both
 # sessions' changes in one detailed route. Each writes 5_2_route.odb, so that the stage can run
-# again. ECO=0 leaves it out.
-ECO ?= 0
+# again. That full stage (ECO=1) left setup worse than it found it (eco-03 to eco-05), so the default
+# is its scan scope (ECO=scan, eco-06), which changes no functional path; ECO=0 leaves repair out.
+ECO ?= scan
 # Hold repair's margin, the setup margin that it keeps, and for the shift session each clock's
 # functional period and setup uncertainty (ps), which guard functional setup there
 ECO_HOLD_MARGIN := 10

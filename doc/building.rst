@@ -37,10 +37,14 @@ Layout targets
    * - ``slice-place``, ``slice-cts``, ``slice-grt``, ``slice-drt``
      - The slice to placement, clock tree, global route and detailed route.
    * - ``slice-final``
-     - Net renaming, filler cells and GDS of the routed slice. With ``ECO=1``, the repair stage on
-       the routed database runs first: a setup and hold session under the flow's constraints, then
-       a hold session under the shift constraints, each on extracted parasitics, and one detailed
-       route of every signal net on its guides. Extracted timing in both modes is reported before
+     - Net renaming, filler cells and GDS of the routed slice, after the repair stage on the routed
+       database. By default (``ECO=scan``) that stage works on extracted parasitics under the shift
+       constraints: it repairs slew and load at their limits, puts a buffer straight ahead of each
+       scan data input that has less than 3 ps of hold, and routes those changes around the existing
+       wires. ``ECO=1`` runs the full stage instead: a setup and hold session under the flow's
+       constraints, then a hold session under the shift constraints with functional setup guarded,
+       and one detailed route of every signal net on its guides; it leaves setup worse (runs eco-03
+       to eco-05). ``ECO=0`` leaves repair out. Extracted timing in both modes is reported before
        and after.
    * - ``slice-abstract``
      - The routed slice's LEF and its Liberty at SS, TT and FF, one corner a session, from
