@@ -47,13 +47,13 @@ figure with the run and commit that made it.
 | Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.4 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.01 ps at FF; shift hold +10.01 ps | cts-13 | a47d5ec | met |
 | Slice global route | no overflow | none, 1,063 mm | grt-09 | a47d5ec | met |
 | Slice detailed route and GDS | clean | 0 violations after 31 minutes, GDS and views written | drt-09, final-05 | a47d5ec | met |
-| Top clock trees, skew at port registers | the plan's | on drt-08's views: port flops 36.2 / 49.0 ps from their mean at FF / SS (limit 42.7 ps); func setup 0.00 ps and hold -33.76 ps after the tree, shift hold +10.01 ps | top-29 | a6519d4 | open |
-| Top global route | no overflow | none, 966 mm | grt-top-03 | 772f3f8 | met |
-| Top detailed route and GDS | clean | routed to GDS and views on the routed slice's views, not yet signed off | top-27 | 53f694d | open |
+| Top clock trees, skew at port registers | the plan's | on final-05's views, after the tree: port flops 28.1 / 40.6 ps from their mean at FF / SS (limit 42.7 ps), the latest 34.5 ps after the mean of all core clock flops at SS; hold +8.4 ps in func, capture and mbist (top-30), shift hold +10.01 ps | top-30, top-31 | a47d5ec, b0049b2 | met |
+| Top global route | no overflow | none, 981 mm | top-31 | b0049b2 | met |
+| Top detailed route and GDS | clean | 0 violations after iteration 6 in 64 minutes on final-05's views, GDS written | top-31 | b0049b2 | met |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | last full run FAIL (signoff-05, 3822f56): 16 checks pass. On the rebuilt slice, partial runs: routing passes, setup -52.6 ps at SS, hold -12.9 ps at FF, 4 slew pins, clock slew 166.1 ps at TT at 3 outlying ring node sinks (signoff-07); with the repair stage hold and slew met and setup -97.3 ps (signoff-08); rtl differs only at the descriptor SRAM's top write byte, fixed in the RTL (rtl-final04, rtl-01) | signoff-07, signoff-08, rtl-final04 | a6519d4, f12337b | open |
+| Sign-off of the slice | SIGNOFF PASS | full run on final-05, stopped for memory before rtl, levels, goals, faults and record reported: 21 checks pass, drc, lvs, routing, clocks and rtl (signoff-09) among them; open: setup -34.0 ps at SS (31 endpoints), hold -6.5 ps at FF (11 scan hops), 1 slew pin, gatesim (tool), power and ir (signoff-10). With the repair stage's scan scope: electrical passes, hold -4.6 ps at 5 functional endpoints, setup unchanged (signoff-11) | signoff-09, signoff-10, signoff-11 | a47d5ec, fb21dbf | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass | signoff-top-02 | f702b72 | open |
 
 ### Closed
