@@ -7,7 +7,7 @@ budgets. A second reading of the plan and the requirements added rows R15 to R20
 R20 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
 interface*. Rows R21 to R26 come from directed tests written later against weak points of the RTL.
 Where such a test failed, the fix is in the RTL, and rows R24 and R26 record tests that found no
-fault. Rows R27 to R41 come from the first pass of the layout and its sign-off runs, and their fixes
+fault. Rows R27 to R43 come from the first pass of the layout and its sign-off runs, and their fixes
 are in the flow, the constraints and the scan script, but for R41, whose fix is in the RTL. The last column names the testbench run or
 flow run that shows the fix. Benches are named by level and the run's plusargs.
 
@@ -358,3 +358,22 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - The queue manager drives the byte as a constant. A netlist synthesized from the fixed RTL
        passes the check, and so does the slice rebuilt on it (signoff-09).
      - runs ``rtl-01``, ``rtl-final04``, ``signoff-09``
+   * - R42
+     - The repair stage on the routed database judged its new and resized nets on estimated wires
+       and then routed every net again: a gate clone drove 49 fF at 798 ps of slew (eco-04), and
+       hold buffers at the ``timebase`` ports cost 91 ps of setup (eco-05), although hold repair
+       kept a setup margin and the shift session guarded functional setup.
+     - serious
+     - Setup repair there sizes and swaps only. The default stage is the scan scope, which buffers
+       only scan data inputs and slew misses and routes around the existing wires: setup stays
+       where the route left it, the scan hops and the slew miss close. Five functional hold misses
+       (-4.6 ps) and the register unit's setup (-34.0 ps) stay open.
+     - runs ``eco-04``, ``eco-05``, ``eco-06``, ``signoff-11``
+   * - R43
+     - The top's tree left two ``u_ul_bus`` input stage flops 48.6 ps after the core clock flops'
+       mean at SS and five ring controller port flops 47 ps after theirs, against 42.7 ps.
+     - minor
+     - After the tree, each port flop over 30 ps from its clock's mean moves to a leaf of the same
+       root within 40 um whose registers stand nearest the mean: the latest core clock port flop
+       then stands 34.5 ps after the mean.
+     - runs ``top-30``, ``top-31``

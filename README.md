@@ -90,14 +90,14 @@ figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice's timing (signoff-07): setup -52.6 ps at SS from the core reset synchroniser into the
-  register unit's clock gate enables, hold -12.9 ps at FF at scan hops, 4 slew pins, and clock
-  slew of 166.1 ps at TT at three sinks that the tree left on far leaves. The
-  repair stage on the routed database now completes (eco-03) and closes hold and slew, but its
-  route of every net costs setup (-97.3 ps, signoff-08), so it is not the default. The clock slew
-  fix (re-homing outlying sinks) and the RTL fix for the rtl check are committed but not yet in a
-  built layout. The full sign-off of the rebuilt slice, the top's route and sign-off, flat timing
-  and the netlist checks on the new netlists have not run.
+* The slice's timing: setup -34.0 ps at SS in the register unit, whose gated `picked` registers
+  are clocked 84 ps before the address registers that feed them, a path that placement parasitics
+  read 93 ps better than the routed wires; hold -4.6 ps at FF at five functional paths into the
+  gate scheduler (signoff-11). The full repair stage on the routed database closes hold but leaves
+  setup worse (eco-03 to eco-05); its scan scope, now the default, closes the scan hops and the slew
+  miss without touching setup (eco-06). The top has not been signed off in full on the rebuilt
+  slice (signoff-top-03 is partial), and flat timing and the netlist checks have not run on the
+  new netlists.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
