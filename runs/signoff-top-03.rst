@@ -6,17 +6,28 @@ of commit b0049b2, after a first start that the kernel killed for memory beside 
 
     signoff run signoff/cfw_top.toml --only lock,design,size,structure,placement,equiv,grid,lvs,crossings,macros,power,ir,electrical,parasitics,corners,slack,constrained,clocks,exceptions,sdc,routing,levels -j 8 --out ...
 
-drc, rtl, bench, coverage, mutants, gatesim, faults and the rest were left out. The figures below
-are those that the run had printed 50 minutes in, when this record was written; the checks still
-running then (constrained, clocks, exceptions, sdc, levels) are not recorded here.
+drc, rtl, bench, coverage, mutants, gatesim, faults and the rest were left out. The run ended
+SIGNOFF FAIL after 56 minutes: 14 checks pass, crossings, routing and lvs fail only on their pending
+rows, and ir, slack, clocks, electrical and levels are open.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, size, structure, placement, equiv, grid, macros, power, parasitics, corners
+   * - lock, design, size, structure, placement, equiv, grid, macros, power, parasitics, corners,
+       constrained, exceptions, sdc
      - pass
+   * - clocks
+     - open (31 of 44): core clock port skew 111.7 ps at SS, 76.8 ps at TT and 67.3 ps at FF against
+       42.7 ps, 535 of 1,217 port registers over, worst ``u_sample_in/q[247]`` at 485.7 ps against
+       a mean of 597.4 ps at SS; clock slew 176.7 ps at TT at
+       ``u_dl_bus/g_slice[2].g_stage[0].u_stage/out_valid`` (50 pins over 60 ps). After the tree,
+       on placement parasitics, the sample stages stood within 7.3 ps of their mean and 8 ps of
+       the core clock flops' mean at SS (top-31), so the routed clock wires moved the rest of the
+       tree 57 ps later than the estimate where the sample stage taps stayed
+   * - levels
+     - open: the slice is not signed off
    * - crossings, lvs, routing
      - pass but for their pending rows, which nothing now fails: the synchroniser first stage that
        ended chain 11, the 229 shorts and the 4,133 router violations of the first pass are gone
