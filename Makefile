@@ -171,7 +171,7 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(call ECO_SETTINGS,cfw_slice))
+	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(call ECO_SETTINGS,cfw_slice))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
@@ -276,7 +276,7 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
-	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl,$(call ECO_SETTINGS,cfw_top))
+	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb

@@ -37,34 +37,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair setup at SS within a bound on passes, since at global route repair swung on the same
 # paths without converging, then hold at FF within a cap, and legalise
 global_route -start_incremental
+# ECO_SCOPE scan repairs only what needs no functional path to change: slew and load at the
+# limits themselves, and hold at scan data inputs, each by a buffer straight ahead of the pin. Its
+# few changes are routed around the existing wires. One round on the extracted wires: estimating
+# afterwards would time every net on placement estimates, and on drt-09 a second round then found
+# 109 more pins against 18 in the first.
+set scan_scope [expr {[env_var_exists_and_non_empty ECO_SCOPE] && $::env(ECO_SCOPE) eq "scan"}]
+if {$scan_scope} {
+  source $::env(FLOW_DIR)/hold_steps.tcl
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+  delay_scan_inputs $::env(ECO_SCAN_HOLD_MARGIN) 1 eco_scan_hold 0
+}
 # Setup repair can stop where a changed net's global route is incomplete (RSZ-0074, seen on a
 # small block): the stage then goes on to hold repair and routing with what it has done.
 # Slew and load first, in the functional session, since the flow has no repair after the tree's
-# ECO_SCOPE scan repairs only what needs no functional path to change: slew and load at the
-# limits themselves, and hold at scan data inputs, each by a buffer straight ahead of the pin. Its
-# few changes are routed around the existing wires.
-set scan_scope [expr {[env_var_exists_and_non_empty ECO_SCOPE] && $::env(ECO_SCOPE) eq "scan"}]
-if {$scan_scope} {
-  repair_design -slew_margin 0 -cap_margin 0 -verbose
-  set dbu [$block getDbUnitsPerMicron]
-  # One round on the extracted wires: estimating afterwards would time every net on placement
-  # estimates, and on drt-09 a second round then found 109 more pins against 18 in the first.
-  for {set round 0} {$round < 1} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SCAN_HOLD_MARGIN)] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin lib_pin_name] eq "SI"} { lappend pins $pin }
-    }
-    if {![llength $pins]} break
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      insert_buffer -net [$pin net] -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name eco_scan_hold_$round -net_name eco_scan_hold_$round
-    }
-    puts "eco $name: round $round, [llength $pins] scan data inputs under $::env(ECO_SCAN_HOLD_MARGIN) ps of hold given a buffer each"
-  }
-}
 if {$::env(ECO_SETUP) && !$scan_scope} {
   repair_design_helper
 }
@@ -81,7 +67,7 @@ if {$::env(ECO_SETUP) && !$scan_scope && [catch {repair_timing_helper -setup -ma
 # a setup check in this session has the functional window. Paths that only scan uses keep no setup
 # check, since the guard would fail every one of them: into scan data and enable pins and lockup
 # latches, from scan_in and scan_en, and to scan_out.
-if {!$::env(ECO_SETUP) && [env_var_exists_and_non_empty ECO_GUARD]} {
+if {!$::env(ECO_SETUP) && !$scan_scope && [env_var_exists_and_non_empty ECO_GUARD]} {
   foreach {clock_name period uncertainty} $::env(ECO_GUARD) {
     set clock [get_clocks $clock_name]
     if {[llength $clock] != 1} { error "eco $name: no clock $clock_name for the setup guard" }

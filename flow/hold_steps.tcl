@@ -4,12 +4,13 @@
 # of the repair. Repair does not delay a net whose driver also starts a path with little setup
 # slack, as a scan hop's driver often does, and it then spent its buffers elsewhere for thousands
 # of iterations (runs top-12 and top-17). The functional sessions leave setup at these inputs out,
-# and the shift session gives it the 10 ns shift period.
-proc delay_scan_inputs {} {
+# and the shift session gives it the 10 ns shift period. On a routed database the repair stage runs
+# one round without estimating wires afterwards, so that the rest stay on their extracted values.
+proc delay_scan_inputs {{margin 10} {rounds 10} {prefix scan_hold} {estimate 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  for {set round 0} {$round < 10} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 10] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
       if {[get_property $pin lib_pin_name] eq "SI"} { lappend pins $pin }
     }
@@ -18,10 +19,10 @@ proc delay_scan_inputs {} {
       set box [[sta::sta_to_db_pin $pin] getBBox]
       insert_buffer -net [$pin net] -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name scan_hold_$round -net_name scan_hold_$round
+        -buffer_name ${prefix}_$round -net_name ${prefix}_$round
     }
-    estimate_parasitics -placement
-    puts "hold: round $round, [llength $pins] scan data inputs under 10 ps of hold given a buffer each"
+    if {$estimate} { estimate_parasitics -placement }
+    puts "hold: round $round, [llength $pins] scan data inputs under $margin ps of hold given a buffer each"
   }
 }
 
