@@ -572,7 +572,7 @@ are the slice's supply pins. The straps cross the SRAMs and join their M4 supply
 signals use M2 to M5.
 
 The pictures show the slice placed on the fixed RTL with its chains stitched (run ``place-07``,
-``make BUILD=build/flow2 doc/slice_placed.png``) and the GDS of run ``final-04`` (``make
+``make BUILD=build/flow2 doc/slice_placed.png``) and the GDS of run ``eco-06``, final-05's route with the repair stage's scan scope (``make
 doc/slice_layout.png``).
 
 .. image:: slice_placed.png
@@ -639,9 +639,9 @@ No rows stand above the slices, where the MAC ports are. Repair puts the hold bu
 at its port, so the flow moves those of the MAC inputs beside the cells they feed, the ports' input
 buffers in the channels and margins, before it legalises (run top-15).
 
-The pictures show the top placed on the slice's early views (run ``top-06``, ``make
-doc/top_placed.png``) and its GDS with the slice's six times (run ``final-top-01``, ``make
-doc/top_layout.png``), both from the first pass, with the 25.9 um strip.
+The pictures show the top placed on the slice's early views in the first pass (run ``top-06``,
+``make doc/top_placed.png``), with the 25.9 um strip, and the GDS of run ``top-31`` with final-05's
+slice six times (``make doc/top_layout.png``).
 
 .. image:: top_placed.png
    :width: 90%

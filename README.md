@@ -9,7 +9,7 @@ schedule, with PTP residence update and FCS regeneration. The shared top (`cfw_t
 framer's 128-bit uplink and downlink buses, time-of-day distribution, the register ring controller,
 the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample bus.
 
-<img src="doc/top_layout.png" alt="Top GDS of run top-27" width="480">
+<img src="doc/top_layout.png" alt="Top GDS of run top-31" width="480">
 
 The specification is *Peony-CFW interface* (`doc/interface.rst`). *Peony-CFW plan* (`doc/plan.rst`)
 holds the structure, budgets, derived sizes, layout pictures and timing exceptions, and *Peony-CFW
