@@ -154,16 +154,19 @@ if {!$::env(ECO_ROUTE)} {
 # Take the wires off every signal net and route them all again on their guides. Routed around the
 # old wires, eco-03's 493 shift hold buffers left 1,479 shorts and spacing violations that 60
 # iterations did not lower.
-set cleared 0
-foreach net [expr {$scan_scope ? {} : [$block getNets]}] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+# The scan scope routes its few changes around the existing wires instead.
+if {!$scan_scope} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
+  puts "eco $name: wires taken off all $cleared routed signal nets"
 }
-if {!$scan_scope} { puts "eco $name: wires taken off all $cleared routed signal nets" }
 
 # Route every signal net on its guides, then repair antennas
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${name}_drc.rpt -verbose 1]
