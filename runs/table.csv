@@ -136,6 +136,6 @@ eco-05,cfw_slice,eco,-91.12,-1392,6.20,,0,,"repair stage of b0049b2 (setup repai
 top-30,cfw_top,cts,0.0,0.0,8.4,,,,"top of a47d5ec on final-05's routed views, 4 threads: core_clk port flops 38.0/51.0 ps from their mean at FF/SS, ring_clk 52.6/54.0; hold +8.4 ps in func, capture and mbist after the tree (functional constraints)"
 top-31,cfw_top,route,,,,0,0,,"top of b0049b2 (port flops over 30 ps from their clock's mean moved to a nearer leaf: 7 moved) on final-05's views: core_clk port flops 28.1/40.6 ps at FF/SS, ring_clk 9.1/19.9; global route no overflow, 981 mm; detailed route 0 violations after iteration 6 in 64 min at 16.8 GB; GDS written"
 signoff-10,cfw_slice,signoff,-34.0,-506,-6.5,,0,,"full signoff run on final-05 (-j 6), killed for memory after 80 min beside a repair-stage route, before rtl, levels, goals, faults and record reported: 21 checks pass (drc, lvs and routing among them); slack, electrical, gatesim, power and ir open"
-eco-06,cfw_slice,eco,-34.00,-725,-4.55,,0,,"repair stage in its scan scope on drt-09: 1 slew buffer, 18 buffers ahead of scan data inputs under 3 ps of hold, 38 nets routed around the existing wires (155, 62, 1, 1, 0 violations, 37.6 GB); setup unchanged, hold -6.54 to -4.55 ps under the flow constraints; made the default"
+eco-06,cfw_slice,eco,-34.00,-725,-4.55,,0,,"repair stage in its scan scope (083e482) on drt-09: 1 slew buffer, 18 buffers ahead of scan data inputs under 3 ps of hold, 38 nets routed around the existing wires (155, 62, 1, 1, 0 violations, 37.6 GB); setup unchanged, hold -6.54 to -4.55 ps under the flow constraints; made the default"
 signoff-11,cfw_slice,signoff,-34.0,-508,-4.6,,,,"signoff 1.6d --only slack,electrical -j 4 on eco-06: electrical passes but for its pending row; setup -34.0 ps (31 endpoints), hold -4.6 ps at 5 functional endpoints from u_regs into u_gate"
 signoff-top-03,cfw_top,signoff,-183.3,-34490,-108.2,,0,,"SIGNOFF FAIL, 14 checks pass; signoff 1.6d, 22 checks without drc and the function checks, -j 8, on top-31 (b0049b2, final-05's views): crossings, lvs and routing pass but for their pending rows; power passes; ir 5.57% VSS / 2.56% VDD in the south strip; 190 slew pins at SS; func setup -183.3 ps (359 endpoints), hold -108.2 ps at SS, 1,520 endpoints at FF; core clock port skew 111.7 ps at SS (sample_in early against the routed mean), clock slew 176.7 ps at TT"
