@@ -27,19 +27,24 @@ include flow/drt.mk
 # The first session reads the router's own database (5_2_drt.odb, kept by the route stage) and
 # leaves its changes unrouted, so the second times their nets without wires and routes both
 # sessions' changes in one detailed route. Each writes 5_2_route.odb, so that the stage can run
-# again. That full stage (ECO=1) left setup worse than it found it (eco-03 to eco-05), so the default
-# is its scan scope (ECO=scan, eco-06), which changes no functional path; ECO=0 leaves repair out.
-ECO ?= scan
+# again. That full stage (ECO=1) left setup worse than it found it (eco-03 to eco-05). Its scan scope
+# (ECO=scan, eco-06) changes no functional path. The default, ECO=local, runs a sizing session under
+# the flow's constraints ahead of the scan scope: setup by resizing and swaps alone and hold by
+# buffers that keep the setup margin, left unrouted for the scan session's route. ECO=0 leaves repair
+# out.
+ECO ?= local
 # Hold repair's margin, the setup margin that it keeps, and for the shift session each clock's
 # functional period and setup uncertainty (ps), which guard functional setup there
 ECO_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 20
 ECO_GUARD_cfw_slice := core_clk 853.333 25.6 ring_clk 4000 120
 ECO_GUARD_cfw_top := core_clk 853.333 25.6 ring_clk 4000 120 tck 10000 300
-# ECO=scan runs only the scan-scope session: slew and load at their limits and buffers ahead of
-# scan data inputs under this hold margin, routed around the existing wires
+# The scan scope's hold margin at scan data inputs, which the sizing scope also gives every hold
+# endpoint, and the setup margin to which the sizing scope resizes, against the wires that its
+# route then changes
 ECO_SCAN_HOLD_MARGIN := 3
-ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
+ECO_SIZING_MARGIN := 10
+ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_SIZING_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
 define eco_timing
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_timing ECO_NAME=$(4) \
 	  ECO_DB=$(5) ECO_LABEL='$(6)' ECO_SDC=$(CURDIR)/sdc/$(1)_$(7).sdc ECO_SETUP=$(8) > /dev/null
@@ -48,7 +53,7 @@ endef
 define eco_repair
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
 	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) ECO_SCOPE=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) ECO_SCOPE=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
 	  $(if $(filter 1,$(7)),$(DRT_VARS)) > /dev/null
 	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef
@@ -66,6 +71,16 @@ define eco_scan_stage
 	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
 	$(call eco_timing,$(1),$(2),$(3),shift,5_2_drt.odb,before repair,shift,0)
 	$(call eco_repair,$(1),$(2),$(3),shift,5_2_drt.odb,0,1,scan)
+	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
+	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
+endef
+
+define eco_local_stage
+	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
+	$(call eco_timing,$(1),$(2),$(3),flow,5_2_drt.odb,before repair,flow,1)
+	$(call eco_repair,$(1),$(2),$(3),flow,5_2_drt.odb,1,0,sizing)
+	$(call eco_timing,$(1),$(2),$(3),shift,5_2_route.odb,before repair,shift,0)
+	$(call eco_repair,$(1),$(2),$(3),shift,5_2_route.odb,0,1,scan)
 	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
 	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
 endef
@@ -171,7 +186,7 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc,$(call ECO_SETTINGS,cfw_slice))
+	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc sdc/cfw_slice_flow.sdc,$(call ECO_SETTINGS,cfw_slice))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
@@ -185,6 +200,7 @@ $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_ro
 	$(call net_names,cfw_slice,$(SLICE_RTL))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
 	$(if $(filter scan,$(ECO)),$(call eco_scan_stage,cfw_slice,$(SLICE_RTL)))
+	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_slice,$(SLICE_RTL)))
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final

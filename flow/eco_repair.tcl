@@ -37,27 +37,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair setup at SS within a bound on passes, since at global route repair swung on the same
 # paths without converging, then hold at FF within a cap, and legalise
 global_route -start_incremental
-# ECO_SCOPE scan repairs only what needs no functional path to change: slew and load at the
-# limits themselves, and hold at scan data inputs, each by a buffer straight ahead of the pin. Its
-# few changes are routed around the existing wires. One round on the extracted wires: estimating
-# afterwards would time every net on placement estimates, and on drt-09 a second round then found
-# 109 more pins against 18 in the first.
-set scan_scope [expr {[env_var_exists_and_non_empty ECO_SCOPE] && $::env(ECO_SCOPE) eq "scan"}]
+# ECO_SCOPE picks what the session may change. full (the default of this script) repairs slew,
+# setup, hold and, in the shift session, hold under a setup guard, and routes every net again.
+# sizing and scan change no logic path and leave every other wire where it is:
+# - sizing, under the flow's constraints: setup by resizing, Vt swaps and pin swaps alone, then hold
+#   by buffers where setup keeps ECO_SETUP_MARGIN. On drt-09's routed slice, with the extracted
+#   wires, resizing 40 cells and swapping 23 pin pairs took the core clock's setup from -34.0 ps to
+#   +0.3 ps, where the tree stage, on estimated wires, had seen +58.7 ps on the worst path.
+# - scan, in the shift session: slew and load at the limits themselves, and hold at scan data
+#   inputs, each by a buffer straight ahead of the pin.
+# Both run one round on the extracted wires, without estimating any afterwards: estimating would
+# time every net on placement estimates, and on drt-09 a second scan round then found 109 more pins
+# against 18 in the first. Their changes are routed around the existing wires.
+set scope [expr {[env_var_exists_and_non_empty ECO_SCOPE] ? $::env(ECO_SCOPE) : "full"}]
+if {$scope ni {full sizing scan}} { error "eco $name: unknown scope $scope" }
+set scan_scope [expr {$scope eq "scan"}]
 if {$scan_scope} {
   source $::env(FLOW_DIR)/hold_steps.tcl
   repair_design -slew_margin 0 -cap_margin 0 -verbose
   delay_scan_inputs $::env(ECO_SCAN_HOLD_MARGIN) 1 eco_scan_hold 0
 }
-# Setup repair can stop where a changed net's global route is incomplete (RSZ-0074, seen on a
-# small block): the stage then goes on to hold repair and routing with what it has done.
-# Slew and load first, in the functional session, since the flow has no repair after the tree's
-if {$::env(ECO_SETUP) && !$scan_scope} {
-  repair_design_helper
-}
-# Size and swap only: in eco-04 a gate clone that repair judged on estimated wires drove 9 loads
-# and 49 fF from an AND4x1 once routed, at 798 ps of slew, and setup fell from -34.0 to -248.6 ps.
-if {$::env(ECO_SETUP) && !$scan_scope && [catch {repair_timing_helper -setup -max_passes 300 -skip_gate_cloning -skip_buffering -skip_buffer_removal} message]} {
-  puts "eco $name: setup repair stopped: $message"
+if {$scope eq "sizing"} {
+  if {!$::env(ECO_SETUP)} { error "eco $name: the sizing scope runs under the flow's constraints" }
+  report_worst_slack -max -digits 2
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -max_passes 300 \
+         -skip_gate_cloning -skip_buffering -skip_buffer_removal} message]} {
+    puts "eco $name: setup sizing stopped: $message"
+  }
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_SCAN_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+         -max_buffer_percent 1 -verbose} message]} {
+    puts "eco $name: hold repair stopped: $message"
+  }
+  report_worst_slack -min -digits 2
 }
 # In the shift session, guard the functional setup of every path that both modes time. Shift
 # clocks run at 10 ns, so hold repair there saw room for any delay, and in eco-03 it put hold
@@ -67,7 +80,7 @@ if {$::env(ECO_SETUP) && !$scan_scope && [catch {repair_timing_helper -setup -ma
 # a setup check in this session has the functional window. Paths that only scan uses keep no setup
 # check, since the guard would fail every one of them: into scan data and enable pins and lockup
 # latches, from scan_in and scan_en, and to scan_out.
-if {!$::env(ECO_SETUP) && !$scan_scope && [env_var_exists_and_non_empty ECO_GUARD]} {
+if {!$::env(ECO_SETUP) && $scope eq "full" && [env_var_exists_and_non_empty ECO_GUARD]} {
   foreach {clock_name period uncertainty} $::env(ECO_GUARD) {
     set clock [get_clocks $clock_name]
     if {[llength $clock] != 1} { error "eco $name: no clock $clock_name for the setup guard" }
@@ -89,7 +102,7 @@ if {!$::env(ECO_SETUP) && !$scan_scope && [env_var_exists_and_non_empty ECO_GUAR
 # Reaching the cap stops hold repair with an error, and the misses left go on to sign-off. Repair
 # keeps a setup margin, since the route that follows changes every wire: after eco-03's route
 # setup read 33 ps worse than repair had left it.
-if {!$scan_scope && [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+if {$scope eq "full" && [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5 -verbose} message]} {
   puts "eco $name: hold repair stopped: $message"
 }
 
@@ -154,8 +167,8 @@ if {!$::env(ECO_ROUTE)} {
 # Take the wires off every signal net and route them all again on their guides. Routed around the
 # old wires, eco-03's 493 shift hold buffers left 1,479 shorts and spacing violations that 60
 # iterations did not lower.
-# The scan scope routes its few changes around the existing wires instead.
-if {!$scan_scope} {
+# The sizing and scan scopes route their few changes around the existing wires instead.
+if {$scope eq "full"} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -216,7 +229,14 @@ proc eco_route {route_args} {
   error "eco $name: route did not end after $attempt attempts"
 }
 set dbu [$block getDbUnitsPerMicron]
-if {[dict size $touched] > 0} {
+# Route this session's changes and any that an earlier session left without wires
+set bare 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr bare }
+}
+puts "eco $name: $bare signal nets without wires to route"
+if {$bare > 0} {
   eco_route $route_args
   if {[repair_antennas]} {
     eco_route $route_args
