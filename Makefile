@@ -292,7 +292,7 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
-	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc flow/cfw_top/final_rc.tcl,$(call ECO_SETTINGS,cfw_top))
+	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
@@ -310,6 +310,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 $(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
+	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

@@ -155,7 +155,9 @@ dict for {net_name net} $touched {
   }
 }
 puts "eco $name: [dict size $touched] nets touched, wires taken off $destroyed, $unrouted already without wires"
-global_route -end_incremental
+# Leave what overflow the incremental route finds to the detailed router: on drt-09 the sizing
+# session's 335 nets stopped it with GRT-0116 where the full design had routed without overflow
+global_route -end_incremental -allow_congestion
 
 # Leave the route to the last session, which routes every session's changes at once
 if {!$::env(ECO_ROUTE)} {

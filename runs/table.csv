@@ -140,3 +140,4 @@ eco-06,cfw_slice,eco,-34.00,-725,-4.55,,0,,"repair stage in its scan scope (083e
 signoff-11,cfw_slice,signoff,-34.0,-508,-4.6,,,,"signoff 1.6d --only slack,electrical -j 4 on eco-06: electrical passes but for its pending row; setup -34.0 ps (31 endpoints), hold -4.6 ps at 5 functional endpoints from u_regs into u_gate"
 signoff-top-03,cfw_top,signoff,-183.3,-34490,-108.2,,0,,"SIGNOFF FAIL, 14 checks pass; signoff 1.6d, 22 checks without drc and the function checks, -j 8, on top-31 (b0049b2, final-05's views): crossings, lvs and routing pass but for their pending rows; power passes; ir 5.57% VSS / 2.56% VDD in the south strip; 190 slew pins at SS; func setup -183.3 ps (359 endpoints), hold -108.2 ps at SS, 1,520 endpoints at FF; core clock port skew 111.7 ps at SS (sample_in early against the routed mean), clock slew 176.7 ps at TT"
 ci-80f97f7,both,CI,,,,,,,"clean clone of 80f97f7 under /work, empty HOME: .ci/run ended without a make error in 24 min (real 24m04s); function, mutants, coverage, flow, chain, floorplan and early checks of both levels passed; later commits change only the repair stage's script, which make ci does not run, and records"
+gatesim-04,cfw_slice,signoff,,,,,,,"signoff 1.6d --only gatesim -j 4 on eco-06 (c29552f): 0 of 24 items, every ring read of the register test without a response on both netlists, as in gatesim-slice-01; the tool row stands"
