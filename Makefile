@@ -286,13 +286,14 @@ top-place: $(TOP)/results/3_place.odb $(TOP)/logs/3_check.done
 
 $(STAMPS)/top-cts.hash: $(STAMPS)/top-place.hash FORCE
 	$(call hash,top-cts,$< flow/pnr.mk flow/cts_repair.tcl flow/cfw_top/cts.mk flow/cfw_top/cts.tcl flow/cfw_top/cts_finish.tcl \
-	  flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
+	  flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/hold_steps.tcl flow/mode_hold.tcl sdc/cfw_top_shift.sdc)
 
 $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
-	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl,$(call ECO_SETTINGS,cfw_top))
+	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl \
+	  flow/cfw_top/eco_clocks.tcl flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/cfw_top/cts.mk,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
@@ -310,7 +311,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 $(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
-	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
+	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS)))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
