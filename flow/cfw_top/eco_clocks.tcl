@@ -17,7 +17,7 @@ set others [lmap pin [flop_clock_pins *] {
 if {![llength $others]} { error "eco clocks: no core clock flops outside the sample stages" }
 set target [mean_both $others]
 foreach stage {u_sample_in u_sample_mid1 u_sample_mid2 u_sample_out} {
-  set taps [get_cells -quiet ${stage}_clock_tap_*]
+  set taps [get_cells -quiet *${stage}_clock_tap_*]
   if {[llength $taps] != 1} { error "eco clocks: [llength $taps] taps for $stage" }
   set tap [lindex $taps 0]
   set pins [lmap name [flops_below [sta::sta_to_db_inst $tap]] { sta::find_pin $name }]
