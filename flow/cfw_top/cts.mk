@@ -13,4 +13,4 @@ TOP_CTS_VARS = PRE_CTS_TCL=$(CURDIR)/flow/cfw_top/cts.tcl POST_CTS_TCL=$(CURDIR)
 # The repair stage's clock step: each sample stage column delayed ahead of its tap on the extracted
 # wires until it meets the top's other core clock flops, and port flops moved to leaves nearer
 # their clock's mean, with the tree stage's delay buffer, balance and limits
-TOP_ECO_CLOCK_VARS = ECO_CLOCK_TCL=$(CURDIR)/flow/cfw_top/eco_clocks.tcl $(TOP_CLOCK_BALANCE)
+TOP_ECO_CLOCK_VARS = ECO_CLOCK_TCL=$(CURDIR)/flow/cfw_top/eco_clocks.tcl $(TOP_CLOCK_BALANCE) ECO_PORT_FLOP_LIMIT=38
