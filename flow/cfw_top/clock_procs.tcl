@@ -27,9 +27,34 @@ proc buffer_input {inst} {
   return [sta::find_pin [[[sta::sta_to_db_inst $inst] findITerm A] getName]]
 }
 
-# Mean latency of a set of core clock pins over both corners, in ps
-proc mean_both {pins} {
-  set latency [dict get [clock_latency_at $pins] core_clk]
+# Put repeaters every CTS_REPEATER_STEP um ahead of a pin, along the strip first and then up, from
+# a point in um
+proc repeat_to {pin from cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  lassign $from x0 y0
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set count 0
+  for {set distance 0.0} {$distance < $length - $::env(CTS_REPEATER_STEP) / 2.0} {set distance [expr {$distance + $::env(CTS_REPEATER_STEP)}]} {
+    if {$distance <= $across} {
+      set location [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+    } else {
+      set location [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]]
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location -buffer_name ${name}_$count \
+      -net_name ${name}_$count
+    incr count
+  }
+  return $count
+}
+
+# Mean latency of a set of pins of a clock over both corners, in ps
+proc mean_both {pins {clock core_clk}} {
+  set latency [dict get [clock_latency_at $pins] $clock]
   set total 0.0
   foreach corner {slow fast} {
     foreach value [dict values [dict get $latency $corner]] { set total [expr {$total + $value}] }
@@ -40,13 +65,13 @@ proc mean_both {pins} {
 # Delay a set of loads through buffers in series at a location, until the mean latency of some pins
 # over both corners comes within half the balance of a target. The first buffer sets the step for
 # the rest.
-proc delay_to {loads location name pins target} {
+proc delay_to {loads location name pins target {clock core_clk}} {
   set added 0
   set unit 0.0
   set previous 0.0
   for {set step 0} {$step < 10 && $added < 60} {incr step} {
     if {$::clock_estimate} { estimate_parasitics -placement }
-    set gap [expr {$target - [mean_both $pins]}]
+    set gap [expr {$target - [mean_both $pins $clock]}]
     if {$step == 1} { set unit [expr {$previous - $gap}] }
     if {$gap <= $::env(CTS_BALANCE_PS) / 2.0 || ($step > 1 && $unit <= 0)} break
     set previous $gap

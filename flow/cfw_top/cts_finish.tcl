@@ -12,8 +12,12 @@ dict for {pin net} $::slice_clock_pins {
 }
 estimate_parasitics -placement
 
-# Build each slice branch: a root at the middle of the six pins, a buffer for each half with a
-# repeater halfway to it, and a leaf under each pin, 4 um below the slices' edge
+# Build each slice branch: a root at the middle of the six pins, a buffer for each half fed from the
+# root through repeaters, and a leaf under each pin, 4 um below the slices' edge, fed from its half's
+# buffer through repeaters of its own. With one net from each half's buffer to its three leaves and
+# one repeater halfway to the root, the routed branch net to u_slice3 ran 309 um (5.0 kohm, 48 fF)
+# and the slices' pins came 37 to 128 ps later than estimated (top-31). The six leaves are then
+# delayed to the latest over both corners, since their feeds differ in length.
 set ::slice_roots {}
 foreach clock {core_clk ring_clk} {
   set pins [lsort -dictionary [lmap pin [get_pins u_slice*/$clock] { get_full_name $pin }]]
@@ -22,6 +26,7 @@ foreach clock {core_clk ring_clk} {
   set root [insert_buffer -net $clock -load_pins [get_pins $pins] -buffer_cell $buffer -location [list $x $y] \
     -buffer_name ${clock}_slices_root -net_name ${clock}_slices]
   dict set ::slice_roots $clock $root
+  set leaves {}
   foreach half {west east} group [list [lrange $pins 0 2] [lrange $pins 3 5]] {
     lassign [pin_centre [get_pins $group]] x_half
     set middle [insert_buffer -net [[buffer_net $root] getName] -load_pins [get_pins $group] -buffer_cell $buffer \
@@ -29,14 +34,27 @@ foreach clock {core_clk ring_clk} {
     foreach pin $group {
       lassign [pin_centre [get_pins $pin]] x_leaf
       set slice [lindex [split $pin /] 0]
-      insert_buffer -net [[buffer_net $middle] getName] -load_pins [get_pins $pin] -buffer_cell $buffer \
-        -location [list $x_leaf $y] -buffer_name ${clock}_${slice}_leaf -net_name ${clock}_${slice}
+      set leaf [insert_buffer -net [[buffer_net $middle] getName] -load_pins [get_pins $pin] -buffer_cell $buffer \
+        -location [list $x_leaf $y] -buffer_name ${clock}_${slice}_leaf -net_name ${clock}_${slice}]
+      dict set leaves $pin $leaf
+      repeat_to [buffer_input $leaf] [list $x_half $y] $::env(CTS_REPEATER_BUFFER) ${clock}_${slice}_feed
     }
-    insert_buffer -net [[buffer_net $root] getName] -load_pins [buffer_input $middle] -buffer_cell $buffer \
-      -location [list [expr {($x + $x_half) / 2}] $y] -buffer_name ${clock}_slices_${half}_repeater \
-      -net_name ${clock}_slices_${half}_trunk
+    repeat_to [buffer_input $middle] [list $x $y] $::env(CTS_REPEATER_BUFFER) ${clock}_slices_${half}_feed
   }
-  puts "cts: $clock reaches the six slices through a root, two repeated halves and six leaves"
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach pin $pins { dict set means $pin [mean_both [get_pins $pin] $clock] }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  foreach pin $pins {
+    set leaf [dict get $leaves $pin]
+    lassign [pin_centre [list [buffer_input $leaf]]] x_leaf y_leaf
+    lassign [delay_to [list [buffer_input $leaf]] [list $x_leaf [expr {$y_leaf - 1.0}]] ${clock}_[lindex [split $pin /] 0]_delay \
+      [get_pins $pin] $latest $clock] count gap
+    incr added $count
+  }
+  puts [format "cts: %s reaches the six slices through a root, two halves and six leaves, each fed through repeaters; %d delay buffers bring the leaves within %.1f ps of the latest" \
+    $clock $added [expr {$::env(CTS_BALANCE_PS) / 2.0}]]
 }
 
 # Read the slices' own latency from their views: the shortest clock tree path of the rising edge.
@@ -112,30 +130,6 @@ foreach clock {core_clk ring_clk} {
     incr added
   }
   puts [format "cts: %s balanced with %d delay buffers: slices' port registers %.1f and %.1f ps, top's flops %.1f and %.1f ps at fast and slow" $clock $added $slices $slices_slow $top $top_slow]
-}
-# Put repeaters every CTS_REPEATER_STEP um ahead of a pin, along the strip first and then up, from
-# a point in um
-proc repeat_to {pin from cell name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [$iterm getBBox]
-  lassign $from x0 y0
-  set x1 [expr {[$box xMin] / double($dbu)}]
-  set y1 [expr {[$box yMin] / double($dbu)}]
-  set across [expr {abs($x1 - $x0)}]
-  set length [expr {$across + abs($y1 - $y0)}]
-  set count 0
-  for {set distance 0.0} {$distance < $length - $::env(CTS_REPEATER_STEP) / 2.0} {set distance [expr {$distance + $::env(CTS_REPEATER_STEP)}]} {
-    if {$distance <= $across} {
-      set location [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
-    } else {
-      set location [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]]
-    }
-    insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location -buffer_name ${name}_$count \
-      -net_name ${name}_$count
-    incr count
-  }
-  return $count
 }
 
 # Halve a column's registers by height until each part holds at most CTS_SAMPLE_LEAF, each half on
