@@ -44,7 +44,9 @@ ECO_GUARD_cfw_top := core_clk 853.333 25.6 ring_clk 4000 120 tck 10000 300
 # route then changes
 ECO_SCAN_HOLD_MARGIN := 3
 ECO_SIZING_MARGIN := 10
-ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_SIZING_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
+# The buffer that delays a clock gate's clock input in the sizing session, the tree stage's delay buffer
+ECO_SKEW_BUFFER := BUFx4f_ASAP7_75t_L
+ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_SIZING_MARGIN) $(ECO_SKEW_BUFFER) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
 define eco_timing
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_timing ECO_NAME=$(4) \
 	  ECO_DB=$(5) ECO_LABEL='$(6)' ECO_SDC=$(CURDIR)/sdc/$(1)_$(7).sdc ECO_SETUP=$(8) > /dev/null
@@ -53,7 +55,7 @@ endef
 define eco_repair
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
 	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) ECO_SCOPE=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) ECO_SCOPE=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
 	  $(if $(filter 1,$(7)),$(DRT_VARS)) > /dev/null
 	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef
@@ -186,7 +188,7 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 	$(call hash,slice-route,$< flow/pnr.mk flow/route.mk flow/drt.mk $(wildcard flow/drt_*.tcl))
 
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
-	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc sdc/cfw_slice_flow.sdc,$(call ECO_SETTINGS,cfw_slice))
+	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco_skew.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc sdc/cfw_slice_flow.sdc,$(call ECO_SETTINGS,cfw_slice))
 
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
@@ -292,7 +294,7 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 	$(call hash,top-route,$< flow/pnr.mk flow/route.mk flow/cfw_top/route.mk flow/cfw_top/grt_rules.tcl flow/drt.mk $(wildcard flow/grt_*.tcl flow/drt_*.tcl))
 
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
-	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl \
+	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco_skew.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl \
 	  flow/cfw_top/eco_clocks.tcl flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/cfw_top/cts.mk,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice

@@ -38,14 +38,17 @@ Layout targets
      - The slice to placement, clock tree, global route and detailed route.
    * - ``slice-final``
      - Net renaming, filler cells and GDS of the routed slice, after the repair stage on the routed
-       database. By default (``ECO=scan``) that stage works on extracted parasitics under the shift
-       constraints: it repairs slew and load at their limits, puts a buffer straight ahead of each
-       scan data input that has less than 3 ps of hold, and routes those changes around the existing
-       wires. ``ECO=1`` runs the full stage instead: a setup and hold session under the flow's
-       constraints, then a hold session under the shift constraints with functional setup guarded,
-       and one detailed route of every signal net on its guides; it leaves setup worse (runs eco-03
-       to eco-05). ``ECO=0`` leaves repair out. Extracted timing in both modes is reported before
-       and after.
+       database. By default (``ECO=local``) that stage works on extracted parasitics in two
+       sessions and changes no logic path. The first, under the flow's constraints, repairs setup
+       by resizing cells, swapping Vt and swapping pins alone, to a 10 ps margin, and then hold by
+       buffers that keep 20 ps of setup, and leaves its changes unrouted. The second, under the
+       shift constraints, repairs slew and load at their limits, puts a buffer straight ahead of
+       each scan data input that has less than 3 ps of hold, and routes both sessions' changes
+       around the existing wires. ``ECO=scan`` runs the second session alone. ``ECO=1`` runs the
+       full stage instead: a setup and hold session under the flow's constraints, then a hold
+       session under the shift constraints with functional setup guarded, and one detailed route
+       of every signal net on its guides; it leaves setup worse (runs eco-03 to eco-05). ``ECO=0``
+       leaves repair out. Extracted timing in both modes is reported before and after.
    * - ``slice-abstract``
      - The routed slice's LEF and its Liberty at SS, TT and FF, one corner a session, from
        ``sdc/cfw_slice_handoff_views.sdc``, which leaves out the input drivers and leaves
@@ -56,6 +59,11 @@ Layout targets
        then, since the top's floorplan stage hashes the views that it was built with.
    * - ``top-place``, ``top-cts``, ``top-route``, ``top-final``
      - The top to placement, its own clock trees, route, and GDS with the routed slice's layout.
+       ``top-final`` runs the same repair stage as the slice (``ECO=local``), whose first session
+       starts with the top's clock step on the extracted wires: each sample stage column is
+       delayed ahead of its tap until its registers meet the other core clock flops' mean over
+       both corners, and port flops more than 38 ps from their clock's mean move to a leaf nearer
+       it.
    * - ``top-abstract``
      - The top's LEF and Liberty at SS, TT and FF, timed with the routed slice's views whatever
        ``SLICE_VIEWS`` the layout was built with.

@@ -7,7 +7,7 @@ budgets. A second reading of the plan and the requirements added rows R15 to R20
 R20 held for the plan as first written, and the fix is part of *Peony-CFW plan* and *Peony-CFW
 interface*. Rows R21 to R26 come from directed tests written later against weak points of the RTL.
 Where such a test failed, the fix is in the RTL, and rows R24 and R26 record tests that found no
-fault. Rows R27 to R43 come from the first pass of the layout and its sign-off runs, and their fixes
+fault. Rows R27 to R45 come from the first pass of the layout and its sign-off runs, and their fixes
 are in the flow, the constraints and the scan script, but for R41, whose fix is in the RTL. The last column names the testbench run or
 flow run that shows the fix. Benches are named by level and the run's plusargs.
 
@@ -377,3 +377,25 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        root within 40 um whose registers stand nearest the mean: the latest core clock port flop
        then stands 34.5 ps after the mean.
      - runs ``top-30``, ``top-31``
+   * - R44
+     - The register unit's setup missed by 34.0 ps on the routed slice where the tree stage had
+       read +58.7 ps. The gated ``picked`` registers stand 80 ps before the address registers in
+       both readings; the routed wires slowed the data path by 80 ps, weak cells (an INVx1 with 11
+       loads, an AND5x1, a BUFx2 with 21 fF) driving wires that placement estimates had short.
+     - serious
+     - The repair stage's first session resizes cells and swaps Vt and pins on the extracted wires,
+       without new buffers or changed logic, and then repairs hold with buffers that keep setup;
+       its changes are routed around the existing wires.
+     - runs ``eco-07``, ``signoff-12``
+   * - R45
+     - The top's routed clock trees did not match the tree stage's estimate: the builder's trees
+       came out 67 ps later on average at SS (leaves on M2 and M3 at about 35 ohm/um where the
+       estimate takes M5's 19, trunks routed round the slices), the sample stage columns, alone on
+       M5, 28 ps earlier, and the slices' pins 37 to 128 ps later through one 309 um branch net.
+       Port skew read 111.7 ps against 42.7 ps, and hold -108.2 ps.
+     - serious
+     - The slices' branches are fed through repeaters, one chain a leaf, and the six leaves
+       delayed to the latest at the tree stage. The repair stage's clock step delays each column
+       on the extracted wires to the other flops' mean and moves port flops over 38 ps to nearer
+       leaves; sizing and hold repair follow.
+     - runs ``top-32``, ``signoff-top-04``

@@ -61,6 +61,10 @@ if {$scope eq "sizing"} {
   if {!$::env(ECO_SETUP)} { error "eco $name: the sizing scope runs under the flow's constraints" }
   # A level's own clock balance on the extracted wires, ahead of the timing repair
   if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} { source $::env(ECO_CLOCK_TCL) }
+  # Useful skew at clock gates whose registers or enable miss setup, where hold and the registers'
+  # own paths leave room
+  source $::env(FLOW_DIR)/eco_skew.tcl
+  eco_skew_gates $::env(ECO_SIZING_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SKEW_BUFFER)
   report_worst_slack -max -digits 2
   if {[catch {repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -max_passes 300 \
          -skip_gate_cloning -skip_buffering -skip_buffer_removal} message]} {
