@@ -141,3 +141,5 @@ signoff-11,cfw_slice,signoff,-34.0,-508,-4.6,,,,"signoff 1.6d --only slack,elect
 signoff-top-03,cfw_top,signoff,-183.3,-34490,-108.2,,0,,"SIGNOFF FAIL, 14 checks pass; signoff 1.6d, 22 checks without drc and the function checks, -j 8, on top-31 (b0049b2, final-05's views): crossings, lvs and routing pass but for their pending rows; power passes; ir 5.57% VSS / 2.56% VDD in the south strip; 190 slew pins at SS; func setup -183.3 ps (359 endpoints), hold -108.2 ps at SS, 1,520 endpoints at FF; core clock port skew 111.7 ps at SS (sample_in early against the routed mean), clock slew 176.7 ps at TT"
 ci-80f97f7,both,CI,,,,,,,"clean clone of 80f97f7 under /work, empty HOME: .ci/run ended without a make error in 24 min (real 24m04s); function, mutants, coverage, flow, chain, floorplan and early checks of both levels passed; later commits change only the repair stage's script, which make ci does not run, and records"
 gatesim-04,cfw_slice,signoff,,,,,,,"signoff 1.6d --only gatesim -j 4 on eco-06 (c29552f): 0 of 24 items, every ring read of the register test without a response on both netlists, as in gatesim-slice-01; the tool row stands"
+eco-07,cfw_slice,eco,-8.2,-24,1.3,,0,,"repair stage ECO=local (0f67d45) on drt-09: sizing session 83 cells resized and 31 pin swaps, 25 hold buffers, then the scan session (1 slew buffer, 8 scan input buffers) and one route of 369 nets (0 violations, 14.5 min, 37.7 GB); extracted hold +2.98 ps in both sessions"
+signoff-12,cfw_slice,signoff,-8.2,-24,1.3,,0,,"full signoff 1.6d -j 6 on eco-07 (0f67d45): SIGNOFF FAIL, 24 checks pass (drc, lvs, routing, electrical, clocks among them); setup -8.2 ps at SS (4 endpoints) at the gated picked registers, hold met; gatesim, power, ir open (tool row); record fails on the first pass's figures"
