@@ -383,10 +383,12 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        both readings; the routed wires slowed the data path by 80 ps, weak cells (an INVx1 with 11
        loads, an AND5x1, a BUFx2 with 21 fF) driving wires that placement estimates had short.
      - serious
-     - The repair stage's first session resizes cells and swaps Vt and pins on the extracted wires,
-       without new buffers or changed logic, and then repairs hold with buffers that keep setup;
-       its changes are routed around the existing wires.
-     - runs ``eco-07``, ``signoff-12``
+     - The repair stage's first session delays the clock input of gates whose registers or enable
+       miss setup, where hold and the registers' own paths leave room, then resizes cells and swaps
+       Vt and pins on the extracted wires, without changed logic, and repairs hold with buffers
+       that keep setup; its changes are routed around the existing wires. Setup -8.1 ps at one
+       gate enable remains.
+     - runs ``eco-07``, ``signoff-12``, ``eco-08``, ``signoff-13``
    * - R45
      - The top's routed clock trees did not match the tree stage's estimate: the builder's trees
        came out 67 ps later on average at SS (leaves on M2 and M3 at about 35 ohm/um where the

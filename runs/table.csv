@@ -143,3 +143,5 @@ ci-80f97f7,both,CI,,,,,,,"clean clone of 80f97f7 under /work, empty HOME: .ci/ru
 gatesim-04,cfw_slice,signoff,,,,,,,"signoff 1.6d --only gatesim -j 4 on eco-06 (c29552f): 0 of 24 items, every ring read of the register test without a response on both netlists, as in gatesim-slice-01; the tool row stands"
 eco-07,cfw_slice,eco,-8.2,-24,1.3,,0,,"repair stage ECO=local (0f67d45) on drt-09: sizing session 83 cells resized and 31 pin swaps, 25 hold buffers, then the scan session (1 slew buffer, 8 scan input buffers) and one route of 369 nets (0 violations, 14.5 min, 37.7 GB); extracted hold +2.98 ps in both sessions"
 signoff-12,cfw_slice,signoff,-8.2,-24,1.3,,0,,"full signoff 1.6d -j 6 on eco-07 (0f67d45): SIGNOFF FAIL, 24 checks pass (drc, lvs, routing, electrical, clocks among them); setup -8.2 ps at SS (4 endpoints) at the gated picked registers, hold met; gatesim, power, ir open (tool row); record fails on the first pass's figures"
+eco-08,cfw_slice,eco,-8.1,-8,1.5,,0,,"repair stage ECO=local with useful skew at clock gates (afee0c5) on drt-09: 17 gates' clocks delayed (picked gate 4 buffers, -35.2 to +24.1 ps), 22 cells resized, 26 hold buffers, 10 scan input buffers, 225 nets routed (0 violations, 16.5 min, 37.9 GB)"
+signoff-13,cfw_slice,signoff,-8.1,-8,1.5,,0,,"signoff 1.6d layout and timing checks --record -j 4 on eco-08 (afee0c5): 19 pass (drc, lvs, routing, electrical, clocks); setup -8.1 ps at 1 endpoint, the enable of u_regs/g_match[10].u_key_gate; hold met; figures recorded"

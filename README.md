@@ -53,7 +53,7 @@ figure with the run and commit that made it.
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | full run on eco-07, the repair stage's sizing and scan sessions on the routed slice: 24 checks pass, drc, lvs, routing, electrical and clocks among them; hold met in every mode; open: setup -8.2 ps at SS at 4 endpoints below the `picked` clock gate, gatesim (tool), and power and ir, which have no activity without gatesim; record holds the first pass's figures (signoff-12). Before the sizing session: setup -34.0 ps, hold -4.6 ps (signoff-11) | signoff-11, signoff-12 | 083e482, 0f67d45 | open |
+| Sign-off of the slice | SIGNOFF PASS | full run on eco-07 (the repair stage's sizing and scan sessions): 24 checks pass, drc, lvs, routing, electrical and clocks among them; open: setup -8.2 ps, gatesim (tool), and power and ir, which have no activity without gatesim (signoff-12). With useful skew at clock gates (eco-08), the layout and timing checks: 19 pass, hold met, setup -8.1 ps at one clock gate enable, figures recorded (signoff-13) | signoff-12, signoff-13 | 0f67d45, afee0c5 | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
 
 ### Closed
@@ -90,12 +90,11 @@ figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice's timing: setup -8.2 ps at SS at four registers below the register unit's `picked`
-  clock gate, which the tree clocks 83 ps before the address registers that feed them
-  (signoff-12). The repair stage's sizing session on the extracted wires took setup from -34.0 ps
-  and closed hold (eco-07); its new useful skew step at clock gates read +20.7 ps there in a trial
-  but has not run in a build. The top has not been signed off in full on the rebuilt slice, and
-  flat timing and the netlist checks have not run on the new netlists.
+* The slice's timing: setup -8.1 ps at SS at one endpoint, the enable of a clock gate in the
+  register unit fed from `select_address[1]`, whose fan-out tree sets the path (signoff-13). The
+  repair stage's useful skew at clock gates and its sizing session on the extracted wires took
+  setup from -34.0 ps and closed hold (eco-07, eco-08). The top has not been signed off in full on
+  the rebuilt slice, and flat timing and the netlist checks have not run on the new netlists.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
