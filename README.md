@@ -47,9 +47,9 @@ figure with the run and commit that made it.
 | Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.4 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.01 ps at FF; shift hold +10.01 ps | cts-13 | a47d5ec | met |
 | Slice global route | no overflow | none, 1,063 mm | grt-09 | a47d5ec | met |
 | Slice detailed route and GDS | clean | 0 violations after 31 minutes, GDS and views written | drt-09, final-05 | a47d5ec | met |
-| Top clock trees, skew at port registers | the plan's | on final-05's views, after the tree: port flops 28.1 / 40.6 ps from their mean at FF / SS (limit 42.7 ps), the latest 34.5 ps after the mean of all core clock flops at SS; hold +8.4 ps in func, capture and mbist (top-30), shift hold +10.01 ps | top-30, top-31 | a47d5ec, b0049b2 | met |
-| Top global route | no overflow | none, 981 mm | top-31 | b0049b2 | met |
-| Top detailed route and GDS | clean | 0 violations after iteration 6 in 64 minutes on final-05's views, GDS written | top-31 | b0049b2 | met |
+| Top clock trees, skew at port registers | the plan's | on eco-07's views, after the tree: port flops 20.0 / 27.9 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS through repeated branches (top-32). On top-31's routed wires the port skew read 111.7 ps at SS (signoff-top-03); top-32's repair stage moves the sample columns to the other flops' mean on the extracted wires (from up to -102.8 ps to within 5.6 ps) | top-32, signoff-top-03 | f17a0bc, b0049b2 | open |
+| Top global route | no overflow | none, 982 mm | top-32 | f17a0bc | met |
+| Top detailed route and GDS | clean | 0 violations after iteration 7 in 59 minutes on eco-07's views (top-32); GDS of top-31 written | top-31, top-32 | b0049b2, f17a0bc | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
@@ -95,6 +95,14 @@ figure with the run and commit that made it.
   repair stage's useful skew at clock gates and its sizing session on the extracted wires took
   setup from -34.0 ps and closed hold (eco-07, eco-08). The top has not been signed off in full on
   the rebuilt slice, and flat timing and the netlist checks have not run on the new netlists.
+* The top: on top-31's routed wires the clock trees parted from the tree stage's estimate (port
+  skew 111.7 ps, hold -108.2 ps, setup -183.3 ps, signoff-top-03). top-32 repeats the slices'
+  branches and runs the repair stage with a clock step on the extracted wires (the columns within
+  5.6 ps of the other flops' mean, setup -155.6 to -17.1 ps by sizing, hold capped at -60.3 ps);
+  its route after the repair stage has no recorded result yet. The tree's later clock tightened
+  input hold (-36.0 ps after the tree). IR in the south strip reads 5.57% on VSS between x = 240
+  and 440 um, where the project's shift-mode check read 1.53%: that check does not bound the
+  functional drop there.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
