@@ -55,3 +55,8 @@ over both corners, and moved 49 port flops more than 38 ps from their clock's me
 leaves (6 stayed, no leaf nearer within 40 um). Setup then went from -155.6 ps to -17.1 ps by
 resizing 597 cells and swapping 105 pin pairs; hold repair placed 555 buffers, its cap of 1% of
 the cells, and left -60.3 ps.
+
+The scan session then put 83 buffers ahead of scan data inputs under 3 ps of hold and began to route
+the 2,242 nets left without wires; its first iteration found 14,984 violations, as many as a full
+route, since the two sessions' changes reach every part of the top. That route had not ended when
+this record was written, and the top's GDS and sign-off on it are not yet recorded.
