@@ -399,5 +399,7 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
      - The slices' branches are fed through repeaters, one chain a leaf, and the six leaves
        delayed to the latest at the tree stage. The repair stage's clock step delays each column
        on the extracted wires to the other flops' mean and moves port flops over 38 ps to nearer
-       leaves; sizing and hold repair follow.
-     - runs ``top-32``, ``signoff-top-04``
+       leaves; sizing and hold repair follow. On top-32 the columns came within 5.6 ps of the other
+       flops' mean and the slice pins within 7.7 ps at the tree stage; the routed result of its
+       repair stage is not yet signed off.
+     - runs ``top-31``, ``signoff-top-03``, ``top-32``
