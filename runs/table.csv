@@ -145,5 +145,5 @@ eco-07,cfw_slice,eco,-8.2,-24,1.3,,0,,"repair stage ECO=local (0f67d45) on drt-0
 signoff-12,cfw_slice,signoff,-8.2,-24,1.3,,0,,"full signoff 1.6d -j 6 on eco-07 (0f67d45): SIGNOFF FAIL, 24 checks pass (drc, lvs, routing, electrical, clocks among them); setup -8.2 ps at SS (4 endpoints) at the gated picked registers, hold met; gatesim, power, ir open (tool row); record fails on the first pass's figures"
 eco-08,cfw_slice,eco,-8.1,-8,1.5,,0,,"repair stage ECO=local with useful skew at clock gates (afee0c5) on drt-09: 17 gates' clocks delayed (picked gate 4 buffers, -35.2 to +24.1 ps), 22 cells resized, 26 hold buffers, 10 scan input buffers, 225 nets routed (0 violations, 16.5 min, 37.9 GB)"
 signoff-13,cfw_slice,signoff,-8.1,-8,1.5,,0,,"signoff 1.6d layout and timing checks --record -j 4 on eco-08 (afee0c5): 19 pass (drc, lvs, routing, electrical, clocks); setup -8.1 ps at 1 endpoint, the enable of u_regs/g_match[10].u_key_gate; hold met; figures recorded"
-top-32,cfw_top,route,,,,0,0,,"top on eco-07 views (f17a0bc): slice branches repeated and leaves balanced (slice pins within 7.7 ps at SS), port flops 20.0/27.9 ps from their mean after the tree, GRT 982 mm no overflow, DRT 0 violations after iteration 7 in 59 min at 16.2 GB; repair stage clock step put the sample columns within 5.6 ps of the other flops, sizing setup -155.6 to -17.1 ps, hold -73.6 to -60.3 ps at the buffer cap"
+top-32,cfw_top,route,,,,0,0,,"top on eco-07 views (f17a0bc): slice branches repeated and leaves balanced (slice pins within 7.7 ps at SS), port flops 20.0/27.9 ps from their mean after the tree, GRT 982 mm no overflow, DRT 0 violations after iteration 7 in 59 min at 16.2 GB; repair stage clock step put the sample columns within 5.6 ps of the other flops, sizing setup -155.6 to -17.1 ps, hold -73.6 to -60.3 ps at the buffer cap; its route of 2,242 nets stalled at 6,182 violations for 62 iterations, extracted setup -53.64 ps, hold -57.48 ps"
 ci-db614b0,both,CI,,,,,,,"clean clone of db614b0 under /work, empty HOME: .ci/run ended without a make error in 25.6 min (real 25m36s), after a first start that the kernel stopped for memory beside a route; later commits change records and documents only"

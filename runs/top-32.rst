@@ -56,7 +56,11 @@ leaves (6 stayed, no leaf nearer within 40 um). Setup then went from -155.6 ps t
 resizing 597 cells and swapping 105 pin pairs; hold repair placed 555 buffers, its cap of 1% of
 the cells, and left -60.3 ps.
 
-The scan session then put 83 buffers ahead of scan data inputs under 3 ps of hold and began to route
-the 2,242 nets left without wires; its first iteration found 14,984 violations, as many as a full
-route, since the two sessions' changes reach every part of the top. That route had not ended when
-this record was written, and the top's GDS and sign-off on it are not yet recorded.
+The scan session then put 83 buffers ahead of scan data inputs under 3 ps of hold and routed the
+2,242 nets left without wires: 14,984, 6,274, 15,983, 7,047, 6,739, 6,199 and then 6,182
+violations in every one of the next 62 iterations (69 in all, 63 minutes, 18.1 GB). The route did
+not converge and was not stopped; the final stage then wrote a GDS with those violations, which is
+not fit for sign-off. On its extracted wires the stage reported setup -53.64 ps and hold -57.48 ps
+under the flow's constraints, and hold -57.94 ps in shift. The repair stage at the top needs its
+changes kept local, as on the slice, and an iteration bound on its route; the top is not signed
+off on top-32.
