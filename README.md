@@ -99,8 +99,8 @@ figure with the run and commit that made it.
   skew 111.7 ps, hold -108.2 ps, setup -183.3 ps, signoff-top-03). top-32 repeats the slices'
   branches and runs the repair stage with a clock step on the extracted wires (the columns within
   5.6 ps of the other flops' mean, setup -155.6 to -17.1 ps by sizing, hold capped at -60.3 ps);
-  its route after the repair stage stalled at 6,182 violations, so top-32 is not fit for sign-off. The tree's later clock tightened
-  input hold (-36.0 ps after the tree). IR in the south strip reads 5.57% on VSS between x = 240
+  its route after the repair stage stalled at 6,182 violations, so top-32 is not fit for
+  sign-off. The tree's later clock tightened input hold (-36.0 ps after the tree). IR in the south strip reads 5.57% on VSS between x = 240
   and 440 um, where the project's shift-mode check read 1.53%: that check does not bound the
   functional drop there.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
