@@ -659,7 +659,8 @@ The four queue banks (``g_bank[k].u_sram/u_macro``) are ``fakeram_256x128`` and 
 1. With ``trst_n`` high and ``tck`` running, load the ``MBIST`` instruction.
 2. Shift 0b01 into bits 1 to 0 and pass Update-DR. Run is set, and every slice holds its data path in
    reset while its BIST engine drives its SRAMs.
-3. Shift 0b11 and pass Update-DR to start March C- on all 30 SRAMs.
+3. Shift 0b11 and pass Update-DR to start March C- on all 30 SRAMs, then spend at least two ``tck``
+   cycles in Run-Test/Idle. A Capture-DR straight after that Update-DR still reads the previous result.
 4. Poll with Capture-DR, shifting 0b01 back in each time, until ``done`` is set. ``done`` rises within
    3,000 ``core_clk`` cycles of the start. The status crosses into ``tck`` through two-stage
    synchronizers, so read it at least two ``tck`` cycles after it changes.

@@ -17,7 +17,8 @@ header fields are big-endian, as on the wire.
 
 Times are nanoseconds unless stated. The time of day (``tod``) counts whole nanoseconds in 64 bits.
 The residence timebase (``timebase``) is a separate free-running count of nanoseconds with 16
-fractional bits, which no register can set or adjust.
+fractional bits. It advances by ``TOD_INCREMENT`` each ``core_clk`` cycle, as the time of day does, but
+no set or adjust changes it.
 
 Clocks and resets
 -----------------
@@ -75,7 +76,9 @@ No port accepts a transfer while the logic behind it is in reset. The release of
 synchronizer, so the logic leaves reset two or three cycles after the reset pin rises. While the core
 domain is in reset, and for the first three ``core_clk`` cycles after ``core_rst_n`` rises, a core port
 may refuse transfers: ``local_ul_tready``, ``mac_tx_tvalid`` and ``local_dl_tvalid`` are low while the
-logic is in reset. ``mac_rx`` has no ready. A frame whose first beat comes in those three cycles is
+logic is in reset. After ``core_rst_n`` falls, these ports may still transfer at the first two
+``core_clk`` edges, and are idle from the third. Such a transfer belongs to the frame or packet that
+the reset abandons. ``mac_rx`` has no ready. A frame whose first beat comes in those three cycles is
 either taken whole or discarded as a fragment (see *MAC receive*), and a beat in reset is ignored. From
 the fourth cycle after ``core_rst_n`` rises, every core port works normally. In the same way,
 ``ring_pready`` is low while the ring domain is in reset, and an access that starts in the first three
@@ -385,6 +388,7 @@ The slice sends transit frames and local uplink packets, one whole frame at a ti
 between frames. The MAC may hold ``mac_tx_tready`` low at any time, and at line rate takes two beats in
 three cycles with 7.5 cycles of gap between frames. ``mac_tx_tvalid`` may fall between two beats of a
 frame when the cut-through transit frame behind it has not arrived yet, and the MAC must accept that.
+``mac_tx_tvalid`` may also fall within a local packet, and the MAC must accept that too.
 
 The slice replaces the last four bytes of every frame with a freshly computed FCS over the bytes
 before them. It inverts that FCS when the ingress FCS was bad, and when the frame is cut.
@@ -395,7 +399,7 @@ The residence time is the ``timebase`` in the cycle where the first beat is vali
 the ``timebase`` in the cycle where the first beat was taken at ``mac_rx``, within one ``core_clk``
 period, provided ``mac_tx_tready`` was high in the cycle before the first beat. A step of the time of
 day while the frame is resident does not change the residence time. PTP over UDP is forwarded
-unchanged, apart from the FCS.
+unchanged, apart from the FCS. Local uplink packets get no residence update, only a new FCS.
 
 Transit buffering and faults
 ----------------------------
@@ -464,15 +468,19 @@ marks a protected window. Transit is never gated.
 
 While ``CONTROL.GATE_ENABLE`` is low, every queue's gate is open at all times and there is no
 protected window. When it is set, the schedule runs in cycles of ``GCL_CYCLE`` that start at
-``GCL_BASE`` + *n* × ``GCL_CYCLE``. The first cycle is the first such start that is not in the past.
+``GCL_BASE`` + *n* × ``GCL_CYCLE`` for *n* ≥ 0, so a base in the future starts the first cycle at
+``GCL_BASE``. The first cycle is the first such start that is not in the past.
 Until it starts every gate is closed. Within a cycle, entry 0 starts with the cycle and each entry
 starts when the one before it ends. The last entry lasts to the end of the cycle, and an entry that
 would pass the end of the cycle is cut there.
 
 The times in the eligibility rule count only to the end of the current cycle: a packet that would
-cross a cycle boundary waits for the next cycle, even if its gate stays open. The schedule is
-derived again from the time of day after every step of ``tod`` (any change other than a rise of 1 to
-16 ns in one cycle), so it stays aligned to the time of day however long the radio runs. A change of
+cross a cycle boundary waits for the next cycle, even if its gate stays open. A gate counts as open
+only up to the next entry that clears its bit, even one of zero interval. The schedule is derived
+again from the time of day after every step of ``tod`` (any change other than a rise of 1 to 16 ns in
+one cycle), so it stays aligned to the time of day however long the radio runs. After a step every
+gate is closed until the next cycle start that is not in the past, as when ``GATE_ENABLE`` is set. A
+change of
 the list while ``GATE_ENABLE`` is set takes effect at an order that is free. Change the list with the
 gates disabled.
 
@@ -489,7 +497,7 @@ therefore hold ``local_dl_tready`` low for up to 90 cycles without loss while al
 local frames at line rate. The buffers then drain only in the gaps between frames, so the next stall
 must wait until they are empty again. A frame that overflows a slice's buffer is ended with
 ``tlast`` and ``tuser[7]`` set on the next beat that fits, the rest of it is dropped, and it is counted
-in ``DL_TRUNCATED``. One beat of the buffer is kept for that end, so a frame whose first beat finds the
+in ``DL_TRUNCATED``. The data of that last beat is not defined, and its ``tuser[6]`` is zero. One beat of the buffer is kept for that end, so a frame whose first beat finds the
 buffer full cannot start: it is dropped whole, never appears on ``local_dl``, and is counted in
 ``DL_TRUNCATED`` but not in ``DL_FRAMES``. A frame that arrives after the buffer has room again is not
 affected.
@@ -515,6 +523,7 @@ slices, 6 is the top. ``ring_paddr[12:2]`` is the word address, and ``ring_paddr
 access to node 7 ends at once with ``ring_pslverr``. Each access takes at least 16 ``ring_clk``
 cycles. An access to a node whose core domain is in reset ends with ``ring_pslverr``. An access that
 gets no answer within 1,024 ``ring_clk`` cycles ends with ``ring_pslverr`` and ``ring_prdata`` zero.
+A request that reaches a node still busy with an earlier access is not taken, and times out as well.
 Reads of unmapped addresses return zero, and writes to them are ignored, without an error.
 
 The controller sends each access as a packet around the ring: controller, slice 0 to slice 5, back to
@@ -577,7 +586,8 @@ RO: read only. Counters count events, wrap at 2^32 and are cleared by a core res
      - ``STATUS``
      - RO
      -
-     - Bit 0: data path in reset or in BIST. Bit 1: schedule running. Bits 6 to 4: current list entry.
+     - Bit 0: data path in reset or in BIST. Bit 1: schedule running. Bits 6 to 4: current list entry,
+       zero while bit 1 is clear.
    * - 0x00C
      - ``HEAD_LIMIT``
      - RW
@@ -759,7 +769,8 @@ Top registers (node 6)
      - W
      -
      - Bit 0: set the time of day to ``TOD_SET``. Bit 1: add ``TOD_ADJUST``. Bit 2: capture the time
-       of day into ``TOD_READ``. Reads as zero.
+       of day into ``TOD_READ``. Reads as zero. The bits may be combined: set takes precedence over
+       adjust, and a capture in the same write takes the time of day from before either.
    * - 0x018
      - ``TOD_READ_LO``
      - RO
@@ -784,7 +795,8 @@ Top uplink and downlink
 -----------------------
 
 The top registers ``local_ul`` at the south centre and passes each beat to the slice that ``tdest[6:4]``
-names, in order. A beat for a slice that is not ready waits, and holds back the beats behind it. A
+names, in order. Beats of packets for different slices may interleave. The beats of packets for one
+slice must not interleave. A beat for a slice that is not ready waits, and holds back the beats behind it. A
 beat addressed to slice 6 or 7 is taken and discarded.
 
 The top merges the six ``local_dl`` streams beat by beat, round robin over the slices that have a beat,
@@ -815,7 +827,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset 
      - 1 bit.
 
 ``running`` is high from a start until ``done``. The status crosses from ``core_clk`` to ``tck`` through
-two-stage synchronizers, so read it at least two ``tck`` cycles after it changes.
+two-stage synchronizers, so read it at least two ``tck`` cycles after it changes. After the Update-DR
+that starts a BIST, spend at least two ``tck`` cycles in Run-Test/Idle before the next Capture-DR.
 
 Test modes
 ----------
