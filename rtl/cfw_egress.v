@@ -28,6 +28,7 @@ module cfw_egress (
   output            mac_tx_tlast,
   output            mac_tx_tvalid,
   input             mac_tx_tready,
+  output            tx_stall,
 
   output reg        tx_local_done,
   output reg        ev_transit_frame,
@@ -39,14 +40,14 @@ module cfw_egress (
   reg [15:0] time_epoch;
 
   always @(posedge core_clk) begin
-    if (path_reset) begin
-      time_now   <= 48'd0;
+    time_now <= timebase;
+  end
+
+  always @(posedge core_clk) begin
+    if (path_reset)
       time_epoch <= 16'd0;
-    end else begin
-      time_now <= timebase;
-      if (time_now[47] & ~timebase[47])
-        time_epoch <= time_epoch + 16'd1;
-    end
+    else if (time_now[47] & ~timebase[47])
+      time_epoch <= time_epoch + 16'd1;
   end
 
   // pipeline registers
@@ -420,6 +421,8 @@ module cfw_egress (
 
   // completion events, counted as the last beat is taken
   wire sent_last = out_valid & mac_tx_tready & out_last;
+
+  assign tx_stall = out_valid & ~mac_tx_tready;
 
   always @(posedge core_clk) begin
     if (path_reset) begin

@@ -403,8 +403,11 @@ module cfw_local_ul (
                     desc_room <= 8'd0;
                 end else begin
                     desc_room <= cfg_queue_desc_count[q*8 +: 8] - desc_used[q*8 +: 8];
+                    // Restart an empty queue at the start of its region, which may have changed
                     if (commit_valid & (commit_queue == q)) begin
                         tail_offset <= commit_offset;
+                    end else if (used == 11'd0) begin
+                        tail_offset <= 10'd0;
                     end
                     used <= used + add_write - sub_rewind - sub_free;
 

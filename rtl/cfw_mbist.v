@@ -25,7 +25,7 @@ module cfw_mbist (
     reg  [2:0]  element;
     reg         second;
     reg  [7:0]  address;
-    reg  [1:0]  drain;
+    reg  [2:0]  drain;
     reg         write_value;
 
     wire        down;
@@ -129,25 +129,26 @@ module cfw_mbist (
         end
     end
 
-    // Status
+    // Status. done rises two cycles after the last fail update, so that no crossing of the
+    // status into tck shows done without every fail bit of the run.
     always @(posedge core_clk) begin
         if (core_reset) begin
-            drain <= 2'd0;
+            drain <= 3'd0;
             bist_done <= 1'b0;
             bist_fail <= 5'd0;
         end else if (~bist_run) begin
-            drain <= 2'd0;
+            drain <= 3'd0;
             bist_done <= 1'b0;
         end else if (bist_start) begin
-            drain <= 2'd0;
+            drain <= 3'd0;
             bist_done <= 1'b0;
             bist_fail <= 5'd0;
         end else begin
             if (running & last_op) begin
-                drain <= 2'd3;
-            end else if (drain != 2'd0) begin
-                drain <= drain - 2'd1;
-                if (drain == 2'd1) begin
+                drain <= 3'd5;
+            end else if (drain != 3'd0) begin
+                drain <= drain - 3'd1;
+                if (drain == 3'd1) begin
                     bist_done <= 1'b1;
                 end
             end

@@ -39,24 +39,25 @@ module cfw_mbist_ctrl (
   // Delay the start so that run is already high when it arrives
   reg       toggle_late;
   reg       toggle_last;
-  reg [1:0] settle;
+  reg [2:0] settle;
   reg       start_pulse;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
       toggle_late <= 1'b0;
       toggle_last <= 1'b0;
-      settle      <= 2'd0;
+      settle      <= 3'd0;
       start_pulse <= 1'b0;
     end else begin
       toggle_late <= toggle_seen;
       toggle_last <= toggle_late;
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
+      if (settle != 3'd4) begin
+        settle <= settle + 3'd1;
       end
 
-      // Ignore the toggle level found after a core reset
-      start_pulse <= settle == 2'd3 && toggle_late != toggle_last && run_seen;
+      // Ignore the toggle level found after a core reset. It reaches toggle_last at the fourth
+      // edge after the release, through the synchronizer and toggle_late.
+      start_pulse <= settle == 3'd4 && toggle_late != toggle_last && run_seen;
     end
   end
 

@@ -53,7 +53,7 @@ module cfw_merge (
   wire take_fifo  = fifo_valid & can_load & (idle | (state == STATE_TRANSIT));
   wire take_local = in_local & local_tvalid & can_load;
 
-  // a local packet starts only between frames with no transit pending
+  // a local packet starts only between frames with no transit pending and mac_tx moving
   assign local_start  = idle & ~fifo_valid & pick_valid & ~transit_busy;
   assign local_tready = in_local & can_load;
   assign fifo_pop     = take_fifo;

@@ -369,11 +369,16 @@ module cfw_queue_mgr (
                     tail_offset <= 7'd0;
                     used <= 8'd0;
                 end else begin
+                    // Restart an empty queue at the start of its region, which may have changed
                     if (commit_hit) begin
                         tail_offset <= ({1'b0, tail_offset} == last_offset) ? 7'd0 : tail_offset + 7'd1;
+                    end else if (used == 8'd0) begin
+                        tail_offset <= 7'd0;
                     end
                     if (release_hit) begin
                         head_offset <= ({1'b0, head_offset} == last_offset) ? 7'd0 : head_offset + 7'd1;
+                    end else if ((used == 8'd0) & ~commit_hit) begin
+                        head_offset <= 7'd0;
                     end
                     used <= used + {7'd0, commit_hit} - {7'd0, release_hit};
                 end

@@ -59,25 +59,24 @@ module cfw_rx_parse (
     end
   end
 
-  // timebase register, extended by a wrap count to 64 bits
+  // timebase register, extended by a wrap count to 64 bits. The samples run through a reset,
+  // as the timebase does, and only the wrap count starts from zero, as it does in egress.
   reg [47:0] time_now;
   reg [15:0] time_epoch;
   reg [63:0] time_late;
   reg [63:0] time_later;
 
   always @(posedge core_clk) begin
-    if (path_reset) begin
-      time_now   <= 48'd0;
+    time_now   <= timebase;
+    time_late  <= {time_epoch, time_now};
+    time_later <= time_late;
+  end
+
+  always @(posedge core_clk) begin
+    if (path_reset)
       time_epoch <= 16'd0;
-      time_late  <= 64'd0;
-      time_later <= 64'd0;
-    end else begin
-      time_now   <= timebase;
-      time_late  <= {time_epoch, time_now};
-      time_later <= time_late;
-      if (time_now[47] & ~timebase[47])
-        time_epoch <= time_epoch + 16'd1;
-    end
+    else if (time_now[47] & ~timebase[47])
+      time_epoch <= time_epoch + 16'd1;
   end
 
   // frame tracking
@@ -222,9 +221,7 @@ module cfw_rx_parse (
   // Take the ingress time two cycles early to match the time egress takes when it loads its port
   // register. The register follows the timebase between frames and holds from the first beat.
   always @(posedge core_clk) begin
-    if (path_reset)
-      record_time <= 64'd0;
-    else if (~in_frame)
+    if (~in_frame)
       record_time <= time_later;
   end
 

@@ -311,6 +311,7 @@ module cfw_slice #(
   wire        record_pop;
   wire [6:0]  fifo_free;
   wire        transit_busy;
+  wire        tx_stall;
 
   cfw_transit_fifo u_transit_fifo (
     .core_clk               (core_clk),
@@ -347,6 +348,7 @@ module cfw_slice #(
     .record_head_time       (record_head_time),
     .record_pop             (record_pop),
     .fifo_free              (fifo_free),
+    .tx_stall               (tx_stall),
     .transit_busy           (transit_busy),
     .ev_transit_drop        (ev_transit_drop),
     .ev_transit_cut         (ev_transit_cut)
@@ -651,6 +653,7 @@ module cfw_slice #(
     .mac_tx_tlast           (mac_tx_tlast),
     .mac_tx_tvalid          (mac_tx_tvalid),
     .mac_tx_tready          (mac_tx_tready),
+    .tx_stall               (tx_stall),
     .tx_local_done          (tx_local_done),
     .ev_transit_frame       (ev_transit_frame),
     .ev_ptp_update          (ev_ptp_update)

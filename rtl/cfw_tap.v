@@ -123,7 +123,7 @@ module cfw_tap (
     end
   end
 
-  // Serial output, launched on the falling edge
+  // Serial output, launched on the falling edge and inactive from trst_n until the next shift
   reg tdo_data;
   reg tdo_enable;
 
@@ -131,12 +131,16 @@ module cfw_tap (
                 select_mbist  ? mbist_dr_out :
                                 bypass;
 
-  always @(negedge tck) begin
-    tdo_data   <= state == SHIFT_IR ? ir_shift[0] : dr_out;
-    tdo_enable <= state == SHIFT_IR || state == SHIFT_DR;
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_data   <= 1'b0;
+      tdo_enable <= 1'b0;
+    end else begin
+      tdo_data   <= state == SHIFT_IR ? ir_shift[0] : dr_out;
+      tdo_enable <= state == SHIFT_IR || state == SHIFT_DR;
+    end
   end
 
-  // Keep tdo defined while trst_n holds the TAP in reset
-  assign tdo = tdo_data && tdo_enable && state != TEST_LOGIC_RESET;
+  assign tdo = tdo_data && tdo_enable;
 
 endmodule

@@ -104,20 +104,16 @@ module cfw_tod (
     end
   end
 
-  // Residence timebase, never set or adjusted
+  // Residence timebase, never set or adjusted. It runs through a core reset, so that a frame
+  // taken in the first cycles after the release gets its whole residence. Only differences of it
+  // are used, so its start value does not matter.
   reg [31:0] base_a;
   reg [15:0] base_b;
   reg        base_carry;
 
   always @(posedge core_clk) begin
-    if (core_reset) begin
-      base_a     <= 32'd0;
-      base_b     <= 16'd0;
-      base_carry <= 1'b0;
-    end else begin
-      {base_carry, base_a} <= {1'b0, base_a} + {1'b0, cfg_tod_increment};
-      base_b               <= base_b + {15'd0, base_carry};
-    end
+    {base_carry, base_a} <= {1'b0, base_a} + {1'b0, cfg_tod_increment};
+    base_b               <= base_b + {15'd0, base_carry};
   end
 
   // Align the segments. The delays follow the counts, which a reset clears, so they need no reset.
