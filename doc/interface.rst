@@ -18,7 +18,7 @@ header fields are big-endian, as on the wire.
 Times are nanoseconds unless stated. The time of day (``tod``) counts whole nanoseconds in 64 bits.
 The residence timebase (``timebase``) is a separate free-running count of nanoseconds with 16
 fractional bits. It advances by ``TOD_INCREMENT`` each ``core_clk`` cycle, as the time of day does, but
-no set or adjust changes it.
+no set, adjust or core reset changes it.
 
 Clocks and resets
 -----------------
@@ -441,7 +441,8 @@ A head packet of *L* bytes, with *B* = ceil(*L*/4) beats, lasts *D* = 0.32 × (*
 link, gap included. It is eligible when all of these hold:
 
 1. its queue's gate is open, and stays open for at least *D* + 16 ns;
-2. no transit frame is in progress at ``mac_rx`` or waiting in the transit FIFO;
+2. no transit frame is in progress at ``mac_rx`` or waiting in the transit FIFO, and ``mac_tx`` did not
+   hold back a beat in the cycle before (``mac_tx_tvalid`` high with ``mac_tx_tready`` low);
 3. either the protected window is open and stays open for at least *D* + 16 ns, or the transit FIFO
    has at least *B* + 12 free beats.
 

@@ -962,7 +962,9 @@ A local packet may start outside a protected window only when the transit FIFO h
 packet and for all the transit that can arrive before the FIFO starts to drain again. The merge starts
 a local packet only in a cycle in which no transit frame is in progress or waiting, and the flag that
 says so is registered, so a transit frame that began at ``mac_rx`` up to three cycles earlier may
-already have two beats in the FIFO. Take a local packet of *B* beats that starts in cycle 0.
+already have two beats in the FIFO. The merge also waits while the MAC holds back a beat at
+``mac_tx``, so that a stalled frame ahead cannot keep the packet past the time that this margin and
+the 16 ns lead below assume. Take a local packet of *B* beats that starts in cycle 0.
 
 The merge's register and the three egress stages take 4 cycles, the packet then takes 1.5 *B* cycles
 at line rate, and the MAC keeps ``tready`` low for the 7.5 cycles of its gap. Until the gap ends,

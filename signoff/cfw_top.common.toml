@@ -108,7 +108,7 @@ reason = "the BIST run level and start toggle cross from tck to core_clk, each t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_ctrl.status"]
-reason = "each status bit crosses into tck through a two-stage synchroniser of its own; the tester reads the result bits once done is set, after which they no longer change"
+reason = "each status bit crosses into tck through a two-stage synchroniser of its own; the fail bits settle two core_clk cycles before done rises and no longer change while it is set, and the paths differ by at most one core_clk period, so a capture that shows done shows every fail bit of the run"
 
 [[crossing]]
 scheme = "other"
