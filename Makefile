@@ -313,7 +313,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 $(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
-	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS)))
+	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS) $(TOP_ECO_ROUTE_VARS)))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

@@ -198,11 +198,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 # net that repair did not touch. Take the wires off every net of the cells within 2 um of each
 # such pin, and route again.
 proc eco_route {route_args} {
-  global block dbu name
+  global block dbu name route_output
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set output [utl::teeStringEnd]
+    set route_output $output
     if {!$failed} return
     set pins {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
@@ -252,6 +253,16 @@ if {$bare > 0} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${name}_antennas.log
 if {![design_is_routed]} { error "eco $name: nets left unrouted" }
+
+# Stop on a route that ended at its iteration bound with violations left, rather than write a
+# layout that the final stage would take as clean
+if {$bare > 0} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_output]
+  if {![llength $counts]} { error "eco $name: no violation count in the router's output" }
+  set left [lindex $counts end]
+  puts "eco $name: $left routing violations left"
+  if {$left > 0} { error "eco $name: the route ended with $left violations" }
+}
 
 global_connect
 write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -14,3 +14,6 @@ TOP_CTS_VARS = PRE_CTS_TCL=$(CURDIR)/flow/cfw_top/cts.tcl POST_CTS_TCL=$(CURDIR)
 # wires until it meets the top's other core clock flops, and port flops moved to leaves nearer
 # their clock's mean, with the tree stage's delay buffer, balance and limits
 TOP_ECO_CLOCK_VARS = ECO_CLOCK_TCL=$(CURDIR)/flow/cfw_top/eco_clocks.tcl $(TOP_CLOCK_BALANCE) ECO_PORT_FLOP_LIMIT=38
+
+# Bound the repair stage's route, which on top-32 held at 6,182 violations from its iteration 6 to 69
+TOP_ECO_ROUTE_VARS = DETAILED_ROUTE_END_ITERATION=20
