@@ -91,7 +91,8 @@
       "+test=tod",
       "+test=stall",
       "+test=queues",
-      "+test=bist +sram_stuck_path=u_slice0.g_bank +sram_stuck_row=5 +sram_stuck_bit=70 +sram_stuck_value=1 +bist_fail=0000000f"
+      "+test=bist +sram_stuck_path=u_slice0.g_bank +sram_stuck_row=5 +sram_stuck_bit=70 +sram_stuck_value=1 +bist_fail=0000000f",
+      "+test=ports +sram_coupling_path=u_slice5.g_bank[0] +sram_coupling_row=254 +sram_coupling_victim=255 +sram_coupling_bit=0 +bist_fail=02000000"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,6 +29,18 @@ module fakeram_256x128 (
     integer         stuck_bit_number;
     integer         stuck_value_number;
 
+    // Coupling fault for memory test runs: writing 0 over a 1 in one bit of the aggressor row sets
+    // the same bit of the victim row
+    reg             coupled;
+    reg [7:0]       coupling_row;
+    reg [7:0]       coupling_victim;
+    reg [127:0]     coupling_mask;
+    reg [8*256-1:0] coupling_name;
+    reg [8*256-1:0] coupling_path;
+    integer         coupling_row_number;
+    integer         coupling_victim_number;
+    integer         coupling_bit_number;
+
     // Whether text occurs in name, both right-aligned as $sformat and $value$plusargs leave them
     function contains;
         input [8*256-1:0] name;
@@ -88,10 +100,43 @@ module fakeram_256x128 (
         end
     end
 
-    // Write the addressed word
+    // Set up the coupling fault when +sram_coupling_path is part of this instance's path
+    initial begin
+        coupled = 1'b0;
+        coupling_row = 8'd0;
+        coupling_victim = 8'd0;
+        coupling_mask = 128'd0;
+        coupling_name = 0;
+        coupling_path = 0;
+        $sformat(coupling_name, "%m");
+        if ($value$plusargs("sram_coupling_path=%s", coupling_path) && contains(coupling_name, coupling_path)) begin
+            if (!$value$plusargs("sram_coupling_row=%d", coupling_row_number) ||
+                !$value$plusargs("sram_coupling_victim=%d", coupling_victim_number) ||
+                !$value$plusargs("sram_coupling_bit=%d", coupling_bit_number) ||
+                coupling_row_number < 0 || coupling_row_number > 255 ||
+                coupling_victim_number < 0 || coupling_victim_number > 255 ||
+                coupling_victim_number == coupling_row_number ||
+                coupling_bit_number < 0 || coupling_bit_number > 127) begin
+                $display("%m: +sram_coupling_path needs +sram_coupling_row=0..255 +sram_coupling_victim=0..255 (another row) +sram_coupling_bit=0..127");
+                $finish;
+            end else begin
+                coupled = 1'b1;
+                coupling_row = coupling_row_number[7:0];
+                coupling_victim = coupling_victim_number[7:0];
+                coupling_mask = 128'd1 << coupling_bit_number;
+                $display("%m: writing 0 over 1 in row %0d bit %0d sets row %0d bit %0d", coupling_row_number,
+                         coupling_bit_number, coupling_victim_number, coupling_bit_number);
+            end
+        end
+    end
+
+    // Write the addressed word, and the victim row when the write falls on the coupled bit
     always @(posedge clk) begin
         if (ce_in && we_in) begin
             memory[addr_in] <= wd_in;
+            if (coupled && addr_in == coupling_row && (memory[addr_in] & coupling_mask) != 128'd0 &&
+                (wd_in & coupling_mask) == 128'd0)
+                memory[coupling_victim] <= memory[coupling_victim] | coupling_mask;
         end
     end
 

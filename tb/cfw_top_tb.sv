@@ -95,6 +95,9 @@ module cfw_top_tb;
   logic tck = 0;
   bit core_clock_on = 1;
   bit tck_on = 1;
+  bit tck_hold = 0;
+  bit tck_held = 0;
+  event tck_resume;
 
   // The period comes from a plusarg, so Verilator cannot see that it is never zero
   /* verilator lint_off ZERODLY */
@@ -113,12 +116,18 @@ module cfw_top_tb;
     forever #2.0 ring_clk = ~ring_clk;
   end
 
+  // With tck_hold set and tck_on clear, tck parks low until tck_resume, and rises 5 ns after it
   initial begin
     #3.1;
     forever begin
       #5.0;
       if (tck_on || tck)
         tck = ~tck;
+      else if (tck_hold) begin
+        tck_held = 1;
+        @(tck_resume);
+        tck_held = 0;
+      end
     end
   end
 
@@ -237,6 +246,16 @@ module cfw_top_tb;
       fail(message);
   endfunction
 
+  // tdo changes on falling tck edges, so it must never move on a rising one
+  realtime tck_rise_time = -1.0;
+
+  always @(posedge tck)
+    tck_rise_time = $realtime;
+
+  always @(tdo)
+    if ($realtime == tck_rise_time)
+      fail($sformatf("tdo changed to %b on a rising tck edge", tdo));
+
   // Frames and packets
   class Frame;
     octets_t data;
@@ -259,6 +278,7 @@ module cfw_top_tb;
     longint rx_cycle = -1;
     longint done_cycle = -1;
     longint tx_cycle = -1;
+    longint residence = -1;
     bit seen;
     bit written_off;
     bit [31:0] deadline;
@@ -717,6 +737,7 @@ module cfw_top_tb;
         fail($sformatf("%s: correction grew by %0d, which is not a whole number of timebase steps of %0d",
                        where, $signed(added), TOD_STEP));
       ptp_seen[p]++;
+      f.residence = longint'($signed(added));
     end else
       added = 0;
 
@@ -1339,6 +1360,27 @@ module cfw_top_tb;
     done = value[31];
     running = value[30];
     failed = value[29:0];
+  endtask
+
+  // Scan the MBIST register from Run-Test/Idle with tck parked and restarted 0.2 ns after the
+  // core_clk edge of cycle anchor. Every such scan then has the same tck edges relative to
+  // core_clk, so its capture samples the status, and its Update-DR starts a BIST, a fixed number of
+  // core cycles after its anchor.
+  task automatic mbist_scan_at(longint anchor, bit [1:0] command, output bit [31:0] status);
+    bit [63:0] value;
+    tck_on = 0;
+    tck_hold = 1;
+    wait (tck_held);
+    if (cycle >= anchor)
+      fail($sformatf("MBIST scan anchored at core cycle %0d begins late", anchor));
+    while (cycle < anchor)
+      @(core_tick);
+    #0.2;
+    tck_on = 1;
+    tck_hold = 0;
+    -> tck_resume;
+    shift_dr(32, 64'(command), value);
+    status = value[31:0];
   endtask
 
   // Traffic helpers
@@ -2855,6 +2897,242 @@ module cfw_top_tb;
     end
   endtask
 
+  // Top ports
+
+  // Test reset with tck stopped low in Shift-DR of BYPASS, while tdo shifts out a one
+  task automatic ports_test_reset();
+    bit [63:0] value;
+    bit [3:0] ir;
+    bit out;
+
+    $display("[ports] test reset with tck stopped in Shift-DR of BYPASS");
+    shift_ir(IR_BYPASS, ir);
+
+    // Enter Shift-DR and shift two ones
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 1, out);
+    tap_step(0, 1, out);
+    tap_step(0, 1, out);
+    check(out == 1, "BYPASS does not pass a one to tdo in Shift-DR");
+
+    // Stop tck low after the falling edge that drives the one
+    @(negedge tck);
+    tck_on = 0;
+    #12;
+    check(tdo == 1, "tdo is low in Shift-DR of BYPASS after two ones");
+    $display("[ports] tck stopped in Shift-DR with tdo %b", tdo);
+
+    // Pulse trst_n, then one tck cycle with TMS low
+    trst_n = 0;
+    #4;
+    trst_n = 1;
+    #3;
+    check(tdo == 0, "tdo is high in Test-Logic-Reset");
+    tms = 0;
+    tck_on = 1;
+    @(posedge tck);
+    #1;
+    check(tdo == 0, "tdo rose on the rising tck edge from Test-Logic-Reset to Run-Test/Idle");
+    @(negedge tck);
+    #1;
+    check(tdo == 0, "tdo is high in Run-Test/Idle after the test reset");
+    $display("[ports] tdo %b in Run-Test/Idle after the test reset", tdo);
+
+    // Read IDCODE, which the test reset selected
+    shift_dr(32, 0, value);
+    check(value[31:0] == IDCODE, $sformatf("data register after the test reset reads %h, expected IDCODE",
+                                           value[31:0]));
+  endtask
+
+  // Core cycles between MBIST scans anchored one after another; a scan takes about 452
+  localparam int SCAN_SPACING = 470;
+
+  // Status of a BIST that finds a fault only at its last read: checked as the TAP polls it, after
+  // core resets alone, and at captures one core cycle apart around the rise of done
+  task automatic ports_bist(bit [29:0] expected);
+    bit [63:0] value;
+    bit [31:0] status;
+    bit [31:0] before_done[2];
+    bit [3:0] ir;
+    bit done;
+    bit running;
+    bit [29:0] failed;
+    bit unused;
+    longint anchor;
+    longint release_cycle;
+    longint last_clear;
+    longint first_done;
+    longint delay;
+    int reset_cycles[3] = '{2, 17, 40};
+
+    $display("[ports] BIST started once and polled as fast as the TAP allows");
+    shift_ir(IR_MBIST, ir);
+    mbist_status(1, done, running, failed);
+    tx_must_idle = 1;
+    dl_must_idle = 1;
+
+    // Start, then poll until done
+    anchor = cycle + 40;
+    mbist_scan_at(anchor, 3, status);
+    last_clear = 0;
+    first_done = -1;
+    for (delay = SCAN_SPACING; first_done < 0; delay += SCAN_SPACING) begin
+      mbist_scan_at(anchor + delay, 1, status);
+      $display("[ports] capture %0d core cycles after the start scan: status %h", delay, status);
+      if (status[31]) begin
+        first_done = delay;
+        check(status[29:0] == expected, $sformatf("first capture with done shows fail bits %h, expected %h",
+                                                  status[29:0], expected));
+        check(!status[30], "MBIST running stays high after done");
+      end else begin
+        last_clear = delay;
+        check(delay == SCAN_SPACING || status[30], $sformatf("MBIST status %h: neither running nor done", status));
+      end
+      if (delay > 3600) begin
+        fail($sformatf("BIST not done %0d core cycles after the start scan", delay));
+        break;
+      end
+    end
+
+    $display("[ports] core resets of 2, 17 and 40 cycles with no JTAG activity, tck stopped in the second");
+    foreach (reset_cycles[i]) begin
+      // Reset the core alone, then capture a few hundred cycles after the release
+      if (i == 1)
+        tck_on = 0;
+      @(core_tick);
+      core_rst_n <= 0;
+      wait_cycles(reset_cycles[i]);
+      core_rst_n <= 1;
+      release_cycle = cycle;
+      wait_cycles(400);
+      tck_on = 1;
+      mbist_status(1, done, running, failed);
+      $display("[ports] core reset of %0d cycles: done %0d running %0d %0d core cycles after the release",
+               reset_cycles[i], done, running, cycle - release_cycle);
+      check(!done && !running, $sformatf("core reset of %0d cycles alone: MBIST done %0d running %0d",
+                                         reset_cycles[i], done, running));
+    end
+
+    if (first_done < 0)
+      return;
+
+    // Each scan captures the BIST that the one before it started, then starts the next. Halve the
+    // interval between the last capture without done and the first with it down to one core cycle.
+    $display("[ports] BIST restarted to find the first capture with done, between %0d and %0d core cycles",
+             last_clear, first_done);
+    anchor = cycle + 40;
+    mbist_scan_at(anchor, 3, status);
+    while (first_done - last_clear > 1) begin
+      delay = (last_clear + first_done) / 2;
+      anchor += delay;
+      mbist_scan_at(anchor, 3, status);
+      $display("[ports] capture %0d core cycles after the start scan: status %h", delay, status);
+      if (status[31]) begin
+        first_done = delay;
+        check(status[29:0] == expected, $sformatf("capture with done shows fail bits %h, expected %h",
+                                                  status[29:0], expected));
+      end else
+        last_clear = delay;
+    end
+
+    // In simulation the synchronizer takes the status exactly as it stands at its sampling edge. Done
+    // rises two or more core cycles after the last fail bit changes, so the captures one and two
+    // core cycles before the first with done must already show every fail bit.
+    for (int back = 1; back <= 2; back++) begin
+      anchor += first_done - back;
+      mbist_scan_at(anchor, back == 1 ? 2'd3 : 2'd1, before_done[back - 1]);
+      $display("[ports] capture %0d core cycles after the start scan, %0d before the first with done: status %h",
+               first_done - back, back, before_done[back - 1]);
+      check(before_done[back - 1] == {2'b01, expected},
+            $sformatf("capture %0d core cycles before done shows status %h, expected running with fail bits %h",
+                      back, before_done[back - 1], expected));
+    end
+
+    $display("[ports] leaving BIST: done falls, the fail bits stay");
+    shift_dr(32, 0, value);
+    tx_must_idle = 0;
+    dl_must_idle = 0;
+    repeat (4)
+      tap_step(0, 0, unused);
+    mbist_status(0, done, running, failed);
+    check(!done && !running && failed == expected,
+          $sformatf("MBIST status after BIST: done %0d running %0d fail %h", done, running, failed));
+  endtask
+
+  // PTP Sync frames whose first beat is taken 3 to 10 cycles after a five-cycle core reset. Cycle 0
+  // ends with the first core_clk edge that samples core_rst_n high, so cycle 3 is the first in which
+  // every port must work normally.
+  task automatic ports_ptp_after_reset();
+    Frame sync[PORTS];
+    longint asserted;
+    longint release_cycle;
+    longint delay;
+    int waited;
+    bit all_seen;
+
+    $display("[ports] PTP Sync taken 3 to 10 cycles after a core reset, mac_tx_tready high");
+    for (int p = 0; p < PORTS; p++)
+      tx_mode[p] = READY_ALWAYS;
+    for (int taken = 3; taken <= 10; taken++) begin
+      // Hold the core reset for five cycles, with a Sync queued on every port
+      @(core_tick);
+      asserted = cycle;
+      core_rst_n <= 0;
+      for (int p = 0; p < PORTS; p++) begin
+        sync[p] = ingress_frame(p, KIND_PTP, 90, 0, 0, 0, 0);
+        sync[p].not_before = asserted + 5 + taken;
+        send(p, sync[p]);
+      end
+      wait_cycles(5);
+      core_rst_n <= 1;
+      release_cycle = cycle;
+      tod_reference = 0;
+      tod_reference_cycle = cycle + 3;
+
+      // Wait for all six to leave
+      all_seen = 0;
+      for (waited = 0; waited < 300 && !all_seen; waited++) begin
+        @(core_tick);
+        all_seen = 1;
+        for (int p = 0; p < PORTS; p++)
+          all_seen &= sync[p].seen;
+      end
+
+      // Check the cycle taken and the residence added
+      for (int p = 0; p < PORTS; p++) begin
+        Frame f = sync[p];
+        check(f.rx_cycle == release_cycle + 1 + taken,
+              $sformatf("port %0d Sync first beat taken %0d cycles after the release, expected %0d", p,
+                        f.rx_cycle - release_cycle - 1, taken));
+        if (!f.seen) begin
+          fail($sformatf("port %0d Sync taken in cycle %0d after a core reset never left mac_tx", p, taken));
+          continue;
+        end
+        delay = f.tx_cycle - f.rx_cycle;
+        check(f.residence >= (delay - 1) * TOD_STEP && f.residence <= (delay + 1) * TOD_STEP,
+              $sformatf("port %0d Sync taken in cycle %0d after a core reset: correctionField grew by %0d, expected %0d to %0d",
+                        p, taken, f.residence, (delay - 1) * TOD_STEP, (delay + 1) * TOD_STEP));
+      end
+      $display("[ports] Sync taken in cycle %0d: port 0 sends it %0d cycles later, correctionField +%0d",
+               taken, sync[0].tx_cycle - sync[0].rx_cycle, sync[0].residence);
+      wait_cycles(20);
+    end
+    for (int p = 0; p < PORTS; p++)
+      tx_mode[p] = READY_LINE;
+  endtask
+
+  task automatic test_ports();
+    bit [29:0] expected = 0;
+
+    if (!$value$plusargs("bist_fail=%h", expected) || expected == 0)
+      fail("the ports run needs +bist_fail with the fail bits that the coupling fault gives");
+    ports_test_reset();
+    ports_bist(expected);
+    ports_ptp_after_reset();
+    wait_drained(300, "ports");
+  endtask
+
 
   // Run selection
 
@@ -2886,6 +3164,7 @@ module cfw_top_tb;
       "stall": test_stall();
       "queues": test_queues();
       "bist": test_bist();
+      "ports": test_ports();
       default: fail($sformatf("no run called %s", test_name));
     endcase
 
