@@ -45,7 +45,9 @@ it. Plusargs switch the fault on, and without them the models are plain SRAMs. E
 hierarchical name (``%m``) contains the path text takes the fault, so the text can name one SRAM
 (``g_bank[2]``, ``u_desc_sram``), the SRAMs of one slice in the top (``u_slice4.``), or all of them
 (``u_macro``). The stuck bit is forced on every read of its row, and the model prints each instance
-that takes the fault.
+that takes the fault. ``fakeram_256x128`` can also hold a coupling fault instead
+(``+sram_coupling_path``, ``_row``, ``_victim`` and ``_bit``): writing 0 over a 1 in the bit of the
+row sets the same bit of the victim row.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +459,16 @@ Runs
        fail bits, which stay when BIST is left and ``done`` falls. A packet for slice 5 sent in
        BIST stalls ``local_ul`` within 8 beats.
      - R4
+   * - ``ports``
+     - A test reset with ``tck`` stopped in Shift-DR of ``BYPASS`` while ``tdo`` is high, then one
+       ``tck`` cycle to Run-Test/Idle: ``tdo`` stays low. A BIST, then core resets of 2, 17 and 40
+       cycles with no JTAG activity: a capture after each shows neither ``running`` nor ``done``.
+       BIST restarts whose captures come one core cycle apart around the rise of ``done``, with a
+       coupling fault in slice 5's queue bank 0 that only the last read of March C- finds: the two
+       captures before the first with ``done`` must already show ``fail[25]``. PTP Sync frames on
+       all six ports whose first beat is taken 3 to 10 cycles after a five-cycle core reset, each
+       with its whole residence. In every run, ``tdo`` never changes on a rising ``tck`` edge.
+     -
 
 Build and run
 ~~~~~~~~~~~~~
@@ -466,7 +478,7 @@ files, the design files, and the SRAM and clock gate models in ``sim/``, then ru
 ``+test=NAME +period_ns=0.853333`` and, for the bist run, the other plusargs that the design
 configuration gives it: the stuck-bit plusargs of the SRAM models (see *Faulty memories*) and
 ``+bist_fail`` with the fail bits that BIST must report. The build takes about 10 minutes on two
-jobs. The eleven runs take 11.1 s together as the bench check builds them (run tests-01).
+jobs. The twelve runs take 30.5 s together as the bench check builds them (run tests-02).
 
 Results
 ~~~~~~~
