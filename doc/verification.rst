@@ -141,10 +141,17 @@ Runs
        never opens sends nothing. ``STATUS`` shows the running schedule and the entry.
      - R1, R15
    * - ``room``
-     - A 208-byte packet (52 beats, the largest the room rule admits) against a 520-byte transit frame
-       whose arrival is swept over 36 cycles behind the previous frame. No transit loss, and the
-       run reports the first alignment at which the packet goes first. A 212-byte head waits in
-       each of the other 15 queues and is never sent.
+     - Regions changed while their queues are empty. Queue 4 passes 40 of its 64 lines in eight
+       80-byte packets, one at a time; its region is then halved and the upper 32 lines go to queue
+       13, which has not been used. Four packets for queue 13 and two for queue 4 wait behind
+       closed gates and leave intact. Next, every queue passes 2 to 7 packets one at a time, its
+       descriptor region shrinks to 1 to 6 descriptors, below that count, and every queue is filled
+       twice behind closed gates, the first time with one packet more than it holds, which is
+       dropped. Then a 208-byte packet (52 beats, the largest the room rule admits) against a
+       520-byte transit frame whose arrival is swept over 36 cycles behind the previous frame. No
+       transit loss, and the run reports the first alignment at which the packet goes first. A
+       212-byte head waits in each of the other 15 queues and is never sent. You can run the region
+       parts alone with ``+test=line_regions`` or ``+test=descriptor_regions``.
      - R2
    * - ``stalls``
      - ``local_dl_tready`` low for 90 cycles from empty buffers at the first beat and in mid-frame
@@ -158,8 +165,14 @@ Runs
        PTP event frames of 19 to 33 bytes, which end before or inside their ``correctionField``,
        wait behind a stalled ``mac_tx`` ahead of whole event frames, whose residence is checked to
        one period. The same mix follows at line rate, then 16 runts and a 100-byte event frame
-       that overflow the FIFO, and whole event frames behind them. You can run the three parts
-       alone with ``+test=dl_stall``, ``+test=tx_stall`` or ``+test=ptp_runts``.
+       that overflow the FIFO, and whole event frames behind them. Last, with ``mac_tx_tready``
+       high outside the stalls, a local packet offered while a 120-byte transit frame leaves, and
+       ``mac_tx`` held from two cycles after that frame's last beat at ``mac_rx``: for 80 cycles
+       with a 1,000-byte transit frame arriving 28 cycles in, which must leave whole and ahead of
+       the packet; for 600 cycles with ``HEAD_LIMIT`` at 100 ns and the packet due 150 ns after it
+       is offered, which must expire unsent; and for 600 cycles over the close of the packet's
+       gate, after which it waits for the next window. You can run the four parts alone with
+       ``+test=dl_stall``, ``+test=tx_stall``, ``+test=ptp_runts`` or ``+test=held_start``.
      - R5, R6, R20, R22, R23
    * - ``expiry``
      - 32 packets released together with deadlines across the 2^32 wrap and ties leave in

@@ -764,6 +764,116 @@ module cfw_slice_tb;
     check_counters("after the protected windows");
   endtask
 
+  // Regions changed while their queues are empty, after the queues have moved through them
+
+  // A queue's line region halved once it has passed 40 of its lines, and a queue not used before
+  // given the upper half
+  task automatic test_line_regions();
+    int halved = 4;
+    int borrower = 13;
+    bit [31:0] intervals[] = new[1];
+    bit [16:0] masks[] = new[1];
+    bit [31:0] deadline = clock.tod[31:0] + 32'd400000;
+    int n = 0;
+    intervals[0] = 32'd1000000;
+    masks[0] = 17'h0FFFF;
+
+    // Pass 40 lines one packet at a time
+    note($sformatf("region: eight 80-byte packets through queue %0d, one at a time", halved));
+    for (int k = 0; k < 8; k++) begin
+      void'(send_ul(halved, 80, deadline + 32'(n)));
+      n++;
+      drain(2000);
+    end
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * halved), 0,
+               $sformatf("QUEUE_STATUS[%0d] once empty", halved));
+
+    // Halve the region and lend the upper half
+    note($sformatf("region: queue %0d in lines %0d to %0d, queue %0d in lines %0d to %0d", halved,
+                   64 * halved, 64 * halved + 31, borrower, 64 * halved + 32, 64 * halved + 63));
+    set_region(halved, 64 * halved, 32, 8 * halved, 8);
+    set_region(borrower, 64 * halved + 32, 32, 8 * borrower, 8);
+
+    // Fill both behind closed gates
+    gates_on(clock.tod + 64'd100000000, 32'd1000000, 1, intervals, masks);
+    for (int k = 0; k < 4; k++) begin
+      void'(send_ul(borrower, 80, deadline + 32'(n)));
+      n++;
+    end
+    for (int k = 0; k < 2; k++) begin
+      void'(send_ul(halved, 80, deadline + 32'(n)));
+      n++;
+    end
+    while (!ul.idle())
+      @(posedge core_clk);
+    cycles(20);
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * borrower), {1'b1, 7'b0, 8'd4, 5'b0, 11'd20},
+               $sformatf("QUEUE_STATUS[%0d] in its lent region", borrower));
+    reg_expect(REG_QUEUE_STATUS + 13'(4 * halved), {1'b1, 7'b0, 8'd2, 5'b0, 11'd10},
+               $sformatf("QUEUE_STATUS[%0d] in its halved region", halved));
+
+    // Open the gates and send all six
+    gates_off();
+    drain(4000);
+
+    // Restore the reset regions
+    set_region(halved, 64 * halved, 64, 8 * halved, 8);
+    set_region(borrower, 64 * borrower, 64, 8 * borrower, 8);
+    check_counters("after a line region change");
+  endtask
+
+  // Descriptor regions shrunk below the number of packets that each queue has passed
+  task automatic test_descriptor_regions();
+    int passed[QUEUES] = '{7, 2, 7, 3, 7, 2, 7, 2, 6, 3, 5, 2, 4, 4, 7, 3};
+    int sizes[QUEUES] = '{6, 1, 5, 2, 4, 1, 3, 1, 5, 2, 4, 1, 3, 2, 6, 1};
+    bit [31:0] intervals[] = new[1];
+    bit [16:0] masks[] = new[1];
+    bit [31:0] deadline = clock.tod[31:0] + 32'd400000;
+    int n = 0;
+    intervals[0] = 32'd1000000;
+    masks[0] = 17'h0FFFF;
+
+    // Pass 2 to 7 packets through each queue
+    note("region: 2 to 7 packets through every queue, one at a time in each");
+    for (int round = 0; round < 7; round++) begin
+      for (int q = 0; q < QUEUES; q++)
+        if (round < passed[q]) begin
+          void'(send_ul(q, 64, deadline + 32'(n)));
+          n++;
+        end
+      drain(4000);
+    end
+
+    // Shrink every descriptor region
+    note("region: descriptor regions of 1 to 6, each below the packets its queue has passed");
+    for (int q = 0; q < QUEUES; q++)
+      set_region(q, 64 * q, 64, 8 * q, sizes[q]);
+
+    // Fill every region behind closed gates, then open them. The first pass sends one packet
+    // more than each region holds, which is dropped for want of a descriptor.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0)
+        note("region: every queue filled to its descriptors and one packet more");
+      else
+        note("region: every queue filled to its descriptors again");
+      gates_on(clock.tod + 64'd100000000, 32'd1000000, 1, intervals, masks);
+      for (int q = 0; q < QUEUES; q++)
+        for (int k = 0; k < sizes[q] + (pass == 0 ? 1 : 0); k++) begin
+          void'(send_ul(q, 64 + 16 * (k % 2), deadline + 32'(n)));
+          n++;
+        end
+      while (!ul.idle())
+        @(posedge core_clk);
+      gates_off();
+      drain(8000);
+    end
+
+    // Restore the reset regions
+    for (int q = 0; q < QUEUES; q++)
+      set_region(q, 64 * q, 64, 8 * q, 8);
+    check_counters("after descriptor region changes");
+  endtask
+
   // Largest packet the room rule admits against every transit arrival
   task automatic test_room();
     bit [31:0] deadline = clock.tod[31:0] + 32'd400000;
@@ -1033,6 +1143,139 @@ module cfw_slice_tb;
       fail($sformatf("ptp_runts: only %0d of %0d whole event frames had mac_tx_tready high before their first beat",
                      board.exact_ptp - exact_before, whole.size()));
     check_counters("after the runt PTP event frames");
+  endtask
+
+  // Local starts behind a transit frame that the MAC holds back
+
+  // A 120-byte transit frame from cycle start, a local packet offered while it leaves mac_tx, and
+  // mac_tx held from the second cycle after its last beat at mac_rx. A second transit frame, when
+  // its length is not zero, starts at mac_rx 28 cycles into the stall.
+  task automatic held_trial(longint start, int stall, int queue, int length, int deadline_ns,
+                            int arriving_length, output rx_frame leading,
+                            output rx_frame arriving, output local_packet packet);
+    longint offered = start + 16;
+    leading = send_rx(frame_spec(FRAME_PLAIN, 120, 0), 0, start);
+    packet = send_ul(queue, length, 32'(tod_in_cycle(offered)) + 32'(deadline_ns), SLICE, offered);
+    arriving = null;
+
+    // Hold mac_tx after the last beat
+    while (!leading.finished)
+      @(negedge core_clk);
+    if (clock.cycle != leading.last_cycle + 1)
+      fail($sformatf("bench: last beat of frame %0d seen in cycle %0d, after it was taken in cycle %0d",
+                     leading.id, clock.cycle, leading.last_cycle));
+    tx.stall_left = stall;
+    if (arriving_length > 0)
+      arriving = send_rx(frame_spec(FRAME_PLAIN, arriving_length, 0), 0, leading.last_cycle + 30);
+    note($sformatf("held: frame %0d taken at mac_rx in cycles %0d to %0d, packet %0d offered from cycle %0d, mac_tx held in cycles %0d to %0d",
+                   leading.id, leading.first_cycle, leading.last_cycle, packet.id, offered,
+                   leading.last_cycle + 2, leading.last_cycle + 1 + stall));
+  endtask
+
+  task automatic test_held_start();
+    bit [31:0] intervals[] = new[2];
+    bit [16:0] masks[] = new[2];
+    bit [31:0] drops_before;
+    bit [31:0] expired_before;
+    bit [31:0] sent_before;
+    bit [63:0] base;
+    bit [63:0] close;
+    rx_frame leading;
+    rx_frame arriving;
+    rx_frame trailing;
+    local_packet packet;
+    tx_frame egress;
+
+    // Stall 80 cycles while transit arrives
+    note("held: 208-byte packet behind a 120-byte frame, mac_tx held 80 cycles, a 1,000-byte frame 28 cycles into the stall");
+
+    // Take every beat offered outside the stalls. The 120-byte frame then leaves the FIFO as it
+    // arrives, and only its last beats wait at mac_tx, behind an empty FIFO.
+    tx.pace = 0;
+    reg_read(REG_COUNTERS + 13'(4 * TRANSIT_DROPS), drops_before);
+    held_trial(clock.cycle + 20, 80, 6, 208, 100000, 1000, leading, arriving, packet);
+    drain(3000);
+    if (!board.sent_whole(leading))
+      fail($sformatf("held: 120-byte frame %0d did not leave mac_tx whole", leading.id));
+    if (!board.sent_whole(arriving))
+      fail($sformatf("held: 1,000-byte frame %0d that arrived in the stall did not leave mac_tx whole",
+                     arriving.id));
+    if (!board.packet_sent.exists(packet.id))
+      fail($sformatf("held: packet %0d was not sent", packet.id));
+    else if (arriving.seen) begin
+      if (board.sent_cycle[packet.id] < arriving.out_cycle)
+        fail($sformatf("held: packet %0d started in cycle %0d, ahead of frame %0d in cycle %0d",
+                       packet.id, board.sent_cycle[packet.id], arriving.id, arriving.out_cycle));
+      else
+        note($sformatf("held: frames out from cycles %0d and %0d, packet from %0d",
+                       leading.out_cycle, arriving.out_cycle, board.sent_cycle[packet.id]));
+    end
+    reg_expect(REG_COUNTERS + 13'(4 * TRANSIT_DROPS), drops_before,
+               "TRANSIT_DROPS after a frame arrived in an 80-cycle stall");
+    check_counters("after a local packet behind a held frame");
+
+    // Expire the head during a 600-cycle stall. The 1,000-byte frame overflows the FIFO in this
+    // stall, so a frame after the stall lets the scoreboard settle that loss.
+    note("held: HEAD_LIMIT 100 ns, a 208-byte packet due 150 ns after it is offered, mac_tx held 600 cycles");
+    set_head_limit(100);
+    reg_read(REG_COUNTERS + 13'(4 * HEAD_EXPIRED), expired_before);
+    reg_read(REG_COUNTERS + 13'(4 * UL_SENT), sent_before);
+    board.allow_transit_loss = 1;
+    held_trial(clock.cycle + 20, 600, 7, 208, 150, 1000, leading, arriving, packet);
+    board.loss_from = arriving.not_before;
+    board.loss_until = arriving.not_before;
+    trailing = send_rx(frame_spec(FRAME_PLAIN, 100, 0), 0, leading.last_cycle + 612);
+    drain(3000);
+    if (!board.sent_whole(leading))
+      fail($sformatf("held: 120-byte frame %0d did not leave mac_tx whole", leading.id));
+    if (!board.sent_whole(trailing))
+      fail($sformatf("held: frame %0d after the stall did not leave mac_tx whole", trailing.id));
+    if (board.packet_sent.exists(packet.id))
+      fail($sformatf("held: packet %0d sent in cycle %0d, %0d ns past its deadline with HEAD_LIMIT 100",
+                     packet.id, board.sent_cycle[packet.id],
+                     age_ns(board.sent_tod[packet.id], packet.deadline)));
+    else if (!board.packet_expired.exists(packet.id))
+      fail($sformatf("held: packet %0d neither sent nor expired", packet.id));
+    reg_expect(REG_COUNTERS + 13'(4 * HEAD_EXPIRED), expired_before + 1,
+               "HEAD_EXPIRED after a head expired during a stall");
+    reg_expect(REG_COUNTERS + 13'(4 * UL_SENT), sent_before,
+               "UL_SENT after a head expired during a stall");
+    set_head_limit(HEAD_LIMIT_RESET);
+    board.allow_transit_loss = 0;
+    board.loss_from = 0;
+    board.loss_until = 0;
+    check_counters("after a head expired behind a held frame");
+
+    // Close the gate during a 600-cycle stall
+    note("held: queue 9 open for 1.5 us in 8 us cycles, a 120-byte frame at mac_tx 400 ns before the gate closes, mac_tx held 600 cycles");
+    base = (clock.tod + 64'd5000) / 1000 * 1000;
+    intervals = '{32'd1500, 32'd6500};
+    masks = '{17'h00200, 17'h00000};
+    gates_on(base, 32'd8000, 2, intervals, masks);
+    close = base + 64'd1500;
+
+    // Start the frame its cut-through latency of 15 cycles before it is due at mac_tx
+    held_trial(cycle_at_tod(close - 64'd400) - 15, 600, 9, 100, 100000, 0, leading, arriving,
+               packet);
+    drain(12000);
+    egress = board.frame_sent(leading);
+    if (egress != null)
+      note($sformatf("held: frame %0d taken at mac_tx %0d ns before the gate closed", leading.id,
+                     longint'(close - egress.first_accept_tod)));
+    if (!board.sent_whole(leading))
+      fail($sformatf("held: 120-byte frame %0d did not leave mac_tx whole", leading.id));
+    if (!board.sent_tod.exists(packet.id))
+      fail($sformatf("held: packet %0d of queue 9 was not sent", packet.id));
+    else if (board.sent_tod[packet.id] < base + 64'd8000)
+      fail($sformatf("held: packet %0d of queue 9 started at tod %0d, %0d ns after its gate closed at %0d",
+                     packet.id, board.sent_tod[packet.id],
+                     longint'(board.sent_tod[packet.id] - close), close));
+    else
+      note($sformatf("held: packet %0d started %0d ns into the next window", packet.id,
+                     longint'(board.sent_tod[packet.id] - base - 64'd8000)));
+    gates_off();
+    tx.pace = 1;
+    check_counters("after a gate closed behind a held frame");
   endtask
 
   // Head expiry, deadline order modulo 2^32, eCPRI message types and region drops
@@ -2158,15 +2401,23 @@ module cfw_slice_tb;
       "latency": test_latency();
       "resets": test_resets();
       "protect": test_protect();
-      "room": test_room();
+      "room": begin
+        test_line_regions();
+        test_descriptor_regions();
+        test_room();
+      end
+      "line_regions": test_line_regions();
+      "descriptor_regions": test_descriptor_regions();
       "dl_stall": test_dl_stall();
       "tx_stall": test_tx_stall();
       "stalls": begin
         test_dl_stall();
         test_tx_stall();
         test_ptp_runts();
+        test_held_start();
       end
       "ptp_runts": test_ptp_runts();
+      "held_start": test_held_start();
       "expiry": test_expiry();
       "large": test_large();
       "gates": test_gates();

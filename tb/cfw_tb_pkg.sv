@@ -1584,6 +1584,23 @@ package cfw_tb_pkg;
       end
     endtask
 
+    // Frame that left mac_tx for a received frame, or null
+    function tx_frame frame_sent(rx_frame source);
+      foreach (tx.history[i])
+        if (tx.history[i].source == source)
+          return tx.history[i];
+      return null;
+    endfunction
+
+    // A cut frame differs in length or carries an inverted FCS
+    function bit sent_whole(rx_frame source);
+      tx_frame frame = frame_sent(source);
+      if (frame == null)
+        return 0;
+      return frame.bytes.size() == source.bytes.size() &&
+             fcs_good(frame.bytes) == fcs_good(source.bytes);
+    endfunction
+
     function bit outputs_pending();
       return transit_q.size() > 0 || local_q.size() > 0 || tx.active() || dl.active() ||
              tx.starts.size() > 0;
