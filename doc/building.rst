@@ -48,7 +48,9 @@ Layout targets
        full stage instead: a setup and hold session under the flow's constraints, then a hold
        session under the shift constraints with functional setup guarded, and one detailed route
        of every signal net on its guides; it leaves setup worse (runs eco-03 to eco-05). ``ECO=0``
-       leaves repair out. Extracted timing in both modes is reported before and after.
+       leaves repair out. Extracted timing in both modes is reported before and after. ``ECO`` is
+       read by the targets of both levels, so a top target given another ``ECO`` than the slice
+       was built with rebuilds the slice's final stage too.
    * - ``slice-abstract``
      - The routed slice's LEF and its Liberty at SS, TT and FF, one corner a session, from
        ``sdc/cfw_slice_handoff_views.sdc``, which leaves out the input drivers and leaves

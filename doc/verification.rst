@@ -255,9 +255,8 @@ Results
      - 15
      - 16 or less
 
-Against the RTL as it stands, all twelve runs pass (run tests-01). They take 5.3 s together, built
-as the bench check builds them, and the ``registers``, ``gates`` and ``workload`` runs are the
-longest at 1.0 s, 0.9 s and 0.8 s. Before the fixes of rows R21 to R25 of *Peony-CFW design
+Against the RTL as it stands, all twelve runs pass (run tests-02). They take 12.2 s together, built
+as the bench check builds them on a loaded machine. Before the fixes of rows R21 to R25 of *Peony-CFW design
 review*, the ``expiry``, ``stalls`` and ``registers`` runs failed on their last parts.
 
 The first 100 egress frames of the workload are left out of the rate because the egress settles

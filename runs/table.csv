@@ -147,3 +147,9 @@ eco-08,cfw_slice,eco,-8.1,-8,1.5,,0,,"repair stage ECO=local with useful skew at
 signoff-13,cfw_slice,signoff,-8.1,-8,1.5,,0,,"signoff 1.6d layout and timing checks --record -j 4 on eco-08 (afee0c5): 19 pass (drc, lvs, routing, electrical, clocks); setup -8.1 ps at 1 endpoint, the enable of u_regs/g_match[10].u_key_gate; hold met; figures recorded"
 top-32,cfw_top,route,,,,0,0,,"top on eco-07 views (f17a0bc): slice branches repeated and leaves balanced (slice pins within 7.7 ps at SS), port flops 20.0/27.9 ps from their mean after the tree, GRT 982 mm no overflow, DRT 0 violations after iteration 7 in 59 min at 16.2 GB; repair stage clock step put the sample columns within 5.6 ps of the other flops, sizing setup -155.6 to -17.1 ps, hold -73.6 to -60.3 ps at the buffer cap; its route of 2,242 nets stalled at 6,182 violations for 62 iterations, extracted setup -53.64 ps, hold -57.48 ps"
 ci-db614b0,both,CI,,,,,,,"clean clone of db614b0 under /work, empty HOME: .ci/run ended without a make error in 25.6 min (real 25m36s), after a first start that the kernel stopped for memory beside a route; later commits change records and documents only"
+tests-02,both,function,,,,,,,"six faults at the top's ports mended (5cdc9d9) with a directed test each, failing on 3850138's RTL (slice stalls and room, top ports run); signoff --only bench, mutants, coverage on e19ab8f: slice 16 of 16 (12 runs, 12.2 s), 96.7 / 100 %, 96.4 / 95.3 %; top 17 of 17 (12 runs, 29.7 s), 93.3 / 95 %, 97.4 / 94.5 %; local share 37.5 %"
+cts-14,cfw_slice,cts,4.72,0.0,10.00,,,,"slice of 3e5bf0b from an empty build folder: placement repair to +0.14 ps; func setup +4.72 ps at SS and hold +10.00 ps after the tree; shift hold -72.39 to +10.02 ps"
+grt-10,cfw_slice,grt,,,,0,,,"no overflow, 1,087 mm"
+drt-10,cfw_slice,drt,,,,,0,,"0 violations after iteration 7 in 88.5 min on 12 threads at 36.6 GB beside the top's placement: 34,170, 5,294, 3,864, 97, 9, 3, 3, 0; 900 mm"
+eco-09,cfw_slice,eco,5.77,0.0,-7.69,,0,,"repair stage ECO=local on drt-10: extracted setup -80.10 / hold -11.60 ps before; 40 gates' clocks delayed, 79 resized, 18 pin swaps, 98 hold buffers, 17 scan input buffers, 563 nets routed to 0 violations (1,499, 159, 158, 4, 2, 0); after: setup +5.77 ps, hold -7.69 ps (flow constraints)"
+final-06,cfw_slice,final,,,,,,,"filled, GDS and the three views one corner a session, of eco-09's layout (3e5bf0b)"

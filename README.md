@@ -24,18 +24,20 @@ them all.
 The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
 whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
-(run tests-01) and one for sign-off's rtl check (rtl-01, commit f9df3e4), on which the slice of
-final-05 is built. Open items stand in `signoff/pending`, each with its figure. The table gives each
-figure with the run and commit that made it.
+(run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4) and six mends of faults at
+the top's ports (tests-02, commit 5cdc9d9). The slice of final-06 is built on the last of these
+(commit 3e5bf0b). The top has not yet been laid out on that RTL: its layout figures below come from
+earlier commits, whose RTL lacks the six mends. Open items stand in `signoff/pending`, each with its
+figure. The table gives each figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
 | Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles, slice and top | bench-02 | 1727406 | met |
 | Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | bench-02 | 1727406 | met |
-| Uplink slots filled from local queues, workload | about 40% | 38.2% (top) | bench-02 | 1727406 | met |
-| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16, top 16 of 16 | bench-02 | 1727406 | met |
-| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | tests-01 | 37dfaa7 | met |
-| Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.4% / 94.5% | tests-01 | 37dfaa7 | met |
+| Uplink slots filled from local queues, workload | about 40% | 37.5% (top) | tests-02 | e19ab8f | met |
+| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 (12 runs, 12.2 s), top 17 of 17 (12 runs, 29.7 s) | tests-02 | e19ab8f | met |
+| Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100%, top 93.3% / 95% | tests-02 | e19ab8f | met |
+| Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.4% / 94.5% | tests-02 | e19ab8f | met |
 | Cells per slice | 54,000 in the limits, which sign-off's size check allows to 81,000; the plan is corrected to about 81,000 after synthesis | 81,237 after synthesis, 74,137 by sign-off's count (buffers and ties aside) | signoff-03 | 02f282c | met |
 | Cells of the top | 15,000 planned (ceiling 30,000) | 20,350 after synthesis, 29,170 placed | signoff-top-01 | 2212608 | met |
 | Slice utilization at the floorplan | 53% (window 52 to 54%) | 54.7% in the fixed outline on the fixed RTL | place-07 | 1727406 | open |
@@ -44,16 +46,17 @@ figure with the run and commit that made it.
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
-| Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.4 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.01 ps at FF; shift hold +10.01 ps | cts-13 | a47d5ec | met |
-| Slice global route | no overflow | none, 1,063 mm | grt-09 | a47d5ec | met |
-| Slice detailed route and GDS | clean | 0 violations after 31 minutes, GDS and views written | drt-09, final-05 | a47d5ec | met |
+| Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.72 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.00 ps at FF; shift hold +10.02 ps | cts-14 | 3e5bf0b | met |
+| Slice global route | no overflow | none, 1,087 mm | grt-10 | 3e5bf0b | met |
+| Slice detailed route and GDS | clean | 0 violations after 88 minutes; the repair stage's route of 563 nets to 0 violations, GDS and views written | drt-10, eco-09, final-06 | 3e5bf0b | met |
+| Slice timing after the repair stage, extracted | met in every mode | the stage's own report under the flow's constraints: setup +5.77 ps, hold -7.69 ps (from -80.10 / -11.60 ps before it); not yet judged by sign-off | eco-09 | 3e5bf0b | open |
 | Top clock trees, skew at port registers | the plan's | on eco-07's views, after the tree: port flops 20.0 / 27.9 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS through repeated branches (top-32). On top-31's routed wires the port skew read 111.7 ps at SS (signoff-top-03); top-32's repair stage moves the sample columns to the other flops' mean on the extracted wires (from up to -102.8 ps to within 5.6 ps) | top-32, signoff-top-03 | f17a0bc, b0049b2 | open |
 | Top global route | no overflow | none, 982 mm | top-32 | f17a0bc | met |
 | Top detailed route and GDS | clean | 0 violations after iteration 7 in 59 minutes on eco-07's views (top-32); GDS of top-31 written | top-31, top-32 | b0049b2, f17a0bc | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | full run on eco-07 (the repair stage's sizing and scan sessions): 24 checks pass, drc, lvs, routing, electrical and clocks among them; open: setup -8.2 ps, gatesim (tool), and power and ir, which have no activity without gatesim (signoff-12). With useful skew at clock gates (eco-08), the layout and timing checks: 19 pass, hold met, setup -8.1 ps at one clock gate enable, figures recorded (signoff-13) | signoff-12, signoff-13 | 0f67d45, afee0c5 | open |
+| Sign-off of the slice | SIGNOFF PASS | not yet run on final-06; on the RTL before the six port mends: full run on eco-07, 24 checks pass, drc, lvs, routing, electrical and clocks among them; open: setup -8.2 ps, gatesim (tool), and power and ir, which have no activity without gatesim (signoff-12). With useful skew at clock gates (eco-08), the layout and timing checks: 19 pass, hold met, setup -8.1 ps at one clock gate enable (signoff-13) | signoff-12, signoff-13 | 0f67d45, afee0c5 | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
 
 ### Closed
@@ -75,6 +78,10 @@ figure with the run and commit that made it.
   the `scan_out` setup false paths and the top's scan exceptions (exceptions-02, exceptions-03).
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
+* Six faults at the top's ports are mended, each with a directed test that fails without the mend
+  (tests-02): a local start behind a frame that the MAC holds back, queue offsets kept across a
+  region change, short residence after a core reset, a BIST started by a core reset, BIST `done`
+  on the edge of the last fail update, and `tdo` changing on a rising `tck` edge.
 
 * Both levels route clean: the slice to 0 violations in 44 minutes with a halo between stacked
   SRAMs (drt-08), which sign-off's routing check passes (signoff-07), and the top on the routed
@@ -90,11 +97,13 @@ figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice's timing: setup -8.1 ps at SS at one endpoint, the enable of a clock gate in the
-  register unit fed from `select_address[1]`, whose fan-out tree sets the path (signoff-13). The
-  repair stage's useful skew at clock gates and its sizing session on the extracted wires took
-  setup from -34.0 ps and closed hold (eco-07, eco-08). The top has not been signed off in full on
-  the rebuilt slice, and flat timing and the netlist checks have not run on the new netlists.
+* The slice of final-06, on the mended RTL, has not been through sign-off. Its repair stage reports
+  setup +5.77 ps and hold -7.69 ps on the extracted wires (eco-09). On the RTL before the mends,
+  sign-off read setup -8.1 ps at one clock gate enable in the register unit (signoff-13). A sign-off
+  run on final-06 was stopped when a make of the top with `ECO=0` rebuilt the slice's final stage
+  without the repair stage under it, since `ECO` applies to both levels' targets.
+* The top has not been laid out on the mended RTL. Its figures above come from the top of top-31
+  and top-32, and flat timing and the netlist checks have not run on the new netlists.
 * The top: on top-31's routed wires the clock trees parted from the tree stage's estimate (port
   skew 111.7 ps, hold -108.2 ps, setup -183.3 ps, signoff-top-03). top-32 repeats the slices'
   branches and runs the repair stage with a clock step on the extracted wires (the columns within
