@@ -153,3 +153,4 @@ grt-10,cfw_slice,grt,,,,0,,,"no overflow, 1,087 mm"
 drt-10,cfw_slice,drt,,,,,0,,"0 violations after iteration 7 in 88.5 min on 12 threads at 36.6 GB beside the top's placement: 34,170, 5,294, 3,864, 97, 9, 3, 3, 0; 900 mm"
 eco-09,cfw_slice,eco,5.77,0.0,-7.69,,0,,"repair stage ECO=local on drt-10: extracted setup -80.10 / hold -11.60 ps before; 40 gates' clocks delayed, 79 resized, 18 pin swaps, 98 hold buffers, 17 scan input buffers, 563 nets routed to 0 violations (1,499, 159, 158, 4, 2, 0); after: setup +5.77 ps, hold -7.69 ps (flow constraints)"
 final-06,cfw_slice,final,,,,,,,"filled, GDS and the three views one corner a session, of eco-09's layout (3e5bf0b)"
+ci-153b51c,both,CI,,,,,,,"pieces of make ci on e19ab8f and 153b51c, each with its own --out, beside the slice route: function checks of both levels (bench, mutants) and coverage passed (tests-02); make ci-flow on a clean clone with an empty HOME passed without a make error (chains 1,117 to 1,118, floorplan check with utilization 54.8% open, early checks of both levels); .ci/run was not run whole"
