@@ -26,8 +26,8 @@ whole from a clean checkout. Both levels reached GDS and a full `signoff run` in
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
 (run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4) and six mends of faults at
 the top's ports (tests-02, commit 5cdc9d9). The slice of final-06 is built on the last of these
-(commit 3e5bf0b). The top has not yet been laid out on that RTL: its layout figures below come from
-earlier commits, whose RTL lacks the six mends. Open items stand in `signoff/pending`, each with its
+(commit 3e5bf0b). The top has not yet been laid out to GDS on that RTL: its layout figures below come
+from earlier commits, whose RTL lacks the six mends. Open items stand in `signoff/pending`, each with its
 figure. The table gives each figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -49,14 +49,14 @@ figure. The table gives each figure with the run and commit that made it.
 | Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.72 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.00 ps at FF; shift hold +10.02 ps | cts-14 | 3e5bf0b | met |
 | Slice global route | no overflow | none, 1,087 mm | grt-10 | 3e5bf0b | met |
 | Slice detailed route and GDS | clean | 0 violations after 88 minutes; the repair stage's route of 563 nets to 0 violations, GDS and views written | drt-10, eco-09, final-06 | 3e5bf0b | met |
-| Slice timing after the repair stage, extracted | met in every mode | the stage's own report under the flow's constraints: setup +5.77 ps, hold -7.69 ps (from -80.10 / -11.60 ps before it); not yet judged by sign-off | eco-09 | 3e5bf0b | open |
+| Slice timing after the repair stage, extracted | met in every mode | met in sign-off's four modes at SS, TT and FF: setup +5.8 ps and hold +0.7 ps at SS at worst (the stage's own report under the flow's constraints: setup +5.77 ps, hold -7.69 ps, from -80.10 / -11.60 ps before it) | eco-09, signoff-14 | 3e5bf0b | met |
 | Top clock trees, skew at port registers | the plan's | on eco-07's views, after the tree: port flops 20.0 / 27.9 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS through repeated branches (top-32). On top-31's routed wires the port skew read 111.7 ps at SS (signoff-top-03); top-32's repair stage moves the sample columns to the other flops' mean on the extracted wires (from up to -102.8 ps to within 5.6 ps) | top-32, signoff-top-03 | f17a0bc, b0049b2 | open |
 | Top global route | no overflow | none, 982 mm | top-32 | f17a0bc | met |
 | Top detailed route and GDS | clean | 0 violations after iteration 7 in 59 minutes on eco-07's views (top-32); GDS of top-31 written | top-31, top-32 | b0049b2, f17a0bc | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | not yet run on final-06; on the RTL before the six port mends: full run on eco-07, 24 checks pass, drc, lvs, routing, electrical and clocks among them; open: setup -8.2 ps, gatesim (tool), and power and ir, which have no activity without gatesim (signoff-12). With useful skew at clock gates (eco-08), the layout and timing checks: 19 pass, hold met, setup -8.1 ps at one clock gate enable (signoff-13) | signoff-12, signoff-13 | 0f67d45, afee0c5 | open |
+| Sign-off of the slice | SIGNOFF PASS | on final-06 (mended RTL), every check but the function and gate-level groups: lock, design, size, structure, placement, grid, equiv, crossings, lvs, macros, parasitics, electrical, corners and routing pass, and slack fails only on its pending row, which is removed since setup and hold are met in every mode; drc (70 of 75 windows run, none with a marker), clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record had not reported when this landed; bench, mutants and coverage pass on the same RTL (tests-02); gatesim, power and ir were started again and had not reported, so their tool row stands | signoff-14, tests-02 | 3e5bf0b | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
 
 ### Closed
@@ -78,6 +78,8 @@ figure. The table gives each figure with the run and commit that made it.
   the `scan_out` setup false paths and the top's scan exceptions (exceptions-02, exceptions-03).
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
+* The slice meets setup and hold in every mode at sign-off on the mended RTL (signoff-14), after
+  the repair stage's useful skew, sizing and hold buffers on the extracted wires (eco-09).
 * Six faults at the top's ports are mended, each with a directed test that fails without the mend
   (tests-02): a local start behind a frame that the MAC holds back, queue offsets kept across a
   region change, short residence after a core reset, a BIST started by a core reset, BIST `done`
@@ -97,13 +99,11 @@ figure. The table gives each figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice of final-06, on the mended RTL, has not been through sign-off. Its repair stage reports
-  setup +5.77 ps and hold -7.69 ps on the extracted wires (eco-09). On the RTL before the mends,
-  sign-off read setup -8.1 ps at one clock gate enable in the register unit (signoff-13). A sign-off
-  run on final-06 was stopped when a make of the top with `ECO=0` rebuilt the slice's final stage
-  without the repair stage under it, since `ECO` applies to both levels' targets.
-* The top has not been laid out on the mended RTL. Its figures above come from the top of top-31
-  and top-32, and flat timing and the netlist checks have not run on the new netlists.
+* The slice of final-06, on the mended RTL, has not finished a sign-off run: signoff-14 passed its layout checks and met timing, and its remaining checks had not reported when this landed (see the table). Sign-off's gate-level check stands as a `tool:` row, and power and IR have no activity for the slice without it.
+* The top has not been laid out to GDS on the mended RTL: top-33 was placed and its trees built on
+  the slice's early views (hold -49.5 ps after the tree, at the buffer cap), globally routed without
+  overflow, and its detailed route stopped. The top's figures above come from top-31 and top-32, and
+  flat timing and the netlist checks have not run on the new netlists.
 * The top: on top-31's routed wires the clock trees parted from the tree stage's estimate (port
   skew 111.7 ps, hold -108.2 ps, setup -183.3 ps, signoff-top-03). top-32 repeats the slices'
   branches and runs the repair stage with a clock step on the extracted wires (the columns within
