@@ -256,8 +256,8 @@ Results
      - 16 or less
 
 Against the RTL as it stands, all twelve runs pass (run tests-02). They take 12.2 s together, built
-as the bench check builds them on a loaded machine. Before the fixes of rows R21 to R25 of *Peony-CFW design
-review*, the ``expiry``, ``stalls`` and ``registers`` runs failed on their last parts.
+as the bench check builds them on a loaded machine. Before the fixes of rows R21 to R25 of
+*Peony-CFW design review*, the ``expiry``, ``stalls`` and ``registers`` runs failed on their last parts.
 
 The first 100 egress frames of the workload are left out of the rate because the egress settles
 over them: the first local packets start up to 16 cycles late behind a transit frame, since the key

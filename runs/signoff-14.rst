@@ -54,4 +54,5 @@ The run had not ended when these figures were taken. Reported by then:
 * not reported: drc (70 of its 75 windows had run), clocks, sdc, constrained, exceptions, rtl,
   levels, goals, faults and record, so ``runs/signoff.csv`` was not renewed;
 * the gate-level group (gatesim, power and ir), started again beside it as the ``tool:`` row asks,
-  was still building its netlist simulation.
+  was stopped while still building its netlist simulation, before any result, to leave the
+  machine to CI.

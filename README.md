@@ -56,7 +56,7 @@ figure. The table gives each figure with the run and commit that made it.
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | on final-06 (mended RTL), every check but the function and gate-level groups: lock, design, size, structure, placement, grid, equiv, crossings, lvs, macros, parasitics, electrical, corners and routing pass, and slack fails only on its pending row, which is removed since setup and hold are met in every mode; drc (70 of 75 windows run, none with a marker), clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record had not reported when this landed; bench, mutants and coverage pass on the same RTL (tests-02); gatesim, power and ir were started again and had not reported, so their tool row stands | signoff-14, tests-02 | 3e5bf0b | open |
+| Sign-off of the slice | SIGNOFF PASS | on final-06 (mended RTL), every check but the function and gate-level groups: lock, design, size, structure, placement, grid, equiv, crossings, lvs, macros, parasitics, electrical, corners and routing pass, and slack fails only on its pending row, which is removed since setup and hold are met in every mode; drc (70 of 75 windows run, none with a marker), clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record had not reported when this landed; bench, mutants and coverage pass on the same RTL (tests-02); gatesim, power and ir were started again and stopped while building, before any result, to leave the machine to CI, so their tool row stands | signoff-14, tests-02 | 3e5bf0b | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
 
 ### Closed
@@ -99,7 +99,9 @@ figure. The table gives each figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice of final-06, on the mended RTL, has not finished a sign-off run: signoff-14 passed its layout checks and met timing, and its remaining checks had not reported when this landed (see the table). Sign-off's gate-level check stands as a `tool:` row, and power and IR have no activity for the slice without it.
+* The slice of final-06, on the mended RTL, has not finished a sign-off run: signoff-14 passed its
+  layout checks and met timing, and its other checks had not reported when this landed (see the
+  table).
 * The top has not been laid out to GDS on the mended RTL: top-33 was placed and its trees built on
   the slice's early views (hold -49.5 ps after the tree, at the buffer cap), globally routed without
   overflow, and its detailed route stopped. The top's figures above come from top-31 and top-32, and
