@@ -86,6 +86,19 @@ define eco_local_stage
 	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
 	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
 endef
+# The top's form of the local stage: both sessions leave their changes unrouted, and every signal
+# net is then routed again on its guides
+define eco_top_stage
+	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
+	$(call eco_timing,$(1),$(2),$(3),flow,5_2_drt.odb,before repair,flow,1)
+	$(call eco_repair,$(1),$(2),$(3),flow,5_2_drt.odb,1,0,sizing)
+	$(call eco_timing,$(1),$(2),$(3),shift,5_2_route.odb,before repair,shift,0)
+	$(call eco_repair,$(1),$(2),$(3),shift,5_2_route.odb,0,0,scan)
+	$(call orfs,$(1),$(2)) $(3) $(DRT_VARS) run RUN_SCRIPT=$(CURDIR)/flow/cfw_top/eco_reroute.tcl RUN_LOG_NAME_STEM=5_eco_reroute > /dev/null
+	@grep -h '^eco reroute:' $(BUILD)/$(1)/logs/5_eco_reroute.log
+	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
+	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
+endef
 
 # Keep net names apart from cell names in the routed database, ahead of the repair and the filler cells
 define net_names
@@ -295,7 +308,8 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
 	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco_skew.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl \
-	  flow/cfw_top/eco_clocks.tcl flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/cfw_top/cts.mk,$(call ECO_SETTINGS,cfw_top))
+	  flow/cfw_top/eco_clocks.tcl flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/cfw_top/cts.mk \
+	  flow/cfw_top/eco_reroute.tcl,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
@@ -313,7 +327,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 $(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
-	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS) $(TOP_ECO_ROUTE_VARS)))
+	$(if $(filter local,$(ECO)),$(call eco_top_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS) $(TOP_ECO_ROUTE_VARS)))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
