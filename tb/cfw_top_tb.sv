@@ -351,6 +351,14 @@ module cfw_top_tb;
       return items.pop_front();
     endfunction
 
+    // Number of the first frame shorter than bytes, or -1
+    function int first_shorter(int bytes);
+      foreach (items[i])
+        if (items[i].data.size() < bytes)
+          return items[i].number;
+      return -1;
+    endfunction
+
     // Packets taken whole must not leave after from; returns them for the bookkeeping
     function void forbid_whole(longint from, ref Frame forbidden[$]);
       foreach (items[i])
@@ -485,6 +493,17 @@ module cfw_top_tb;
     header = parse(f.data);
     f.ptp_event = header.ptp_event;
     f.correction_at = header.correction_at;
+    return f;
+  endfunction
+
+  // Frame of a single 4-byte beat, too short for a header or the tag, whose FCS bytes are wrong
+  function automatic Frame single_beat_frame(int port);
+    Frame f = new();
+    f.port = port;
+    f.number = frame_number[port];
+    frame_number[port]++;
+    f.data = '{8'hA5, 8'(port), 8'(f.number), 8'h3C};
+    f.bad_fcs = 1;
     return f;
   endfunction
 
@@ -799,12 +818,25 @@ module cfw_top_tb;
     Frame f;
     bit is_local = 0;
 
-    if (got.size() < 64) begin
+    // Match a frame too short for the tag to the first such frame owed on its port
+    if (got.size() < 6) begin
+      number = transit_expect[p].first_shorter(6);
+      if (number < 0) begin
+        fail($sformatf("mac_tx %0d: frame of %0d bytes that no port sent", p, got.size()));
+        return;
+      end
+      f = take_frame(transit_expect[p], number, $sformatf("mac_tx %0d", p));
+      if (f == null)
+        return;
+      if (f.never || (f.forbid_from >= 0 && tx_first_valid[p] >= f.forbid_from))
+        fail($sformatf("mac_tx %0d frame %0d came out, but it met a reset or BIST part-way", p, number));
+      check_transit(p, f, got);
+      transit_seen[p]++;
+    end else if (got.size() < 64) begin
       fail($sformatf("mac_tx %0d: runt frame of %0d bytes", p, got.size()));
       return;
-    end
-    number = {16'b0, got[4], got[5]};
-    if (got[0] == 8'h02 && got[1] == "R" && got[2] == 8'(p)) begin
+    end else if (got[0] == 8'h02 && got[1] == "R" && got[2] == 8'(p)) begin
+      number = {16'b0, got[4], got[5]};
       f = take_frame(transit_expect[p], number, $sformatf("mac_tx %0d", p));
       if (f == null)
         return;
@@ -817,6 +849,7 @@ module cfw_top_tb;
       transit_seen[p]++;
     end else if (got[0] == 8'h02 && got[1] == "U" && got[2] == 8'(p) && got[3] < 8'(QUEUES)) begin
       int q = int'(got[3]);
+      number = {16'b0, got[4], got[5]};
       is_local = 1;
       f = take_frame(local_expect[p][q], number, $sformatf("mac_tx %0d queue %0d", p, q));
       if (f == null)
@@ -3122,6 +3155,71 @@ module cfw_top_tb;
       tx_mode[p] = READY_LINE;
   endtask
 
+  // A frame of one beat is the first after a core reset, and again after a BIST left without a
+  // start, on every port, with a Sync right behind it. Each leaves mac_tx whole, the one-beat frame
+  // with the inverted FCS of no bytes, and the Sync with its residence to one period.
+  task automatic ports_single_beat_first();
+    Frame single[PORTS];
+    Frame sync[PORTS];
+    bit [3:0] ir;
+    bit done;
+    bit running;
+    bit [29:0] failed;
+    longint release_cycle;
+    bit all_seen;
+
+    for (int p = 0; p < PORTS; p++)
+      tx_mode[p] = READY_ALWAYS;
+    for (int way = 0; way < 2; way++) begin
+      // Release the data path, by a five-cycle core reset or by leaving BIST
+      if (way == 0) begin
+        $display("[ports] one-beat frame first after a core reset, then a Sync, on every port");
+        @(core_tick);
+        core_rst_n <= 0;
+        wait_cycles(5);
+        core_rst_n <= 1;
+        release_cycle = cycle;
+        tod_reference = 0;
+        tod_reference_cycle = cycle + 3;
+      end else begin
+        $display("[ports] one-beat frame first after a BIST left without a start, then a Sync, on every port");
+        shift_ir(IR_MBIST, ir);
+        mbist_status(1, done, running, failed);
+        wait_cycles(200);
+        mbist_status(0, done, running, failed);
+        check(!done && !running, $sformatf("MBIST run without a start: done %0d running %0d", done, running));
+        release_cycle = cycle + 40;
+      end
+
+      // Queue the one-beat frame and the Sync behind it
+      for (int p = 0; p < PORTS; p++) begin
+        single[p] = single_beat_frame(p);
+        single[p].not_before = release_cycle + 6;
+        send(p, single[p]);
+        sync[p] = ingress_frame(p, KIND_PTP, 90, 0, 0, 0, 0);
+        send(p, sync[p]);
+      end
+
+      // Wait for all twelve to leave
+      all_seen = 0;
+      for (int waited = 0; waited < 400 && !all_seen; waited++) begin
+        @(core_tick);
+        all_seen = 1;
+        for (int p = 0; p < PORTS; p++)
+          all_seen &= single[p].seen && sync[p].seen;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        check(single[p].seen, $sformatf("port %0d one-beat frame %0d never left mac_tx", p, single[p].number));
+        check(sync[p].seen, $sformatf("port %0d Sync behind a one-beat frame never left mac_tx", p));
+      end
+      $display("[ports] port 0 sends the one-beat frame %0d cycles after taking it, the Sync %0d cycles after, correctionField +%0d",
+               single[0].tx_cycle - single[0].rx_cycle, sync[0].tx_cycle - sync[0].rx_cycle, sync[0].residence);
+      wait_cycles(20);
+    end
+    for (int p = 0; p < PORTS; p++)
+      tx_mode[p] = READY_LINE;
+  endtask
+
   task automatic test_ports();
     bit [29:0] expected = 0;
 
@@ -3130,6 +3228,7 @@ module cfw_top_tb;
     ports_test_reset();
     ports_bist(expected);
     ports_ptp_after_reset();
+    ports_single_beat_first();
     wait_drained(300, "ports");
   endtask
 
