@@ -2560,6 +2560,44 @@ module cfw_top_tb;
                     p, ptp_exact[p] - exact_before));
   endtask
 
+  // Cycles from a cut frame's first beat at mac_rx to the release of mac_tx. The 600-byte frame
+  // takes 225 cycles at mac_rx and the frame behind follows 7.5 cycles later, while the 64 beats
+  // in the FIFO need at least 64 cycles to leave, so the two meet at a release near 165.
+  localparam int CUT_HOLD_FIRST = 160;
+  localparam int CUT_HOLD_LAST = 176;
+
+  // Hold mac_tx while a 600-byte frame overflows the FIFO and is cut, and release it so that the
+  // cut frame's closing beat leaves the FIFO around the cycle in which the first beat of the frame
+  // behind enters it. The release moves one cycle a round, and the frame behind must leave whole.
+  task automatic stall_cut_handover(int p);
+    int cuts_before = transit_cuts[p];
+    for (int hold = CUT_HOLD_FIRST; hold <= CUT_HOLD_LAST; hold++) begin
+      Frame cut = ingress_frame(p, KIND_PLAIN, 600, 0, 0, 0, 0);
+      Frame behind = ingress_frame(p, KIND_ECPRI, 100, 0, 'h0C00 + hold, 0, 0);
+      int waited = 0;
+      cut.may_cut = 1;
+      cut.optional = 1;
+      tx_mode[p] = READY_HOLD;
+      send(p, cut);
+      send(p, behind);
+      while (cut.rx_cycle < 0)
+        @(core_tick);
+      while (cycle < cut.rx_cycle + hold)
+        @(core_tick);
+      tx_mode[p] = READY_ALWAYS;
+      while (!behind.seen && waited < 400) begin
+        @(core_tick);
+        waited++;
+      end
+      stall_dropped[p] += !cut.seen;
+      check(behind.seen, $sformatf("mac_tx %0d: frame behind a cut frame released %0d cycles after its first beat did not leave",
+                                   p, hold));
+    end
+    tx_mode[p] = READY_LINE;
+    $display("[stall] port %0d: %0d of %0d handover rounds cut their first frame", p,
+             transit_cuts[p] - cuts_before, CUT_HOLD_LAST - CUT_HOLD_FIRST + 1);
+  endtask
+
   int stall_ports_done;
 
   task automatic stall_port(int p);
@@ -2570,6 +2608,9 @@ module cfw_top_tb;
     // PTP event frames held in the FIFO through stalls of several lengths
     stall_ptp_round(p, 30 + 53 * p, 0);
     stall_ptp_round(p, 400 - 41 * p, 1);
+
+    // Cut frames whose closing beat leaves as the next frame arrives
+    stall_cut_handover(p);
 
     // Send whole frames behind the stalls, PTP event frames among them
     for (int k = 0; k < 6; k++) begin
