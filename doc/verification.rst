@@ -255,7 +255,7 @@ Results
      - 15
      - 16 or less
 
-Against the RTL as it stands, all twelve runs pass (run tests-02). They take 12.2 s together, built
+Against the RTL as it stands, all twelve runs pass (run tests-03). They take 12.5 s together, built
 as the bench check builds them on a loaded machine. Before the fixes of rows R21 to R25 of
 *Peony-CFW design review*, the ``expiry``, ``stalls`` and ``registers`` runs failed on their last parts.
 
@@ -280,6 +280,9 @@ The bench leaves some behaviour unchecked, where the specification leaves it ope
   when its descriptor is free against when its lines are free, and not against the limit itself;
 * the specification does not settle a PTP event frame whose ``correctionField`` runs into its FCS
   (30 to 33 bytes, 34 to 37 behind a tag), and the model forwards it unchanged apart from the FCS.
+
+One fault cannot be seen at the slice's ports in a simulation without delays: a transit FIFO word
+whose clock gate takes the inverted clock, for the reason given under the top testbench's limits.
 
 Top testbench
 -------------
@@ -334,7 +337,8 @@ How results are checked
 
 Every frame carries its origin, its port or slice and queue, and its own number in the destination
 address. The first beat at ``mac_tx`` therefore tells a local packet from a transit frame, and the
-scoreboard knows every frame that leaves without relying on order. It checks:
+scoreboard knows every frame that leaves without relying on order. A frame too short to carry the
+tag is taken as the first such frame that its port owes. It checks:
 
 * the route of each frame, from the model's decision on the bench's copy of each slice's table;
 * every byte of each frame at ``mac_tx`` against the model's egress copy, FCS included, with an
@@ -449,7 +453,10 @@ Runs
        round and a PTP event frame in the other, and three 64-byte PTP event frames fill each
        port's FIFO during stalls of 30 to 400 cycles, and ``mac_tx`` takes every beat after them.
        Each held event frame has ``tready`` high in the cycle before its first beat, so its
-       residence, the stall included, is checked to one period.
+       residence, the stall included, is checked to one period. Then rounds of a 600-byte frame
+       cut at a held ``mac_tx`` with a 100-byte frame right behind it, ``mac_tx`` released one
+       cycle later each round, so that the cut frame's closing beat leaves the FIFO around the
+       cycle in which the first beat of the frame behind enters it: that frame must leave whole.
        Frames behind the stalls, PTP event frames among them, are whole.
      - R6, R20, R26
    * - ``queues``
@@ -479,7 +486,11 @@ Runs
        coupling fault in slice 5's queue bank 0 that only the last read of March C- finds: the two
        captures before the first with ``done`` must already show ``fail[25]``. PTP Sync frames on
        all six ports whose first beat is taken 3 to 10 cycles after a five-cycle core reset, each
-       with its whole residence. In every run, ``tdo`` never changes on a rising ``tck`` edge.
+       with its whole residence. Then, on every port, a frame of a single beat with a wrong FCS is
+       the first after a five-cycle core reset and again after a BIST run left without a start,
+       with a Sync right behind it: the one-beat frame leaves with the inverted FCS of no bytes,
+       and the Sync with its residence to one period. In every run, ``tdo`` never changes on a
+       rising ``tck`` edge.
      -
 
 Build and run
@@ -490,7 +501,8 @@ files, the design files, and the SRAM and clock gate models in ``sim/``, then ru
 ``+test=NAME +period_ns=0.853333`` and, for the bist run, the other plusargs that the design
 configuration gives it: the stuck-bit plusargs of the SRAM models (see *Faulty memories*) and
 ``+bist_fail`` with the fail bits that BIST must report. The build takes about 10 minutes on two
-jobs. The twelve runs take 30.5 s together as the bench check builds them (run tests-02).
+jobs. The twelve runs take 34.2 s together as the bench check builds them on a loaded machine
+(run tests-03).
 
 Results
 ~~~~~~~
@@ -532,8 +544,20 @@ A few faults cannot be seen at the top's ports, and the bench leaves some behavi
 
 * each slice's ``bist_done`` reaches the TAP only through the AND over the six slices, which run
   BIST in lockstep, so a slice whose ``bist_done`` rises too early is not seen;
-* a clock gate on the inverted clock stores its word half a cycle early, and a transit FIFO word
-  is never read in the cycle in which it is written, so the RTL simulation cannot see it;
+* a transit FIFO word whose clock gate takes the inverted clock stores the same data half a cycle
+  early. The word is read in the cycle of its write only when it is the place of a cut frame's
+  closing beat and the next frame's first beat is written there as that beat leaves, and the slice
+  sends the inverted FCS in all four bytes of the closing beat, so nothing of the word reaches
+  ``mac_tx``. The ``stall`` run's handover rounds bring that cycle about on every port, though not
+  at the one word that such a fault changes;
+* a BIST engine whose step flag toggles while the engine waits, before a start or after its last
+  operation, changes only the write enable and write data that the SRAMs see while their enable is
+  low. The SRAMs ignore them and no compare is made then;
+* a parser whose PTP event flag leaves reset set differs only for a frame that ends on its first
+  beat, the first after the reset or BIST. Such a frame then asks for a PTP record, but the request
+  reaches the transit FIFO after that frame's first beat has cleared its record slot, and it is
+  ignored. The ``ports`` run sends such frames on every port and checks them and the Sync behind
+  them;
 * a PTP event frame whose first beat is valid at ``mac_tx`` during a stall, such as the first frame
   of the ``stall`` run's PTP rounds when it is an event frame, has its residence bounded only;
 * runt frames shorter than one beat are not sent.

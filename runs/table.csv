@@ -156,3 +156,4 @@ final-06,cfw_slice,final,,,,,,,"filled, GDS and the three views one corner a ses
 ci-153b51c,both,CI,,,,,,,"pieces of make ci on e19ab8f and 153b51c, each with its own --out, beside the slice route: function checks of both levels (bench, mutants) and coverage passed (tests-02); make ci-flow on a clean clone with an empty HOME passed without a make error (chains 1,117 to 1,118, floorplan check with utilization 54.8% open, early checks of both levels); .ci/run was not run whole"
 top-33,cfw_top,route,-12.47,,-49.50,0,,,"top of 3e5bf0b on cts-14's early views: slice pins within 7.6 ps, port flops 18.9 / 17.0 ps from their mean at FF / SS; after the tree setup -12.47 ps and hold -49.50 ps with 4,745 hold buffers at the cap, shift hold -32.73 ps at the cap; GRT no overflow, 997 mm; detailed route stopped in its first iteration"
 signoff-14,cfw_slice,signoff,5.8,0.0,0.7,,,,"signoff 1.6d on final-06 (3e5bf0b), all but the function and gate-level checks, -j 4: setup and hold met in every mode at SS/TT/FF (setup +5.8 ps, hold +0.7 ps at SS); 14 checks pass, slack fails only on its stale pending row (removed); drc, clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record not reported when recorded; gatesim, power and ir started again and stopped before any result"
+tests-03,both,function,,,,,,,"four mutant survivors of tests-02 traced to the ports, none observable; top tests added: one-beat frame first after a reset and a BIST (22d9190), cut frames handed over to the next frame (b6ec9ea); signoff --only bench, mutants: slice 16 of 16 (12 runs, 12.5 s), 96.7 / 100 % on cbd1fa5; top 17 of 17 (12 runs, 34.2 s), 93.3 / 95 % on b6ec9ea, survivors 16, 17, 105 again; top coverage 97.5 / 94.7 %"
