@@ -61,11 +61,13 @@ Layout targets
        then, since the top's floorplan stage hashes the views that it was built with.
    * - ``top-place``, ``top-cts``, ``top-route``, ``top-final``
      - The top to placement, its own clock trees, route, and GDS with the routed slice's layout.
-       ``top-final`` runs the same repair stage as the slice (``ECO=local``), whose first session
+       ``top-final`` runs the slice's two repair sessions (``ECO=local``), whose first session
        starts with the top's clock step on the extracted wires: each sample stage column is
        delayed ahead of its tap until its registers meet the other core clock flops' mean over
        both corners, and port flops more than 38 ps from their clock's mean move to a leaf nearer
-       it.
+       it. Both sessions leave their changes unrouted, and every signal net of the top is then
+       routed again on its guides, within 20 iterations, since a route of the changes around the
+       old wires did not converge at the top.
    * - ``top-abstract``
      - The top's LEF and Liberty at SS, TT and FF, timed with the routed slice's views whatever
        ``SLICE_VIEWS`` the layout was built with.

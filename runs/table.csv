@@ -157,3 +157,5 @@ ci-153b51c,both,CI,,,,,,,"pieces of make ci on e19ab8f and 153b51c, each with it
 top-33,cfw_top,route,-12.47,,-49.50,0,,,"top of 3e5bf0b on cts-14's early views: slice pins within 7.6 ps, port flops 18.9 / 17.0 ps from their mean at FF / SS; after the tree setup -12.47 ps and hold -49.50 ps with 4,745 hold buffers at the cap, shift hold -32.73 ps at the cap; GRT no overflow, 997 mm; detailed route stopped in its first iteration"
 signoff-14,cfw_slice,signoff,5.8,0.0,0.7,,,,"signoff 1.6d on final-06 (3e5bf0b), all but the function and gate-level checks, -j 4: setup and hold met in every mode at SS/TT/FF (setup +5.8 ps, hold +0.7 ps at SS); 14 checks pass, slack fails only on its stale pending row (removed); drc, clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record not reported when recorded; gatesim, power and ir started again and stopped before any result"
 tests-03,both,function,,,,,,,"four mutant survivors of tests-02 traced to the ports, none observable; top tests added: one-beat frame first after a reset and a BIST (22d9190), cut frames handed over to the next frame (b6ec9ea); signoff --only bench, mutants: slice 16 of 16 (12 runs, 12.5 s), 96.7 / 100 % on cbd1fa5; top 17 of 17 (12 runs, 34.2 s), 93.3 / 95 % on b6ec9ea, survivors 16, 17, 105 again; top coverage 97.5 / 94.7 %"
+signoff-15,cfw_slice,signoff,5.8,0.0,0.7,,0,,"signoff 1.6d on final-06 (3e5bf0b), every check, -j 6, under load: SIGNOFF FAIL, 24 checks pass, rtl fails (97 proofs undecided under load, then 3 outputs and 1,665 registers unproved), gatesim, power and ir open on the tool row; rtl run again alone passes 7 of 7; setup and hold met in every mode (setup +5.8 ps, hold +0.7 ps at SS); 77,791 cells; figures recorded in runs/signoff.csv"
+gatesim-slice-04,cfw_slice,netlist,,,,,,,"make slice-gatesim on final-06's synthesized and final netlists (3e5bf0b): 48 of 48 runs pass on each, constant-period bench equal to the RTL bench in 48 runs; 1,241 s on 2 threads"
