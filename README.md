@@ -45,7 +45,7 @@ figure. The table gives each figure with the run and commit that made it.
 | SLVT share of cells | at most 28% | slice 23.2% (place-06), top 19.1%, chip 21.7% (chip-01) | place-06, chip-01 | d8805de, 2a25d3f | met |
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
-| Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on the first-pass netlists | gatesim-slice-02 | 8f36749 | met |
+| Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on final-06's synthesized and final netlists (mended RTL) | gatesim-slice-04 | 3e5bf0b | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.72 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.00 ps at FF; shift hold +10.02 ps | cts-14 | 3e5bf0b | met |
 | Slice global route | no overflow | none, 1,087 mm | grt-10 | 3e5bf0b | met |
 | Slice detailed route and GDS | clean | 0 violations after 88 minutes; the repair stage's route of 563 nets to 0 violations, GDS and views written | drt-10, eco-09, final-06 | 3e5bf0b | met |
@@ -56,7 +56,7 @@ figure. The table gives each figure with the run and commit that made it.
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | on final-06 (mended RTL), every check but the function and gate-level groups: lock, design, size, structure, placement, grid, equiv, crossings, lvs, macros, parasitics, electrical, corners and routing pass, and slack fails only on its pending row, which is removed since setup and hold are met in every mode; drc (70 of 75 windows run, none with a marker), clocks, sdc, constrained, exceptions, rtl, levels, goals, faults and record had not reported when this landed; bench, mutants and coverage pass on the same RTL (tests-02); gatesim, power and ir were started again and stopped while building, before any result, to leave the machine to CI, so their tool row stands | signoff-14, tests-02 | 3e5bf0b | open |
+| Sign-off of the slice | SIGNOFF PASS | full run on final-06 (mended RTL) under load: SIGNOFF FAIL, 24 checks pass, setup and hold met in every mode (+5.8 / +0.7 ps at SS); rtl failed when its CRC proofs timed out under the load, and passes 7 of 7 when run again alone on the same layout; gatesim, power and ir stay open on the simulator's `tool:` row | signoff-15 | 3e5bf0b | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
 
 ### Closed
@@ -78,8 +78,11 @@ figure. The table gives each figure with the run and commit that made it.
   the `scan_out` setup false paths and the top's scan exceptions (exceptions-02, exceptions-03).
 * Four RTL faults found by directed tests are fixed (tests-01), and the slice's gate-level runs
   pass in the project's own check (gatesim-slice-02).
-* The slice meets setup and hold in every mode at sign-off on the mended RTL (signoff-14), after
-  the repair stage's useful skew, sizing and hold buffers on the extracted wires (eco-09).
+* The slice meets setup and hold in every mode at sign-off on the mended RTL (signoff-14,
+  signoff-15), after the repair stage's useful skew, sizing and hold buffers on the extracted wires
+  (eco-09). In the full run of signoff-15 every check but rtl passes or stands on the gate-level
+  `tool:` row, and the slice's gate-level runs pass 96 of 96 in the project's own check
+  (gatesim-slice-04).
 * Six faults at the top's ports are mended, each with a directed test that fails without the mend
   (tests-02): a local start behind a frame that the MAC holds back, queue offsets kept across a
   region change, short residence after a core reset, a BIST started by a core reset, BIST `done`
@@ -99,9 +102,9 @@ figure. The table gives each figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice of final-06, on the mended RTL, has not finished a sign-off run: signoff-14 passed its
-  layout checks and met timing, and its other checks had not reported when this landed (see the
-  table).
+* The slice of final-06, on the mended RTL, has no single sign-off run in which every check passes
+  or stands on its pending list: in signoff-15 the rtl check's proofs timed out under the machine's
+  load, and the check passed when run again alone. A full run on a quiet machine is still to be made.
 * The top has not been laid out to GDS on the mended RTL: top-33 was placed and its trees built on
   the slice's early views (hold -49.5 ps after the tree, at the buffer cap), globally routed without
   overflow, and its detailed route stopped. The top's figures above come from top-31 and top-32, and
