@@ -39,3 +39,14 @@ eco_balance_columns
 # the specification's less a margin: at the tree stage's 30 ps, a trial on top-31 moved 65 flops,
 # most of them ring clock flops 30 to 33 ps from their mean, whose limit is 200 ps.
 rehome_port_flops $::env(ECO_PORT_FLOP_LIMIT) $::env(CTS_PORT_FLOP_RADIUS)
+
+# Move hold buffers left at the top's ports into the core ahead of each legalisation. Hold repair
+# puts an input's buffers at its port, and the MAC ports on the north edge stand over the slices,
+# out of the legaliser's reach: in run top-34 this session stopped with DPL-0036 on one of them, as
+# the tree stage had in top-12 before it moved such cells.
+source $::env(FLOW_DIR)/hold_steps.tcl
+rename detailed_placement eco_stock_detailed_placement
+proc detailed_placement {args} {
+  move_into_core
+  eco_stock_detailed_placement {*}$args
+}
