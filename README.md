@@ -26,8 +26,9 @@ whole from a clean checkout. Both levels reached GDS and a full `signoff run` in
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
 (run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4) and six mends of faults at
 the top's ports (tests-02, commit 5cdc9d9). The slice of final-06 is built on the last of these
-(commit 3e5bf0b). The top has not yet been laid out to GDS on that RTL: its layout figures below come
-from earlier commits, whose RTL lacks the six mends. Open items stand in `signoff/pending`, each with its
+(commit 3e5bf0b). The top has been routed on that RTL (top-34), but its repair stage had not ended
+when this landed, so it has no GDS or sign-off on it: its sign-off figures below come from earlier
+commits, whose RTL lacks the six mends. Open items stand in `signoff/pending`, each with its
 figure. The table gives each figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -50,9 +51,9 @@ figure. The table gives each figure with the run and commit that made it.
 | Slice global route | no overflow | none, 1,087 mm | grt-10 | 3e5bf0b | met |
 | Slice detailed route and GDS | clean | 0 violations after 88 minutes; the repair stage's route of 563 nets to 0 violations, GDS and views written | drt-10, eco-09, final-06 | 3e5bf0b | met |
 | Slice timing after the repair stage, extracted | met in every mode | met in sign-off's four modes at SS, TT and FF: setup +5.8 ps and hold +0.7 ps at SS at worst (the stage's own report under the flow's constraints: setup +5.77 ps, hold -7.69 ps, from -80.10 / -11.60 ps before it) | eco-09, signoff-14 | 3e5bf0b | met |
-| Top clock trees, skew at port registers | the plan's | on eco-07's views, after the tree: port flops 20.0 / 27.9 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS through repeated branches (top-32). On top-31's routed wires the port skew read 111.7 ps at SS (signoff-top-03); top-32's repair stage moves the sample columns to the other flops' mean on the extracted wires (from up to -102.8 ps to within 5.6 ps) | top-32, signoff-top-03 | f17a0bc, b0049b2 | open |
-| Top global route | no overflow | none, 982 mm | top-32 | f17a0bc | met |
-| Top detailed route and GDS | clean | 0 violations after iteration 7 in 59 minutes on eco-07's views (top-32); GDS of top-31 written | top-31, top-32 | b0049b2, f17a0bc | open |
+| Top clock trees, skew at port registers | the plan's | on the mended RTL and final-06's views, after the tree: port flops 22.4 / 32.6 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS (top-34); on its routed wires the repair stage's clock step moved the sample columns from 71.9 to 96.6 ps before the other flops' mean to within 4.9 ps. Routed skew has not been signed off since top-31, where it read 111.7 ps at SS (signoff-top-03) | top-34, signoff-top-03 | cbd1fa5, a153b75, b0049b2 | open |
+| Top global route | no overflow | none, 989 mm on the mended RTL | top-34 | cbd1fa5 | met |
+| Top detailed route and GDS | clean | on the mended RTL, 0 violations in the fifth iteration after 2 hours 50 minutes (top-34); its repair stage's route of every net had not ended when this landed, so there is no GDS on that RTL; GDS of top-31 on the earlier RTL | top-34, top-31 | cbd1fa5, a153b75, b0049b2 | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
@@ -105,16 +106,19 @@ figure. The table gives each figure with the run and commit that made it.
 * The slice of final-06, on the mended RTL, has no single sign-off run in which every check passes
   or stands on its pending list: in signoff-15 the rtl check's proofs timed out under the machine's
   load, and the check passed when run again alone. A full run on a quiet machine is still to be made.
-* The top has not been laid out to GDS on the mended RTL: top-33 was placed and its trees built on
-  the slice's early views (hold -49.5 ps after the tree, at the buffer cap), globally routed without
-  overflow, and its detailed route stopped. The top's figures above come from top-31 and top-32, and
-  flat timing and the netlist checks have not run on the new netlists.
+* The top has not been laid out to GDS on the mended RTL. top-34 placed it on final-06's views and
+  routed it to 0 violations, where it read setup -219.54 ps and hold -154.80 ps on the extracted
+  wires before repair. Its repair stage left setup -8.93 ps and hold -48.48 ps at the hold buffer cap
+  in the sizing session, and its scan session and full route had not ended when this landed. The
+  top's sign-off figures come from top-31, and flat timing and the netlist checks have not run on
+  the new netlists.
 * The top: on top-31's routed wires the clock trees parted from the tree stage's estimate (port
   skew 111.7 ps, hold -108.2 ps, setup -183.3 ps, signoff-top-03). top-32 repeats the slices'
   branches and runs the repair stage with a clock step on the extracted wires (the columns within
   5.6 ps of the other flops' mean, setup -155.6 to -17.1 ps by sizing, hold capped at -60.3 ps);
   its route after the repair stage stalled at 6,182 violations, so top-32 is not fit for
-  sign-off. The tree's later clock tightened input hold (-36.0 ps after the tree). IR in the south strip reads 5.57% on VSS between x = 240
+  sign-off. The stage now routes every signal net of the top again after its sessions
+  (top-34). The tree's later clock tightened input hold (-36.0 ps after the tree). IR in the south strip reads 5.57% on VSS between x = 240
   and 440 um, where the project's shift-mode check read 1.53%: that check does not bound the
   functional drop there.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
