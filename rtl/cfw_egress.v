@@ -28,7 +28,7 @@ module cfw_egress (
   output            mac_tx_tlast,
   output            mac_tx_tvalid,
   input             mac_tx_tready,
-  output            tx_stall,
+  output            egress_empty,
 
   output reg        tx_local_done,
   output reg        ev_transit_frame,
@@ -422,7 +422,8 @@ module cfw_egress (
   // completion events, counted as the last beat is taken
   wire sent_last = out_valid & mac_tx_tready & out_last;
 
-  assign tx_stall = out_valid & ~mac_tx_tready;
+  // no beat in the PTP, FCS, output or skid register
+  assign egress_empty = ~(ptp_valid | fcs_valid | out_valid | skid_valid);
 
   always @(posedge core_clk) begin
     if (path_reset) begin

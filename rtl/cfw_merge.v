@@ -16,6 +16,7 @@ module cfw_merge (
 
   input             pick_valid,
   input             transit_busy,
+  input             egress_empty,
   output            local_start,
   input      [31:0] local_tdata,
   input      [3:0]  local_tkeep,
@@ -53,8 +54,10 @@ module cfw_merge (
   wire take_fifo  = fifo_valid & can_load & (idle | (state == STATE_TRANSIT));
   wire take_local = in_local & local_tvalid & can_load;
 
-  // a local packet starts only between frames with no transit pending and mac_tx moving
-  assign local_start  = idle & ~fifo_valid & pick_valid & ~transit_busy;
+  // A local packet starts only between frames, with no transit pending and no beat left in the
+  // merge register or the egress stages, so that its first beat is valid at mac_tx within the
+  // four register stages that the pick's margins allow for, whatever mac_tx_tready does.
+  assign local_start  = idle & ~fifo_valid & pick_valid & ~transit_busy & ~merge_valid & egress_empty;
   assign local_tready = in_local & can_load;
   assign fifo_pop     = take_fifo;
 

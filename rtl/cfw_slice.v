@@ -311,7 +311,7 @@ module cfw_slice #(
   wire        record_pop;
   wire [6:0]  fifo_free;
   wire        transit_busy;
-  wire        tx_stall;
+  wire        egress_empty;
 
   cfw_transit_fifo u_transit_fifo (
     .core_clk               (core_clk),
@@ -348,7 +348,6 @@ module cfw_slice #(
     .record_head_time       (record_head_time),
     .record_pop             (record_pop),
     .fifo_free              (fifo_free),
-    .tx_stall               (tx_stall),
     .transit_busy           (transit_busy),
     .ev_transit_drop        (ev_transit_drop),
     .ev_transit_cut         (ev_transit_cut)
@@ -605,6 +604,7 @@ module cfw_slice #(
     .fifo_pop      (fifo_pop),
     .pick_valid    (pick_valid),
     .transit_busy  (transit_busy),
+    .egress_empty  (egress_empty),
     .local_start   (local_start),
     .local_tdata   (local_tdata),
     .local_tkeep   (local_tkeep),
@@ -653,7 +653,7 @@ module cfw_slice #(
     .mac_tx_tlast           (mac_tx_tlast),
     .mac_tx_tvalid          (mac_tx_tvalid),
     .mac_tx_tready          (mac_tx_tready),
-    .tx_stall               (tx_stall),
+    .egress_empty           (egress_empty),
     .tx_local_done          (tx_local_done),
     .ev_transit_frame       (ev_transit_frame),
     .ev_ptp_update          (ev_ptp_update)

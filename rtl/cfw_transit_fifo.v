@@ -42,7 +42,6 @@ module cfw_transit_fifo #(
   input             record_pop,
 
   output reg [6:0]  fifo_free,
-  input             tx_stall,
   output reg        transit_busy,
   output reg        ev_transit_drop,
   output reg        ev_transit_cut
@@ -334,16 +333,14 @@ module cfw_transit_fifo #(
   assign fifo_vlan  = ~synthetic & head[38];
   assign fifo_cut   = synthetic;
 
-  // Room for the local pick, and activity that holds a local start back. A beat that the MAC
-  // holds back at mac_tx counts as activity, so that a local packet never starts behind a
-  // stalled frame, past the time that its gate, room and expiry checks allowed for.
+  // Room for the local pick, and transit activity that holds a local start back
   always @(posedge core_clk) begin
     if (path_reset) begin
       fifo_free    <= 7'd64;
       transit_busy <= 1'b0;
     end else begin
       fifo_free    <= 7'd64 - used;
-      transit_busy <= (rx_active & ~not_transit) | (used != 7'd0) | cut_pending | tx_stall;
+      transit_busy <= (rx_active & ~not_transit) | (used != 7'd0) | cut_pending;
     end
   end
 
