@@ -441,13 +441,14 @@ A head packet of *L* bytes, with *B* = ceil(*L*/4) beats, lasts *D* = 0.32 × (*
 link, gap included. It is eligible when all of these hold:
 
 1. its queue's gate is open, and stays open for at least *D* + 16 ns;
-2. no transit frame is in progress at ``mac_rx`` or waiting in the transit FIFO, and ``mac_tx`` did not
-   hold back a beat in the cycle before (``mac_tx_tvalid`` high with ``mac_tx_tready`` low);
+2. no transit frame is in progress at ``mac_rx`` or waiting in the transit FIFO, and every beat of the
+   frames and packets ahead of it has been taken at ``mac_tx``;
 3. either the protected window is open and stays open for at least *D* + 16 ns, or the transit FIFO
    has at least *B* + 12 free beats.
 
-Condition 2 is checked in the cycle in which the packet starts, so the FIFO is empty then, and outside
-a protected window condition 3 amounts to *B* + 12 <= 64. The 16 ns cover the time from the decision
+Condition 2 is checked in the cycle in which the packet starts, so the FIFO is empty then, and the
+packet's first beat is valid at ``mac_tx`` after the slice's fixed pipeline delay, whatever
+``mac_tx_tready`` does. Outside a protected window condition 3 amounts to *B* + 12 <= 64. The 16 ns cover the time from the decision
 to the start of the packet, and the 12 beats cover the transit that can arrive from the start to the
 end of the packet's gap (see *Peony-CFW plan*). Outside protected windows a local packet is therefore
 at most 52 beats (208 bytes). Larger packets go out in protected

@@ -235,6 +235,11 @@ The units meet in ``cfw_slice`` through these signals, all on ``core_clk`` unles
      - ``cfw_transit_fifo``
      - ``cfw_merge``
      - A frame that is transit or not yet decided is in progress at ``mac_rx`` or waits in the FIFO.
+   * - ``egress_empty``
+     - 1
+     - ``cfw_egress``
+     - ``cfw_merge``
+     - No beat in the PTP, FCS, output or skid register.
    * - ``pick_valid``
      - 1
      - ``cfw_edf_pick``, ``cfw_local_read``
@@ -962,9 +967,10 @@ A local packet may start outside a protected window only when the transit FIFO h
 packet and for all the transit that can arrive before the FIFO starts to drain again. The merge starts
 a local packet only in a cycle in which no transit frame is in progress or waiting, and the flag that
 says so is registered, so a transit frame that began at ``mac_rx`` up to three cycles earlier may
-already have two beats in the FIFO. The merge also waits while the MAC holds back a beat at
-``mac_tx``, so that a stalled frame ahead cannot keep the packet past the time that this margin and
-the 16 ns lead below assume. Take a local packet of *B* beats that starts in cycle 0.
+already have two beats in the FIFO. The merge also starts a packet only when its own register and the
+three egress stages hold no beat (``egress_empty``), so the packet reaches ``mac_tx`` in the 4 cycles
+below whatever the MAC does, and a frame that the MAC holds back cannot keep it past the time that
+this margin and the 16 ns lead assume. Take a local packet of *B* beats that starts in cycle 0.
 
 The merge's register and the three egress stages take 4 cycles, the packet then takes 1.5 *B* cycles
 at line rate, and the MAC keeps ``tready`` low for the 7.5 cycles of its gap. Until the gap ends,
