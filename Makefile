@@ -46,7 +46,12 @@ ECO_SCAN_HOLD_MARGIN := 3
 ECO_SIZING_MARGIN := 10
 # The buffer that delays a clock gate's clock input in the sizing session, the tree stage's delay buffer
 ECO_SKEW_BUFFER := BUFx4f_ASAP7_75t_L
-ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_SIZING_MARGIN) $(ECO_SKEW_BUFFER) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1))
+# The sizing session's cap on hold buffers, in percent of the instances. The top's routed clock
+# trees part further from their estimate than the slice's, and at 1% its hold repair stopped at
+# 554 buffers with 464 endpoints still short (top-34).
+ECO_HOLD_BUFFER_PERCENT_cfw_slice := 1
+ECO_HOLD_BUFFER_PERCENT_cfw_top := 5
+ECO_SETTINGS = $(ECO) $(ECO_SCAN_HOLD_MARGIN) $(ECO_SIZING_MARGIN) $(ECO_SKEW_BUFFER) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_GUARD_$(1)) $(ECO_HOLD_BUFFER_PERCENT_$(1))
 define eco_timing
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_$(4)_timing ECO_NAME=$(4) \
 	  ECO_DB=$(5) ECO_LABEL='$(6)' ECO_SDC=$(CURDIR)/sdc/$(1)_$(7).sdc ECO_SETUP=$(8) > /dev/null
@@ -56,6 +61,7 @@ define eco_repair
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_$(4) ECO_NAME=$(4) \
 	  ECO_IN=$(5) ECO_SDC=$(CURDIR)/sdc/$(1)_$(4).sdc ECO_SETUP=$(6) ECO_ROUTE=$(7) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) ECO_SCOPE=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_GUARD='$(ECO_GUARD_$(1))' \
+	  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT_$(1)) \
 	  $(if $(filter 1,$(7)),$(DRT_VARS)) > /dev/null
 	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef

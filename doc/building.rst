@@ -41,7 +41,8 @@ Layout targets
        database. By default (``ECO=local``) that stage works on extracted parasitics in two
        sessions and changes no logic path. The first, under the flow's constraints, repairs setup
        by resizing cells, swapping Vt and swapping pins alone, to a 10 ps margin, and then hold by
-       buffers that keep 20 ps of setup, and leaves its changes unrouted. The second, under the
+       buffers that keep 20 ps of setup, up to 1% of the instances (5% at the top), and leaves
+       its changes unrouted. The second, under the
        shift constraints, repairs slew and load at their limits, puts a buffer straight ahead of
        each scan data input that has less than 3 ps of hold, and routes both sessions' changes
        around the existing wires. ``ECO=scan`` runs the second session alone. ``ECO=1`` runs the

@@ -73,7 +73,7 @@ if {$scope eq "sizing"} {
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_SCAN_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-         -max_buffer_percent 1 -verbose} message]} {
+         -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "eco $name: hold repair stopped: $message"
   }
   report_worst_slack -min -digits 2
