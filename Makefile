@@ -27,12 +27,13 @@ include flow/drt.mk
 # The first session reads the router's own database (5_2_drt.odb, kept by the route stage) and
 # leaves its changes unrouted, so the second times their nets without wires and routes both
 # sessions' changes in one detailed route. Each writes 5_2_route.odb, so that the stage can run
-# again. That full stage (ECO=1) left setup worse than it found it (eco-03 to eco-05). Its scan scope
-# (ECO=scan, eco-06) changes no functional path. The default, ECO=local, runs a sizing session under
-# the flow's constraints ahead of the scan scope: setup by resizing and swaps alone and hold by
-# buffers that keep the setup margin, left unrouted for the scan session's route. ECO=0 leaves repair
-# out.
+# again. ECO=local runs a sizing session under the flow's constraints ahead of the scan scope: setup
+# by resizing and swaps alone and hold by buffers that keep the setup margin, left unrouted for the
+# scan session's route. ECO=0 leaves repair out.
 ECO ?= local
+ifeq ($(filter local 0,$(ECO)),)
+  $(error ECO must be local or 0)
+endif
 # Hold repair's margin, the setup margin that it keeps, and for the shift session each clock's
 # functional period and setup uncertainty (ps), which guard functional setup there
 ECO_HOLD_MARGIN := 10
@@ -65,24 +66,6 @@ define eco_repair
 	  $(if $(filter 1,$(7)),$(DRT_VARS)) > /dev/null
 	@grep -h '^eco $(4):' $(BUILD)/$(1)/logs/5_eco_$(4).log
 endef
-define eco_stage
-	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
-	$(call eco_timing,$(1),$(2),$(3),flow,5_2_drt.odb,before repair,flow,1)
-	$(call eco_timing,$(1),$(2),$(3),shift_routed,5_2_drt.odb,before repair,shift,0)
-	$(call eco_repair,$(1),$(2),$(3),flow,5_2_drt.odb,1,0)
-	$(call eco_timing,$(1),$(2),$(3),shift,5_2_route.odb,before repair,shift,0)
-	$(call eco_repair,$(1),$(2),$(3),shift,5_2_route.odb,0,1)
-	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
-	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
-endef
-define eco_scan_stage
-	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
-	$(call eco_timing,$(1),$(2),$(3),shift,5_2_drt.odb,before repair,shift,0)
-	$(call eco_repair,$(1),$(2),$(3),shift,5_2_drt.odb,0,1,scan)
-	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
-	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
-endef
-
 define eco_local_stage
 	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
 	$(call eco_timing,$(1),$(2),$(3),flow,5_2_drt.odb,before repair,flow,1)
@@ -219,8 +202,6 @@ $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_
 
 $(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
 	$(call net_names,cfw_slice,$(SLICE_RTL))
-	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_slice,$(SLICE_RTL)))
-	$(if $(filter scan,$(ECO)),$(call eco_scan_stage,cfw_slice,$(SLICE_RTL)))
 	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_slice,$(SLICE_RTL)))
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
@@ -332,7 +313,6 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 # The GDS takes in the routed slice's
 $(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
-	$(if $(filter 1,$(ECO)),$(call eco_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS))))
 	$(if $(filter local,$(ECO)),$(call eco_top_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS) $(TOP_ECO_ROUTE_VARS)))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -45,11 +45,9 @@ Layout targets
        its changes unrouted. The second, under the
        shift constraints, repairs slew and load at their limits, puts a buffer straight ahead of
        each scan data input that has less than 3 ps of hold, and routes both sessions' changes
-       around the existing wires. ``ECO=scan`` runs the second session alone. ``ECO=1`` runs the
-       full stage instead: a setup and hold session under the flow's constraints, then a hold
-       session under the shift constraints with functional setup guarded, and one detailed route
-       of every signal net on its guides; it leaves setup worse (runs eco-03 to eco-05). ``ECO=0``
-       leaves repair out. Extracted timing in both modes is reported before and after. ``ECO`` is
+       around the existing wires. ``ECO=0`` leaves repair out. The stage's earlier forms,
+       ``ECO=1`` and ``ECO=scan``, are kept in ``flow/retired/eco_forms.mk`` outside the build,
+       and run with the Makefile of commit 68c654a. Extracted timing in both modes is reported before and after. ``ECO`` is
        read by the targets of both levels, so a top target given another ``ECO`` than the slice
        was built with rebuilds the slice's final stage too.
    * - ``slice-abstract``
