@@ -171,8 +171,23 @@ Runs
        with a 1,000-byte transit frame arriving 28 cycles in, which must leave whole and ahead of
        the packet; for 600 cycles with ``HEAD_LIMIT`` at 100 ns and the packet due 150 ns after it
        is offered, which must expire unsent; and for 600 cycles over the close of the packet's
-       gate, after which it waits for the next window. You can run the four parts alone with
-       ``+test=dl_stall``, ``+test=tx_stall``, ``+test=ptp_runts`` or ``+test=held_start``.
+       gate, after which it waits for the next window. The three cases are then repeated with
+       ``mac_tx`` at line rate and the stall starting later, while the last beats of the frame
+       may still wait at ``mac_tx``. Five queues open for 1.5 us each in an 8 us cycle, and a
+       120-byte frame reaches ``mac_tx`` 400 ns before each close, with the stall 4 to 14 cycles
+       after its last beat at ``mac_rx``. The first beat of each 100-byte packet must be valid
+       inside a window that still holds the packet. With the stall 9 to 14 cycles after the
+       frame's last beat at ``mac_rx`` and ``HEAD_LIMIT`` at 100 ns, a 100-byte packet due 150 ns
+       after it is offered must expire unsent, counted in ``HEAD_EXPIRED`` and not in
+       ``UL_SENT``. With the same stall start, behind a 200-byte frame, a 1,000-byte frame
+       that arrives 28 cycles into an 80-cycle stall must leave whole ahead of a 208-byte packet,
+       with ``TRANSIT_DROPS`` unchanged. The run ends with ``mac_tx_tready`` random in every
+       cycle for 6,000 cycles under transit frames and local packets. A transit frame that leaves after a
+       packet must have begun at ``mac_rx`` less than 16 ns before the first beat of the packet
+       was valid, and no more than two cycles before the last beat ahead of the packet was
+       taken. You can run the parts alone with ``+test=dl_stall``, ``+test=tx_stall``,
+       ``+test=ptp_runts`` or ``+test=held_start``, and the random part with
+       ``+test=held_random``.
      - R5, R6, R20, R22, R23
    * - ``expiry``
      - 32 packets released together with deadlines across the 2^32 wrap and ties leave in
@@ -279,7 +294,16 @@ The bench leaves some behaviour unchecked, where the specification leaves it ope
 * the specification gives no latency for discarding an expired head, so the ``expiry`` run judges
   when its descriptor is free against when its lines are free, and not against the limit itself;
 * the specification does not settle a PTP event frame whose ``correctionField`` runs into its FCS
-  (30 to 33 bytes, 34 to 37 behind a tag), and the model forwards it unchanged apart from the FCS.
+  (30 to 33 bytes, 34 to 37 behind a tag), and the model forwards it unchanged apart from the FCS;
+* the scoreboard judges a local packet's start against its gate, the earliest deadline and waiting
+  transit at the first beat taken at ``mac_tx``, whereas the specification counts the start at the
+  first beat valid there. With a stall that begins 15 cycles after the frame ahead, the scoreboard
+  fails a packet that was valid 360 ns before its gate closed, so the ``stalls`` run's gate sweep
+  stops at 14 cycles. Only the new cases of that run time the start from the first valid beat;
+* the random part of the ``stalls`` run lets a transit frame that leaves after a packet have begun
+  at ``mac_rx`` up to two cycles before the last beat ahead of the packet was taken. The bench
+  chose that allowance, since the slice sees a frame at ``mac_rx`` a few cycles late, and the mended
+  design comes within one cycle of it.
 
 One fault cannot be seen at the slice's ports in a simulation without delays: a transit FIFO word
 whose clock gate takes the inverted clock, for the reason given under the top testbench's limits.

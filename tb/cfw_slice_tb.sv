@@ -1147,14 +1147,16 @@ module cfw_slice_tb;
 
   // Local starts behind a transit frame that the MAC holds back
 
-  // A 120-byte transit frame from cycle start, a local packet offered while it leaves mac_tx, and
-  // mac_tx held from the second cycle after its last beat at mac_rx. A second transit frame, when
-  // its length is not zero, starts at mac_rx 28 cycles into the stall.
+  // A transit frame of leading_length bytes from cycle start, a local packet offered while it
+  // leaves mac_tx, and mac_tx held from delay cycles after its last beat at mac_rx. A second
+  // transit frame, when its length is not zero, starts at mac_rx 28 cycles into the stall.
   task automatic held_trial(longint start, int stall, int queue, int length, int deadline_ns,
                             int arriving_length, output rx_frame leading,
-                            output rx_frame arriving, output local_packet packet);
+                            output rx_frame arriving, output local_packet packet,
+                            input int delay = 2, input int leading_length = 120);
     longint offered = start + 16;
-    leading = send_rx(frame_spec(FRAME_PLAIN, 120, 0), 0, start);
+    longint held_from;
+    leading = send_rx(frame_spec(FRAME_PLAIN, leading_length, 0), 0, start);
     packet = send_ul(queue, length, 32'(tod_in_cycle(offered)) + 32'(deadline_ns), SLICE, offered);
     arriving = null;
 
@@ -1164,12 +1166,285 @@ module cfw_slice_tb;
     if (clock.cycle != leading.last_cycle + 1)
       fail($sformatf("bench: last beat of frame %0d seen in cycle %0d, after it was taken in cycle %0d",
                      leading.id, clock.cycle, leading.last_cycle));
-    tx.stall_left = stall;
+    held_from = leading.last_cycle + delay;
     if (arriving_length > 0)
-      arriving = send_rx(frame_spec(FRAME_PLAIN, arriving_length, 0), 0, leading.last_cycle + 30);
+      arriving = send_rx(frame_spec(FRAME_PLAIN, arriving_length, 0), 0, held_from + 28);
+    while (clock.cycle + 1 < held_from)
+      @(negedge core_clk);
+    tx.stall_left = stall;
     note($sformatf("held: frame %0d taken at mac_rx in cycles %0d to %0d, packet %0d offered from cycle %0d, mac_tx held in cycles %0d to %0d",
                    leading.id, leading.first_cycle, leading.last_cycle, packet.id, offered,
-                   leading.last_cycle + 2, leading.last_cycle + 1 + stall));
+                   held_from, held_from + stall - 1));
+  endtask
+
+  // Frame that carried a local packet out of mac_tx, or null
+  function automatic tx_frame packet_frame(local_packet packet);
+    foreach (tx.history[i])
+      if (tx.history[i].packet == packet)
+        return tx.history[i];
+    return null;
+  endfunction
+
+  function automatic bit has_left(rx_frame frame);
+    tx_frame egress = board.frame_sent(frame);
+    if (egress == null)
+      return 0;
+    return 1;
+  endfunction
+
+  // A transit frame that leaves mac_tx after a local packet must have begun at mac_rx after the
+  // start decision, which comes at most START_NS before the packet's first valid beat and only
+  // once the last beat ahead of the packet has been taken. The slice may see a first beat at
+  // mac_rx up to two cycles late, so that bound is widened by two cycles.
+  function automatic void check_transit_ahead(int first, string part);
+    int margin = int'($ceil(real'(START_NS) / core_period));
+    int valid_lead = -1000000;
+    int ahead_lead = -1000000;
+    longint after_ahead = 1000000;
+    for (int i = first; i < tx.history.size(); i++) begin
+      tx_frame local_out = tx.history[i];
+      longint ahead_end = (i > 0) ? tx.history[i-1].last_cycle : 0;
+      if (local_out.packet == null)
+        continue;
+      if (local_out.first_valid_cycle - ahead_end < after_ahead)
+        after_ahead = local_out.first_valid_cycle - ahead_end;
+      for (int j = i + 1; j < tx.history.size(); j++) begin
+        rx_frame later = tx.history[j].source;
+        longint lead;
+        if (later == null)
+          continue;
+        lead = local_out.first_valid_cycle - later.first_cycle;
+        if (lead <= 0)
+          break;
+        if (lead > valid_lead)
+          valid_lead = int'(lead);
+        if (ahead_end - later.first_cycle > ahead_lead)
+          ahead_lead = int'(ahead_end - later.first_cycle);
+        if (lead >= margin)
+          fail($sformatf("%s: packet %0d valid at mac_tx in cycle %0d, %0d cycles after transit frame %0d began at mac_rx, and that frame left after it",
+                         part, local_out.packet.id, local_out.first_valid_cycle, lead, later.id));
+        else if (later.first_cycle + 2 < ahead_end)
+          fail($sformatf("%s: packet %0d valid at mac_tx in cycle %0d, ahead of transit frame %0d that began at mac_rx in cycle %0d, before the last beat ahead of the packet was taken in cycle %0d",
+                         part, local_out.packet.id, local_out.first_valid_cycle, later.id,
+                         later.first_cycle, ahead_end));
+      end
+    end
+    if (valid_lead > -1000000)
+      note($sformatf("%s: transit frames that left after a packet began at mac_rx at most %0d cycles before its first valid beat at mac_tx and %0d cycles before the last beat ahead of it was taken",
+                     part, valid_lead, ahead_lead));
+    if (after_ahead < 1000000)
+      note($sformatf("%s: first beats of packets valid at mac_tx from %0d cycles after the last beat ahead was taken",
+                     part, after_ahead));
+  endfunction
+
+  // Gate closes during a stall at line rate. Queues 9 to 13 take turns in 1.5 us windows, so
+  // that five delays fit in one cycle of the list.
+  task automatic held_gate_sweep();
+    bit [31:0] intervals[] = new[6];
+    bit [16:0] masks[] = new[6];
+    bit [63:0] base;
+    bit [63:0] close[11];
+    rx_frame leading[11];
+    local_packet packet[11];
+    rx_frame arriving;
+    tx_frame egress;
+    tx_frame sent;
+    int queue;
+
+    note("held: mac_tx at line rate, queues 9 to 13 open for 1.5 us each in 8 us cycles, a 120-byte frame at mac_tx 400 ns before each close, mac_tx held 600 cycles from 4 to 14 cycles after its last beat at mac_rx");
+    base = (clock.tod + 64'd3000) / 1000 * 1000;
+    for (int e = 0; e < 5; e++) begin
+      intervals[e] = 32'd1500;
+      masks[e] = 17'h00200 << e;
+    end
+    intervals[5] = 32'd500;
+    masks[5] = 17'h00000;
+    gates_on(base, 32'd8000, 6, intervals, masks);
+
+    // Start each frame its cut-through latency of 15 cycles before it is due at mac_tx
+    for (int k = 0; k < 11; k++) begin
+      close[k] = base + 64'(8000 * (k / 5) + 1500 * (k % 5 + 1));
+      held_trial(cycle_at_tod(close[k] - 64'd400) - 15, 600, 9 + k % 5, 100, 100000, 0,
+                 leading[k], arriving, packet[k], 4 + k);
+    end
+    drain(20000);
+
+    // Each packet inside its window with time for its length, or in the next window
+    for (int k = 0; k < 11; k++) begin
+      queue = 9 + k % 5;
+      egress = board.frame_sent(leading[k]);
+      sent = packet_frame(packet[k]);
+      if (!board.sent_whole(leading[k]))
+        fail($sformatf("held: 120-byte frame %0d did not leave mac_tx whole", leading[k].id));
+      else
+        note($sformatf("held: delay %0d, frame %0d valid at mac_tx %0d ns before the gate closed, last beat taken in cycle %0d",
+                       4 + k, leading[k].id, longint'(close[k] - egress.first_valid_tod),
+                       egress.last_cycle));
+      if (sent == null)
+        fail($sformatf("held: packet %0d of queue %0d was not sent", packet[k].id, queue));
+      else if (!board.window_fits(queue, packet[k].length(), sent.first_valid_tod))
+        fail($sformatf("held: packet %0d of queue %0d valid at mac_tx at tod %0d, %0d ns after its gate closed at %0d (mac_tx held from %0d cycles after frame %0d)",
+                       packet[k].id, queue, sent.first_valid_tod,
+                       longint'(sent.first_valid_tod - close[k]), close[k], 4 + k, leading[k].id));
+      else if (sent.first_valid_tod < close[k])
+        note($sformatf("held: delay %0d, packet %0d valid at mac_tx %0d ns before its gate closed",
+                       4 + k, packet[k].id, longint'(close[k] - sent.first_valid_tod)));
+      else
+        note($sformatf("held: delay %0d, packet %0d valid at mac_tx %0d ns into the next window",
+                       4 + k, packet[k].id, longint'(sent.first_valid_tod - close[k] - 64'd6500)));
+    end
+    gates_off();
+    check_counters("after gates closed behind held frames at line rate");
+  endtask
+
+  // A head expires during a stall at line rate
+  task automatic held_expiry_sweep();
+    bit [31:0] expired_before;
+    bit [31:0] sent_before;
+    rx_frame leading;
+    rx_frame arriving;
+    local_packet packet;
+    tx_frame sent;
+
+    note("held: mac_tx at line rate, HEAD_LIMIT 100 ns, 100-byte packets due 150 ns after they are offered, mac_tx held 600 cycles from 9 to 14 cycles after the frame's last beat at mac_rx");
+    set_head_limit(100);
+    for (int delay = 9; delay <= 14; delay++) begin
+      reg_read(REG_COUNTERS + 13'(4 * HEAD_EXPIRED), expired_before);
+      reg_read(REG_COUNTERS + 13'(4 * UL_SENT), sent_before);
+      held_trial(clock.cycle + 20, 600, 7, 100, 150, 0, leading, arriving, packet, delay);
+      drain(3000);
+      sent = packet_frame(packet);
+      if (!board.sent_whole(leading))
+        fail($sformatf("held: 120-byte frame %0d did not leave mac_tx whole", leading.id));
+      if (sent != null)
+        fail($sformatf("held: packet %0d valid at mac_tx in cycle %0d, %0d ns past its deadline with HEAD_LIMIT 100 (mac_tx held from %0d cycles after frame %0d)",
+                       packet.id, sent.first_valid_cycle, age_ns(sent.first_valid_tod, packet.deadline),
+                       delay, leading.id));
+      else if (!board.packet_expired.exists(packet.id))
+        fail($sformatf("held: packet %0d neither sent nor expired", packet.id));
+      reg_expect(REG_COUNTERS + 13'(4 * HEAD_EXPIRED), expired_before + 1,
+                 $sformatf("HEAD_EXPIRED after a head expired, mac_tx held from %0d cycles", delay));
+      reg_expect(REG_COUNTERS + 13'(4 * UL_SENT), sent_before,
+                 $sformatf("UL_SENT after a head expired, mac_tx held from %0d cycles", delay));
+    end
+    set_head_limit(HEAD_LIMIT_RESET);
+    check_counters("after heads expired behind held frames at line rate");
+  endtask
+
+  // Transit arrives during a stall at line rate and must leave ahead of the packet
+  task automatic held_order_sweep();
+    bit [31:0] drops_before;
+    rx_frame leading;
+    rx_frame arriving;
+    local_packet packet;
+    tx_frame sent;
+    tx_frame behind;
+
+    note("held: mac_tx at line rate, a 208-byte packet behind a 200-byte frame, mac_tx held 80 cycles from 9 to 14 cycles after its last beat at mac_rx, a 1,000-byte frame 28 cycles into the stall");
+    for (int delay = 9; delay <= 14; delay++) begin
+      reg_read(REG_COUNTERS + 13'(4 * TRANSIT_DROPS), drops_before);
+      held_trial(clock.cycle + 20, 80, 6, 208, 100000, 1000, leading, arriving, packet, delay, 200);
+      drain(3000);
+      sent = packet_frame(packet);
+      behind = board.frame_sent(arriving);
+      if (!board.sent_whole(leading))
+        fail($sformatf("held: 200-byte frame %0d did not leave mac_tx whole", leading.id));
+      if (!board.sent_whole(arriving))
+        fail($sformatf("held: 1,000-byte frame %0d that arrived in the stall did not leave mac_tx whole",
+                       arriving.id));
+      if (sent == null)
+        fail($sformatf("held: packet %0d was not sent", packet.id));
+      else if (behind == null)
+        fail($sformatf("held: packet %0d valid at mac_tx in cycle %0d, %0d cycles after frame %0d began at mac_rx, which never followed it (mac_tx held from %0d cycles)",
+                       packet.id, sent.first_valid_cycle,
+                       sent.first_valid_cycle - arriving.first_cycle, arriving.id, delay));
+      else if (sent.first_valid_cycle < behind.first_valid_cycle)
+        fail($sformatf("held: packet %0d valid at mac_tx in cycle %0d, %0d cycles after frame %0d began at mac_rx, and ahead of it (mac_tx held from %0d cycles)",
+                       packet.id, sent.first_valid_cycle,
+                       sent.first_valid_cycle - arriving.first_cycle, arriving.id, delay));
+      else
+        note($sformatf("held: delay %0d, frame %0d valid at mac_tx from cycle %0d, packet %0d from cycle %0d",
+                       delay, arriving.id, behind.first_valid_cycle, packet.id,
+                       sent.first_valid_cycle));
+      reg_expect(REG_COUNTERS + 13'(4 * TRANSIT_DROPS), drops_before,
+                 $sformatf("TRANSIT_DROPS after a frame arrived in a stall from %0d cycles", delay));
+    end
+    check_counters("after transit arrived behind held frames at line rate");
+  endtask
+
+  // mac_tx_tready drawn in every cycle, the chance of ready changed every 48 cycles
+  bit shaking;
+
+  task automatic shake_ready();
+    int percent = 50;
+    int choices[4] = '{10, 25, 50, 90};
+    while (shaking) begin
+      @(negedge core_clk);
+      if (clock.cycle % 48 == 0)
+        percent = choices[$urandom_range(0, 3)];
+      tx.hold = $urandom_range(0, 99) >= percent;
+    end
+    tx.hold = 0;
+  endtask
+
+  task automatic held_random(int span);
+    rx_frame inflight[$];
+    rx_frame frame;
+    int outstanding;
+    int length;
+    int frames = 0;
+    int packets = 0;
+    longint stop_at;
+    int first = tx.history.size();
+    bit [31:0] deadline_base = clock.tod[31:0] + 32'd200000;
+
+    note($sformatf("held: mac_tx_tready random in every cycle, transit frames of 64 to 160 bytes and packets of 64 to 208 bytes for %0d cycles",
+                   span));
+
+    // The scoreboard's start check counts from the first beat taken, which can trail the first
+    // valid beat by many cycles here. It is widened, and the start is judged from the first
+    // valid beat by check_transit_ahead instead.
+    board.transit_busy_margin = 1000000;
+    tx.pace = 0;
+    shaking = 1;
+    fork
+      shake_ready();
+    join_none
+
+    // Transit is offered only while no more than 48 beats are on their way to mac_tx, to keep
+    // the FIFO from overflowing when mac_tx_tready stays low. Deadlines rise with every packet,
+    // so the earliest-deadline pick never depends on when a packet is written.
+    stop_at = clock.cycle + span;
+    while (clock.cycle < stop_at) begin
+      while (inflight.size() > 0 && has_left(inflight[0]))
+        void'(inflight.pop_front());
+      if (rx.pending.size() == 0) begin
+        length = $urandom_range(64, 160);
+        outstanding = beats_of(length);
+        foreach (inflight[i])
+          outstanding += beats_of(inflight[i].bytes.size());
+        if (outstanding <= 48) begin
+          frame = send_rx(transit_spec(length), $urandom_range(0, 1),
+                          clock.cycle + $urandom_range(0, 60));
+          inflight.push_back(frame);
+          frames++;
+        end
+      end
+      if (ul.idle() && board.store.packets() < 4) begin
+        void'(send_ul($urandom_range(0, 15), $urandom_range(64, 208),
+                      deadline_base + 32'(32 * packets), SLICE, clock.cycle + $urandom_range(0, 80)));
+        packets++;
+      end
+      @(posedge core_clk);
+    end
+    shaking = 0;
+    drain(20000);
+    note($sformatf("held: %0d transit frames and %0d packets offered with random mac_tx_tready",
+                   frames, packets));
+    check_transit_ahead(first, "held");
+    tx.pace = 1;
+    board.transit_busy_margin = 24;
+    check_counters("after random mac_tx_tready");
   endtask
 
   task automatic test_held_start();
@@ -1185,6 +1460,7 @@ module cfw_slice_tb;
     rx_frame trailing;
     local_packet packet;
     tx_frame egress;
+    int first;
 
     // Stall 80 cycles while transit arrives
     note("held: 208-byte packet behind a 120-byte frame, mac_tx held 80 cycles, a 1,000-byte frame 28 cycles into the stall");
@@ -1276,6 +1552,14 @@ module cfw_slice_tb;
     gates_off();
     tx.pace = 1;
     check_counters("after a gate closed behind a held frame");
+
+    // The same at line rate, with the stall from later in the frame's tail
+    first = tx.history.size();
+    held_gate_sweep();
+    held_expiry_sweep();
+    held_order_sweep();
+    check_transit_ahead(first, "held");
+    held_random(6000);
   endtask
 
   // Head expiry, deadline order modulo 2^32, eCPRI message types and region drops
@@ -2418,6 +2702,7 @@ module cfw_slice_tb;
       end
       "ptp_runts": test_ptp_runts();
       "held_start": test_held_start();
+      "held_random": held_random(6000);
       "expiry": test_expiry();
       "large": test_large();
       "gates": test_gates();

@@ -379,6 +379,7 @@ package cfw_tb_pkg;
     int beats;
     longint first_valid_cycle;
     bit [47:0] first_valid_timebase;
+    bit [63:0] first_valid_tod;
     bit ready_before;
     longint first_accept_cycle;
     bit [47:0] first_accept_timebase;
@@ -465,6 +466,7 @@ package cfw_tb_pkg;
         current = new();
         current.first_valid_cycle = ck.cycle;
         current.first_valid_timebase = ck.timebase;
+        current.first_valid_tod = ck.tod;
         current.ready_before = previous_ready;
         if (stall_at_first > 0) begin
           stall_left = stall_at_first;
