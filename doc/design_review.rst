@@ -217,7 +217,8 @@ flow run that shows the fix. Benches are named by level and the run's plusargs.
        lower derates, and the bounded detailed route left 4,128 violations in the strip.
      - serious
      - The strip is 30.24 um high (about 820 tracks), and under the slices it keeps one M5 strap pair
-       in four. The router finishes at 25% without overflow.
+       in two, joined to M8 by stacks of 7 rows (see the plan's *Top floorplan*). The router finishes
+       at 25% without overflow.
      - run top-08, ``make top-strip``
    * - R28
      - The top reached each slice only where its 25 um M8 mesh crossed the slice's straps, and the

@@ -636,9 +636,12 @@ by 365.0 um, and with the slice's outline derived afresh for the taller strip at
 362.9 um (263,521 um2). A 32.4 um strip routes as well but can take the die over 265,000 um2 once
 the slice is derived again.
 
-Under the slices the top keeps one pair of M5 straps in four, 21.6 um apart, and takes out the
+Under the slices the top keeps one pair of M5 straps in two, 10.8 um apart, and takes out the
 others with their via stacks, which land on M3 and M4 beside every rail where the buses cross. The
-strip's rails drop less than 0.1 mV between straps.
+kept straps are 0.312 um wide, and each reaches the VSS rail on the strip's top edge, which pdngen
+leaves without a stack under the slices' halo. The top's stacks from M5 to M8 keep to 7 rows of
+cuts, so that each cuts 12 of the strip's M6 tracks rather than 25. Section *Supply and IR drop*
+gives the drop that this grid holds.
 
 No rows stand above the slices, where the MAC ports are. Repair puts the hold buffers of an input
 at its port, so the flow moves those of the MAC inputs beside the cells they feed, the ports' input
@@ -1036,9 +1039,10 @@ way.
    * - a slice's M5 straps between stacks
      - 12.8 um apart, 3.9 ohm/um, 4.7 uA/um a strap
      - 0.37 mV, 0.05%
-   * - the strip's rails
-     - an M5 strap pair every 21.6 um
-     - under 0.1 mV
+   * - the south strip, cells to bumps
+     - M5 strap pairs every 10.8 um, 0.312 um wide, joined to the two M8 straps of each rail over
+       the strip by stacks of 7 cuts a level
+     - sized on the workload, below
 
 The stacks cost routing over the slices. Their M6 and M7 pads, 0.12 by 1.6 um, stand under every M8
 strap at each of the slice's straps, 2.7 um apart, so the M6 tracks under the M8 straps, a quarter
@@ -1051,3 +1055,48 @@ ideal sources, and the top's run cuts each slice's supply pins into 5.4 um piece
 so that the slice's current enters along its straps. Left whole, the solver draws a slice's current
 into its straps at their middle row, and the straps' own resistance up to the nearest M8 strap then
 reads as several percent of the top's drop.
+
+The south strip is sized on sign-off's workload instead of scan shift. There the top's own cells
+draw 20.99 mW, 17.5 mW of it in the strip and up to 0.9 mW in 10.8 um of it near the downlink merge,
+while the slices' views state no power. In shift the top's cells draw about a quarter of that, so
+the shift check, which read 0.98% and 1.53% on the placed top (run ``top-09``), does not bound the
+strip, where sign-off read 2.56% on VDD and 5.57% on VSS (run ``signoff-top-03``). The resistances
+differ little: the shift check takes the kit's up to M7, and 0.336 and 0.356 ohm a square for M8 and
+M9 against sign-off's 0.401.
+
+In run ir-top-01, a static solve of the routed top in the way sign-off makes it, with the kit's resistances, the bumps
+fed at their nearest mesh node and the workload's 20.99 mW spread over the cells by a vectorless
+estimate, reads 2.70% on VDD and 6.49% on VSS with one strap pair in four, a little above sign-off's
+figures on the earlier top. Feeding the solve on the strip's M5 straps or M8 straps instead splits
+the drop at the worst cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell, rail
+     - Rails and stacks to M5
+     - M5 straps and stacks to M8
+     - Mesh to the bumps
+   * - top row, x 301 um, VSS
+     - 36.1 mV
+     - 5.6 mV
+     - 3.7 mV
+   * - row at y 25 um, x 252 um, VSS
+     - 9.0 mV
+     - 9.9 mV
+     - 4.3 mV
+   * - row at y 15 um, x 339 um, VDD
+     - 8.4 mV
+     - 5.8 mV
+     - 4.7 mV
+
+The VSS rail on the strip's top edge had no stack under the slices and was fed from the channels,
+117 um apart. Stacked to the kept straps, it leaves 3.32% on VSS, and the rest is spread over the
+rails between straps 21.6 um apart, the straps and the mesh. Keeping every second strap pair with
+its full stacks to M8 reads 1.92% and 1.78%, but the global route of the top then ends with an
+overflow of 2,892, nearly all on M6, where each stack's pad stands 1.6 um high under its M8 strap.
+Every second pair with 7-row stacks reads 2.05% and 2.00% and routes without overflow; widening the
+kept straps to 0.312 um brings it to 1.84% on VDD and 1.74% on VSS, and the global route at 25%
+still ends without overflow, after 15 extra iterations against 10 with the old grid.
+``make top-strip`` counts track length, so it shows the M6 cost of the stacks hardly at all; a
+global route is the test of a change to the strip's grid.

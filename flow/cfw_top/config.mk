@@ -35,10 +35,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # M8 and M9 mesh under the bumps, joined to M5 straps in the top's rows and on the slices, and one
-# strap pair in four under the slices
+# strap pair in two under the slices
 export MESH_WIDTH = 1.6
 export MESH_PITCH = 12.8
-export STRIP_STRAP_STEP = 4
+export STRIP_STRAP_STEP = 2
 
 # Floorplan drops the synthesis buffers, and placement repairs setup on the slices' views from
 # their clock tree stage

@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MES
   -offset [expr {$::env(MESH_PITCH) / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Space the cuts above M5 apart: pdngen's default arrays break the V6 to V8 spacing rules
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
+# Space the cuts above M5 apart: pdngen's default arrays break the V6 to V8 spacing rules. Keep the
+# stacks from M5 to M8 to 7 rows: a full array's M6 pad runs the whole 1.6 um of the M8 strap and
+# cuts 25 of the south strip's M6 tracks at every strap there.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Via stacks from the mesh to each slice's M5 straps, its supply pins
