@@ -162,3 +162,6 @@ gatesim-slice-04,cfw_slice,netlist,,,,,,,"make slice-gatesim on final-06's synth
 top-34,cfw_top,route,-219.54,-43710.82,-154.80,0,0,,"top of cbd1fa5 (RTL of 3e5bf0b) on final-06's views: after the tree port flops 22.4 / 32.6 ps from their mean at FF / SS, slice pins within 7.7 ps, setup +0.06 ps, hold -13.35 ps with 837 buffers, shift hold +10.00 ps with 1,303; GRT no overflow, 988,674 um; DRT 0 violations in 5 iterations, 2 h 50 min at 8 threads; extracted before repair setup -219.54, hold -154.80 ps; repair stage sizing session (a153b75): columns within 4.9 ps, setup -8.93 ps, hold -48.48 ps at the 554-buffer cap; the first start at 044dfab stopped at DPL-0036 on a hold buffer at a north port; scan session and full route not ended when recorded"
 ci-3df385e,both,ci,,,,,,,".ci/run on a clean clone of 3df385e with an empty HOME: passes in 73 min 12 s beside the top's repair route on 12 threads (load about 20 on 15 cores); slice bench 16 of 16, mutants 96.7 / 100 % (survivor 10), top bench 17 of 17, flow and constraint checks pass"
 ir-top-01,cfw_top,ir,,,,0,,,"static solve of top-34's routed top as sign-off makes it (kit resistances, bumps, 20.99 mW vectorless): 2.70% VDD / 6.49% VSS, worst VSS on the strip's top rail, which had no stack under the slices; adopted grid (one strap pair in two, 0.312 um, 7-row stacks to M8, stacks to the top rail) 1.84% / 1.74%, global route without overflow after 15 extra iterations; sign-off not run"
+cts-15,cfw_slice,cts,-43.09,,10.00,,,,"slice of e299a0f (local start mend) from synthesis, 8 threads: placement repair to +1.88 ps; after the tree setup -43.09 ps at SS (1,363 endpoints before repair, 125 buffers, 891 resized), hold +10.00 ps; shift hold -75.61 to +10.01 ps"
+grt-11,cfw_slice,grt,,,,0,,,"no overflow, 1,085 mm"
+drt-11,cfw_slice,drt,,,,,,,"first start on 12 threads killed by the kernel for memory at 56 min (peak 36.2 GB, beside other jobs), 10,869 violations at 80% of the first optimization iteration; started again"

@@ -24,12 +24,14 @@ them all.
 The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
 whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
-(run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4) and six mends of faults at
-the top's ports (tests-02, commit 5cdc9d9). The slice of final-06 is built on the last of these
-(commit 3e5bf0b). The top has been routed on that RTL (top-34), but its repair stage had not ended
-when this landed, so it has no GDS or sign-off on it: its sign-off figures below come from earlier
-commits, whose RTL lacks the six mends. Open items stand in `signoff/pending`, each with its
-figure. The table gives each figure with the run and commit that made it.
+(run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4), six mends of faults at the
+top's ports (tests-02, commit 5cdc9d9) and a mend of the local start behind a MAC stall that begins
+at or just after the start (tests-04, commit e299a0f). The slice of final-06 and the routed top of
+top-34 are built on the RTL before the last mend (commit 3e5bf0b), and the layout of both levels
+on the RTL of e299a0f had not ended when this landed, so neither level has a layout or a sign-off
+on the current RTL. The top's sign-off figures below come from earlier commits still, whose RTL
+lacks the seven mends. Open items stand in `signoff/pending`, each with its figure. The table
+gives each figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -88,6 +90,10 @@ figure. The table gives each figure with the run and commit that made it.
   (tests-02): a local start behind a frame that the MAC holds back, queue offsets kept across a
   region change, short residence after a core reset, a BIST started by a core reset, BIST `done`
   on the edge of the last fail update, and `tdo` changing on a rising `tck` edge.
+* A local packet starts only when the merge register and the egress stages hold no beat, so a MAC
+  stall that begins at or just after its start can no longer hold it past its gate's close, past
+  its deadline or ahead of transit that arrived in the stall. The slice bench's new cases fail
+  without the mend and pass with it (tests-04).
 
 * Both levels route clean: the slice to 0 violations in 44 minutes with a halo between stacked
   SRAMs (drt-08), which sign-off's routing check passes (signoff-07), and the top on the routed
@@ -106,6 +112,11 @@ figure. The table gives each figure with the run and commit that made it.
 * The slice of final-06, on the mended RTL, has no single sign-off run in which every check passes
   or stands on its pending list: in signoff-15 the rtl check's proofs timed out under the machine's
   load, and the check passed when run again alone. A full run on a quiet machine is still to be made.
+* Neither level has been laid out on the RTL of e299a0f. The slice's new layout reached the tree
+  (cts-15: setup -43.09 ps at SS after the tree stage's repair on placement parasitics, against
+  +4.72 ps in cts-14) and a global route without overflow
+  (grt-11); its first detailed route was stopped by the kernel for memory (drt-11) and had not
+  ended again when this landed.
 * The top has not been laid out to GDS on the mended RTL. top-34 placed it on final-06's views and
   routed it to 0 violations, where it read setup -219.54 ps and hold -154.80 ps on the extracted
   wires before repair. Its repair stage left setup -8.93 ps and hold -48.48 ps at the hold buffer cap
@@ -118,9 +129,14 @@ figure. The table gives each figure with the run and commit that made it.
   5.6 ps of the other flops' mean, setup -155.6 to -17.1 ps by sizing, hold capped at -60.3 ps);
   its route after the repair stage stalled at 6,182 violations, so top-32 is not fit for
   sign-off. The stage now routes every signal net of the top again after its sessions
-  (top-34). The tree's later clock tightened input hold (-36.0 ps after the tree). IR in the south strip reads 5.57% on VSS between x = 240
-  and 440 um, where the project's shift-mode check read 1.53%: that check does not bound the
-  functional drop there.
+  (top-34), and its sizing session may place hold buffers up to 5% of the top's instances. The
+  tree's later clock tightened input hold (-36.0 ps after the tree).
+  IR in the south strip read 5.57% on VSS between x = 240 and 440 um (signoff-top-03), where the
+  project's shift-mode check read 1.53%: that check does not bound the functional drop there. The
+  strip's top VSS rail had no stack under the slices, and the strip now keeps one M5 strap pair in
+  two, widened and stacked up to that rail, for which a static solve in sign-off's manner reads
+  1.84% and 1.74% against 2.0% on top-34's routed top (ir-top-01). No top has been built on that
+  grid yet.
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
@@ -146,4 +162,6 @@ The test command, which CI runs through `.ci/run`, is:
 
 Make `build/` a link to a folder outside the checkout first. `make` alone builds the hand-off views
 of both levels, and `make signoff` builds both levels and signs them off. *Building and checking
-Peony-CFW* (`doc/building.rst`) lists every target.
+Peony-CFW* (`doc/building.rst`) lists every target. The repair stage's earlier forms, `ECO=1` and `ECO=scan`,
+are kept in `flow/retired/eco_forms.mk` outside the build and CI, and run with the Makefile of
+commit 68c654a.
