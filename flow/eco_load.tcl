@@ -24,4 +24,8 @@ if {$::env(ECO_SETUP)} {
   lappend scan_inputs {*}[get_pins -quiet {u_slice*/scan_en u_slice*/scan_in*}]
   if {[llength $scan_inputs] == 0} { error "eco: no scan flop input found" }
   set_false_path -setup -to $scan_inputs
+  # Leave out test_mode too. Every sign-off mode holds it by case analysis, and in eco-10 its paths
+  # into the ring node's response registers (-29.1 ps) took the sizing session's effort from the
+  # one functional miss.
+  set_false_path -setup -from [get_ports test_mode]
 }

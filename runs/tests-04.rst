@@ -47,7 +47,12 @@ begins N cycles after the last beat of frame A is taken at ``mac_rx``.
 
 The existing parts of the bench pass on both RTLs. On e299a0f ``signoff run --only
 lock,design,bench`` passes the slice bench, 16 of 16 items in 12 runs, 16.4 s of simulator time; the
-``stalls`` run grows from 31.0 to 74.5 us of simulated time. By the bench's counting the faulty
+``stalls`` run grows from 31.0 to 74.5 us of simulated time. On 3bb18b9, with a 12-thread slice
+route beside it, ``signoff run --only lock,design,bench,mutants -j 2`` passes the slice's bench and
+mutants: 29 of 30 mutants caught (96.7%), every control mutant, and survivor 10 of tests-03 again.
+The top bench passes 17 of 17 items, with 41 s for its runs in all under that load (34.2 s in
+tests-03), over the 40 s that the bench's time should stay under. The top's mutants were not run
+on this RTL. By the bench's counting the faulty
 window is delays 11 to 14, about two cycles later than the input described for the fault, since
 the bench counts from the cycle in which the last beat is taken.
 
