@@ -115,8 +115,11 @@ gives each figure with the run and commit that made it.
 * Neither level has been laid out on the RTL of e299a0f. The slice's new layout reached the tree
   (cts-15: setup -43.09 ps at SS after the tree stage's repair on placement parasitics, against
   +4.72 ps in cts-14) and a global route without overflow
-  (grt-11); its first detailed route was stopped by the kernel for memory (drt-11) and had not
-  ended again when this landed.
+  (grt-11), and routed to 0 violations (drt-12). Its repair stage left setup -29.13 ps and hold
+  +2.89 ps on the extracted wires under the flow's constraints (eco-10), where all misses but one
+  ran from `test_mode`, which every sign-off mode holds by case analysis, and the one functional
+  miss was -17.76 ps into `u_regs/picked[2]`. The stage now leaves `test_mode` out of setup
+  repair, and its second start had not ended when this landed.
 * The top has not been laid out to GDS on the mended RTL. top-34 placed it on final-06's views and
   routed it to 0 violations, where it read setup -219.54 ps and hold -154.80 ps on the extracted
   wires before repair. Its repair stage left setup -8.93 ps and hold -48.48 ps at the hold buffer cap
