@@ -166,5 +166,5 @@ cts-15,cfw_slice,cts,-43.09,,10.00,,,,"slice of e299a0f (local start mend) from 
 grt-11,cfw_slice,grt,,,,0,,,"no overflow, 1,085 mm"
 drt-11,cfw_slice,drt,,,,,,,"first start on 12 threads killed by the kernel for memory at 56 min (peak 36.2 GB, beside other jobs), 10,869 violations at 80% of the first optimization iteration; started again"
 drt-12,cfw_slice,drt,,,,,0,,"0 violations after iteration 7 in 91 min on 12 threads at 35.5 GB: 33,465, 4,886, 3,642, 85, 11, 10, 10, 0"
-tests-04,both,function,,,,,,,"local start mend e299a0f with four held_start cases in the slice bench (3bb18b9), each failing on ad4938e; slice bench 16 of 16, mutants 96.7 / 100 % (survivor 10), top bench 17 of 17 in 41 s beside a 12-thread route; top mutants not run"
+tests-04,both,function,,,,,,,"local start mend e299a0f with four held_start cases in the slice bench (3bb18b9), each failing on ad4938e; slice bench 16 of 16, mutants 96.7 / 100 % (survivor 10); top bench 17 of 17 in 41 s beside a 12-thread route, mutants 93.3 / 90 % (survivors 16, 17, 106 as before, and 91 new in the local read unit, open)"
 eco-10,cfw_slice,eco,-29.13,-596.42,2.89,,0,,"repair stage ECO=local on drt-12 (6853c05): extracted setup -32.30 / hold -7.94 ps before; no clock gate delayed (u_regs picked gate left at 10.9 ps of hold), sizing to -15.14 ps; scan session 8 nets, 232 nets routed to 0 violations; after: setup -29.13 ps, hold +2.89 ps (flow constraints), 28 of the 29 setup misses from test_mode into the ring node's response registers, which every sign-off mode holds by case analysis, and one functional, u_regs/select_address[0] into u_regs/picked[2] at -17.76 ps; GDS written, views stopped"

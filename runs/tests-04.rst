@@ -51,8 +51,12 @@ lock,design,bench`` passes the slice bench, 16 of 16 items in 12 runs, 16.4 s of
 route beside it, ``signoff run --only lock,design,bench,mutants -j 2`` passes the slice's bench and
 mutants: 29 of 30 mutants caught (96.7%), every control mutant, and survivor 10 of tests-03 again.
 The top bench passes 17 of 17 items, with 41 s for its runs in all under that load (34.2 s in
-tests-03), over the 40 s that the bench's time should stay under. The top's mutants were not run
-on this RTL. By the bench's counting the faulty
+tests-03), over the 40 s that the bench's time should stay under. The top's mutants, run with
+``-j 2`` on d78ce71 beside the slice's repair stage, pass at 93.3% (28 of 30) and 90% of the
+control mutants (18 of 20). Survivors 16, 17 and 106 are those of tests-03 (106 was numbered 105
+there). Survivor 91 is new: ``state == STATE_FLUSH`` stuck at 0 in the clear of slice 5's local
+read unit (``rtl/cfw_local_read.v``, line 139). No test catches it yet and no analysis has shown it
+unobservable at the ports, so it stands as a miss of the top bench. By the bench's counting the faulty
 window is delays 11 to 14, about two cycles later than the input described for the fault, since
 the bench counts from the cycle in which the last beat is taken.
 
