@@ -168,3 +168,6 @@ drt-11,cfw_slice,drt,,,,,,,"first start on 12 threads killed by the kernel for m
 drt-12,cfw_slice,drt,,,,,0,,"0 violations after iteration 7 in 91 min on 12 threads at 35.5 GB: 33,465, 4,886, 3,642, 85, 11, 10, 10, 0"
 tests-04,both,function,,,,,,,"local start mend e299a0f with four held_start cases in the slice bench (3bb18b9), each failing on ad4938e; slice bench 16 of 16, mutants 96.7 / 100 % (survivor 10); top bench 17 of 17 in 41 s beside a 12-thread route, mutants 93.3 / 90 % (survivors 16, 17, 106 as before, and 91 new in the local read unit, open)"
 eco-10,cfw_slice,eco,-29.13,-596.42,2.89,,0,,"repair stage ECO=local on drt-12 (6853c05): extracted setup -32.30 / hold -7.94 ps before; no clock gate delayed (u_regs picked gate left at 10.9 ps of hold), sizing to -15.14 ps; scan session 8 nets, 232 nets routed to 0 violations; after: setup -29.13 ps, hold +2.89 ps (flow constraints), 28 of the 29 setup misses from test_mode into the ring node's response registers, which every sign-off mode holds by case analysis, and one functional, u_regs/select_address[0] into u_regs/picked[2] at -17.76 ps; GDS written, views stopped"
+eco-11,cfw_slice,eco,-13.66,-15.10,2.95,,0,,"repair stage on drt-12 with test_mode out of setup repair (afd0ea7): sizing -32.30 to +11.66 ps, hold +3.02; scan session route of 199 nets to 0 violations; after: setup -13.66 ps at u_regs/picked[2], hold +2.95 ps (flow constraints)"
+final-07,cfw_slice,final,,,,,,,"filler, GDS and the three views one corner a session, of eco-11's layout (afd0ea7)"
+signoff-16,cfw_slice,signoff,-13.66,,,,,,"signoff 1.6d --only lock,design,corners,parasitics,slack,clocks,electrical -j 3 on final-07: slack FAIL, setup -13.66 ps at SS in func, capture and mbist (31 func endpoints), electrical, parasitics and corners pass; clocks not reported when recorded"
