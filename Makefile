@@ -42,9 +42,11 @@ ECO_GUARD_cfw_slice := core_clk 853.333 25.6 ring_clk 4000 120
 ECO_GUARD_cfw_top := core_clk 853.333 25.6 ring_clk 4000 120 tck 10000 300
 # The scan scope's hold margin at scan data inputs, which the sizing scope also gives every hold
 # endpoint, and the setup margin to which the sizing scope resizes, against the wires that its
-# route then changes
+# route then changes and against sign-off's own extraction. At 10 ps, eco-11's sizing left the
+# slice's worst path at +11.66 ps; its route then took that path to -13.66 ps, and sign-off read
+# -9.2 ps on 29 paths from mac_tx_tready that the flow's extraction saw above zero (signoff-16).
 ECO_SCAN_HOLD_MARGIN := 3
-ECO_SIZING_MARGIN := 10
+ECO_SIZING_MARGIN := 40
 # The buffer that delays a clock gate's clock input in the sizing session, the tree stage's delay buffer
 ECO_SKEW_BUFFER := BUFx4f_ASAP7_75t_L
 # The sizing session's cap on hold buffers, in percent of the instances. The top's routed clock

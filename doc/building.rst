@@ -40,7 +40,7 @@ Layout targets
      - Net renaming, filler cells and GDS of the routed slice, after the repair stage on the routed
        database. By default (``ECO=local``) that stage works on extracted parasitics in two
        sessions and changes no logic path. The first, under the flow's constraints, repairs setup
-       by resizing cells, swapping Vt and swapping pins alone, to a 10 ps margin, and then hold by
+       by resizing cells, swapping Vt and swapping pins alone, to a 40 ps margin (10 ps up to eco-11), and then hold by
        buffers that keep 20 ps of setup, up to 1% of the instances (5% at the top), and leaves
        its changes unrouted. The second, under the
        shift constraints, repairs slew and load at their limits, puts a buffer straight ahead of
