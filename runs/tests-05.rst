@@ -40,4 +40,4 @@ depend on ``held``. The mutant therefore changes no port of the unit, and no por
 the top, in a simulation without delays.
 
 The term is kept: the design is not changed to remove a mutant. The survivor stays listed in
-``tb/pending`` beside 10, 16, 17 and 106, with this reason.
+``signoff/pending`` beside 10, 16, 17 and 106, with this reason.
