@@ -41,3 +41,11 @@ the top, in a simulation without delays.
 
 The term is kept: the design is not changed to remove a mutant. The survivor stays listed in
 ``signoff/pending`` beside 10, 16, 17 and 106, with this reason.
+
+Top bench time
+--------------
+
+``signoff run signoff/cfw_top.toml -j 4 --only lock,design,bench`` on 747c9da (the RTL and bench of
+tests-04), beside the slice's repair stage and a top placement on 3 threads, passed 17 of 17 items
+with 37.8 s of simulator time (``rtl_simulation_s``) against the 40 s bound; tests-04 read 41 s
+beside a 12-thread route.

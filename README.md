@@ -38,7 +38,7 @@ gives each figure with the run and commit that made it.
 | Transit latency, worst frame type and MAC phase | at most 16 cycles | 15 cycles, slice and top | bench-02 | 1727406 | met |
 | Egress line rate of the slowest port, workload | at least 24.99 Gb/s | slice 25.000, top 24.999 | bench-02 | 1727406 | met |
 | Uplink slots filled from local queues, workload | about 40% | 37.5% (top) | tests-02 | e19ab8f | met |
-| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 (12 runs, 16.4 s); top 17 of 17 (12 runs, 41 s beside a 12-thread slice route, 34.2 s on the earlier RTL in tests-03) | tests-04 | 3bb18b9 | open (top's time under load) |
+| Testbench runs | all pass, under 40 s of simulation a level | slice 16 of 16 (12 runs, 16.4 s); top 17 of 17 (12 runs, 37.8 s with -j 4 beside the slice's repair stage and a top placement; 41 s beside a 12-thread slice route in tests-04) | tests-04, tests-05 | 3bb18b9, 747c9da | met |
 | Mutants caught, all modules / control logic | 85% / 70% | slice 96.7% / 100% (29 of 30, survivor 10 again), top 93.3% / 90% (28 of 30, 18 of 20); survivors 10, 16, 17 and 106 change nothing at the ports in simulation (tests-03), and the top's survivor 91, in the local read unit's clear, changes only flags that nothing reads before the idle state clears them (traced in the RTL, no proof run) | tests-04, tests-05 | 3bb18b9, d78ce71 | met, survivors listed in `signoff/pending` |
 | Line and branch coverage | 90% | slice 96.4% / 95.3%, top 97.5% / 94.7% | tests-02, tests-03 | e19ab8f, b6ec9ea | met |
 | Cells per slice | 54,000 in the limits, which sign-off's size check allows to 81,000; the plan is corrected to about 81,000 after synthesis | 81,237 after synthesis, 74,137 by sign-off's count (buffers and ties aside) | signoff-03 | 02f282c | met |
