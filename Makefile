@@ -77,6 +77,25 @@ define eco_local_stage
 	$(call eco_timing,$(1),$(2),$(3),flow_after,5_2_route.odb,after repair,flow,1)
 	$(call eco_timing,$(1),$(2),$(3),shift_after,5_2_route.odb,after repair,shift,0)
 endef
+# The slice's touch-up after the repair stage, a stage of its own so that it can run again without
+# the repair stage: setup under the flow's constraints by resizing and swaps alone, to
+# ECO_TOUCH_MARGIN, on the wires extracted after the scan session's route, with every net that it
+# changes estimated by placement (flow/eco_touch_rc.tcl) rather than timed without its wire; hold
+# only where it is below zero; its changes routed around the existing wires. On eco-12's routed
+# slice six endpoints stood under 20 ps, and a trial of this session cleared them with one resize
+# and four pin swaps.
+ECO_TOUCH_MARGIN := 20
+define eco_touch_stage
+	$(call eco_timing,$(1),$(2),$(3),touch,5_2_route.odb,before the touch-up,flow,1)
+	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_touch ECO_NAME=touch \
+	  ECO_IN=5_2_route.odb ECO_SDC=$(CURDIR)/sdc/$(1)_flow.sdc ECO_SETUP=1 ECO_ROUTE=1 ECO_SCOPE=sizing \
+	  LAYER_PARASITICS_FILE=$(CURDIR)/flow/eco_touch_rc.tcl ECO_SIZING_MARGIN=$(ECO_TOUCH_MARGIN) ECO_SCAN_HOLD_MARGIN=0 \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) \
+	  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT_$(1)) $(DRT_VARS) > /dev/null
+	@grep -h '^eco touch:' $(BUILD)/$(1)/logs/5_eco_touch.log
+	$(call eco_timing,$(1),$(2),$(3),flow_touched,5_2_route.odb,after the touch-up,flow,1)
+	$(call eco_timing,$(1),$(2),$(3),shift_touched,5_2_route.odb,after the touch-up,shift,0)
+endef
 # The top's form of the local stage: both sessions leave their changes unrouted, and every signal
 # net is then routed again on its guides
 define eco_top_stage
@@ -194,6 +213,9 @@ $(STAMPS)/slice-route.hash: $(STAMPS)/slice-grt.hash FORCE
 $(STAMPS)/slice-eco.hash: $(STAMPS)/slice-route.hash FORCE
 	$(call hash,slice-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco_skew.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_slice_shift.sdc sdc/cfw_slice_flow.sdc,$(call ECO_SETTINGS,cfw_slice))
 
+$(STAMPS)/slice-touch.hash: $(STAMPS)/slice-eco.hash FORCE
+	$(call hash,slice-touch,$< flow/eco_touch_rc.tcl,$(ECO) $(ECO_TOUCH_MARGIN))
+
 $(SLICE)/results/5_1_grt.odb: $(STAMPS)/slice-grt.hash | $(SLICE)/results/4_cts.odb
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) do-grt
 
@@ -202,9 +224,15 @@ $(SLICE)/results/5_2_route.odb: $(STAMPS)/slice-route.hash | $(SLICE)/results/5_
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_2_route
 	cp $@ $(SLICE)/results/5_2_drt.odb
 
-$(SLICE)/results/6_final.gds: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
+# The repair stage keeps its result as 5_2_eco.odb, from which the touch-up starts each time
+$(SLICE)/results/5_2_eco.odb: $(STAMPS)/slice-eco.hash | $(SLICE)/results/5_2_route.odb
 	$(call net_names,cfw_slice,$(SLICE_RTL))
 	$(if $(filter local,$(ECO)),$(call eco_local_stage,cfw_slice,$(SLICE_RTL)))
+	cp $(SLICE)/results/5_2_route.odb $@
+
+$(SLICE)/results/6_final.gds: $(STAMPS)/slice-touch.hash | $(SLICE)/results/5_2_eco.odb
+	cp $(SLICE)/results/5_2_eco.odb $(SLICE)/results/5_2_route.odb
+	$(if $(filter local,$(ECO)),$(call eco_touch_stage,cfw_slice,$(SLICE_RTL)))
 	$(call orfs,cfw_slice,$(SLICE_RTL)) $(ROUTE_VARS) $(DRT_VARS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 .PHONY: slice-grt slice-drt slice-final
@@ -226,7 +254,7 @@ define slice_views
 	@ls -l $(2)/cfw_slice.lef $(2)/cfw_slice_fast.lib $(2)/cfw_slice_typ.lib $(2)/cfw_slice_slow.lib
 endef
 
-$(STAMPS)/slice-views.hash: $(STAMPS)/slice-eco.hash FORCE
+$(STAMPS)/slice-views.hash: $(STAMPS)/slice-touch.hash FORCE
 	$(call hash,slice-views,$< flow/write_views.tcl sdc/cfw_slice_views.sdc sdc/cfw_slice_handoff_views.sdc)
 
 $(STAMPS)/slice-early-views.hash: $(STAMPS)/slice-cts.hash FORCE
@@ -348,7 +376,7 @@ VIEW_CORNERS := slow typ fast
 views: slice-abstract top-abstract
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/handoff_views.py --out $(VIEWS) --logs build/views_logs \
 	  --corners '$(VIEW_CORNERS)' --modes '$(MODES)' \
-	  --level cfw_slice $(SLICE)/results $(STAMPS)/slice-eco.hash $(STAMPS)/slice-views.hash \
+	  --level cfw_slice $(SLICE)/results $(STAMPS)/slice-touch.hash $(STAMPS)/slice-views.hash \
 	  --level cfw_top $(TOP)/results $(STAMPS)/top-eco.hash $(STAMPS)/top-views.hash
 
 # Both levels to GDS and their views, then sign-off of each and the project's own checks
