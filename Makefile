@@ -29,7 +29,7 @@ include flow/drt.mk
 # sessions' changes in one detailed route. Each writes 5_2_route.odb, so that the stage can run
 # again. ECO=local runs a sizing session under the flow's constraints ahead of the scan scope: setup
 # by resizing and swaps alone and hold by buffers that keep the setup margin, left unrouted for the
-# scan session's route. ECO=0 leaves repair out.
+# scan session's route. ECO=0 leaves repair out. At the slice a touch-up stage follows (eco_touch_stage).
 ECO ?= local
 ifeq ($(filter local 0,$(ECO)),)
   $(error ECO must be local or 0)

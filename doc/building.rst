@@ -47,7 +47,13 @@ Layout targets
        each scan data input that has less than 3 ps of hold, and routes both sessions' changes
        around the existing wires. ``ECO=0`` leaves repair out. The stage's earlier forms,
        ``ECO=1`` and ``ECO=scan``, are kept in ``flow/retired/eco_forms.mk`` outside the build,
-       and run with the Makefile of commit 68c654a. Extracted timing in both modes is reported before and after. ``ECO`` is
+       and run with the Makefile of commit 68c654a. Extracted timing in both modes is reported before and after. The
+       repair stage keeps its result as ``5_2_eco.odb``, and a touch-up stage of its own starts
+       from it: it extracts the wires again, estimates every net by placement under them, so that
+       a net that it changes is timed on an estimate rather than without its wire
+       (``flow/eco_touch_rc.tcl``), repairs setup under the flow's constraints by resizing and
+       swaps alone to 20 ps, and hold only below zero, routes its changes around the existing
+       wires and reports timing in both modes again. ``ECO`` is
        read by the targets of both levels, so a top target given another ``ECO`` than the slice
        was built with rebuilds the slice's final stage too.
    * - ``slice-abstract``
