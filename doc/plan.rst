@@ -577,8 +577,9 @@ are the slice's supply pins. The straps cross the SRAMs and join their M4 supply
 signals use M2 to M5.
 
 The pictures show the slice placed on the fixed RTL with its chains stitched (run ``place-07``,
-``make BUILD=build/flow2 doc/slice_placed.png``) and the GDS of run ``final-06``, drt-10's route after the repair stage's useful skew, sizing and scan
-sessions (eco-09) (``make doc/slice_layout.png``).
+``make BUILD=build/flow2 doc/slice_placed.png``) and the GDS of run ``final-09``, drt-12's route of
+the mended RTL after the repair stage's useful skew, sizing and scan sessions and its touch-up
+(eco-12) (``make doc/slice_layout.png``).
 
 .. image:: slice_placed.png
    :width: 45%
