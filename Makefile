@@ -97,11 +97,13 @@ define eco_touch_stage
 	$(call eco_timing,$(1),$(2),$(3),shift_touched,5_2_route.odb,after the touch-up,shift,0)
 endef
 # The top's form of the local stage: both sessions leave their changes unrouted, and every signal
-# net is then routed again on its guides
+# net is then routed again on its guides. Its sizing session estimates every net by placement under
+# the extracted wires, as the slice's touch-up does, so that the nets that it changes are not timed
+# without wires.
 define eco_top_stage
 	@test -f $(BUILD)/$(1)/results/5_2_drt.odb || { echo "eco: $(BUILD)/$(1)/results/5_2_drt.odb missing, route again"; exit 1; }
 	$(call eco_timing,$(1),$(2),$(3),flow,5_2_drt.odb,before repair,flow,1)
-	$(call eco_repair,$(1),$(2),$(3),flow,5_2_drt.odb,1,0,sizing)
+	$(call eco_repair,$(1),$(2),$(3) LAYER_PARASITICS_FILE=$(CURDIR)/flow/eco_touch_rc.tcl,flow,5_2_drt.odb,1,0,sizing)
 	$(call eco_timing,$(1),$(2),$(3),shift,5_2_route.odb,before repair,shift,0)
 	$(call eco_repair,$(1),$(2),$(3),shift,5_2_route.odb,0,0,scan)
 	$(call orfs,$(1),$(2)) $(3) $(DRT_VARS) run RUN_SCRIPT=$(CURDIR)/flow/cfw_top/eco_reroute.tcl RUN_LOG_NAME_STEM=5_eco_reroute > /dev/null
@@ -326,7 +328,7 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
 	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco_skew.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl \
 	  flow/cfw_top/eco_clocks.tcl flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/cfw_top/cts.mk \
-	  flow/cfw_top/eco_reroute.tcl,$(call ECO_SETTINGS,cfw_top))
+	  flow/cfw_top/eco_reroute.tcl flow/eco_touch_rc.tcl,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
