@@ -43,3 +43,31 @@ repairs hold only below zero, and routes its changes around the existing wires.
 
 The route of 16 nets took 16 ps of the 21.48 ps that the estimate had shown, so the estimate is
 still short of the routed wires on these paths, though far closer than timing without wires.
+
+final-09 and sign-off's timing checks (signoff-17)
+--------------------------------------------------
+
+Filler, GDS and the three views were written from the touched-up slice (final-09). Its LEF equals
+final-08's, while its Liberty differs in the area and in some arcs, so the top's floorplan stage
+starts again on it. ``signoff run signoff/cfw_slice.toml -j 3 --only
+lock,design,corners,parasitics,slack,clocks,electrical`` on final-09 (79efb80's configuration,
+signoff 1.6d) read:
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   25 of 25 items passed
+    FAIL  slack        84 of 85 items passed
+          fail pending/*: nothing fails under the pending row cfw_slice:slack: remove the row
+    PASS  corners      17 of 17 items passed
+
+Every timing item passes; the one failure is the pending row that no longer has a miss under it,
+and the row was removed (79efb80). The run was stopped in its clocks check, which the full run
+that followed repeats. The worst slacks in sign-off's own timing tables, every mode at SS, TT and
+FF:
+
+::
+
+    func, capture, mbist   setup +5.40 ps at SS (u_regs/u_picked_gate/u_icg/ENA)
+                           hold  +2.61 ps at FF (u_transit_fifo/g_word[31].word[34]/SI)
+    shift                  setup +1,822.0 ps at SS, hold +2.61 ps at FF
