@@ -1,5 +1,5 @@
-Slice repair stage at a 40 ps sizing margin, and its touch-up (eco-12, final-08, final-09)
-==========================================================================================
+Slice repair stage at a 40 ps sizing margin, and its touch-up (eco-12, touch-01, final-08, final-09, signoff-17)
+================================================================================================================
 
 Both runs start from drt-12's routed slice of the mended RTL (e299a0f), as eco-11 did.
 
@@ -26,8 +26,8 @@ clock gate. Sizing timed each net that it changed without its wire (OpenROAD's w
 "no estimated parasitics"), so the route of its 716 nets took up to 44 ps from what it had read.
 Filler, GDS and views were written from it (final-08) and were not used further.
 
-Touch-up (bb5363a)
-------------------
+Touch-up (touch-01, bb5363a)
+----------------------------
 
 A stage of its own after the repair stage (``eco_touch_stage``): it extracts the routed slice
 again, estimates every net by placement ahead of reading the extracted wires, so that a net that
