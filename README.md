@@ -26,11 +26,11 @@ whole from a clean checkout. Both levels reached GDS and a full `signoff run` in
 neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
 (run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4), six mends of faults at the
 top's ports (tests-02, commit 5cdc9d9) and a mend of the local start behind a MAC stall that begins
-at or just after the start (tests-04, commit e299a0f). The slice of final-06 and the routed top of
-top-34 are built on the RTL before the last mend (commit 3e5bf0b), and the layout of both levels
-on the RTL of e299a0f had not ended when this landed, so neither level has a layout or a sign-off
-on the current RTL. The top's sign-off figures below come from earlier commits still, whose RTL
-lacks the seven mends. Open items stand in `signoff/pending`, each with its figure. The table
+at or just after the start (tests-04, commit e299a0f). The slice is laid out on the current RTL
+(final-09, after the repair stage and its touch-up), and sign-off's timing checks pass on it
+(signoff-17); a full sign-off run of it had not ended when this landed. The top is not yet laid
+out on the current RTL: its route on final-09's views was running when this landed. The top's
+sign-off figures below come from earlier commits, whose RTL lacks the seven mends. Open items stand in `signoff/pending`, each with its figure. The table
 gives each figure with the run and commit that made it.
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -50,9 +50,9 @@ gives each figure with the run and commit that made it.
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on final-06's synthesized and final netlists (mended RTL) | gatesim-slice-04 | 3e5bf0b | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.72 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.00 ps at FF; shift hold +10.02 ps | cts-14 | 3e5bf0b | met |
-| Slice global route | no overflow | none, 1,087 mm | grt-10 | 3e5bf0b | met |
-| Slice detailed route and GDS | clean | 0 violations after 88 minutes; the repair stage's route of 563 nets to 0 violations, GDS and views written | drt-10, eco-09, final-06 | 3e5bf0b | met |
-| Slice timing after the repair stage, extracted | met in every mode | met in sign-off's four modes at SS, TT and FF: setup +5.8 ps and hold +0.7 ps at SS at worst (the stage's own report under the flow's constraints: setup +5.77 ps, hold -7.69 ps, from -80.10 / -11.60 ps before it) | eco-09, signoff-14 | 3e5bf0b | met |
+| Slice global route | no overflow | none, 1,085 mm on the mended RTL | grt-11 | e299a0f | met |
+| Slice detailed route and GDS | clean | on the mended RTL 0 violations after 91 minutes; the repair stage's route of 725 nets and the touch-up's of 16 nets to 0 violations, GDS and views written | drt-12, eco-12, touch-01, final-09 | e299a0f, 9b62b6a, bb5363a | met |
+| Slice timing after the repair stage, extracted | met in every mode | on the mended RTL, met in sign-off's four modes at SS, TT and FF: setup +5.40 ps at SS and hold +2.61 ps at FF at worst (the flow's own report after the touch-up: +5.40 / +2.61 ps; the repair stage alone left -4.49 ps) | eco-12, touch-01, signoff-17 | 9b62b6a, bb5363a, 79efb80 | met |
 | Top clock trees, skew at port registers | the plan's | on the mended RTL and final-06's views, after the tree: port flops 22.4 / 32.6 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS (top-34); on its routed wires the repair stage's clock step moved the sample columns from 71.9 to 96.6 ps before the other flops' mean to within 4.9 ps. Routed skew has not been signed off since top-31, where it read 111.7 ps at SS (signoff-top-03) | top-34, signoff-top-03 | cbd1fa5, a153b75, b0049b2 | open |
 | Top global route | no overflow | none, 989 mm on the mended RTL | top-34 | cbd1fa5 | met |
 | Top detailed route and GDS | clean | on the mended RTL, 0 violations in the fifth iteration after 2 hours 50 minutes (top-34); its repair stage's route of every net had not ended when this landed, so there is no GDS on that RTL; GDS of top-31 on the earlier RTL | top-34, top-31 | cbd1fa5, a153b75, b0049b2 | open |
@@ -112,16 +112,17 @@ gives each figure with the run and commit that made it.
 * The slice of final-06, on the mended RTL, has no single sign-off run in which every check passes
   or stands on its pending list: in signoff-15 the rtl check's proofs timed out under the machine's
   load, and the check passed when run again alone. A full run on a quiet machine is still to be made.
-* Neither level has been laid out on the RTL of e299a0f. The slice's new layout reached the tree
-  (cts-15: setup -43.09 ps at SS after the tree stage's repair on placement parasitics, against
-  +4.72 ps in cts-14) and a global route without overflow
-  (grt-11), and routed to 0 violations (drt-12). Its repair stage left setup -29.13 ps and hold
-  +2.89 ps on the extracted wires under the flow's constraints (eco-10), where all misses but one
-  ran from `test_mode`, which every sign-off mode holds by case analysis, and the one functional
-  miss was -17.76 ps into `u_regs/picked[2]`. With `test_mode` left out of setup repair (eco-11),
-  sign-off's timing checks on that layout (signoff-16) pass but for setup, -13.66 ps at SS at 31
-  endpoints into `u_regs/picked[2]` (`cfw_slice:slack`). The top has not been built on it.
-* The top has not been laid out to GDS on the mended RTL. top-34 placed it on final-06's views and
+* The slice on the RTL of e299a0f: after the tree setup read -43.09 ps at SS on placement
+  parasitics (cts-15), and the route was clean (grt-11, drt-12). Its repair stage resized to 10 ps
+  and left -13.66 ps (eco-11, signoff-16); at 40 ps it left -4.49 ps (eco-12), since sizing timed
+  the nets that it changed without their wires, and the touch-up stage, which estimates them by
+  placement, left +5.40 ps (touch-01). Sign-off's timing checks pass on final-09 (signoff-17); its
+  full run with `--record` had not ended when this landed, and the slice's own gate-level check has
+  not run on the new netlists.
+* The top has not been laid out to GDS on the mended RTL. Its route on final-09's views and the new
+  south-strip grid started from synthesis; its global route had no overflow after the 14th of 15
+  extra iterations (a trial on final-07's views needed 9), and its detailed route was running when
+  this landed. On the RTL before the last mend, top-34 placed it on final-06's views and
   routed it to 0 violations, where it read setup -219.54 ps and hold -154.80 ps on the extracted
   wires before repair. Its repair stage left setup -8.93 ps and hold -48.48 ps at the hold buffer cap
   in the sizing session, and its scan session and full route had not ended when this landed. The
