@@ -1,0 +1,28 @@
+The top on the mended RTL and final-09's views (top-35, grt-top-04)
+===================================================================
+
+grt-top-04: global route of the new south-strip grid
+----------------------------------------------------
+
+ir-top-01 changed the south strip's grid (one M5 strap pair in two, 0.312 um wide, stacks to M8
+up to the strip's top VSS rail), and top-34's global route on the old grid had cleared its
+overflow only in the last of 15 extra iterations. A trial top was built from synthesis to global
+route on 9b62b6a, with final-07's slice views copied aside (``SLICE_VIEWS``), in a build folder of
+its own, and stopped before detailed routing: no overflow after 9 extra iterations, 984,794 um of
+wire.
+
+top-35: from synthesis on final-09's views (bb5363a)
+----------------------------------------------------
+
+``make THREADS=10 DRT_VARS=NUM_CORES=12 top-route`` after final-09's views:
+
+::
+
+    tree stage      setup +2.04 ps; hold repair stopped at its buffer cap (4,732 buffers,
+                    RSZ-0060) at -25.27 ps under the flow's constraints
+    shift hold      -242.26 ps before repair, 1,632 buffers to the cap, -14.70 ps after
+    global route    no overflow after the 14th of 15 extra iterations, 987,582 um of wire
+
+The tree stage's hold met its 10 ps margin on the earlier RTL (top-34); here both sessions reach
+their caps, and the repair stage's sizing session, with its 5% cap on the routed wires, is left to
+close hold. The detailed route was running when this was recorded.
