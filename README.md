@@ -48,7 +48,7 @@ gives each figure with the run and commit that made it.
 | SLVT share of cells | at most 28% | slice 23.2% (place-06), top 19.1%, chip 21.7% (chip-01) | place-06, chip-01 | d8805de, 2a25d3f | met |
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
-| Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on final-06's synthesized and final netlists (mended RTL) | gatesim-slice-04 | 3e5bf0b | met |
+| Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on final-09's synthesized and final netlists (current RTL) | gatesim-slice-05 | 79efb80 | met |
 | Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.72 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.00 ps at FF; shift hold +10.02 ps | cts-14 | 3e5bf0b | met |
 | Slice global route | no overflow | none, 1,085 mm on the mended RTL | grt-11 | e299a0f | met |
 | Slice detailed route and GDS | clean | on the mended RTL 0 violations after 91 minutes; the repair stage's route of 725 nets and the touch-up's of 16 nets to 0 violations, GDS and views written | drt-12, eco-12, touch-01, final-09 | e299a0f, 9b62b6a, bb5363a | met |
@@ -117,8 +117,8 @@ gives each figure with the run and commit that made it.
   and left -13.66 ps (eco-11, signoff-16); at 40 ps it left -4.49 ps (eco-12), since sizing timed
   the nets that it changed without their wires, and the touch-up stage, which estimates them by
   placement, left +5.40 ps (touch-01). Sign-off's timing checks pass on final-09 (signoff-17); its
-  full run with `--record` had not ended when this landed, and the slice's own gate-level check has
-  not run on the new netlists.
+  full run with `--record` had not ended when this landed. The slice's own gate-level check passes
+  96 of 96 runs on its netlists (gatesim-slice-05).
 * The top has not been laid out to GDS on the mended RTL. Its route on final-09's views and the new
   south-strip grid started from synthesis (top-35); its global route had no overflow after the 14th
   of 15 extra iterations (a trial on final-07's views needed 9, grt-top-04), the tree stage's hold
