@@ -25,4 +25,7 @@ top-35: from synthesis on final-09's views (bb5363a)
 
 The tree stage's hold met its 10 ps margin on the earlier RTL (top-34); here both sessions reach
 their caps, and the repair stage's sizing session, with its 5% cap on the routed wires, is left to
-close hold. The detailed route was running when this was recorded.
+close hold.
+
+The detailed route on 12 threads ended clean in 2 hours 5 minutes at a peak of 17.1 GB:
+16,131, 2,540, 1,795, 74 and 0 violations after iterations 0 to 4.

@@ -122,8 +122,8 @@ gives each figure with the run and commit that made it.
 * The top has not been laid out to GDS on the mended RTL. Its route on final-09's views and the new
   south-strip grid started from synthesis (top-35); its global route had no overflow after the 14th
   of 15 extra iterations (a trial on final-07's views needed 9, grt-top-04), the tree stage's hold
-  repair stopped at its buffer cap at -25.27 ps, and its detailed route was running when this
-  landed. On the RTL before the last mend, top-34 placed it on final-06's views and
+  repair stopped at its buffer cap at -25.27 ps, and its detailed route ended clean in 2 hours 5
+  minutes; its repair stage had not run when this landed. On the RTL before the last mend, top-34 placed it on final-06's views and
   routed it to 0 violations, where it read setup -219.54 ps and hold -154.80 ps on the extracted
   wires before repair. Its repair stage left setup -8.93 ps and hold -48.48 ps at the hold buffer cap
   in the sizing session, and its scan session and full route had not ended when this landed. The
