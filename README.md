@@ -54,8 +54,8 @@ gives each figure with the run and commit that made it.
 | Slice detailed route and GDS | clean | on the mended RTL 0 violations after 91 minutes; the repair stage's route of 725 nets and the touch-up's of 16 nets to 0 violations, GDS and views written | drt-12, eco-12, touch-01, final-09 | e299a0f, 9b62b6a, bb5363a | met |
 | Slice timing after the repair stage, extracted | met in every mode | on the mended RTL, met in sign-off's four modes at SS, TT and FF: setup +5.40 ps at SS and hold +2.61 ps at FF at worst (the flow's own report after the touch-up: +5.40 / +2.61 ps; the repair stage alone left -4.49 ps) | eco-12, touch-01, signoff-17 | 9b62b6a, bb5363a, 79efb80 | met |
 | Top clock trees, skew at port registers | the plan's | on the mended RTL and final-06's views, after the tree: port flops 22.4 / 32.6 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS (top-34); on its routed wires the repair stage's clock step moved the sample columns from 71.9 to 96.6 ps before the other flops' mean to within 4.9 ps. Routed skew has not been signed off since top-31, where it read 111.7 ps at SS (signoff-top-03) | top-34, signoff-top-03 | cbd1fa5, a153b75, b0049b2 | open |
-| Top global route | no overflow | none, 989 mm on the mended RTL | top-34 | cbd1fa5 | met |
-| Top detailed route and GDS | clean | on the mended RTL, 0 violations in the fifth iteration after 2 hours 50 minutes (top-34); its repair stage's route of every net had not ended when this landed, so there is no GDS on that RTL; GDS of top-31 on the earlier RTL | top-34, top-31 | cbd1fa5, a153b75, b0049b2 | open |
+| Top global route | no overflow | none, 988 mm on the current RTL, final-09's views and the new strip grid, after 14 of 15 extra iterations | top-35 | bb5363a | met |
+| Top detailed route and GDS | clean | on the current RTL, 0 violations in the fifth iteration after 2 hours 5 minutes (top-35); its repair stage had not run when this landed, so there is no GDS on that RTL; GDS of top-31 on an earlier RTL | top-35, top-31 | bb5363a, b0049b2 | open |
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
