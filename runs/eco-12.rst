@@ -71,3 +71,12 @@ FF:
     func, capture, mbist   setup +5.40 ps at SS (u_regs/u_picked_gate/u_icg/ENA)
                            hold  +2.61 ps at FF (u_transit_fifo/g_word[31].word[34]/SI)
     shift                  setup +1,822.0 ps at SS, hold +2.61 ps at FF
+
+Full sign-off run on final-09, stopped (signoff-18)
+---------------------------------------------------
+
+``signoff run signoff/cfw_slice.toml -j 4 --record`` on final-09 (79efb80's configuration), beside
+the top's route and repair stage, reported for 3 h 30 min and was then stopped at the end of the
+working session: lock, design, size, structure, lvs (7 of 7), equiv (6 of 6), placement, grid and
+crossings (15 of 15) passed; rebuilt, frozen and antenna were N/A; no other check had reported.
+No figures were recorded.

@@ -29,3 +29,14 @@ close hold.
 
 The detailed route on 12 threads ended clean in 2 hours 5 minutes at a peak of 17.1 GB:
 16,131, 2,540, 1,795, 74 and 0 violations after iterations 0 to 4.
+
+Repair stage, stopped (ac4cf14)
+-------------------------------
+
+``make THREADS=10 DRT_VARS=NUM_CORES=12 top-final`` ran the repair stage on the clean route, with
+the sizing session estimating every net by placement under the extracted wires (de85416). Under the
+flow's constraints it read setup -168.31 ps and hold -127.09 ps before repair; useful skew at 14
+clock gates took setup to -131.17 ps, sizing to -13.98 ps, and hold repair at the 5% cap left
+-5.76 ps, touching 2,959 nets. The scan session touched 161 nets, and the full reroute of 37,166
+signal nets was stopped before it ended, at the end of the working session, so no layout came of
+it. These figures are the sessions' own, before any route of their changes.

@@ -49,7 +49,7 @@ gives each figure with the run and commit that made it.
 | Scan chains, 16, chip chains within 5% | balanced segments, no synchronizer first stage at a clock change | slice 1,117 to 1,118 (fixed RTL) and top 602 to 603, both passing the chain check with the first-stage rule, so chip chains of 7,304 to 7,311 (0.10% apart); the first pass's chains fail that rule | place-07, top-10, chains-01 | 1727406, c4788ce, 990ea64 | met |
 | Netlist checks: scan shift and capture, four-state reset, BIST through the TAP | all pass | all three pass on the chip's first-pass netlist | netlist-04 | b95114f | met |
 | Slice testbench on the slice's netlists (stands in for sign-off's gatesim) | all runs pass | 96 of 96 on final-09's synthesized and final netlists (current RTL) | gatesim-slice-05 | 79efb80 | met |
-| Slice timing after the clock tree, placement parasitics | met in every mode | func setup +4.72 ps at SS (functional constraints) with a 40 ps repair margin, hold +10.00 ps at FF; shift hold +10.02 ps | cts-14 | 3e5bf0b | met |
+| Slice timing after the clock tree, placement parasitics | met in every mode | on the current RTL func setup -43.09 ps at SS after the tree stage's repair (1,363 endpoints before it), hold +10.00 ps, shift hold +10.01 ps; the repair stage on the routed wires closes setup (touch-01). On the RTL before the last mend +4.72 ps (cts-14) | cts-15, cts-14 | e299a0f, 3e5bf0b | open |
 | Slice global route | no overflow | none, 1,085 mm on the mended RTL | grt-11 | e299a0f | met |
 | Slice detailed route and GDS | clean | on the mended RTL 0 violations after 91 minutes; the repair stage's route of 725 nets and the touch-up's of 16 nets to 0 violations, GDS and views written | drt-12, eco-12, touch-01, final-09 | e299a0f, 9b62b6a, bb5363a | met |
 | Slice timing after the repair stage, extracted | met in every mode | on the mended RTL, met in sign-off's four modes at SS, TT and FF: setup +5.40 ps at SS and hold +2.61 ps at FF at worst (the flow's own report after the touch-up: +5.40 / +2.61 ps; the repair stage alone left -4.49 ps) | eco-12, touch-01, signoff-17 | 9b62b6a, bb5363a, 79efb80 | met |
@@ -59,7 +59,7 @@ gives each figure with the run and commit that made it.
 | Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | full run on final-06 (mended RTL) under load: SIGNOFF FAIL, 24 checks pass, setup and hold met in every mode (+5.8 / +0.7 ps at SS); rtl failed when its CRC proofs timed out under the load, and passes 7 of 7 when run again alone on the same layout; gatesim, power and ir stay open on the simulator's `tool:` row | signoff-15 | 3e5bf0b | open |
+| Sign-off of the slice | SIGNOFF PASS | on final-09 (current RTL): sign-off's timing checks pass every timing item, setup +5.40 ps at SS and hold +2.61 ps at FF, with parasitics, electrical and corners (signoff-17); a full run with `--record` passed lock, design, size, structure, lvs, equiv, placement, grid and crossings and was stopped at the end of the working session before its other checks reported (signoff-18); gatesim, power and ir stay open on the simulator's `tool:` row | signoff-17, signoff-18 | 79efb80 | open |
 | Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
 
 ### Closed
@@ -109,9 +109,10 @@ gives each figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice of final-06, on the mended RTL, has no single sign-off run in which every check passes
-  or stands on its pending list: in signoff-15 the rtl check's proofs timed out under the machine's
-  load, and the check passed when run again alone. A full run on a quiet machine is still to be made.
+* The slice of final-09, on the current RTL, has no single sign-off run in which every check passes
+  or stands on its pending list: the full run of signoff-18 was stopped before bench, mutants, rtl,
+  drc, routing, slack and the other late checks reported. A full run on a quiet machine is still
+  to be made.
 * The slice on the RTL of e299a0f: after the tree setup read -43.09 ps at SS on placement
   parasitics (cts-15), and the route was clean (grt-11, drt-12). Its repair stage resized to 10 ps
   and left -13.66 ps (eco-11, signoff-16); at 40 ps it left -4.49 ps (eco-12), since sizing timed
