@@ -1,5 +1,5 @@
-Slice repair stage at a 40 ps sizing margin, and its touch-up (eco-12, touch-01, final-08, final-09, signoff-17)
-================================================================================================================
+Slice repair stage at a 40 ps sizing margin, and its touch-up (eco-12, touch-01, final-08, final-09, signoff-17, signoff-18)
+============================================================================================================================
 
 Both runs start from drt-12's routed slice of the mended RTL (e299a0f), as eco-11 did.
 

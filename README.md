@@ -28,7 +28,7 @@ neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing
 top's ports (tests-02, commit 5cdc9d9) and a mend of the local start behind a MAC stall that begins
 at or just after the start (tests-04, commit e299a0f). The slice is laid out on the current RTL
 (final-09, after the repair stage and its touch-up), and sign-off's timing checks pass on it
-(signoff-17); a full sign-off run of it had not ended when this landed. The top is not yet laid
+(signoff-17); a full sign-off run of it was stopped before it ended (signoff-18). The top is not yet laid
 out on the current RTL: its route on final-09's views was running when this landed. The top's
 sign-off figures below come from earlier commits, whose RTL lacks the seven mends. Open items stand in `signoff/pending`, each with its figure. The table
 gives each figure with the run and commit that made it.
