@@ -446,9 +446,9 @@ link, gap included. It is eligible when all of these hold:
 3. either the protected window is open and stays open for at least *D* + 16 ns, or the transit FIFO
    has at least *B* + 12 free beats.
 
-Condition 2 is checked in the cycle in which the packet starts, so the FIFO is empty then, and the
-packet's first beat is valid at ``mac_tx`` after the slice's fixed pipeline delay, whatever
-``mac_tx_tready`` does. Outside a protected window condition 3 amounts to *B* + 12 <= 64. The 16 ns cover the time from the decision
+Condition 2 is checked in the cycle in which the packet starts. The first beat is valid at ``mac_tx``
+5 cycles after the start, whatever ``mac_tx_tready`` does. A transit frame whose first beat was taken
+at ``mac_rx`` up to four cycles before the start can still go after the packet. Outside a protected window condition 3 amounts to *B* + 12 <= 64. The 16 ns cover the time from the decision
 to the start of the packet, and the 12 beats cover the transit that can arrive from the start to the
 end of the packet's gap (see *Peony-CFW plan*). Outside protected windows a local packet is therefore
 at most 52 beats (208 bytes). Larger packets go out in protected

@@ -969,24 +969,39 @@ Local insertion margin
 
 A local packet may start outside a protected window only when the transit FIFO has room for the
 packet and for all the transit that can arrive before the FIFO starts to drain again. The merge starts
-a local packet only in a cycle in which no transit frame is in progress or waiting, and the flag that
-says so is registered, so a transit frame that began at ``mac_rx`` up to three cycles earlier may
-already have two beats in the FIFO. The merge also starts a packet only when its own register and the
-three egress stages hold no beat (``egress_empty``), so the packet reaches ``mac_tx`` in the 4 cycles
-below whatever the MAC does, and a frame that the MAC holds back cannot keep it past the time that
-this margin and the 16 ns lead assume. Take a local packet of *B* beats that starts in cycle 0.
+a local packet only in a cycle in which no transit frame is in progress or waiting (``transit_busy``),
+and only when its own register and the three egress stages hold no beat (``egress_empty``).
 
-The merge's register and the three egress stages take 4 cycles, the packet then takes 1.5 *B* cycles
-at line rate, and the MAC keeps ``tready`` low for the 7.5 cycles of its gap. Until the gap ends,
-ingress can therefore deliver at most
+Two figures bound what can still come after the start:
 
-   2 + 2/3 × (4 + 1.5 *B* + 7.5 + 1) = *B* + 10.3 beats,
+* The slice sees a transit frame at ``mac_rx`` late. ``transit_busy`` is registered, and the flag that
+  marks the frame at ``mac_rx`` as not transit (``not_transit``, which masks ``rx_active`` in
+  ``transit_busy``) still belongs to the frame before until the new frame's first beat reaches the
+  FIFO's write stage, two cycles after ``rx_active`` rises. After a frame that went local or was
+  discarded, a transit frame whose first beat was taken at ``mac_rx`` up to four cycles before the
+  start is therefore not seen, and up to three of its beats have been taken by the start (two beats
+  in three cycles at line rate). After a transit frame the flag is already clear, and the lag is two
+  cycles.
+* The packet's first beat is valid at ``mac_tx`` 5 cycles after the start, whatever the MAC does: the
+  local read unit hands the beat to the merge register in the cycle after the start, and the merge
+  register and the three egress stages follow. Since they are empty at the start, a frame that the MAC
+  holds back cannot keep the packet past the time that this margin and the 16 ns lead assume.
 
-where the extra cycle covers the phase of the MAC's two-in-three pattern. Rounding up, and adding one
-beat for the FIFO's write register, gives *B* + 12. The margin is therefore 12 beats, and a local packet
-outside a protected window is at most 64 - 12 = 52 beats (208 bytes, FCS included). Since the FIFO is
-empty at every local start, the pick tests this bound directly and does not wait for the FIFO's fill
-level, which would hold every local packet several cycles behind a burst of transit.
+Take a local packet of *B* beats that starts in cycle 0. It reaches ``mac_tx`` in 5 cycles, then
+takes 1.5 *B* cycles at line rate, and the MAC keeps ``tready`` low for the 7.5 cycles of its gap.
+Until the gap ends, ingress can therefore deliver at most
+
+   3 + 2/3 × (5 + 1.5 *B* + 7.5 + 1) = *B* + 12 beats,
+
+where the extra cycle covers the phase of the MAC's two-in-three pattern, and one more beat for the
+FIFO's write register gives *B* + 13. The merge takes the transit frame from the FIFO as soon as the
+packet's last beat has left the merge register, so while the MAC holds ``tready`` low for the gap the
+merge register and the three egress stages fill with the frame's first four beats. The FIFO then holds
+at most *B* + 9 beats when the gap ends, within the margin of 12 beats. A local packet outside a
+protected window is therefore at most 64 - 12 = 52 beats (208 bytes, FCS included). At a local start the
+FIFO holds at most the few beats of such a late-seen frame, so the pick tests this bound directly and
+does not wait for the FIFO's fill level, which would hold every local packet several cycles behind a
+burst of transit.
 
 The 16 ns lead in the gate and protected-window conditions covers the age of the pick's view: the
 eligibility is registered from gate times that trail the time of day by three cycles, and the pick tree

@@ -556,8 +556,9 @@ that the README names. Every run passes.
 
 Two misses of the first runs changed the design or the specification. Local packets behind a burst of
 transit started about 4.5 cycles after the MAC's gap, because the pick waited for the transit FIFO's
-fill level, which gave 24.870 Gb/s. The pick now takes the room rule against the empty FIFO that every
-local start needs (see *Peony-CFW plan*, *Local insertion margin*). In the 300-cycle downlink stall a
+fill level, which gave 24.870 Gb/s. The pick now takes the room rule against the FIFO as it stands at a
+local start, which holds at most the first beats of a transit frame not yet seen (see *Peony-CFW
+plan*, *Local insertion margin*). In the 300-cycle downlink stall a
 frame that arrived with its slice's buffer full was dropped whole and counted, which the specification
 had not settled. *Peony-CFW interface* now states that outcome, and the ``r5`` run expects it.
 
