@@ -72,7 +72,9 @@ Layout targets
        both corners, and port flops more than 38 ps from their clock's mean move to a leaf nearer
        it. Both sessions leave their changes unrouted, and every signal net of the top is then
        routed again on its guides, within 20 iterations, since a route of the changes around the
-       old wires did not converge at the top.
+       old wires did not converge at the top. Nets that share a name with a cell are then renamed
+       again (``flow/cfw_top/net_names_after.tcl``), since the sessions' new buffers can give a net
+       the name of a cell.
    * - ``top-abstract``
      - The top's LEF and Liberty at SS, TT and FF, timed with the routed slice's views whatever
        ``SLICE_VIEWS`` the layout was built with.
