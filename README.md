@@ -9,7 +9,7 @@ schedule, with PTP residence update and FCS regeneration. The shared top (`cfw_t
 framer's 128-bit uplink and downlink buses, time-of-day distribution, the register ring controller,
 the TAP with memory BIST control, and the pipeline of the 264-bit low-PHY sample bus.
 
-<img src="doc/top_layout.png" alt="Top GDS of run top-31" width="480">
+<img src="doc/top_layout.png" alt="Top GDS of run top-36" width="480">
 
 The specification is *Peony-CFW interface* (`doc/interface.rst`). *Peony-CFW plan* (`doc/plan.rst`)
 holds the structure, budgets, derived sizes, layout pictures and timing exceptions, and *Peony-CFW
@@ -22,16 +22,20 @@ them all.
 ## Status
 
 The design is not signed off, and release 1.0 has not been named: no `make signoff` has yet run
-whole from a clean checkout. Both levels reached GDS and a full `signoff run` in the first pass, and
-neither passed. The RTL is frozen at commit 4f36288, with four fixes for failing directed tests
-(run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4), six mends of faults at the
-top's ports (tests-02, commit 5cdc9d9) and a mend of the local start behind a MAC stall that begins
-at or just after the start (tests-04, commit e299a0f). The slice is laid out on the current RTL
-(final-09, after the repair stage and its touch-up), and sign-off's timing checks pass on it
-(signoff-17); a full sign-off run of it was stopped before it ended (signoff-18). The top is not yet laid
-out on the current RTL: its route on final-09's views was running when this landed. The top's
-sign-off figures below come from earlier commits, whose RTL lacks the seven mends. Open items stand in `signoff/pending`, each with its figure. The table
-gives each figure with the run and commit that made it.
+whole from a clean checkout. The RTL is frozen at commit 4f36288, with four fixes for failing
+directed tests (run tests-01), one for sign-off's rtl check (rtl-01, commit f9df3e4), six mends of
+faults at the top's ports (tests-02, commit 5cdc9d9) and a mend of the local start behind a MAC
+stall that begins at or just after the start (tests-04, commit e299a0f). Both levels are laid out
+on the current RTL: the slice as final-09 (after the repair stage and its touch-up), the top as
+top-36 (on final-09's views, after its repair stage and a full reroute). The slice's full sign-off
+run (signoff-19) ended SIGNOFF FAIL on the rtl check, whose proofs timed out under the machine's
+load, with gatesim, power and ir open on the simulator's `tool:` row; every timing item passes.
+The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 16 checks
+had passed, ir passed its drop items, and its timing reports read setup -65.8 ps and hold -18.0 ps at SS
+(shift hold -59.2 ps). The top's hand-off views have not been written from top-36. Open items stand
+in `signoff/pending`, each with its figure. The table gives each figure with the run and commit that
+made it; figures of this landing come from commit bef2660's layouts, signed off from a checkout of
+bef2660 (slice) and one whose sign-off configuration, constraints and RTL equal 3ee2204's (top).
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -55,12 +59,13 @@ gives each figure with the run and commit that made it.
 | Slice timing after the repair stage, extracted | met in every mode | on the mended RTL, met in sign-off's four modes at SS, TT and FF: setup +5.40 ps at SS and hold +2.61 ps at FF at worst (the flow's own report after the touch-up: +5.40 / +2.61 ps; the repair stage alone left -4.49 ps) | eco-12, touch-01, signoff-17 | 9b62b6a, bb5363a, 79efb80 | met |
 | Top clock trees, skew at port registers | the plan's | on the mended RTL and final-06's views, after the tree: port flops 22.4 / 32.6 ps from their mean at FF / SS (limit 42.7 ps), slice pins within 7.7 ps at SS (top-34); on its routed wires the repair stage's clock step moved the sample columns from 71.9 to 96.6 ps before the other flops' mean to within 4.9 ps. Routed skew has not been signed off since top-31, where it read 111.7 ps at SS (signoff-top-03) | top-34, signoff-top-03 | cbd1fa5, a153b75, b0049b2 | open |
 | Top global route | no overflow | none, 988 mm on the current RTL, final-09's views and the new strip grid, after 14 of 15 extra iterations | top-35 | bb5363a | met |
-| Top detailed route and GDS | clean | on the current RTL, 0 violations in the fifth iteration after 2 hours 5 minutes (top-35); its repair stage had not run when this landed, so there is no GDS on that RTL; GDS of top-31 on an earlier RTL | top-35, top-31 | bb5363a, b0049b2 | open |
-| Static IR drop in scan shift | slice 0.4%, top 2.0% | slice 0.072% / 0.077% (first pass, routed); top 0.98% / 1.53% (placed, new grid) | chip-01, top-09 | 2a25d3f, 772f3f8 | open |
+| Top detailed route and GDS | clean | on the current RTL, 0 violations in the fifth iteration after 2 hours 5 minutes (top-35); after the repair stage's full reroute again 0 violations, in 8 iterations and 1 hour 58 minutes, and GDS written (top-36) | top-35, top-36 | bb5363a, bef2660 | met |
+| Top timing after the repair stage, extracted | met in every mode | the flow's own report after the full reroute: setup -65.82 ps into the downlink bus output stage, hold -30.14 ps at the ring outputs, shift hold -70.13 ps at a scan input (top-36); the repair stage's sessions had seen -13.98 / -5.76 ps before the reroute changed every wire, and a touch-up trial's sizing reached only -40.17 ps (top-37) | top-36, top-37 | bef2660 | open |
+| Static IR drop | slice 0.4%, top 2.0% | slice 0.072% / 0.077% in scan shift (first pass, routed); top 1.45% on VDD and 1.87% on VSS in sign-off's own static run on top-36, the new strip grid | chip-01, signoff-top-04 | 2a25d3f, 3ee2204 | met at the top; the slice's own run has no activity (`tool:` row) |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | on final-09 (current RTL): sign-off's timing checks pass every timing item, setup +5.40 ps at SS and hold +2.61 ps at FF, with parasitics, electrical and corners (signoff-17); a full run with `--record` passed lock, design, size, structure, lvs, equiv, placement, grid and crossings and was stopped at the end of the working session before its other checks reported (signoff-18); gatesim, power and ir stay open on the simulator's `tool:` row | signoff-17, signoff-18 | 79efb80 | open |
-| Sign-off of the top | SIGNOFF PASS | first pass FAIL: 19 checks pass (signoff-top-02). On top-31, a partial run without drc and the function checks: lvs, routing and crossings pass for the first time, power, sdc, exceptions and constrained pass; ir 5.57% on VSS against 2%, 190 slew pins, routed core clock port skew 111.7 ps at SS, func setup -183.3 ps and hold -108.2 ps at SS with no repair after the route (signoff-top-03) | signoff-top-02, signoff-top-03 | f702b72, b0049b2 | open |
+| Sign-off of the slice | SIGNOFF PASS | on final-09 (current RTL), full run: SIGNOFF FAIL, 24 checks pass (slack 84 of 84, setup +5.40 ps at SS, hold +2.61 ps; drc, lvs, routing, clocks, electrical, mutants, bench 16 of 16), rtl fails with 1,663 of 17,630 registers unmatched behind proofs that timed out under load (as in signoff-15, where the check alone passed), gatesim, power and ir open on the simulator's `tool:` row | signoff-19, signoff-15 | bef2660, cbd1fa5 | open |
+| Sign-off of the top | SIGNOFF PASS | on top-36 (current RTL), full run not ended when this landed: lock, design, size, structure, placement, equiv, crossings, grid, lvs, bench 17 of 17, coverage, routing, macros, power, rtl and gatesim (24 of 24) pass, ir passes its drop (1.45% on VDD, 1.87% on VSS against 2%) and fails only on its stale pending row, since removed; timing reports read func setup -65.8 ps at SS and hold -18.0 ps at SS, shift hold -59.2 ps at FF; drc had run 12 of its 541 windows in its first hour | signoff-top-04 | 3ee2204 | open |
 
 ### Closed
 
@@ -109,27 +114,17 @@ gives each figure with the run and commit that made it.
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
   sign-off's power and IR have no activity for the slice.
-* The slice of final-09, on the current RTL, has no single sign-off run in which every check passes
-  or stands on its pending list: the full run of signoff-18 was stopped before bench, mutants, rtl,
-  drc, routing, slack and the other late checks reported. A full run on a quiet machine is still
+* The slice of final-09, on the current RTL, has no sign-off run in which every check passes or
+  stands on its pending list: in its full run (signoff-19) the rtl check's proofs timed out under
+  the load of the top's runs beside it, as in signoff-15. A full run on a quiet machine is still
   to be made.
-* The slice on the RTL of e299a0f: after the tree setup read -43.09 ps at SS on placement
-  parasitics (cts-15), and the route was clean (grt-11, drt-12). Its repair stage resized to 10 ps
-  and left -13.66 ps (eco-11, signoff-16); at 40 ps it left -4.49 ps (eco-12), since sizing timed
-  the nets that it changed without their wires, and the touch-up stage, which estimates them by
-  placement, left +5.40 ps (touch-01). Sign-off's timing checks pass on final-09 (signoff-17); its
-  full run with `--record` had not ended when this landed. The slice's own gate-level check passes
-  96 of 96 runs on its netlists (gatesim-slice-05).
-* The top has not been laid out to GDS on the mended RTL. Its route on final-09's views and the new
-  south-strip grid started from synthesis (top-35); its global route had no overflow after the 14th
-  of 15 extra iterations (a trial on final-07's views needed 9, grt-top-04), the tree stage's hold
-  repair stopped at its buffer cap at -25.27 ps, and its detailed route ended clean in 2 hours 5
-  minutes; its repair stage had not run when this landed. On the RTL before the last mend, top-34 placed it on final-06's views and
-  routed it to 0 violations, where it read setup -219.54 ps and hold -154.80 ps on the extracted
-  wires before repair. Its repair stage left setup -8.93 ps and hold -48.48 ps at the hold buffer cap
-  in the sizing session, and its scan session and full route had not ended when this landed. The
-  top's sign-off figures come from top-31, and flat timing and the netlist checks have not run on
-  the new netlists.
+* The top of top-36 misses timing: the repair stage's sessions left -13.98 ps of setup and -5.76 ps
+  of hold on their own estimates, and the full reroute that follows them changed every wire, so
+  the flow read -65.82 ps and -30.14 ps after it (top-36). The setup misses are downlink bus paths
+  into `u_dl_bus/u_output` on long wires across the die; a touch-up trial's sizing, and setup
+  repair with buffering allowed on the same wires, both stopped at -40.17 ps (top-37). The hold
+  misses are at the ring and MAC ports and at one scan input. Its sign-off run (signoff-top-04)
+  had not ended when this landed; drc runs on 541 windows and is most of it.
 * The top: on top-31's routed wires the clock trees parted from the tree stage's estimate (port
   skew 111.7 ps, hold -108.2 ps, setup -183.3 ps, signoff-top-03). top-32 repeats the slices'
   branches and runs the repair stage with a clock step on the extracted wires (the columns within
@@ -142,8 +137,8 @@ gives each figure with the run and commit that made it.
   project's shift-mode check read 1.53%: that check does not bound the functional drop there. The
   strip's top VSS rail had no stack under the slices, and the strip now keeps one M5 strap pair in
   two, widened and stacked up to that rail, for which a static solve in sign-off's manner reads
-  1.84% and 1.74% against 2.0% on top-34's routed top (ir-top-01). No top has been built on that
-  grid yet.
+  1.84% and 1.74% against 2.0% on top-34's routed top (ir-top-01). On top-36, built on that grid,
+  sign-off's own static run reads 1.45% on VDD and 1.87% on VSS (signoff-top-04).
 * Timing exceptions within one clock: the case analysis of scan shift and capture, which rests on
   the tester's protocol, and the slice's flow setup false path on scan inputs, which shift mode
   does not back (`flow:scan_proof_shift`, exceptions-02). The top's scan exceptions are backed by
