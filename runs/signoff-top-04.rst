@@ -38,3 +38,14 @@ the check reported, for func, shift and capture; mbist was still running:
 These agree with the flow's own extraction after the repair stage (setup -65.82 ps, top-36). drc had
 finished 12 of its 541 windows after about an hour. The clocks, electrical, slack, constrained,
 mutants and the remaining checks had not reported.
+
+Later in the run, before it ended:
+
+* parasitics and corners pass;
+* slack open (57 of 72 items): func, capture and mbist setup -65.82 ps at SS (339 of 11,949
+  endpoints in func, 10.76 ns in all), hold -17.99 ps at SS (12 endpoints) and -14.55 ps at FF (43),
+  worst ``ring_pwdata[12]`` and ``ring_pwdata[5]`` into ``u_ring_ctrl/access_data``, shift hold
+  -59.17 ps at FF (44 endpoints) from ``scan_in[8]`` into ``link_last[3]/SI``;
+* electrical open (1 of 25 items): 117 pins over the slew limit at SS, 92 at TT and 93 at FF, worst
+  ``u_mbist_ctrl/u_status_sync/_174_/A`` at 0.99 ns against 0.32 ns; ``scan_lockup_11_end/Q`` at
+  96.2 fF against 92.16 fF.

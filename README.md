@@ -30,9 +30,9 @@ on the current RTL: the slice as final-09 (after the repair stage and its touch-
 top-36 (on final-09's views, after its repair stage and a full reroute). The slice's full sign-off
 run (signoff-19) ended SIGNOFF FAIL on the rtl check, whose proofs timed out under the machine's
 load, with gatesim, power and ir open on the simulator's `tool:` row; every timing item passes.
-The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 16 checks
-had passed, ir passed its drop items, and its timing reports read setup -65.8 ps and hold -18.0 ps at SS
-(shift hold -59.2 ps). The top's hand-off views have not been written from top-36. Open items stand
+The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 18 checks
+had passed, ir passed its drop items, and its slack check reads setup -65.8 ps and hold -18.0 ps at SS
+(shift hold -59.2 ps at FF), and electrical has 117 slew pins over at SS. The top's hand-off views have not been written from top-36. Open items stand
 in `signoff/pending`, each with its figure. The table gives each figure with the run and commit that
 made it; figures of this landing come from commit bef2660's layouts, signed off from a checkout of
 bef2660 (slice) and one whose sign-off configuration, constraints and RTL equal 3ee2204's (top).
@@ -65,7 +65,7 @@ bef2660 (slice) and one whose sign-off configuration, constraints and RTL equal 
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
 | Sign-off of the slice | SIGNOFF PASS | on final-09 (current RTL), full run: SIGNOFF FAIL, 24 checks pass (slack 84 of 84, setup +5.40 ps at SS, hold +2.61 ps; drc, lvs, routing, clocks, electrical, mutants, bench 16 of 16), rtl fails with 1,663 of 17,630 registers unmatched behind proofs that timed out under load (as in signoff-15, where the check alone passed), gatesim, power and ir open on the simulator's `tool:` row | signoff-19, signoff-15 | bef2660, cbd1fa5 | open |
-| Sign-off of the top | SIGNOFF PASS | on top-36 (current RTL), full run not ended when this landed: lock, design, size, structure, placement, equiv, crossings, grid, lvs, bench 17 of 17, coverage, routing, macros, power, rtl and gatesim (24 of 24) pass, ir passes its drop (1.45% on VDD, 1.87% on VSS against 2%) and fails only on its stale pending row, since removed; timing reports read func setup -65.8 ps at SS and hold -18.0 ps at SS, shift hold -59.2 ps at FF; drc had run 12 of its 541 windows in its first hour | signoff-top-04 | 3ee2204 | open |
+| Sign-off of the top | SIGNOFF PASS | on top-36 (current RTL), full run not ended when this landed: lock, design, size, structure, placement, equiv, crossings, grid, lvs, bench 17 of 17, coverage, routing, macros, power, rtl and gatesim (24 of 24) pass, parasitics and corners pass, ir passes its drop (1.45% on VDD, 1.87% on VSS against 2%) and fails only on its stale pending row, since removed; slack open: func setup -65.8 ps at SS (339 endpoints), hold -18.0 ps at SS and -14.6 ps at FF, shift hold -59.2 ps at FF; electrical open: 117 slew pins over at SS, worst 0.99 ns in the BIST status synchroniser; drc had run 12 of its 541 windows in its first hour | signoff-top-04 | 3ee2204 | open |
 
 ### Closed
 
