@@ -33,6 +33,8 @@ are in ``runs/signoff.csv``.
      - open: the workload run on the final netlist fails in the same way, so there is no activity
 
 The rtl check's proofs time out under load, and every point that an undecided register feeds is
-then counted as not matched. It was started again on its own (``--only rtl -j 4``)
-beside the top's sign-off, and had not reported when this was recorded. A full run on a
+then counted as not matched. It was started again on its own (``signoff run signoff/cfw_slice.toml --only rtl -j 4``,
+signoff-19-rtl) on the same database and checkout, beside the top's sign-off, and passed all 7
+items in 38 minutes: 235 of 54,040 compare points, in ``u_egress.crc`` and ``u_egress.block_low``,
+rest on 20,000 random cycles rather than a proof. A full run on a
 quiet machine, which the slice still lacks, is the next step.

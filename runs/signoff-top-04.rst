@@ -49,3 +49,5 @@ Later in the run, before it ended:
 * electrical open (1 of 25 items): 117 pins over the slew limit at SS, 92 at TT and 93 at FF, worst
   ``u_mbist_ctrl/u_status_sync/_174_/A`` at 0.99 ns against 0.32 ns; ``scan_lockup_11_end/Q`` at
   96.2 fF against 92.16 fF.
+* constrained (33 of 33), exceptions and sdc (40 of 40) pass;
+* drc had finished 163 of its 541 windows after 3 hours 11 minutes.

@@ -30,7 +30,7 @@ on the current RTL: the slice as final-09 (after the repair stage and its touch-
 top-36 (on final-09's views, after its repair stage and a full reroute). The slice's full sign-off
 run (signoff-19) ended SIGNOFF FAIL on the rtl check, whose proofs timed out under the machine's
 load, with gatesim, power and ir open on the simulator's `tool:` row; every timing item passes.
-The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 18 checks
+The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 21 checks
 had passed, ir passed its drop items, and its slack check reads setup -65.8 ps and hold -18.0 ps at SS
 (shift hold -59.2 ps at FF), and electrical has 117 slew pins over at SS. The top's hand-off views have not been written from top-36. Open items stand
 in `signoff/pending`, each with its figure. The table gives each figure with the run and commit that
@@ -64,7 +64,7 @@ bef2660 (slice) and one whose sign-off configuration, constraints and RTL equal 
 | Static IR drop | slice 0.4%, top 2.0% | slice 0.072% / 0.077% in scan shift (first pass, routed); top 1.45% on VDD and 1.87% on VSS in sign-off's own static run on top-36, the new strip grid | chip-01, signoff-top-04 | 2a25d3f, 3ee2204 | met at the top; the slice's own run has no activity (`tool:` row) |
 | Flat timing of both levels | met in every mode at SS and FF | first pass misses in all eight modes and corners | chip-01 | 2a25d3f | open |
 | Timing exceptions | every one with a reason, none within one clock without a proof or assertion | the case analysis of functional use and BIST backed by bench assertions (slice 12 of 12, top 11 of 11 runs), the `scan_out` setup false paths and the top's scan exceptions by the scan proofs; the test modes' case analysis and the slice's flow scan input false path open (1,162 of 36,022 slice scan pins untimed in shift) | exceptions-02, exceptions-03 | 91e0b33, b0dc80a, a727c31 | open |
-| Sign-off of the slice | SIGNOFF PASS | on final-09 (current RTL), full run: SIGNOFF FAIL, 24 checks pass (slack 84 of 84, setup +5.40 ps at SS, hold +2.61 ps; drc, lvs, routing, clocks, electrical, mutants, bench 16 of 16), rtl fails with 1,663 of 17,630 registers unmatched behind proofs that timed out under load (as in signoff-15, where the check alone passed), gatesim, power and ir open on the simulator's `tool:` row | signoff-19, signoff-15 | bef2660, cbd1fa5 | open |
+| Sign-off of the slice | SIGNOFF PASS | on final-09 (current RTL), full run: SIGNOFF FAIL, 24 checks pass (slack 84 of 84, setup +5.40 ps at SS, hold +2.61 ps; drc, lvs, routing, clocks, electrical, mutants, bench 16 of 16), rtl fails with 1,663 of 17,630 registers unmatched behind proofs that timed out under load, and passes 7 of 7 run alone on the same layout (235 of 54,040 points on random cycles), gatesim, power and ir open on the simulator's `tool:` row | signoff-19, signoff-19-rtl | bef2660 | open |
 | Sign-off of the top | SIGNOFF PASS | on top-36 (current RTL), full run not ended when this landed: lock, design, size, structure, placement, equiv, crossings, grid, lvs, bench 17 of 17, coverage, routing, macros, power, rtl and gatesim (24 of 24) pass, parasitics and corners pass, ir passes its drop (1.45% on VDD, 1.87% on VSS against 2%) and fails only on its stale pending row, since removed; slack open: func setup -65.8 ps at SS (339 endpoints), hold -18.0 ps at SS and -14.6 ps at FF, shift hold -59.2 ps at FF; electrical open: 117 slew pins over at SS, worst 0.99 ns in the BIST status synchroniser; drc had run 12 of its 541 windows in its first hour | signoff-top-04 | 3ee2204 | open |
 
 ### Closed
@@ -116,8 +116,8 @@ bef2660 (slice) and one whose sign-off configuration, constraints and RTL equal 
   sign-off's power and IR have no activity for the slice.
 * The slice of final-09, on the current RTL, has no sign-off run in which every check passes or
   stands on its pending list: in its full run (signoff-19) the rtl check's proofs timed out under
-  the load of the top's runs beside it, as in signoff-15. A full run on a quiet machine is still
-  to be made.
+  the load of the top's runs beside it, as in signoff-15, and the check passed when run alone on
+  the same layout (signoff-19-rtl). A full run on a quiet machine is still to be made.
 * The top of top-36 misses timing: the repair stage's sessions left -13.98 ps of setup and -5.76 ps
   of hold on their own estimates, and the full reroute that follows them changed every wire, so
   the flow read -65.82 ps and -30.14 ps after it (top-36). The setup misses are downlink bus paths
