@@ -50,4 +50,6 @@ Later in the run, before it ended:
   ``u_mbist_ctrl/u_status_sync/_174_/A`` at 0.99 ns against 0.32 ns; ``scan_lockup_11_end/Q`` at
   96.2 fF against 92.16 fF.
 * constrained (33 of 33), exceptions and sdc (40 of 40) pass;
-* drc had finished 163 of its 541 windows after 3 hours 11 minutes.
+* drc had finished 163 of its 541 windows after 3 hours 11 minutes;
+* mutants pass (2 of 2 items) after 3 hours 30 minutes; at 23:54 drc had finished 277 of 541
+  windows and clocks had not reported.

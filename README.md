@@ -30,8 +30,8 @@ on the current RTL: the slice as final-09 (after the repair stage and its touch-
 top-36 (on final-09's views, after its repair stage and a full reroute). The slice's full sign-off
 run (signoff-19) ended SIGNOFF FAIL on the rtl check, whose proofs timed out under the machine's
 load, with gatesim, power and ir open on the simulator's `tool:` row; every timing item passes.
-The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 21 checks
-had passed, ir passed its drop items, and its slack check reads setup -65.8 ps and hold -18.0 ps at SS
+The top's full sign-off run on top-36 (signoff-top-04) had not ended when this landed: 22 checks
+had passed, mutants among them, ir passed its drop items, and its slack check reads setup -65.8 ps and hold -18.0 ps at SS
 (shift hold -59.2 ps at FF), and electrical has 117 slew pins over at SS. The top's hand-off views have not been written from top-36. Open items stand
 in `signoff/pending`, each with its figure. The table gives each figure with the run and commit that
 made it; figures of this landing come from commit bef2660's layouts, signed off from a checkout of
