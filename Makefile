@@ -117,6 +117,18 @@ define net_names
 	$(call orfs,$(1),$(2)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl RUN_LOG_NAME_STEM=5_net_names > /dev/null
 	@grep -h '^net names:' $(BUILD)/$(1)/logs/5_net_names.log
 endef
+# The same after the repair stage, whose new buffers take cell and net names from one counter, so
+# that a net can get a cell's name (top-36). The script reads and writes fixed names in RESULTS_DIR,
+# so it works here on a copy of the repair stage's result in a folder of its own.
+define net_names_after
+	rm -rf $(BUILD)/$(1)/rename && mkdir -p $(BUILD)/$(1)/rename
+	cp $(BUILD)/$(1)/results/5_2_route.odb $(BUILD)/$(1)/rename/5_2_drt.odb
+	$(call orfs,$(1),$(2)) $(3) RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/rename run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl \
+	  RUN_LOG_NAME_STEM=5_net_names_after > /dev/null
+	@grep -h '^net names:' $(BUILD)/$(1)/logs/5_net_names_after.log
+	mv $(BUILD)/$(1)/rename/5_2_route.odb $(BUILD)/$(1)/results/5_2_route.odb
+	rm -rf $(BUILD)/$(1)/rename
+endef
 
 SLICE := $(BUILD)/cfw_slice
 TOP := $(BUILD)/cfw_top
@@ -328,7 +340,7 @@ $(STAMPS)/top-route.hash: $(STAMPS)/top-cts.hash FORCE
 $(STAMPS)/top-eco.hash: $(STAMPS)/top-route.hash FORCE
 	$(call hash,top-eco,$< flow/eco_load.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco_skew.tcl flow/hold_steps.tcl flow/net_names.tcl sdc/cfw_top_shift.sdc sdc/cfw_top_flow.sdc flow/cfw_top/final_rc.tcl \
 	  flow/cfw_top/eco_clocks.tcl flow/cfw_top/clock_procs.tcl flow/cfw_top/cts_report.tcl flow/clock_sinks.tcl flow/cfw_top/cts.mk \
-	  flow/cfw_top/eco_reroute.tcl flow/eco_touch_rc.tcl flow/cfw_top/net_names_after.tcl,$(call ECO_SETTINGS,cfw_top))
+	  flow/cfw_top/eco_reroute.tcl flow/eco_touch_rc.tcl,$(call ECO_SETTINGS,cfw_top))
 
 # Hold again in shift, as on the slice
 $(TOP)/results/4_cts.odb: $(STAMPS)/top-cts.hash | $(TOP)/results/3_place.odb
@@ -346,9 +358,7 @@ $(TOP)/results/5_2_route.odb: $(STAMPS)/top-route.hash | $(TOP)/results/4_cts.od
 $(TOP)/results/6_final.gds: $(STAMPS)/top-eco.hash | $(TOP)/results/5_2_route.odb $(SLICE)/results/6_final.gds
 	$(call net_names,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(if $(filter local,$(ECO)),$(call eco_top_stage,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(TOP_ECO_CLOCK_VARS) $(TOP_ECO_ROUTE_VARS)))
-	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/cfw_top/net_names_after.tcl \
-	  RUN_LOG_NAME_STEM=5_net_names_after > /dev/null
-	@grep -h '^net names after repair:' $(TOP)/logs/5_net_names_after.log
+	$(call net_names_after,cfw_top,$(TOP_RTL),SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
 	$(call orfs,cfw_top,$(TOP_RTL)) SLICE_ABSTRACT=1 SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(ROUTE_VARS) $(TOP_ROUTE_VARS) $(DRT_VARS) \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/cfw_top/final_rc.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

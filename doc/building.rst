@@ -73,8 +73,8 @@ Layout targets
        it. Both sessions leave their changes unrouted, and every signal net of the top is then
        routed again on its guides, within 20 iterations, since a route of the changes around the
        old wires did not converge at the top. Nets that share a name with a cell are then renamed
-       again (``flow/cfw_top/net_names_after.tcl``), since the sessions' new buffers can give a net
-       the name of a cell.
+       again by ``flow/net_names.tcl``, since the sessions' new buffers can give a net the name of
+       a cell.
    * - ``top-abstract``
      - The top's LEF and Liberty at SS, TT and FF, timed with the routed slice's views whatever
        ``SLICE_VIEWS`` the layout was built with.

@@ -6,7 +6,7 @@ RTL, final-09's views and GDS), signoff 1.6d, from a checkout whose sign-off con
 constraints and RTL equal commit 3ee2204's, with ``build`` pointing at a copy of top-36's
 ``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v`` and at the slice's results. A first start on
 the copy as the flow wrote it stopped in the netlist reader on a net named as a cell (see top-36);
-the copy's database was renamed by ``flow/cfw_top/net_names_after.tcl`` and the run started again at
+the copy's database was renamed as ``flow/net_names.tcl`` renames and the run started again at
 20:17, beside the slice's full sign-off (signoff-19) and, until 20:36, the top's touch-up trial.
 
 It had not ended when this was recorded. Checks reported by then:

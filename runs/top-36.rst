@@ -61,9 +61,9 @@ mean arrival, moved with a leaf wire of the rerouted ring clock tree (162 ps of 
 The filler, final report and GDS followed (``6_final.gds`` at 19:20). Sign-off's netlist reader
 then stopped on the final netlist: the scan session's buffer
 ``u_ul_bus/g_port[1].u_port/eco_scan_hold_034362`` drove a net of its own name. The renaming of
-``flow/cfw_top/net_names_after.tcl`` (2ded193) was run by hand on a copy of ``6_final.odb`` (one net
-renamed; the GDS holds no net names), and that copy is what signoff-top-04 read. The stage now runs
-the same renaming on its result ahead of the filler stage.
+``flow/net_names.tcl`` was run by hand on a copy of ``6_final.odb`` (one net renamed; the GDS holds
+no net names), and that copy is what signoff-top-04 read. The stage now runs
+``flow/net_names.tcl`` again on a copy of its result ahead of the filler stage.
 
 Touch-up trial, stopped (top-37)
 --------------------------------
@@ -81,6 +81,11 @@ existing wires::
     scan session         shift hold -73.20 ps before; 2 resizes, 6 buffers in 28 nets; 31 nets
     route around wires   212 nets; 1,528 violations at 80% of the first iteration after 44 min,
                          17.5 GB
+
+A probe session on the same database and wires then ran the touch session's steps with setup
+repair allowed to buffer (``repair_timing -setup -setup_margin 20 -skip_gate_cloning``, no route):
+setup stopped at the same -40.17 ps (TNS -144.91 ps) with one instance added, and hold repair to
+0 ps then added 21 buffers.
 
 Sizing cannot reach the downlink bus paths into ``u_dl_bus/u_output``, which cross the die on long
 wires, and the route around the existing wires was slow to converge. It was stopped when the machine

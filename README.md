@@ -110,6 +110,9 @@ bef2660 (slice) and one whose sign-off configuration, constraints and RTL equal 
   taps of their own (port flops 26.7 / 36.2 ps from their mean at FF / SS, top-27), and the slices
   are balanced against the top's flops over both corners (func setup 0.00 ps after the tree, top-27).
 
+* The top's IR drop is within its 2% limit on the new south-strip grid: 1.45% on VDD and 1.87%
+  on VSS in sign-off's own static run on top-36 (signoff-top-04), against 5.57% on top-31.
+
 ### Open
 
 * The slice's gate-level check in sign-off fails from a fault of its simulator (a `tool:` row), so
